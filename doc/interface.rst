@@ -31,17 +31,22 @@ Clocks and resets
 Each reset must be held low for at least three cycles of its own clock. A shorter pulse may be
 missed. Both clocks must run while their reset is asserted.
 
-A core reset clears every core register of the spine and the tiles. While it is asserted and for
-three ``clk`` cycles after its release, ``in_ready`` and ``ctl_ready`` are low and ``eg_valid`` is
-low. The SRAM contents (twiddle tables, weight banks, sample buffers) are kept, but every job and
+A core reset clears every core register of the spine and the tiles. It takes effect through the
+reset synchronizer, so from the fourth ``clk`` cycle after ``rst_n`` falls, and for at least three
+``clk`` cycles after it rises, ``in_ready`` and ``ctl_ready`` are low and ``eg_valid`` is low. A
+transfer in the first three cycles after the fall is accepted and then lost with the reset. The SRAM contents (twiddle tables, weight banks, sample buffers) are kept, but every job and
 descriptor is lost, and the configuration registers return to their reset values. A ring access
 to the core during a core reset is answered with status ``CORE_RESET`` and has no effect.
 
 A ring reset clears the ring-clock half of the ring bridge. The core keeps running, and traffic
 on the ingress, control and egress ports is not disturbed. A ring access that was in progress is
-lost without a response. A request whose first byte arrives in the first ``ring_clk`` cycle after
-the release is served normally. The same holds for a request that reaches the core in the first
-``clk`` cycle after a core reset ends.
+lost without a response. The ring receiver leaves its reset through the synchronizer, so a
+request is served if its first byte is sampled on the fourth rising edge of ``ring_clk`` after the release of
+``ring_rst_n`` or later. A frame that starts earlier is cut by the reset and dropped without a
+response. After a core reset, a request whose first byte comes in the first ``ring_clk`` cycle after
+the release is served normally, and a request that completes while the ring half still sees the
+core reset is answered ``CORE_RESET``. An access answered ``CORE_RESET`` is never performed after
+the reset.
 
 Either reset, synchronized into the other domain, clears both halves of the ring bridge. The core
 half holds a reset event until the ring half has acknowledged it through its synchronizer, so a
@@ -223,7 +228,8 @@ section needs P of the form 2^a 3^b 5^c. Other bits are reserved and must be zer
 
 ``WEIGHTS`` writes per-PRB combining weights into one weight bank of one AxC. Header bit [21]
 names the bank, [20:14] the first PRB and [13:7] the PRB count. Both must be multiples of four,
-because a bank word holds four consecutive PRBs and has no write mask. Each following word is the
+because a bank word holds four consecutive PRBs and has no write mask, and their sum must be at
+most 100 at either carrier. Each following word is the
 weight of one PRB in ascending order, I in [15:0] and Q in [31:16], two's complement with 14
 fractional bits.
 
@@ -269,7 +275,9 @@ swap. A job takes its bank when its first inverse transform starts:
   bank becomes the current bank and the swap is no longer pending.
 - The job uses the current bank.
 
-A swap holds until the next swap. A new swap replaces a pending one. A swap may be sent at most
+A swap holds until the next swap. A new swap replaces a pending one. Since bank 0 is current
+after a reset, the DU loads its first weights into bank 1 and then swaps to it. A job with no PUSCH
+section takes no bank, and a pending swap stays pending. A swap may be sent at most
 69 symbols ahead of the symbol it names.
 
 A weight write to the current bank of its AxC is dropped, because jobs use that bank. The
@@ -490,12 +498,14 @@ entry format is given in the engine notes, and the reference model writes the co
 MBIST
 -----
 
-With ``mbist_mode`` high, every SRAM wrapper takes its address, write data and control from the
-tile's MBIST sequencer, and the core ports accept nothing (``in_ready`` and ``ctl_ready`` low,
-``eg_valid`` low). A write of 1 to ``MBIST_CTRL`` starts March C- on all 128 macros at once. When
-every tile is done, ``MBIST_STATUS`` shows done, ``MBIST_CYCLES`` the cycle count, and each tile's ``MBIST_PASS`` and ``MBIST_FAIL_ADDR`` the result of each macro. MBIST
-destroys the contents of every macro. After ``mbist_mode`` returns low, the host applies a core
-reset and reloads the twiddle tables.
+``mbist_mode`` is a static pin that changes only while ``rst_n`` is low. With it high, every SRAM
+wrapper takes its address, write data and control from the tile's MBIST sequencer, and from the
+fourth ``clk`` cycle after it rises the core ports accept nothing (``in_ready`` and ``ctl_ready``
+low, ``eg_valid`` low). A write of 1 to ``MBIST_CTRL`` starts March C- on all 128 macros at once.
+When every tile is done, ``MBIST_STATUS`` shows done, ``MBIST_CYCLES`` the cycle count, and each
+tile's ``MBIST_PASS`` and ``MBIST_FAIL_ADDR`` the result of each macro. MBIST destroys the
+contents of every macro. After ``mbist_mode`` returns low, the host applies a core reset and
+reloads the twiddle tables.
 
 Where requests meet
 -------------------

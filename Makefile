@@ -1,0 +1,56 @@
+# ULSC build, check and hand-off targets. Run from the repository root.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+BUILD ?= build
+SIGNOFF ?= signoff
+THREADS ?= 8
+CASE_NAMES = workload mixed errors swap weights_one backpressure core_reset ring_reset mbist ring
+
+.PHONY: all test ci model-test cases check-cases signoff-function signoff-early signoff signoff-tile signoff-top lint clean
+
+all: test
+
+# CI AND LOCAL CHECKS
+test: ci
+
+ci: model-test check-cases signoff-function tile-gpl check-floorplan signoff-early
+
+model-test:
+	$(PYTHON) -m pytest -q model/tests
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# The committed cases must equal what the model writes now.
+check-cases:
+	rm -rf $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
+	for case in $(CASE_NAMES); do diff -r -q tests/cases/$$case $(BUILD)/cases/$$case || exit 1; done
+
+signoff-function:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/ulsc_tile.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/ulsc_top.toml --only lock,design,bench,mutants
+
+signoff-early: tile-gpl top-synth
+	$(SIGNOFF) run signoff/ulsc_tile.toml --early $(TILE_GPL_ODB)
+	$(SIGNOFF) run signoff/ulsc_top.toml --early $(TOP_SYNTH_V)
+
+lint:
+	verilator --lint-only -Wno-fatal --top-module ulsc_top $$($(PYTHON) -c "import json;print(' '.join(json.load(open('designs/ulsc_top.json'))['files']))")
+
+# FULL SIGN-OFF, OUTSIDE CI
+signoff: signoff-tile signoff-top
+
+signoff-tile: tile-final
+	$(SIGNOFF) run signoff/ulsc_tile.toml
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/ulsc_top.toml
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/cases
+
+include flow/flow.mk
+include tb/bench.mk

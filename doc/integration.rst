@@ -1,0 +1,81 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``ulsc_top``. The ports, formats and registers are in
+the interface specification, and the floorplan and budgets in the plan.
+
+Views
+-----
+
+``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Layout
+     - ``ulsc_top.gds``, ``ulsc_tile.gds``
+   * - Abstract
+     - ``ulsc_top.lef``, ``ulsc_tile.lef``
+   * - Timing
+     - ``ulsc_top_slow.lib``, ``ulsc_top_fast.lib``, the same for ``ulsc_tile``, each written in a
+       session with one corner loaded
+   * - Netlist
+     - ``ulsc_top.v``, ``ulsc_tile.v``
+   * - Parasitics
+     - ``ulsc_top_slow.spef``, ``ulsc_top_fast.spef``, the same for ``ulsc_tile``
+   * - Constraints
+     - ``ulsc_top.func.sdc``, ``ulsc_top.mbist.sdc``, ``ulsc_top.shift.sdc``
+
+The fakeram macros have typical views only, so every figure that rests on their timing is an
+estimate. The constraints derate them by 10%.
+
+Placement
+---------
+
+- Keep M8 and M9 over the block for its own grid. The block takes VDD and VSS from bumps on M9,
+  each rail on a 40 um pitch over the whole block.
+- Chip buses may cross the tiles on M6, on every third track counted from the top's M6 track
+  origin. The block keeps those tracks free.
+- Ingress and control pins are on the north edge, egress on the south edge, and ring, test,
+  clocks and resets on the west edge.
+
+Clocks and resets
+-----------------
+
+- ``clk`` enters at the middle of the west edge. Drive it from a buffer no stronger than
+  ``BUFx8`` and budget the block's own insertion delay from its Liberty view.
+- ``ring_clk`` is asynchronous to ``clk``. Every crossing inside the block is synchronized.
+- At power-up, hold ``rst_n`` and ``ring_rst_n`` low together for at least three cycles of the
+  slower clock with both clocks running. Later, each reset may be applied alone.
+
+Port budgets
+------------
+
+The chip must deliver the block's inputs and take its outputs within these external delays, all
+against ``clk`` and counted from the mean clock arrival at the block's port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+   * - ``in_*``
+     - 400 ps in and out
+   * - ``ctl_*``
+     - 360 ps in and out
+   * - ``eg_*``
+     - 445 ps in and out
+   * - ``ring_*`` (against ``ring_clk``)
+     - 1.6 ns in and out
+   * - ``scan_*`` and every port in ``shift``
+     - 4 ns at 100 MHz
+
+Test
+----
+
+- ``mbist_mode`` and ``test_mode`` are static. Change ``mbist_mode`` only while ``rst_n`` is
+  low, and after MBIST apply a core reset and reload the twiddle tables.
+- The 136 scan chains have their own ports, spine chains first. ``scan_en`` and ``test_mode``
+  are free in the implementation constraints, and the ``shift`` mode holds them high.

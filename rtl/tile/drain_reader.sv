@@ -1,0 +1,190 @@
+// Drain reader for the sections of the drain buffer, in descriptor order and pairs in natural order.
+module drain_reader (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // JOB
+  input  logic         drain_valid,
+  input  logic [3:0]   drain_axc,
+  input  logic [3:0]   drain_sf,
+  input  logic [3:0]   drain_sym,
+  input  logic         drain_n1536,
+  input  logic [5:0]   drain_exponent,
+  output logic         drain_finished,
+
+  // DESCRIPTORS
+  input  logic         section_found,
+  input  logic [1:0]   section_kind,
+  input  logic [11:0]  section_id,
+  input  logic [6:0]   section_prb_start,
+  input  logic [6:0]   section_prb_count,
+  input  logic [5:0]   section_exponent,
+  output logic         section_release,
+
+  // BUFFER READ
+  output logic         read_enable,
+  output logic [1:0]   read_bank,
+  output logic [7:0]   read_address,
+  input  logic [255:0] read_data,
+
+  // PACKER
+  output logic         header_valid,
+  input  logic         header_ready,
+  output logic [63:0]  header_data,
+  output logic [6:0]   header_prb_count,
+  output logic         pair_valid,
+  output logic [63:0]  pair_data,
+  input  logic         prb_taken
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    FIND,
+    HEADER,
+    READ,
+    FINISH
+  } step_t;
+
+  step_t       step;
+  logic [2:0]  settle;
+  logic        time_domain;
+  logic [6:0]  prb_start;
+  logic [6:0]  prb_count;
+  logic [6:0]  prb;
+  logic [2:0]  slot;
+  logic [9:0]  pair;
+  logic        outstanding;   // a PRB is read and not yet taken by the packer
+  logic        issue;
+  logic [5:0]  total_exponent;
+
+  logic [10:0] issue_delay;   // follows the pair map pipeline
+  logic        data_valid;
+  logic [1:0]  data_bank;
+
+  // SECTION SEQUENCE
+  // Store queries take three register stages, so a query is read four cycles after an
+  // update. The job ends when the packer has taken the last PRB.
+  assign issue = (step == READ) && (!outstanding || (slot != 3'd0));
+  assign total_exponent = drain_exponent + ((section_kind == 2'd0) ? section_exponent : 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= IDLE;
+      settle <= '0;
+      time_domain <= 1'b0;
+      prb_start <= '0;
+      prb_count <= '0;
+      prb <= '0;
+      slot <= '0;
+      pair <= '0;
+      outstanding <= 1'b0;
+      drain_finished <= 1'b0;
+      section_release <= 1'b0;
+      header_valid <= 1'b0;
+      header_data <= '0;
+      header_prb_count <= '0;
+    end else begin
+      drain_finished <= 1'b0;
+      section_release <= 1'b0;
+      if (settle != 3'd0) begin
+        settle <= settle - 3'd1;
+      end
+      if (prb_taken) begin
+        outstanding <= 1'b0;
+      end
+      if (header_valid && header_ready) begin
+        header_valid <= 1'b0;
+      end
+      case (step)
+        IDLE: begin
+          if (drain_valid) begin
+            step <= FIND;
+            settle <= 3'd4;
+          end
+        end
+        FIND: begin
+          if (settle == 3'd0) begin
+            if (section_found) begin
+              step <= HEADER;
+              header_valid <= 1'b1;
+              header_data <= {2'd0, drain_axc, drain_sf, drain_sym, section_kind, section_id, section_prb_start, section_prb_count, total_exponent, 16'd0};
+              header_prb_count <= section_prb_count;
+              time_domain <= section_kind == 2'd0;
+              prb_start <= section_prb_start;
+              prb_count <= section_prb_count;
+            end else if (!outstanding) begin
+              step <= FINISH;
+              drain_finished <= 1'b1;
+            end
+          end
+        end
+        HEADER: begin
+          if (header_valid && header_ready) begin
+            step <= READ;
+            prb <= '0;
+            slot <= '0;
+            pair <= '0;
+          end
+        end
+        READ: begin
+          if (issue) begin
+            pair <= pair + 10'd1;
+            if (slot == 3'd5) begin
+              slot <= '0;
+              prb <= prb + 7'd1;
+              outstanding <= 1'b1;
+              if (prb == prb_count - 7'd1) begin
+                step <= FIND;
+                settle <= 3'd4;
+                section_release <= 1'b1;
+              end
+            end else begin
+              slot <= slot + 3'd1;
+            end
+          end
+        end
+        default: begin
+          step <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // PAIR MAP
+  // Its registered bank and address, eleven cycles after the pair, drive the read.
+  pair_map u_pair_map (
+    .clk(clk),
+    .n1536(drain_n1536),
+    .time_domain(time_domain),
+    .prb_start(prb_start),
+    .prb_count(prb_count),
+    .pair(pair),
+    .bank(read_bank),
+    .address(read_address)
+  );
+
+  // READ REQUEST
+  assign read_enable = issue_delay[10];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_delay <= '0;
+      data_valid <= 1'b0;
+      data_bank <= '0;
+      pair_valid <= 1'b0;
+    end else begin
+      issue_delay <= {issue_delay[9:0], issue};
+      data_valid <= read_enable;
+      data_bank <= read_bank;
+      pair_valid <= data_valid;
+    end
+  end
+
+  // BANK SELECT
+  always_ff @(posedge clk) begin
+    if (data_valid) begin
+      pair_data <= read_data[64*data_bank +: 64];
+    end
+  end
+
+endmodule

@@ -1,0 +1,45 @@
+BENCH_DIR ?= build/bench
+BENCH_OBJ := $(BENCH_DIR)/obj
+BENCH_BIN := $(BENCH_OBJ)/Vulsc_tb
+VERILATOR ?= verilator
+
+RTL_PACKAGES ?= $(sort $(wildcard rtl/*/*_pkg.sv))
+RTL ?= $(RTL_PACKAGES) $(sort $(filter-out $(RTL_PACKAGES),$(wildcard rtl/common/*.sv rtl/tile/*.sv rtl/spine/*.sv)))
+BENCH_FILES := tb/ulsc_fault_pkg.sv tb/ulsc_tb_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
+               tb/models/fakeram7_256x32.sv tb/ulsc_tb.sv
+
+TEST ?= workload
+CASES ?= tests/cases
+EXTRA ?=
+PERIOD_NS ?= 0.8889
+
+# The run list matches the bench entries of the design description.
+RUNS := "+test=workload" "+test=mixed" "+test=errors" "+test=swap" "+test=weights_one" \
+        "+test=backpressure +seed=1" "+test=core_reset" "+test=ring_reset" "+test=mbist" "+test=ring"
+
+.PHONY: bench run runs
+
+bench: $(BENCH_BIN)
+
+$(BENCH_BIN): $(RTL) $(BENCH_FILES)
+	@mkdir -p $(BENCH_OBJ)
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ulsc_tb \
+	  --Mdir $(BENCH_OBJ) -o Vulsc_tb $(RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+run: $(BENCH_BIN)
+	$(BENCH_BIN) +test=$(TEST) +cases=$(CASES) $(EXTRA) +period_ns=$(PERIOD_NS)
+
+# Every run with its wall time and verdict; the log of each stays in the build folder.
+runs: $(BENCH_BIN)
+	@failed=0; for run in $(RUNS); do \
+	  name=$$(echo $$run | sed 's/+//g; s/ /,/g'); \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) $$run +cases=$(CASES) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$name.log | tail -1); \
+	  [ -n "$$verdict" ] || verdict="no verdict"; \
+	  case "$$verdict" in "BENCH PASS") ;; *) failed=1;; esac; \
+	  printf '%-28s %6.1f s  %s\n' "$$name" $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	  grep '^FIGURE' $(BENCH_DIR)/$$name.log | sed 's/^/    /'; \
+	done; exit $$failed

@@ -1,0 +1,55 @@
+package ulsc_fault_pkg;
+
+  // FAULT TABLE
+  // A fault is a stuck bit in one word of every macro model whose instance path contains the
+  // given fragment. The models compare the table's generation with their own copy and rebuild
+  // their per-address masks when it changes.
+  int unsigned generation = 0;
+  string fault_fragment [$];
+  int fault_address [$];
+  int fault_bit [$];
+  bit fault_value [$];
+
+  // MODEL REGISTRY
+  string model_paths [$];
+
+  function automatic bit path_contains(string path, string fragment);
+    int length;
+    length = fragment.len();
+    if (length == 0 || length > path.len()) return 0;
+    for (int start = 0; start + length <= path.len(); start++) begin
+      if (path.substr(start, start + length - 1) == fragment) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic int count_models(string fragment);
+    int count;
+    count = 0;
+    foreach (model_paths[i]) begin
+      if (path_contains(model_paths[i], fragment)) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic void register_model(string path);
+    model_paths.push_back(path);
+  endfunction
+
+  function automatic void add_fault(string fragment, int address, int bit_index, bit value);
+    fault_fragment.push_back(fragment);
+    fault_address.push_back(address);
+    fault_bit.push_back(bit_index);
+    fault_value.push_back(value);
+    generation++;
+  endfunction
+
+  function automatic void clear_faults();
+    fault_fragment.delete();
+    fault_address.delete();
+    fault_bit.delete();
+    fault_value.delete();
+    generation++;
+  endfunction
+
+endpackage
