@@ -6,12 +6,12 @@
     "rtl/tile/butterfly.sv",
     "rtl/tile/complex_multiplier.sv",
     "rtl/tile/descriptor_store.sv",
+    "rtl/tile/drain_address.sv",
     "rtl/tile/drain_reader.sv",
     "rtl/tile/engine_address.sv",
     "rtl/tile/fft_engine.sv",
     "rtl/tile/job_controller.sv",
     "rtl/tile/message_decoder.sv",
-    "rtl/tile/pair_map.sv",
     "rtl/tile/section_sorter.sv",
     "rtl/tile/tile_buffers.sv",
     "rtl/tile/tile_ingress.sv",

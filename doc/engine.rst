@@ -485,18 +485,27 @@ Verification
      - Pass
    * - ``model/tests/test_engine.py``
      - FFT 2048 and 1536 against numpy, every inverse length against a double-precision DFT,
-       full-scale tone without overflow, a wrong read map fails
+       sections across the carrier centre at both carriers, full-scale tone without overflow.
+       A wrong read map fails, and so does a phase step whose shift is kept in three bits
      - FFT 64 to 65 dB, inverse 54 to 68 dB
    * - ``tb/unit/engine/run.sh``
-     - RTL against the model's buffers, exponents and cycle counts for 57 steps (16 FFTs at
-       2048 and 1536, every one of the 34 inverse lengths at least once), a reset in mid-job, in
-       Verilator with random register start values and in a four-state simulator (Icarus), and
-       the pair map against the model for 40,242 pairs
+     - RTL against the model's buffers, exponents and cycle counts for 60 steps (17 FFTs at
+       2048 and 1536, every one of the 34 inverse lengths at least once, 64 PRB across the
+       15 MHz carrier centre), a reset in mid-job, in Verilator with random register start
+       values and in a four-state simulator (Icarus), and the pair map against the model for
+       40,680 pairs
      - Bit-exact at LANES 1, 2 and 3. LANES = 3 fails its nine-AxC budget
 
-The unit bench loads the buffers, tables and weights from ``build/engine/``, which
-``model/engine_vectors.py`` writes. ``+corrupt`` alters one expected word to show that the
-comparison fails.
+The unit bench loads the buffers, tables and weights from the folder ``OUT`` (``build/engine/``
+by default), which ``model/engine_vectors.py`` writes, and takes the RTL from the folder ``RTL``
+(``rtl`` by default). ``+corrupt`` alters one expected word to show that the comparison fails.
+The 64 PRB steps fail, with every word of the section wrong, on an engine that keeps the phase
+step's shift (the power of two of 12 P) in three bits, which makes it 0 instead of 8
+for P = 64.
+
+At 15 MHz the carrier centre falls inside PRB 37, between its subcarriers 5 and 6. Bin 0 is
+even, so the wrap from bin 1535 to bin 0 always falls between two words, at position
+225 - 6 p0 of a section that holds PRB 37, and needs no case of its own in the placement.
 
 Size and timing estimate
 ------------------------

@@ -26,6 +26,8 @@ CASES = (
     (True, 0, 1, "noise", ((0, 30), (30, 32), (62, 12))),
     (True, 9, 0, "tone", ((0, 48), (48, 27))),
     (True, 5, 1, "noise", ((0, 45), (45, 15), (60, 15))),
+    # 64 PRB across the 15 MHz carrier centre, which falls inside PRB 37
+    (True, 4, 1, "noise", ((1, 64), (65, 10))),
 )
 
 
@@ -89,6 +91,7 @@ def main():
     images = []
     steps = []
     for n1536, axc, bank, kind, sections in CASES:
+        assert 25 * axc + 24 < addressing.WORDS_PER_BANK, "local AxC beyond the weight store"
         size = addressing.carrier(n1536)[0]
         buffer = engine.new_buffer()
         for row in buffer:

@@ -34,6 +34,29 @@ sdc = ["constraints/ulsc_tile.mbist.sdc"]
 name = "shift"
 sdc = ["constraints/ulsc_tile.shift.sdc"]
 
+# PORT BUDGETS
+# A tile port reaches or leaves a pair-station register in the spine across a channel of at most
+# 12 um, so the station's clock-to-output and the wire take at most 300 ps of the period.
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,4 +1,4 @@
-// Section descriptors in arrival order, matched to jobs on AxC and extended symbol.
+// Section descriptors in fixed slots, matched to jobs on AxC and extended symbol.
 module descriptor_store (
   input  logic        clk,
   input  logic        rst_n,
@@ -57,54 +57,38 @@ module descriptor_store (
     logic [6:0]  prb_count;
   } descriptor_t;
 
-  typedef struct packed {
-    logic        valid;
-    logic        killed;     // waits for removal
-    logic        counted;    // removal counts as stale
-    logic        bound;      // belongs to the job of buffer
-    logic [1:0]  buffer;
-    logic        despread;
-    logic [5:0]  exponent;
-  } status_t;
+  // Descriptors stay in the slot they are written to. Arrival order matters only among the
+  // descriptors of one AxC symbol, which are bound to a job together, so each slot keeps its
+  // rank among them and among their PUSCH sections. The slot contents carry no reset, since
+  // a slot is read only while its valid bit is set.
+  descriptor_t      entry [DEPTH];
+  logic [4:0]       order [DEPTH];
+  logic [4:0]       pusch_order [DEPTH];
+  logic [5:0]       exponent [DEPTH];
+  logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0] bound;               // belongs to the job of buffer
+  logic [1:0]       buffer [DEPTH];
 
-  descriptor_t entry [DEPTH];
-  status_t     status [DEPTH];
-  logic [5:0]  count;
-
-  descriptor_t fresh;
-  descriptor_t entry_next [DEPTH];
-  descriptor_t entry_above [DEPTH];
-  status_t     status_update [DEPTH+1];
-  status_t     status_next [DEPTH];
+  logic [4:0]       despread_count;      // PUSCH sections of the work job despread
+  logic [4:0]       drain_count [3];     // sections of each buffer's job released
 
   logic [DEPTH-1:0] candidate;
-  logic [DEPTH-1:0] despread_pending;
-  logic [DEPTH-1:0] despread_pending_held;
-  logic [DEPTH-1:0] drain_live_held;
-  logic [DEPTH-1:0] despread_pending_moved;
-  logic [DEPTH-1:0] drain_live_moved;
-  logic [13:0]      despread_fields;
-  logic [33:0]      drain_fields;
-  logic [3:0]       despread_groups;     // any bit in each group of eight, as held
-  logic [3:0]       drain_groups;
-  logic [DEPTH-1:0] despread_first;
-  logic [DEPTH-1:0] drain_live;
-  logic [DEPTH-1:0] drain_first;
-  logic [DEPTH-1:0] removable;
-  logic [DEPTH-1:0] remove_first;
-  logic [DEPTH-1:0] remove_below;
-  logic             remove_ready;    // a removal is chosen and waits
-  logic             remove_stale;    // it counts as stale
-  logic             killed_any;      // some entry waited for removal last cycle
-  logic [DEPTH-1:0] append_here;
   logic             run;
+  logic [DEPTH-1:0] same_key;
+  logic [DEPTH-1:0] same_key_pusch;
+  logic [DEPTH-1:0] free_first;
+  logic [3:0]       order_part [4];      // ranks in each group of eight slots
+  logic [3:0]       pusch_order_part [4];
+  logic [DEPTH-1:0] order_slot;          // slot written in the previous cycle
 
   logic             accept;
+  logic             full;
   logic             overflow;
+  logic             append_stale;
   logic             append_write;
-  logic [5:0]       append_position;
-  logic             remove;
-  logic             remove_counted;
+  logic             sweep_window;
+  logic [3:0]       check_axc;
+  logic [7:0]       check_symbol;
 
   logic             sweep_active;
   logic [4:0]       sweep_position;
@@ -118,8 +102,17 @@ module descriptor_store (
   logic [7:0]       sweep_read_symbol;
   logic             sweep_hit;
   logic [4:0]       sweep_hit_position;
-  logic [DEPTH-1:0] despread_mark;   // first pending PUSCH section, as registered
-  logic [DEPTH-1:0] drain_mark;      // first live drain section, as registered
+  logic [4:0]       stale_owed;          // stale drops waiting for a free event cycle
+
+  logic [DEPTH-1:0] despread_hit;
+  logic [DEPTH-1:0] drain_hit;
+  logic [DEPTH-1:0] despread_mark;       // slot that the despread query shows
+  logic [DEPTH-1:0] drain_mark;          // slot that the drain query shows
+  logic [13:0]      despread_fields;
+  logic [33:0]      drain_fields;
+  logic [DEPTH-1:0] sweep_select;
+  logic [DEPTH-1:0] sweep_kill;
+  logic [12:0]      sweep_fields;
 
   // (a - b) mod 140 for extended symbols
   function automatic logic [7:0] symbol_distance(input logic [7:0] a, input logic [7:0] b);
@@ -128,49 +121,33 @@ module descriptor_store (
     symbol_distance = difference[8] ? 8'(difference + 9'd140) : difference[7:0];
   endfunction
 
-  // OR of bits 0 to i, in five levels
-  function automatic logic [DEPTH-1:0] prefix_or(input logic [DEPTH-1:0] bits);
-    prefix_or = bits;
-    for (int span = 1; span < DEPTH; span = 2 * span) begin
-      prefix_or = prefix_or | (prefix_or << span);
+  // number of set bits among eight
+  function automatic logic [3:0] count_eight(input logic [7:0] bits);
+    logic [1:0] pairs [4];
+    logic [2:0] quads [2];
+    for (int i = 0; i < 4; i++) begin
+      pairs[i] = 2'(bits[2*i]) + 2'(bits[2*i+1]);
     end
-  endfunction
-
-  // lowest set bit
-  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] bits);
-    lowest = bits & ~(prefix_or(bits) << 1);
-  endfunction
-
-  // lowest set bit, from the bits and the registered OR of each group of eight
-  function automatic logic [DEPTH-1:0] lowest_grouped(input logic [DEPTH-1:0] bits, input logic [3:0] groups);
-    logic [3:0] first_group;
-    first_group = groups & ~{groups[2:0] | {groups[1:0], 1'b0} | {groups[0], 2'b0}, 1'b0};
-    for (int g = 0; g < 4; g++) begin
-      logic [7:0] part;
-      part = bits[8*g +: 8];
-      lowest_grouped[8*g +: 8] = {8{first_group[g]}} & part & ~({part[6:0], 1'b0} | {part[5:0], 2'b0} | {part[4:0], 3'b0} | {part[3:0], 4'b0} | {part[2:0], 5'b0} | {part[1:0], 6'b0} | {part[0], 7'b0});
+    for (int i = 0; i < 2; i++) begin
+      quads[i] = 3'(pairs[2*i]) + 3'(pairs[2*i+1]);
     end
+    count_eight = 4'(quads[0]) + 4'(quads[1]);
   endfunction
 
-  // OR of each group of eight
-  function automatic logic [3:0] group_or(input logic [DEPTH-1:0] bits);
-    for (int g = 0; g < 4; g++) begin
-      group_or[g] = |bits[8*g +: 8];
-    end
+  // sum of four group counts
+  function automatic logic [4:0] count_sum(input logic [3:0] parts [4]);
+    count_sum = 5'(parts[0]) + 5'(parts[1]) + 5'(parts[2]) + 5'(parts[3]);
   endfunction
 
-  // APPEND
-  // A full store with entries waiting for removal holds the append instead of dropping it.
-  assign fresh = '{axc: append_axc, symbol: append_symbol, kind: append_kind, final_mark: append_final, id: append_id, prb_start: append_prb_start, prb_count: append_prb_count};
-  assign append_ready = !((count == 6'(DEPTH)) && killed_any);
-  assign accept = append_valid && append_ready;
-  assign overflow = accept && (count == 6'(DEPTH));
-  assign append_write = accept && !overflow;
+  // one-hot form of a slot number
+  function automatic logic [DEPTH-1:0] decode(input logic [4:0] position);
+    decode = DEPTH'(1) << position;
+  endfunction
 
   // MATCH
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      candidate[i] = status[i].valid && !status[i].killed && !status[i].bound && (entry[i].axc == match_axc) && (entry[i].symbol == match_symbol);
+      candidate[i] = valid[i] && !bound[i] && (entry[i].axc == match_axc) && (entry[i].symbol == match_symbol);
     end
   end
 
@@ -193,9 +170,73 @@ module descriptor_store (
     end
   end
 
+  // APPEND
+  // A descriptor that arrives while a match and its sweep run, and that the sweep would find
+  // stale, is dropped as stale at once, since the sweep may have passed its slot. The rank
+  // counts the held descriptors of the same AxC symbol that stay unbound. It is written a
+  // cycle after the descriptor, to keep the count out of the compare's cycle, and is read
+  // only once a match has bound the slot, which is later still.
+  assign append_ready = 1'b1;
+  assign accept = append_valid;
+  assign full = &valid;
+
+  always_comb begin
+    free_first = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (!valid[i]) begin
+        free_first = DEPTH'(1) << i;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      same_key[i] = valid[i] && !bound[i] && !(match_valid && candidate[i]) && (entry[i].axc == append_axc) && (entry[i].symbol == append_symbol);
+      same_key_pusch[i] = same_key[i] && (entry[i].kind == 2'd0);
+    end
+  end
+
+
+  assign sweep_window = match_valid || sweep_active || sweep_read || sweep_hit;
+  assign check_axc = match_valid ? match_axc : sweep_axc;
+  assign check_symbol = match_valid ? match_symbol : sweep_symbol;
+  assign overflow = accept && full;
+  assign append_stale = accept && !full && sweep_window && (append_axc == check_axc) && (symbol_distance(append_symbol, check_symbol) >= 8'd70);
+  assign append_write = accept && !full && !append_stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_slot <= '0;
+      for (int g = 0; g < 4; g++) begin
+        order_part[g] <= '0;
+        pusch_order_part[g] <= '0;
+      end
+    end else begin
+      order_slot <= {DEPTH{append_write}} & free_first;
+      for (int g = 0; g < 4; g++) begin
+        order_part[g] <= count_eight(same_key[8*g +: 8]);
+        pusch_order_part[g] <= count_eight(same_key_pusch[8*g +: 8]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (append_write && free_first[i]) begin
+        entry[i] <= '{axc: append_axc, symbol: append_symbol, kind: append_kind, final_mark: append_final, id: append_id, prb_start: append_prb_start, prb_count: append_prb_count};
+      end
+      if (order_slot[i]) begin
+        order[i] <= count_sum(order_part);
+        pusch_order[i] <= count_sum(pusch_order_part);
+      end
+      if (despread_done && despread_mark[i]) begin
+        exponent[i] <= despread_exponent;
+      end
+    end
+  end
+
   // STALE SWEEP
-  // One position a cycle after each match: read, check, kill. Removal waits, so
-  // positions hold still.
+  // One slot a cycle after each match: read, check, kill.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_read <= 1'b0;
@@ -208,11 +249,24 @@ module descriptor_store (
     end else begin
       sweep_read <= sweep_active;
       sweep_read_position <= sweep_position;
-      sweep_read_live <= status[sweep_position].valid && !status[sweep_position].killed && !status[sweep_position].bound;
-      sweep_read_axc <= entry[sweep_position].axc;
-      sweep_read_symbol <= entry[sweep_position].symbol;
+      {sweep_read_live, sweep_read_axc, sweep_read_symbol} <= sweep_fields;
       sweep_hit <= sweep_stale;
       sweep_hit_position <= sweep_read_position;
+    end
+  end
+
+  // The marks and the sweep select are one-hot, so the reads are an OR of masked slots.
+  assign sweep_select = decode(sweep_position);
+  assign sweep_kill = {DEPTH{sweep_hit}} & decode(sweep_hit_position);
+
+  always_comb begin
+    sweep_fields = '0;
+    despread_fields = '0;
+    drain_fields = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      sweep_fields = sweep_fields | ({13{sweep_select[i]}} & {valid[i] && !bound[i], entry[i].axc, entry[i].symbol});
+      despread_fields = despread_fields | ({14{despread_mark[i]}} & {entry[i].prb_start, entry[i].prb_count});
+      drain_fields = drain_fields | ({34{drain_mark[i]}} & {entry[i].kind, entry[i].id, entry[i].prb_start, entry[i].prb_count, exponent[i]});
     end
   end
 
@@ -236,75 +290,19 @@ module descriptor_store (
   end
 
   // QUERIES
+  // The next section of a job is the one whose rank equals the count of its predecessors
+  // already taken. The hit is registered as a mark, and its fields one cycle later.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      despread_pending[i] = status[i].valid && status[i].bound && !status[i].killed && (status[i].buffer == work_buffer) && (entry[i].kind == 2'd0) && !status[i].despread;
-      drain_live[i] = status[i].valid && status[i].bound && !status[i].killed && (status[i].buffer == drain_buffer);
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (remove_below[i]) begin
-        despread_pending_moved[i] = (i < DEPTH - 1) ? despread_pending[(i + 1) % DEPTH] : 1'b0;
-        drain_live_moved[i] = (i < DEPTH - 1) ? drain_live[(i + 1) % DEPTH] : 1'b0;
-      end else begin
-        despread_pending_moved[i] = despread_pending[i];
-        drain_live_moved[i] = drain_live[i];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      despread_pending_held <= '0;
-      drain_live_held <= '0;
-      despread_groups <= '0;
-      drain_groups <= '0;
-    end else begin
-      despread_pending_held <= despread_pending_moved;
-      drain_live_held <= drain_live_moved;
-      despread_groups <= group_or(despread_pending_moved);
-      drain_groups <= group_or(drain_live_moved);
-    end
-  end
-
-  assign despread_first = lowest_grouped(despread_pending_held, despread_groups);
-  assign drain_first = lowest_grouped(drain_live_held, drain_groups);
-
-  // The marks point at the entries that the queries show and that despread_done and
-  // drain_release update. A query takes three register stages (filter, mark, fields), so
-  // its users wait four cycles after an update of their own. Filters and marks move down
-  // with a removal.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      despread_mark <= '0;
-      drain_mark <= '0;
-    end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (remove_below[i]) begin
-          despread_mark[i] <= (i < DEPTH - 1) ? despread_first[(i + 1) % DEPTH] : 1'b0;
-          drain_mark[i] <= (i < DEPTH - 1) ? drain_first[(i + 1) % DEPTH] : 1'b0;
-        end else begin
-          despread_mark[i] <= despread_first[i];
-          drain_mark[i] <= drain_first[i];
-        end
-      end
-    end
-  end
-
-  // The marks are one-hot, so the fields are an OR of masked entries.
-  always_comb begin
-    despread_fields = '0;
-    drain_fields = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      despread_fields = despread_fields | ({14{despread_mark[i]}} & {entry[i].prb_start, entry[i].prb_count});
-      drain_fields = drain_fields | ({34{drain_mark[i]}} & {entry[i].kind, entry[i].id, entry[i].prb_start, entry[i].prb_count, status[i].exponent});
+      despread_hit[i] = valid[i] && bound[i] && (buffer[i] == work_buffer) && (entry[i].kind == 2'd0) && (pusch_order[i] == despread_count);
+      drain_hit[i] = valid[i] && bound[i] && (buffer[i] == drain_buffer) && (order[i] == drain_count[drain_buffer]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      despread_mark <= '0;
+      drain_mark <= '0;
       despread_found <= 1'b0;
       despread_prb_start <= '0;
       despread_prb_count <= '0;
@@ -315,131 +313,83 @@ module descriptor_store (
       drain_prb_count <= '0;
       drain_exponent <= '0;
     end else begin
-      despread_found <= |despread_groups;
-      drain_found <= |drain_groups;
+      despread_mark <= despread_hit;
+      drain_mark <= drain_hit;
+      despread_found <= |despread_mark;
       {despread_prb_start, despread_prb_count} <= despread_fields;
+      drain_found <= |drain_mark;
       {drain_kind, drain_id, drain_prb_start, drain_prb_count, drain_exponent} <= drain_fields;
     end
   end
 
-  // REMOVAL
-  // The lowest killed entry leaves and the entries above it move down one place. The
-  // choice is registered and applied in the next cycle, so every entry's shift select
-  // comes straight from a flop. No choice is made while a match or sweep runs.
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      removable[i] = status[i].valid && status[i].killed;
-    end
-  end
-
-  assign remove_first = lowest(removable);
-  assign remove = remove_ready;
-
-  always_comb begin
-    remove_counted = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      remove_counted = remove_counted || (remove_first[i] && status[i].counted);
-    end
-  end
-
+  // SLOT STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      remove_ready <= 1'b0;
-      remove_stale <= 1'b0;
-      remove_below <= '0;
-      killed_any <= 1'b0;
-    end else begin
-      killed_any <= |removable;
-      if (remove_ready) begin
-        remove_ready <= 1'b0;
-        remove_below <= '0;
-      end else if (!sweep_active && !sweep_read && !sweep_hit && !match_valid) begin
-        remove_ready <= |removable;
-        remove_stale <= remove_counted;
-        remove_below <= prefix_or(removable);
+      valid <= '0;
+      bound <= '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        buffer[i] <= '0;
       end
-    end
-  end
-
-  // ENTRY UPDATE
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      status_update[i] = status[i];
-      if (match_valid && candidate[i]) begin
-        if (run) begin
-          status_update[i].bound = 1'b1;
-          status_update[i].buffer = match_buffer;
-        end else begin
-          status_update[i].killed = 1'b1;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (match_valid && candidate[i]) begin
+          if (run) begin
+            bound[i] <= 1'b1;
+            buffer[i] <= match_buffer;
+          end else begin
+            valid[i] <= 1'b0;
+          end
+        end
+        if (sweep_kill[i]) begin
+          valid[i] <= 1'b0;
+        end
+        if (drain_release && drain_mark[i]) begin
+          valid[i] <= 1'b0;
+        end
+        if (append_write && free_first[i]) begin
+          valid[i] <= 1'b1;
+          bound[i] <= 1'b0;
         end
       end
-      if (sweep_hit && (sweep_hit_position == 5'(i))) begin
-        status_update[i].killed = 1'b1;
-        status_update[i].counted = 1'b1;
-      end
-      if (despread_done && despread_mark[i]) begin
-        status_update[i].despread = 1'b1;
-        status_update[i].exponent = despread_exponent;
-      end
-      if (drain_release && drain_mark[i]) begin
-        status_update[i].killed = 1'b1;
-      end
-    end
-    status_update[DEPTH] = '0;
-  end
-
-  assign append_position = count - 6'(remove);
-
-  always_comb begin
-    for (int i = 0; i < DEPTH - 1; i++) begin
-      entry_above[i] = entry[i+1];
-    end
-    entry_above[DEPTH-1] = entry[DEPTH-1];
-  end
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      append_here[i] = append_write && (append_position == 6'(i));
-      if (append_here[i]) begin
-        status_next[i] = '{valid: 1'b1, default: '0};
-        entry_next[i] = fresh;
-      end else if (remove_below[i]) begin
-        status_next[i] = status_update[i+1];
-        entry_next[i] = entry_above[i];
-      end else begin
-        status_next[i] = status_update[i];
-        entry_next[i] = entry[i];
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        status[i] <= '0;
+      despread_count <= '0;
+      for (int b = 0; b < 3; b++) begin
+        drain_count[b] <= '0;
       end
     end else begin
-      count <= count + 6'(append_write) - 6'(remove);
-      for (int i = 0; i < DEPTH; i++) begin
-        status[i] <= status_next[i];
+      if (match_valid && run) begin
+        despread_count <= '0;
+      end else if (despread_done) begin
+        despread_count <= despread_count + 5'd1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      entry[i] <= entry_next[i];
+      for (int b = 0; b < 3; b++) begin
+        if (match_valid && run && (match_buffer == 2'(b))) begin
+          drain_count[b] <= '0;
+        end else if (drain_release && (drain_buffer == 2'(b))) begin
+          drain_count[b] <= drain_count[b] + 5'd1;
+        end
+      end
     end
   end
 
   // EVENTS
+  // A stale drop at append and a sweep kill can meet in one cycle, and the second one then waits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_desc_stale <= 1'b0;
       ev_desc_overflow <= 1'b0;
+      stale_owed <= '0;
     end else begin
-      ev_desc_stale <= remove && remove_stale;
+      ev_desc_stale <= sweep_hit || append_stale || (stale_owed != 5'd0);
+      if (sweep_hit && append_stale) begin
+        stale_owed <= stale_owed + 5'd1;
+      end else if (!sweep_hit && !append_stale && (stale_owed != 5'd0)) begin
+        stale_owed <= stale_owed - 5'd1;
+      end
       ev_desc_overflow <= overflow;
     end
   end

@@ -52,12 +52,12 @@ module drain_reader (
   logic [6:0]  prb_count;
   logic [6:0]  prb;
   logic [2:0]  slot;
-  logic [9:0]  pair;
   logic        outstanding;   // a PRB is read and not yet taken by the packer
   logic        issue;
   logic [5:0]  total_exponent;
 
-  logic [10:0] issue_delay;   // follows the pair map pipeline
+  logic        section_setup;
+  logic [10:0] issue_delay;   // follows the address generator
   logic        data_valid;
   logic [1:0]  data_bank;
 
@@ -76,8 +76,8 @@ module drain_reader (
       prb_count <= '0;
       prb <= '0;
       slot <= '0;
-      pair <= '0;
       outstanding <= 1'b0;
+      section_setup <= 1'b0;
       drain_finished <= 1'b0;
       section_release <= 1'b0;
       header_valid <= 1'b0;
@@ -86,6 +86,7 @@ module drain_reader (
     end else begin
       drain_finished <= 1'b0;
       section_release <= 1'b0;
+      section_setup <= 1'b0;
       if (settle != 3'd0) begin
         settle <= settle - 3'd1;
       end
@@ -106,6 +107,7 @@ module drain_reader (
           if (settle == 3'd0) begin
             if (section_found) begin
               step <= HEADER;
+              section_setup <= 1'b1;
               header_valid <= 1'b1;
               header_data <= {2'd0, drain_axc, drain_sf, drain_sym, section_kind, section_id, section_prb_start, section_prb_count, total_exponent, 16'd0};
               header_prb_count <= section_prb_count;
@@ -123,12 +125,10 @@ module drain_reader (
             step <= READ;
             prb <= '0;
             slot <= '0;
-            pair <= '0;
           end
         end
         READ: begin
           if (issue) begin
-            pair <= pair + 10'd1;
             if (slot == 3'd5) begin
               slot <= '0;
               prb <= prb + 7'd1;
@@ -150,15 +150,18 @@ module drain_reader (
     end
   end
 
-  // PAIR MAP
-  // Its registered bank and address, eleven cycles after the pair, drive the read.
-  pair_map u_pair_map (
+  // READ ADDRESS
+  // The generator takes a section's fields the cycle after FIND registers them and counts the
+  // issues six cycles late, so the word of each pair comes eleven cycles after its issue.
+  drain_address u_address (
     .clk(clk),
+    .rst_n(rst_n),
+    .setup(section_setup),
     .n1536(drain_n1536),
     .time_domain(time_domain),
     .prb_start(prb_start),
     .prb_count(prb_count),
-    .pair(pair),
+    .advance(issue_delay[5]),
     .bank(read_bank),
     .address(read_address)
   );

@@ -43,11 +43,18 @@ module tile_buffers (
   logic [63:0] read_data [3][4];
 
   for (genvar b = 0; b < 3; b++) begin : u_buf
-    logic is_work;
-    logic is_drain;
+    logic        is_work;
+    logic        is_drain;
+    logic        is_fill;
+    logic [63:0] data;
 
     assign is_work = work_valid && (work_buffer == b);
     assign is_drain = drain_valid && (drain_buffer == b);
+    assign is_fill = fill_write_enable && (fill_write_buffer == b);
+
+    // WRITE DATA
+    // One select for the four banks of a buffer. Only the fill or only the engine writes a buffer.
+    assign data = is_fill ? fill_write_data : mem_wr_data;
 
     for (genvar k = 0; k < 4; k++) begin : u_bank
       logic        fill_hit;
@@ -57,11 +64,10 @@ module tile_buffers (
       logic        enable;
       logic        write;
       logic [7:0]  address;
-      logic [63:0] data;
 
       // PORT SELECT
       // Roles never overlap. The engine keeps its read and write banks apart.
-      assign fill_hit = fill_write_enable && (fill_write_buffer == b) && (fill_write_bank == k);
+      assign fill_hit = is_fill && (fill_write_bank == k);
       assign engine_write = is_work && mem_wr_en && (mem_wr_bank == k);
       assign engine_read = is_work && mem_rd_en && (mem_rd_bank == k);
       assign drain_read = is_drain && drain_read_enable && (drain_read_bank == k);
@@ -80,8 +86,6 @@ module tile_buffers (
           address = drain_read_address;
         end
       end
-
-      assign data = fill_hit ? fill_write_data : mem_wr_data;
 
       sram_256x64 u_sram (
         .clk(clk),

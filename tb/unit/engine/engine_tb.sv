@@ -115,15 +115,19 @@ module engine_tb;
   int image_base;
   int mismatches;
   int bit_exact_steps;
+  string vectors;                        // folder written by the model's vector generator
 
   initial begin
     for (int index = 0; index < MAX_STEPS; index++) begin
       steps[index] = '0;
     end
-    $readmemh("build/engine/steps.hex", steps);
-    $readmemh("build/engine/images.hex", images);
-    $readmemh("build/engine/weights.hex", weights);
-    $readmemh("build/engine/table.hex", table_entries);
+    if (!$value$plusargs("vectors=%s", vectors)) begin
+      vectors = "build/engine";
+    end
+    $readmemh({vectors, "/steps.hex"}, steps);
+    $readmemh({vectors, "/images.hex"}, images);
+    $readmemh({vectors, "/weights.hex"}, weights);
+    $readmemh({vectors, "/table.hex"}, table_entries);
     for (int lane = 0; lane < LANES; lane++) begin
       for (int entry = 0; entry < 256; entry++) begin
         lane_table[lane][entry] = table_entries[entry];

@@ -24,12 +24,16 @@ module pair_map_tb;
   int count;
   int errors;
   int checked;
+  string folder;                         // written by the model's vector generator
 
   initial begin
     for (int index = 0; index < MAX_VECTORS; index++) begin
       vectors[index] = '0;
     end
-    $readmemh("build/engine/pair_map.hex", vectors);
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      folder = "build/engine";
+    end
+    $readmemh({folder, "/pair_map.hex"}, vectors);
     count = 0;
     while (count < MAX_VECTORS && vectors[count] != '0) begin
       count++;

@@ -1,19 +1,20 @@
-# Unit benches of the tile units: make -C tb/unit/tile [bfp_packer|ingress|tile|tile_identity]
+# Unit benches of the tile units: make -C tb/unit/tile [bfp_packer|ingress|drain_address|tile|tile_identity]
 ROOT   := $(abspath ../../..)
 BUILD  := $(ROOT)/build/tile/unit
 RTL    := $(ROOT)/rtl/tile
 COMMON := $(ROOT)/rtl/common
 MODELS := $(ROOT)/tb/ulsc_fault_pkg.sv $(ROOT)/tb/models/fakeram_256x64.sv \
   $(ROOT)/tb/models/fakeram_256x128.sv $(ROOT)/tb/models/fakeram7_256x32.sv
+PYTHON ?= python3
 VFLAGS := --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style
 
 OWN := tile_ingress tile_buffers weight_store message_decoder descriptor_store job_controller \
-  drain_reader section_sorter bfp_packer ulsc_tile
+  drain_reader drain_address section_sorter bfp_packer ulsc_tile
 TILE_RTL := $(COMMON)/sram_256x64.sv $(COMMON)/sram_256x128.sv $(COMMON)/sram_256x32.sv \
   $(RTL)/tile_ring_node.sv $(RTL)/tile_mbist.sv $(addprefix $(RTL)/,$(addsuffix .sv,$(OWN)))
 ENGINE_RTL := $(RTL)/engine_pkg.sv $(filter-out $(RTL)/engine_pkg.sv $(TILE_RTL),$(wildcard $(RTL)/*.sv))
 
-all: bfp_packer ingress tile tile_identity
+all: bfp_packer ingress drain_address tile tile_identity
 
 bfp_packer:
 	mkdir -p $(BUILD)/$@
@@ -25,20 +26,28 @@ ingress:
 	verilator $(VFLAGS) --top-module ingress_tb -Mdir $(BUILD)/$@ ingress_tb.sv $(RTL)/tile_ingress.sv
 	$(BUILD)/$@/Vingress_tb
 
+# Drain address generator against the model's word of every pair of every section placement
+# (+corrupt alters one expected word to show that the comparison fails).
+drain_address:
+	mkdir -p $(BUILD)/$@
+	$(PYTHON) drain_address_sweep.py $(BUILD)/$@/expected.txt
+	verilator $(VFLAGS) --top-module drain_address_tb -Mdir $(BUILD)/$@ drain_address_tb.sv $(RTL)/drain_address.sv
+	$(BUILD)/$@/Vdrain_address_tb +words=$(BUILD)/$@/expected.txt
+
 # The tile with its engine: headers, framing, counters and weight banks.
 tile:
 	mkdir -p $(BUILD)/$@
 	verilator $(VFLAGS) --top-module tile_tb -Mdir $(BUILD)/$@ $(MODELS) tile_tb.sv $(TILE_RTL) $(ENGINE_RTL)
 	$(BUILD)/$@/Vtile_tb
 
-# The tile with an identity engine in place of fft_engine and pair_map, so payloads are
-# checked too. The identity modules take the engine's names in the build folder.
+# The tile with an identity engine in place of fft_engine and drain_address, so payloads are
+# checked too. The identity modules take the replaced modules' names in the build folder.
 tile_identity:
 	mkdir -p $(BUILD)/$@/src
 	sed 's/^module identity_engine/module fft_engine/' identity_engine.sv > $(BUILD)/$@/src/fft_engine.sv
-	sed 's/^module identity_pair_map/module pair_map/' identity_pair_map.sv > $(BUILD)/$@/src/pair_map.sv
-	verilator $(VFLAGS) --top-module tile_tb -Mdir $(BUILD)/$@ $(MODELS) tile_tb.sv $(TILE_RTL) \
-	  $(BUILD)/$@/src/fft_engine.sv $(BUILD)/$@/src/pair_map.sv
+	sed 's/^module identity_drain_address/module drain_address/' identity_drain_address.sv > $(BUILD)/$@/src/drain_address.sv
+	verilator $(VFLAGS) --top-module tile_tb -Mdir $(BUILD)/$@ $(MODELS) tile_tb.sv $(filter-out $(RTL)/drain_address.sv,$(TILE_RTL)) \
+	  $(BUILD)/$@/src/fft_engine.sv $(BUILD)/$@/src/drain_address.sv
 	$(BUILD)/$@/Vtile_tb +payload
 
-.PHONY: all bfp_packer ingress tile tile_identity
+.PHONY: all bfp_packer ingress drain_address tile tile_identity
