@@ -42,8 +42,6 @@ Modules
      - Unified radix-2, 3, 4 and 5 butterfly and pass scaling, shared by the lanes
    * - ``write_queue``
      - Butterfly outputs waiting for a bank apart from the read bank
-   * - ``pair_map``
-     - Word of a section's pair in natural order, for the drain reader
    * - ``engine_pkg``
      - Tag type, guard bits, butterfly slots
 
@@ -127,12 +125,16 @@ rest. After it, position j holds lane output t = sum of d_i times the product of
 radices, where d_i are the digits of j (the first pass's digit having the largest stride), and
 time samples 2q and 2q + 1 sit at the position of lane output c(q, 6P).
 
-Pair map
---------
+Drain addresses
+---------------
 
-``pair_map`` gives the drain reader the word of pair j of a section in natural order: subcarriers
+The drain reader in the section sorter reads each section's pairs in natural order, subcarriers
 12 p0 + 2j and 2j + 1 of a PUCCH or SRS section, or time samples 2j and 2j + 1 of a despread
-PUSCH section. ``model/addressing.py`` has the same map (``pair_word``).
+PUSCH section. ``drain_address`` gives the word of each pair without a division. It counts the
+pairs with a mixed-radix counter in the digit-reversed weights of the inverse transform, so each
+step adds one of seven deltas of the section to the position. A subcarrier section steps by one.
+A short pipeline then turns the position into the bin pair and its word as in the table above.
+``model/addressing.py`` has the same map (``pair_word``).
 
 .. list-table::
    :header-rows: 1
@@ -140,29 +142,30 @@ PUSCH section. ``model/addressing.py`` has the same map (``pair_word``).
    * - Port
      - Width
      - Function
-   * - ``clk``
+   * - ``setup``
      - 1
-     - Core clock
-   * - ``n1536``
-     - 1
-     - Carrier of the section
-   * - ``time_domain``
-     - 1
-     - 1 for a despread PUSCH section, 0 for subcarriers
+     - Section fields valid in this cycle
+   * - ``n1536``, ``time_domain``
+     - 1, 1
+     - Carrier, and 1 for a despread PUSCH section
    * - ``prb_start``, ``prb_count``
      - 7, 7
      - Section
-   * - ``pair``
-     - 10
-     - Pair index j, 0 to 6P - 1
+   * - ``ready``
+     - 1
+     - ``bank`` and ``address`` hold the word of the next pair
+   * - ``advance``
+     - 1
+     - That pair is read, only while ``ready``
    * - ``bank``, ``address``
      - 2, 8
-     - Word of the pair, 11 cycles after the inputs
+     - Word of the next pair, from registers
 
-The map is a pipeline without state. It accepts new inputs in every cycle, and its result for the
-inputs of cycle c is on ``bank`` and ``address`` in cycle c + 11. The inverse map needs the
-mixed-radix digits of the lane output index, one division by a radix in each of six stages, so it
-cannot be a single cycle at 888.9 ps.
+The counter runs four pairs ahead of the output, so a read takes the word in the cycle it is
+issued and the reader can read one pair in every cycle. After a setup the generator derives the
+deltas and fills its pipeline, and ``ready`` rises at most 11 cycles later (81 PRBs, six digits).
+The tile's unit bench checks every pair of every section placement of both carriers against the
+model, with random gaps between reads.
 
 Pass schedules
 --------------
@@ -492,8 +495,7 @@ Verification
      - RTL against the model's buffers, exponents and cycle counts for 60 steps (17 FFTs at
        2048 and 1536, every one of the 34 inverse lengths at least once, 64 PRB across the
        15 MHz carrier centre), a reset in mid-job, in Verilator with random register start
-       values and in a four-state simulator (Icarus), and the pair map against the model for
-       40,680 pairs
+       values and in a four-state simulator (Icarus)
      - Bit-exact at LANES 1, 2 and 3. LANES = 3 fails its nine-AxC budget
 
 The unit bench loads the buffers, tables and weights from the folder ``OUT`` (``build/engine/``
@@ -538,9 +540,6 @@ wires and clock. These are estimates from synthesis only. Nothing was placed.
    * - ``fft_engine`` at LANES = 1
      - 52,462
      - 6,529
-   * - ``pair_map``
-     - 5,905
-     - 688
 
 Flip-flops are 7,413 of the cells at LANES = 2. The worst setup slack is -86 ps on 109
 endpoints, all in the twiddle correction, the first multiplier stage and the butterfly's last

@@ -56,7 +56,7 @@ two PRBs) the FFT takes six passes of 1,024 cycles and the four inverse transfor
 
 An egress section takes one header beat and ``ceil(3.5 P)`` payload beats, since a PRB is 28
 bytes of 9-bit mantissas and an exponent. Neither port limits the rate. The fill of one buffer
-takes about 1,100 cycles and its drain about 600, both well below a job time, so three buffers
+takes about 1,100 cycles and its drain about 780, both well below a job time, so three buffers
 keep the engine busy.
 
 The throughput figure ``symbol_cycles`` is measured in the workload run of the bench from the last

@@ -11,7 +11,7 @@ module bfp_packer (
   input  logic [6:0]  header_prb_count,
   input  logic        pair_valid,
   input  logic [63:0] pair_data,
-  output logic        prb_taken,
+  output logic        prb_taken,      // a block has left, so a PRB fits again
 
   // PORT
   output logic        dout_valid,
@@ -25,6 +25,7 @@ module bfp_packer (
 
   logic [63:0]  slot [6];
   logic [2:0]   slot_count;
+  logic [2:0]   slot_index;
   logic         collect_full;   // six pairs wait for the block register
   logic [6:0]   magnitude;      // bits 14 to 8 of every component, sign removed
   logic [6:0]   pair_magnitude;
@@ -65,6 +66,8 @@ module bfp_packer (
   endfunction
 
   // COLLECT
+  // The first pair of the next PRB may come in the cycle the block register takes the six.
+  // The reader's credits keep it from coming earlier.
   always_comb begin
     pair_magnitude = '0;
     for (int c = 0; c < 4; c++) begin
@@ -80,8 +83,8 @@ module bfp_packer (
     end else begin
       if (block_load) begin
         collect_full <= 1'b0;
-        slot_count <= '0;
-        magnitude <= '0;
+        slot_count <= 3'(pair_valid);
+        magnitude <= pair_valid ? pair_magnitude : 7'd0;
       end else if (pair_valid) begin
         slot_count <= slot_count + 3'd1;
         collect_full <= slot_count == 3'd5;
@@ -90,9 +93,11 @@ module bfp_packer (
     end
   end
 
+  assign slot_index = block_load ? 3'd0 : slot_count;
+
   always_ff @(posedge clk) begin
     if (pair_valid) begin
-      slot[slot_count] <= pair_data;
+      slot[slot_index] <= pair_data;
     end
   end
 
@@ -123,7 +128,7 @@ module bfp_packer (
     if (!rst_n) begin
       prb_taken <= 1'b0;
     end else begin
-      prb_taken <= block_load;
+      prb_taken <= block_done;
     end
   end
 

@@ -2,13 +2,14 @@
 module drain_address (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       setup,              // fields valid; first advance seven cycles later or more
+  input  logic       setup,              // fields valid in this cycle
   input  logic       n1536,
   input  logic       time_domain,        // despread PUSCH section, else subcarriers
   input  logic [6:0] prb_start,
   input  logic [6:0] prb_count,
-  input  logic       advance,            // next pair in natural order
-  output logic [1:0] bank,               // five cycles after advance
+  output logic       ready,              // bank and address hold the next pair
+  input  logic       advance,            // that pair is read, only while ready
+  output logic [1:0] bank,
   output logic [7:0] address
 );
 
@@ -197,6 +198,26 @@ module drain_address (
     end
   end
 
+  // FILL
+  // The counter runs four pairs ahead of the output, so the word of the next pair waits on bank
+  // and address and a read takes it at once. After a setup the pipeline steps four times as soon
+  // as the deltas are known, which is at most eleven cycles after the setup.
+  logic [2:0] fill_left;
+  logic       shift;
+
+  assign shift = advance || ((fill_left != 3'd0) && !setup_2 && !walking);
+  assign ready = fill_left == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_left <= '0;
+    end else if (setup) begin
+      fill_left <= 3'd4;
+    end else if (shift && (fill_left != 3'd0)) begin
+      fill_left <= fill_left - 3'd1;
+    end
+  end
+
   // COUNTER
   logic [2:0] digit [0:5];
   logic [9:0] position;
@@ -229,7 +250,7 @@ module drain_address (
       for (int i = 0; i <= 5; i++) begin
         digit[i] <= '0;
       end
-    end else if (advance) begin
+    end else if (shift) begin
       position <= position + (time_held ? step_delta : 10'd1);
       if (!carry_first) begin
         digit[0] <= digit[0] + 3'd2;
@@ -248,38 +269,29 @@ module drain_address (
 
   // OUTPUT PIPELINE
   // Bin pair m = first + position (mod H) is lane output 2m, or 2m - H + 1 for m >= H/2. Its
-  // word is bank (digit sum of k) and address rev4(k mod 256). The carrier travels with the
-  // pair because the next section's setup may overlap the last pairs.
+  // word is bank (digit sum of k) and address rev4(k mod 256). The stages move with the counter.
   logic [10:0] pair_sum;
-  logic        pair_n1536;
   logic [9:0]  bin_pair;
-  logic        bin_n1536;
   logic [9:0]  lane_index;
-  logic [9:0]  word;
   logic [10:0] wrapped;
   logic [10:0] twice_low;
 
-  assign wrapped = pair_sum - (pair_n1536 ? 11'd768 : 11'd1024);
-  assign twice_low = {bin_pair, 1'b0} - (bin_n1536 ? 11'd767 : 11'd1023);
+  assign wrapped = pair_sum - (n1536_held ? 11'd768 : 11'd1024);
+  assign twice_low = {bin_pair, 1'b0} - (n1536_held ? 11'd767 : 11'd1023);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_sum <= '0;
-      pair_n1536 <= 1'b0;
       bin_pair <= '0;
-      bin_n1536 <= 1'b0;
       lane_index <= '0;
-      word <= '0;
       bank <= '0;
       address <= '0;
-    end else begin
+    end else if (shift) begin
       pair_sum <= 11'(first) + 11'(position);
-      pair_n1536 <= n1536_held;
       bin_pair <= wrapped[10] ? pair_sum[9:0] : wrapped[9:0];
-      bin_n1536 <= pair_n1536;
-      lane_index <= (bin_pair < (bin_n1536 ? 10'd384 : 10'd512)) ? {bin_pair[8:0], 1'b0} : twice_low[9:0];
-      word <= {2'(lane_index[9:8] + lane_index[7:6] + lane_index[5:4] + lane_index[3:2] + lane_index[1:0]), lane_index[1:0], lane_index[3:2], lane_index[5:4], lane_index[7:6]};
-      {bank, address} <= word;
+      lane_index <= (bin_pair < (n1536_held ? 10'd384 : 10'd512)) ? {bin_pair[8:0], 1'b0} : twice_low[9:0];
+      bank <= 2'(lane_index[9:8] + lane_index[7:6] + lane_index[5:4] + lane_index[3:2] + lane_index[1:0]);
+      address <= {lane_index[1:0], lane_index[3:2], lane_index[5:4], lane_index[7:6]};
     end
   end
 

@@ -34,7 +34,7 @@ module drain_reader (
   output logic [6:0]   header_prb_count,
   output logic         pair_valid,
   output logic [63:0]  pair_data,
-  input  logic         prb_taken
+  input  logic         prb_taken      // a PRB has left the packer
 );
 
   typedef enum logic [2:0] {
@@ -52,19 +52,34 @@ module drain_reader (
   logic [6:0]  prb_count;
   logic [6:0]  prb;
   logic [2:0]  slot;
-  logic        outstanding;   // a PRB is read and not yet taken by the packer
+  logic [1:0]  credits;       // PRBs the packer can still hold
+  logic        credit;
   logic        issue;
   logic [5:0]  total_exponent;
 
   logic        section_setup;
-  logic [10:0] issue_delay;   // follows the address generator
+  logic        address_ready;
   logic        data_valid;
   logic [1:0]  data_bank;
 
+  // CREDITS
+  // The packer holds two PRBs, one collecting and one in its block register, and returns a
+  // credit when a block has left. A PRB starts only on a credit, so the reads of a section run
+  // on from PRB to PRB without waiting for the packer.
+  assign credit = (credits != 2'd0) || prb_taken;
+  assign issue = (step == READ) && address_ready && ((slot != 3'd0) || credit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 2'd2;
+    end else begin
+      credits <= credits + 2'(prb_taken) - 2'(issue && (slot == 3'd0));
+    end
+  end
+
   // SECTION SEQUENCE
   // Store queries take three register stages, so a query is read four cycles after an
-  // update. The job ends when the packer has taken the last PRB.
-  assign issue = (step == READ) && (!outstanding || (slot != 3'd0));
+  // update. By then the reads of the last section are done, so the job ends there.
   assign total_exponent = drain_exponent + ((section_kind == 2'd0) ? section_exponent : 6'd0);
 
   always_ff @(posedge clk) begin
@@ -76,7 +91,6 @@ module drain_reader (
       prb_count <= '0;
       prb <= '0;
       slot <= '0;
-      outstanding <= 1'b0;
       section_setup <= 1'b0;
       drain_finished <= 1'b0;
       section_release <= 1'b0;
@@ -89,9 +103,6 @@ module drain_reader (
       section_setup <= 1'b0;
       if (settle != 3'd0) begin
         settle <= settle - 3'd1;
-      end
-      if (prb_taken) begin
-        outstanding <= 1'b0;
       end
       if (header_valid && header_ready) begin
         header_valid <= 1'b0;
@@ -114,7 +125,7 @@ module drain_reader (
               time_domain <= section_kind == 2'd0;
               prb_start <= section_prb_start;
               prb_count <= section_prb_count;
-            end else if (!outstanding) begin
+            end else begin
               step <= FINISH;
               drain_finished <= 1'b1;
             end
@@ -132,7 +143,6 @@ module drain_reader (
             if (slot == 3'd5) begin
               slot <= '0;
               prb <= prb + 7'd1;
-              outstanding <= 1'b1;
               if (prb == prb_count - 7'd1) begin
                 step <= FIND;
                 settle <= 3'd4;
@@ -151,8 +161,8 @@ module drain_reader (
   end
 
   // READ ADDRESS
-  // The generator takes a section's fields the cycle after FIND registers them and counts the
-  // issues six cycles late, so the word of each pair comes eleven cycles after its issue.
+  // The generator takes a section's fields the cycle after FIND registers them and then holds
+  // the word of the next pair, so a read goes out the cycle after its issue.
   drain_address u_address (
     .clk(clk),
     .rst_n(rst_n),
@@ -161,22 +171,21 @@ module drain_reader (
     .time_domain(time_domain),
     .prb_start(prb_start),
     .prb_count(prb_count),
-    .advance(issue_delay[5]),
+    .ready(address_ready),
+    .advance(read_enable),
     .bank(read_bank),
     .address(read_address)
   );
 
   // READ REQUEST
-  assign read_enable = issue_delay[10];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_delay <= '0;
+      read_enable <= 1'b0;
       data_valid <= 1'b0;
       data_bank <= '0;
       pair_valid <= 1'b0;
     end else begin
-      issue_delay <= {issue_delay[9:0], issue};
+      read_enable <= issue;
       data_valid <= read_enable;
       data_bank <= read_bank;
       pair_valid <= data_valid;

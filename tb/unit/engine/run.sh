@@ -24,9 +24,3 @@ if [ "${FOUR_STATE:-1}" = 1 ]; then
   vvp -n "$OUT/engine_tb_$LANES.vvp" "+vectors=$OUT" | tee "$OUT/engine_icarus_$LANES.log"
   grep -q "^BENCH PASS" "$OUT/engine_icarus_$LANES.log"
 fi
-
-verilator --binary --timing -j "$THREADS" -Wno-fatal --x-initial unique --x-assign unique \
-  --top-module pair_map_tb -Mdir "$OUT/obj_pair_map" -o pair_map_tb \
-  "$TILE/pair_map.sv" tb/unit/engine/pair_map_tb.sv > "$OUT/build_pair_map.log" 2>&1
-"$OUT/obj_pair_map/pair_map_tb" "+vectors=$OUT" | tee "$OUT/pair_map.log"
-grep -q "^BENCH PASS" "$OUT/pair_map.log"

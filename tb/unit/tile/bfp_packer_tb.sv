@@ -25,7 +25,8 @@ module bfp_packer_tb;
   int          beats_seen = 0;
   int          errors = 0;
   int          stall_percent = 30;
-  logic        outstanding = 1'b0;
+  int          gap_percent = 20;
+  int          credits = 2;          // PRBs the packer can take, as in the drain reader
   logic        corrupt = 1'b0;     // flips one reference bit to show the check failing
 
   bfp_packer dut (.*);
@@ -125,29 +126,28 @@ module bfp_packer_tb;
     @(negedge clk);
     header_valid = 1'b0;
 
+    // pairs back to back or with gaps, a PRB only on a credit
     for (int p = 0; p < prbs; p++) begin
-      while (outstanding) begin
+      while (credits == 0) begin
         @(negedge clk);
       end
+      credits--;
       for (int i = 0; i < 6; i++) begin
-        while ($urandom_range(0, 99) < 20) begin
-          @(negedge clk);
+        while ($urandom_range(0, 99) < gap_percent) begin
           pair_valid = 1'b0;
+          @(negedge clk);
         end
         pair_valid = 1'b1;
         pair_data = pairs[6*p + i];
-        if (i == 5) begin
-          outstanding = 1'b1;
-        end
         @(negedge clk);
-        pair_valid = 1'b0;
       end
+      pair_valid = 1'b0;
     end
   endtask
 
   always @(posedge clk) begin
     if (prb_taken) begin
-      outstanding <= 1'b0;
+      credits++;
     end
   end
 
@@ -206,7 +206,18 @@ module bfp_packer_tb;
       send_section($urandom_range(1, 16), -1);
     end
     stall_percent = 0;
-    send_section(100, -1);
+    gap_percent = 0;
+    cycles = 0;
+    fork
+      send_section(100, -1);
+      while (1) begin
+        @(posedge clk);
+        cycles++;
+      end
+    join_any
+    disable fork;
+    $display("100 PRBs without gaps or stalls taken in %0d cycles", cycles);
+    gap_percent = 20;
     stall_percent = 80;
     send_section(7, -1);
     if ($test$plusargs("bad")) begin

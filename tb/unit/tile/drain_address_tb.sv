@@ -8,6 +8,7 @@ module drain_address_tb;
   logic       time_domain = 1'b0;
   logic [6:0] prb_start = '0;
   logic [6:0] prb_count = '0;
+  logic       ready;
   logic       advance = 1'b0;
   logic [1:0] bank;
   logic [7:0] address;
@@ -18,33 +19,31 @@ module drain_address_tb;
 
   int         errors = 0;
   int         checked = 0;
-  logic       pending [5];
-  logic [9:0] pending_word [5];
+  int         fill_most = 0;
   logic [9:0] next_word;
   logic       corrupt;
 
-  // CHECK, five cycles after each advance
+  // CHECK
+  // The word of the pair must be on bank and address in the cycle of its advance.
   always @(posedge clk) begin
-    if (pending[4]) begin
+    if (advance) begin
       checked++;
-      if ({bank, address} != pending_word[4]) begin
+      if (!ready) begin
         if (errors < 10) begin
-          $display("BENCH FAIL pair %0d got %03h want %03h (n1536 %0d time %0d start %0d count %0d)", checked, {bank, address}, pending_word[4], n1536, time_domain, prb_start, prb_count);
+          $display("BENCH FAIL advance %0d while not ready", checked);
+        end
+        errors++;
+      end else if ({bank, address} != next_word) begin
+        if (errors < 10) begin
+          $display("BENCH FAIL pair %0d got %03h want %03h (n1536 %0d time %0d start %0d count %0d)", checked, {bank, address}, next_word, n1536, time_domain, prb_start, prb_count);
         end
         errors++;
       end
     end
-    for (int i = 4; i > 0; i--) begin
-      pending[i] <= pending[i - 1];
-      pending_word[i] <= pending_word[i - 1];
-    end
-    pending[0] <= advance;
-    pending_word[0] <= next_word;
   end
 
   // STIMULUS
-  // The next section's setup may come in the cycle of the last advance, and its first advance
-  // seven cycles after its setup, as in the drain reader.
+  // The next section's setup may come in the cycle of the last advance, as in the drain reader.
   initial begin
     int file;
     string words_file;
@@ -54,9 +53,6 @@ module drain_address_tb;
     int word_index;
     int sections;
     corrupt = $test$plusargs("corrupt");
-    for (int i = 0; i < 5; i++) begin
-      pending[i] = 1'b0;
-    end
     if (!$value$plusargs("words=%s", words_file)) begin
       words_file = "build/tile/unit/drain_address/expected.txt";
     end
@@ -86,8 +82,8 @@ module drain_address_tb;
     word_index = 0;
     for (int s = 0; s < sections; s++) begin
       int count;
+      int fill;
       count = section_fields[4 * s + 3];
-      // the next setup may come in the cycle of the previous section's last advance
       if ((s != 0) && ($urandom_range(0, 2) != 0)) begin
         @(negedge clk);
         advance = 1'b0;
@@ -101,7 +97,14 @@ module drain_address_tb;
       @(negedge clk);
       setup = 1'b0;
       advance = 1'b0;
-      repeat (6 + $urandom_range(0, 2)) @(negedge clk);
+      fill = 1;
+      while (!ready && (fill < 40)) begin
+        @(negedge clk);
+        fill++;
+      end
+      if (fill > fill_most) begin
+        fill_most = fill;
+      end
       for (int pair = 0; pair < 6 * count; pair++) begin
         while ($urandom_range(0, 9) == 0) begin
           advance = 1'b0;
@@ -117,8 +120,13 @@ module drain_address_tb;
     end
     @(negedge clk);
     advance = 1'b0;
-    repeat (8) @(negedge clk);
-    $display("sections %0d pairs %0d errors %0d", sections, checked, errors);
+    repeat (4) @(negedge clk);
+    // the drain notes give ten cycles from setup to ready at most
+    if (fill_most > 11) begin
+      $display("BENCH FAIL ready %0d cycles after setup", fill_most);
+      errors++;
+    end
+    $display("sections %0d pairs %0d errors %0d, ready at most %0d cycles after setup", sections, checked, errors, fill_most);
     if ((errors == 0) && (checked == words.size())) begin
       $display("BENCH PASS");
     end else begin
