@@ -76,9 +76,13 @@ module weight_store #(
   assign weight_ready = !word_pending;
   assign axc_base = 8'(weight_axc * 5'd25);
 
+  // Each quarter has its own fixed slice. Yosys writes a slice with a variable base as the
+  // target as a select with a negative base, and Verilator reads that select wrongly.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      word_data[32*weight_prb[1:0] +: 32] <= weight_data;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      if (accept && (weight_prb[1:0] == 2'(quarter))) begin
+        word_data[32*quarter +: 32] <= weight_data;
+      end
     end
   end
 
