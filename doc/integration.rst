@@ -7,7 +7,9 @@ the interface specification, and the floorplan and budgets in the plan.
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+The views below are handed over once both levels are routed. In the current state of the
+repository only the placed databases and the tile's abstract and timing views from placement are
+built (``make tile-abstract``, ``make top-place``).
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,116 @@
+# MODE
+# Each mode file sets sdc_mode and sources this file. Read alone, as the flow reads it, it leaves
+# scan_en and test_mode free, so that shift paths get hold repair too. Times are in ps, loads in fF.
+if {![info exists sdc_mode]} {
+  set sdc_mode flow
+}
+set shift [expr {$sdc_mode eq "shift"}]
+
+# CLOCKS
+# The flow reads the first clk_period for synthesis. In shift the tester drives both clocks at
+# 100 MHz from one source, so they are timed together.
+set clk_period 888.9
+set ring_period 4000.0
+if {$shift} {
+  set clk_period 10000.0
+  set ring_period 10000.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM views are typical only, so they carry 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_256x32}]
+
+# DRIVERS AND LOADS
+set clock_ports [get_ports {clk ring_clk}]
+set inputs [get_ports -filter "direction == input" *]
+set inputs [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $inputs [get_ports clk]] [get_ports ring_clk]]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y $clock_ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+# Delays are the specification's, for both directions of each interface. In shift every port
+# has 4 ns.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Ingress, north
+set budget [expr {$shift ? 4000.0 : 400.0}]
+set_input_delay {*}$core -max $budget [get_ports -filter "direction == input" in_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" in_*]
+set_output_delay {*}$core -max $budget [get_ports -filter "direction == output" in_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" in_*]
+
+# Control, north
+set budget [expr {$shift ? 4000.0 : 360.0}]
+set_input_delay {*}$core -max $budget [get_ports -filter "direction == input" ctl_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" ctl_*]
+set_output_delay {*}$core -max $budget [get_ports -filter "direction == output" ctl_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" ctl_*]
+
+# Egress, south
+set budget [expr {$shift ? 4000.0 : 445.0}]
+set_input_delay {*}$core -max $budget [get_ports -filter "direction == input" eg_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" eg_*]
+set_output_delay {*}$core -max $budget [get_ports -filter "direction == output" eg_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" eg_*]
+
+# Ring, west, on ring_clk
+set budget [expr {$shift ? 4000.0 : 1600.0}]
+set_input_delay {*}$ring -max $budget [get_ports {ring_in_*}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_*}]
+set_output_delay {*}$ring -max $budget [get_ports {ring_out_*}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_*}]
+
+# Resets, test and scan, west
+set budget [expr {$shift ? 4000.0 : 400.0}]
+set_input_delay {*}$ring -max $budget [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+set_input_delay {*}$core -max $budget [get_ports {rst_n test_mode scan_en mbist_mode scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {rst_n test_mode scan_en mbist_mode scan_in*}]
+set_output_delay {*}$core -max $budget [get_ports {scan_out*}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
+
+# ASYNCHRONOUS RESETS
+# rst_n and ring_rst_n are asynchronous to both clocks and reach only the first stage of their
+# reset synchronizers. Each keeps a bound of one core period, without clock latency.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# A hold check against an asynchronous edge means nothing; the synchronizer takes either value.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# CLOCK CROSSINGS
+# Outside shift clk and ring_clk are asynchronous. Every signal between them passes a two-flop
+# synchronizer in the ring bridge, so each crossing keeps a bound of one core period, without
+# clock latency, in place of a setup check between unrelated edges.
+if {!$shift} {
+  set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+  set_max_delay 888.9 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+  # A hold check between unrelated edges means nothing; the synchronizer takes either value.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+  # A hold check between unrelated edges means nothing; the synchronizer takes either value.
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+}
+
+# STATIC TEST PINS
+# mbist_mode is set before a test and then held. The sign-off modes hold it by case analysis or,
+# in shift, give it 4 ns. In the flow alone its paths are cut, so that repair does not buffer its
+# fanout to every SRAM wrapper against a budget it never has to meet.
+if {$sdc_mode eq "flow"} {
+  set_false_path -from [get_ports mbist_mode]
+}
+# scan_en and test_mode change only between shift and capture, at the tester's pace, and every
+# sign-off mode holds them. In the flow alone their setup is cut; their hold stays, so that the
+# shift paths still get hold repair.
+if {$sdc_mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}

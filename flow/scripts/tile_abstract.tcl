@@ -1,0 +1,54 @@
+# VIEWS OF THE TILE
+# The views come from the placed and repaired tile, or from its floorplan while that is newer,
+# which is enough for the top's synthesis. The LEF is written once and the Liberty in a session
+# for each corner (slow, fast, typical), since with several corners loaded the fast view gets
+# the slow clock-to-output. The SDC is read in its abstract mode, without port drivers, which
+# the view would otherwise count into every arc.
+set placed $::env(RESULTS_DIR)/3_6_place_repair_timing.odb
+set database $::env(RESULTS_DIR)/2_floorplan.odb
+if {[file exists $placed] && [file mtime $placed] >= [file mtime $database]} {
+  set database $placed
+}
+puts "Tile views from $database"
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $database
+set sdc_mode abstract
+read_sdc $::env(ULSC_SDC)
+source $::env(SET_RC_TCL)
+set block [ord::get_db_block]
+set directory $::env(ULSC_ABSTRACT_DIR)
+
+if {$::env(ULSC_ABSTRACT_CORNER) eq "all"} {
+  source $::env(ULSC_SCRIPTS)/plan.tcl
+
+  # OBSTRUCTIONS
+  # M1 to M5 are the tile's own. On M6 the tile owns the bands between reserved tracks, and
+  # the reserved tracks stay open to the top with their spacing.
+  set m6 [dict get [ulsc_plan] m6]
+  set die [$block getDieArea]
+  set tech [ord::get_db_tech]
+  foreach layer {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  set group [expr {[dict get $m6 pitch] * [dict get $m6 every]}]
+  set height [expr {[$die dy] / double([$block getDbUnitsPerMicron])}]
+  for {set centre [dict get $m6 offset]} {$centre < $height} {set centre [expr {$centre + $group}]} {
+    set low [ulsc_dbu [expr {$centre + 0.048}]]
+    set high [ulsc_dbu [expr {min($centre + $group - 0.048, $height)}]]
+    if {$high > $low} {
+      odb::dbObstruction_create $block [$tech findLayer M6] [$die xMin] $low [$die xMax] $high
+    }
+  }
+  write_abstract_lef -bloat_factor 0 $directory/ulsc_tile.lef
+} else {
+  # TIMING VIEW
+  # Before the tree the clock net is one wire to every register, whose estimated delay would
+  # enter the view as clock tree delay, so that wire is taken without resistance or capacitance.
+  set_wire_rc -clock -resistance 0 -capacitance 0
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name ulsc_tile_$::env(ULSC_ABSTRACT_CORNER) \
+    $directory/ulsc_tile_$::env(ULSC_ABSTRACT_CORNER).lib
+}

@@ -1,0 +1,19 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# RAILS AND M5 STRAPS
+define_pdn_grid -name tile -voltage_domains CORE
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+
+# MACRO GRID
+# The macros' supply pins are M4 bars; the M5 straps cross them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY MX R180} \
+  -halo {1.08 1.08 1.08 1.08} -default
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,32 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Spine cells get M1 and M2 rails, M5 and M6 straps as in the tile, and the whole die gets M7,
+# M8 and M9. The tiles block M1 to M6, so only M7 crosses them.
+# M8 and M9 carry only power, a strap of each rail every 20 um, so that every bump of the
+# 40 um pitch of its rail lands on one.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen's default V6 array breaks the cut spacing rule.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+# pdngen's default V8 array breaks the cut spacing rule.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+# Each tile's supply pins are its M6 straps; the M7 straps drop onto them.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells ulsc_tile -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}

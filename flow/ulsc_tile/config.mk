@@ -1,0 +1,73 @@
+export DESIGN_NAME = ulsc_tile
+export DESIGN_NICKNAME = ulsc_tile
+export PLATFORM = asap7
+
+export ULSC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export ULSC_SCRIPTS = $(ULSC_ROOT)/flow/scripts
+export PYTHON_EXE ?= python3
+
+# SOURCES
+export VERILOG_FILES ?= $(addprefix $(ULSC_ROOT)/,$(shell $(PYTHON_EXE) -c \
+  "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(ULSC_ROOT)/designs/ulsc_tile.json))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(ULSC_ROOT)/constraints/ulsc_tile.sdc
+export ULSC_SDC = $(SDC_FILE)
+
+# MACROS
+# The fakeram views are typical only. The same Liberty stands in both corners, and the SDC
+# derates it by 10%.
+ULSC_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_256x32
+ULSC_MACRO_LIBS = $(foreach macro,$(ULSC_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(ULSC_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(ULSC_MACRO_LIBS)
+
+# CORNERS
+# Synthesis maps at the slow corner; placement and repair see both.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ULSC_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ULSC_MACRO_LIBS)
+# Only the tile's typical view for the top reads this corner.
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ULSC_MACRO_LIBS)
+
+# SYNTHESIS
+# LVT, named first, gives the flops and the clock buffers. The run table records the SLVT share,
+# which must stay within 28% of the cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Synthesis infers a 128 x 37 memory (4,736 bits) in the engine's address generator, above the
+# flow's default limit.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# FLOORPLAN
+# The outline comes from the floorplan generator. Rows fill the whole outline, so the macro
+# columns stand flush with the north and south edges.
+export DIE_AREA := $(shell $(PYTHON_EXE) $(ULSC_ROOT)/flow/floorplan/floorplan.py ulsc_tile die)
+export CORE_AREA := $(DIE_AREA)
+export FOOTPRINT_TCL = $(ULSC_SCRIPTS)/tile_footprint.tcl
+export POST_FLOORPLAN_TCL = $(ULSC_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ULSC_SCRIPTS)/tile_macros.tcl
+# Rows stop at the macro halo of the floorplan settings.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(ULSC_SCRIPTS)/tile_pdn.tcl
+export POST_PDN_TCL = $(ULSC_SCRIPTS)/tile_m6_straps.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+# Hold is repaired to 20 ps, for the gap between the flow's parasitics and sign-off's.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(ULSC_SCRIPTS)/sram_clock_detach.tcl
+export POST_CTS_TCL = $(ULSC_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1

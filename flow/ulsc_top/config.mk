@@ -1,0 +1,67 @@
+export DESIGN_NAME = ulsc_top
+export DESIGN_NICKNAME = ulsc_top
+export PLATFORM = asap7
+
+export ULSC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export ULSC_SCRIPTS = $(ULSC_ROOT)/flow/scripts
+export PYTHON_EXE ?= python3
+
+# SOURCES
+# The tile is a black box from its Liberty view, so only the spine's files and the shared
+# wrappers are read; slang refuses a Liberty cell whose RTL is read too.
+export VERILOG_FILES ?= $(addprefix $(ULSC_ROOT)/,$(shell $(PYTHON_EXE) -c \
+  "import json, sys; top, tile = (json.load(open(path))['files'] for path in sys.argv[1:]); \
+  print(' '.join(f for f in top if f not in tile or f.startswith('rtl/common/')))" \
+  $(ULSC_ROOT)/designs/ulsc_top.json $(ULSC_ROOT)/designs/ulsc_tile.json))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(ULSC_ROOT)/constraints/ulsc_top.sdc
+export ULSC_SDC = $(SDC_FILE)
+
+# TILE ABSTRACT AND MACRO VIEWS
+# The tile's views are written from its placed database by the tile-abstract target. The SRAM
+# views are loaded too, so that the SDC's derate on them matches at every level.
+export ULSC_TILE_ABSTRACT ?= $(ULSC_ROOT)/build/flow/ulsc_tile/abstract
+ULSC_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_256x32
+ULSC_MACRO_LIBS = $(foreach macro,$(ULSC_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(ULSC_TILE_ABSTRACT)/ulsc_tile.lef
+export ADDITIONAL_LIBS = $(ULSC_TILE_ABSTRACT)/ulsc_tile_slow.lib $(ULSC_MACRO_LIBS)
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ULSC_TILE_ABSTRACT)/ulsc_tile_slow.lib $(ULSC_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ULSC_TILE_ABSTRACT)/ulsc_tile_fast.lib $(ULSC_MACRO_LIBS)
+
+# SYNTHESIS
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+export DIE_AREA := $(shell $(PYTHON_EXE) $(ULSC_ROOT)/flow/floorplan/floorplan.py ulsc_top die)
+export CORE_AREA := $(DIE_AREA)
+export FOOTPRINT_TCL = $(ULSC_SCRIPTS)/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(ULSC_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ULSC_SCRIPTS)/top_macros.tcl
+# Rows stop at the macro halo of the floorplan settings.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(ULSC_SCRIPTS)/top_pdn.tcl
+
+# ROUTING LAYERS
+# M8 and M9 carry only the power grid.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.40
+# Hold is repaired to 20 ps, for the gap between the flow's parasitics and sign-off's.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(ULSC_SCRIPTS)/sram_clock_detach.tcl
+export POST_CTS_TCL = $(ULSC_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1

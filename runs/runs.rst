@@ -1,0 +1,169 @@
+Runs
+====
+
+Every flow run that decided something, in order. Timing is at the slow corner with ideal clocks
+(no tree yet), 5% derates, 10% on the SRAMs and 27 ps of setup uncertainty; hold is the worst of
+both corners. Area is standard cells without taps, fill or macros. Utilization counts cells with
+taps and the macros over the core. Figures that rest on the SRAMs' typical-only views are
+estimates. Routing has not run, so no run has an overflow from the router or a DRC count; the
+overflow column gives global placement's own estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+     - Utilization
+     - SLVT
+     - Record
+   * - 1
+     - tile bring-up netlist (uncommitted)
+     - detailed placement
+     - n/a
+     - n/a
+     - n/a
+     - 22 routability iterations
+     - not run
+     - 1,222 with taps
+     - 9,420 with taps
+     - 41.0%
+     - n/a
+     - :doc:`tile_floorplan_bringup`
+   * - 2
+     - tile RTL, first synthesis
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 12,533
+     - 108,344
+     - n/a
+     - 30.9%
+     - :doc:`tile_first_synthesis`
+   * - 3
+     - tile RTL, ``ABC_AREA = 1``
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 13,053
+     - 113,039
+     - n/a
+     - 29.7%
+     - :doc:`tile_first_synthesis`
+   * - 4
+     - spine RTL, tile from the bring-up view
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - about 1,880
+     - 15,519
+     - n/a
+     - 38.9%
+     - :doc:`tile_first_synthesis`
+   * - 5
+     - tile RTL (113,482 cells after synthesis)
+     - global placement
+     - -199.8
+     - -33,804
+     - not timed
+     - 2.15% of tiles, target missed
+     - not run
+     - n/a
+     - n/a
+     - 51.7%
+     - n/a
+     - :doc:`tile_place_timing`
+   * - 6
+     - same
+     - detailed placement
+     - -191.9
+     - -23,881
+     - +1.5
+     - n/a
+     - not run
+     - 14,660
+     - 115,816
+     - 52%
+     - 22.8%
+     - :doc:`tile_place_timing`
+   * - 7
+     - same
+     - post-placement repair
+     - -38.2
+     - -301
+     - +2.2
+     - n/a
+     - not run
+     - 14,678
+     - 115,879
+     - 51.7%
+     - 23.4%
+     - :doc:`tile_place_timing`
+   * - 8
+     - same, without the post-placement repair
+     - clock tree, repair stopped
+     - -160.4
+     - -70,562
+     - not judged
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_place_timing`
+   * - 9
+     - spine RTL, tile views from the placed tile before its repair
+     - detailed placement
+     - -4,010.8
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_bringup`
+   * - 10
+     - same, tile views without port drivers
+     - detailed placement
+     - -407.8
+     - -174,253
+     - +17.0
+     - 40.3% of tiles, target missed
+     - not run
+     - 2,389 (spine)
+     - 16,602 (spine)
+     - n/a
+     - 24.0%
+     - :doc:`top_bringup`
+   * - 11
+     - tile RTL, later version (104,602 cells after synthesis)
+     - global placement, from a clean build
+     - -286.1
+     - -29,496
+     - not timed
+     - 1.21% of tiles, target missed
+     - not run
+     - n/a
+     - n/a
+     - 50.5%
+     - 30.6% after synthesis
+     - :doc:`ci_path`
