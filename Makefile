@@ -5,16 +5,19 @@ PYTHON ?= python3
 BUILD ?= build
 SIGNOFF ?= signoff
 THREADS ?= 8
+SIGNOFF_JOBS ?= 6
 CASE_NAMES = workload mixed errors swap weights_one backpressure core_reset ring_reset mbist ring
 
-.PHONY: all test ci model-test cases check-cases signoff-function signoff-early signoff signoff-tile signoff-top lint clean
+.PHONY: all test ci flow-checks model-test cases check-cases signoff-function signoff-early signoff signoff-tile signoff-top lint clean
 
 all: test
 
 # CI AND LOCAL CHECKS
 test: ci
 
-ci: model-test check-cases signoff-function tile-gpl check-floorplan signoff-early
+ci: model-test check-cases signoff-function flow-checks
+
+flow-checks: check-floorplan check-floorplan-bad signoff-early
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -29,9 +32,8 @@ check-cases:
 	for case in $(CASE_NAMES); do diff -r -q tests/cases/$$case $(BUILD)/cases/$$case || exit 1; done
 
 signoff-function:
-	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/ulsc_tile.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/ulsc_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/ulsc_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ulsc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
 
 signoff-early: tile-gpl top-synth
 	$(SIGNOFF) run signoff/ulsc_tile.toml --early $(TILE_GPL_ODB)

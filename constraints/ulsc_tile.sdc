@@ -56,7 +56,7 @@ if {$sdc_mode eq "flow"} {
   set_false_path -from [get_ports mbist_mode]
 }
 # scan_en and test_mode change only between shift and capture, at the tester's pace, and every
-# sign-off mode holds them. In the flow alone their setup is cut; their hold stays, so that the
+# sign-off mode holds them. In the flow alone their setup is cut. Their hold stays, so that the
 # shift paths still get hold repair.
 if {$sdc_mode eq "flow"} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]

@@ -85,7 +85,8 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
 # rst_n and ring_rst_n are asynchronous to both clocks and reach only the first stage of their
 # reset synchronizers. Each keeps a bound of one core period, without clock latency.
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# A hold check against an asynchronous edge means nothing; the synchronizer takes either value.
+# A hold check against an asynchronous edge means nothing, since the synchronizer takes either
+# value.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS
@@ -95,9 +96,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 if {!$shift} {
   set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
   set_max_delay 888.9 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-  # A hold check between unrelated edges means nothing; the synchronizer takes either value.
+  # A hold check between unrelated edges means nothing, since the synchronizer takes either value.
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-  # A hold check between unrelated edges means nothing; the synchronizer takes either value.
+  # A hold check between unrelated edges means nothing, since the synchronizer takes either value.
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 }
 
@@ -109,7 +110,7 @@ if {$sdc_mode eq "flow"} {
   set_false_path -from [get_ports mbist_mode]
 }
 # scan_en and test_mode change only between shift and capture, at the tester's pace, and every
-# sign-off mode holds them. In the flow alone their setup is cut; their hold stays, so that the
+# sign-off mode holds them. In the flow alone their setup is cut. Their hold stays, so that the
 # shift paths still get hold repair.
 if {$sdc_mode eq "flow"} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]

@@ -1,12 +1,12 @@
 Runs
 ====
 
-Every flow run that decided something, in order. Timing is at the slow corner with ideal clocks
-(no tree yet), 5% derates, 10% on the SRAMs and 27 ps of setup uncertainty; hold is the worst of
-both corners. Area is standard cells without taps, fill or macros. Utilization counts cells with
-taps and the macros over the core. Figures that rest on the SRAMs' typical-only views are
-estimates. Routing has not run, so no run has an overflow from the router or a DRC count; the
-overflow column gives global placement's own estimate.
+Every flow run that decided something, in order. Setup timing is at the slow corner with ideal
+clocks (no tree yet), 5% derates, 10% on the SRAMs and 27 ps of setup uncertainty. Hold is the
+worst of both corners. Area is standard cells without taps, fill or macros. Utilization counts
+cells with taps and the macros over the core. Figures that rest on the SRAMs' typical-only views
+are estimates. Routing has not run, so no run has an overflow from the router or a DRC count, and
+the overflow column gives global placement's own estimate.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ overflow column gives global placement's own estimate.
      - 9,420 with taps
      - 41.0%
      - n/a
-     - :doc:`tile_floorplan_bringup`
+     - Tile floorplan bring-up
    * - 2
      - tile RTL, first synthesis
      - synthesis
@@ -49,7 +49,7 @@ overflow column gives global placement's own estimate.
      - 108,344
      - n/a
      - 30.9%
-     - :doc:`tile_first_synthesis`
+     - First synthesis of the tile and the spine
    * - 3
      - tile RTL, ``ABC_AREA = 1``
      - synthesis
@@ -62,7 +62,7 @@ overflow column gives global placement's own estimate.
      - 113,039
      - n/a
      - 29.7%
-     - :doc:`tile_first_synthesis`
+     - First synthesis of the tile and the spine
    * - 4
      - spine RTL, tile from the bring-up view
      - synthesis
@@ -75,7 +75,7 @@ overflow column gives global placement's own estimate.
      - 15,519
      - n/a
      - 38.9%
-     - :doc:`tile_first_synthesis`
+     - First synthesis of the tile and the spine
    * - 5
      - tile RTL (113,482 cells after synthesis)
      - global placement
@@ -88,7 +88,7 @@ overflow column gives global placement's own estimate.
      - n/a
      - 51.7%
      - n/a
-     - :doc:`tile_place_timing`
+     - Tile placement and its long paths
    * - 6
      - same
      - detailed placement
@@ -101,7 +101,7 @@ overflow column gives global placement's own estimate.
      - 115,816
      - 52%
      - 22.8%
-     - :doc:`tile_place_timing`
+     - Tile placement and its long paths
    * - 7
      - same
      - post-placement repair
@@ -114,7 +114,7 @@ overflow column gives global placement's own estimate.
      - 115,879
      - 51.7%
      - 23.4%
-     - :doc:`tile_place_timing`
+     - Tile placement and its long paths
    * - 8
      - same, without the post-placement repair
      - clock tree, repair stopped
@@ -127,7 +127,7 @@ overflow column gives global placement's own estimate.
      - n/a
      - n/a
      - n/a
-     - :doc:`tile_place_timing`
+     - Tile placement and its long paths
    * - 9
      - spine RTL, tile views from the placed tile before its repair
      - detailed placement
@@ -140,7 +140,7 @@ overflow column gives global placement's own estimate.
      - n/a
      - n/a
      - n/a
-     - :doc:`top_bringup`
+     - Top bring-up
    * - 10
      - same, tile views without port drivers
      - detailed placement
@@ -153,7 +153,7 @@ overflow column gives global placement's own estimate.
      - 16,602 (spine)
      - n/a
      - 24.0%
-     - :doc:`top_bringup`
+     - Top bring-up
    * - 11
      - tile RTL, later version (104,602 cells after synthesis)
      - global placement, from a clean build
@@ -166,4 +166,17 @@ overflow column gives global placement's own estimate.
      - n/a
      - 50.5%
      - 30.6% after synthesis
-     - :doc:`ci_path`
+     - Continuous-integration path
+   * - 12
+     - tile RTL, later version (104,623 cells after synthesis)
+     - post-placement repair, ``make tile-place`` from a clean build
+     - -16.9
+     - -173
+     - +4.4
+     - 1.11% of tiles, target missed
+     - not run
+     - 14,074
+     - 108,627
+     - 50.6%
+     - 24.5%
+     - Tile placement and its long paths

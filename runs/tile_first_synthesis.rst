@@ -52,7 +52,7 @@ The largest parts are these (cells, including submodules):
 
 ``descriptor_store`` holds two tables in flops (32 x 41 and 32 x 13 bits), and the address
 generator a 128 x 37 table that synthesis first refused (``Synthesized memory size 4096 exceeds
-SYNTH_MEMORY_MAX_BITS``); the limit was raised to 8,192 bits for it.
+SYNTH_MEMORY_MAX_BITS``). The limit was raised to 8,192 bits for it.
 
 A second synthesis with ``ABC_AREA = 1`` and the default ``SYNTH_ARGS`` gave 113,039 cells and
 13,053 um2 on the same RTL, so the flow keeps ``-noabc``.

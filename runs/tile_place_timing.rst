@@ -17,8 +17,8 @@ uncertainty. Clocks are ideal, since the tree comes in the next pass.
    * - Global placement
      - -199.8
      - -33,804
-     -
-     -
+     - n/a
+     - n/a
    * - Detailed placement
      - -191.9
      - -23,881
@@ -78,7 +78,7 @@ Before repair, the 692 violating endpoints fell into these groups (worst slack o
      - -34.9, -44.9, -38.2
      - ``inflight[4]`` again, and ``rst_n`` from its port to ``u_queue/valid``
 
-After repair, every remaining endpoint below -10 ps is a multiplier result register; the rest are
+After repair, every remaining endpoint below -10 ps is a multiplier result register, and the rest are
 within 5 ps (``u_engine/magnitude``, ``g_twiddle[0]/coefficient_*``).
 
 What the RTL can do, in order of gain:
@@ -91,7 +91,7 @@ What the RTL can do, in order of gain:
 - Split the ``total_imag`` to ``half_imag`` step of the butterfly.
 
 The ``mbist_mode`` paths are not real: the sign-off modes hold that pin by case analysis, or time
-it at 4 ns in shift. The flow's SDC now cuts them in the flow alone; that change came after this
+it at 4 ns in shift. The flow's SDC now cuts them in the flow alone. That change came after this
 run.
 
 Clock tree trial
@@ -109,5 +109,17 @@ before the tree and went onto register leaves after it::
 With the SDC read again after the tree (mean-arrival port budgets), 1,671 endpoints failed, worst
 -194.8 ps, now led by the butterfly (``u_butterfly/y_real``). Repair reached -160.4 ps after
 4,000 iterations without further progress and was stopped, so no database of this stage exists.
-The tree and its repair belong to the next pass; the figure shows that the long paths above
+The tree and its repair belong to the next pass. The figure shows that the long paths above
 must be fixed in the RTL first.
+
+A later version of the RTL
+--------------------------
+
+``make tile-place`` was run from an empty build folder on a later copy of the RTL (104,623 cells
+after synthesis), through synthesis, floorplan, placement and the post-placement repair, in
+2,869 s. Detailed placement read -204.7 ps and -22,174 ps over 550 endpoints, and the repair
+brought that to -16.9 ps and -173 ps, with hold met at both corners (+4.4 ps at the fast
+corner, ideal clocks). The tile then has 108,627 cells (14,074 um2), 24.5% of them SLVT, at a
+utilization of 50.6%, and ``check_floorplan.py`` passed on it. The multiplier paths no longer
+lead in that version. The worst path is now inside the butterfly (``u_butterfly/half_imag`` to
+``u_butterfly/term_imag``, -219.6 ps at global placement and -16.9 ps after repair).

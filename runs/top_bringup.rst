@@ -38,13 +38,13 @@ driver enters every arc), and with the unbuffered clock wire taken without resis
 tree delay in the view became 0 and the setup of ``scan_en`` 516 ps.
 
 A top that is placed before the tile has its tree must therefore be retimed against views from
-the tile's tree; these views are estimates.
+the tile's tree. These views are estimates.
 
 Placement
 ---------
 
 With the corrected views the spine placed with a worst slack of -407.8 ps and a TNS of
--174,253 ps at the slow corner (ideal clocks); hold is met by 17 ps. The spine has 16,602 cells
+-174,253 ps at the slow corner (ideal clocks). Hold is met by 17 ps. The spine has 16,602 cells
 (2,389 um2) after placement, 24.0% of them SLVT. The worst paths all end in the egress merge at
 the south end::
 
@@ -56,11 +56,11 @@ the south end::
 The valid of the northern pair's station reaches the round-robin arbiter at the port register
 through logic and about 1 mm of wire in the same cycle as the arbitration. Each station should
 register what it offers next to its pair, so that only a register-to-register hop of the spine's
-length remains in front of the arbiter; ``u_egress_merge/u_port/skid_data`` (-315 ps) has the
+length remains in front of the arbiter. ``u_egress_merge/u_port/skid_data`` (-315 ps) has the
 same cause.
 
 Global placement did not reach its routing target either: its estimate had 40.3% of the top's
 tiles overflowed (``GPL-0089``). The spine is 40 um wide between blocks that close M1 to M6, so
-all of the ingress, control and egress buses and the ring run in it; global routing in the next
+all of the ingress, control and egress buses and the ring run in it. Global routing in the next
 pass will show whether the spine needs to be wider or the buses must use the reserved M6 tracks
 over the tiles.

@@ -339,7 +339,7 @@ def check_m6_reservation(check, block, m6, grid):
             check.fail("m6_reservation", f"the M6 track grid holds {reserved} reserved tracks")
 
     # SHAPES
-    # A shape one track wide may stand one track away; a wider one needs the wide spacing.
+    # A shape one track wide may stand one track away, and a wider one needs the wide spacing.
     count = 0
     examined = 0
     group = m6["pitch"] * m6["every"]
@@ -411,7 +411,7 @@ def check_utilization(check, block, target, tolerance, final):
         check.note("utilization", text + ("" if final else ", judged on the final database only"))
 
 
-# Utilization is reported at every stage and judged only on the final database; every other
+# Utilization is reported at every stage and judged only on the final database. Every other
 # item fails at any stage.
 USAGE = "usage: openroad -exit -no_init -python scripts/check_floorplan.py [--final] ulsc_tile|ulsc_top DATABASE CONFIG_MK"
 

@@ -3,7 +3,7 @@ design = "designs/ulsc_tile.json"
 patience = 4
 
 [files]
-synth = "build/flow/ulsc_tile/results/asap7/ulsc_tile/base/1_synth.v"
+synth = "build/flow/ulsc_tile/results/asap7/ulsc_tile/base/1_2_yosys.v"
 odb = "build/flow/ulsc_tile/results/asap7/ulsc_tile/base/6_final.odb"
 gds = "build/flow/ulsc_tile/results/asap7/ulsc_tile/base/6_final.gds"
 

@@ -3,7 +3,7 @@ design = "designs/ulsc_top.json"
 patience = 8
 
 [files]
-synth = "build/flow/ulsc_top/results/asap7/ulsc_top/base/1_synth.v"
+synth = "build/flow/ulsc_top/results/asap7/ulsc_top/base/1_2_yosys.v"
 odb = "build/flow/ulsc_top/results/asap7/ulsc_top/base/6_final.odb"
 gds = "build/flow/ulsc_top/results/asap7/ulsc_top/base/6_final.gds"
 
@@ -25,7 +25,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "ulsc_tile"
 lef = "build/flow/ulsc_tile/abstract/ulsc_tile.lef"
 gds = "build/flow/ulsc_tile/results/asap7/ulsc_tile/base/6_final.gds"
-lib = { slow = "build/flow/ulsc_tile/abstract/ulsc_tile_slow.lib", fast = "build/flow/ulsc_tile/abstract/ulsc_tile_fast.lib" }
+lib = { slow = "build/flow/ulsc_tile/abstract/ulsc_tile_slow.lib", typical = "build/flow/ulsc_tile/abstract/ulsc_tile_typ.lib", fast = "build/flow/ulsc_tile/abstract/ulsc_tile_fast.lib" }
 
 # MODES
 [[mode]]

@@ -5,8 +5,10 @@ VERILATOR ?= verilator
 
 RTL_PACKAGES ?= $(sort $(wildcard rtl/*/*_pkg.sv))
 RTL ?= $(RTL_PACKAGES) $(sort $(filter-out $(RTL_PACKAGES),$(wildcard rtl/common/*.sv rtl/tile/*.sv rtl/spine/*.sv)))
+# The kit's cell models give the clock gate cell. They set a timescale, so they come last.
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES := tb/ulsc_fault_pkg.sv tb/ulsc_tb_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
-               tb/models/fakeram7_256x32.sv tb/ulsc_tb.sv
+               tb/models/fakeram7_256x32.sv tb/ulsc_tb.sv $(KIT_MODELS)
 
 TEST ?= workload
 CASES ?= tests/cases

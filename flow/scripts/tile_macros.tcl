@@ -64,7 +64,7 @@ dict for {key inst} $keys {
 
 # SOFT BLOCKAGES
 # Global placement leaves the first 2 um in front of every macro pin face and the table pocket
-# empty, so that the pins stay reachable; the detailed placer and repair may still use them
+# empty, so that the pins stay reachable. The detailed placer and repair may still use them
 # for the SRAM hold buffers.
 foreach rect [dict get $plan soft] {
   lassign $rect x1 y1 x2 y2

@@ -13,7 +13,7 @@ add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 
 # MACRO GRID
-# The macros' supply pins are M4 bars; the M5 straps cross them.
+# The M5 straps cross the macros' M4 supply bars.
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY MX R180} \
   -halo {1.08 1.08 1.08 1.08} -default
 add_pdn_connect -grid sram -layers {M4 M5}

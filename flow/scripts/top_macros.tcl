@@ -1,7 +1,7 @@
 source $::env(ULSC_SCRIPTS)/plan.tcl
 
 # TILES BY QUERY
-# Tile n is the last number in its instance name. Pair n/2 counts from the north; the even
+# Tile n is the last number in its instance name. Pair n/2 counts from the north, the even
 # tile is the west one, placed R0, and the odd one the east one, placed MY.
 set plan [ulsc_plan]
 set tiles {}
@@ -21,7 +21,7 @@ foreach entry [lsort -integer -index 0 $tiles] {
 }
 
 # SOFT BLOCKAGES
-# Global placement keeps spine logic out of the channels between tiles; repair may still put
+# Global placement keeps spine logic out of the channels between tiles, though repair may still put
 # repeaters there for the wires from the west edge.
 set block [ord::get_db_block]
 foreach rect [dict get $plan soft] {

@@ -27,6 +27,6 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
-# Each tile's supply pins are its M6 straps; the M7 straps drop onto them.
+# The M7 straps drop onto each tile's M6 straps, which are its supply pins.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells ulsc_tile -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}

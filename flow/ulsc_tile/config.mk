@@ -22,7 +22,7 @@ export ADDITIONAL_LEFS = $(foreach macro,$(ULSC_MACROS),$(FLOW_HOME)/platforms/a
 export ADDITIONAL_LIBS = $(ULSC_MACRO_LIBS)
 
 # CORNERS
-# Synthesis maps at the slow corner; placement and repair see both.
+# Synthesis maps at the slow corner, and placement and repair see both.
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ULSC_MACRO_LIBS)

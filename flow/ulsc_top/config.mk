@@ -8,7 +8,7 @@ export PYTHON_EXE ?= python3
 
 # SOURCES
 # The tile is a black box from its Liberty view, so only the spine's files and the shared
-# wrappers are read; slang refuses a Liberty cell whose RTL is read too.
+# wrappers are read. Slang refuses a Liberty cell whose RTL is read too.
 export VERILOG_FILES ?= $(addprefix $(ULSC_ROOT)/,$(shell $(PYTHON_EXE) -c \
   "import json, sys; top, tile = (json.load(open(path))['files'] for path in sys.argv[1:]); \
   print(' '.join(f for f in top if f not in tile or f.startswith('rtl/common/')))" \

@@ -23,24 +23,25 @@ module egress_merge (
 );
 
   logic [3:0]  station_valid;
-  logic [3:0]  station_request;
   logic [3:0]  station_ready;
   logic [65:0] station_word [4];
 
-  logic [1:0]  grant;        // station that may send
+  logic [3:0]  port_valid;
+  logic [3:0]  port_ready;
+  logic [65:0] port_word [4];
+  logic [3:0]  request;          // beat at or on its way to the port
+
+  logic [1:0]  grant;            // station on the port
   logic [1:0]  next_grant;
-  logic        busy;         // section in progress
+  logic [3:0]  grant_hot;        // one-hot copy for the port select
+  logic        busy;             // section in progress
   logic        busy_next;
-  logic        port_in_ready;
-  logic        sel_valid;
-  logic [65:0] sel_word;
-  logic        sel_last;
+  logic [65:0] out_word;
   logic        take;
 
-  logic        port_valid;
-  logic [65:0] port_word;
-
   // PAIR STATIONS
+  // Each station registers its beat next to its pair. The port decides from the station
+  // registers and its own, so the wire along the spine runs from register to register.
   for (genvar p = 0; p < 4; p++) begin : gen_pair
     merge_station #(
       .PAIR(p)
@@ -53,28 +54,41 @@ module egress_merge (
       .in_first(dout_first[2*p +: 2]),
       .in_last(dout_last[2*p +: 2]),
       .out_valid(station_valid[p]),
-      .out_request(station_request[p]),
       .out_ready(station_ready[p]),
       .out_word(station_word[p])
     );
 
-    assign station_ready[p] = port_in_ready && (grant == p);
+    // PORT REGISTERS
+    // One for each station, so a beat lands at the port without waiting for the grant.
+    skid_buffer #(
+      .WIDTH(66)
+    ) u_port (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(enable),
+      .in_valid(station_valid[p]),
+      .in_ready(station_ready[p]),
+      .in_data(station_word[p]),
+      .out_valid(port_valid[p]),
+      .out_ready(port_ready[p]),
+      .out_data(port_word[p])
+    );
+
+    assign port_ready[p] = eg_ready && enable && grant_hot[p];
+    assign request[p] = port_valid[p] || station_valid[p];
   end
 
-  // GRANTED STATION
-  assign sel_valid = station_valid[grant];
-  assign sel_word = station_word[grant];
-  assign sel_last = sel_word[64];
-  assign take = sel_valid && port_in_ready;
-
   // ARBITER
-  // Round-robin by whole section, nearest requesting station after the current one.
-  assign busy_next = take ? !sel_last : busy;
+  // Round-robin by whole section, nearest requesting station after the current one. A station
+  // register requests a cycle before its beat reaches the port register, so an idle port has
+  // moved its grant by the time the beat lands.
+  assign take = eg_valid && eg_ready;
+  assign busy_next = take ? !eg_last : busy;
 
   always_comb begin
     next_grant = grant;
     for (int step = 3; step >= 1; step--) begin
-      if (station_request[2'(grant + step)]) begin
+      if (request[2'(grant + step)]) begin
         next_grant = 2'(grant + step);
       end
     end
@@ -83,35 +97,31 @@ module egress_merge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant <= '0;
+      grant_hot <= 4'b0001;
       busy <= 1'b0;
     end else begin
       busy <= busy_next;
-      if (!busy_next && (take || !station_request[grant])) begin
+      if (!busy_next && (take || !request[grant])) begin
         grant <= next_grant;
+        grant_hot <= 4'b0001 << next_grant;
       end
     end
   end
 
-  // PORT REGISTER
-  skid_buffer #(
-    .WIDTH(66)
-  ) u_port (
-    .clk(clk),
-    .rst_n(rst_n),
-    .enable(enable),
-    .in_valid(sel_valid),
-    .in_ready(port_in_ready),
-    .in_data(sel_word),
-    .out_valid(port_valid),
-    .out_ready(eg_ready && enable),
-    .out_data(port_word)
-  );
-
+  // PORT
+  // The port registers drive the pins through a select from a register, inside the output budget.
   // Closed ports hide a held beat, which is kept for the reopening.
-  assign eg_valid = port_valid && enable;
-  assign eg_data = port_word[63:0];
-  assign eg_last = port_word[64];
-  assign eg_first = port_word[65];
+  always_comb begin
+    out_word = '0;
+    for (int p = 0; p < 4; p++) begin
+      out_word = out_word | (port_word[p] & {66{grant_hot[p]}});
+    end
+  end
+
+  assign eg_valid = |(port_valid & grant_hot) && enable;
+  assign eg_data = out_word[63:0];
+  assign eg_last = out_word[64];
+  assign eg_first = out_word[65];
 
   // SECTION EVENT
   always_ff @(posedge clk) begin

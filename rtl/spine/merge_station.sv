@@ -13,8 +13,8 @@ module merge_station #(
   input  logic [1:0]   in_last,
 
   // TOWARD THE PORT
+  // Every output is a register, since the port may sit at the far end of the spine.
   output logic         out_valid,
-  output logic         out_request,  // valid now or from the next edge
   input  logic         out_ready,
   output logic [65:0]  out_word     // first, last, data
 );
@@ -41,10 +41,6 @@ module merge_station #(
   assign in_ready[0] = stage_ready && !grant;
   assign in_ready[1] = stage_ready && grant;
   assign take = sel_valid && stage_ready;
-
-  // The port arbiter sees a beat a cycle early, so an idle port has moved its grant by the
-  // time the beat reaches the stage register.
-  assign out_request = out_valid || take;
 
   // ARBITER
   // Round-robin by whole section. An idle grant moves to a waiting tile.

@@ -17,15 +17,11 @@ module skid_buffer #(
   logic [WIDTH-1:0] skid_data;
   logic             accept;
   logic             main_free;
-  logic             main_load;
-  logic             skid_load;
   logic             skid_next;
 
   // HANDSHAKE
   assign accept = in_valid && in_ready;
   assign main_free = !out_valid || out_ready;
-  assign main_load = main_free && (skid_valid || accept);
-  assign skid_load = !main_free && accept;
   assign skid_next = !main_free && (skid_valid || accept);
 
   // CONTROL
@@ -44,15 +40,17 @@ module skid_buffer #(
   end
 
   // DATA
+  // The data enables leave out in_valid, which may come from the far end of the spine. An empty
+  // register takes whatever is offered and its valid says whether it counts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_data <= '0;
       skid_data <= '0;
     end else begin
-      if (main_load) begin
+      if (main_free) begin
         out_data <= skid_valid ? skid_data : in_data;
       end
-      if (skid_load) begin
+      if (!skid_valid) begin
         skid_data <= in_data;
       end
     end

@@ -2,6 +2,7 @@
 module bfp_packer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mbist_active,
 
   // SECTIONS
@@ -23,9 +24,11 @@ module bfp_packer (
   output logic        ev_section
 );
 
-  logic [63:0]  slot [6];
+  logic [5:0][63:0] slot;      // packed, since Yosys drops a memory with gated write clocks
   logic [2:0]   slot_count;
   logic [2:0]   slot_index;
+  logic [5:0]   slot_write;
+  logic [5:0]   slot_clk;
   logic         collect_full;   // six pairs wait for the block register
   logic [6:0]   magnitude;      // bits 14 to 8 of every component, sign removed
   logic [6:0]   pair_magnitude;
@@ -33,6 +36,7 @@ module bfp_packer (
   logic [383:0] components;
   logic [215:0] mantissas;
   logic         block_load;
+  logic         block_clk;
 
   logic         active;
   logic         header_pending;
@@ -95,9 +99,20 @@ module bfp_packer (
 
   assign slot_index = block_load ? 3'd0 : slot_count;
 
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      slot[slot_index] <= pair_data;
+  // Each slot sits behind a clock gate that opens for its write, so its flops need no hold
+  // multiplexer. Scan opens every gate.
+  for (genvar s = 0; s < 6; s++) begin : g_slot
+    assign slot_write[s] = pair_valid && (slot_index == 3'(s));
+
+    clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(slot_write[s]),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk[s])
+    );
+
+    always_ff @(posedge slot_clk[s]) begin
+      slot[s] <= pair_data;
     end
   end
 
@@ -213,10 +228,16 @@ module bfp_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_load) begin
-      block <= {5'd0, exponent, mantissas};
-    end
+  // gated like the slots
+  clock_gate u_block_gate (
+    .clk(clk),
+    .enable(block_load),
+    .test_enable(scan_en),
+    .gated_clk(block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block <= {5'd0, exponent, mantissas};
   end
 
   // OUTPUT REGISTER

@@ -2,6 +2,7 @@
 module descriptor_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // APPEND
   input  logic        append_valid,
@@ -61,10 +62,12 @@ module descriptor_store (
   // descriptors of one AxC symbol, which are bound to a job together, so each slot keeps its
   // rank among them and among their PUSCH sections. The slot contents carry no reset, since
   // a slot is read only while its valid bit is set.
-  descriptor_t      entry [DEPTH];
-  logic [4:0]       order [DEPTH];
-  logic [4:0]       pusch_order [DEPTH];
-  logic [5:0]       exponent [DEPTH];
+  // The slot fields are packed arrays: Yosys reads an unpacked one as a memory, and drops a
+  // memory whose write ports have gated clocks.
+  descriptor_t [DEPTH-1:0] entry;
+  logic [DEPTH-1:0][4:0]   order;
+  logic [DEPTH-1:0][4:0]   pusch_order;
+  logic [DEPTH-1:0][5:0]   exponent;
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] bound;               // belongs to the job of buffer
   logic [1:0]       buffer [DEPTH];
@@ -80,6 +83,9 @@ module descriptor_store (
   logic [3:0]       order_part [4];      // ranks in each group of eight slots
   logic [3:0]       pusch_order_part [4];
   logic [DEPTH-1:0] order_slot;          // slot written in the previous cycle
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] exponent_write;
+  logic [DEPTH-1:0] entry_clk;
 
   logic             accept;
   logic             full;
@@ -220,16 +226,31 @@ module descriptor_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (append_write && free_first[i]) begin
-        entry[i] <= '{axc: append_axc, symbol: append_symbol, kind: append_kind, final_mark: append_final, id: append_id, prb_start: append_prb_start, prb_count: append_prb_count};
-      end
+  // SLOT REGISTERS
+  // Each slot's descriptor sits behind a clock gate that opens for its write, so those flops
+  // need no hold multiplexer. Scan opens every gate. The ranks and the exponent keep their
+  // enables, since more gated clocks slowed the simulation more than they saved.
+  assign entry_write = {DEPTH{append_write}} & free_first;
+  assign exponent_write = {DEPTH{despread_done}} & despread_mark;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_write[i]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry[i] <= '{axc: append_axc, symbol: append_symbol, kind: append_kind, final_mark: append_final, id: append_id, prb_start: append_prb_start, prb_count: append_prb_count};
+    end
+
+    always_ff @(posedge clk) begin
       if (order_slot[i]) begin
         order[i] <= count_sum(order_part);
         pusch_order[i] <= count_sum(pusch_order_part);
       end
-      if (despread_done && despread_mark[i]) begin
+      if (exponent_write[i]) begin
         exponent[i] <= despread_exponent;
       end
     end

@@ -4,6 +4,7 @@ module section_sorter #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         mbist_active,
   input  logic [8:0]   carrier,
 
@@ -151,6 +152,7 @@ module section_sorter #(
   descriptor_store u_store (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .append_valid(section_valid),
     .append_ready(section_ready),
     .append_axc(section_axc),

@@ -198,6 +198,7 @@ module ulsc_tile #(
   ) u_sorter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .mbist_active(mbist_active),
     .carrier(carrier),
     .dsc_valid(dsc_valid),
@@ -334,6 +335,7 @@ module ulsc_tile #(
   ) u_weights (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .mbist_mode(mbist_mode),
     .weight_valid(weight_valid),
     .weight_ready(weight_ready),
@@ -396,6 +398,7 @@ module ulsc_tile #(
   bfp_packer u_packer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .mbist_active(mbist_active),
     .header_valid(header_valid),
     .header_ready(header_ready),

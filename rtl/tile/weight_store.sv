@@ -4,6 +4,7 @@ module weight_store #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             mbist_mode,
 
   // WEIGHT WORDS
@@ -44,6 +45,8 @@ module weight_store #(
   localparam int AXC_COUNT = 3 * LANES;
 
   logic [127:0] word_data;
+  logic [3:0]   quarter_write;
+  logic [3:0]   quarter_clk;
   logic         word_pending;    // a full bank word waits for its write
   logic [7:0]   word_address;
   logic         word_bank;
@@ -77,12 +80,21 @@ module weight_store #(
   assign axc_base = 8'(weight_axc * 5'd25);
 
   // Each quarter has its own fixed slice. Yosys writes a slice with a variable base as the
-  // target as a select with a negative base, and Verilator reads that select wrongly.
-  always_ff @(posedge clk) begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      if (accept && (weight_prb[1:0] == 2'(quarter))) begin
-        word_data[32*quarter +: 32] <= weight_data;
-      end
+  // target as a select with a negative base, and Verilator reads that select wrongly. A quarter
+  // sits behind a clock gate that opens for its write, so its flops need no hold multiplexer.
+  // Scan opens every gate.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    assign quarter_write[quarter] = accept && (weight_prb[1:0] == 2'(quarter));
+
+    clock_gate u_quarter_gate (
+      .clk(clk),
+      .enable(quarter_write[quarter]),
+      .test_enable(scan_en),
+      .gated_clk(quarter_clk[quarter])
+    );
+
+    always_ff @(posedge quarter_clk[quarter]) begin
+      word_data[32*quarter +: 32] <= weight_data;
     end
   end
 

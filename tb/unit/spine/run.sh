@@ -27,10 +27,12 @@ for bench in ingress ctl egress; do
 done
 
 # Top smoke bench with the real tiles and ring units, and the bench's macro models
+# The kit's cell models give the clock gate cell. They set a timescale, so they come last.
 mkdir -p "$BUILD/top"
 TOP_RTL="rtl/tile/engine_pkg.sv $(ls rtl/common/*.sv rtl/tile/*.sv rtl/spine/*.sv | grep -v engine_pkg)"
+KIT_MODELS="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 if verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH --top-module top_tb -Mdir "$BUILD/top/obj" \
-    tb/ulsc_fault_pkg.sv tb/models/*.sv $TOP_RTL tb/unit/spine/top_tb.sv >"$BUILD/top/build.log" 2>&1; then
+    tb/ulsc_fault_pkg.sv tb/models/*.sv $TOP_RTL tb/unit/spine/top_tb.sv $KIT_MODELS >"$BUILD/top/build.log" 2>&1; then
   "$BUILD/top/obj/Vtop_tb" "$@" >"$BUILD/top/run.log" 2>&1
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$BUILD/top/run.log" | tail -1)
   echo "top: ${verdict:-no verdict}"

@@ -5,12 +5,14 @@ RTL    := $(ROOT)/rtl/tile
 COMMON := $(ROOT)/rtl/common
 MODELS := $(ROOT)/tb/ulsc_fault_pkg.sv $(ROOT)/tb/models/fakeram_256x64.sv \
   $(ROOT)/tb/models/fakeram_256x128.sv $(ROOT)/tb/models/fakeram7_256x32.sv
+# The kit's cell models give the clock gate cell. They set a timescale, so they come last.
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 PYTHON ?= python3
 VFLAGS := --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style
 
 OWN := tile_ingress tile_buffers weight_store message_decoder descriptor_store job_controller \
   drain_reader drain_address section_sorter bfp_packer ulsc_tile
-TILE_RTL := $(COMMON)/sram_256x64.sv $(COMMON)/sram_256x128.sv $(COMMON)/sram_256x32.sv \
+TILE_RTL := $(COMMON)/clock_gate.sv $(COMMON)/sram_256x64.sv $(COMMON)/sram_256x128.sv $(COMMON)/sram_256x32.sv \
   $(RTL)/tile_ring_node.sv $(RTL)/tile_mbist.sv $(addprefix $(RTL)/,$(addsuffix .sv,$(OWN)))
 ENGINE_RTL := $(RTL)/engine_pkg.sv $(filter-out $(RTL)/engine_pkg.sv $(TILE_RTL),$(wildcard $(RTL)/*.sv))
 
@@ -18,7 +20,8 @@ all: bfp_packer ingress drain_address tile tile_identity
 
 bfp_packer:
 	mkdir -p $(BUILD)/$@
-	verilator $(VFLAGS) --top-module bfp_packer_tb -Mdir $(BUILD)/$@ bfp_packer_tb.sv $(RTL)/bfp_packer.sv
+	verilator $(VFLAGS) --top-module bfp_packer_tb -Mdir $(BUILD)/$@ bfp_packer_tb.sv $(RTL)/bfp_packer.sv \
+	  $(COMMON)/clock_gate.sv $(KIT_MODELS)
 	$(BUILD)/$@/Vbfp_packer_tb
 
 ingress:
@@ -37,7 +40,7 @@ drain_address:
 # The tile with its engine: headers, framing, counters and weight banks.
 tile:
 	mkdir -p $(BUILD)/$@
-	verilator $(VFLAGS) --top-module tile_tb -Mdir $(BUILD)/$@ $(MODELS) tile_tb.sv $(TILE_RTL) $(ENGINE_RTL)
+	verilator $(VFLAGS) --top-module tile_tb -Mdir $(BUILD)/$@ $(MODELS) tile_tb.sv $(TILE_RTL) $(ENGINE_RTL) $(KIT_MODELS)
 	$(BUILD)/$@/Vtile_tb
 
 # The tile with an identity engine in place of fft_engine and drain_address, so payloads are
@@ -47,7 +50,7 @@ tile_identity:
 	sed 's/^module identity_engine/module fft_engine/' identity_engine.sv > $(BUILD)/$@/src/fft_engine.sv
 	sed 's/^module identity_drain_address/module drain_address/' identity_drain_address.sv > $(BUILD)/$@/src/drain_address.sv
 	verilator $(VFLAGS) --top-module tile_tb -Mdir $(BUILD)/$@ $(MODELS) tile_tb.sv $(filter-out $(RTL)/drain_address.sv,$(TILE_RTL)) \
-	  $(BUILD)/$@/src/fft_engine.sv $(BUILD)/$@/src/drain_address.sv
+	  $(BUILD)/$@/src/fft_engine.sv $(BUILD)/$@/src/drain_address.sv $(KIT_MODELS)
 	$(BUILD)/$@/Vtile_tb +payload
 
 .PHONY: all bfp_packer ingress drain_address tile tile_identity

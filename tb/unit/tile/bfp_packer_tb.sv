@@ -3,6 +3,7 @@ module bfp_packer_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        mbist_active = 1'b0;
   logic        header_valid = 1'b0;
   logic        header_ready;
