@@ -127,17 +127,21 @@ Each run is one ``+test`` entry (ten of the twelve allowed) and reads ``tests/ca
        last of the second, and ``FIGURE cycles`` for the whole run
      - R1, R2, R12, throughput goal
    * - ``mixed``
-     - 15 and 20 MHz carriers, PUSCH of many lengths, SRS, sections across DC
-     - transform lengths
+     - 15 and 20 MHz carriers in symbol 6 (short prefix) and symbol 7 (long prefix), PUSCH of
+       many lengths, SRS, sections across DC
+     - transform lengths, prefix lengths
    * - ``errors``
      - Bad tag, short burst, missing, late and incomplete descriptor sets, malformed messages,
-       early descriptors, with their counters
+       early descriptors, with their counters. A section outside the carrier for every tile
+       (``DESC_BAD``), a message cut by a malformed header with a second malformed header
+       right behind it (three ``CTL_BAD`` in two words), and a flood of 18 stale descriptors
+       of AxC 0 that meets the sweep at an FFT end, some held and some arriving during it
      - R3, R14
    * - ``swap``
      - Weight swaps across the subframe wrap, a write to the current bank
      - R4, R10
    * - ``weights_one``
-     - The weights of one AxC changed alone
+     - The weights of one AxC changed alone. Tile 0 holds 24 descriptors at once
      - R7
    * - ``backpressure +seed=1``
      - Random ``eg_ready`` and the egress hold rule
@@ -153,10 +157,12 @@ Each run is one ``+test`` entry (ten of the twelve allowed) and reads ``tests/ca
      - R5, reset alone
    * - ``mbist``
      - ``MBIST_CTRL`` answers ``BUSY`` with ``mbist_mode`` low. With it high the ports refuse
-       the traffic offered to them. A clean run and a run with stuck bits in eight macros of
-       every kind in six tiles (two in one macro), checking ``MBIST_STATUS``, ``MBIST_PASS``,
-       ``MBIST_FAIL_ADDR`` and ``MBIST_CYCLES`` against 12,000. Prints ``FIGURE mbist_cycles``
-       of the clean run. Then ``mbist_mode`` low, a core reset, and the case's job
+       the traffic offered to them. A clean run and a run with stuck bits in nine macros of
+       every kind in six tiles (two in one macro, three in another), checking
+       ``MBIST_STATUS``, ``MBIST_PASS``, ``MBIST_FAIL_ADDR`` and ``MBIST_CYCLES`` against
+       12,000. Prints ``FIGURE mbist_cycles`` of the clean run. Then ``mbist_mode`` low, a
+       core reset, and the case's job. The registers after it include ``MBIST_PASS`` of every
+       tile and ``MBIST_FAIL_ADDR`` of four faulty macros, which the reset must have cleared
      - MBIST target
    * - ``ring``
      - After the case's registers: spine and tile ``ID``, ``CARRIER`` read back, a broadcast
@@ -172,8 +178,11 @@ check.
 
 Where the interface specification leaves a choice, the bench takes the one below.
 
-- ``MBIST_FAIL_ADDR`` of a passing macro is checked only in bit 8. The faults are placed so that
-  the first failing address in time is also the lowest.
+- ``MBIST_FAIL_ADDR`` of a passing macro is checked only in bit 8. For a failing macro the bench
+  expects the first failing address in time. March C- reads 0 in ascending order first, so this
+  is the lowest stuck-at-one address, or the lowest stuck-at-zero address if the macro has no
+  stuck-at-one bit. Macro 3 of tile 0 has a stuck-at-zero bit at 0x21 and stuck-at-one bits at
+  0xB4 and 0xE0, so its first failing address is neither the lowest nor the last.
 - ``MBIST_STATUS`` must show running at least once before it shows done.
 - Reserved bits of ``MBIST_PASS`` are not checked.
 - A broadcast write is sent with node 1.
@@ -198,9 +207,10 @@ that the comparison can fail. The faulty MBIST half does the same for the MBIST 
 Results
 -------
 
-The runs below were made during development on one working copy of the RTL and the cases,
-three runs at a time on a shared machine. They must be repeated whenever the RTL or the cases
-change.
+The runs below were made with ``make -f tb/bench.mk runs`` on one working copy of the RTL and
+the current cases, one run at a time on a shared machine that was also running a sign-off job. The
+``weights_one`` run was repeated alone after its last change.
+They must be repeated whenever the RTL or the cases change.
 
 .. list-table::
    :header-rows: 1
@@ -213,60 +223,57 @@ change.
      - First error
    * - ``workload``
      - pass
-     - 238,855
-     - 23.0
+     - 180,391
+     - 24.4
      -
    * - ``mixed``
      - pass
-     - 85,909
-     - 7.9
+     - 74,188
+     - 10.9
      -
    * - ``errors``
      - pass
-     - 120,936
-     - 10.8
+     - 113,243
+     - 15.9
      -
    * - ``swap``
      - pass
-     - 154,107
-     - 15.4
+     - 146,819
+     - 20.9
      -
    * - ``weights_one``
      - pass
-     - 91,963
-     - 9.5
+     - 89,873
+     - 11.6
      -
    * - ``backpressure``
      - pass
-     - 95,252
-     - 9.5
+     - 78,873
+     - 10.4
      -
    * - ``core_reset``
-     - fail
-     - 121,454
-     - 12.7
-     - ports open while ``rst_n`` is low, cycles 70,848, 70,991 and 87,574
+     - pass
+     - 111,116
+     - 14.1
+     -
    * - ``ring_reset``
-     - fail
-     - 113,346
-     - 11.3
-     - no response to a read sent in the first ``ring_clk`` cycle after a ring reset, cycles
-       68,369 and 80,445
+     - pass
+     - 95,972
+     - 13.2
+     -
    * - ``mbist``
-     - fail
-     - 75,688
-     - 7.3
-     - ports open while ``rst_n`` is low, cycle 135
+     - pass
+     - 75,981
+     - 10.9
+     -
    * - ``ring``
      - pass
      - 60,026
-     - 6.1
+     - 9.2
      -
 
-Every section of every case arrived bit-exact, including the sections after each core reset in
-``core_reset`` (88 sections of phase 0 were lost to the resets, as allowed) and all sections
-across the ring resets in ``ring_reset``. Both MBIST runs, the clean one and the one with
-faults, gave the expected pass bits and failing addresses.
+Every section of every case arrived bit-exact, and both MBIST runs, the clean one and the one
+with faults, gave the expected pass bits and failing addresses.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -275,25 +282,77 @@ faults, gave the expected pass bits and failing addresses.
      - Value
      - Limit
    * - ``symbol_cycles``
-     - 80,927
+     - 59,292
      - 60,268 (goal)
    * - ``mbist_cycles``
      - 2,566
      - 12,000
 
-The throughput goal is missed by 34%. In the workload run the last egress beats of the two
-periods came at cycles 144,934 and 225,861, and the last accepted ingress beats at 101,436 and
-189,156.
+The ten runs took 1,026,482 cycles and 142 s together on the loaded machine, against the 40 s
+that the sign-off allows. The stale flood of ``errors`` and the MBIST result reads added about
+8,900 cycles to them. Configuration takes 33,000 cycles of every run (265 ring writes of about
+125 cycles each) and the register readout about 12,600. Neither scan nor ``test_mode`` is
+exercised by this bench.
 
-Two disagreements with the interface specification were found:
+Mutants
+-------
 
-- ``in_ready`` and ``ctl_ready`` stay high for up to three cycles after ``rst_n`` falls, because
-  the ports close from the synchronized reset. The specification keeps them low while the reset
-  is asserted.
-- A ring request whose first byte arrives in the first ``ring_clk`` cycle after ``ring_rst_n``
-  rises gets no response. The same request sent three cycles later is served.
+Sign-off draws mutants of the tile (in ``u_tile0`` of this bench) and of the top. The tests
+below were added for mutants that the earlier cases missed.
 
-The ten runs took 114 s together, about 10,000 cycles a second, against the 40 s that the
-sign-off allows. Configuration takes 33,000 cycles of every run (265 ring writes of about 125
-cycles each) and the register readout about 12,600. Neither scan nor ``test_mode`` is exercised
-by this bench.
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Test
+   * - MBIST first failing address kept at the last failure
+     - Macro 3 of tile 0 fails first at 0xB4, later at 0xE0 and at the lower 0x21
+   * - Stale drops owed when a sweep kill and a stale arrival meet more than once
+     - The stale flood of ``errors``, with ``DESC_STALE`` 18 on tile 0
+   * - Long cyclic prefix taken for symbol 6 instead of 7
+     - ``mixed`` in symbols 6 and 7 at both carriers
+   * - MBIST done of a tile not cleared by a core reset
+     - ``MBIST_PASS`` of every tile read after the closing core reset of ``mbist``
+   * - ``DESC_BAD`` lost in one tile
+     - A section outside the carrier for every tile in ``errors``
+   * - A pending ``CTL_BAD`` pulse lost behind a second malformed message
+     - The cut message with two malformed headers in ``errors``
+   * - A stuck symbol bit in slot 19 of the descriptor store
+     - ``weights_one`` with 24 descriptors in tile 0, symbol 0 in the upper slots
+
+With these tests, the last tile-level mutant check passed with the results below. At the top
+level, the last full run caught 23 of 30 mutants in the draw over all modules and 16 of 20 in
+control logic, before the tests for the MBIST done, ``DESC_BAD``, ``CTL_BAD`` and slot 19
+mutants were added. Each of those three
+mutants was then run alone on its run with the new cases and failed it, but the full top-level
+run has not been repeated.
+
+.. list-table:: Tile-level mutants, last run
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+     - Survivors
+   * - All modules
+     - 28 of 30
+     - 26
+     - final block headroom, reset value of the ring node's read word
+   * - Control logic
+     - 19 of 20
+     - 14
+     - match AxC of the job controller
+
+Some survivors cannot be caught at the ports. A mutant of the final block headroom of a
+transform changes it only when every output of the last pass is below 16 in magnitude, and then
+only between values of 9 and 15. The headroom is used only against guard bits of at most 5, so
+the pass shift is the same. A mutant of the reset value of a tile ring node's read word is never
+read, since the word is loaded from the request at byte 2 of every frame before bytes 3 to 6
+can send it, and the node's selection is reset with it. A mutant that loads the match AxC of
+the job controller in every cycle changes nothing, because that register is read only in the
+cycle of a match request, when it holds the same value. A mutant that keeps a lane table
+enabled in every cycle only adds reads that nothing uses. A mutant of the egress arbiter's
+rotation changes only the order of sections between tiles, which the interface specification
+leaves free. A mutant of the MBIST collector's arming of one tile can only delay the end of a
+run by a cycle when that tile finishes after the others, which identical tiles never do.

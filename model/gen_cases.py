@@ -19,6 +19,10 @@ FLAG_RING_RESET_WAIT = 1 << 5
 # An FFT with margin for one lane, for jobs whose end no section shows.
 EMPTY_JOB_IDLE = 14000
 
+# MBIST RESULT REGISTERS
+MBIST_PASS = 0x040
+MBIST_FAIL_ADDR = 0x080
+
 REFERENCE = [(KIND_PUCCH, 0, 2), (KIND_PUSCH, 2, 48), (KIND_PUSCH, 50, 24), (KIND_PUSCH, 74, 16),
              (KIND_PUSCH, 90, 8), (KIND_PUCCH, 98, 2)]
 
@@ -286,14 +290,40 @@ def mixed():
         prbs = 76 if case.n1536(axc) else 100
         case.load_weights(axc, 1, weight_set(case.rng)[:prbs])
         case.send(ulsc.swap_message(axc, 1, 2, 3))
+    # AxC 0 to 7 send symbol 6 with the short prefix, AxC 8 to 15 symbol 7 with the long one.
     for axc in range(16):
         n1536 = case.n1536(axc)
+        symbol = 6 if axc < 8 else 7
         check(n1536 == MIXED_PLAN[axc].endswith("15"), "mixed carrier plan")
-        case.send(section_words(axc, 2, 3, MIXED_ALLOCATIONS[MIXED_PLAN[axc]]))
-        case.burst(axc, 2, 3, waves[n1536][axc % 3])
+        case.send(section_words(axc, 2, symbol, MIXED_ALLOCATIONS[MIXED_PLAN[axc]]))
+        case.burst(axc, 2, symbol, waves[n1536][axc % 3])
     case.model.finish()
     case.expect_counters()
     return case
+
+
+# The stale flood of the errors case: descriptors of AxC 0 for subframe 9 symbol 8, behind every
+# job of the case, sent as the FFT of AxC 0 in symbol 3 ends. The next burst waits 6,262 cycles
+# after that burst, a little less than its FFT (6,276 cycles, engine notes, "Cycle budget"), so
+# that the first descriptors wait in the store, the sweep at the FFT end finds them in
+# consecutive cycles and the later ones arrive during the sweep. On the current RTL the idle
+# counts from 6,255 to 6,270 reach that overlap. The count does not depend on this timing, since
+# what the sweep misses is stale at the next job of AxC 0.
+STALE_FLOOD_IDLE = 6262
+STALE_FLOOD_COUNT = 18
+
+
+def stale_flood(axc, count):
+    words = []
+    for index in range(count):
+        words += ulsc.section_message(axc, 9, 8, KIND_PUCCH, False, 0xF00 | index, 0, 2)
+    return words
+
+
+# A SECTION header of AxC 6 cut by a header of unknown type, and another one right behind it:
+# three malformed messages in two words.
+DOUBLE_BAD = [(1, 0, ulsc.section_message(6, 0, 3, KIND_PUCCH, False, 0, 0, 2)[0][2]),
+              (1, 1, 0x6 << 28 | 6 << 22), (1, 1, 0x7 << 28 | 6 << 22)]
 
 
 def errors():
@@ -325,7 +355,10 @@ def errors():
             if (symbol, axc) == (2, 5):
                 case.send([(1, 0, 0x6 << 28 | 5 << 22), (0, 1, 0x12345678)])
                 case.send(ulsc.section_message(52, 0, 2, KIND_PUCCH, True, 1, 0, 2))
+                case.send(DOUBLE_BAD)
                 words = ulsc.section_message(5, 0, 2, KIND_SRS, False, 0x7FF, 96, 8) + words
+                for other in (0, 1, 2, 3, 4, 6, 7):
+                    words += ulsc.section_message(other, 0, 3, KIND_PUCCH, False, 0x7FF, 99, 2)
             if (symbol, axc) == (3, 7):
                 words = []
 
@@ -333,15 +366,23 @@ def errors():
                 case.burst(axc, 0, symbol, waves[(axc + symbol) % 4])
                 case.send(words)
                 case.send(late)
+            elif settle_here and axc == 1:
+                case.send(words)
+                case.burst(axc, 0, symbol, waves[(axc + symbol) % 4], idle=STALE_FLOOD_IDLE)
+                case.send(stale_flood(0, STALE_FLOOD_COUNT))
             else:
                 case.send(words)
                 case.burst(axc, 0, symbol, waves[(axc + symbol) % 4], count=count)
             if (symbol, axc) == (1, 0):
                 case.burst(50, 0, 1, waves[1])
+
+    # A later job of AxC 0 sweeps what the flood left after the first sweep.
+    case.send(section_words(0, 0, 4, REFERENCE))
+    case.burst(0, 0, 4, waves[0])
     case.model.finish()
 
     check(case.model.counters[ulsc.BAD_TAG] == 1, "errors: bad tag")
-    check(case.model.counters[ulsc.CTL_BAD] == 2, "errors: malformed messages")
+    check(case.model.counters[ulsc.CTL_BAD] == 5, "errors: malformed messages")
     check(counter(case, 1, ulsc.BURST_BAD) == 1, "errors: short burst")
     check(counter(case, 1, ulsc.DESC_STALE) == 6, "errors: descriptors of the short burst")
     check(counter(case, 2, ulsc.JOB_EMPTY) == 1, "errors: missing control")
@@ -349,8 +390,12 @@ def errors():
     check(counter(case, 3, ulsc.DESC_STALE) == 6, "errors: late control stale")
     check(counter(case, 4, ulsc.JOB_EMPTY) == 1, "errors: incomplete set")
     check(counter(case, 4, ulsc.DESC_STALE) == 0, "errors: incomplete set dropped")
-    check(counter(case, 5, ulsc.DESC_BAD) == 1, "errors: section outside the carrier")
+    check(all(counter(case, tile, ulsc.DESC_BAD) == 1 for tile in range(8) if tile != 6),
+          "errors: sections outside the carrier")
+    check(counter(case, 6, ulsc.DESC_BAD) == 2, "errors: section cut by a malformed header")
     check(len(case.model.tile_sections(7)) == 4 * 6, "errors: early descriptors")
+    check(counter(case, 0, ulsc.DESC_STALE) == STALE_FLOOD_COUNT, "errors: stale flood")
+    check(counter(case, 0, ulsc.DESC_OVERFLOW) == 0, "errors: stale flood fits the store")
     case.expect_counters()
     return case
 
@@ -416,8 +461,15 @@ def weights_one():
     for axc in axcs:
         case.load_weights(axc, 1, weights[axc])
         case.send(ulsc.swap_message(axc, 1, 0, 0))
+
+    # Tile 0 takes the descriptors of both symbols first, symbol 1 before symbol 0, so that 24
+    # slots of its store fill and the upper ones hold descriptors of the even symbol 0.
+    for symbol in (1, 0):
+        for axc in (0, 8):
+            case.send(section_words(axc, 0, symbol, REFERENCE))
     for position, axc in enumerate(axcs):
-        case.send(section_words(axc, 0, 0, REFERENCE))
+        if axc == 1:
+            case.send(section_words(axc, 0, 0, REFERENCE))
         case.burst(axc, 0, 0, waves[position])
 
     case.settle()
@@ -430,8 +482,10 @@ def weights_one():
             case.load_weights(1, 0, weights[1])
             for other in axcs:
                 case.send(ulsc.swap_message(other, 0, 0, 1))
-        case.send(section_words(axc, 0, 1, REFERENCE))
+        if axc == 1:
+            case.send(section_words(axc, 0, 1, REFERENCE))
     case.model.finish()
+    check(len(case.model.sections) == 36, "weights_one: sections")
     case.expect_counters()
     return case
 
@@ -509,6 +563,12 @@ def mbist():
     case.model.finish()
     case.expect_counters()
     case.expect_register(0, ulsc.MBIST_STATUS, 0)
+
+    # The closing core reset clears the results, also those of the macros with faults.
+    for tile in range(ulsc.TILES):
+        case.expect_register(tile + 1, MBIST_PASS, 0)
+    for tile, macro in ((0, 3), (0, 5), (2, 11), (7, 0)):
+        case.expect_register(tile + 1, MBIST_FAIL_ADDR + 4 * macro, 0)
     return case
 
 

@@ -1022,6 +1022,21 @@ module ulsc_tb;
 
   fault_t faults [$];
 
+  // March C- first reads 0 in ascending order, so the lowest stuck-at-one address fails first.
+  // Without one, the ascending read of 1 meets the lowest stuck-at-zero address first.
+  function automatic int first_failing_address(bit faulty, int tile, int macro);
+    int first_one;
+    int first_zero;
+    first_one = -1;
+    first_zero = -1;
+    foreach (faults[f]) begin
+      if (!faulty || faults[f].tile != tile || faults[f].macro != macro) continue;
+      if (faults[f].value && (first_one < 0 || faults[f].address < first_one)) first_one = faults[f].address;
+      if (!faults[f].value && (first_zero < 0 || faults[f].address < first_zero)) first_zero = faults[f].address;
+    end
+    return (first_one >= 0) ? first_one : first_zero;
+  endfunction
+
   task automatic run_mbist(bit faulty, output int cycles);
     logic [31:0] data;
     logic [31:0] want_pass;
@@ -1052,10 +1067,7 @@ module ulsc_tb;
       // Failing addresses of every macro in the first and last tile, and of the faulty macros.
       for (int m = 0; m < 16; m++) begin
         if (t != 0 && t != 7 && want_pass[m]) continue;
-        first_address = -1;
-        foreach (faults[f]) begin
-          if (faulty && faults[f].tile == t && faults[f].macro == m && (first_address < 0 || faults[f].address < first_address)) first_address = faults[f].address;
-        end
+        first_address = first_failing_address(faulty, t, m);
         if (first_address < 0) ring_expect(0, 0, 4'(t + 1), 16'(TILE_MBIST_FAIL_ADDR + 4 * m), 0, STATUS_OK, 0, 32'h100);
         else ring_expect(0, 0, 4'(t + 1), 16'(TILE_MBIST_FAIL_ADDR + 4 * m), 0, STATUS_OK, 32'h100 | first_address, 32'h1FF);
       end
@@ -1079,7 +1091,11 @@ module ulsc_tb;
     // FAULTY RUN
     // Stuck bits in macros of every kind. Two stuck-at-one bits in one macro check that the
     // first failing address is reported, which March C- meets first in its ascending element.
+    // Macro 3 of tile 0 fails first at 0xB4, after that at 0xE0 and the lower 0x21.
     faults.push_back('{0, 5, 'h3A, 17, 1'b1});
+    faults.push_back('{0, 3, 'h21, 44, 1'b0});
+    faults.push_back('{0, 3, 'hB4, 7, 1'b1});
+    faults.push_back('{0, 3, 'hE0, 61, 1'b1});
     faults.push_back('{2, 11, 'h00, 63, 1'b0});
     faults.push_back('{3, 13, 'h80, 100, 1'b0});
     faults.push_back('{5, 12, 'hC7, 0, 1'b1});

@@ -216,6 +216,21 @@ def test_late_descriptors_become_stale(model):
     assert counters(model, 0) == {"ok": 2, "empty": 1, "stale": 2, "sections": 2}
 
 
+@pytest.mark.parametrize("after_fft_end", [False, True])
+def test_stale_flood_counted_once(model, after_fft_end):
+    # Descriptors behind both jobs count once, at whichever FFT end sweeps them.
+    flood = gen_cases.stale_flood(0, gen_cases.STALE_FLOOD_COUNT)
+    model.control(descriptors(0, 0, 3))
+    silent_burst(model, 0, 0, 3)
+    if after_fft_end:
+        model.settle()
+    model.control(flood)
+    model.control(descriptors(0, 0, 4, first_id=2))
+    silent_burst(model, 0, 0, 4)
+    model.finish()
+    assert counters(model, 0) == {"ok": 2, "stale": gen_cases.STALE_FLOOD_COUNT, "sections": 4}
+
+
 def test_descriptors_ahead_are_kept(model):
     model.control(descriptors(0, 0, 2, first_id=10))
     model.control(descriptors(0, 0, 1))
