@@ -8,7 +8,7 @@ THREADS ?= 8
 SIGNOFF_JOBS ?= 6
 CASE_NAMES = workload mixed errors swap weights_one backpressure core_reset ring_reset mbist ring
 
-.PHONY: all test ci flow-checks model-test cases check-cases signoff-function signoff-early signoff signoff-tile signoff-top lint clean
+.PHONY: all test ci flow-checks unit model-test cases check-cases signoff-function signoff-early signoff signoff-tile signoff-top lint clean
 
 all: test
 
@@ -38,6 +38,13 @@ signoff-function:
 signoff-early: tile-gpl top-synth
 	$(SIGNOFF) run signoff/ulsc_tile.toml --early $(TILE_GPL_ODB)
 	$(SIGNOFF) run signoff/ulsc_top.toml --early $(TOP_SYNTH_V)
+
+# Unit benches, outside CI. The engine bench runs at every lane count (R6).
+unit:
+	for lanes in 1 2 3; do LANES=$$lanes OUT=$(BUILD)/engine tb/unit/engine/run.sh || exit 1; done
+	$(MAKE) -C tb/unit/tile all
+	tb/unit/spine/run.sh
+	tb/unit/ring/run.sh
 
 lint:
 	verilator --lint-only -Wno-fatal --top-module ulsc_top $$($(PYTHON) -c "import json;print(' '.join(json.load(open('designs/ulsc_top.json'))['files']))")

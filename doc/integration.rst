@@ -74,6 +74,20 @@ against ``clk`` and counted from the mean clock arrival at the block's port regi
    * - ``scan_*`` and every port in ``shift``
      - 4 ns at 100 MHz
 
+Tile
+----
+
+The tile is a hardened partition placed eight times, the west copy of each pair R0 and the east
+copy MY. Its outline (205.44 x 252.288 um at the measured cell area) and origin sit on the
+0.192 um grid, so both copies keep the top's reserved M6 tracks (y = 0.016 + 0.192 j) free.
+
+- Every tile pin is on M4 on the spine-facing edge, at a 0.192 um pitch, centred, in this order
+  from north to south: ``din_``, ``dsc_``, ``rng_in_``, ``rng_out_``, ``bist_``, ``mbist_mode``,
+  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``dout_``.
+- The tile takes VDD and VSS on one-track M6 straps, each rail every 1.536 um.
+- Every tile port has 300 ps outside the tile at the mean clock arrival, the spine's station
+  register and the wire across the channel, and 4 ns in ``shift``.
+
 Test
 ----
 

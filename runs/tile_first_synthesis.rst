@@ -64,3 +64,12 @@ the plan, and the die 451 um wide instead of 292. The plan's aspect ratio of 2:1
 width hold only if the tile logic shrinks to about the planned size.
 
 SLVT is over the 28% limit already after synthesis, on both levels.
+
+Lane count
+----------
+
+The lane count stays at 2. At one lane the engine synthesizes about 23% smaller (6,529 against
+8,433 um2 for the engine alone, engine notes) but runs one sample a cycle, so a tile serves
+three AxC and eight tiles serve 24 of the 48. At three lanes it is larger still and, because the
+work buffer gives one word a cycle, no faster than two lanes. Two lanes is therefore the only
+count that carries the function, and the tile stays about four times the planned 27,000 cells.

@@ -11,46 +11,59 @@ that distributes ingress, parses control, merges egress and runs the register ri
 
 ![Placed tile](doc/images/ulsc_tile_placed.png)
 
+The placed tile (205 x 252 um, macros in two columns, the port strip on the east edge).
+
 **Status: not signed off.** This is the trial netlist: full RTL, bench, model and constraints,
 with the tile placed and the top placed around eight tile abstracts. Clock trees, routing,
 scan stitching and the full sign-off run come next.
 
 ## Targets and results
 
+Figures from the bench are from commit 034c312. Flow figures name their run in
+[runs/runs.rst](runs/runs.rst). Timing before the clock tree uses ideal clocks, and every figure
+that rests on the fakeram timing views (typical only) is an estimate.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, six AxC symbols per tile (`symbol_cycles`) | at most 60,268 cycles | 59,292 | bench `workload`, commit ff67996 |
+| Sustained rate, six AxC symbols per tile (`symbol_cycles`) | at most 60,268 cycles | 59,292 | bench `workload` |
 | MBIST of all 128 macros | at most 12,000 cycles | 2,566 | bench `mbist` |
-| Bench runs on the RTL | all pass | 10 of 10 pass | `signoff run --only bench`, both levels |
-| Tile setup slack after placement (slow corner, ideal clocks, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -38.2 ps | run 7 in `runs/runs.rst` |
-| Tile utilization | 52% within 2 points (final database) | 51.7% at placement | run 7 |
-| SLVT share of tile cells | at most 28% | 23.4% after placement repair | run 7 |
-| Tile cells | about 27,000 (plan), 54,000 (sign-off bar 81,000) | 104,845 synthesized | `runs/tile_first_synthesis.rst` and later synthesis |
-| Spine cells | about 16,000 | 15,519 synthesized | run 4 |
-| Core clock at SS, 0.63 V, 100 C | 888.9 ps in every mode | not yet timed with a tree and parasitics | next pass |
-| Static IR drop | 1.0% tile, 2.0% top | not yet run | next pass |
-| Scan chains | 16 per tile, 8 in the spine, balanced within 10% | flops swapped, chains not yet stitched | next pass |
+| Bench runs on the RTL | all pass | 10 of 10 pass at both levels | `signoff run --only bench` |
+| Mutants caught, tile | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `signoff run --only mutants` |
+| Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -16.9 ps | run 12 |
+| Top setup slack after placement | -44 ps or better in this pass | -407.8 ps before the registered egress stations | run 10 |
+| Tile utilization | 52% within 2 points (final database) | 50.6% after placement | run 12 |
+| SLVT share of cells | at most 28% | tile 24.5%, spine 24.0% after placement | runs 10 and 12 |
+| Tile cells | about 27,000 (plan), sign-off bar 81,000 | 100,418 synthesized | tile synthesis of commit 034c312 |
+| Spine cells | about 16,000 | 16,602 placed | run 10 |
+| Core clock at SS, 0.63 V, 100 C, every mode | 888.9 ps | not yet timed with a tree and parasitics | |
+| Static IR drop | 1.0% tile, 2.0% top | not yet run | |
+| Scan chains | 16 per tile, 8 in the spine, within 10% | flops swapped to SDFH, chains not stitched | |
 
 ## Closed and open
 
 Closed in this pass:
 
-- Interface specification, plan and design review (R1 to R14, each with its covering run).
-- Bit-exact Python model of the engine and the system, with model tests of the address scheme
-  at every length, the twiddle error bound and every IDFT length against double precision.
-- RTL of every tile and spine unit, two lanes, bit-exact with the model in all ten bench runs.
-- Throughput goal met in the workload run.
-- Tile placed within 5% of the period at the slow corner.
+- Interface specification, plan, engine notes and design review (R1 to R14, each with the run
+  or test that covers it).
+- Bit-exact Python model of the engine and the system, with model tests of the address scheme at
+  every length, the twiddle error bound and every IDFT length against double precision.
+- RTL of every tile and spine unit at two lanes, bit-exact with the model in all ten bench runs
+  at both levels. Lane counts 1 and 3 are bit-exact in the engine's own bench (`make unit`).
+- The throughput goal, measured at the egress port under saturation.
+- The tile placed within 5% of the period at the slow corner, and the top placed with its eight
+  tiles in mirrored pairs.
 
-Open (each stands in `signoff/pending` where the sign-off measures it):
+Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- The tile is about four times the planned cell count. The engine alone synthesizes to about
-  68,000 cells, mainly the two complex multipliers, the two twiddle generators and the shared
-  radix-2, 3, 4 and 5 butterfly. No function was cut. The outline grew to hold it at 52%.
+- The tile is about four times the planned 27,000 cells and over the sign-off bar of 81,000.
+  The engine alone synthesizes to about 68,000 cells, mainly the two complex multipliers, the two
+  twiddle generators and the shared radix-2, 3, 4 and 5 butterfly. No function was cut. The
+  outline grew to hold it at 52%, so the tile is about 1.2:1 instead of 2:1 and the die about
+  451 um wide instead of 292.
+- The bench's ten runs take about 100 s against the 40 s aim.
+- At three lanes the engine runs at the two-lane rate, so nine AxC a tile would miss the rate.
 - Clock trees, routing, scan stitching, IR drop, DRC and LVS, flat timing and the hand-off
-  views belong to the next pass.
-- Lane counts 1 and 3 elaborate and are bit-exact in the engine's own bench, but three lanes
-  run at the two-lane rate, so nine AxC a tile would miss the rate.
+  views are the next pass. Nothing here is signed off.
 
 ## Running
 
