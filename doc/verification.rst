@@ -141,7 +141,7 @@ Each run is one ``+test`` entry (ten of the twelve allowed) and reads ``tests/ca
      - Weight swaps across the subframe wrap, a write to the current bank
      - R4, R10
    * - ``weights_one``
-     - The weights of one AxC changed alone. Tile 0 holds 24 descriptors at once
+     - The weights of one AxC changed alone. Every tile holds 24 descriptors at once
      - R7
    * - ``backpressure +seed=1``
      - Random ``eg_ready`` and the egress hold rule
@@ -243,8 +243,8 @@ They must be repeated whenever the RTL or the cases change.
      -
    * - ``weights_one``
      - pass
-     - 89,873
-     - 11.6
+     - 126,373
+     - 19.4
      -
    * - ``backpressure``
      - pass
@@ -320,13 +320,11 @@ below were added for mutants that the earlier cases missed.
      - The cut message with two malformed headers in ``errors``
    * - A stuck symbol bit in slot 19 of the descriptor store
      - ``weights_one`` with 24 descriptors in tile 0, symbol 0 in the upper slots
+   * - The clock gate of slot 18 of one tile's descriptor store never opening
+     - ``weights_one`` with 24 descriptors in every other tile too, for symbols 3 and 2
 
-With these tests, the last tile-level mutant check passed with the results below. At the top
-level, the last full run caught 23 of 30 mutants in the draw over all modules and 16 of 20 in
-control logic, before the tests for the MBIST done, ``DESC_BAD``, ``CTL_BAD`` and slot 19
-mutants were added. Each of those three
-mutants was then run alone on its run with the new cases and failed it, but the full top-level
-run has not been repeated.
+With these tests both mutant checks passed, at the tile and at the top, with the results below
+(commit 034c312 for the tile, and the same RTL with the last ``weights_one`` case for the top).
 
 .. list-table:: Tile-level mutants, last run
    :header-rows: 1
@@ -344,6 +342,24 @@ run has not been repeated.
      - 14
      - match AxC of the job controller
 
+.. list-table:: Top-level mutants, last run
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+     - Survivors
+   * - All modules
+     - 26 of 30
+     - 26
+     - top bit of a butterfly adder input in tile 4, lane table enable of tile 1, egress
+       arbiter rotation, MBIST arming of tile 5
+   * - Control logic
+     - 17 of 20
+     - 14
+     - reset value of a weight read valid in tile 2, the address generator's start in tile 0,
+       the ring master's decode of ``MBIST_CTRL``
+
 Some survivors cannot be caught at the ports. A mutant of the final block headroom of a
 transform changes it only when every output of the last pass is below 16 in magnitude, and then
 only between values of 9 and 15. The headroom is used only against guard bits of at most 5, so
@@ -355,4 +371,7 @@ cycle of a match request, when it holds the same value. A mutant that keeps a la
 enabled in every cycle only adds reads that nothing uses. A mutant of the egress arbiter's
 rotation changes only the order of sections between tiles, which the interface specification
 leaves free. A mutant of the MBIST collector's arming of one tile can only delay the end of a
-run by a cycle when that tile finishes after the others, which identical tiles never do.
+run by a cycle when that tile finishes after the others, which identical tiles never do. The
+butterfly adder bit, the weight read valid, the address generator's start and the
+``MBIST_CTRL`` decode survivors at the top were not analysed, and stand as weaknesses of the
+bench until a test catches them or a proof shows them equivalent.

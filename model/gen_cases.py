@@ -484,8 +484,23 @@ def weights_one():
                 case.send(ulsc.swap_message(other, 0, 0, 1))
         if axc == 1:
             case.send(section_words(axc, 0, 1, REFERENCE))
+
+    # Every other tile fills 24 slots of its store the same way with symbols 3 and 2 of its two
+    # first AxC, so that every slot of every tile's store is written and then read.
+    others = [axc for tile in range(1, ulsc.TILES) for axc in (tile, tile + ulsc.TILES)]
+    for axc in others:
+        if axc not in weights:
+            weights[axc] = weight_set(case.rng)
+            case.load_weights(axc, 1, weights[axc])
+            case.send(ulsc.swap_message(axc, 1, 0, 0))
+    for symbol in (3, 2):
+        for axc in others:
+            case.send(section_words(axc, 0, symbol, REFERENCE))
+    for symbol in (2, 3):
+        for position, axc in enumerate(others):
+            case.burst(axc, 0, symbol, waves[position % len(waves)])
     case.model.finish()
-    check(len(case.model.sections) == 36, "weights_one: sections")
+    check(len(case.model.sections) == 36 + 12 * len(others), "weights_one: sections")
     case.expect_counters()
     return case
 

@@ -180,3 +180,30 @@ the overflow column gives global placement's own estimate.
      - 50.6%
      - 24.5%
      - Tile placement and its long paths
+   * - 13
+     - tile RTL of commit 034c312 (100,418 cells after synthesis, clock gates in the store, packer
+       and weight assembly)
+     - post-placement repair, ``make top-place``
+     - -20.2
+     - -225
+     - +0.7
+     - n/a
+     - not run
+     - 13,862
+     - 110,133
+     - 49.8%
+     - n/a
+     - :doc:`top_registered_egress`
+   * - 14
+     - spine RTL of commit 034c312 (registered egress offers), tile views from run 13
+     - detailed placement, legalization window widened
+     - -2,316.3
+     - -325,718
+     - +15.8
+     - n/a
+     - not run
+     - 2,692 (spine)
+     - 27,807 (spine)
+     - n/a
+     - n/a
+     - :doc:`top_registered_egress`

@@ -57,6 +57,9 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.40
+# The egress port registers crowd the south end of the narrow spine, so legalization may move a
+# cell further than the stock window of 100 rows.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 400}
 # Hold is repaired to 20 ps, for the gap between the flow's parasitics and sign-off's.
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0

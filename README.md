@@ -29,9 +29,9 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | MBIST of all 128 macros | at most 12,000 cycles | 2,566 | bench `mbist` |
 | Bench runs on the RTL | all pass | 10 of 10 pass at both levels | `signoff run --only bench` |
 | Mutants caught, tile | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `signoff run --only mutants` |
-| Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -16.9 ps | run 12 |
-| Top setup slack after placement | -44 ps or better in this pass | -407.8 ps before the registered egress stations | run 10 |
-| Tile utilization | 52% within 2 points (final database) | 50.6% after placement | run 12 |
+| Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -20.2 ps | run 13 |
+| Top setup slack after placement | -44 ps or better in this pass | -2,316 ps with registered egress offers (run 14); best -407.8 ps (run 10) | runs 10 and 14 |
+| Tile utilization | 52% within 2 points (final database) | 49.8% after placement repair | run 13 |
 | SLVT share of cells | at most 28% | tile 24.5%, spine 24.0% after placement | runs 10 and 12 |
 | Tile cells | about 27,000 (plan), sign-off bar 81,000 | 100,418 synthesized | tile synthesis of commit 034c312 |
 | Spine cells | about 16,000 | 16,602 placed | run 10 |
@@ -51,7 +51,7 @@ Closed in this pass:
   at both levels. Lane counts 1 and 3 are bit-exact in the engine's own bench (`make unit`).
 - The throughput goal, measured at the egress port under saturation.
 - The tile placed within 5% of the period at the slow corner, and the top placed with its eight
-  tiles in mirrored pairs.
+  tiles in mirrored pairs (its timing is open, below).
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
@@ -60,6 +60,8 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   twiddle generators and the shared radix-2, 3, 4 and 5 butterfly. No function was cut. The
   outline grew to hold it at 52%, so the tile is about 1.2:1 instead of 2:1 and the die about
   451 um wide instead of 292.
+- The top's own paths miss: the egress port buffers, now fed by registered station offers,
+  are spread along the spine by the placer, and their select runs its length (-2,316 ps, run 14).
 - The bench's ten runs take about 100 s against the 40 s aim.
 - At three lanes the engine runs at the two-lane rate, so nine AxC a tile would miss the rate.
 - Clock trees, routing, scan stitching, IR drop, DRC and LVS, flat timing and the hand-off
