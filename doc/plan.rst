@@ -84,13 +84,16 @@ to 24% and every SRAM input needs a few hold buffers.
      - 702
    * - Standard cells at the first estimate, after growth
      - about 4,860
-   * - Total at 52% utilization
-     - about 32,300
+   * - Standard cells as synthesized (12,533), with 16% growth and 455 of SRAM hold buffers
+     - 14,993
+   * - Total at 52% utilization, first estimate and as synthesized
+     - about 32,300 and 51,791
 
-This gives about 127 x 254 um. Six 42 um macros stacked take 252 um, which leaves 2 um for halos
-in a column. If the halos need more, the two tables move into the port strip. The flow records the
-synthesized and placed cell areas in the run table, and the outline is fixed at RTL freeze from
-those figures.
+The first estimate gives about 127 x 254 um. Six 42 um macros stacked take 252 um, which leaves
+2 um for halos in a column. The tile as synthesized is four times the planned cell count, so the
+flow sizes the outline from the measured area instead: with the macro columns fixing the height
+at 252.288 um, the tile is 205.44 um wide, about 1.2:1 rather than 2:1. The run table records
+the synthesized and placed areas, and the outline is fixed at RTL freeze from those figures.
 
 Inside the west copy, from west to east:
 
@@ -101,7 +104,10 @@ Inside the west copy, from west to east:
 - the port strip of about 40 um along the spine edge, with ingress, sorter, packer, ring node,
   MBIST sequencer and port registers, and the pins centred on that edge
 
-The die is about 292 x 1,084 um. A spine about 40 um wide runs north to south in the middle, with
+At the measured width the spare room is shared between the engine channel and the port strip.
+
+The die is 451.2 x 1,085.184 um at the measured tile size (292 x 1,084 um at the first
+estimate). A spine about 40 um wide runs north to south in the middle, with
 four pairs of tiles beside it, pair 0 at the north. The west tile of a pair is placed R0 and the
 east tile MY, so one pin set serves both. Channels between tiles are at most 12 um. Ingress and
 control enter at the north end of the spine and egress leaves at the south end. Ring, test,
