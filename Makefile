@@ -17,7 +17,9 @@ test: ci
 
 ci: model-test check-cases signoff-function flow-checks
 
-flow-checks: check-floorplan check-floorplan-bad signoff-early
+# The flow's own make must run serially: its floorplan rules race under a parallel make.
+flow-checks:
+	$(MAKE) -j1 check-floorplan check-floorplan-bad signoff-early
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
