@@ -19,7 +19,7 @@ scan stitching and the full sign-off run come next.
 
 ## Targets and results
 
-Figures from the bench are from commit 034c312. Flow figures name their run in
+Figures from the bench and the sign-off's function checks are from the RTL of commit 034c312. Flow figures name their run in
 [runs/runs.rst](runs/runs.rst). Timing before the clock tree uses ideal clocks, and every figure
 that rests on the fakeram timing views (typical only) is an estimate.
 
@@ -28,7 +28,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Sustained rate, six AxC symbols per tile (`symbol_cycles`) | at most 60,268 cycles | 59,292 | bench `workload` |
 | MBIST of all 128 macros | at most 12,000 cycles | 2,566 | bench `mbist` |
 | Bench runs on the RTL | all pass | 10 of 10 pass at both levels | `signoff run --only bench` |
-| Mutants caught, tile | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `signoff run --only mutants` |
+| Mutants caught (all modules, control logic) | 26 of 30 and 14 of 20 at each level | tile 28 and 19, top 26 and 17 | `signoff run --only mutants` |
 | Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -20.2 ps | run 13 |
 | Top setup slack after placement | -44 ps or better in this pass | -2,316 ps with registered egress offers (run 14); best -407.8 ps (run 10) | runs 10 and 14 |
 | Tile utilization | 52% within 2 points (final database) | 49.8% after placement repair | run 13 |
