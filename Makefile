@@ -8,7 +8,7 @@ THREADS ?= 8
 SIGNOFF_JOBS ?= 6
 CASE_NAMES = workload mixed errors swap weights_one backpressure core_reset ring_reset mbist ring
 
-.PHONY: all test ci flow-checks unit model-test cases check-cases signoff-function signoff-early signoff signoff-tile signoff-top lint clean
+.PHONY: all test ci flow-checks unit model-test cases check-cases signoff-function signoff-early signoff signoff-tile signoff-top flat-timing lint clean
 
 all: test
 
@@ -52,13 +52,29 @@ lint:
 	verilator --lint-only -Wno-fatal --top-module ulsc_top $$($(PYTHON) -c "import json;print(' '.join(json.load(open('designs/ulsc_top.json'))['files']))")
 
 # FULL SIGN-OFF, OUTSIDE CI
-signoff: signoff-tile signoff-top
+# The command's verdict is OPEN while signoff/pending lists misses, and the project's own
+# scripts run after it on the same layouts.
+signoff: signoff-tile signoff-top flat-timing
 
 signoff-tile: tile-final
 	$(SIGNOFF) run signoff/ulsc_tile.toml
 
 signoff-top: top-final
 	$(SIGNOFF) run signoff/ulsc_top.toml
+
+# Flat timing of the subsystem from both levels' sign-off netlists and parasitics, one mode and
+# corner a session.
+FLAT_DIR = $(BUILD)/flat_timing
+flat-timing:
+	mkdir -p $(FLAT_DIR)
+	for level in tile flat; do for mode in func mbist shift; do for corner in slow fast; do \
+	  name=$$level.$$mode.$$corner; \
+	  FLAT_LEVEL=$$level FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TILE=$(BUILD)/signoff/ulsc_tile \
+	    FLAT_TOP=$(BUILD)/signoff/ulsc_top FLAT_REPORT=$(FLAT_DIR)/$$name.rpt \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$name.log 2>&1 \
+	    || { tail -20 $(FLAT_DIR)/$$name.log; exit 1; }; \
+	  grep '^FLAT ' $(FLAT_DIR)/$$name.rpt || exit 1; \
+	done; done; done
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/cases

@@ -71,8 +71,8 @@ tile-abstract: tile-floorplan
 top-synth: tile-abstract
 	$(TOP_FLOW) synth
 
-# The top's floorplan and placement take the views of the placed tile.
-top-floorplan: tile-place top-synth
+# The top's floorplan and everything after it take the views of the routed tile.
+top-floorplan: tile-final top-synth
 	@if [ -n "$$(find $(TOP_FLOORPLAN_INPUTS) -newer $(TOP_RESULTS)/2_1_floorplan.odb 2>/dev/null)" ]; then \
 	  $(TOP_FLOW) clean_floorplan; fi
 	$(TOP_FLOW) floorplan

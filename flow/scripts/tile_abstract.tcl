@@ -1,13 +1,18 @@
 # VIEWS OF THE TILE
-# The views come from the placed and repaired tile, or from its floorplan while that is newer,
-# which is enough for the top's synthesis. The LEF is written once and the Liberty in a session
-# for each corner (slow, fast, typical), since with several corners loaded the fast view gets
-# the slow clock-to-output. The SDC is read in its abstract mode, without port drivers, which
-# the view would otherwise count into every arc.
-set placed $::env(RESULTS_DIR)/3_6_place_repair_timing.odb
+# The views come from the newest of the routed, the placed and the floorplanned tile. The
+# floorplan is enough for the top's synthesis. The LEF is written once and the Liberty in a
+# session for each corner (slow, fast, typical), since with several corners loaded the fast view
+# gets the slow clock-to-output. The SDC is read in its abstract mode, without port drivers,
+# which the view would otherwise count into every arc.
 set database $::env(RESULTS_DIR)/2_floorplan.odb
-if {[file exists $placed] && [file mtime $placed] >= [file mtime $database]} {
-  set database $placed
+set stage floorplan
+foreach {candidate candidate_stage} [list \
+    $::env(RESULTS_DIR)/3_6_place_repair_timing.odb placed \
+    $::env(RESULTS_DIR)/6_final.odb routed] {
+  if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $database]} {
+    set database $candidate
+    set stage $candidate_stage
+  }
 }
 puts "Tile views from $database"
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -44,10 +49,17 @@ if {$::env(ULSC_ABSTRACT_CORNER) eq "all"} {
   write_abstract_lef -bloat_factor 0 $directory/ulsc_tile.lef
 } else {
   # TIMING VIEW
-  # Before the tree the clock net is one wire to every register, whose estimated delay would
-  # enter the view as clock tree delay, so that wire is taken without resistance or capacitance.
-  set_wire_rc -clock -resistance 0 -capacitance 0
-  estimate_parasitics -placement
+  # The routed tile is timed with its extracted parasitics and its own clock tree, whose
+  # insertion delay enters every arc. Before the tree the clock net is one wire to every
+  # register, whose estimated delay would enter the view as clock tree delay, so that wire is
+  # taken without resistance or capacitance.
+  if {$stage eq "routed"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+    set_propagated_clock [all_clocks]
+  } else {
+    set_wire_rc -clock -resistance 0 -capacitance 0
+    estimate_parasitics -placement
+  }
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name ulsc_tile_$::env(ULSC_ABSTRACT_CORNER) \
     $directory/ulsc_tile_$::env(ULSC_ABSTRACT_CORNER).lib

@@ -67,6 +67,12 @@ export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
+# SCAN
+# Chains are stitched by location once global placement has placed the flops.
+export POST_GLOBAL_PLACE_TCL = $(ULSC_SCRIPTS)/scan_stitch.tcl
+export ULSC_SCAN_CHAINS := $(shell $(PYTHON_EXE) -c "import sys, tomllib; \
+  print(tomllib.load(open(sys.argv[1], 'rb'))['tile']['scan_chains'])" $(ULSC_ROOT)/flow/floorplan/settings.toml)
+
 # CLOCK TREE
 export PRE_CTS_TCL = $(ULSC_SCRIPTS)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(ULSC_SCRIPTS)/post_cts.tcl

@@ -1,0 +1,244 @@
+# SCAN CHAINS
+# The scan flops (SDFH, swapped in after the floorplan) are stitched by location after global
+# placement. The flops are cut into horizontal bands of equal count, one chain a band, and each
+# chain runs out from the scan pins along the lower half of its band and back along the upper
+# half, so that scan_in[i] and scan_out[i] both sit at the pin edge.
+#
+# Flops on another clock than the core clock (the ring-clock flops of the spine) go first in the
+# chain nearest to them, followed by a lockup latch that holds their last bit for half a cycle of
+# their own clock. No chain ends on the first stage of a synchronizer.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(ULSC_SCAN_CHAINS)
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+
+proc scan_clock_root {net} {
+  # Follow the clock net back through buffers and clock gates to the port that drives it.
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next ""
+    foreach pin {CLK A} {
+      set input [$driver findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc scan_port_buffer {net direction} {
+  # The port buffer that the flow put on a scan port, if any.
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {($direction eq "input" && $pin eq "A") || ($direction eq "output" && $pin eq "Y")} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+proc scan_remove_unused {net} {
+  # A net with no port and no load goes, with the tie cells that drive it.
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    } else {
+      $iterm disconnect
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+proc scan_order {flops from_east} {
+  # Out along the lower half, back along the upper half.
+  set by_y [lsort -real -index 2 $flops]
+  set half [expr {[llength $by_y] / 2}]
+  set out [lrange $by_y 0 [expr {$half - 1}]]
+  set back [lrange $by_y $half end]
+  if {$from_east} {
+    return [concat [lsort -real -decreasing -index 1 $out] [lsort -real -index 1 $back]]
+  }
+  return [concat [lsort -real -index 1 $out] [lsort -real -decreasing -index 1 $back]]
+}
+
+# FLOPS BY CLOCK
+set core_flops {}
+set other_flops {}
+set other_clock ""
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set entry [list $inst $x $y]
+  set root [scan_clock_root [[$inst findITerm CLK] getNet]]
+  if {$root eq "clk"} {
+    lappend core_flops $entry
+  } elseif {$root eq ""} {
+    utl::error FLW 901 "Scan stitch: no clock port found for [$inst getName]"
+  } else {
+    if {$other_clock ne "" && $other_clock ne $root} {
+      utl::error FLW 902 "Scan stitch: a third clock $root at [$inst getName]"
+    }
+    set other_clock $root
+    lappend other_flops $entry
+  }
+}
+
+# PIN EDGE
+set die [$block getDieArea]
+set die_mid [expr {([$die xMin] + [$die xMax]) / 2}]
+set scan_in_pin [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+set from_east [expr {[$scan_in_pin xMin] > $die_mid}]
+
+# BANDS
+# The chain that takes the other clock's flops gets as many fewer core flops, so every chain
+# has the same length to within one flop.
+set total [expr {[llength $core_flops] + [llength $other_flops]}]
+set core_by_y [lsort -real -index 2 $core_flops]
+set other_chain -1
+if {[llength $other_flops] > 0} {
+  set other_y 0
+  foreach entry $other_flops {
+    set other_y [expr {$other_y + [lindex $entry 2]}]
+  }
+  set other_y [expr {$other_y / [llength $other_flops]}]
+  set below 0
+  foreach entry $core_by_y {
+    if {[lindex $entry 2] < $other_y} {
+      incr below
+    }
+  }
+  set other_chain [expr {min($chain_count - 1, $below * $chain_count / [llength $core_by_y])}]
+}
+
+set start 0
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {($total * ($chain + 1)) / $chain_count - ($total * $chain) / $chain_count}]
+  if {$chain == $other_chain} {
+    set length [expr {$length - [llength $other_flops]}]
+  }
+  set band [lrange $core_by_y $start [expr {$start + $length - 1}]]
+  set start [expr {$start + $length}]
+  set ordered [scan_order $band $from_east]
+  if {$chain == $other_chain} {
+    set ordered [concat [scan_order $other_flops $from_east] [list LOCKUP] $ordered]
+  }
+
+  # A synchronizer's first stage never ends a chain.
+  set last [expr {[llength $ordered] - 1}]
+  if {[string match *first_stage* [[lindex $ordered $last 0] getName]]} {
+    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+      set candidate [lindex $ordered $index]
+      if {$candidate ne "LOCKUP" && ![string match *first_stage* [[lindex $candidate 0] getName]]} {
+        set ordered [lreplace $ordered $index $index [lindex $ordered $last]]
+        set ordered [lreplace $ordered $last $last $candidate]
+        break
+      }
+    }
+  }
+  lappend chains $ordered
+}
+if {$start != [llength $core_flops]} {
+  utl::error FLW 903 "Scan stitch: $start of [llength $core_flops] core flops placed in chains"
+}
+
+# STITCHING
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    utl::error FLW 904 "Scan stitch: no scan port for chain $chain"
+  }
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $previous
+  }
+  set port_buffer [scan_port_buffer $previous input]
+  if {$port_buffer ne ""} {
+    set previous [[$port_buffer findITerm Y] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+      [$port_buffer findITerm Y] connect $previous
+    }
+  }
+
+  set flop_count 0
+  set previous_flop ""
+  foreach entry [lindex $chains $chain] {
+    if {$entry eq "LOCKUP"} {
+      set clock_net [[$previous_flop findITerm CLK] getNet]
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+      lassign [$previous_flop getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect $clock_net
+      [$latch findITerm D] connect $previous
+      set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      [$latch findITerm Q] connect $previous
+      continue
+    }
+    set flop [lindex $entry 0]
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    set previous_flop $flop
+    incr flop_count
+  }
+
+  # The RTL ties the scan outputs low. The chain's end takes over the port buffer's input, or
+  # the port itself, and the tie goes once nothing else uses it.
+  set out_net [$scan_out getNet]
+  set port_buffer [scan_port_buffer $out_net output]
+  if {$port_buffer ne ""} {
+    set buffer_input [$port_buffer findITerm A]
+    set tie_net [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+  } else {
+    set tie_net $out_net
+    $scan_out connect $previous
+  }
+  scan_remove_unused $tie_net
+  lappend lengths $flop_count
+}
+
+puts "Scan stitch: $chain_count chains, lengths $lengths, [llength $other_flops] flops on\
+  [expr {$other_clock eq "" ? "no other clock" : "$other_clock in chain $other_chain"}]"
