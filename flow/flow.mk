@@ -50,9 +50,12 @@ tile-gpl: tile-floorplan
 	$(TILE_FLOW) $(TILE_GPL_ODB)
 
 # Placement ends with the flow's post-placement timing repair, whose database is the placed tile.
+# The flow's clock tree step reads 3_place.odb, which the flow copies from the detailed placement
+# before that repair, so the repaired database takes its place once it is newer.
 tile-place: tile-floorplan
 	$(TILE_FLOW) place
 	$(TILE_FLOW) $(TILE_PLACE_ODB)
+	if [ $(TILE_PLACE_ODB) -nt $(TILE_RESULTS)/3_place.odb ]; then cp $(TILE_PLACE_ODB) $(TILE_RESULTS)/3_place.odb; fi
 
 tile-final: tile-place
 	$(TILE_FLOW) finish

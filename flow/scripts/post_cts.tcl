@@ -39,5 +39,7 @@ if {[info exists ::ulsc_sram_clocks]} {
 set ::clock_tree_built 1
 source $::env(ULSC_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+# Setup repair stops after 300 iterations, since a path that the tree's skew breaks gains little
+# from sizing here and the routed tile is repaired again. Hold is repaired in full.
+repair_timing_helper -max_iterations 300
 detailed_placement

@@ -11,3 +11,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "Detached [llength $::ulsc_sram_clocks] SRAM clock pins"
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um, and the tree builder then inserts deep
+# chains of large buffers. The tree's wires are taken as M5 (19 ohm/um) instead.
+set_wire_rc -clock -layer M5
