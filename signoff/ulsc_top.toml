@@ -46,3 +46,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after synthesis and stitched after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_core.first_stage", "u_reset_sync.u_core.q", "u_reset_sync.u_core_in_ring.first_stage", "u_reset_sync.u_core_in_ring.q"]
+reason = "the core reset pin is synchronized into clk, and into ring_clk for the ring half of the bridge"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_sync.u_ring.first_stage", "u_reset_sync.u_ring.q", "u_reset_sync.u_ring_in_core.first_stage", "u_reset_sync.u_ring_in_core.q"]
+reason = "the ring reset pin is synchronized into ring_clk, and into clk for the core half of the bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.ack", "u_ring_bridge.event_seen", "u_ring_bridge.request", "u_ring_bridge.reset_event"]
+reason = "request and acknowledge levels of the bridge handshake, and the core reset event and its acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.frame_write", "u_ring_bridge.frame_data", "u_ring_bridge.frame_node", "u_ring_bridge.frame_broadcast", "u_ring_bridge.frame_address", "u_ring_bridge.request_seq"]
+reason = "request fields are held in the ring half while request is high, and the core half takes them once the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.ack_status", "u_ring_bridge.ack_data", "u_ring_bridge.ack_seq"]
+reason = "response fields are held in the core half while acknowledge is high, and the ring half takes them once the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tile*.scan_out"]
+to = ["scan_out"]
+reason = "tile scan outputs change only while the chains shift; no functional register reads them"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where the spine chain that carries the ring-clock flops passes to the core-clock flops"
