@@ -54,7 +54,7 @@ lint:
 # FULL SIGN-OFF, OUTSIDE CI
 # The command's verdict is OPEN while signoff/pending lists misses, and the project's own
 # scripts run after it on the same layouts.
-signoff: signoff-tile signoff-top flat-timing
+signoff: signoff-tile signoff-top flat-timing targets
 
 signoff-tile: tile-final
 	$(SIGNOFF) run signoff/ulsc_tile.toml
@@ -80,4 +80,5 @@ clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/cases
 
 include flow/flow.mk
+include flow/targets.mk
 include tb/bench.mk

@@ -1,0 +1,86 @@
+BUILD ?= build
+PYTHON ?= python3
+OPENROAD ?= openroad
+TILE_RESULTS ?= $(BUILD)/flow/ulsc_tile/results/asap7/ulsc_tile/base
+TOP_RESULTS ?= $(BUILD)/flow/ulsc_top/results/asap7/ulsc_top/base
+TILE_WORK ?= $(BUILD)/flow/ulsc_tile
+
+# TARGETS THAT SIGNOFF DOES NOT MEASURE
+# Each reads the final databases and netlists by default. Tile utilization and the M6
+# reservation are judged by check_floorplan on the final databases (check-floorplan-final).
+# The MBIST cycle limit is judged by the bench's mbist run, which sign-off runs.
+TARGETS_BUILD = $(BUILD)/targets
+TARGETS_TILE_ODB ?= $(TILE_RESULTS)/6_final.odb
+TARGETS_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+TARGETS_TILE_V ?= $(TILE_RESULTS)/6_final.v
+TARGETS_TOP_V ?= $(TOP_RESULTS)/6_final.v
+TARGETS_TILE_LEF ?= $(TILE_WORK)/abstract/ulsc_tile.lef
+
+.PHONY: targets slvt-share channel-width port-stages macro-read scan-balance mbist-report
+.PHONY: fourstate fourstate-bad targets-bad
+
+targets: slvt-share channel-width port-stages macro-read scan-balance check-floorplan-final fourstate mbist-report
+
+slvt-share:
+	$(OPENROAD) -exit -no_init -python scripts/targets/slvt_share.py $(TARGETS_TILE_ODB) $(TARGETS_TOP_ODB)
+
+channel-width:
+	$(OPENROAD) -exit -no_init -python scripts/targets/channel_width.py $(TARGETS_TOP_ODB)
+
+port-stages:
+	$(PYTHON) scripts/targets/port_stages.py $(TARGETS_TOP_V) $(TARGETS_TILE_V)
+
+macro-read:
+	$(PYTHON) scripts/targets/macro_read.py $(TARGETS_TILE_V)
+
+scan-balance:
+	$(PYTHON) scripts/targets/scan_balance.py ulsc_tile $(TARGETS_TILE_V)
+	$(PYTHON) scripts/targets/scan_balance.py ulsc_top $(TARGETS_TOP_V) --lef $(TARGETS_TILE_LEF)
+
+# FOUR-STATE SIMULATION
+fourstate:
+	tb/fourstate/run.sh $(TARGETS_BUILD)/fourstate
+
+# MBIST RESULTS
+# The bench's mbist run, and its results as a table in runs/.
+mbist-report:
+	mkdir -p $(TARGETS_BUILD)
+	$(MAKE) --no-print-directory -f tb/bench.mk BENCH_DIR=$(TARGETS_BUILD)/bench run TEST=mbist > $(TARGETS_BUILD)/mbist.log 2>&1 \
+	  || (tail -20 $(TARGETS_BUILD)/mbist.log; exit 1)
+	changed=$$(for path in rtl tb tests/cases/mbist; do git diff --quiet HEAD -- $$path || echo $$path/; done | paste -sd ' ' -); \
+	$(PYTHON) scripts/targets/mbist_report.py $(TARGETS_BUILD)/mbist.log --out runs/mbist_results.rst \
+	  --commit "commit $$(git rev-parse --short HEAD)$${changed:+ with uncommitted changes in $$changed}"
+
+# BAD INPUTS
+# Each script must reach its own verdict on its bad input and fail, so a crash or an unread
+# file does not count.
+expect_failure = $(1) > $(2) 2>&1; status=$$?; cat $(2); \
+  if [ $$status -eq 0 ] || ! grep -q -E '$(3)' $(2); then echo "expected a failure matching: $(3)"; exit 1; fi
+
+TARGETS_BAD = $(TARGETS_BUILD)/bad
+
+targets-bad:
+	rm -rf $(TARGETS_BAD)
+	mkdir -p $(TARGETS_BAD)
+	for level in ulsc_tile ulsc_top; do \
+	  TARGETS_LEVEL=$$level TARGETS_DATABASE=$(TARGETS_BAD)/$$level.odb \
+	    $(OPENROAD) -exit -no_init tests/cases/targets_bad/databases.tcl > $(TARGETS_BAD)/$$level.log 2>&1 \
+	    || { cat $(TARGETS_BAD)/$$level.log; exit 1; }; \
+	done
+	$(call expect_failure,$(OPENROAD) -exit -no_init -python scripts/targets/slvt_share.py \
+	  $(TARGETS_BAD)/ulsc_tile.odb $(TARGETS_BAD)/ulsc_top.odb,$(TARGETS_BAD)/slvt.log,^slvt ulsc_tile: .* FAIL$$)
+	$(call expect_failure,$(OPENROAD) -exit -no_init -python scripts/targets/channel_width.py \
+	  $(TARGETS_BAD)/ulsc_top.odb,$(TARGETS_BAD)/channels.log,^channels: widest .* FAIL$$)
+	$(call expect_failure,$(PYTHON) scripts/targets/port_stages.py tests/cases/targets_bad/stages_top.v \
+	  tests/cases/targets_bad/stages_tile.v,$(TARGETS_BAD)/stages.log,^ingress stages: .* 4 \(limit 3\) FAIL$$)
+	$(call expect_failure,$(PYTHON) scripts/targets/macro_read.py tests/cases/targets_bad/macro_read_tile.v \
+	  --macros 2,$(TARGETS_BAD)/macro_read.log,^macro read: 0 of 2 .* FAIL$$)
+	$(call expect_failure,$(PYTHON) scripts/targets/scan_balance.py ulsc_tile tests/cases/targets_bad/scan_unbalanced.v,\
+	  $(TARGETS_BAD)/scan.log,^scan chains ulsc_tile: .* FAIL$$)
+	$(call expect_failure,$(PYTHON) scripts/targets/mbist_report.py tests/cases/targets_bad/mbist_failed.txt \
+	  --out $(TARGETS_BAD)/mbist_results.rst,$(TARGETS_BAD)/mbist.log,^FAIL the run ended with BENCH FAIL)
+
+# Reset taken out of one register of the spine, in a copy of the RTL.
+fourstate-bad:
+	$(call expect_failure,tb/fourstate/run.sh $(TARGETS_BUILD)/fourstate_bad tests/cases/targets_bad/fourstate_no_reset.patch,\
+	  $(TARGETS_BUILD)/fourstate_bad.log,^unknown at clk cycle)
