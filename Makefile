@@ -19,7 +19,7 @@ ci: model-test check-cases signoff-function flow-checks
 
 # The flow's own make must run serially: its floorplan rules race under a parallel make.
 flow-checks:
-	$(MAKE) -j1 check-floorplan check-floorplan-bad signoff-early
+	$(MAKE) -j1 check-floorplan check-floorplan-bad signoff-early targets-bad scan-shift-bad
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -54,7 +54,7 @@ lint:
 # FULL SIGN-OFF, OUTSIDE CI
 # The command's verdict is OPEN while signoff/pending lists misses, and the project's own
 # scripts run after it on the same layouts.
-signoff: signoff-tile signoff-top flat-timing targets
+signoff: signoff-tile signoff-top flat-timing targets scan-shift-tile scan-shift-top
 
 signoff-tile: tile-final
 	$(SIGNOFF) run signoff/ulsc_tile.toml
@@ -81,4 +81,5 @@ clean:
 
 include flow/flow.mk
 include flow/targets.mk
+include flow/scan.mk
 include tb/bench.mk

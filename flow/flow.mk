@@ -11,11 +11,11 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(THREADS) PYTHON_EXE=$(PYTHON_EXE) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-TILE_WORK = $(CURDIR)/$(BUILD)/flow/ulsc_tile
+TILE_WORK = $(abspath $(BUILD))/flow/ulsc_tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/ulsc_tile/base
 TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ulsc_tile/config.mk WORK_HOME=$(TILE_WORK)
 
-TOP_WORK = $(CURDIR)/$(BUILD)/flow/ulsc_top
+TOP_WORK = $(abspath $(BUILD))/flow/ulsc_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/ulsc_top/base
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ulsc_top/config.mk WORK_HOME=$(TOP_WORK) \
   ULSC_TILE_ABSTRACT=$(TILE_WORK)/abstract

@@ -60,6 +60,11 @@ export POST_PDN_TCL = $(ULSC_SCRIPTS)/tile_m6_straps.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
+# GLOBAL ROUTE
+# With the stock 25% of each layer held back, thirty rounds left 51 gcells over by one to three
+# tracks, and the incremental route after repair then stopped (GRT-0232).
+export PRE_GLOBAL_ROUTE_TCL = $(ULSC_SCRIPTS)/tile_route_layers.tcl
+
 # PLACEMENT
 export PLACE_DENSITY = 0.50
 # Hold is repaired to 20 ps, for the gap between the flow's parasitics and sign-off's.

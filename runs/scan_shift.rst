@@ -1,0 +1,238 @@
+Scan shift simulation
+=====================
+
+The scan shift test shifts a known stream through every chain of a netlist and checks that
+each ``scan_out[i]`` returns it after exactly the number of flops that the netlist holds on that
+chain, inverted when the chain inverts. It runs on the tile's netlist alone (16 chains) and on
+the top's netlist with the tile's netlist below it, so that the top's 136 chains run through the
+eight tile copies as they are wired.
+
+These runs are not on the final netlists. The routed tile and top did not exist yet, so the
+runs below use netlists written with ``write_verilog`` from earlier databases (fill, tap and
+decap cells left out, as the flow's final netlist does). The result lines must be taken again on
+``6_final.v`` of both levels with the commands below.
+
+Method
+------
+
+``tb/scan/scan_trace.py`` reads the netlists and walks each chain back from ``scan_out[i]``
+through buffers, inverters, scan flops (``QN`` back to ``SI``), lockup latches (``Q`` back to
+``D``) and, at the top, through the tile's netlist, until it reaches ``scan_in[i]``. Any other
+cell, a constant, a second driver or a different scan input ends the trace with a failure. The
+walk gives each chain's length in flops and its parity (the number of inversions, every SDFH
+counting one). The tracer also fails when:
+
+- a scan flop is in no chain or in two, or a flop is not a scan flop
+- a flop's ``SE`` does not come from ``scan_en``
+- a flop or latch is not clocked from ``clk`` or ``ring_clk`` through buffers and clock gates
+- a clock gate on the way takes its ``SE`` from anything but ``scan_en`` or ``test_mode``
+- the clock changes along a chain without a lockup latch on the launching clock in between
+- a chain ends on a flop whose name holds ``first_stage`` (a synchronizer's first stage)
+- a set of chains is balanced worse than 10%, counted as (longest - shortest) / longest
+- the level has another number of chains than its target (16 in the tile, 136 at the top)
+
+The bench ``tb/scan/scan_tb.sv`` runs in Icarus Verilog 13 with the kit's cell models
+(``asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v`` and ``asap7sc7p5t_SEQ_RVT_TT_220101.v``,
+which holds SDFH, DLL and ICG). The kit models only the RVT flavour, so the tracer writes a
+wrapper for every cell type in the netlist that instantiates the RVT model, and a copy of the
+netlist in which only the cell type names point at the wrappers. The flop wrappers delay the
+output by 0.1 ns. Without that delay the zero-delay clock tree races the data: a flop behind
+more buffers than its neighbour takes the neighbour's new value, and in the test case of two
+chains of four flops both chains read as two flops long. The SRAM macros are stubs whose read
+data stay unknown, since no macro is in a chain.
+
+In shift the bench holds ``scan_en`` and ``test_mode`` at 1 and drives ``clk`` and ``ring_clk``
+from one 100 MHz clock. Every other input gets a new random value in every cycle, which must not
+disturb the chains. Each chain gets a 32-bit preamble followed by a pseudo-random sequence seeded
+by the chain number, so that a chain that returns another chain's stream fails too. The stream
+is 160 bits longer than the longest chain. Inputs change and outputs are sampled in the middle of
+the low phase. From cycle L on, every bit of ``scan_out[i]`` must equal the input of cycle
+n - L with the chain's parity, compared four-state, so an unknown bit fails. A failing chain is
+searched for the length and parity at which it does return its own stream, or another chain's.
+
+.. code-block:: sh
+
+   make scan-shift-tile                       # SCAN_TILE_NETLIST, default the tile's 6_final.v
+   make scan-shift-top                        # SCAN_TOP_NETLIST and SCAN_TILE_NETLIST, all 136 chains
+   make scan-shift-top SCAN_TOP_CHAINS=0:7    # the spine's chains only
+   make scan-shift-bad                        # the cases of tests/cases/scan_bad
+
+Each run writes its trace, bench and logs to ``build/scan/<level>`` (``SCAN_BUILD``) and ends
+with ``SCAN PASS`` or ``SCAN FAIL``. The targets read the netlists and build nothing, so they
+follow ``tile-final`` and ``top-final``.
+
+Results
+-------
+
+The tile netlists come from the integration build of the tile RTL and scripts of commit a6f7282:
+placed (``3_place.odb``), after the clock tree before repair
+(``4_1_pre_repair_hold_setup.odb``) and after the clock tree with repair (``4_cts.odb``, the
+newest, with 2,189 clock tree cells and twice the ``BUFx2`` count of the placed tile from hold
+repair). The top netlist is the placed top (``3_place.odb``) of a trial run of the top flow
+with the same stitching script, whose log read ``Scan stitch: 8 chains, lengths 340 340 341 340
+340 341 340 341, 96 flops on ring_clk in chain 4``. No top database with a clock tree existed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Scan flops
+     - Set
+     - Shortest
+     - Longest
+     - Balance (target 10%)
+     - Parity 1 on
+   * - ``ulsc_tile``
+     - 16
+     - 11,072
+     - tile, chains 0-15
+     - 692
+     - 692
+     - 0.0%
+     - none
+   * - ``ulsc_top``
+     - 136
+     - 91,299
+     - spine, chains 0-7
+     - 340
+     - 341
+     - 0.3%
+     - chains 2, 5 and 7 (341 flops)
+   * -
+     -
+     -
+     - tiles, chains 8-135
+     - 692
+     - 692
+     - 0.0%
+     - none
+
+The same figures came from every tile netlist. Chain 4 of the spine carries the 96 ``ring_clk``
+flops first, then the lockup latch ``scan_lockup_4`` (a ``DLLx2`` after repair) on
+``ring_clk``, then ``clk`` flops. No chain ends on a synchronizer's first stage. Spine chain 3
+ends on ``u_reset_sync/u_ring_in_core/q``, the second stage of the ring reset's synchronizer
+into the core domain. All 43 clock gates of the tile take ``SE`` from ``scan_en``, and the
+spine has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Chains simulated
+     - Cycles
+     - Result
+     - Trace, build, shift
+     - Memory
+   * - tile ``3_place``
+     - 16
+     - 852
+     - pass
+     - 11 s, 24 s, 284 s
+     - 0.8 GB
+   * - tile ``4_1_pre_repair_hold_setup``
+     - 16
+     - 852
+     - pass
+     - 19 s, 30 s, 338 s
+     - 0.8 GB
+   * - tile ``4_cts``
+     - 16
+     - 852
+     - pass
+     - 15 s, 34 s, 310 s
+     - 0.8 GB
+   * - top ``3_place`` with tile ``4_cts``
+     - 136
+     - 852
+     - pass
+     - 23 s, 222 s, 2,687 s
+     - 6.6 GB
+   * - top ``3_place`` with tile ``3_place``
+     - 8 (spine)
+     - 501
+     - pass
+     - 26 s, 235 s, 503 s
+     - 6.3 GB
+
+The tile run on ``4_cts`` printed::
+
+  TRACE PASS 16 chains
+  SHIFT PASS 16 chains (0 to 15 of 16), 852 shift cycles, longest chain 692
+  TIME trace 15 s, build 34 s, shift 310 s, shift memory 0.8 GB
+  SCAN PASS tile
+
+and the top run::
+
+  TRACE PASS 136 chains
+  SHIFT PASS 136 chains (0 to 135 of 136), 852 shift cycles, longest chain 692
+  TIME trace 23 s, build 222 s, shift 2687 s, shift memory 6.6 GB
+  SCAN PASS top
+
+With wrong expected figures on the same tile (chain 3 given 693 flops, chain 9 given parity 1)
+the bench failed as it must::
+
+  chain 3 length 693 parity 0: 79 of 160 bits wrong from cycle 696, measured length 692 parity 0
+  chain 9 length 692 parity 1: 161 of 161 bits wrong from cycle 692, measured length 692 parity 0
+  SHIFT FAIL 2 of 16 chains (0 to 15 of 16)
+
+Bad cases
+---------
+
+``tests/cases/scan_bad`` holds a hand-written netlist of two chains of four flops (``good.v``)
+with a ``ring_clk`` segment behind a lockup latch, a clock gate, a hold buffer and an inverter
+before a scan output. It must pass, and each bad case must fail for its own reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Seen as
+   * - ``wrong_length.txt``
+     - ``good.v`` with chain 0 expected at 5 flops
+     - ``measured length 4 parity 1``
+   * - ``gated.v``
+     - the clock gate's ``SE`` tied low, so the gate stays closed in shift
+     - a trace finding on the gate, and ``SHIFT FAIL 2 of 2 chains``
+   * - ``broken.v``
+     - one ``SI`` fed from an ``OAI21``
+     - ``chain 1 is broken: chain passes through OAI21xp5``
+   * - ``rules.v``
+     - no lockup latch from ``ring_clk`` to ``clk``, a flop clocked from an ``AND2``, a chain
+       ending on ``first_stage``, a flop with ``SE`` from ``rst_n``, two scan flops in no chain,
+       a flop that is not a scan flop, chains of 4 and 2 flops
+     - one finding for each, ``TRACE FAIL 8 findings``
+   * - ``good.v`` traced with a target of 3 chains and a set of chains 0 to 2
+     - wrong chain count
+     - ``scan_case has 2 chains, the target is 3``
+   * - ``missing.v``
+     - no netlist
+     - ``TRACE FAIL netlist ... is missing``
+
+``make scan-shift-bad`` takes about 3 s.
+
+Time
+----
+
+Every run used one core of the shared machine. Icarus takes about 0.35 s a shift cycle for a
+tile, so a tile run takes 6 minutes. The full top run took 49 minutes, 45 of them shifting at
+3.2 s a cycle, and 6.6 GB. Most of that goes into clocking the eight tiles' 88,576 flops, so
+shifting only the spine's chains (``SCAN_TOP_CHAINS=0:7``), with the tile chains held at 0,
+still took 13 minutes. If the full run is too long for a turn of the flow, that run and the
+tile run cover every chain in about 20 minutes, with the top's wiring into the tiles checked
+only by the tracer, which walks all 136 chains through the tile's netlist in 23 s.
+
+Verilator (``--binary --timing``) was tried first on the placed tile with the same models. It
+took 5 minutes to write 135 C++ files (about 400 MB), and in a further 12 minutes on three cores
+its compiler had finished 7 of them, so the test uses Icarus.
+
+Not covered
+-----------
+
+- The simulation has no delays beyond the 0.1 ns on flop outputs, so it shows connectivity,
+  order and inversion, not shift timing. Hold on the shift paths is for the sign-off's
+  ``shift`` mode.
+- Capture is not simulated, and no ATPG is run.
+- The clock gates take ``scan_en`` on their ``SE`` pin, and ``test_mode`` drives nothing in the
+  tile. The bench holds both high, so the shift test cannot tell them apart.
