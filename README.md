@@ -13,9 +13,10 @@ that distributes ingress, parses control, merges egress and runs the register ri
 
 The placed tile (205 x 252 um, macros in two columns, the port strip on the east edge).
 
-**Status: not signed off.** This is the trial netlist: full RTL, bench, model and constraints,
-with the tile placed and the top placed around eight tile abstracts. Clock trees, routing,
-scan stitching and the full sign-off run come next.
+**Status: not signed off.** The first full pass is under way. The trial netlist (full RTL, bench,
+model and constraints) is placed at both levels; the scan chains are stitched, and the tile has
+its clock tree and global routing. Detailed routing, GDS, the top's tree and routing, and the
+sign-off run in every mode are still open.
 
 ## Targets and results
 
@@ -35,9 +36,13 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | SLVT share of cells | at most 28% | tile 24.5%, spine 24.0% after placement | runs 10 and 12 |
 | Tile cells | about 27,000 (plan), sign-off bar 81,000 | 100,418 synthesized | tile synthesis of commit 034c312 |
 | Spine cells | about 16,000 | 16,602 placed | run 10 |
-| Core clock at SS, 0.63 V, 100 C, every mode | 888.9 ps | not yet timed with a tree and parasitics | |
+| Tile setup slack after the clock tree (flow estimate, no parasitics) | 0 ps | -89.5 ps; -55 ps during the global-route repair | run 15 |
+| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | not yet timed: no routed database | |
 | Static IR drop | 1.0% tile, 2.0% top | not yet run | |
-| Scan chains | 16 per tile, 8 in the spine, within 10% | flops swapped to SDFH, chains not stitched | |
+| Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 340 to 341 (0.3%); shift simulation passes through all 136 chains on the tile after the tree and a placed top, not yet on final netlists | [runs/scan_shift.rst](runs/scan_shift.rst) |
+| Control outputs known after reset (four-state) | no X or Z | none in 968 `clk` and 214 `ring_clk` cycles | [runs/fourstate.rst](runs/fourstate.rst) |
+| Port to tile and tile to port | at most 3 cycles | 3 and 3 (placed tile, trial top netlist) | `make port-stages` |
+| Data macro read to engine input register | one cycle | 12 of 12 macros, no register or BIST mux between | `make macro-read` |
 
 ## Closed and open
 
@@ -64,20 +69,27 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   are spread along the spine by the placer, and their select runs its length (-2,316 ps, run 14).
 - The bench's ten runs take about 100 s against the 40 s aim.
 - At three lanes the engine runs at the two-lane rate, so nine AxC a tile would miss the rate.
-- Clock trees, routing, scan stitching, IR drop, DRC and LVS, flat timing and the hand-off
-  views are the next pass. Nothing here is signed off.
+- The tile's 43 clock gates sit on a tree of their own, three levels deep against six or seven
+  for the registers, so gated registers are clocked about 200 ps early. The tree step needed
+  8,818 hold buffers and leaves -89.5 ps of setup at a clock gate's enable (run 15).
+- Detailed routing, GDS, the top's clock tree and routing, IR drop, DRC and LVS, flat timing
+  (`make flat-timing`, written but not yet run on sign-off netlists) and the hand-off views
+  are not done. Nothing here is signed off, and the RTL is not frozen.
 
 ## Running
 
 The project needs these installed tools: the `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, and Python 3 with
-NumPy and pytest.
+OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), OpenSTA, Verilator, Icarus
+Verilog, and Python 3 with NumPy and pytest.
 
 ```sh
 make test                                  # what CI runs (.ci/run)
 make -f tb/bench.mk run TEST=workload      # one bench run
 make tile-place                            # tile through detailed placement
 make top-place                             # top through placement
+make tile-final top-final                  # both levels to GDS
+make signoff                               # both levels, flat timing, own target scripts, scan shift
+make targets-bad scan-shift-bad            # each own script fails on its bad input
 ```
 
 `build/` holds every result and may be a link to a cache folder. Documents are in `doc/`
