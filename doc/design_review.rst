@@ -125,3 +125,13 @@ bench runs are described in the verification notes and their results are in the 
      - The last descriptor of each AxC symbol carries a final mark. A job runs only if its final
        descriptor has arrived, else it is released without output and counted.
      - bench ``errors``
+   * - R15
+     - serious
+     - Found at placement (runs 17 and 18), not by review. The egress port buffer sat 1 mm from its
+       pair's station, and the port's registered ready, crossing the spine to the station and
+       fanning out to its 66 data enables, took -204 ps after the port was fenced by its pins.
+     - The egress hop runs on credits into a three-place queue per station at the port, and the
+       ports and stations are fenced along the spine. This changes the plan's registered
+       valid/ready stage on the egress hop and has not yet had an independent review.
+     - spine unit bench (one beat a cycle, two-cycle latency), bench ``workload`` and
+       ``backpressure``, run 20

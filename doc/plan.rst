@@ -149,7 +149,17 @@ period on its path.
 
 The ingress port reaches the farthest tile's input register in three clock edges (port register,
 pair station, tile input register) over about 930 um, so each hop has about 500 ps of wire and
-buffers. Egress is the same in reverse.
+buffers. Egress is the same in reverse. A buffered spine wire costs 0.7 to 0.9 ps/um at
+placement, so a hop of about 1 mm leaves no room for logic at its far end. The port and station
+registers are therefore fenced: the ports at the spine's ends beside their pins, each egress
+station 40% of the way from its pair's pins to the egress port, and each ingress and control
+station halfway between its pair and the north ports.
+
+The egress hop runs on credits. A station sends a beat only against a credit, and the port holds
+a queue of three places for each station, written straight from the wire, so no ready signal
+crosses the spine within a cycle. A credit returns three cycles after its beat left, which three
+places cover at one beat a cycle. The station's stage register also serves as the arbiter's early
+request, so the latency from a tile's output register to the egress pins stays at three edges.
 
 Power
 -----

@@ -221,3 +221,81 @@ the overflow column gives global placement's own estimate.
      - 50% (flow's figure, after the tree)
      - n/a
      - :doc:`tile_first_route`
+   * - 16
+     - spine RTL of commit 034c312, tile floorplan views
+     - detailed placement
+     - -1,862.3
+     - -266,213
+     - +16.1
+     - n/a
+     - not run
+     - 2,366.6 (spine)
+     - 15,840 (spine)
+     - n/a
+     - n/a
+     - :doc:`top_egress_fence`
+   * - 17
+     - egress port fenced at the south end
+     - detailed placement
+     - -364.5
+     - -50,830
+     - +15.8
+     - n/a
+     - not run
+     - 2,376.3 (spine)
+     - 16,224 (spine)
+     - n/a
+     - n/a
+     - :doc:`top_egress_fence`
+   * - 18
+     - credit hop with landing registers, port fenced
+     - detailed placement
+     - -424.5
+     - -29,179
+     - +16.6
+     - n/a
+     - not run
+     - 2,681.9 (spine)
+     - 18,229 (spine)
+     - n/a
+     - n/a
+     - :doc:`top_egress_fence`
+   * - 19
+     - spine RTL of commit 034c312, placed tile views
+     - detailed placement
+     - -2,476.8
+     - -387,330
+     - +16.2
+     - n/a
+     - not run
+     - 2,410.6 (spine)
+     - 16,196 (spine)
+     - n/a
+     - n/a
+     - :doc:`top_egress_fence`
+   * - 20
+     - credit hop, port and station fences, placed tile views
+     - detailed placement
+     - -372.4
+     - -32,128
+     - +15.3
+     - n/a
+     - not run
+     - 2,579.5 (spine)
+     - 17,978 (spine)
+     - n/a
+     - n/a
+     - :doc:`top_egress_fence`
+   * - 21
+     - run 20 with the flow's post-placement repair
+     - post-placement repair
+     - -338.5
+     - -1,844
+     - +15.3
+     - n/a
+     - not run
+     - 2,574.0 (spine)
+     - 17,928 (spine)
+     - n/a
+     - n/a
+     - :doc:`top_egress_fence`

@@ -57,12 +57,23 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.40
-# The egress port registers crowd the south end of the narrow spine, so legalization may move a
-# cell further than the stock window of 100 rows.
+# The port and pair station logic is fenced along the spine before global placement and released
+# before the first resizing.
+export PRE_GLOBAL_PLACE_TCL = $(ULSC_SCRIPTS)/top_fences.tcl
+export PRE_RESIZE_TCL = $(ULSC_SCRIPTS)/top_fence_release.tcl
+# Repair puts the buffers of wires from the west edge on their straight line over the tiles,
+# where there are no rows, and legalization moves them up to 130 um into the channels, further
+# than the stock window of 100 rows.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 400}
 # Hold is repaired to 20 ps, for the gap between the flow's parasitics and sign-off's.
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# SCAN
+# Chains are stitched by location once global placement has placed the flops.
+export POST_GLOBAL_PLACE_TCL = $(ULSC_SCRIPTS)/scan_stitch.tcl
+export ULSC_SCAN_CHAINS := $(shell $(PYTHON_EXE) -c "import sys, tomllib; \
+  print(tomllib.load(open(sys.argv[1], 'rb'))['top']['scan_chains'])" $(ULSC_ROOT)/flow/floorplan/settings.toml)
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(ULSC_SCRIPTS)/sram_clock_detach.tcl

@@ -77,6 +77,9 @@ module egress_tb;
   int          latency_min = 1000;
   int          latency_max = 0;
   int          offer_max = 0;
+  bit          rate_phase = 1'b0;
+  int unsigned rate_first = 0;
+  int unsigned rate_last = 0;
 
   task automatic add_section(int tile, int beats);
     logic [3:0]  local_axc;
@@ -159,6 +162,12 @@ module egress_tb;
             errors++;
           end
           void'(expected[section_tile].pop_front());
+        end
+        if (rate_phase && eg_first) begin
+          rate_first = cycle;
+        end
+        if (rate_phase && eg_last) begin
+          rate_last = cycle;
         end
         if (measure) begin
           int latency;
@@ -279,6 +288,20 @@ module egress_tb;
     end
     $display("latency dout_ to eg_ transfer: %0d cycles, station and port register after the tile register", latency_min);
     $display("latency dout_valid to eg_ transfer: at most %0d cycles with the station grant at the pair partner", offer_max);
+
+    // One station alone at a beat a cycle, through the credit loop
+    rate_phase = 1'b1;
+    add_section(0, 60);
+    active[0] = 1'b1;
+    repeat (100) @(posedge clk);
+    active[0] = 1'b0;
+    rate_phase = 1'b0;
+    drain("rate");
+    if (rate_last - rate_first != 59) begin
+      $display("BENCH FAIL a section of 60 beats took %0d cycles at the port", rate_last - rate_first + 1);
+      errors++;
+    end
+    $display("rate: a section of 60 beats leaves in %0d cycles", rate_last - rate_first + 1);
 
     // Saturated round robin: every tile backlogged, eg_ready high
     for (int t = 0; t < 8; t++) begin
