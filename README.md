@@ -31,7 +31,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Bench runs on the RTL | all pass | 10 of 10 pass at both levels | `signoff run --only bench` |
 | Mutants caught (all modules, control logic) | 26 of 30 and 14 of 20 at each level | tile 28 and 19, top 26 and 17 | `signoff run --only mutants` |
 | Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -20.2 ps | run 13 |
-| Top setup slack after placement | -44 ps or better in this pass | -2,316 ps with registered egress offers (run 14); best -407.8 ps (run 10) | runs 10 and 14 |
+| Top setup slack after placement | -44 ps or better in this pass | -372.4 ps at a scan port; egress, ingress and control met (-338.5 ps after the flow's repair, run 21) | runs 20 and 21 |
 | Tile utilization | 52% within 2 points (final database) | 49.8% after placement repair | run 13 |
 | SLVT share of cells | at most 28% | tile 24.5%, spine 24.0% after placement | runs 10 and 12 |
 | Tile cells | about 27,000 (plan), sign-off bar 81,000 | 100,418 synthesized | tile synthesis of commit 034c312 |
@@ -65,8 +65,11 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   twiddle generators and the shared radix-2, 3, 4 and 5 butterfly. No function was cut. The
   outline grew to hold it at 52%, so the tile is about 1.2:1 instead of 2:1 and the die about
   451 um wide instead of 292.
-- The top's own paths miss: the egress port buffers, now fed by registered station offers,
-  are spread along the spine by the placer, and their select runs its length (-2,316 ps, run 14).
+- The top's own paths miss at the scan ports (-372.4 ps, run 20): every scan pin sits at the
+  middle channel's mouth on the west edge, while each spine chain ends in its own band along
+  the 1 mm spine. The merged reset register of `reset_dist` misses by -93.3 ps before repair.
+  The egress hop now runs on credits with fenced ports and stations (design review R15), a
+  change of the plan that has not yet had an independent review.
 - The bench's ten runs take about 100 s against the 40 s aim.
 - At three lanes the engine runs at the two-lane rate, so nine AxC a tile would miss the rate.
 - The tile's 43 clock gates sit on a tree of their own, three levels deep against six or seven
