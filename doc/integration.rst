@@ -95,3 +95,11 @@ Test
   low, and after MBIST apply a core reset and reload the twiddle tables.
 - The 136 scan chains have their own ports, spine chains first. ``scan_en`` and ``test_mode``
   are free in the implementation constraints, and the ``shift`` mode holds them high.
+- Each tile chain holds 692 flops and each spine chain 340 or 341, so a shift of 692 ``clk``
+  cycles loads every chain. Every scan flop is an SDFH, whose QN output inverts, so whether a
+  chain gives its data back true or inverted depends on its length and on the inverters that
+  repair put in it. The shift simulation in ``tb/scan`` traces each chain's length and parity
+  from the final netlist, and a tester must take them from there.
+- The spine chain that carries the 96 ``ring_clk`` flops passes to the ``clk`` flops through a
+  lockup latch (``scan_lockup_*``), so ``clk`` and ``ring_clk`` must be driven in phase during
+  shift. The clock gates are opened by ``scan_en``.
