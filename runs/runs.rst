@@ -210,8 +210,8 @@ the overflow column gives global placement's own estimate.
    * - 15
      - tile RTL of commit 034c312, scan chains stitched (commit 2873a09 flow)
      - global route with its repair; detailed route not finished in this record
-     - -89.5 after the tree; -57.2 at the start of the global-route repair
-     - -9,733 after the tree
+     - -89.5 after the tree; -51.4 after the global-route repair
+     - -9,733 after the tree; -4,512 after the global-route repair
      - -6.8 against the 20 ps margin after 8,818 hold buffers; the tree step's report lists
        3,892 hold misses, worst -339.4 ps at ``scan_in[12]``
      - 0 (51 with the stock layer adjustment)

@@ -87,7 +87,10 @@ rounds::
   Total          5833900       1267943           21.73%             0 /  0 /  0
   [INFO GRT-0018] Total wirelength: 918904 um
 
-The global-route repair then started at -57.2 ps over 627 endpoints.
+The global-route repair then took the worst path from -57.2 ps over 627 endpoints to -51.4 ps
+over 72, with 648 buffers and 2,645 cells resized::
+
+      final |      36 |    2645 |      648 |     21 |   642 |    +0.3% |  -51.432 |    -4512.2 |    -1232.2 |     72 | u_engine/u_ph...
 
 Not run
 -------

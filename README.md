@@ -36,7 +36,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | SLVT share of cells | at most 28% | tile 24.5%, spine 24.0% after placement | runs 10 and 12 |
 | Tile cells | about 27,000 (plan), sign-off bar 81,000 | 100,418 synthesized | tile synthesis of commit 034c312 |
 | Spine cells | about 16,000 | 16,602 placed | run 10 |
-| Tile setup slack after the clock tree (flow estimate, no parasitics) | 0 ps | -89.5 ps; -55 ps during the global-route repair | run 15 |
+| Tile setup slack after the clock tree (flow estimate, no parasitics) | 0 ps | -89.5 ps after the tree; -51.4 ps after the global-route repair | run 15 |
 | Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | not yet timed: no routed database | |
 | Static IR drop | 1.0% tile, 2.0% top | not yet run | |
 | Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 340 to 341 (0.3%); shift simulation passes through all 136 chains on the tile after the tree and a placed top, not yet on final netlists | [runs/scan_shift.rst](runs/scan_shift.rst) |
