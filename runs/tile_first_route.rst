@@ -50,22 +50,27 @@ unrepaired placement (a probe of the tree alone, before any repair).
      - 391.3
      - -268.3
 
-The 238 ps between the earliest and latest registers come from the 43 clock gates. The tree
-builder puts them on a tree of their own, three levels deep, while the register tree is six to
-seven, so every gated register is clocked about 200 ps early. That costs setup on paths into a
-clock gate's enable and hold on paths out of gated registers, and it is the first work of
-closure on this tile.
+The 238 ps between the earliest and latest registers in these probes were first read as the
+clock gates' doing: the tree builder puts the 43 gates on a tree of their own, three levels deep,
+while the register tree is six to seven. A later reading of the repaired database (run 45's
+record, :doc:`tile_clock_gates`) corrects this: the builder's latency balancing puts nine delay
+buffers ahead of the gates' tree, the gated registers sit only 8.4 ps early on average and the
+worst gate's 37 ps, and the spread of 109.8 ps comes from register-tree buffers placed far from
+their leaves and from the SRAM clock pins hung on ordinary leaves. ``-balance_levels`` is
+obsolete in this tree builder (CTS-0132) and did nothing.
 
 From the repaired placement the tree's repair reached -44.7 ps over 112 endpoints, with 123
-buffers and 2,209 cells resized. Hold then needed 8,818 buffers (2.5% of area) on 8,417
-endpoints, and the last endpoints stayed 6.8 ps short of the 20 ps margin::
+buffers and 2,209 cells resized. Hold repair reported 8,818 buffers on 8,417 endpoints; the
+database holds 7,908 ``hold*`` instances, 7,135 of them at scan inputs, and its worst hold slack
+is -26.7 ps (the repair's message said only that it could not reach the 20 ps margin)::
 
   [INFO RSZ-0046] Found 8417 endpoints with hold violations.
   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
   [INFO RSZ-0032] Inserted 8818 hold buffers.
 
-After legalization the tree step's report reads -89.5 ps setup, worst at a descriptor-slot clock
-gate's enable, which is the early gate clock described above. The same report counts 3,892 hold
+The tree step's report reads -89.5 ps setup, worst at a descriptor-slot clock gate's enable;
+that report is taken before the post-tree hook and its repair, and the repaired database reads
+-44.5 ps over 110 endpoints, one of them a gate enable (run 45's record). The same report counts 3,892 hold
 misses, the worst -339.4 ps from ``scan_in[12]``: the flow's written SDC times the ports against
 an ideal clock, so these port figures wait for the sign-off run.
 

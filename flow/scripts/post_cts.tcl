@@ -1,7 +1,11 @@
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the register-tree leaf net whose buffer is nearest to it.
+# Each SRAM clock pin joins the register-tree leaf net whose buffer is nearest to it. In the
+# tile the SRAMs get leaf buffers of their own, by the script that also balances the register
+# tree and the clock gates.
 set block [ord::get_db_block]
-if {[info exists ::ulsc_sram_clocks]} {
+if {$::env(DESIGN_NAME) eq "ulsc_tile"} {
+  source $::env(ULSC_SCRIPTS)/tile_clock_balance.tcl
+} elseif {[info exists ::ulsc_sram_clocks]} {
   set leaves {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue

@@ -82,6 +82,6 @@ export ULSC_SCAN_CHAINS := $(shell $(PYTHON_EXE) -c "import sys, tomllib; \
 export PRE_CTS_TCL = $(ULSC_SCRIPTS)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(ULSC_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Gated branches are balanced against the free ones by levels, since the clock gates sit on
-# their own tree.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
+# The tree builder balances gated registers against the others only on average; the post-tree
+# hook balances every branch and gate (tile_clock_balance.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
