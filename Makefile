@@ -19,7 +19,7 @@ ci: model-test check-cases signoff-function flow-checks
 
 # The flow's own make must run serially: its floorplan rules race under a parallel make.
 flow-checks:
-	$(MAKE) -j1 check-floorplan check-floorplan-bad signoff-early targets-bad scan-shift-bad
+	$(MAKE) -j1 check-floorplan check-floorplan-bad signoff-early targets-bad scan-shift-bad clock-skew-bad
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests

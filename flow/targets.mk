@@ -84,3 +84,26 @@ targets-bad:
 fourstate-bad:
 	$(call expect_failure,tb/fourstate/run.sh $(TARGETS_BUILD)/fourstate_bad tests/cases/targets_bad/fourstate_no_reset.patch,\
 	  $(TARGETS_BUILD)/fourstate_bad.log,^unknown at clk cycle)
+
+# CLOCK INSERTION DELAY AND SKEW
+# The level's database after its clock tree by default; CLOCK_SKEW_SPEF names slow-corner
+# parasitics, else they are estimated from the placement.
+CLOCK_SKEW_LEVEL ?= ulsc_tile
+CLOCK_SKEW_ODB ?= $(TILE_RESULTS)/4_cts.odb
+CLOCK_SKEW_SPEF ?=
+CLOCK_SKEW_TILE_LIB ?= $(TILE_WORK)/abstract/ulsc_tile_slow.lib
+CLOCK_SKEW_BAD = $(BUILD)/flow/clock_skew_bad
+clock_skew = FLOW_HOME=$(FLOW_HOME) CLOCK_SKEW_LEVEL=$(1) CLOCK_SKEW_ODB=$(2) CLOCK_SKEW_SPEF=$(CLOCK_SKEW_SPEF) \
+  CLOCK_SKEW_TILE_LIB=$(CLOCK_SKEW_TILE_LIB) $(OPENROAD) -exit -no_init scripts/clock_skew.tcl
+
+.PHONY: clock-skew clock-skew-bad
+
+clock-skew:
+	$(call clock_skew,$(CLOCK_SKEW_LEVEL),$(CLOCK_SKEW_ODB))
+
+# The placed tile with its clock port cut off from every load.
+clock-skew-bad: tile-gpl
+	mkdir -p $(CLOCK_SKEW_BAD)
+	CLOCK_SKEW_SOURCE=$(TILE_GPL_ODB) CLOCK_SKEW_TARGET=$(CLOCK_SKEW_BAD)/cut.odb \
+	  $(OPENROAD) -exit -no_init tests/cases/clock_skew_bad/cut_clock.tcl
+	$(call expect_failure,$(call clock_skew,ulsc_tile,$(CLOCK_SKEW_BAD)/cut.odb),$(CLOCK_SKEW_BAD)/clock_skew.log,^clock_skew result FAIL [0-9]+ clock pins not reached by any clock)
