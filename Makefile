@@ -15,7 +15,7 @@ all: test
 # CI AND LOCAL CHECKS
 test: ci
 
-ci: model-test check-cases signoff-function flow-checks
+ci: model-test check-cases signoff-function signoff-coverage flow-checks
 
 # The flow's own make must run serially: its floorplan rules race under a parallel make.
 flow-checks:

@@ -13,16 +13,23 @@ Testbench
 ---------
 
 The bench is ``tb/ulsc_tb.sv`` (module ``ulsc_tb``) with its packages ``tb/ulsc_tb_pkg.sv``
-(sizes, flags, register addresses) and ``tb/ulsc_fault_pkg.sv`` (macro faults). The design is
-instantiated once as ``dut`` with its default parameters. The bench uses no DPI, writes no file
-and never looks inside the design.
+(sizes, flags, register addresses) and ``tb/ulsc_fault_pkg.sv`` (macro faults and the table
+preload). The design is instantiated once as ``dut`` with its default parameters. The bench uses
+no DPI, writes no file and never looks inside the design.
 
 Stimulus:
 
 - ``clk`` runs at ``+period_ns`` (888.9 ps by default) and ``ring_clk`` at 4 ns with an odd
   start offset, so the two drift against each other.
 - Ring requests are sent as seven-byte frames, and the next one waits for the response. The
-  configuration writes of ``config.mem`` go first and must all answer ``OK``.
+  configuration writes of ``config.mem`` go first and must all answer ``OK``. The carriers come
+  first. Control words start with the first table write, since nothing on the control port
+  touches the tables, and bursts wait for the whole configuration.
+- The twiddle tables are written over the ring only in ``mixed`` and ``mbist``. Every other
+  case with traffic gives the table contents in ``tables.mem``, and each lane table model takes
+  them before the first clock edge, as the 257 ring writes would have left them. This saves
+  about 32,000 cycles in each of those runs. ``mixed`` runs jobs of both carrier sizes on every
+  tile with the tables that the ring wrote, and ``mbist`` writes them again after MBIST.
 - Bursts are offered as fast as ``in_ready`` allows, with the idle cycles and flags of
   ``bursts.mem``. Control words follow ``control.mem`` and its burst gates. While valid is low,
   the data, tag and flag inputs carry noise.
@@ -60,14 +67,17 @@ Checks:
        without a waiting request is an error
    * - Registers
      - After the traffic, every line of ``registers.mem`` is read and compared (or printed, if
-       so flagged) with status ``OK``
+       so flagged) with status ``OK``. These are the spine ``ID`` and counters and, for every
+       tile, ``CARRIER``, the counters and ``STATUS``. A tile's ``ID`` and ``TABLE_ADDR`` do not
+       change with traffic and are read only in ``mbist`` and ``ring``
    * - Watchdog
      - 400,000 cycles for the workload run and 250,000 for the others (``+watchdog=N``)
 
 Burst flags
 -----------
 
-The system model notes define the flags. The bench carries them out as follows.
+The system model notes define bits 0 to 5, and bit 6 is described here. The bench carries the
+flags out as follows.
 
 - Drain (bit 1). Before the burst's idle cycles, the bench waits until every expected section
   of earlier bursts has arrived.
@@ -88,6 +98,13 @@ The system model notes define the flags. The bench carries them out as follows.
   ``ring_clk`` cycle, and it must be served.
 - Ring reset while a response is awaited (bit 5). As bit 4, with the reset one cycle after the
   last request byte.
+- Table write while the engine runs (bit 6). When the last beat of the burst is accepted, the
+  bench reads ``TABLE_ADDR`` of the burst's tile, writes ``TABLE_DATA``, which must answer
+  ``BUSY``, and reads ``TABLE_ADDR`` again, which must not have moved. The tile has just taken
+  a whole burst, so its engine holds a job for thousands of cycles. The write aims at entry 0,
+  which the transforms read. In a trial run of ``mixed`` with the same write sent before the
+  traffic, when the engine was idle and the write was done, the sections of both AxC of tile 0
+  failed, so a refused write that is done after all shows.
 
 A core reset may lose the sections that the model marks with phase 0. At each core reset the
 bench drops the phase-0 sections of the bursts up to the one in flight that have not fully
@@ -103,11 +120,29 @@ in), the read data appear after the clock edge, and a write returns the old word
 start random, and the output changes every cycle in which ``ce_in`` is low, so no logic may rely
 on a held read.
 
+The lane table model also takes the table that the bench preloads through ``ulsc_fault_pkg``,
+after its random fill and before the first clock edge.
+
 Each model registers its instance path at time zero. A fault in ``ulsc_fault_pkg`` is a stuck
 bit at one address of every model whose path contains a given fragment, and the MBIST run
 checks that each fragment matches exactly one model. The fragments follow the macro numbering
 of the interface specification (data bank ``4b + k``, weight banks 12 and 13, tables 14 and
 15) through the instance names of the tile.
+
+After each MBIST run the bench reads ``MBIST_CYCLES`` and every tile's ``MBIST_PASS`` over the
+ring, then ``MBIST_FAIL_ADDR`` of each macro that fails or should fail and of every macro of
+tiles 0 and 7, and prints what it read, one line for each macro:
+
+.. code-block:: text
+
+   MBIST clean cycles 2566 limit 12000
+   MBIST clean tile 0 macro 5 pass
+   MBIST faults tile 0 macro 3 fail first 0xb4
+
+``make mbist-report`` runs ``mbist`` and turns these lines into the table of the run record
+"MBIST results". It fails unless all 256 lines are there, both cycle counts are within 12,000,
+every macro passes the clean run and the run ends with ``BENCH PASS``. Its bad input, the log
+of a failed run without the per-macro lines, is one of the ``targets-bad`` cases.
 
 Runs
 ----
@@ -128,20 +163,24 @@ Each run is one ``+test`` entry (ten of the twelve allowed) and reads ``tests/ca
      - R1, R2, R12, throughput goal
    * - ``mixed``
      - 15 and 20 MHz carriers in symbol 6 (short prefix) and symbol 7 (long prefix), PUSCH of
-       many lengths, SRS, sections across DC
-     - transform lengths, prefix lengths
+       many lengths, SRS, sections across DC, on every tile with the tables written over the
+       ring. A ``TABLE_DATA`` write to tile 0 while its engine runs (burst flag 6)
+     - transform lengths, prefix lengths, table load, table write while busy
    * - ``errors``
      - Bad tag, short burst, missing, late and incomplete descriptor sets, malformed messages,
        early descriptors, with their counters. A section outside the carrier for every tile
        (``DESC_BAD``), a message cut by a malformed header with a second malformed header
-       right behind it (three ``CTL_BAD`` in two words), and a flood of 18 stale descriptors
-       of AxC 0 that meets the sweep at an FFT end, some held and some arriving during it
+       right behind it (three ``CTL_BAD`` in two words), a descriptor for subframe 10 and a
+       burst four beats too long for tile 0, and a flood of 18 stale descriptors of AxC 0 that
+       meets the sweep at an FFT end, some held and some arriving during it
      - R3, R14
    * - ``swap``
      - Weight swaps across the subframe wrap, a write to the current bank
      - R4, R10
    * - ``weights_one``
-     - The weights of one AxC changed alone. Every tile holds 24 descriptors at once
+     - The weights of one AxC changed alone. Every tile holds 24 descriptors at once. Tile 0
+       then holds a final descriptor of AxC 16 in slot 24 while a job of AxC 16 without
+       descriptors is released empty
      - R7
    * - ``backpressure +seed=1``
      - Random ``eg_ready`` and the egress hold rule
@@ -152,24 +191,27 @@ Each run is one ``+test`` entry (ten of the twelve allowed) and reads ``tests/ca
        first cycle after the reset
      - R5, R11, R13, reset alone
    * - ``ring_reset``
-     - Ring reset alone inside a frame and while a response is awaited, core traffic
-       undisturbed, an access in the first cycle after the reset
+     - Ring reset alone inside a frame and while a response is awaited, core traffic of three
+       symbols undisturbed, an access in the first cycle after the reset
      - R5, reset alone
    * - ``mbist``
      - ``MBIST_CTRL`` answers ``BUSY`` with ``mbist_mode`` low. With it high the ports refuse
-       the traffic offered to them. A clean run and a run with stuck bits in nine macros of
+       the traffic offered to them. A clean run and a run with stuck bits in eight macros of
        every kind in six tiles (two in one macro, three in another), checking
        ``MBIST_STATUS``, ``MBIST_PASS``, ``MBIST_FAIL_ADDR`` and ``MBIST_CYCLES`` against
-       12,000. Prints ``FIGURE mbist_cycles`` of the clean run. Then ``mbist_mode`` low, a
-       core reset, and the case's job. The registers after it include ``MBIST_PASS`` of every
-       tile and ``MBIST_FAIL_ADDR`` of four faulty macros, which the reset must have cleared
+       12,000. Prints ``FIGURE mbist_cycles`` of the clean run, and for each run its cycle
+       count and one line for every one of the 128 macros. A write of 1 to ``BAD_TAG``
+       with ``mbist_mode`` still high must leave ``MBIST_STATUS`` at done. Then
+       ``mbist_mode`` low, a core reset, the tables written over the ring again, and the case's
+       job. The registers after it include ``MBIST_PASS`` of every tile and
+       ``MBIST_FAIL_ADDR`` of four faulty macros, which the reset must have cleared
      - MBIST target
    * - ``ring``
-     - After the case's registers: spine and tile ``ID``, ``CARRIER`` read back, a broadcast
-       write answered once and seen in every tile, ``TABLE_ADDR`` and its increment, counters
-       cleared by a write, ``STATUS``, ``BAD_ADDRESS`` for unknown addresses and nodes,
-       ``BUSY`` for ``MBIST_CTRL``, and a request sent before the previous response dropped
-       without an answer
+     - No traffic and no table load. After the case's registers: spine and tile ``ID``,
+       ``CARRIER`` read back, a broadcast write answered once and seen in every tile,
+       ``TABLE_ADDR`` and its increment, counters cleared by a write, ``STATUS``,
+       ``BAD_ADDRESS`` for unknown addresses and nodes, ``BUSY`` for ``MBIST_CTRL``, and a
+       request sent before the previous response dropped without an answer
      - register ring
 
 R6 (lane counts 1 and 3) needs a parameter override, which the top-level bench does not make.
@@ -190,8 +232,8 @@ Where the interface specification leaves a choice, the bench takes the one below
 Running
 -------
 
-``tb/bench.mk`` builds the bench with Verilator (``--binary --timing``, four build jobs) into
-``build/bench/`` and runs it from the repository root:
+``tb/bench.mk`` builds the bench with Verilator (``--binary --timing``, ``BENCH_JOBS`` build
+jobs, four by default) into ``build/bench/`` and runs it from the repository root:
 
 .. code-block:: sh
 
@@ -199,22 +241,29 @@ Running
    make -f tb/bench.mk run TEST=backpressure EXTRA=+seed=2
    make -f tb/bench.mk runs
 
-Plusargs: ``+test``, ``+cases`` (default ``tests/cases``), ``+seed``, ``+watchdog``,
+The last target prints the wall time and figures of every run, then the sum of the times and of
+the cycles. Plusargs: ``+test``, ``+cases`` (default ``tests/cases``), ``+seed``, ``+watchdog``,
 ``+max_errors`` (default 20, after which the run stops) and ``+flip_expected=N``, which inverts
 bit 0 of expected beat N. A run with it fails at that beat even on a correct design, which shows
 that the comparison can fail. The faulty MBIST half does the same for the MBIST checks.
 
+``make signoff-coverage`` runs the sign-off's coverage check at both levels, each into its own
+folder under ``build/coverage``, so that it can run beside the other function checks.
+
 Results
 -------
 
-The runs below were made with ``make -f tb/bench.mk runs`` on one working copy of the RTL and
-the current cases, one run at a time on a shared machine that was also running a sign-off job. The
-``weights_one`` run was repeated alone after its last change.
-They must be repeated whenever the RTL or the cases change.
+The runs below were made by the bench check of ``signoff run signoff/ulsc_tile.toml --only
+lock,design,bench,mutants -j 1`` on the RTL of commit 76b71d6 with the duplicated reset
+registers of ``reset_dist`` (uncommitted at the time) and the current bench and cases. The
+check runs the ten runs one after the other on a machine that was loaded to about 14 of its 15
+cores. The same runs passed in the check of ``ulsc_top`` with the same cycle counts, in 98 s
+together. A run's time varies by about 20% with the machine's load, and the cycle counts do
+not vary. The runs must be repeated whenever the RTL or the cases change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 12 10 50
+   :widths: 20 12 16 12 40
 
    * - Run
      - Result
@@ -223,57 +272,63 @@ They must be repeated whenever the RTL or the cases change.
      - First error
    * - ``workload``
      - pass
-     - 180,391
-     - 24.4
+     - 139,364
+     - 20.6
      -
    * - ``mixed``
      - pass
-     - 74,188
-     - 10.9
+     - 70,418
+     - 8.8
      -
    * - ``errors``
      - pass
-     - 113,243
-     - 15.9
+     - 78,107
+     - 8.9
      -
    * - ``swap``
      - pass
-     - 146,819
-     - 20.9
+     - 111,697
+     - 16.0
      -
    * - ``weights_one``
      - pass
-     - 126,373
-     - 19.4
+     - 92,355
+     - 12.9
      -
    * - ``backpressure``
      - pass
-     - 78,873
-     - 10.4
+     - 42,382
+     - 6.5
      -
    * - ``core_reset``
      - pass
-     - 111,116
-     - 14.1
+     - 75,990
+     - 10.5
      -
    * - ``ring_reset``
      - pass
-     - 95,972
-     - 13.2
+     - 51,292
+     - 6.4
      -
    * - ``mbist``
      - pass
-     - 75,981
-     - 10.9
+     - 75,035
+     - 10.6
      -
    * - ``ring``
      - pass
-     - 60,026
-     - 9.2
+     - 27,770
+     - 3.6
+     -
+   * - all
+     - 10 of 10
+     - 764,410
+     - 103
      -
 
 Every section of every case arrived bit-exact, and both MBIST runs, the clean one and the one
-with faults, gave the expected pass bits and failing addresses.
+with faults, gave the expected pass bits and failing addresses. Neither scan nor ``test_mode``
+is exercised by this bench.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -288,11 +343,73 @@ with faults, gave the expected pass bits and failing addresses.
      - 2,566
      - 12,000
 
-The ten runs took 1,026,482 cycles and 142 s together on the loaded machine, against the 40 s
-that the sign-off allows. The stale flood of ``errors`` and the MBIST result reads added about
-8,900 cycles to them. Configuration takes 33,000 cycles of every run (265 ring writes of about
-125 cycles each) and the register readout about 12,600. Neither scan nor ``test_mode`` is
-exercised by this bench.
+The workload sends the weights of each AxC just before its first burst instead of all 48
+before the first, which brings the end of the first period about 6,000 cycles earlier and
+leaves the second period, and so ``symbol_cycles``, as it was.
+
+Bench time
+~~~~~~~~~~
+
+The sign-off wants the ten runs under 40 s together. They take 103 s, so the aim is not met.
+The run record "Bench run time" splits the cycles of each run into configuration, traffic and
+readout, and weighs what could be cut.
+
+The cycles fell by a quarter in this pass, from 1,026,401 to 764,410. Most of the saving is the
+twiddle table load, 257 broadcast ring writes of about 125 cycles each, which every run used to
+make. Only ``mixed`` and ``mbist`` still make it, and the other cases preload the table models.
+The register readout after the traffic lost the tile ``ID`` and ``TABLE_ADDR`` outside ``mbist``
+and ``ring``, and the 20 MHz carriers are no longer written with their reset value. ``ring``
+loads no table at all, and in ``ring_reset``, which has no core reset, symbol 1 no longer waits
+for symbol 0 to drain.
+
+What is left is mostly the engines' work. The traffic of the ten runs is 552,057 cycles, 75 s at
+sign-off's rate of about 7,400 cycles a second, before any configuration or readout. The aim
+needs a design that simulates at least twice as fast in sign-off's single-threaded build, or
+fewer and shorter tests.
+
+Coverage
+~~~~~~~~
+
+``make signoff-coverage``, which runs ``signoff run signoff/ulsc_tile.toml --only coverage``
+and the same for ``ulsc_top``, with all ten runs on the same RTL and bench as the results
+above. The check counts lines and branches (both arms of each ``if`` and ``?:``, each case
+item) over all runs, a module's instances as one, and wants 90% of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Points excluded
+   * - ``ulsc_tile``
+     - 100% (1,888 of 1,888)
+     - 100% (728 of 728)
+     - 4 of 971
+   * - ``ulsc_top``
+     - 99.70% (2,362 of 2,369)
+     - 99.48% (959 of 964)
+     - 6 of 1,251
+
+Both configurations exclude the points below, each with its reason. Without the exclusions the
+check read 99.84% and 99.59% (tile) and 99.37% and 99.07% (top) earlier in this pass, so neither
+level needs them to pass.
+
+- The default step of the job controller. The step register holds one of seven codes, and no
+  input leads to the eighth.
+- The wait of the job controller's match step for the descriptor store. A sweep starts only
+  with a match and ends 34 cycles later, while the next match waits for a whole FFT. The
+  mutant that takes this wait away survives for the same reason.
+- The tile's answer to a control message of unknown type. The spine drops such a message before
+  it reaches a tile.
+- The ring master's time-out, at the top level only. Every node and station passes a frame on
+  within a fixed number of cycles, and no input stops the internal ring.
+
+What stays unreached at the top is three ring bridge points that need an eight-byte frame or a
+request meeting a reset event in a narrow window, the ring master's answer to a write to an
+unknown spine address, and the saturation of ``MBIST_CYCLES``, which a run whose
+``mbist_mode`` falls outside a core reset could reach. The interface specification defines none
+of these cases.
 
 Mutants
 -------
@@ -322,9 +439,17 @@ below were added for mutants that the earlier cases missed.
      - ``weights_one`` with 24 descriptors in tile 0, symbol 0 in the upper slots
    * - The clock gate of slot 18 of one tile's descriptor store never opening
      - ``weights_one`` with 24 descriptors in every other tile too, for symbols 3 and 2
+   * - Slot 24 of the descriptor store always taken as a candidate of a match
+     - ``weights_one`` with a final descriptor held in slot 24 of tile 0 while a job without
+       descriptors ends its FFT, which must count ``JOB_EMPTY``
+   * - The ring master's decode of ``MBIST_CTRL`` taken for every spine write
+     - ``mbist`` writes 1 to ``BAD_TAG`` with ``mbist_mode`` high, and ``MBIST_STATUS`` must
+       stay at done
 
 With these tests both mutant checks passed, at the tile and at the top, with the results below
-(commit 034c312 for the tile, and the same RTL with the last ``weights_one`` case for the top).
+(``signoff run --only lock,design,bench,mutants -j 1`` at each level, on the same RTL, bench
+and cases as the results above). The draw and the survivors are those of the previous run on
+commit 76b71d6 without the reset change of ``reset_dist``.
 
 .. list-table:: Tile-level mutants, last run
    :header-rows: 1
@@ -340,7 +465,7 @@ With these tests both mutant checks passed, at the tile and at the top, with the
    * - Control logic
      - 19 of 20
      - 14
-     - match AxC of the job controller
+     - match step of the job controller taken with the descriptor store not ready
 
 .. list-table:: Top-level mutants, last run
    :header-rows: 1
@@ -350,28 +475,26 @@ With these tests both mutant checks passed, at the tile and at the top, with the
      - Bar
      - Survivors
    * - All modules
-     - 26 of 30
+     - 27 of 30
      - 26
-     - top bit of a butterfly adder input in tile 4, lane table enable of tile 1, egress
-       arbiter rotation, MBIST arming of tile 5
+     - top bit of a butterfly adder input in tile 4, lane table enable of tile 1, MBIST arming
+       of tile 5
    * - Control logic
-     - 17 of 20
+     - 18 of 20
      - 14
-     - reset value of a weight read valid in tile 2, the address generator's start in tile 0,
-       the ring master's decode of ``MBIST_CTRL``
+     - reset value of a weight read valid in tile 2, the address generator's start in tile 0
 
 Some survivors cannot be caught at the ports. A mutant of the final block headroom of a
 transform changes it only when every output of the last pass is below 16 in magnitude, and then
 only between values of 9 and 15. The headroom is used only against guard bits of at most 5, so
 the pass shift is the same. A mutant of the reset value of a tile ring node's read word is never
 read, since the word is loaded from the request at byte 2 of every frame before bytes 3 to 6
-can send it, and the node's selection is reset with it. A mutant that loads the match AxC of
-the job controller in every cycle changes nothing, because that register is read only in the
-cycle of a match request, when it holds the same value. A mutant that keeps a lane table
-enabled in every cycle only adds reads that nothing uses. A mutant of the egress arbiter's
-rotation changes only the order of sections between tiles, which the interface specification
-leaves free. A mutant of the MBIST collector's arming of one tile can only delay the end of a
-run by a cycle when that tile finishes after the others, which identical tiles never do. The
-butterfly adder bit, the weight read valid, the address generator's start and the
-``MBIST_CTRL`` decode survivors at the top were not analysed, and stand as weaknesses of the
-bench until a test catches them or a proof shows them equivalent.
+can send it, and the node's selection is reset with it. A mutant that lets the job
+controller's match step go ahead while the descriptor store is not ready changes nothing,
+because the store is always ready then: its sweep ends 34 cycles after a match, and the next
+match follows a whole FFT. A mutant that keeps a lane table enabled in every cycle only adds
+reads that nothing uses. A mutant of the MBIST collector's arming of one tile can only delay the
+end of a run by a cycle when that tile finishes after the others, which identical tiles never
+do. The butterfly adder bit, the weight read valid and the address generator's start survivors
+at the top were not analysed, and stand as weaknesses of the bench until a test catches them
+or a proof shows them equivalent.

@@ -15,9 +15,18 @@ FLAG_CORE_RESET = 1 << 2
 FLAG_CORE_RESET_RING = 1 << 3
 FLAG_RING_RESET = 1 << 4
 FLAG_RING_RESET_WAIT = 1 << 5
+FLAG_TABLE_BUSY = 1 << 6
 
 # An FFT with margin for one lane, for jobs whose end no section shows.
 EMPTY_JOB_IDLE = 14000
+
+# TWIDDLE TABLES
+# Most cases start with the tables already in the macro models (tables.mem), as the ring would
+# write them. The mixed case writes them over the ring and runs jobs on every tile, the mbist
+# case writes them again after MBIST, and the ring case runs no job.
+TABLES_RING = "ring"
+TABLES_PRELOAD = "preload"
+TABLES_NONE = "none"
 
 # MBIST RESULT REGISTERS
 MBIST_PASS = 0x040
@@ -76,7 +85,7 @@ def section_words(axc, subframe, symbol, allocation, final=True):
 
 # CASE
 class Case:
-    def __init__(self, name, carriers=(0,) * ulsc.TILES):
+    def __init__(self, name, carriers=(0,) * ulsc.TILES, tables=TABLES_PRELOAD, identity=False):
         self.name = name
         self.model = ulsc.Ulsc()
         self.rng = np.random.default_rng(sum(map(ord, name)))
@@ -91,12 +100,23 @@ class Case:
         self.long_waves = {}
         self.cut_burst = None
         self.cut_message = False
+        self.identity = identity
+        self.tables = []
 
-        self.ring_write(1, ulsc.TABLE_ADDR, 0, broadcast=True)
-        for word in ulsc.table_words():
-            self.ring_write(1, ulsc.TABLE_DATA, word, broadcast=True)
+        # Carriers go first, since the tiles check descriptors against them, and the control
+        # words may then overlap the table writes. A 20 MHz carrier is the reset value.
         for tile, carrier in enumerate(carriers):
-            self.ring_write(tile + 1, ulsc.CARRIER, carrier)
+            if carrier:
+                self.ring_write(tile + 1, ulsc.CARRIER, carrier)
+        if tables == TABLES_RING:
+            self.ring_write(1, ulsc.TABLE_ADDR, 0, broadcast=True)
+            for word in ulsc.table_words():
+                self.ring_write(1, ulsc.TABLE_DATA, word, broadcast=True)
+        elif tables == TABLES_PRELOAD:
+            self.model.ring_write(1, ulsc.TABLE_ADDR, 0, True)
+            for word in ulsc.table_words():
+                self.model.ring_write(1, ulsc.TABLE_DATA, word, True)
+            self.tables = ulsc.table_words()
 
     def ring_write(self, node, address, data, broadcast=False):
         self.config.append((int(broadcast), node, address, data))
@@ -169,13 +189,18 @@ class Case:
         self.registers.append((int(print_only), node, address, value))
 
     def expect_counters(self, spine_print_only=()):
+        """Counters and status of every node. A tile's ID and TABLE_ADDR do not change with
+        traffic, so only the cases made with `identity` read them."""
         model = self.model
+        identity = (ulsc.CARRIER,)
+        if self.identity:
+            identity = (ulsc.TILE_ID, ulsc.CARRIER, ulsc.TABLE_ADDR)
         self.expect_register(0, ulsc.SPINE_ID, ulsc.SPINE_ID_VALUE)
         for address in ulsc.SPINE_COUNTERS:
             self.expect_register(0, address, model.ring_read(0, address),
                                  address in spine_print_only)
         for tile in range(ulsc.TILES):
-            for address in (ulsc.TILE_ID, ulsc.CARRIER, ulsc.TABLE_ADDR) + ulsc.TILE_COUNTERS:
+            for address in identity + ulsc.TILE_COUNTERS:
                 self.expect_register(tile + 1, address, model.ring_read(tile + 1, address))
             self.expect_register(tile + 1, ulsc.TILE_STATUS, 0)
 
@@ -206,6 +231,12 @@ class Case:
 
         registers = ["%01x%01x%04x%08x" % line for line in self.registers]
         write_mem(folder, "registers.mem", registers, 14)
+
+        tables = os.path.join(folder, "tables.mem")
+        if self.tables:
+            write_mem(folder, "tables.mem", ["%08x" % word for word in self.tables], 8)
+        elif os.path.exists(tables):
+            os.remove(tables)
         return {
             "config": len(config), "waves": len(waves), "bursts": len(bursts),
             "control": len(control), "expected": len(expected), "registers": len(registers),
@@ -234,11 +265,13 @@ def counter(case, tile, address):
 def workload():
     case = Case("workload")
     waves = [case.add_wave(False, case.rng.uniform(800, 3000)) for _ in range(8)]
-    for axc in range(ulsc.AXC_COUNT):
-        case.load_weights(axc, 1, weight_set(case.rng))
-        case.send(ulsc.swap_message(axc, 1, 0, 0))
+    weights = [weight_set(case.rng) for _ in range(ulsc.AXC_COUNT)]
     for period, symbol in enumerate((0, 1)):
         for axc in range(ulsc.AXC_COUNT):
+            # The weights of an AxC go just before its first burst, not all before the first.
+            if period == 0:
+                case.load_weights(axc, 1, weights[axc])
+                case.send(ulsc.swap_message(axc, 1, 0, 0))
             case.send(section_words(axc, 0, symbol, REFERENCE))
             flags = FLAG_PERIOD if period == 1 and axc == 0 else 0
             case.burst(axc, 0, symbol, waves[(axc + 3 * period) % len(waves)], flags=flags)
@@ -251,10 +284,10 @@ def workload():
 def backpressure():
     case = Case("backpressure")
     waves = [case.add_wave(False, case.rng.uniform(800, 3000)) for _ in range(4)]
+    weights = [weight_set(case.rng) for _ in range(16)]
     for axc in range(16):
-        case.load_weights(axc, 1, weight_set(case.rng))
+        case.load_weights(axc, 1, weights[axc])
         case.send(ulsc.swap_message(axc, 1, 3, 5))
-    for axc in range(16):
         case.send(section_words(axc, 3, 5, REFERENCE))
         case.burst(axc, 3, 5, waves[axc % len(waves)])
     case.model.finish()
@@ -282,21 +315,26 @@ MIXED_PLAN = ["A20", "B20", "C20", "D20", "A15", "B15", "C15", "D15",
 
 
 def mixed():
-    # AxC 4 to 11 are 15 MHz: local 1 on tiles 0 to 3 and local 0 on tiles 4 to 7.
-    case = Case("mixed", carriers=(2, 2, 2, 2, 1, 1, 1, 1))
+    # AxC 4 to 11 are 15 MHz: local 1 on tiles 0 to 3 and local 0 on tiles 4 to 7. The tables
+    # are written over the ring, and every tile runs jobs of both sizes with them.
+    case = Case("mixed", carriers=(2, 2, 2, 2, 1, 1, 1, 1), tables=TABLES_RING)
     waves = {False: [case.add_wave(False, case.rng.uniform(800, 3000)) for _ in range(3)],
              True: [case.add_wave(True, case.rng.uniform(800, 3000)) for _ in range(3)]}
+    weights = []
     for axc in range(16):
         prbs = 76 if case.n1536(axc) else 100
-        case.load_weights(axc, 1, weight_set(case.rng)[:prbs])
-        case.send(ulsc.swap_message(axc, 1, 2, 3))
+        weights.append(weight_set(case.rng)[:prbs])
     # AxC 0 to 7 send symbol 6 with the short prefix, AxC 8 to 15 symbol 7 with the long one.
     for axc in range(16):
         n1536 = case.n1536(axc)
         symbol = 6 if axc < 8 else 7
         check(n1536 == MIXED_PLAN[axc].endswith("15"), "mixed carrier plan")
+        case.load_weights(axc, 1, weights[axc])
+        case.send(ulsc.swap_message(axc, 1, 2, 3))
         case.send(section_words(axc, 2, symbol, MIXED_ALLOCATIONS[MIXED_PLAN[axc]]))
-        case.burst(axc, 2, symbol, waves[n1536][axc % 3])
+        # Tile 0 runs a job when the burst of AxC 8 ends, so a table write then is refused.
+        flags = FLAG_TABLE_BUSY if axc == 8 else 0
+        case.burst(axc, 2, symbol, waves[n1536][axc % 3], flags=flags)
     case.model.finish()
     case.expect_counters()
     return case
@@ -356,6 +394,7 @@ def errors():
                 case.send([(1, 0, 0x6 << 28 | 5 << 22), (0, 1, 0x12345678)])
                 case.send(ulsc.section_message(52, 0, 2, KIND_PUCCH, True, 1, 0, 2))
                 case.send(DOUBLE_BAD)
+                case.send(ulsc.section_message(8, 10, 2, KIND_PUCCH, False, 0x7FE, 0, 2))
                 words = ulsc.section_message(5, 0, 2, KIND_SRS, False, 0x7FF, 96, 8) + words
                 for other in (0, 1, 2, 3, 4, 6, 7):
                     words += ulsc.section_message(other, 0, 3, KIND_PUCCH, False, 0x7FF, 99, 2)
@@ -375,6 +414,8 @@ def errors():
                 case.burst(axc, 0, symbol, waves[(axc + symbol) % 4], count=count)
             if (symbol, axc) == (1, 0):
                 case.burst(50, 0, 1, waves[1])
+            if (symbol, axc) == (2, 0):
+                case.burst(8, 0, 2, waves[0], count=1100)
 
     # A later job of AxC 0 sweeps what the flood left after the first sweep.
     case.send(section_words(0, 0, 4, REFERENCE))
@@ -384,14 +425,16 @@ def errors():
     check(case.model.counters[ulsc.BAD_TAG] == 1, "errors: bad tag")
     check(case.model.counters[ulsc.CTL_BAD] == 5, "errors: malformed messages")
     check(counter(case, 1, ulsc.BURST_BAD) == 1, "errors: short burst")
+    check(counter(case, 0, ulsc.BURST_BAD) == 1, "errors: long burst")
     check(counter(case, 1, ulsc.DESC_STALE) == 6, "errors: descriptors of the short burst")
     check(counter(case, 2, ulsc.JOB_EMPTY) == 1, "errors: missing control")
     check(counter(case, 3, ulsc.JOB_EMPTY) == 1, "errors: late control")
     check(counter(case, 3, ulsc.DESC_STALE) == 6, "errors: late control stale")
     check(counter(case, 4, ulsc.JOB_EMPTY) == 1, "errors: incomplete set")
     check(counter(case, 4, ulsc.DESC_STALE) == 0, "errors: incomplete set dropped")
-    check(all(counter(case, tile, ulsc.DESC_BAD) == 1 for tile in range(8) if tile != 6),
+    check(all(counter(case, tile, ulsc.DESC_BAD) == 1 for tile in range(1, 8) if tile != 6),
           "errors: sections outside the carrier")
+    check(counter(case, 0, ulsc.DESC_BAD) == 2, "errors: section outside the carrier, subframe 10")
     check(counter(case, 6, ulsc.DESC_BAD) == 2, "errors: section cut by a malformed header")
     check(len(case.model.tile_sections(7)) == 4 * 6, "errors: early descriptors")
     check(counter(case, 0, ulsc.DESC_STALE) == STALE_FLOOD_COUNT, "errors: stale flood")
@@ -467,6 +510,11 @@ def weights_one():
     for symbol in (1, 0):
         for axc in (0, 8):
             case.send(section_words(axc, 0, symbol, REFERENCE))
+
+    # A final descriptor of AxC 16 (tile 0, local 2) for symbol 1 then takes slot 24 and stays,
+    # while a job of AxC 16 for symbol 0 after the settle point has no descriptors and is
+    # released empty. The match must not take the held final mark for its own.
+    case.send(ulsc.section_message(16, 0, 1, KIND_PUCCH, True, section_id(16, 1, 0), 0, 2))
     for position, axc in enumerate(axcs):
         if axc == 1:
             case.send(section_words(axc, 0, 0, REFERENCE))
@@ -474,6 +522,7 @@ def weights_one():
 
     case.settle()
     changed = weight_set(case.rng)
+    case.burst(16, 0, 0, waves[0])
     for position, axc in enumerate(axcs):
         case.burst(axc, 0, 1, waves[position])
         if position == 0:
@@ -501,6 +550,7 @@ def weights_one():
             case.burst(axc, 0, symbol, waves[position % len(waves)])
     case.model.finish()
     check(len(case.model.sections) == 36 + 12 * len(others), "weights_one: sections")
+    check(counter(case, 0, ulsc.JOB_EMPTY) == 1, "weights_one: job without descriptors")
     case.expect_counters()
     return case
 
@@ -511,10 +561,11 @@ def weights_one():
 CUT_SWAP = (ulsc.MESSAGE_SWAP << 28) | (5 << 22) | (1 << 21) | (0 << 17) | (1 << 13)
 
 
-def reset_traffic(name, events, symbols):
+def reset_traffic(name, events, symbols, core_resets=True):
     """Eight AxC over a few symbols with a reset at the half point of the bursts in `events`.
     Bursts go before their descriptors, so that no descriptor for a job after a core reset is
-    sent before it."""
+    sent before it. Without core resets, bank 0 is never used again, so it is not loaded and
+    symbol 1 need not wait for symbol 0."""
     case = Case(name)
     waves = [case.add_wave(False, case.rng.uniform(800, 3000)) for _ in range(4)]
     for axc in range(8):
@@ -522,14 +573,14 @@ def reset_traffic(name, events, symbols):
         case.send(ulsc.swap_message(axc, 1, 0, 0))
 
     for symbol in range(symbols):
-        if symbol == 1:
+        if symbol == 1 and core_resets:
             case.settle()
         for axc in range(8):
             flag = events.get((symbol, axc), 0)
             case.burst(axc, 0, symbol, waves[(axc + symbol) % 4], flags=flag)
 
             # Bank 0 is free from symbol 1 on and holds the weights used after a core reset.
-            if (symbol, axc) == (1, 0):
+            if (symbol, axc) == (1, 0) and core_resets:
                 for other in range(8):
                     case.load_weights(other, 0, weight_set(case.rng))
             if flag == FLAG_CORE_RESET:
@@ -560,7 +611,8 @@ def core_reset():
 
 
 def ring_reset():
-    case = reset_traffic("ring_reset", {(1, 3): FLAG_RING_RESET, (2, 6): FLAG_RING_RESET_WAIT}, 3)
+    case = reset_traffic("ring_reset", {(1, 3): FLAG_RING_RESET, (2, 6): FLAG_RING_RESET_WAIT}, 3,
+                         core_resets=False)
     check(all(section.phase == 1 for section in case.model.sections), "ring_reset: phases")
     check(len(case.model.sections) == 24 * 6, "ring_reset: sections")
     case.expect_counters()
@@ -569,7 +621,7 @@ def ring_reset():
 
 def mbist():
     # One job after MBIST shows that the tables and weights were written again.
-    case = Case("mbist")
+    case = Case("mbist", tables=TABLES_RING, identity=True)
     wave = case.add_wave(False, 2000)
     case.load_weights(0, 1, weight_set(case.rng))
     case.send(ulsc.swap_message(0, 1, 0, 0))
@@ -588,7 +640,8 @@ def mbist():
 
 
 def ring():
-    case = Case("ring", carriers=(0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x3F, 0x00))
+    case = Case("ring", carriers=(0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x3F, 0x00),
+                tables=TABLES_NONE, identity=True)
     case.expect_counters()
     return case
 

@@ -63,3 +63,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after synthesis and stitched after placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "job_controller"
+text = ["default: begin"]
+reason = "the step register holds one of seven codes, and no input leads to the eighth"
+
+[[coverage.exclude]]
+module = "job_controller"
+text = ["if (match_ready) begin"]
+reason = "a descriptor sweep starts only with a match and ends 34 cycles later, while the next match waits for a whole FFT, so match_ready is always high in the match step"
+
+[[coverage.exclude]]
+module = "message_decoder"
+text = ["default: bad = 1'b1;"]
+reason = "the spine drops every control message of unknown type before it reaches a tile"

@@ -86,3 +86,24 @@ reason = "tile scan outputs change only while the chains shift; no functional re
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where the spine chain that carries the ring-clock flops passes to the core-clock flops"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "job_controller"
+text = ["default: begin"]
+reason = "the step register holds one of seven codes, and no input leads to the eighth"
+
+[[coverage.exclude]]
+module = "job_controller"
+text = ["if (match_ready) begin"]
+reason = "a descriptor sweep starts only with a match and ends 34 cycles later, while the next match waits for a whole FFT, so match_ready is always high in the match step"
+
+[[coverage.exclude]]
+module = "message_decoder"
+text = ["default: bad = 1'b1;"]
+reason = "the spine drops every control message of unknown type before it reaches a tile"
+
+[[coverage.exclude]]
+module = "ring_master"
+text = ["end else if (wait_cycles == TIMEOUT) begin"]
+reason = "every node and station passes each frame on within a fixed number of cycles and no input stops the internal ring, so a frame is back about 32 cycles after it was sent, far inside the 1,024-cycle time-out"

@@ -14,6 +14,7 @@ TEST ?= workload
 CASES ?= tests/cases
 EXTRA ?=
 PERIOD_NS ?= 0.8889
+BENCH_JOBS ?= 4
 
 # The run list matches the bench entries of the design description.
 RUNS := "+test=workload" "+test=mixed" "+test=errors" "+test=swap" "+test=weights_one" \
@@ -25,16 +26,16 @@ bench: $(BENCH_BIN)
 
 $(BENCH_BIN): $(RTL) $(BENCH_FILES)
 	@mkdir -p $(BENCH_OBJ)
-	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ulsc_tb \
+	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module ulsc_tb \
 	  --Mdir $(BENCH_OBJ) -o Vulsc_tb $(RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 run: $(BENCH_BIN)
 	$(BENCH_BIN) +test=$(TEST) +cases=$(CASES) $(EXTRA) +period_ns=$(PERIOD_NS)
 
-# Every run with its wall time and verdict; the log of each stays in the build folder.
+# Every run with its wall time and verdict, then the sums; the log of each stays in the build folder.
 runs: $(BENCH_BIN)
-	@failed=0; for run in $(RUNS); do \
+	@failed=0; total=0; cycles=0; for run in $(RUNS); do \
 	  name=$$(echo $$run | sed 's/+//g; s/ /,/g'); \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BIN) $$run +cases=$(CASES) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
@@ -42,6 +43,24 @@ runs: $(BENCH_BIN)
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$name.log | tail -1); \
 	  [ -n "$$verdict" ] || verdict="no verdict"; \
 	  case "$$verdict" in "BENCH PASS") ;; *) failed=1;; esac; \
-	  printf '%-28s %6.1f s  %s\n' "$$name" $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	  seconds=$$(echo "$$end - $$start" | bc); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
+	  run_cycles=$$(sed -n 's/^FIGURE cycles //p' $(BENCH_DIR)/$$name.log | tail -1); \
+	  cycles=$$((cycles + $${run_cycles:-0})); \
+	  printf '%-28s %6.1f s  %s\n' "$$name" $$seconds "$$verdict"; \
 	  grep '^FIGURE' $(BENCH_DIR)/$$name.log | sed 's/^/    /'; \
-	done; exit $$failed
+	done; \
+	printf '%-28s %6.1f s  %d cycles\n' "all runs" $$total $$cycles; exit $$failed
+
+# COVERAGE
+# The sign-off's coverage check at both levels, each level in its own folder, so that it can run
+# beside the other function checks.
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 2
+COVERAGE_DIR ?= $(or $(BUILD),build)/coverage
+
+.PHONY: signoff-coverage
+
+signoff-coverage:
+	$(SIGNOFF) run signoff/ulsc_tile.toml --only coverage -j $(SIGNOFF_JOBS) --out $(COVERAGE_DIR)/ulsc_tile
+	$(SIGNOFF) run signoff/ulsc_top.toml --only coverage -j $(SIGNOFF_JOBS) --out $(COVERAGE_DIR)/ulsc_top

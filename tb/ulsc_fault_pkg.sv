@@ -13,6 +13,12 @@ package ulsc_fault_pkg;
   // MODEL REGISTRY
   string model_paths [$];
 
+  // TABLE PRELOAD
+  // Every lane table model copies this image into its contents when the generation changes, as
+  // the ring writes of the same entries would have left them.
+  int unsigned table_generation = 0;
+  logic [31:0] table_image [256];
+
   function automatic bit path_contains(string path, string fragment);
     int length;
     length = fragment.len();
@@ -42,6 +48,10 @@ package ulsc_fault_pkg;
     fault_bit.push_back(bit_index);
     fault_value.push_back(value);
     generation++;
+  endfunction
+
+  function automatic void preload_table();
+    table_generation++;
   endfunction
 
   function automatic void clear_faults();

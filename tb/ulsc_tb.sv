@@ -143,11 +143,13 @@ module ulsc_tb;
   logic [63:0] control [CONTROL_LINES];
   logic [55:0] config_lines [CONFIG_LINES];
   logic [55:0] register_lines [REGISTER_LINES];
+  logic [31:0] table_lines [TABLE_LINES];
   int burst_count = 0;
   int control_count = 0;
   int gate0_count = 0;
   int config_count = 0;
   int register_count = 0;
+  int table_count = 0;
   int period_marker = -1;
 
   // EXPECTED SECTIONS
@@ -179,6 +181,7 @@ module ulsc_tb;
   task automatic load_case();
     int position;
     int section;
+    int handle;
 
     if (!open_case_file("config.mem") || !open_case_file("waves.mem") || !open_case_file("bursts.mem")
         || !open_case_file("control.mem") || !open_case_file("expected.mem")
@@ -196,6 +199,24 @@ module ulsc_tb;
     $readmemh({case_dir, "/control.mem"}, control);
     $readmemh({case_dir, "/expected.mem"}, expected);
     $readmemh({case_dir, "/registers.mem"}, register_lines);
+
+    // TABLE PRELOAD
+    // A case that does not write the twiddle tables over the ring gives their contents, which
+    // every lane table model takes before the first clock edge.
+    handle = $fopen({case_dir, "/tables.mem"}, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      foreach (table_lines[i]) table_lines[i] = '0;
+      $readmemh({case_dir, "/tables.mem"}, table_lines);
+      table_count = -1;
+      foreach (table_lines[i]) if (table_count < 0 && &table_lines[i]) table_count = i;
+      if (table_count != 256) begin
+        report_error($sformatf("tables.mem holds %0d entries instead of 256", table_count));
+        finish_run();
+      end
+      for (int i = 0; i < 256; i++) ulsc_fault_pkg::table_image[i] = table_lines[i];
+      ulsc_fault_pkg::preload_table();
+    end
 
     // END LINES
     config_count = -1;
@@ -270,8 +291,8 @@ module ulsc_tb;
     // A flipped expected bit shows that the checker fails on a bad input.
     if (flip_expected >= 0 && flip_expected < position) expected[flip_expected][0] = ~expected[flip_expected][0];
 
-    $display("case %s: %0d config writes, %0d bursts, %0d control words, %0d sections in %0d beats, %0d register checks",
-             case_dir, config_count, burst_count, control_count, section_count, position, register_count);
+    $display("case %s: %0d config writes, %0d table entries preloaded, %0d bursts, %0d control words, %0d sections in %0d beats, %0d register checks",
+             case_dir, config_count, table_count, burst_count, control_count, section_count, position, register_count);
   endtask
 
   function automatic bit drained_before(int burst);
@@ -322,6 +343,10 @@ module ulsc_tb;
       half = (count / 2 > 0) ? count / 2 : 1;
       if (beat == count - 1) begin
         ingress_period_end[(period_marker >= 0 && burst >= period_marker) ? 1 : 0] <= cycle;
+        if (bursts[burst][FLAG_TABLE_BUSY]) begin
+          ingress_events <= ingress_events + 1;
+          ingress_event_burst <= burst;
+        end
         burst = burst + 1;
         state = INGRESS_NEXT;
       end else begin
@@ -826,6 +851,23 @@ module ulsc_tb;
     ring_quiet(200);
   endtask
 
+  // A TABLE_DATA write while the tile's engine runs a job is refused with BUSY and leaves the
+  // table and TABLE_ADDR alone. The tile has just taken a whole burst, so its engine holds that
+  // job or an earlier one for thousands of cycles. After a preload the write aims at entry 0,
+  // which the transforms read, so a write that was done shows in the tile's sections.
+  task automatic table_write_while_busy(logic [3:0] node);
+    logic [31:0] address_before;
+    logic [31:0] address_after;
+
+    ring_read(node, TILE_TABLE_ADDR, address_before);
+    ring_expect(1, 0, node, TILE_TABLE_DATA, 32'h5A5A_A5A5, STATUS_BUSY, 0);
+    ring_read(node, TILE_TABLE_ADDR, address_after);
+    if (address_after != address_before) begin
+      report_error($sformatf("TABLE_ADDR of node %0d went from 0x%02h to 0x%02h with a refused table write", node,
+                             address_before, address_after));
+    end
+  endtask
+
   // EVENTS
   int events_served = 0;
 
@@ -866,14 +908,21 @@ module ulsc_tb;
       $display("note at cycle %0d: ring reset while a response is awaited in burst %0d", cycle, ingress_event_burst);
       ring_reset_in_access(0);
     end
+    if (line[FLAG_TABLE_BUSY]) begin
+      $display("note at cycle %0d: table write to a running tile after burst %0d", cycle, ingress_event_burst);
+      table_write_while_busy(4'(line[93:88] % 8 + 1));
+    end
   endtask
 
   // TRAFFIC
   localparam int EGRESS_IDLE_LIMIT = 40000;
   localparam int SETTLE_CYCLES = 500;
 
+  // Control words may start with the table writes, which nothing on the control port touches.
+  // Every earlier write (the carriers) is done by then.
   task automatic write_config();
     for (int i = 0; i < config_count; i++) begin
+      if (config_lines[i][51:48] != 0 && config_lines[i][47:32] inside {TILE_TABLE_ADDR, TILE_TABLE_DATA}) control_go = 1;
       ring_expect(1, config_lines[i][52], config_lines[i][51:48], config_lines[i][47:32], config_lines[i][31:0], STATUS_OK, 0);
     end
   endtask
@@ -1040,10 +1089,15 @@ module ulsc_tb;
   task automatic run_mbist(bit faulty, output int cycles);
     logic [31:0] data;
     logic [31:0] want_pass;
+    logic [31:0] pass_word;
+    logic [31:0] fail_word;
+    string run_name;
     bit seen_running;
     int polls;
     int first_address;
 
+    if (faulty) run_name = "faults";
+    else run_name = "clean";
     ring_expect(1, 0, 4'd0, SPINE_MBIST_CTRL, 32'h1, STATUS_OK, 0);
     seen_running = 0;
     polls = 0;
@@ -1059,17 +1113,35 @@ module ulsc_tb;
     ring_read(4'd0, SPINE_MBIST_CYCLES, data);
     cycles = data;
     if (cycles == 0 || cycles > MBIST_CYCLE_LIMIT) report_error($sformatf("MBIST took %0d cycles, limit %0d", cycles, MBIST_CYCLE_LIMIT));
+    $display("MBIST %s cycles %0d limit %0d", run_name, cycles, MBIST_CYCLE_LIMIT);
 
+    // PER-MACRO RESULTS
+    // MBIST_PASS gives the verdict of all sixteen macros of a tile. MBIST_FAIL_ADDR is read for
+    // every macro that fails or should fail, and for every macro of the first and last tile.
+    // Each macro's result is printed as read.
     for (int t = 0; t < 8; t++) begin
       want_pass = 32'h1_FFFF;
       foreach (faults[f]) if (faulty && faults[f].tile == t) want_pass[faults[f].macro] = 1'b0;
-      ring_expect(0, 0, 4'(t + 1), TILE_MBIST_PASS, 0, STATUS_OK, want_pass, 32'h1_FFFF);
-      // Failing addresses of every macro in the first and last tile, and of the faulty macros.
+      ring_read(4'(t + 1), TILE_MBIST_PASS, pass_word);
+      if (((pass_word ^ want_pass) & 32'h1_FFFF) != 0) begin
+        report_error($sformatf("ring read node %0d address 0x%03h: got OK 0x%08h, expected OK 0x%08h", t + 1,
+                               TILE_MBIST_PASS, pass_word, want_pass));
+      end
       for (int m = 0; m < 16; m++) begin
-        if (t != 0 && t != 7 && want_pass[m]) continue;
         first_address = first_failing_address(faulty, t, m);
-        if (first_address < 0) ring_expect(0, 0, 4'(t + 1), 16'(TILE_MBIST_FAIL_ADDR + 4 * m), 0, STATUS_OK, 0, 32'h100);
-        else ring_expect(0, 0, 4'(t + 1), 16'(TILE_MBIST_FAIL_ADDR + 4 * m), 0, STATUS_OK, 32'h100 | first_address, 32'h1FF);
+        fail_word = 0;
+        if (t == 0 || t == 7 || !want_pass[m] || !pass_word[m]) begin
+          ring_read(4'(t + 1), 16'(TILE_MBIST_FAIL_ADDR + 4 * m), fail_word);
+          if (first_address < 0 && fail_word[8]) begin
+            report_error($sformatf("MBIST_FAIL_ADDR of tile %0d macro %0d reads 0x%08h for a macro without faults", t, m, fail_word));
+          end
+          if (first_address >= 0 && fail_word[8:0] != (9'h100 | 9'(first_address))) begin
+            report_error($sformatf("MBIST_FAIL_ADDR of tile %0d macro %0d reads 0x%08h, expected failed at 0x%02h", t, m,
+                                   fail_word, first_address));
+          end
+        end
+        if (pass_word[m]) $display("MBIST %s tile %0d macro %0d pass", run_name, t, m);
+        else $display("MBIST %s tile %0d macro %0d fail first 0x%02h", run_name, t, m, fail_word[7:0]);
       end
     end
   endtask
@@ -1110,7 +1182,11 @@ module ulsc_tb;
     end
     core_reset(8, 1);
     run_mbist(1, cycles);
-    $display("note: MBIST with faults took %0d cycles", cycles);
+
+    // OTHER SPINE WRITES
+    // With mbist_mode high, a write of 1 to a spine counter clears it and starts nothing.
+    ring_expect(1, 0, 4'd0, 16'h010, 32'h1, STATUS_OK, 0);
+    ring_expect(0, 0, 4'd0, SPINE_MBIST_STATUS, 0, STATUS_OK, 32'h2);
 
     // BACK TO FUNCTION
     ulsc_fault_pkg::clear_faults();

@@ -7,6 +7,7 @@ package ulsc_tb_pkg;
   localparam int CONTROL_LINES = 1 << 16;
   localparam int CONFIG_LINES = 4096;
   localparam int REGISTER_LINES = 4096;
+  localparam int TABLE_LINES = 257;
 
   // BURST FLAGS
   localparam int FLAG_PERIOD = 0;            // first burst of the second measured period
@@ -15,6 +16,7 @@ package ulsc_tb_pkg;
   localparam int FLAG_CORE_RESET_RING = 3;   // short core reset behind a waiting ring access
   localparam int FLAG_RING_RESET = 4;        // ring reset inside a request frame
   localparam int FLAG_RING_RESET_WAIT = 5;   // ring reset while a response is awaited
+  localparam int FLAG_TABLE_BUSY = 6;        // table write to this burst's tile once it is accepted
 
   // RING STATUS
   localparam logic [1:0] STATUS_OK = 2'd0;

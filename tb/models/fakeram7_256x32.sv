@@ -13,6 +13,7 @@ module fakeram7_256x32 (
   logic [WIDTH-1:0] stuck_mask [256];
   logic [WIDTH-1:0] stuck_value [256];
   int unsigned seen_generation;
+  int unsigned seen_table_generation;
   string path;
   logic [31:0] noise;
 
@@ -25,15 +26,25 @@ module fakeram7_256x32 (
   endfunction
 
   // RANDOM CONTENTS AT START
+  // A preload of the twiddle table replaces them. It waits in the same process, so it always
+  // comes after the random fill.
   initial begin
     path = $sformatf("%m");
     ulsc_fault_pkg::register_model(path);
     seen_generation = 0;
+    seen_table_generation = 0;
     noise = $urandom | 32'h1;
     for (int i = 0; i < 256; i++) begin
       memory[i] = random_word();
       stuck_mask[i] = '0;
       stuck_value[i] = '0;
+    end
+    forever begin
+      wait (ulsc_fault_pkg::table_generation != seen_table_generation);
+      seen_table_generation = ulsc_fault_pkg::table_generation;
+      for (int i = 0; i < 256; i++) begin
+        memory[i] = ulsc_fault_pkg::table_image[i];
+      end
     end
   end
 
