@@ -202,7 +202,8 @@ module ulsc_tb;
 
     // TABLE PRELOAD
     // A case that does not write the twiddle tables over the ring gives their contents, which
-    // every lane table model takes before the first clock edge.
+    // every lane table model takes once the power-up reset has acted, as the ring writes would
+    // leave them. Before that, registers without a value may write the macros.
     handle = $fopen({case_dir, "/tables.mem"}, "r");
     if (handle != 0) begin
       $fclose(handle);
@@ -215,7 +216,6 @@ module ulsc_tb;
         finish_run();
       end
       for (int i = 0; i < 256; i++) ulsc_fault_pkg::table_image[i] = table_lines[i];
-      ulsc_fault_pkg::preload_table();
     end
 
     // END LINES
@@ -738,7 +738,9 @@ module ulsc_tb;
     rst_n <= 1'b1;
     @(negedge ring_clk);
     ring_rst_n <= 1'b1;
-    repeat (16) @(posedge clk);
+    @(posedge clk);
+    if (table_count == 256) ulsc_fault_pkg::preload_table();
+    repeat (15) @(posedge clk);
     powered_up = 1;
   endtask
 

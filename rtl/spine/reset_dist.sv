@@ -12,13 +12,26 @@ module reset_dist (
   logic [1:0] hold_count;
 
   // RESET COPIES
+  // Every copy is a register of its own, kept through synthesis, which would otherwise merge the
+  // equal copies into one register driving every reset of the spine and all eight tiles. Each
+  // copy can then be placed near its own loads.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       spine_rst_n <= 1'b0;
-      pair_rst_n <= '0;
     end else begin
       spine_rst_n <= 1'b1;
-      pair_rst_n <= '1;
+    end
+  end
+
+  for (genvar pair = 0; pair < 4; pair++) begin : gen_pair
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        pair_rst_n[pair] <= 1'b0;
+      end else begin
+        pair_rst_n[pair] <= 1'b1;
+      end
     end
   end
 
