@@ -9,12 +9,17 @@ set stage floorplan
 foreach {candidate candidate_stage} [list \
     $::env(RESULTS_DIR)/3_6_place_repair_timing.odb placed \
     $::env(RESULTS_DIR)/6_final.odb routed] {
-  if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $database]} {
+  if {[file exists $candidate] && (![file exists $database] || [file mtime $candidate] >= [file mtime $database])} {
     set database $candidate
     set stage $candidate_stage
   }
 }
-puts "Tile views from $database"
+# A database named by ULSC_ABSTRACT_DB (a tile after its tree, before routing) overrides the choice.
+if {[info exists ::env(ULSC_ABSTRACT_DB)] && $::env(ULSC_ABSTRACT_DB) ne ""} {
+  set database $::env(ULSC_ABSTRACT_DB)
+  set stage tree
+}
+puts "Tile views from $database ($stage)"
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -55,6 +60,10 @@ if {$::env(ULSC_ABSTRACT_CORNER) eq "all"} {
   # taken without resistance or capacitance.
   if {$stage eq "routed"} {
     read_spef $::env(RESULTS_DIR)/6_final.spef
+    set_propagated_clock [all_clocks]
+  } elseif {$stage eq "tree"} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
     set_propagated_clock [all_clocks]
   } else {
     set_wire_rc -clock -resistance 0 -capacitance 0
