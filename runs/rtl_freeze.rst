@@ -1,0 +1,60 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 5b45f75. Every later change to ``rtl/`` needs a reason from a
+report, a review finding or a failing test, and is listed here with it.
+
+Last changes before the freeze
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - fa9529c
+     - egress hop on credits into a three-place queue per station
+     - the placed top missed by -2,476.8 ps on the registered egress offers (run 18); the hop
+       then met at placement (run 20, design review R15)
+   * - 5b45f75
+     - ``reset_dist`` keeps one reset register for the spine and one for each tile pair
+     - synthesis merged the copies into one register driving every reset of the spine and the
+       eight tiles, -93.3 ps at placement (run 20); the kept copies read -30.4 ps (spine) and
+       -8.0 ps (pair) in run 22
+
+The bench fix of the same commit (the table preload after the power-up reset) changes no RTL.
+
+Function at the freeze
+----------------------
+
+The ten bench runs pass at both levels, and also from random and all-ones starts of every
+variable (``+verilator+rand+reset`` 1 and 2) on the RTL bench. Mutants and coverage of the
+frozen RTL are in the README's table with the run that gave them.
+
+Outlines
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Area (um2)
+     - Basis
+   * - tile
+     - 205.44 x 252.288
+     - 51,830
+     - 52% utilization (cells with taps and macros over the core) after the tree and the
+       global-route repair, run 15; the flow's report: ``Design area 27016 um^2 52%
+       utilization``
+   * - top (die)
+     - 451.2 x 1085.184
+     - 489,634
+     - eight tiles in four mirrored pairs, a 40.128 um spine, channels of 11.904 um and strips
+       of 20.16 um north and south
+
+The tile outline of 205.44 x 252.288 um is the one to fix in the limits: it gives 52% at run
+15. It is about 1.2:1 against the plan's 2:1, since the tile has about four times the planned
+cells (``signoff/pending``: ``tile_aspect``, ``ulsc_tile:size``). The routed tile's final figure
+will replace run 15's once its detailed route ends.
