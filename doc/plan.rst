@@ -112,6 +112,10 @@ four pairs of tiles beside it, pair 0 at the north. The west tile of a pair is p
 east tile MY, so one pin set serves both. Channels between tiles are at most 12 um. Ingress and
 control enter at the north end of the spine and egress leaves at the south end. Ring, test,
 ``clk`` and the resets enter on the west edge at the channel mouths, ``clk`` at the middle channel.
+Scan pins may also use the two end strips, since there too a west pin reaches the spine without
+crossing a tile. Each pair's tile chains enter at the mouth nearest to the pair, and the spine's
+eight chains are shared out over all five openings, each at the height of the band of flops that
+it stitches.
 
 Tiles route M1 to M6. The top keeps every third M6 track across each tile free for chip buses,
 counted from the top's M6 track origin, so tile rows are placed on a multiple of 0.192 um (three

@@ -210,10 +210,11 @@ the overflow column gives global placement's own estimate.
    * - 15
      - tile RTL of commit 034c312, scan chains stitched (commit 2873a09 flow)
      - global route with its repair; detailed route not finished in this record
-     - -89.5 after the tree; -51.4 after the global-route repair
-     - -9,733 after the tree; -4,512 after the global-route repair
-     - -6.8 against the 20 ps margin after 8,818 hold buffers; the tree step's report lists
-       3,892 hold misses, worst -339.4 ps at ``scan_in[12]``
+     - -44.5 after the tree's repair (the tree step's report, before the hook, -89.5); -51.4
+       after the global-route repair
+     - -1,316 after the tree's repair; -4,512 after the global-route repair
+     - -26.7 after the tree's repair, 7,908 hold buffers in the database (the repair's line:
+       8,818); the tree step's report lists 3,892 hold misses, worst -339.4 ps at ``scan_in[12]``
      - 0 (51 with the stock layer adjustment)
      - not run
      - 25,787 with macros, after the tree
@@ -299,3 +300,110 @@ the overflow column gives global placement's own estimate.
      - n/a
      - n/a
      - :doc:`top_egress_fence`
+   * - 22
+     - spine with a reset register for the spine and each pair; scan pins over five west-edge
+       openings, chains matched to them by height
+     - detailed placement
+     - -459.3 (a tile's scan input)
+     - -12,065
+     - not measured
+     - n/a
+     - not run
+     - 3,143.5 with taps (spine)
+     - 30,569 with taps (spine)
+     - n/a
+     - n/a
+     - :doc:`top_place_timing`
+   * - 25
+     - run 22's placement, tile views from the tile's global-routed database
+     - clock tree with the post-tree hook
+     - -677.3 with the sign-off SDC (flow's figure -658.7)
+     - -65,481
+     - -170.2; 3,390 hold buffers
+     - n/a
+     - not run
+     - n/a
+     - 30,882 with taps (spine)
+     - n/a
+     - n/a
+     - :doc:`top_route`
+   * - 26
+     - run 25
+     - global route, failed
+     - not read
+     - not read
+     - not read
+     - 36,727 on M3 after 30 rounds
+     - not run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_route`
+   * - 41
+     - tile of run 15, its tree rebuilt as the flow builds it (probe session)
+     - clock tree, before repair
+     - -89.5
+     - n/a
+     - -65.1
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_clock_gates`
+   * - 45
+     - tile of run 15, tree balanced by the post-tree hook (``tile_clock_balance.tcl``)
+     - clock tree with the tree's repair
+     - -39.0
+     - -1,850
+     - -17.3; 7,688 hold buffers; spread at the flops 38.1 ps (run 15: 109.8)
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_clock_gates`
+   * - 27
+     - run 26's tree database
+     - global route, M8 given to the global router as an empty top layer so that M7 stays open
+       over the tiles
+     - not read
+     - not read
+     - not read
+     - 0 (run 26: 36,727)
+     - not run
+     - n/a
+     - 34,171 instances with tiles and taps
+     - n/a
+     - n/a
+     - :doc:`top_route`
+   * - 28
+     - run 22's placement, tile clock pins detached before the tree and attached after it
+     - global route without the flow's repair
+     - -663.8 after the tree's repair (flow's figure)
+     - -45,973
+     - -76.3 (repair's figure); 3,324 hold buffers
+     - 0
+     - not run
+     - n/a
+     - 34,092 instances
+     - n/a
+     - n/a
+     - :doc:`top_route`
+   * - 29
+     - three held repeaters on every west port wire along its opening, tile clock pins attached
+       by arrival
+     - global route without the flow's repair; detailed route stopped for memory
+     - -430.3 (sign-off SDC, global-route parasitics)
+     - -21,222
+     - -77.0
+     - 0
+     - not run
+     - n/a
+     - 34,687 instances
+     - n/a
+     - n/a
+     - :doc:`top_route`, :doc:`top_place_timing`

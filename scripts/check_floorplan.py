@@ -252,8 +252,12 @@ def check_top_pins(check, block, plan):
                      "south": near(box[1], die[1]), "north": near(box[3], die[3])}
             if not edges[wanted]:
                 check.fail("pin_side", f"{name} is not on the {wanted} edge")
-            if wanted == "west" and not any(lower <= box[1] and box[3] <= upper for lower, upper in plan["mouths"]):
-                check.fail("pin_side", f"{name} at y {box[1]:.3f} is not at a channel mouth")
+            # Scan pins may also sit at the end strips, the other west openings of the plan.
+            scan = name.startswith(("scan_in[", "scan_out["))
+            openings = plan["openings"] if scan else plan["mouths"]
+            if wanted == "west" and not any(lower <= box[1] and box[3] <= upper for lower, upper in openings):
+                place = "a west opening" if scan else "a channel mouth"
+                check.fail("pin_side", f"{name} at y {box[1]:.3f} is not at {place}")
             if name == "clk" and not (middle_mouth[0] <= box[1] and box[3] <= middle_mouth[1]):
                 check.fail("pin_side", f"clk at y {box[1]:.3f} is not at the middle channel")
     check.note("pin_side", ", ".join(f"{count} pins on the {edge} edge" for edge, count in sorted(edges_seen.items())))

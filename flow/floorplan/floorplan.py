@@ -150,6 +150,15 @@ def top_plan(settings):
         lower = round(upper - channel, 3)
         mouths.append((lower, upper))
 
+    # WEST-EDGE OPENINGS, NORTH TO SOUTH
+    # The end strips and the channel mouths, where a west pin reaches the spine without crossing
+    # a tile. Each takes its share of the spine's scan chains, so that every chain sits near its
+    # pins.
+    openings = [(round(height - end, 3), height)] + mouths + [(0.0, end)]
+    if len(top["scan_openings"]) != len(openings) or sum(top["scan_openings"]) != top["scan_chains"]:
+        raise SystemExit("floorplan: scan_openings must give every spine chain one of the five openings")
+    scan_opening = [index for index, count in enumerate(top["scan_openings"]) for _ in range(count)]
+
     # Channels west and east of the spine hold only repeaters.
     soft = []
     for lower, upper in mouths:
@@ -165,6 +174,8 @@ def top_plan(settings):
         "tiles": tiles,
         "tile_size": (tile_w, tile_h),
         "mouths": mouths,
+        "openings": openings,
+        "scan_opening": scan_opening,
         "halo": top["halo_um"],
         "soft": soft,
         "pin_pitch": top["pin_pitch_um"],

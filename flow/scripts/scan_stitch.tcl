@@ -4,6 +4,11 @@
 # chain runs out from the scan pins along the lower half of its band and back along the upper
 # half, so that scan_in[i] and scan_out[i] both sit at the pin edge.
 #
+# Where the chains' pins are spread along the edge instead (ULSC_SCAN_BY_PINS, the top), the bands
+# are matched to the chains in order of the pins' height, and each chain runs as a loop that
+# starts and ends at its pins' height: down the west half of its band, up the east half, and down
+# the west half again. No scan path then crosses the spine to pins at another height.
+#
 # Flops on another clock than the core clock (the ring-clock flops of the spine) go first in the
 # chain nearest to them, followed by a lockup latch that holds their last bit for half a cycle of
 # their own clock. No chain ends on the first stage of a synchronizer.
@@ -44,21 +49,35 @@ proc scan_clock_root {net} {
 }
 
 proc scan_port_buffer {net direction} {
-  # The port buffer that the flow put on a scan port, if any.
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
+  # The port buffer that the flow put on a scan port, if any. At the top a west port's wire
+  # runs through the repeaters held along its opening (west_*), and the chain meets the last.
+  set found ""
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {$found ne "" && ![string match west_* [$inst getName]]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {($direction eq "input" && $pin eq "A") || ($direction eq "output" && $pin eq "Y")} {
+        set next $inst
+        break
+      }
     }
-    set pin [[$iterm getMTerm] getName]
-    if {($direction eq "input" && $pin eq "A") || ($direction eq "output" && $pin eq "Y")} {
-      return $inst
+    if {$next eq ""} {
+      break
     }
+    set found $next
+    if {![string match west_* [$found getName]]} {
+      break
+    }
+    set net [[$found findITerm [expr {$direction eq "input" ? "Y" : "A"}]] getNet]
   }
-  return ""
+  return $found
 }
 
 proc scan_remove_unused {net} {
@@ -92,6 +111,29 @@ proc scan_order {flops from_east} {
     return [concat [lsort -real -decreasing -index 1 $out] [lsort -real -index 1 $back]]
   }
   return [concat [lsort -real -index 1 $out] [lsort -real -decreasing -index 1 $back]]
+}
+
+proc scan_loop {flops height} {
+  # From the pins' height down the west half, up the east half, and down to the pins again.
+  set by_x [lsort -real -index 1 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set below {}
+  set above {}
+  foreach entry [lrange $by_x 0 [expr {$half - 1}]] {
+    if {[lindex $entry 2] < $height} {
+      lappend below $entry
+    } else {
+      lappend above $entry
+    }
+  }
+  set east [lrange $by_x $half end]
+  return [concat [lsort -real -decreasing -index 2 $below] [lsort -real -index 2 $east] \
+    [lsort -real -decreasing -index 2 $above]]
+}
+
+proc scan_pin_height {block name} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
 # FLOPS BY CLOCK
@@ -129,7 +171,7 @@ set from_east [expr {[$scan_in_pin xMin] > $die_mid}]
 # has the same length to within one flop.
 set total [expr {[llength $core_flops] + [llength $other_flops]}]
 set core_by_y [lsort -real -index 2 $core_flops]
-set other_chain -1
+set other_band -1
 if {[llength $other_flops] > 0} {
   set other_y 0
   foreach entry $other_flops {
@@ -142,21 +184,49 @@ if {[llength $other_flops] > 0} {
       incr below
     }
   }
-  set other_chain [expr {min($chain_count - 1, $below * $chain_count / [llength $core_by_y])}]
+  set other_band [expr {min($chain_count - 1, $below * $chain_count / [llength $core_by_y])}]
+}
+
+# Band b, counted from the south, goes to chain b, or with pins by height to the chain whose pins
+# are the b-th from the south.
+set by_pins [expr {[info exists ::env(ULSC_SCAN_BY_PINS)] && $::env(ULSC_SCAN_BY_PINS)}]
+set chain_of_band {}
+set pin_height {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set height 0.0
+  if {$by_pins} {
+    set height [expr {([scan_pin_height $block "scan_in\[$chain\]"] + \
+      [scan_pin_height $block "scan_out\[$chain\]"]) / 2.0}]
+  }
+  lappend pin_height $height
+  lappend chain_of_band [list $chain $height]
+}
+if {$by_pins} {
+  set chain_of_band [lsort -real -index 1 $chain_of_band]
 }
 
 set start 0
-set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {($total * ($chain + 1)) / $chain_count - ($total * $chain) / $chain_count}]
-  if {$chain == $other_chain} {
+set chains [lrepeat $chain_count {}]
+for {set band_index 0} {$band_index < $chain_count} {incr band_index} {
+  set chain [lindex $chain_of_band $band_index 0]
+  set length [expr {($total * ($band_index + 1)) / $chain_count - ($total * $band_index) / $chain_count}]
+  if {$band_index == $other_band} {
     set length [expr {$length - [llength $other_flops]}]
   }
   set band [lrange $core_by_y $start [expr {$start + $length - 1}]]
   set start [expr {$start + $length}]
-  set ordered [scan_order $band $from_east]
-  if {$chain == $other_chain} {
-    set ordered [concat [scan_order $other_flops $from_east] [list LOCKUP] $ordered]
+  if {$by_pins} {
+    set ordered [scan_loop $band [lindex $pin_height $chain]]
+  } else {
+    set ordered [scan_order $band $from_east]
+  }
+  if {$band_index == $other_band} {
+    if {$by_pins} {
+      set ordered [concat [scan_loop $other_flops [lindex $pin_height $chain]] [list LOCKUP] $ordered]
+    } else {
+      set ordered [concat [scan_order $other_flops $from_east] [list LOCKUP] $ordered]
+    }
+    set other_chain $chain
   }
 
   # A synchronizer's first stage never ends a chain.
@@ -171,7 +241,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
   }
-  lappend chains $ordered
+  lset chains $chain $ordered
 }
 if {$start != [llength $core_flops]} {
   utl::error FLW 903 "Scan stitch: $start of [llength $core_flops] core flops placed in chains"

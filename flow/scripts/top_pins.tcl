@@ -2,13 +2,16 @@ source $::env(ULSC_SCRIPTS)/plan.tcl
 
 # PORTS BY EDGE
 # Ingress and control enter the north end of the spine, egress leaves the south end. The rest
-# enters on the west edge at the channel mouths: the clock, the resets, test, the ring and the
-# spine's scan chains at the middle channel, each tile pair's scan chains at the mouth nearest
-# to it. Bits of a bus stay in order.
+# enters on the west edge at its openings (the end strips and the channel mouths, north to
+# south): the clock, the resets, test and the ring at the middle channel, each tile pair's scan
+# chains at the mouth nearest to it, and the spine's scan chains spread over all five openings
+# as the floorplan settings share them out, since each chain is stitched within its own band of
+# the 1 mm spine. Bits of a bus stay in order.
 set plan [ulsc_plan]
 set north {}
 set south {}
-set mouths [dict create 0 {} 1 {} 2 {}]
+set openings [dict create 0 {} 1 {} 2 {} 3 {} 4 {}]
+set scan_opening [dict get $plan scan_opening]
 foreach term [[ord::get_db_block] getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue
   set name [$term getName]
@@ -20,10 +23,12 @@ foreach term [[ord::get_db_block] getBTerms] {
     lappend north $entry
   } elseif {[string match eg_* $name]} {
     lappend south $entry
-  } elseif {[string match scan_* $name] && $bit >= 8} {
-    dict lappend mouths [expr {($bit - 8) / 64 == 0 ? 0 : 2}] $entry
+  } elseif {$base in {scan_in scan_out} && $bit >= 8} {
+    dict lappend openings [expr {($bit - 8) / 64 == 0 ? 1 : 3}] $entry
+  } elseif {$base in {scan_in scan_out}} {
+    dict lappend openings [lindex $scan_opening $bit] $entry
   } else {
-    dict lappend mouths 1 $entry
+    dict lappend openings 2 $entry
   }
 }
 
@@ -45,10 +50,10 @@ foreach {edge entries} [list north $north south $south] {
   }
 }
 
-# WEST, ON M4 AT THE CHANNEL MOUTHS
-# A mouth holds its pins at the widest pitch of whole M4 tracks that fits.
-dict for {mouth entries} $mouths {
-  lassign [lindex [dict get $plan mouths] $mouth] lower upper
+# WEST, ON M4 AT THE OPENINGS
+# An opening holds its pins at the widest pitch of whole M4 tracks that fits.
+dict for {opening entries} $openings {
+  lassign [lindex [dict get $plan openings] $opening] lower upper
   set room [expr {$upper - $lower - 1.0}]
   set tracks [expr {max(1, int($room / 0.048 / max(1, [llength $entries] - 1)))}]
   set step [expr {min(4, $tracks) * 0.048}]
@@ -59,5 +64,5 @@ dict for {mouth entries} $mouths {
     place_pin -pin_name [lindex $entry 2] -layer M4 -location [list 0.0 [format %.3f $y]] -pin_size {0.096 0.024} -force_to_die_boundary
     set y [expr {$y - $step}]
   }
-  puts "Mouth $mouth: [llength $entries] pins at [format %.3f $step] um"
+  puts "Opening $opening: [llength $entries] pins at [format %.3f $step] um"
 }

@@ -57,25 +57,44 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.40
-# The port and pair station logic is fenced along the spine before global placement and released
-# before the first resizing.
-export PRE_GLOBAL_PLACE_TCL = $(ULSC_SCRIPTS)/top_fences.tcl
+# The wires from the west pins get repeaters held along their openings, and the port and pair
+# station logic is fenced along the spine, before global placement. Both are released before the
+# first resizing.
+export PRE_GLOBAL_PLACE_TCL = $(ULSC_SCRIPTS)/top_global_place.tcl
 export PRE_RESIZE_TCL = $(ULSC_SCRIPTS)/top_fence_release.tcl
-# Repair puts the buffers of wires from the west edge on their straight line over the tiles,
-# where there are no rows, and legalization moves them up to 130 um into the channels, further
-# than the stock window of 100 rows.
+# A buffer that repair puts over a tile, where there are no rows, can only be legalized into a
+# channel, further than the stock window of 100 rows. With the west repeaters such moves are
+# rare (2.6 um at most in run 29), but the window stays wide.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 400}
 # Hold is repaired to 20 ps, for the gap between the flow's parasitics and sign-off's.
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # SCAN
-# Chains are stitched by location once global placement has placed the flops.
+# Chains are stitched by location once global placement has placed the flops. The spine's chain
+# pins are spread along the west edge, so each chain takes the band of flops at its pins' height.
 export POST_GLOBAL_PLACE_TCL = $(ULSC_SCRIPTS)/scan_stitch.tcl
+export ULSC_SCAN_BY_PINS = 1
 export ULSC_SCAN_CHAINS := $(shell $(PYTHON_EXE) -c "import sys, tomllib; \
   print(tomllib.load(open(sys.argv[1], 'rb'))['top']['scan_chains'])" $(ULSC_ROOT)/flow/floorplan/settings.toml)
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(ULSC_SCRIPTS)/sram_clock_detach.tcl
-export POST_CTS_TCL = $(ULSC_SCRIPTS)/post_cts.tcl
+# The tree is built for the spine's registers alone. Each tile's clock pin then joins the tree
+# where the arrival is the registers' mean less the insertion delay of the tile's own tree, which
+# the views of the routed tile give as a clock tree path. From the tree on, the top is therefore
+# timed with the views of the routed tile.
+export PRE_CTS_TCL = $(ULSC_SCRIPTS)/top_clock_detach.tcl
+export POST_CTS_TCL = $(ULSC_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# ROUTING
+# The global router sees M7 over the tiles only with an empty M8 above it.
+export PRE_GLOBAL_ROUTE_TCL = $(ULSC_SCRIPTS)/top_route_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(ULSC_SCRIPTS)/top_detail_route_layers.tcl
+
+# FINISHING
+# The merged GDS takes the routed tile's own.
+export ULSC_TILE_GDS ?= $(ULSC_ROOT)/build/flow/ulsc_tile/results/asap7/ulsc_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(ULSC_TILE_GDS)
+# The final report's drop analysis needs M8 and M9 to have resistance.
+export PRE_FINAL_REPORT_TCL = $(ULSC_SCRIPTS)/top_final_report.tcl
