@@ -13,50 +13,59 @@ that distributes ingress, parses control, merges egress and runs the register ri
 
 The placed tile (205 x 252 um, macros in two columns, the port strip on the east edge).
 
-**Status: not signed off.** The first full pass is under way. The trial netlist (full RTL, bench,
-model and constraints) is placed at both levels; the scan chains are stitched, and the tile has
-its clock tree and global routing. Detailed routing, GDS, the top's tree and routing, and the
-sign-off run in every mode are still open.
+**Status: not signed off.** The first full pass is under way, and the RTL is frozen at commit
+5b45f75 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The tile has its clock tree and global
+routing (run 15), and its detailed routing was still running at this commit; the top has its
+clock tree and global routing with zero overflow (run 29), and its detailed routing waits for
+the tile's. Neither level has a GDS yet, so the sign-off has not run in any mode.
 
 ## Targets and results
 
-Figures from the bench and the sign-off's function checks are from the RTL of commit 034c312. Flow figures name their run in
+Figures from the bench and the sign-off's function checks are from the frozen RTL (commit
+5b45f75) unless a row says otherwise. Flow figures name their run in
 [runs/runs.rst](runs/runs.rst). Timing before the clock tree uses ideal clocks, and every figure
 that rests on the fakeram timing views (typical only) is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate, six AxC symbols per tile (`symbol_cycles`) | at most 60,268 cycles | 59,292 | bench `workload` |
-| MBIST of all 128 macros | at most 12,000 cycles | 2,566 | bench `mbist` |
-| Bench runs on the RTL | all pass | 10 of 10 pass at both levels | `signoff run --only bench` |
-| Mutants caught (all modules, control logic) | 26 of 30 and 14 of 20 at each level | tile 28 and 19, top 26 and 17 | `signoff run --only mutants` |
+| MBIST of all 128 macros | at most 12,000 cycles | 2,566; per-macro pass/fail and first failing address | [runs/mbist_results.rst](runs/mbist_results.rst) |
+| Bench runs on the RTL | all pass | 10 of 10 at both levels, also from random and all-ones starts | `signoff run --only bench` |
+| Bench run time | under 40 s | 95 to 103 s (764,410 cycles at about 7,400 cycles a second) | [runs/bench_runtime.rst](runs/bench_runtime.rst) |
+| Mutants caught (all modules, control logic) | 26 of 30 and 14 of 20 at each level | tile 28 and 19, top 27 and 18 (bench before its preload fix) | `signoff run --only mutants` |
+| Coverage, lines and branches | 90% at each level | tile 100% and 100%, top 99.7% and 99.5% | `make signoff-coverage` |
 | Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -20.2 ps | run 13 |
-| Top setup slack after placement | -44 ps or better in this pass | -372.4 ps at a scan port; egress, ingress and control met (-338.5 ps after the flow's repair, run 21) | runs 20 and 21 |
-| Tile utilization | 52% within 2 points (final database) | 49.8% after placement repair | run 13 |
+| Top setup slack after placement | -44 ps or better in this pass | -459.3 ps at a tile's scan input (spine scan paths met, reset copies -30.4 ps) | run 22 |
+| Top setup slack after the tree and global route (flow estimate) | 0 ps | -430.3 ps | run 29 |
+| Tile utilization | 52% within 2 points (final database) | 52% after the tree and global route (flow's figure) | run 15 |
 | SLVT share of cells | at most 28% | tile 24.5%, spine 24.0% after placement | runs 10 and 12 |
 | Tile cells | about 27,000 (plan), sign-off bar 81,000 | 100,418 synthesized | tile synthesis of commit 034c312 |
-| Spine cells | about 16,000 | 16,602 placed | run 10 |
-| Tile setup slack after the clock tree (flow estimate, no parasitics) | 0 ps | -89.5 ps after the tree; -51.4 ps after the global-route repair | run 15 |
+| Spine cells | about 16,000 | 16,602 placed (30,569 with the west repeaters, buffers and taps, run 22) | runs 10 and 22 |
+| Tile setup slack after the clock tree (flow estimate, no parasitics) | 0 ps | -44.5 ps after the tree's repair, -51.4 ps after the global-route repair (run 15); -39.0 ps with the balanced tree (run 45) | runs 15 and 45 |
+| Tile clock spread at the flops (slow corner, placement parasitics) | none set | 109.8 ps (run 15), 38.1 ps with the balanced tree (run 45) | `make clock-skew` |
 | Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | not yet timed: no routed database | |
 | Static IR drop | 1.0% tile, 2.0% top | not yet run | |
-| Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 340 to 341 (0.3%); shift simulation passes through all 136 chains on the tile after the tree and a placed top, not yet on final netlists | [runs/scan_shift.rst](runs/scan_shift.rst) |
+| Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 379 to 380 (run 22); shift simulation passes through all 136 chains on the tile after the tree and a placed top, not yet on final netlists | [runs/scan_shift.rst](runs/scan_shift.rst) |
 | Control outputs known after reset (four-state) | no X or Z | none in 968 `clk` and 214 `ring_clk` cycles | [runs/fourstate.rst](runs/fourstate.rst) |
 | Port to tile and tile to port | at most 3 cycles | 3 and 3 (placed tile, trial top netlist) | `make port-stages` |
 | Data macro read to engine input register | one cycle | 12 of 12 macros, no register or BIST mux between | `make macro-read` |
 
 ## Closed and open
 
-Closed in this pass:
+Closed so far:
 
-- Interface specification, plan, engine notes and design review (R1 to R14, each with the run
+- Interface specification, plan, engine notes and design review (R1 to R15, each with the run
   or test that covers it).
 - Bit-exact Python model of the engine and the system, with model tests of the address scheme at
   every length, the twiddle error bound and every IDFT length against double precision.
 - RTL of every tile and spine unit at two lanes, bit-exact with the model in all ten bench runs
-  at both levels. Lane counts 1 and 3 are bit-exact in the engine's own bench (`make unit`).
+  at both levels, frozen at commit 5b45f75. Lane counts 1 and 3 are bit-exact in the engine's
+  own bench (`make unit`).
 - The throughput goal, measured at the egress port under saturation.
-- The tile placed within 5% of the period at the slow corner, and the top placed with its eight
-  tiles in mirrored pairs (its timing is open, below).
+- MBIST of all 128 macros with per-macro results, the four-state run, coverage at both levels
+  (in CI), and the own scripts for SLVT share, channel widths, port stages, macro reads, scan
+  balance, MBIST cycles and clock skew, each failing on its bad input in CI.
+- The tile placed within 5% of the period at the slow corner.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
@@ -65,19 +74,21 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   twiddle generators and the shared radix-2, 3, 4 and 5 butterfly. No function was cut. The
   outline grew to hold it at 52%, so the tile is about 1.2:1 instead of 2:1 and the die about
   451 um wide instead of 292.
-- The top's own paths miss at the scan ports (-372.4 ps, run 20): every scan pin sits at the
-  middle channel's mouth on the west edge, while each spine chain ends in its own band along
-  the 1 mm spine. The merged reset register of `reset_dist` misses by -93.3 ps before repair.
-  The egress hop now runs on credits with fenced ports and stations (design review R15), a
-  change of the plan that has not yet had an independent review.
-- The bench's ten runs take about 100 s against the 40 s aim.
+- The top's own paths: the tiles' scan inputs miss at placement (-459.3 ps, run 22) and after the
+  tree (-189 to -276 ps); the end tiles' clock pins join the tree 85 to 95 ps late, since no tree
+  net within 120 um arrives early enough; the reset inputs' bound counts from the mean clock
+  arrival (-605 ps after the tree). The egress hop runs on credits with fenced ports and
+  stations (design review R15), a change of the plan that has not had an independent review.
+- The bench's ten runs take 95 to 103 s against 40 s; the engine-bound traffic alone is 75 s at
+  the simulator's rate.
 - At three lanes the engine runs at the two-lane rate, so nine AxC a tile would miss the rate.
-- The tile's 43 clock gates sit on a tree of their own, three levels deep against six or seven
-  for the registers, so gated registers are clocked about 200 ps early. The tree step needed
-  8,818 hold buffers and leaves -89.5 ps of setup at a clock gate's enable (run 15).
-- Detailed routing, GDS, the top's clock tree and routing, IR drop, DRC and LVS, flat timing
-  (`make flat-timing`, written but not yet run on sign-off netlists) and the hand-off views
-  are not done. Nothing here is signed off, and the RTL is not frozen.
+- The tile's balanced tree (run 45) has not been routed; the tile being routed carries run 15's
+  tree. About 7,700 hold buffers remain, 93% of them at scan inputs.
+- Detailed routing of the tile needs about 40 GB at 8 threads and of the top 6 to 9 GB, so the
+  two cannot run side by side on this machine. GDS, the sign-off run in every mode, IR drop,
+  DRC and LVS, flat timing (`make flat-timing`, written but not yet run on sign-off netlists),
+  scan shift on the final netlists and the hand-off views are not done. Nothing here is signed
+  off.
 
 ## Running
 
@@ -91,8 +102,9 @@ make -f tb/bench.mk run TEST=workload      # one bench run
 make tile-place                            # tile through detailed placement
 make top-place                             # top through placement
 make tile-final top-final                  # both levels to GDS
+make clock-skew CLOCK_SKEW_ODB=...         # insertion delay and skew of a level's database
 make signoff                               # both levels, flat timing, own target scripts, scan shift
-make targets-bad scan-shift-bad            # each own script fails on its bad input
+make targets-bad scan-shift-bad clock-skew-bad   # each own script fails on its bad input
 ```
 
 `build/` holds every result and may be a link to a cache folder. Documents are in `doc/`
