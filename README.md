@@ -32,7 +32,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | MBIST of all 128 macros | at most 12,000 cycles | 2,566; per-macro pass/fail and first failing address | [runs/mbist_results.rst](runs/mbist_results.rst) |
 | Bench runs on the RTL | all pass | 10 of 10 at both levels, also from random and all-ones starts | `signoff run --only bench` |
 | Bench run time | under 40 s | 95 to 103 s (764,410 cycles at about 7,400 cycles a second) | [runs/bench_runtime.rst](runs/bench_runtime.rst) |
-| Mutants caught (all modules, control logic) | 26 of 30 and 14 of 20 at each level | tile 28 and 19, top 27 and 18 (bench before its preload fix) | `signoff run --only mutants` |
+| Mutants caught (all modules, control logic) | 26 of 30 and 14 of 20 at each level | tile 28 and 19, top 27 and 18 | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% at each level | tile 100% and 100%, top 99.7% and 99.5% | `make signoff-coverage` |
 | Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -20.2 ps | run 13 |
 | Top setup slack after placement | -44 ps or better in this pass | -459.3 ps at a tile's scan input (spine scan paths met, reset copies -30.4 ps) | run 22 |
