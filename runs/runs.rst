@@ -407,3 +407,16 @@ the overflow column gives global placement's own estimate.
      - n/a
      - n/a
      - :doc:`top_route`, :doc:`top_place_timing`
+   * - 40
+     - run 15's database
+     - detailed route, still in its later rounds at this record
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 30,020 after round 0, 3,698 after round 1, 12 after round 9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_detailed_route`
