@@ -5,8 +5,9 @@ Every flow run that decided something, in order. Setup timing is at the slow cor
 clocks (no tree yet), 5% derates, 10% on the SRAMs and 27 ps of setup uncertainty. Hold is the
 worst of both corners. Area is standard cells without taps, fill or macros. Utilization counts
 cells with taps and the macros over the core. Figures that rest on the SRAMs' typical-only views
-are estimates. Routing has not run, so no run has an overflow from the router or a DRC count, and
-the overflow column gives global placement's own estimate.
+are estimates. Up to run 14 the overflow column gives global placement's own estimate; from run
+15 on it is the global router's, and the DRC column gives the detailed router's violations. From
+the clock tree on, timing uses the propagated tree.
 
 .. list-table::
    :header-rows: 1
