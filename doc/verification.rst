@@ -121,7 +121,10 @@ start random, and the output changes every cycle in which ``ce_in`` is low, so n
 on a held read.
 
 The lane table model also takes the table that the bench preloads through ``ulsc_fault_pkg``,
-after its random fill and before the first clock edge.
+one clock edge after the power-up reset ends. Registers without a value may write the macros at
+the clock edges before reset has acted, so a preload at time zero was overwritten from random
+and all-ones starts (the sign-off's gate-level runs, and the RTL bench with
+``+verilator+rand+reset``); taken after reset, it passes from both, as the ring writes would.
 
 Each model registers its instance path at time zero. A fault in ``ulsc_fault_pkg`` is a stuck
 bit at one address of every model whose path contains a given fragment, and the MBIST run
