@@ -82,4 +82,5 @@ clean:
 include flow/flow.mk
 include flow/targets.mk
 include flow/scan.mk
+include flow/eco.mk
 include tb/bench.mk

@@ -1,0 +1,289 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# SETTINGS
+# Margins are in the SDC's time unit (ps on ASAP7). The stage always writes into the results
+# folder of its own flow variant, never over the database that it reads.
+set eco_db $::env(ULSC_ECO_DB)
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set setup_margin [expr { [env_var_exists_and_non_empty ULSC_ECO_SETUP_MARGIN] ? $::env(ULSC_ECO_SETUP_MARGIN) : 0 }]
+set hold_margin [expr { [env_var_exists_and_non_empty ULSC_ECO_HOLD_MARGIN] ? $::env(ULSC_ECO_HOLD_MARGIN) : 20 }]
+set repair_passes [expr { [env_var_exists_and_non_empty ULSC_ECO_PASSES] ? $::env(ULSC_ECO_PASSES) : 100 }]
+set antenna_rounds [expr { [env_var_exists_and_non_empty ULSC_ECO_ANTENNA_ROUNDS] ? $::env(ULSC_ECO_ANTENNA_ROUNDS) : 3 }]
+set threads [expr { [env_var_exists_and_non_empty ULSC_ECO_THREADS] ? $::env(ULSC_ECO_THREADS) : $::env(NUM_CORES) }]
+
+if { ![file isfile $eco_db] } {
+  error "ECO database $eco_db does not exist"
+}
+if { [file normalize [file dirname $eco_db]] == [file normalize $results_dir] } {
+  error "ECO reads and writes $results_dir: give it a FLOW_VARIANT of its own"
+}
+file mkdir $results_dir $reports_dir
+set_thread_count $threads
+
+# REPORTING
+proc report_eco_slack { label } {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set wns [expr { min(0.0, [sta::worst_slack_scene $scene max]) }]
+    set tns [sta::total_negative_slack_scene_cmd $scene max]
+    set hold [sta::worst_slack_scene $scene min]
+    set hold_tns [sta::total_negative_slack_scene_cmd $scene min]
+    puts [format "ECO %-12s %-5s WNS %9s  TNS %10s  worst hold %9s  hold TNS %10s" $label $corner \
+      [sta::format_time $wns 2] [sta::format_time $tns 2] \
+      [sta::format_time $hold 2] [sta::format_time $hold_tns 2]]
+  }
+}
+
+proc instance_state { block } {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins { block } {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set names [lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# After an ECO the router can stop on pins without an access point (DRT-1231), also on nets that
+# the ECO never touched. The wires of the named pins' nets are destroyed and the route runs once more.
+proc route_eco { args } {
+  set log_file $::env(REPORTS_DIR)/6_eco_route.log
+  utl::teeFileBegin $log_file
+  set failed [catch { detailed_route {*}$args } message]
+  utl::teeFileEnd
+  if { !$failed } {
+    return
+  }
+  if { ![string match "*DRT-1231*" $message] } {
+    error $message
+  }
+
+  set block [ord::get_db_block]
+  set stream [open $log_file]
+  set text [read $stream]
+  close $stream
+  set nets [dict create]
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    if { [string match "PIN/*" $pin] } {
+      set term [$block findBTerm [string range $pin 4 end]]
+    } else {
+      set term [$block findITerm $pin]
+    }
+    if { $term != "NULL" && [$term getNet] != "NULL" } {
+      dict set nets [[$term getNet] getName] [$term getNet]
+    }
+  }
+  if { [dict size $nets] == 0 } {
+    error "DRT-1231 named no pin that the ECO could find in $log_file"
+  }
+  dict for {name net} $nets {
+    puts "ECO DRT-1231 on $name, rerouting it"
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$args
+}
+
+proc route_violations { report } {
+  if { ![file isfile $report] } {
+    error "router wrote no violation report $report"
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# LOAD
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $eco_db
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(ULSC_SDC)
+if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Sign-off's parasitics where a corner has them, else the flow's own extraction for every corner
+set flow_spef [file join [file dirname $eco_db] 6_final.spef]
+foreach corner $::env(CORNERS) {
+  set variable ULSC_ECO_SPEF_[string toupper $corner]
+  set spef [expr { [env_var_exists_and_non_empty $variable] ? $::env($variable) : $flow_spef }]
+  if { ![file isfile $spef] } {
+    error "no parasitics for corner $corner: $spef does not exist"
+  }
+  log_cmd read_spef -corner $corner $spef
+}
+report_eco_slack before
+
+# REPAIR
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+log_cmd remove_fillers
+set before [instance_state $block]
+set pins_before [net_pins $block]
+
+# On a routed database the resizer rebuffers a net along its global route, and the global
+# router keeps none for nets that already have wires, so rebuffering stops with RSZ-0074.
+# Setup repair is therefore held to sizing, pin swaps, Vt swaps and cloning.
+source_step_tcl PRE GLOBAL_ROUTE
+log_cmd global_route -start_incremental
+log_cmd repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes -skip_buffering -verbose
+log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+  -max_passes $repair_passes -verbose
+
+set inserted 0
+set resized 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    incr inserted
+  } elseif { [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+    incr resized
+  } elseif { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed 0
+dict for {name state} $before {
+  if { [$block findInst $name] == "NULL" } {
+    incr removed
+  }
+}
+puts "ECO cells: $inserted inserted, $resized resized, $removed removed"
+report_eco_slack repaired
+
+# Only new and resized cells move, so the rest of the routing stays valid.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Where the new cells find no room between locked ones (DPL-0036), the placement is run again
+# with every cell free. That costs the wires of each moved cell, which are destroyed below.
+set placement_failed [catch { detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS] } message]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if { $placement_failed } {
+  if { ![string match "*DPL-0036*" $message] } {
+    error $message
+  }
+  puts "ECO placement with unchanged cells locked failed, placing again with every cell free"
+  log_cmd detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+}
+check_placement -verbose
+
+# Destroy the wires of every net whose pins changed or whose cells moved or changed size. The
+# resizer already drops them on most such nets, so this catches the rest.
+set after [instance_state $block]
+set touched 0
+set destroyed 0
+dict for {name pins} [net_pins $block] {
+  set net [$block findNet $name]
+  set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins }]
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    if { ![dict exists $before $inst_name] || [dict get $before $inst_name] != [dict get $after $inst_name] } {
+      set changed 1
+    }
+  }
+  if { !$changed } {
+    continue
+  }
+  incr touched
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+set moved 0
+dict for {name state} $before {
+  if { [dict exists $after $name] && [lrange $state 1 end] != [lrange [dict get $after $name] 1 end] } {
+    incr moved
+  }
+}
+puts "ECO placement moved $moved earlier cells, $touched nets touched, $destroyed wires destroyed here"
+
+# ROUTE
+log_cmd global_route -end_incremental -congestion_report_file $reports_dir/6_eco_congestion.rpt
+
+source_step_tcl PRE DETAIL_ROUTE
+set_propagated_clock [all_clocks]
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append route_args " -verbose 1"
+set route_args [expr { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ?
+  $::env(DETAILED_ROUTE_ARGS) : [concat $route_args {-drc_report_iter_step 5}] }]
+set drc_report $reports_dir/6_eco_route_drc.rpt
+set route_args [concat [list -output_drc $drc_report -output_maze $results_dir/maze.log] $route_args]
+file delete $drc_report
+route_eco {*}$route_args
+
+# ANTENNAS
+set round 0
+while { [check_antennas] > 0 && $round < $antenna_rounds } {
+  if { ![repair_antennas] } {
+    break
+  }
+  route_eco {*}$route_args
+  incr round
+}
+set antenna_nets [check_antennas -report_file $reports_dir/6_eco_antennas.log]
+set violations [route_violations $drc_report]
+if { ![design_is_routed] } {
+  error "ECO left unrouted nets"
+}
+
+# FILL AND WRITE
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+log_cmd write_db $results_dir/6_1_fill.odb
+log_cmd write_sdc -no_timestamp $results_dir/6_1_fill.sdc
+file copy -force $results_dir/6_1_fill.sdc $results_dir/6_final.sdc
+
+# RESULT
+# The routed figures come from the flow's own extraction of the patched database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results_dir/6_1_fill.spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results_dir/6_1_fill.spef
+}
+report_eco_slack routed
+puts "ECO cells: $inserted inserted, $resized resized, $removed removed"
+puts "ECO router violations: $violations, antenna nets: $antenna_nets"
+
+# The database is written first, so that a failed route can still be inspected.
+if { $violations > 0 } {
+  error "ECO route left $violations violations, see $drc_report"
+}
