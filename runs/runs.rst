@@ -421,3 +421,36 @@ the clock tree on, timing uses the propagated tree.
      - n/a
      - n/a
      - :doc:`tile_detailed_route`
+   * - 50
+     - frozen RTL (commit 5b45f75), flow of commit 9897f12, rebuilt from an empty build, tree
+       balanced by the post-tree hook
+     - detailed route in its later rounds at this record; global route without the flow's
+       repair after it
+     - -18.5 after the post-placement repair (repair's figure); -38.8 after the tree's repair;
+       -80.0 at global route
+     - -704 after placement; -4,493 after the tree; -13,957 at global route
+     - -17.5 to the 20 ps margin after the tree (repair's figure), 8,355 hold buffers; -19.9
+       at global route
+     - 0
+     - 30,110 after round 0, 3,569 after round 1, 12 from round 6 on
+     - 14,879 with taps and buffers, at global route
+     - 121,121 with taps, at global route
+     - 51.8% (flow's figure, at global route)
+     - n/a
+     - :doc:`rebuild`
+   * - 30
+     - spine of the frozen RTL, flow of commit 9897f12, tile views of the placed tile (placement)
+       and of the tile after its tree (tree and global route)
+     - global route without the flow's repair; detailed route stopped for memory
+     - -64.1 after placement (flow's figure); -332.8 after the tree's repair; -367.3 at global
+       route
+     - -609 after placement; -4,053 after the tree; -20,333 at global route
+     - -58.4 to the 20 ps margin after the tree (repair's figure), 3,367 hold buffers; -54.5
+       at global route
+     - 0
+     - 1,008 at 30% of round 0 when stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`rebuild`

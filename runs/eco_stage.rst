@@ -1,0 +1,67 @@
+ECO stage
+=========
+
+The last timing misses of a routed level are repaired on its routed database by
+``make tile-eco`` or ``make top-eco`` (``flow/eco.mk``, ``flow/scripts/route_eco.tcl``). The stage
+reads ``6_final.odb`` with sign-off's parasitics of each corner where they are newer than the
+database, else the flow's ``6_final.spef``, and writes a flow variant of its own (``eco``), so the
+routed database it starts from is kept. The flow then writes that variant's final report and GDS.
+
+The steps are the usual ones for an ECO on a routed block: fillers removed, incremental global
+route opened, setup repair, hold repair to 20 ps, detailed placement with every unchanged cell
+locked, the wires of changed nets destroyed, incremental global route closed, detailed route,
+antenna repair, fill and supply connection. The stage fails when the router leaves a violation
+or an unrouted net, so the GDS is written only from a clean route.
+
+Two points differ from the flow's own repair:
+
+- Setup repair resizes, swaps pins and threshold voltages and clones, but inserts no buffer. On a
+  routed database the resizer builds its buffer trees from global routes, and the nets that
+  already carry wires have none, so buffering stops the tool (RSZ-0074). Hold repair still inserts
+  buffers.
+- If the router stops on a pin without an access point (DRT-1231), the wires of the named pins'
+  nets are destroyed and the route runs once more.
+
+Exercise on the flow's example design
+-------------------------------------
+
+No routed tile or top existed when the stage was written, so it was run on the flow's own ASAP7
+example (gcd, 394 cells) with both corners and a clock of 1,290 ps, tight enough to leave setup
+and hold misses after routing. Figures are the flow's own extraction, not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed
+     - After the ECO
+   * - Slow WNS / TNS (ps)
+     - -57.3 / -57.3
+     - -28.1 / -28.1
+   * - Worst hold, slow / fast (ps)
+     - -17.1 / +20.0
+     - +27.1 / +38.4
+   * - Cells
+     - 394
+     - 416 (22 inserted, 3 resized)
+   * - Router violations
+     - 0
+     - 0 (19, 14, 14, 0 over its rounds)
+   * - KLayout DRC
+     - 18 (the example's own)
+     - 18, the same rules
+
+The stage failed as it must on a missing database (make exits 2) and on a pin blocked by an
+obstruction with the router held to five rounds (four violations left, no GDS). The DRT-1231
+branch ran only against a stand-in router that raises that error, since a real case was not met.
+
+Open
+----
+
+- The stage has not run on the tile or the top. Its run time and memory at 100,000 cells are
+  unknown, and the tile's full detailed route needs about 40 GB.
+- Sign-off's parasitics were not read in the exercise.
+- With every unchanged cell locked, detailed placement failed in one harsher exercise (DPL-0036),
+  and the stage placed again with every cell free. The route was then clean, but setup fell back
+  from -32.8 ps to -57.9 ps.
+- ``top-eco`` merges the tile's base GDS, not that of an ECO of the tile.

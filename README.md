@@ -14,10 +14,14 @@ that distributes ingress, parses control, merges egress and runs the register ri
 The placed tile (205 x 252 um, macros in two columns, the port strip on the east edge).
 
 **Status: not signed off.** The first full pass is under way, and the RTL is frozen at commit
-5b45f75 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The tile has its clock tree and global
-routing (run 15), and its detailed routing was still running at this commit; the top has its
-clock tree and global routing with zero overflow (run 29), and its detailed routing waits for
-the tile's. Neither level has a GDS yet, so the sign-off has not run in any mode.
+5b45f75 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Both levels were rebuilt from an empty
+build at this commit's flow ([runs/rebuild.rst](runs/rebuild.rst)). The tile, with its balanced
+clock tree, is globally routed without overflow and was in the later rounds of its detailed
+route (12 violations) at this commit (run 50). The top is globally routed without overflow (run
+30), and its detailed route waits for the machine's memory, which the tile's route holds. Neither
+level has a GDS yet, so the sign-off has not run in any mode. A scripted ECO stage for the routed
+databases is in place and has run only on the flow's example design
+([runs/eco_stage.rst](runs/eco_stage.rst)).
 
 ## Targets and results
 
@@ -35,15 +39,15 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Mutants caught (all modules, control logic) | 26 of 30 and 14 of 20 at each level | tile 28 and 19, top 27 and 18 | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% at each level | tile 100% and 100%, top 99.7% and 99.5% | `make signoff-coverage` |
 | Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -20.2 ps | run 13 |
-| Top setup slack after placement | -44 ps or better in this pass | -459.3 ps at a tile's scan input (spine scan paths met, reset copies -30.4 ps) | run 22 |
-| Top setup slack after the tree and global route (flow estimate) | 0 ps | -430.3 ps | run 29 |
-| Tile utilization | 52% within 2 points (final database) | 52% after the tree and global route (flow's figure) | run 15 |
+| Top setup slack after placement | -44 ps or better in this pass | -64.1 ps (flow's figure, views of the placed tile); run 22 read -459.3 ps at a tile's scan input | run 30 |
+| Top setup slack after the tree and global route (flow estimate) | 0 ps | -367.3 ps, hold -54.5 ps; the core reset's bound -405.9 ps | run 30 |
+| Tile utilization | 52% within 2 points (final database) | 51.8% at global route (flow's figure) | run 50 |
 | SLVT share of cells | at most 28% | tile 24.5%, spine 24.0% after placement | runs 10 and 12 |
 | Tile cells | about 27,000 (plan), sign-off bar 81,000 | 100,418 synthesized | tile synthesis of commit 034c312 |
 | Spine cells | about 16,000 | 16,602 placed (30,569 with the west repeaters, buffers and taps, run 22) | runs 10 and 22 |
-| Tile setup slack after the clock tree (flow estimate, no parasitics) | 0 ps | -44.5 ps after the tree's repair, -51.4 ps after the global-route repair (run 15); -39.0 ps with the balanced tree (run 45) | runs 15 and 45 |
+| Tile setup slack after the clock tree (flow estimate) | 0 ps | -38.8 ps after the tree's repair, -80.0 ps at global route without the flow's repair after it, hold -19.9 ps | run 50 |
 | Tile clock spread at the flops (slow corner, placement parasitics) | none set | 109.8 ps (run 15), 38.1 ps with the balanced tree (run 45) | `make clock-skew` |
-| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | not yet timed: no routed database | |
+| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | not yet timed: no finished route at either level | |
 | Static IR drop | 1.0% tile, 2.0% top | not yet run | |
 | Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 379 to 380 (run 22); shift simulation passes through all 136 chains on the tile after the tree and a placed top, not yet on final netlists | [runs/scan_shift.rst](runs/scan_shift.rst) |
 | Control outputs known after reset (four-state) | no X or Z | none in 968 `clk` and 214 `ring_clk` cycles | [runs/fourstate.rst](runs/fourstate.rst) |
@@ -74,21 +78,22 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   twiddle generators and the shared radix-2, 3, 4 and 5 butterfly. No function was cut. The
   outline grew to hold it at 52%, so the tile is about 1.2:1 instead of 2:1 and the die about
   451 um wide instead of 292.
-- The top's own paths: the tiles' scan inputs miss at placement (-459.3 ps, run 22) and after the
-  tree (-189 to -276 ps); the end tiles' clock pins join the tree 85 to 95 ps late, since no tree
-  net within 120 um arrives early enough; the reset inputs' bound counts from the mean clock
-  arrival (-605 ps after the tree). The egress hop runs on credits with fenced ports and
+- The top's own paths: -367.3 ps after the tree and global route (run 30). The end tiles'
+  clock pins join the tree 150 to 160 ps late, since no tree net within 120 um arrives early
+  enough. The core reset's one-period bound counts from the mean clock arrival (619.3 ps) plus
+  its 400 ps budget, so it reads -405.9 ps however short the wire, while the ring reset meets it. The egress hop runs on credits with fenced ports and
   stations (design review R15), a change of the plan that has not had an independent review.
 - The bench's ten runs take 95 to 103 s against 40 s; the engine-bound traffic alone is 75 s at
   the simulator's rate.
 - At three lanes the engine runs at the two-lane rate, so nine AxC a tile would miss the rate.
-- The tile's balanced tree (run 45) has not been routed; the tile being routed carries run 15's
-  tree. About 7,700 hold buffers remain, 93% of them at scan inputs.
-- Detailed routing of the tile needs about 40 GB at 8 threads and of the top 6 to 9 GB, so the
-  two cannot run side by side on this machine. GDS, the sign-off run in every mode, IR drop,
-  DRC and LVS, flat timing (`make flat-timing`, written but not yet run on sign-off netlists),
-  scan shift on the final netlists and the hand-off views are not done. Nothing here is signed
-  off.
+- The tile's route carries about 8,400 hold buffers, most of them at scan inputs, and reads
+  -80.0 ps at global route, since the flow's repair after global routing was stopped after 55
+  minutes (run 50). The ECO stage is meant to close the rest on the routed database.
+- Detailed routing of the tile needs 41.2 GB at 12 threads and the top's held 18.8 GB a third
+  into its first round, so the two cannot run side by side on this machine. GDS, the sign-off
+  run in every mode, IR drop, DRC and LVS, flat timing (`make flat-timing`, written but not yet
+  run on sign-off netlists), scan shift on the final netlists and the hand-off views are not
+  done. Nothing here is signed off.
 
 ## Running
 
@@ -102,7 +107,9 @@ make -f tb/bench.mk run TEST=workload      # one bench run
 make tile-place                            # tile through detailed placement
 make top-place                             # top through placement
 make tile-final top-final                  # both levels to GDS
+make tile-eco top-eco                      # ECO of a routed level, in its own flow variant
 make clock-skew CLOCK_SKEW_ODB=...         # insertion delay and skew of a level's database
+$PYTHON_EXE scripts/layout_image.py OUT.png 6_final.gds   # layout picture for the documents
 make signoff                               # both levels, flat timing, own target scripts, scan shift
 make targets-bad scan-shift-bad clock-skew-bad   # each own script fails on its bad input
 ```
