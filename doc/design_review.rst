@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice by readers who had only the requirements and the plan, and who worked
-concrete cases through it. Every finding below was accepted and the plan or the specification was
-changed. The last column names the bench run, model test or flow run that covers the case. The
+concrete cases through it. Every finding up to R15 was accepted and the plan or the specification was
+changed, and R16 is open. The last column names the bench run, model test or flow run that covers the case. The
 bench runs are described in the verification notes and their results are in the README.
 
 .. list-table::
@@ -135,3 +135,15 @@ bench runs are described in the verification notes and their results are in the 
        valid/ready stage on the egress hop and has not yet had an independent review.
      - spine unit bench (one beat a cycle, two-cycle latency), bench ``workload`` and
        ``backpressure``, run 20
+   * - R16
+     - serious
+     - Found at global route (run 30), not by review. The core reset pin carries the port budget
+       of 400 ps from the mean clock arrival at the spine's registers, and a bound of one core
+       period without clock latency. The bound counts from the input delay, so the path meets it
+       only while the mean arrival plus the wire to the synchronizer stays under 488.9 ps, and
+       the spine's mean arrival is 619.3 ps, held there by the tiles' own insertion delay and the
+       1 mm spine. The core reset reads -405.9 ps with 182.2 ps of wire; the ring reset, whose
+       clock tree is small, meets the same bound by 83.4 ps.
+     - None yet. The constraint is as the specification's budgets state it; a shallower spine
+       tree cannot reach the arrival needed while the tiles are balanced against it.
+     - run 30 (probe session on the global-routed database)
