@@ -179,3 +179,15 @@ only meet it while the mean arrival plus the wire to the synchronizer stays unde
 ring clock's small tree leaves room for that. The core clock's cannot, since the tiles' own
 insertion delay (313.7 ps) and the 1 mm spine hold the spine registers' mean near 600 ps. The
 repeaters on the reset wire (three along the west opening) are not the cause.
+
+Top paths after global route
+----------------------------
+
+The same probe session reads the func SDC's worst paths. Apart from the resets, the 40 worst
+setup endpoints of ``clk`` are all scan paths into the tiles and one scan output, -104.3 to
+-183.9 ps (``u_tile3/scan_in[10]``), so the spine's functional paths are above -104 ps. The
+tile's views are written with ``scan_en`` free, so their scan inputs keep a setup check at the
+core period in every mode, although the sign-off's func and mbist modes hold ``scan_en`` low.
+Hold misses of up to -26.3 ps remain at the scan inputs of the egress and control stations.
+Views written with ``scan_en`` held low for the func and mbist modes, or a pipeline flop on each
+chain in each channel, were not tried.
