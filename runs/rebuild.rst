@@ -80,7 +80,7 @@ Detailed route of the tile
 
 The detailed route of run 50 started at 13:48 from the global route without repair, on 12
 threads, with nothing else large on the machine (the top's detailed route had been stopped, see
-below). Its rounds so far, from the router's own lines:
+below). Its rounds, from the router's own lines:
 
 .. list-table::
    :header-rows: 1
@@ -105,19 +105,61 @@ below). Its rounds so far, from the router's own lines:
      - 77
      - 14 min
      - 41.2 GB
-   * - 4 to 18
+   * - 4 to 63
      - 16, then 12 from round 6 on
      - 0.1 to 9 min each
      - 41.2 GB
 
-Twelve threads took the first four rounds from 3 h 11 min (run 40, 8 threads) to 1 h 40 min,
-for 1.5 GB more memory at the peak. Round 0 ends within 0.3% of run 40's count (30,110 against
-30,020), and the route again settles at 12 violations, which the later rounds do not clear.
-They run to the router's last round unless the count reaches zero, so the step was still
-running when this record was written, and there is no fill, final report, extraction or GDS of
-this tile yet. The scripts that follow it in the same build write the tile's views one corner a
-session, run the scan shift on its final netlist, and run the sign-off by group (timing,
-layout, decks, logic) and then whole.
+The route took 2 h 36 min in all. Its first four rounds took 1 h 40 min, against 3 h 11 min in
+run 40 on 8 threads, for 1.5 GB more memory at the peak. Round 0
+ends within 0.3% of run 40's count (30,110 against 30,020), and the route again settles at 12
+violations, which the later rounds do not clear. All twelve are M4 spacing at the same pin of
+each of the twelve ``fakeram_256x64`` macros, the first read-data bit, at the macro's lower edge::
+
+  violation type: Metal Spacing
+    srcs: net:data_rdata\[448\] inst:u_buffers/u_buf\[0\].u_bank\[3\].u_sram/u_ram
+    bbox = (88.9920, 168.0480) - (89.0160, 168.0960) on Layer M4
+
+The antenna check after routing found no violation. Fill, extraction and the final database
+(``6_final.odb``, ``.def``, ``.v``, ``.spef``) were written, but the flow's final report stopped
+at its drop analysis::
+
+  [ERROR PSM-0069] Check connectivity failed on VDD.
+
+Its report lists 10,000 VDD shapes that no source reaches: the M1 rails from x =
+17.82 to 87.91 um in every row and the M3 stripes in that span, which is the logic between the
+two macro columns. VSS was not analysed, since the step stops at the first net. The M6 straps,
+their cuts onto the M5 straps and the supply pins are drawn by ``tile_m6_straps.tcl`` after the
+flow's grid; why the span between the columns is cut off from them was not found before this
+record. The GDS (``6_final.gds``) was then merged from the final database on its own
+(``do-gds``), since the flow's make had stopped at the report.
+
+Timing of the routed tile
+-------------------------
+
+Probe sessions on the final database with the flow's extracted parasitics (``6_final.spef``,
+one corner a session, func SDC after the tree) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+   * - slow
+     - -65.7 (``u_engine/g_lane[1].u_multiplier/ir_high[23]``)
+     - -6,813.5
+     - -18.7 (scan input of ``u_sorter/u_store/entry[162]``)
+   * - fast
+     - +132.9
+     - 0
+     - -14.5
+
+Setup came out 14 ps better than at global route (-80.0 ps), and the worst paths are again the
+multipliers' result registers and the butterfly outputs. The hold misses are scan inputs within
+the sorter's store, where the flow's 20 ps margin at the tree did not hold after routing. These
+are the flow's own extraction, not sign-off's.
 
 Top, run 30
 -----------

@@ -424,15 +424,16 @@ the clock tree on, timing uses the propagated tree.
    * - 50
      - frozen RTL (commit 5b45f75), flow of commit 9897f12, rebuilt from an empty build, tree
        balanced by the post-tree hook
-     - detailed route in its later rounds at this record; global route without the flow's
-       repair after it
+     - detailed route, fill and final database; the final report stopped at its drop analysis
+       (VDD between the macro columns unconnected); global route without the flow's repair
+       after it
      - -18.5 after the post-placement repair (repair's figure); -38.8 after the tree's repair;
-       -80.0 at global route
-     - -704 after placement; -4,493 after the tree; -13,957 at global route
+       -80.0 at global route; -65.7 routed (flow's extraction)
+     - -704 after placement; -4,493 after the tree; -13,957 at global route; -6,814 routed
      - -17.5 to the 20 ps margin after the tree (repair's figure), 8,355 hold buffers; -19.9
-       at global route
+       at global route; -18.7 routed
      - 0
-     - 30,110 after round 0, 3,569 after round 1, 12 from round 6 on
+     - 12 (M4 spacing at one pin of each ``fakeram_256x64``); 30,110 after round 0
      - 14,879 with taps and buffers, at global route
      - 121,121 with taps, at global route
      - 51.8% (flow's figure, at global route)

@@ -9,19 +9,22 @@ sections to the eCPRI framer in block floating point. Eight identical hardened t
 (`ulsc_tile`, six antenna-carriers each, 16 SRAM macros each) sit beside a spine (`ulsc_top`)
 that distributes ingress, parses control, merges egress and runs the register ring and MBIST.
 
-![Placed tile](doc/images/ulsc_tile_placed.png)
+![Routed tile](doc/images/ulsc_tile_routed.png)
 
-The placed tile (205 x 252 um, macros in two columns, the port strip on the east edge).
+The routed tile before fill (run 50, 205 x 252 um): the SRAM macros in a west column and a
+double column in the middle, the logic routed between them and to the east. Drawn from the
+flow's routed database by `scripts/layout_image.py`.
 
 **Status: not signed off.** The first full pass is under way, and the RTL is frozen at commit
 5b45f75 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Both levels were rebuilt from an empty
 build at this commit's flow ([runs/rebuild.rst](runs/rebuild.rst)). The tile, with its balanced
-clock tree, is globally routed without overflow and was in the later rounds of its detailed
-route (12 violations) at this commit (run 50). The top is globally routed without overflow (run
-30), and its detailed route waits for the machine's memory, which the tile's route holds. Neither
-level has a GDS yet, so the sign-off has not run in any mode. A scripted ECO stage for the routed
-databases is in place and has run only on the flow's example design
-([runs/eco_stage.rst](runs/eco_stage.rst)).
+clock tree, is routed in detail (run 50) with 12 violations left, one M4 spacing error at a pin
+of each `fakeram_256x64`, and its final database and GDS are written. The flow's drop analysis then
+found the VDD rails and stripes between the two macro columns unconnected, which must be fixed
+before the tile can pass. The top is globally routed without overflow (run 30), and its
+detailed route waits for the machine's memory. The sign-off has not run in any mode yet. A
+scripted ECO stage for the routed databases is in place and has run only on the flow's example
+design ([runs/eco_stage.rst](runs/eco_stage.rst)).
 
 ## Targets and results
 
@@ -47,7 +50,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Spine cells | about 16,000 | 16,602 placed (30,569 with the west repeaters, buffers and taps, run 22) | runs 10 and 22 |
 | Tile setup slack after the clock tree (flow estimate) | 0 ps | -38.8 ps after the tree's repair, -80.0 ps at global route without the flow's repair after it, hold -19.9 ps | run 50 |
 | Tile clock spread at the flops (slow corner, placement parasitics) | none set | 109.8 ps (run 15), 38.1 ps with the balanced tree (run 45) | `make clock-skew` |
-| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | not yet timed: no finished route at either level | |
+| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile, func, flow's extraction: -65.7 ps setup, -18.7 ps hold (slow), -14.5 ps hold (fast); not yet timed by the sign-off | run 50 |
 | Static IR drop | 1.0% tile, 2.0% top | not yet run | |
 | Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 379 to 380 (run 22); shift simulation passes through all 136 chains on the tile after the tree and a placed top, not yet on final netlists | [runs/scan_shift.rst](runs/scan_shift.rst) |
 | Control outputs known after reset (four-state) | no X or Z | none in 968 `clk` and 214 `ring_clk` cycles | [runs/fourstate.rst](runs/fourstate.rst) |
@@ -86,12 +89,16 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
 - The bench's ten runs take 95 to 103 s against 40 s; the engine-bound traffic alone is 75 s at
   the simulator's rate.
 - At three lanes the engine runs at the two-lane rate, so nine AxC a tile would miss the rate.
-- The tile's route carries about 8,400 hold buffers, most of them at scan inputs, and reads
-  -80.0 ps at global route, since the flow's repair after global routing was stopped after 55
-  minutes (run 50). The ECO stage is meant to close the rest on the routed database.
+- The routed tile reads -65.7 ps setup and -18.7 ps hold with the flow's extraction (run 50).
+  The flow's repair after global routing was stopped after 55 minutes, and about 8,400 hold
+  buffers sit mostly at scan inputs. The ECO stage is meant to close the rest on the routed
+  database.
+- The tile's VDD rails and M3 stripes between the macro columns reach no supply source in the
+  flow's drop analysis (PSM-0069, run 50), and 12 M4 spacing errors remain, one at the first
+  read-data pin of each `fakeram_256x64`.
 - Detailed routing of the tile needs 41.2 GB at 12 threads and the top's held 18.8 GB a third
-  into its first round, so the two cannot run side by side on this machine. GDS, the sign-off
-  run in every mode, IR drop, DRC and LVS, flat timing (`make flat-timing`, written but not yet
+  into its first round, so the two cannot run side by side on this machine. The top's GDS, the
+  sign-off run in every mode, IR drop, DRC and LVS, flat timing (`make flat-timing`, written but not yet
   run on sign-off netlists), scan shift on the final netlists and the hand-off views are not
   done. Nothing here is signed off.
 
