@@ -236,3 +236,17 @@ Not covered
 - Capture is not simulated, and no ATPG is run.
 - The clock gates take ``scan_en`` on their ``SE`` pin, and ``test_mode`` drives nothing in the
   tile. The bench holds both high, so the shift test cannot tell them apart.
+
+Final tile netlist (run 50)
+---------------------------
+
+``make scan-shift-tile`` on the routed tile's ``6_final.v`` of run 50 traced and shifted all 16
+chains::
+
+  SET tile chains 0-15: 692 to 692 flops, balance 0.0% (limit 10%)
+  TRACE PASS 16 chains
+  SHIFT PASS 16 chains (0 to 15 of 16), 852 shift cycles, longest chain 692
+  TIME trace 13 s, build 27 s, shift 410 s, shift memory 0.8 GB
+  SCAN PASS tile
+
+The top's chains have not run on a final netlist, since the top is not routed yet.

@@ -52,7 +52,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Tile clock spread at the flops (slow corner, placement parasitics) | none set | 109.8 ps (run 15), 38.1 ps with the balanced tree (run 45) | `make clock-skew` |
 | Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile, func, flow's extraction: -65.7 ps setup, -18.7 ps hold (slow), -14.5 ps hold (fast); not yet timed by the sign-off | run 50 |
 | Static IR drop | 1.0% tile, 2.0% top | not measured: the flow's drop analysis of the tile stopped on unconnected VDD shapes between the macro columns | run 50 |
-| Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 379 to 380 (run 22); shift simulation passes through all 136 chains on the tile after the tree and a placed top, not yet on final netlists | [runs/scan_shift.rst](runs/scan_shift.rst) |
+| Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 379 to 380 (run 22); shift simulation passes through all 16 chains of the final tile netlist (run 50), and through all 136 on a placed top, not yet on the top's final netlist | [runs/scan_shift.rst](runs/scan_shift.rst) |
 | Control outputs known after reset (four-state) | no X or Z | none in 968 `clk` and 214 `ring_clk` cycles | [runs/fourstate.rst](runs/fourstate.rst) |
 | Port to tile and tile to port | at most 3 cycles | 3 and 3 (placed tile, trial top netlist) | `make port-stages` |
 | Data macro read to engine input register | one cycle | 12 of 12 macros, no register or BIST mux between | `make macro-read` |
