@@ -56,7 +56,7 @@ lint:
 # scripts run after it on the same layouts.
 signoff: signoff-tile signoff-top flat-timing targets scan-shift-tile scan-shift-top
 
-signoff-tile: tile-final
+signoff-tile: tile-eco
 	$(SIGNOFF) run signoff/ulsc_tile.toml
 
 signoff-top: top-final

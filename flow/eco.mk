@@ -17,8 +17,9 @@ ECO_FINISH = FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 .PHONY: tile-eco top-eco
 
 # TILE
+# The tile's stage also mends its supply grid where an older floorplan left it open.
 tile-eco: tile-final
-	$(TILE_FLOW) $(call eco_args,ulsc_tile,$(TILE_RESULTS)) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
+	$(TILE_FLOW) $(call eco_args,ulsc_tile,$(TILE_RESULTS)) ULSC_ECO_POWER=1 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
 	$(TILE_FLOW) $(ECO_FINISH)
 
 # TOP

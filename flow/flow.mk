@@ -13,6 +13,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(THREADS) PYTHON_
 
 TILE_WORK = $(abspath $(BUILD))/flow/ulsc_tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/ulsc_tile/base
+# The tile's final database is the ECO stage's (eco.mk), which follows the detailed route.
+TILE_FINAL = $(TILE_WORK)/results/asap7/ulsc_tile/eco
 TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ulsc_tile/config.mk WORK_HOME=$(TILE_WORK)
 
 TOP_WORK = $(abspath $(BUILD))/flow/ulsc_top
@@ -74,8 +76,8 @@ tile-abstract: tile-floorplan
 top-synth: tile-abstract
 	$(TOP_FLOW) synth
 
-# The top's floorplan and everything after it take the views of the routed tile.
-top-floorplan: tile-final top-synth
+# The top's floorplan and everything after it take the views of the routed tile after its ECO.
+top-floorplan: tile-eco top-synth
 	@if [ -n "$$(find $(TOP_FLOORPLAN_INPUTS) -newer $(TOP_RESULTS)/2_1_floorplan.odb 2>/dev/null)" ]; then \
 	  $(TOP_FLOW) clean_floorplan; fi
 	$(TOP_FLOW) floorplan
@@ -95,7 +97,7 @@ check-floorplan-top: top-place
 	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py ulsc_top $(TOP_PLACE_ODB) flow/ulsc_top/config.mk
 
 check-floorplan-final:
-	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --final ulsc_tile $(TILE_RESULTS)/6_final.odb flow/ulsc_tile/config.mk
+	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --final ulsc_tile $(TILE_FINAL)/6_final.odb flow/ulsc_tile/config.mk
 	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --final ulsc_top $(TOP_RESULTS)/6_final.odb flow/ulsc_top/config.mk
 
 # The bad case breaks a copy of the placed tile, and the check must fail on it.

@@ -4,15 +4,16 @@ OPENROAD ?= openroad
 TILE_RESULTS ?= $(BUILD)/flow/ulsc_tile/results/asap7/ulsc_tile/base
 TOP_RESULTS ?= $(BUILD)/flow/ulsc_top/results/asap7/ulsc_top/base
 TILE_WORK ?= $(BUILD)/flow/ulsc_tile
+TILE_FINAL ?= $(BUILD)/flow/ulsc_tile/results/asap7/ulsc_tile/eco
 
 # TARGETS THAT SIGNOFF DOES NOT MEASURE
 # Each reads the final databases and netlists by default. Tile utilization and the M6
 # reservation are judged by check_floorplan on the final databases (check-floorplan-final).
 # The MBIST cycle limit is judged by the bench's mbist run, which sign-off runs.
 TARGETS_BUILD = $(BUILD)/targets
-TARGETS_TILE_ODB ?= $(TILE_RESULTS)/6_final.odb
+TARGETS_TILE_ODB ?= $(TILE_FINAL)/6_final.odb
 TARGETS_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
-TARGETS_TILE_V ?= $(TILE_RESULTS)/6_final.v
+TARGETS_TILE_V ?= $(TILE_FINAL)/6_final.v
 TARGETS_TOP_V ?= $(TOP_RESULTS)/6_final.v
 TARGETS_TILE_LEF ?= $(TILE_WORK)/abstract/ulsc_tile.lef
 

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/ulsc_tile/results/asap7/ulsc_tile/base/1_2_yosys.v"
-odb = "build/flow/ulsc_tile/results/asap7/ulsc_tile/base/6_final.odb"
-gds = "build/flow/ulsc_tile/results/asap7/ulsc_tile/base/6_final.gds"
+odb = "build/flow/ulsc_tile/results/asap7/ulsc_tile/eco/6_final.odb"
+gds = "build/flow/ulsc_tile/results/asap7/ulsc_tile/eco/6_final.gds"
 
 # MACROS
 # Our own models: a write replaces the word, and faults are injected from the bench's package.
@@ -63,6 +63,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after synthesis and stitched after placement"
+
+# The tile has no asynchronous reset and no test clock: its clock gates open on scan_en, and the
+# SRAM wrappers take mbist_mode. test_mode reaches the tile so that every tile and the spine share
+# one test interface, and nothing in the tile reads it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's clock gates open on scan_en and it has no asynchronous reset, so no tile logic needs test_mode"
 
 # COVERAGE
 [[coverage.exclude]]

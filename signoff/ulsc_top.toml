@@ -24,7 +24,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "ulsc_tile"
 lef = "build/flow/ulsc_tile/abstract/ulsc_tile.lef"
-gds = "build/flow/ulsc_tile/results/asap7/ulsc_tile/base/6_final.gds"
+gds = "build/flow/ulsc_tile/results/asap7/ulsc_tile/eco/6_final.gds"
 lib = { slow = "build/flow/ulsc_tile/abstract/ulsc_tile_slow.lib", typical = "build/flow/ulsc_tile/abstract/ulsc_tile_typ.lib", fast = "build/flow/ulsc_tile/abstract/ulsc_tile_fast.lib" }
 
 # MODES

@@ -49,15 +49,22 @@ def tile_plan(settings):
     final_cells = tile["synth_cell_area_um2"] * tile["growth"] + hold_area
     core_area = (macro_area + final_cells) / tile["utilization"]
 
-    # Height is set by the macro columns, width by the area. The core is cut to whole rows,
-    # and the rows must cover the columns.
-    rows = math.ceil((tile["macro_column_height_um"] + 0.096) / settings["row_um"])
-    height = up(rows * settings["row_um"], grid)
-    width = up(core_area / height, grid)
-
     data_w, data_h = macro_size(DATA_MACRO)
     weight_w, weight_h = macro_size(WEIGHT_MACRO)
     table_w, table_h = macro_size(TABLE_MACRO)
+
+    # Height is set by the macro columns, width by the area. A column holds six data macros
+    # (or two weight and two table macros of the same height) with a gap between neighbours,
+    # since a macro's lowest read-data pin sits 48 nm above its edge and the router cannot
+    # keep M4 spacing from the obstruction of a macro that abuts it there. The core is cut to
+    # whole rows, and the rows must cover the columns.
+    gap = tile["macro_gap_um"]
+    column = 6 * data_h + 5 * gap
+    if 2 * weight_h + 2 * table_h + 3 * gap > column + 1e-6:
+        raise SystemExit("floorplan: the weight and table column is taller than the data columns")
+    rows = math.ceil((column + 0.096) / settings["row_um"])
+    height = up(rows * settings["row_um"], grid)
+    width = up(core_area / height, grid)
 
     # COLUMNS, WEST TO EAST, FOR THE R0 COPY
     # Width beyond the minimum channel and strip is shared between them.
@@ -79,7 +86,7 @@ def tile_plan(settings):
         column_x, orient = (west_x, "MY") if bank < 2 else (east_x, "R0")
         for buffer in range(3):
             row = (bank % 2) * 3 + buffer
-            slots[f"data/{buffer}/{bank}"] = (column_x, round(bottom + row * data_h, 3), orient)
+            slots[f"data/{buffer}/{bank}"] = (column_x, round(bottom + row * (data_h + gap), 3), orient)
 
     # WEIGHTS AND TABLES
     # Tables sit between the weight banks, against the back of the east data column, so their
@@ -87,16 +94,16 @@ def tile_plan(settings):
     y = bottom
     for key, h in (("weight/0", weight_h), ("table/0", table_h), ("table/1", table_h), ("weight/1", weight_h)):
         slots[key] = (third_x, round(y, 3), "MY")
-        y += h
+        y += h + gap
 
     # SOFT BLOCKAGES
     # Global placement leaves 2 um in front of every macro pin face and the table pocket free.
     # They start beyond the end caps that stand at the halo's edge.
     halo = tile["halo_um"] + 0.216
     soft = [
-        (west_x + data_w + halo, bottom, west_x + data_w + halo + 2.16, bottom + 6 * data_h),
-        (east_x - halo - 2.16, bottom, east_x - halo, bottom + 6 * data_h),
-        (third_x + table_w + halo, bottom + weight_h, strip_x + 2.16, bottom + weight_h + 2 * table_h),
+        (west_x + data_w + halo, bottom, west_x + data_w + halo + 2.16, bottom + column),
+        (east_x - halo - 2.16, bottom, east_x - halo, bottom + column),
+        (third_x + table_w + halo, bottom + weight_h + gap, strip_x + 2.16, bottom + weight_h + 2 * table_h + 2 * gap),
     ]
 
     return {

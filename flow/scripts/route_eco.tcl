@@ -11,6 +11,10 @@ set hold_margin [expr { [env_var_exists_and_non_empty ULSC_ECO_HOLD_MARGIN] ? $:
 set repair_passes [expr { [env_var_exists_and_non_empty ULSC_ECO_PASSES] ? $::env(ULSC_ECO_PASSES) : 100 }]
 set antenna_rounds [expr { [env_var_exists_and_non_empty ULSC_ECO_ANTENNA_ROUNDS] ? $::env(ULSC_ECO_ANTENNA_ROUNDS) : 3 }]
 set threads [expr { [env_var_exists_and_non_empty ULSC_ECO_THREADS] ? $::env(ULSC_ECO_THREADS) : $::env(NUM_CORES) }]
+# ULSC_ECO_TIMING = 0 leaves timing, placement and routing alone, for a stage that only mends
+# the supply grid (ULSC_ECO_POWER = 1, power_repair.tcl).
+set timing_eco [expr { [env_var_exists_and_non_empty ULSC_ECO_TIMING] ? $::env(ULSC_ECO_TIMING) : 1 }]
+set power_eco [expr { [env_var_exists_and_non_empty ULSC_ECO_POWER] ? $::env(ULSC_ECO_POWER) : 0 }]
 
 if { ![file isfile $eco_db] } {
   error "ECO database $eco_db does not exist"
@@ -135,135 +139,151 @@ foreach corner $::env(CORNERS) {
 }
 report_eco_slack before
 
-# REPAIR
-if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
-  set_dont_use $::env(DONT_USE_CELLS)
+# SUPPLY GRID
+if { $power_eco } {
+  source $::env(ULSC_SCRIPTS)/power_repair.tcl
+  ulsc_power_repair $block
 }
-log_cmd remove_fillers
-set before [instance_state $block]
-set pins_before [net_pins $block]
-
-# On a routed database the resizer rebuffers a net along its global route, and the global
-# router keeps none for nets that already have wires, so rebuffering stops with RSZ-0074.
-# Setup repair is therefore held to sizing, pin swaps, Vt swaps and cloning.
-source_step_tcl PRE GLOBAL_ROUTE
-log_cmd global_route -start_incremental
-log_cmd repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes -skip_buffering -verbose
-log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-  -max_passes $repair_passes -verbose
-
 set inserted 0
 set resized 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] } {
-    incr inserted
-  } elseif { [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
-    incr resized
-  } elseif { [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 set removed 0
-dict for {name state} $before {
-  if { [$block findInst $name] == "NULL" } {
-    incr removed
-  }
+set violations 0
+set antenna_nets [check_antennas]
+set route_note ""
+if { !$timing_eco } {
+  set route_note " (no route in this stage: the wires are the input database's)"
 }
-puts "ECO cells: $inserted inserted, $resized resized, $removed removed"
-report_eco_slack repaired
 
-# Only new and resized cells move, so the rest of the routing stays valid.
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-# Where the new cells find no room between locked ones (DPL-0036), the placement is run again
-# with every cell free. That costs the wires of each moved cell, which are destroyed below.
-set placement_failed [catch { detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS] } message]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-if { $placement_failed } {
-  if { ![string match "*DPL-0036*" $message] } {
-    error $message
+if { $timing_eco } {
+  # REPAIR
+  if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+    set_dont_use $::env(DONT_USE_CELLS)
   }
-  puts "ECO placement with unchanged cells locked failed, placing again with every cell free"
-  log_cmd detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-}
-check_placement -verbose
+  log_cmd remove_fillers
+  set before [instance_state $block]
+  set pins_before [net_pins $block]
 
-# Destroy the wires of every net whose pins changed or whose cells moved or changed size. The
-# resizer already drops them on most such nets, so this catches the rest.
-set after [instance_state $block]
-set touched 0
-set destroyed 0
-dict for {name pins} [net_pins $block] {
-  set net [$block findNet $name]
-  set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins }]
-  foreach iterm [$net getITerms] {
-    set inst_name [[$iterm getInst] getName]
-    if { ![dict exists $before $inst_name] || [dict get $before $inst_name] != [dict get $after $inst_name] } {
-      set changed 1
+  # On a routed database the resizer rebuffers a net along its global route, and the global
+  # router keeps none for nets that already have wires, so rebuffering stops with RSZ-0074.
+  # Setup repair is therefore held to sizing, pin swaps, Vt swaps and cloning.
+  source_step_tcl PRE GLOBAL_ROUTE
+  log_cmd global_route -start_incremental
+  log_cmd repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes -skip_buffering -verbose
+  log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_passes $repair_passes -verbose
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] } {
+      incr inserted
+    } elseif { [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+      incr resized
+    } elseif { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if { !$changed } {
-    continue
+  dict for {name state} $before {
+    if { [$block findInst $name] == "NULL" } {
+      incr removed
+    }
   }
-  incr touched
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-set moved 0
-dict for {name state} $before {
-  if { [dict exists $after $name] && [lrange $state 1 end] != [lrange [dict get $after $name] 1 end] } {
-    incr moved
-  }
-}
-puts "ECO placement moved $moved earlier cells, $touched nets touched, $destroyed wires destroyed here"
+  puts "ECO cells: $inserted inserted, $resized resized, $removed removed"
+  report_eco_slack repaired
 
-# ROUTE
-log_cmd global_route -end_incremental -congestion_report_file $reports_dir/6_eco_congestion.rpt
-
-source_step_tcl PRE DETAIL_ROUTE
-set_propagated_clock [all_clocks]
-set route_args ""
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-append route_args " -verbose 1"
-set route_args [expr { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ?
-  $::env(DETAILED_ROUTE_ARGS) : [concat $route_args {-drc_report_iter_step 5}] }]
-set drc_report $reports_dir/6_eco_route_drc.rpt
-set route_args [concat [list -output_drc $drc_report -output_maze $results_dir/maze.log] $route_args]
-file delete $drc_report
-route_eco {*}$route_args
-
-# ANTENNAS
-set round 0
-while { [check_antennas] > 0 && $round < $antenna_rounds } {
-  if { ![repair_antennas] } {
-    break
+  # Only new and resized cells move, so the rest of the routing stays valid.
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  # Where the new cells find no room between locked ones (DPL-0036), the placement is run again
+  # with every cell free. That costs the wires of each moved cell, which are destroyed below.
+  set placement_failed [catch { detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS] } message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+  if { $placement_failed } {
+    if { ![string match "*DPL-0036*" $message] } {
+      error $message
+    }
+    puts "ECO placement with unchanged cells locked failed, placing again with every cell free"
+    log_cmd detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  }
+  check_placement -verbose
+
+  # Destroy the wires of every net whose pins changed or whose cells moved or changed size. The
+  # resizer already drops them on most such nets, so this catches the rest.
+  set after [instance_state $block]
+  set touched 0
+  set destroyed 0
+  dict for {name pins} [net_pins $block] {
+    set net [$block findNet $name]
+    set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins }]
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if { ![dict exists $before $inst_name] || [dict get $before $inst_name] != [dict get $after $inst_name] } {
+        set changed 1
+      }
+    }
+    if { !$changed } {
+      continue
+    }
+    incr touched
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  set moved 0
+  dict for {name state} $before {
+    if { [dict exists $after $name] && [lrange $state 1 end] != [lrange [dict get $after $name] 1 end] } {
+      incr moved
+    }
+  }
+  puts "ECO placement moved $moved earlier cells, $touched nets touched, $destroyed wires destroyed here"
+
+  # ROUTE
+  log_cmd global_route -end_incremental -congestion_report_file $reports_dir/6_eco_congestion.rpt
+
+  source_step_tcl PRE DETAIL_ROUTE
+  set_propagated_clock [all_clocks]
+  set route_args ""
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  append route_args " -verbose 1"
+  set route_args [expr { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ?
+    $::env(DETAILED_ROUTE_ARGS) : [concat $route_args {-drc_report_iter_step 5}] }]
+  set drc_report $reports_dir/6_eco_route_drc.rpt
+  set route_args [concat [list -output_drc $drc_report -output_maze $results_dir/maze.log] $route_args]
+  file delete $drc_report
   route_eco {*}$route_args
-  incr round
-}
-set antenna_nets [check_antennas -report_file $reports_dir/6_eco_antennas.log]
-set violations [route_violations $drc_report]
-if { ![design_is_routed] } {
-  error "ECO left unrouted nets"
+
+  # ANTENNAS
+  set round 0
+  while { [check_antennas] > 0 && $round < $antenna_rounds } {
+    if { ![repair_antennas] } {
+      break
+    }
+    route_eco {*}$route_args
+    incr round
+  }
+  set antenna_nets [check_antennas -report_file $reports_dir/6_eco_antennas.log]
+  set violations [route_violations $drc_report]
+  if { ![design_is_routed] } {
+    error "ECO left unrouted nets"
+  }
+
+  # FILL
+  log_cmd filler_placement $::env(FILL_CELLS)
 }
 
-# FILL AND WRITE
-log_cmd filler_placement $::env(FILL_CELLS)
+# WRITE
 check_placement
 global_connect
 log_cmd write_db $results_dir/6_1_fill.odb
@@ -281,7 +301,7 @@ foreach corner $::env(CORNERS) {
 }
 report_eco_slack routed
 puts "ECO cells: $inserted inserted, $resized resized, $removed removed"
-puts "ECO router violations: $violations, antenna nets: $antenna_nets"
+puts "ECO router violations: $violations$route_note, antenna nets: $antenna_nets"
 
 # The database is written first, so that a failed route can still be inspected.
 if { $violations > 0 } {

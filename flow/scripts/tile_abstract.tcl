@@ -1,14 +1,16 @@
 # VIEWS OF THE TILE
-# The views come from the newest of the routed, the placed and the floorplanned tile. The
+# The views come from the newest of the ECO's, the routed, the placed and the floorplanned tile. The
 # floorplan is enough for the top's synthesis. The LEF is written once and the Liberty in a
 # session for each corner (slow, fast, typical), since with several corners loaded the fast view
 # gets the slow clock-to-output. The SDC is read in its abstract mode, without port drivers,
 # which the view would otherwise count into every arc.
 set database $::env(RESULTS_DIR)/2_floorplan.odb
 set stage floorplan
+# The ECO stage's database (eco.mk) follows the routed one.
 foreach {candidate candidate_stage} [list \
     $::env(RESULTS_DIR)/3_6_place_repair_timing.odb placed \
-    $::env(RESULTS_DIR)/6_final.odb routed] {
+    $::env(RESULTS_DIR)/6_final.odb routed \
+    [file join [file dirname $::env(RESULTS_DIR)] eco 6_final.odb] routed] {
   if {[file exists $candidate] && (![file exists $database] || [file mtime $candidate] >= [file mtime $database])} {
     set database $candidate
     set stage $candidate_stage
@@ -59,7 +61,7 @@ if {$::env(ULSC_ABSTRACT_CORNER) eq "all"} {
   # register, whose estimated delay would enter the view as clock tree delay, so that wire is
   # taken without resistance or capacitance.
   if {$stage eq "routed"} {
-    read_spef $::env(RESULTS_DIR)/6_final.spef
+    read_spef [file join [file dirname $database] 6_final.spef]
     set_propagated_clock [all_clocks]
   } elseif {$stage eq "tree"} {
     set_wire_rc -clock -layer M5

@@ -16,6 +16,7 @@ set die [$block getDieArea]
 set layer [$tech findLayer M6]
 set via [$tech findVia VIA56]
 set cuts 0
+set skipped 0
 foreach {name track} {VDD 1 VSS 2} {
   set net [$block findNet $name]
   set columns {}
@@ -35,16 +36,27 @@ foreach {name track} {VDD 1 VSS 2} {
   set pin [odb::dbBPin_create $term]
   $pin setPlacementStatus FIRM
   set wire [odb::dbSWire_create $net ROUTED]
+  # A strap that crosses no M5 strap (beyond the ends of the M5 straps at the south and north
+  # edges) is left out: it would carry no current, and the drop analysis, which starts from one
+  # supply pin, reads the whole net as cut off when that pin is such a strap.
   for {set y [expr {[ulsc_dbu [dict get $m6 offset]] + $track * $pitch}]} {$y + $half <= [$die yMax]} {incr y $strap_pitch} {
-    odb::dbSBox_create $wire $layer [$die xMin] [expr {$y - $half}] [$die xMax] [expr {$y + $half}] STRIPE
-    odb::dbBox_create $pin $layer [$die xMin] [expr {$y - $half}] [$die xMax] [expr {$y + $half}]
+    set crossings {}
     foreach column $columns {
       lassign $column x low high
       if {$y - 2 * $half >= $low && $y + 2 * $half <= $high} {
-        odb::dbSBox_create $wire $via $x $y STRIPE
-        incr cuts
+        lappend crossings $x
       }
+    }
+    if {[llength $crossings] == 0} {
+      incr skipped
+      continue
+    }
+    odb::dbSBox_create $wire $layer [$die xMin] [expr {$y - $half}] [$die xMax] [expr {$y + $half}] STRIPE
+    odb::dbBox_create $pin $layer [$die xMin] [expr {$y - $half}] [$die xMax] [expr {$y + $half}]
+    foreach x $crossings {
+      odb::dbSBox_create $wire $via $x $y STRIPE
+      incr cuts
     }
   }
 }
-puts "M6 straps: $cuts cuts to M5"
+puts "M6 straps: $cuts cuts to M5, $skipped straps without a crossing left out"

@@ -64,6 +64,10 @@ export MAX_ROUTING_LAYER = M6
 # With the stock 25% of each layer held back, thirty rounds left 51 gcells over by one to three
 # tracks, and the incremental route after repair then stopped (GRT-0232).
 export PRE_GLOBAL_ROUTE_TCL = $(ULSC_SCRIPTS)/tile_route_layers.tcl
+# The flow's repair after global routing ran 55 minutes from -80 ps and still read -48 ps over
+# the same 619 endpoints (run 50), ahead of the longest step of the pass. Setup and hold are
+# repaired after the detailed route instead, on extracted parasitics (the ECO stage, eco.mk).
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50

@@ -94,7 +94,7 @@ export PRE_DETAIL_ROUTE_TCL = $(ULSC_SCRIPTS)/top_detail_route_layers.tcl
 
 # FINISHING
 # The merged GDS takes the routed tile's own.
-export ULSC_TILE_GDS ?= $(ULSC_ROOT)/build/flow/ulsc_tile/results/asap7/ulsc_tile/base/6_final.gds
+export ULSC_TILE_GDS ?= $(ULSC_ROOT)/build/flow/ulsc_tile/results/asap7/ulsc_tile/eco/6_final.gds
 export ADDITIONAL_GDS = $(ULSC_TILE_GDS)
 # The final report's drop analysis needs M8 and M9 to have resistance.
 export PRE_FINAL_REPORT_TCL = $(ULSC_SCRIPTS)/top_final_report.tcl

@@ -7,7 +7,7 @@ shift || true
 build=${BUILD:-build}
 results=$build/flow
 netlist=""
-tile_netlist="$results/ulsc_tile/results/asap7/ulsc_tile/base/6_final.v"
+tile_netlist="$results/ulsc_tile/results/asap7/ulsc_tile/eco/6_final.v"
 top=""
 out=""
 expect=""
