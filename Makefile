@@ -59,18 +59,20 @@ signoff: signoff-tile signoff-top flat-timing targets scan-shift-tile scan-shift
 signoff-tile: tile-eco
 	$(SIGNOFF) run signoff/ulsc_tile.toml
 
-signoff-top: top-final
+signoff-top: top-eco
 	$(SIGNOFF) run signoff/ulsc_top.toml
 
 # Flat timing of the subsystem from both levels' sign-off netlists and parasitics, one mode and
 # corner a session.
 FLAT_DIR = $(BUILD)/flat_timing
+FLAT_TILE_DIR ?= $(BUILD)/signoff/ulsc_tile
+FLAT_TOP_DIR ?= $(BUILD)/signoff/ulsc_top
 flat-timing:
 	mkdir -p $(FLAT_DIR)
 	for level in tile flat; do for mode in func mbist shift; do for corner in slow fast; do \
 	  name=$$level.$$mode.$$corner; \
-	  FLAT_LEVEL=$$level FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TILE=$(BUILD)/signoff/ulsc_tile \
-	    FLAT_TOP=$(BUILD)/signoff/ulsc_top FLAT_REPORT=$(FLAT_DIR)/$$name.rpt \
+	  FLAT_LEVEL=$$level FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TILE=$(FLAT_TILE_DIR) \
+	    FLAT_TOP=$(FLAT_TOP_DIR) FLAT_REPORT=$(FLAT_DIR)/$$name.rpt \
 	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$name.log 2>&1 \
 	    || { tail -20 $(FLAT_DIR)/$$name.log; exit 1; }; \
 	  grep '^FLAT ' $(FLAT_DIR)/$$name.rpt || exit 1; \

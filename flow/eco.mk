@@ -7,8 +7,8 @@ SIGNOFF_PARASITICS = $(abspath $(BUILD))/signoff/$(1)/parasitics
 # older ones describe a database that the flow has since replaced.
 eco_spef = $(if $(shell [ $(1) -nt $(2) ] && echo newer),$(1),$(dir $(2))6_final.spef)
 eco_args = FLOW_VARIANT=$(ECO_VARIANT) ULSC_ECO_DB=$(2)/6_final.odb \
-  ULSC_ECO_SPEF_SLOW=$(call eco_spef,$(call SIGNOFF_PARASITICS,$(1))/slow.spef,$(2)/6_final.odb) \
-  ULSC_ECO_SPEF_FAST=$(call eco_spef,$(call SIGNOFF_PARASITICS,$(1))/fast.spef,$(2)/6_final.odb)
+  ULSC_ECO_SPEF_SLOW=$(call eco_spef,$(call SIGNOFF_PARASITICS,$(1))/SS.spef,$(2)/6_final.odb) \
+  ULSC_ECO_SPEF_FAST=$(call eco_spef,$(call SIGNOFF_PARASITICS,$(1))/FF.spef,$(2)/6_final.odb)
 
 # The ECO writes 6_1_fill.odb and the final SDC of its own variant. The flow's copy of
 # 5_route.sdc is skipped, because the variant has no route stage.
@@ -17,12 +17,12 @@ ECO_FINISH = FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 .PHONY: tile-eco top-eco
 
 # TILE
-# The tile's stage also mends its supply grid where an older floorplan left it open.
+# The stage also mends the supply grid where an older floorplan left it open (power_repair.tcl).
 tile-eco: tile-final
 	$(TILE_FLOW) $(call eco_args,ulsc_tile,$(TILE_RESULTS)) ULSC_ECO_POWER=1 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
 	$(TILE_FLOW) $(ECO_FINISH)
 
 # TOP
 top-eco: top-final
-	$(TOP_FLOW) $(call eco_args,ulsc_top,$(TOP_RESULTS)) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
+	$(TOP_FLOW) $(call eco_args,ulsc_top,$(TOP_RESULTS)) ULSC_ECO_POWER=1 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
 	$(TOP_FLOW) $(ECO_FINISH)

@@ -19,6 +19,7 @@ TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ulsc_tile/config.mk WORK_HOME=$
 
 TOP_WORK = $(abspath $(BUILD))/flow/ulsc_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/ulsc_top/base
+TOP_FINAL = $(TOP_WORK)/results/asap7/ulsc_top/eco
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ulsc_top/config.mk WORK_HOME=$(TOP_WORK) \
   ULSC_TILE_ABSTRACT=$(TILE_WORK)/abstract
 
@@ -30,9 +31,9 @@ TOP_PLACE_ODB = $(TOP_RESULTS)/3_place.odb
 # Floorplan inputs that ORFS does not track. A change to any of them restarts from the floorplan.
 TILE_FLOORPLAN_INPUTS = flow/ulsc_tile/config.mk flow/floorplan/floorplan.py flow/floorplan/settings.toml \
   flow/scripts/plan.tcl flow/scripts/tile_footprint.tcl flow/scripts/tile_tracks.tcl flow/scripts/tile_pins.tcl \
-  flow/scripts/tile_macros.tcl flow/scripts/tile_pdn.tcl flow/scripts/tile_m6_straps.tcl flow/scripts/scan_swap.tcl
+  flow/scripts/tile_macros.tcl flow/scripts/south_row.tcl flow/scripts/tile_pdn.tcl flow/scripts/tile_m6_straps.tcl flow/scripts/scan_swap.tcl
 TOP_FLOORPLAN_INPUTS = flow/ulsc_top/config.mk flow/floorplan/floorplan.py flow/floorplan/settings.toml \
-  flow/scripts/plan.tcl flow/scripts/top_pins.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl \
+  flow/scripts/plan.tcl flow/scripts/top_pins.tcl flow/scripts/top_macros.tcl flow/scripts/south_row.tcl flow/scripts/top_pdn.tcl \
   flow/scripts/scan_swap.tcl
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-abstract tile-final
@@ -98,7 +99,7 @@ check-floorplan-top: top-place
 
 check-floorplan-final:
 	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --final ulsc_tile $(TILE_FINAL)/6_final.odb flow/ulsc_tile/config.mk
-	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --final ulsc_top $(TOP_RESULTS)/6_final.odb flow/ulsc_top/config.mk
+	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --final ulsc_top $(TOP_FINAL)/6_final.odb flow/ulsc_top/config.mk
 
 # The bad case breaks a copy of the placed tile, and the check must fail on it.
 check-floorplan-bad: tile-gpl

@@ -1,7 +1,7 @@
 BUILD ?= build
 SCAN_BUILD ?= $(BUILD)/scan
 SCAN_TILE_NETLIST ?= $(BUILD)/flow/ulsc_tile/results/asap7/ulsc_tile/eco/6_final.v
-SCAN_TOP_NETLIST ?= $(BUILD)/flow/ulsc_top/results/asap7/ulsc_top/base/6_final.v
+SCAN_TOP_NETLIST ?= $(BUILD)/flow/ulsc_top/results/asap7/ulsc_top/eco/6_final.v
 # Empty runs all 136 chains at the top, 0:7 only the spine's own chains.
 SCAN_TOP_CHAINS ?=
 SCAN_BAD = tests/cases/scan_bad

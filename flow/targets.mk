@@ -5,6 +5,7 @@ TILE_RESULTS ?= $(BUILD)/flow/ulsc_tile/results/asap7/ulsc_tile/base
 TOP_RESULTS ?= $(BUILD)/flow/ulsc_top/results/asap7/ulsc_top/base
 TILE_WORK ?= $(BUILD)/flow/ulsc_tile
 TILE_FINAL ?= $(BUILD)/flow/ulsc_tile/results/asap7/ulsc_tile/eco
+TOP_FINAL ?= $(BUILD)/flow/ulsc_top/results/asap7/ulsc_top/eco
 
 # TARGETS THAT SIGNOFF DOES NOT MEASURE
 # Each reads the final databases and netlists by default. Tile utilization and the M6
@@ -12,9 +13,9 @@ TILE_FINAL ?= $(BUILD)/flow/ulsc_tile/results/asap7/ulsc_tile/eco
 # The MBIST cycle limit is judged by the bench's mbist run, which sign-off runs.
 TARGETS_BUILD = $(BUILD)/targets
 TARGETS_TILE_ODB ?= $(TILE_FINAL)/6_final.odb
-TARGETS_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+TARGETS_TOP_ODB ?= $(TOP_FINAL)/6_final.odb
 TARGETS_TILE_V ?= $(TILE_FINAL)/6_final.v
-TARGETS_TOP_V ?= $(TOP_RESULTS)/6_final.v
+TARGETS_TOP_V ?= $(TOP_FINAL)/6_final.v
 TARGETS_TILE_LEF ?= $(TILE_WORK)/abstract/ulsc_tile.lef
 
 .PHONY: targets slvt-share channel-width port-stages macro-read scan-balance mbist-report

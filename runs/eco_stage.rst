@@ -13,6 +13,14 @@ locked, the wires of changed nets destroyed, incremental global route closed, de
 antenna repair, fill and supply connection. The stage fails when the router leaves a violation
 or an unrouted net, so the GDS is written only from a clean route.
 
+Ahead of the timing repair the stage also renames any net that carries an instance's name,
+mends the supply grid when ``ULSC_ECO_POWER = 1`` (``power_repair.tcl``, see
+``runs/tile_supply_grid.rst``), buffers each output port that a register or gate drives straight
+(the flow's ``BUFx2_ASAP7_75t_L``, at the port), and runs ``repair_design`` for slew and
+capacitance. ``ULSC_ECO_TIMING = 0`` leaves timing, placement and routing alone, for a stage that
+only mends the grid. ``ULSC_ECO_KNOWN_VIOLATIONS`` names router violations that the input database
+already had and that the ECO cannot remove; the stage fails on any beyond them.
+
 Two points differ from the flow's own repair:
 
 - Setup repair resizes, swaps pins and threshold voltages and clones, but inserts no buffer. On a
@@ -58,10 +66,10 @@ branch ran only against a stand-in router that raises that error, since a real c
 Open
 ----
 
-- The stage has not run on the tile or the top. Its run time and memory at 100,000 cells are
-  unknown, and the tile's full detailed route needs about 40 GB.
-- Sign-off's parasitics were not read in the exercise.
+- Sign-off's parasitics were not read in the exercise on the example; on the tile they were (see
+  ``runs/first_signoff.rst``).
 - With every unchanged cell locked, detailed placement failed in one harsher exercise (DPL-0036),
   and the stage placed again with every cell free. The route was then clean, but setup fell back
   from -32.8 ps to -57.9 ps.
-- ``top-eco`` merges the tile's base GDS, not that of an ECO of the tile.
+- ``top-eco`` merges the tile's GDS of the ECO variant (``ULSC_TILE_GDS`` in the top's
+  configuration).

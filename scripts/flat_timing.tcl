@@ -45,7 +45,7 @@ foreach library $libraries {
 }
 
 # NETLISTS AND PARASITICS
-set spef_corner [dict get {slow slow fast fast} $corner]
+set spef_corner [dict get {slow SS fast FF} $corner]
 read_verilog [need_file $tile_dir/layout/final.v]
 if {$level eq "tile"} {
   link_design ulsc_tile

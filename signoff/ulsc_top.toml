@@ -4,8 +4,8 @@ patience = 8
 
 [files]
 synth = "build/flow/ulsc_top/results/asap7/ulsc_top/base/1_2_yosys.v"
-odb = "build/flow/ulsc_top/results/asap7/ulsc_top/base/6_final.odb"
-gds = "build/flow/ulsc_top/results/asap7/ulsc_top/base/6_final.gds"
+odb = "build/flow/ulsc_top/results/asap7/ulsc_top/eco/6_final.odb"
+gds = "build/flow/ulsc_top/results/asap7/ulsc_top/eco/6_final.gds"
 
 # MACROS
 [[macro]]

@@ -3,7 +3,7 @@
 # rules had (see tile_macros.tcl and tile_m6_straps.tcl), and changes nothing on a tile built
 # with those rules:
 # - An M6 supply strap that reaches no M5 strap (near the south and north edges, beyond the
-#   ends of the M5 straps) has no cut. The drop analysis starts from one supply pin, and when that
+#   ends of the M5 straps) has no cut onto it from below or above. The drop analysis starts from one supply pin, and when that
 #   pin is such a strap the whole net reads as cut off. The strap and its pin shape are removed.
 # - The rail along the die's south edge has no via stack, since a stack there would stand out of
 #   the die, so the cells of that row have no supply. The row must hold only fill, taps and end
@@ -16,6 +16,7 @@ proc ulsc_power_repair { block } {
   set removed_straps 0
   set removed_cells 0
   set removed_rails 0
+  set removed_pins 0
 
   # STRAPS WITHOUT A CUT
   foreach name {VDD VSS} {
@@ -32,8 +33,8 @@ proc ulsc_power_repair { block } {
           if { $via == "NULL" } {
             set via [$box getBlockVia]
           }
-          if { [[$via getTopLayer] getName] eq "M6" } {
-            lappend cuts [list [$box yMin] [$box yMax]]
+          if { "M6" in [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]] } {
+            lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
           }
         } elseif { [[$box getTechLayer] getName] eq "M6" } {
           lappend straps $box
@@ -44,8 +45,8 @@ proc ulsc_power_repair { block } {
     foreach box $straps {
       set reached 0
       foreach cut $cuts {
-        lassign $cut low high
-        if { $low <= [$box yMax] && $high >= [$box yMin] } {
+        lassign $cut x1 y1 x2 y2
+        if { $x1 <= [$box xMax] && $x2 >= [$box xMin] && $y1 <= [$box yMax] && $y2 >= [$box yMin] } {
           set reached 1
           break
         }
@@ -126,5 +127,48 @@ proc ulsc_power_repair { block } {
     }
     odb::dbRow_destroy $row
   }
-  puts "Power repair: $removed_straps M6 straps without a cut, $removed_cells cells and $removed_rails rails of the south row removed"
+  # Pieces of the south rail beyond the rows' ends go as well once the rows are gone, and so do
+  # the pin shapes that the grid drew where that rail met the die's edge.
+  if { $removed_cells > 0 || $removed_rails > 0 } {
+    foreach name {VDD VSS} {
+      foreach swire [[$block findNet $name] getSWires] {
+        foreach rail [$swire getWires] {
+          if { ![$rail isVia] && [[$rail getTechLayer] getName] in {M1 M2} && [$rail yMin] < $south && [$rail yMax] > $south } {
+            odb::dbSBox_destroy $rail
+            incr removed_rails
+          }
+        }
+      }
+      set term [$block findBTerm $name]
+      if { $term == "NULL" } {
+        continue
+      }
+      foreach pin [$term getBPins] {
+        set kept {}
+        set dropped 0
+        foreach box [$pin getBoxes] {
+          if { [[$box getTechLayer] getName] in {M1 M2} && [$box yMin] < $south && [$box yMax] > $south } {
+            incr dropped
+          } else {
+            lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+        if { $dropped == 0 } {
+          continue
+        }
+        set status [$pin getPlacementStatus]
+        odb::dbBPin_destroy $pin
+        incr removed_pins $dropped
+        if { [llength $kept] == 0 } {
+          continue
+        }
+        set pin [odb::dbBPin_create $term]
+        $pin setPlacementStatus $status
+        foreach shape $kept {
+          odb::dbBox_create $pin {*}$shape
+        }
+      }
+    }
+  }
+  puts "Power repair: $removed_straps M6 straps without a cut, $removed_cells cells, $removed_rails rails and $removed_pins pin shapes of the south row removed"
 }

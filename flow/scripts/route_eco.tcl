@@ -139,6 +139,18 @@ foreach corner $::env(CORNERS) {
 }
 report_eco_slack before
 
+# NAMES
+# Verilog keeps nets and instances in one name space, so a net named like an instance makes the
+# written netlist unreadable. Older top floorplans named the west repeaters' output nets so.
+set renamed 0
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] != "NULL" } {
+    $net rename "[$net getName]_out"
+    incr renamed
+  }
+}
+puts "ECO nets renamed: $renamed"
+
 # SUPPLY GRID
 if { $power_eco } {
   source $::env(ULSC_SCRIPTS)/power_repair.tcl
@@ -168,6 +180,39 @@ if { $timing_eco } {
   # Setup repair is therefore held to sizing, pin swaps, Vt swaps and cloning.
   source_step_tcl PRE GLOBAL_ROUTE
   log_cmd global_route -start_incremental
+
+  # PORT BUFFERS
+  # Every output that a register or a gate drives straight gets the flow's port buffer, at the
+  # port. Older floorplans stitched scan chains onto tied outputs that the flow had left
+  # unbuffered.
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] != "OUTPUT" || $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend drivers $iterm
+      }
+    }
+    if { [llength $drivers] != 1 || [string match BUF* [[[[lindex $drivers 0] getInst] getMaster] getName]] } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set units [$block getDbUnitsPerMicron]
+    log_cmd insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+      -location [list [expr { [$box xMin] / double($units) }] [expr { [$box yMin] / double($units) }]] \
+      -buffer_name eco_port_buffer_$port_buffers
+    incr port_buffers
+  }
+  puts "ECO port buffers: $port_buffers"
+
+  # SLEW AND CAPACITANCE
+  log_cmd repair_design -verbose
+  report_eco_slack designed
+
   log_cmd repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes -skip_buffering -verbose
   log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_passes $repair_passes -verbose
@@ -303,7 +348,10 @@ report_eco_slack routed
 puts "ECO cells: $inserted inserted, $resized resized, $removed removed"
 puts "ECO router violations: $violations$route_note, antenna nets: $antenna_nets"
 
-# The database is written first, so that a failed route can still be inspected.
-if { $violations > 0 } {
-  error "ECO route left $violations violations, see $drc_report"
+# The database is written first, so that a failed route can still be inspected. A database
+# that came with router violations the ECO cannot remove names their count in
+# ULSC_ECO_KNOWN_VIOLATIONS; the stage fails on any beyond them.
+set known [expr { [env_var_exists_and_non_empty ULSC_ECO_KNOWN_VIOLATIONS] ? $::env(ULSC_ECO_KNOWN_VIOLATIONS) : 0 }]
+if { $violations > $known } {
+  error "ECO route left $violations violations ($known known in the input), see $drc_report"
 }

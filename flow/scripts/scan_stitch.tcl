@@ -16,6 +16,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count $::env(ULSC_SCAN_CHAINS)
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+# The flow's port buffer cell, for scan outputs that the flow left without one.
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 proc scan_clock_root {net} {
   # Follow the clock net back through buffers and clock gates to the port that drives it.
@@ -302,9 +304,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set tie_net [$buffer_input getNet]
     $buffer_input disconnect
     $buffer_input connect $previous
+    # The later setup repair removes buffers that it finds useless (run 50 lost 13 of the 16
+    # scan_out buffers so), and sign-off wants a buffer at every port.
+    $port_buffer setDoNotTouch 1
   } else {
+    # The flow buffers no output that a tie drives, so the chain's end gets a port buffer here,
+    # at the port, as every other output has one.
     set tie_net $out_net
-    $scan_out connect $previous
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+    $scan_out connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setDoNotTouch 1
   }
   scan_remove_unused $tie_net
   lappend lengths $flop_count

@@ -71,13 +71,4 @@ foreach rect [dict get $plan soft] {
   [odb::dbBlockage_create $block [ulsc_dbu $x1] [ulsc_dbu $y1] [ulsc_dbu $x2] [ulsc_dbu $y2]] setSoft
 }
 
-# SOUTH ROW
-# The rail along the die's south edge would get no via stack from the grid, since the stack
-# would stand out of the die, and the cells of that row would have no supply. The row is
-# removed before the taps and the grid.
-set south [[$block getDieArea] yMin]
-foreach row [$block getRows] {
-  if {[lindex [$row getOrigin] 1] == $south} {
-    odb::dbRow_destroy $row
-  }
-}
+source $::env(ULSC_SCRIPTS)/south_row.tcl

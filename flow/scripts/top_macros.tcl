@@ -28,3 +28,5 @@ foreach rect [dict get $plan soft] {
   lassign $rect x1 y1 x2 y2
   [odb::dbBlockage_create $block [ulsc_dbu $x1] [ulsc_dbu $y1] [ulsc_dbu $x2] [ulsc_dbu $y2]] setSoft
 }
+
+source $::env(ULSC_SCRIPTS)/south_row.tcl

@@ -79,7 +79,9 @@ foreach term [$block getBTerms] {
     lappend repeaters [ulsc_repeater "west_${plain}_$index" $x $y]
   }
 
-  # Pin side first: input wires run pin, repeaters 0 to 2, loads; outputs the other way.
+  # Pin side first: input wires run pin, repeaters 0 to 2, loads; outputs the other way. A
+  # repeater's output net takes a name of its own, since Verilog keeps nets and instances in one
+  # name space.
   if {[$term getIoType] eq "INPUT"} {
     set loads [odb::dbNet_create $block "west_${plain}_loads"]
     foreach iterm [$net getITerms] {
@@ -90,7 +92,7 @@ foreach term [$block getBTerms] {
     foreach repeater $repeaters index {0 1 2} {
       [$repeater findITerm A] connect $previous
       if {$index < 2} {
-        set previous [odb::dbNet_create $block "west_${plain}_$index"]
+        set previous [odb::dbNet_create $block "west_${plain}_${index}_out"]
       } else {
         set previous $loads
       }
@@ -102,7 +104,7 @@ foreach term [$block getBTerms] {
     set previous $net
     foreach repeater [lreverse $repeaters] index {2 1 0} {
       [$repeater findITerm A] connect $previous
-      set previous [odb::dbNet_create $block "west_${plain}_$index"]
+      set previous [odb::dbNet_create $block "west_${plain}_${index}_out"]
       [$repeater findITerm Y] connect $previous
     }
     $term connect $previous

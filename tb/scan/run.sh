@@ -33,7 +33,7 @@ case $level in
     ;;
   top)
     top=ulsc_top
-    netlist=${netlist:-$results/ulsc_top/results/asap7/ulsc_top/base/6_final.v}
+    netlist=${netlist:-$results/ulsc_top/results/asap7/ulsc_top/eco/6_final.v}
     netlists=(--netlist "$netlist" --netlist "$tile_netlist")
     sets=(--count 136 --set spine:0:7 --set tile:8:135)
     ;;
