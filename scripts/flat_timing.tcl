@@ -27,9 +27,11 @@ proc need_file {path} {
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set tag [dict get {slow SS fast FF} $corner]
 set libraries {}
+# The libraries of the dates that the flow's platform reads; some groups ship a later one too.
+set dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 foreach group {AO INVBUF OA SEQ SIMPLE} {
   foreach vt {LVT RVT SLVT} {
-    set found [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+    set found [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_[dict get $dates $group].lib*]
     if {[llength $found] != 1} {
       puts "FLAT ERROR expected one $group $vt $tag library, found [llength $found]"
       exit 1

@@ -19,8 +19,23 @@ package ulsc_fault_pkg;
   int unsigned table_generation = 0;
   logic [31:0] table_image [256];
 
-  function automatic bit path_contains(string path, string fragment);
+  // A gate-level netlist names a macro by one escaped identifier of the flattened hierarchy
+  // ("\u_buffers/u_buf[1].u_bank[1].u_sram/u_ram "), so a path is compared with '/' read as '.'
+  // and without the escape and its closing space.
+  function automatic string plain_path(string path);
+    string result;
+    result = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "/") result = {result, "."};
+      else if (path[i] != "\\" && path[i] != " ") result = {result, path.substr(i, i)};
+    end
+    return result;
+  endfunction
+
+  function automatic bit path_contains(string raw_path, string fragment);
     int length;
+    string path;
+    path = plain_path(raw_path);
     length = fragment.len();
     if (length == 0 || length > path.len()) return 0;
     for (int start = 0; start + length <= path.len(); start++) begin

@@ -142,10 +142,17 @@ report_eco_slack before
 # NAMES
 # Verilog keeps nets and instances in one name space, so a net named like an instance makes the
 # written netlist unreadable. Older top floorplans named the west repeaters' output nets so.
+# A net that keeps a port's name after the port was moved to another net reads as the port
+# itself in Verilog, which older top floorplans did at the west openings' outputs.
 set renamed 0
 foreach net [$block getNets] {
-  if { [$block findInst [$net getName]] != "NULL" } {
-    $net rename "[$net getName]_out"
+  set name [$net getName]
+  set term [$block findBTerm $name]
+  if { [$block findInst $name] != "NULL" } {
+    $net rename "${name}_out"
+    incr renamed
+  } elseif { $term != "NULL" && [$term getNet] != $net } {
+    $net rename "core_[string map {[ _ ] {}} $name]"
     incr renamed
   }
 }

@@ -100,7 +100,9 @@ foreach term [$block getBTerms] {
     }
     set held [list $net [[[lindex $repeaters 0] findITerm Y] getNet] [[[lindex $repeaters 1] findITerm Y] getNet]]
   } else {
+    # The core's net gives up the port's name, which Verilog would read as the port itself.
     $term disconnect
+    $net rename "core_$plain"
     set previous $net
     foreach repeater [lreverse $repeaters] index {2 1 0} {
       [$repeater findITerm A] connect $previous
