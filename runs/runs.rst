@@ -397,7 +397,8 @@ the clock tree on, timing uses the propagated tree.
    * - 29
      - three held repeaters on every west port wire along its opening, tile clock pins attached
        by arrival
-     - global route without the flow's repair; detailed route stopped for memory
+     - global route without the flow's repair; detailed route on 8 threads (64 min, peak
+       25.8 GB); fill and final database; the ECO stage with its grid and name repairs; GDS
      - -430.3 (sign-off SDC, global-route parasitics)
      - -21,222
      - -77.0
@@ -424,9 +425,9 @@ the clock tree on, timing uses the propagated tree.
    * - 50
      - frozen RTL (commit 5b45f75), flow of commit 9897f12, rebuilt from an empty build, tree
        balanced by the post-tree hook
-     - detailed route, fill and final database; the final report stopped at its drop analysis
-       (VDD between the macro columns unconnected); global route without the flow's repair
-       after it
+     - detailed route, fill and final database; global route without the flow's repair after
+       it; then the ECO stage with only its grid repair (the timing ECO was stopped in its
+       route), GDS and the whole sign-off run
      - -18.5 after the post-placement repair (repair's figure); -38.8 after the tree's repair;
        -80.0 at global route; -65.7 routed (flow's extraction)
      - -704 after placement; -4,493 after the tree; -13,957 at global route; -6,814 routed
@@ -438,20 +439,36 @@ the clock tree on, timing uses the propagated tree.
      - 121,121 with taps, at global route
      - 51.8% (flow's figure, at global route)
      - n/a
-     - :doc:`rebuild`
+     - :doc:`rebuild`, :doc:`tile_supply_grid`, :doc:`first_signoff`
    * - 30
      - spine of the frozen RTL, flow of commit 9897f12, tile views of the placed tile (placement)
        and of the tile after its tree (tree and global route)
-     - global route without the flow's repair; detailed route stopped for memory
+     - global route without the flow's repair; detailed route on 8 threads (64 min, peak
+       25.8 GB); fill and final database; the ECO stage with its grid and name repairs; GDS
      - -64.1 after placement (flow's figure); -332.8 after the tree's repair; -367.3 at global
        route
      - -609 after placement; -4,053 after the tree; -20,333 at global route
      - -58.4 to the 20 ps margin after the tree (repair's figure), 3,367 hold buffers; -54.5
        at global route
      - 0
-     - 1,008 at 30% of round 0 when stopped
+     - 0 (5,886 after round 0)
      - n/a
      - n/a
      - n/a
      - n/a
-     - :doc:`rebuild`
+     - :doc:`rebuild`, :doc:`first_signoff`
+   * - 51
+     - frozen RTL; gap of 0.192 um between stacked macros, no row on the south edge, no M6
+       strap without a cut, scan_out buffers kept (outline 204.48 x 253.44 um)
+     - synthesis to post-placement repair, then started again from its floorplan when the
+       macro placement hook changed; in progress at this record
+     - -20.8 after the post-placement repair (repair's figure, first start)
+     - -651 (first start)
+     - n/a
+     - n/a
+     - not run
+     - 13,853 with taps (25,791 with the macros, flow's report, first start)
+     - n/a
+     - 50% (flow's report, first start)
+     - n/a
+     - :doc:`tile_supply_grid`

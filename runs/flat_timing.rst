@@ -1,0 +1,47 @@
+Flat timing across both levels (run 50 tile, run 30 top)
+=========================================================
+
+``make flat-timing`` (``scripts/flat_timing.tcl``) reads sign-off's exported netlist and
+extracted parasitics of each level: the tile's from its whole sign-off run, the top's from its
+timing, layout and logic groups, each tile copy's parasitics by its instance path. One mode and
+one corner a session in OpenSTA, with the level's mode SDC read after the parasitics. Report
+excerpts of the runs that ended by this record (``build/flat_timing/*.rpt``)::
+
+  FLAT tile func slow setup_wns_ps -65.7 setup_tns_ps -6563.0 hold_wns_ps -18.7 hold_tns_ps -263.6
+  FLAT tile func fast setup_wns_ps 135.0 setup_tns_ps 0.0 hold_wns_ps -16.2 hold_tns_ps -352.2
+  FLAT tile mbist slow setup_wns_ps -65.7 setup_tns_ps -6563.0 hold_wns_ps -18.7 hold_tns_ps -263.6
+  FLAT tile mbist fast setup_wns_ps 135.0 setup_tns_ps 0.0 hold_wns_ps -16.2 hold_tns_ps -352.2
+  FLAT tile shift slow setup_wns_ps 4754.0 setup_tns_ps 0.0 hold_wns_ps -13.4 hold_tns_ps -24.4
+  FLAT tile shift fast setup_wns_ps 5182.0 setup_tns_ps 0.0 hold_wns_ps -17.2 hold_tns_ps -91.3
+  FLAT flat func slow setup_wns_ps -380.4 setup_tns_ps -113801.3 hold_wns_ps -54.1 hold_tns_ps -7619.3
+
+The tile alone agrees with sign-off's own figures (-65.7 ps setup, -18.7 ps hold at SS,
+-16.1 ps hold at FF against -16.2 here). The whole subsystem, func mode at SS, worst setup
+endpoints::
+
+  u_reset_sync/u_core_in_ring/q$_SDFF_PN0_/D          870.42 1250.85 -380.43 (VIOLATED)
+  u_reset_sync/u_core_in_ring/first_stage$_SDFF_PN0_/D 870.82 1250.85 -380.03 (VIOLATED)
+  u_reset_sync/u_core/q$_SDFF_PN0_/D                  871.80 1243.37 -371.57 (VIOLATED)
+  u_tile5/u_ingress/beat_data[30]$_DFFE_PP_/SI        1385.72 1653.26 -267.54 (VIOLATED)
+  u_tile5/u_packer/out_word[2]$_SDFFE_PN0P_/SI        1391.88 1637.94 -246.06 (VIOLATED)
+  u_ingress_dist/gen_pair[3].u_station/u_stage/out_data[47]$_SDFFE_PN0P_/D
+                                                      1305.65 1538.83 -233.18 (VIOLATED)
+
+and the clock's insertion delay over every register of both levels::
+
+  437.7         network latency u_ingress_dist/gen_pair[2].u_station/u_stage/skid_data[28]$_SDFF_PN0_/CLK
+          886.4 network latency u_tile6/u_sorter/u_store/entry[132]$_DFF_P_/CLK
+  ---------------
+  437.7   886.4 latency
+          448.8 skew
+
+Reading: the reset's bound is the same miss that the top's sign-off reports (design review R16,
+now -380.4 ps with the tiles' own trees counted). Flat, the scan inputs of the tiles miss by up to
+267.5 ps in func mode, which the top's sign-off with the tiles' views does not show, since the
+views hold the tiles' inputs to their budgets; and the end tiles' registers are clocked up to
+449 ps after the spine's earliest, which is where the top's tree joins them late (run 30).
+The worst hold (-54.1 ps) is the egress station's, as at the top's sign-off; hold inside the
+tiles was not read out separately.
+
+The flat runs of func at FF and of mbist and shift were still running at this record; a flat run
+takes about 20 minutes of one core and 9 GB at about a million cells.

@@ -15,16 +15,18 @@ The routed tile before fill (run 50, 205 x 252 um): the SRAM macros in a west co
 double column in the middle, the logic routed between them and to the east. Drawn from the
 flow's routed database by `scripts/layout_image.py`.
 
-**Status: not signed off.** The first full pass is under way, and the RTL is frozen at commit
-5b45f75 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Both levels were rebuilt from an empty
-build at this commit's flow ([runs/rebuild.rst](runs/rebuild.rst)). The tile, with its balanced
-clock tree, is routed in detail (run 50) with 12 violations left, one M4 spacing error at a pin
-of each `fakeram_256x64`, and its final database and GDS are written. The flow's drop analysis then
-found the VDD rails and stripes between the two macro columns unconnected, which must be fixed
-before the tile can pass. The top is globally routed without overflow (run 30), and its
-detailed route waits for the machine's memory. The sign-off has not run in any mode yet. A
-scripted ECO stage for the routed databases is in place and has run only on the flow's example
-design ([runs/eco_stage.rst](runs/eco_stage.rst)).
+**Status: not signed off.** The first full pass has reached both GDS files and the first
+sign-off runs, and the RTL is frozen at commit 5b45f75
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The tile (run 50) is routed with 12 violations at
+the `fakeram_256x64` pins, its supply grid mended by the ECO stage, and signed off in a whole run
+in the func, mbist and shift modes: its function, logic, grid, LVS and coverage checks pass, and
+its timing, electrical and DRC checks fail with the figures below. The top (run 30) is routed
+without violations, with its grid and netlist names mended by the ECO stage and its GDS merged with
+the tile's; its sign-off covers the timing, layout and logic groups, not yet DRC and LVS. The
+tile's timing ECO was stopped in its detailed route. Run 51, with the macro gap and the grid rules
+that remove the tile's known violations, is on its way through placement. Records:
+[runs/first_signoff.rst](runs/first_signoff.rst), [runs/tile_supply_grid.rst](runs/tile_supply_grid.rst),
+[runs/rebuild.rst](runs/rebuild.rst), [runs/eco_stage.rst](runs/eco_stage.rst).
 
 ## Targets and results
 
@@ -50,9 +52,13 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Spine cells | about 16,000 | 16,602 placed (30,569 with the west repeaters, buffers and taps, run 22) | runs 10 and 22 |
 | Tile setup slack after the clock tree (flow estimate) | 0 ps | -38.8 ps after the tree's repair, -80.0 ps at global route without the flow's repair after it, hold -19.9 ps | run 50 |
 | Tile clock spread at the flops (slow corner, placement parasitics) | none set | 109.8 ps (run 15), 38.1 ps with the balanced tree (run 45) | `make clock-skew` |
-| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile, func, flow's extraction: -65.7 ps setup, -18.7 ps hold (slow), -14.5 ps hold (fast); not yet timed by the sign-off | run 50 |
-| Static IR drop | 1.0% tile, 2.0% top | not measured: the flow's drop analysis of the tile stopped on unconnected VDD shapes between the macro columns | run 50 |
-| Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 379 to 380 (run 22); shift simulation passes through all 16 chains of the final tile netlist (run 50), and through all 136 on a placed top, not yet on the top's final netlist | [runs/scan_shift.rst](runs/scan_shift.rst) |
+| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile (sign-off, whole run): setup -65.7 ps in func and mbist (344 endpoints), shift met; hold -18.7 ps (SS), -16.1 ps (FF) in all three modes. Top (sign-off, timing group, tile views): setup -253.4 ps at the core reset synchronizer, -248.0 ps at the scan outputs; hold -54.1 ps (SS), -74.0 ps (FF) | run 50 after its grid repair; run 30 after its ECO stage ([runs/first_signoff.rst](runs/first_signoff.rst)) |
+| Static IR drop | 1.0% tile, 2.0% top | flow's own analysis (sources on every top strap, not the bumps): tile VDD 40.1 mV (6.4%), top VDD 1.27% and VSS 1.39%; sign-off (static, ideal supplies on the pin shapes): tile passes over its M6 pins, top passes over its M9 pins with the tile's power from its Liberty only, so the top's figure is an estimate | run 50 and run 30 after their ECO stages |
+| DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile passes on 110 of its 546 windows (34,984 markers in 15 rules that stock blocks break too, not judged); the router's 12 M4 violations at the macros' pins lie against obstructions that only the macros' LEF has; top not run (980 windows of 10 um) | run 50, whole sign-off run |
+| LVS (metal and vias traced to every pin) | clean | tile passes (macros as black boxes); top not run | run 50, whole sign-off run |
+| Slew at every pin (Liberty limit 320 ps) | none over | tile 94 pins over at SS (worst 461 ps); top 479 pins over at SS (worst 888 ps, spine stations) | sign-off, runs 50 and 30 |
+| Flat timing across both levels, extracted | reported | tile alone matches sign-off (-65.7 ps setup, -18.7 ps hold at SS); whole subsystem, func at SS: -380.4 ps setup (the core reset's bound), -267.5 ps at the tiles' scan inputs, -54.1 ps hold, clock arrivals spread over 448.8 ps; the other modes and FF not finished | `make flat-timing` ([runs/first_signoff.rst](runs/first_signoff.rst)) |
+| Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 379 to 380 (run 22); shift simulation passes through all 16 chains of the final tile netlist (run 50); top: chains traced through the final netlists of both levels (136 chains, spine 379 to 380 flops, 0.3%), shift simulation @@SCAN@@ | [runs/scan_shift.rst](runs/scan_shift.rst) |
 | Control outputs known after reset (four-state) | no X or Z | none in 968 `clk` and 214 `ring_clk` cycles | [runs/fourstate.rst](runs/fourstate.rst) |
 | Port to tile and tile to port | at most 3 cycles | 3 and 3 (placed tile, trial top netlist) | `make port-stages` |
 | Data macro read to engine input register | one cycle | 12 of 12 macros, no register or BIST mux between | `make macro-read` |
@@ -73,6 +79,9 @@ Closed so far:
   (in CI), and the own scripts for SLVT share, channel widths, port stages, macro reads, scan
   balance, MBIST cycles and clock skew, each failing on its bad input in CI.
 - The tile placed within 5% of the period at the slow corner.
+- Both levels routed with GDS (tile run 50, top run 30), their supply grids connected (sign-off's
+  grid check passes at both levels), the tile's whole sign-off run in all three modes, and the
+  top's timing, layout and logic groups.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
@@ -80,27 +89,27 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   The engine alone synthesizes to about 68,000 cells, mainly the two complex multipliers, the two
   twiddle generators and the shared radix-2, 3, 4 and 5 butterfly. No function was cut. The
   outline grew to hold it at 52%, so the tile is about 1.2:1 instead of 2:1 and the die about
-  451 um wide instead of 292.
-- The top's own paths: -367.3 ps after the tree and global route (run 30). The end tiles'
-  clock pins join the tree 150 to 160 ps late, since no tree net within 120 um arrives early
-  enough. The core reset's one-period bound counts from the mean clock arrival (619.3 ps) plus
-  its 400 ps budget, so it reads -405.9 ps however short the wire, while the ring reset meets it. The egress hop runs on credits with fenced ports and
-  stations (design review R15), a change of the plan that has not had an independent review.
-- The bench's ten runs take 95 to 103 s against 40 s; the engine-bound traffic alone is 75 s at
+  450 um wide instead of 292.
+- Tile timing after routing: -65.7 ps setup in the multiplier lanes and -18.7 ps hold, mostly on
+  scan inputs, and 94 pins over the slew limit (sign-off, run 50). The ECO stage's repair reached
+  -16.9 ps and +3.7 ps before its detailed route, which was stopped: that route runs every round
+  over the whole tile at about 40 GB and started again from its first round after a pin-access
+  error.
+- Top timing: the core reset's one-period bound (-253.4 ps at sign-off, design review R16), the
+  scan outputs of the end tiles (-248.0 ps), hold up to -74.0 ps at the egress stations, 479
+  pins over the slew limit at the spine's stations, port registers up to 70 ps from their mean
+  clock arrival against 44 ps, and the end tiles' clock pins joining the tree late. The egress hop
+  runs on credits with fenced ports and stations (design review R15), a change of the plan that
+  has not had an independent review.
+- Layout: the tile's DRC (see the table) and its 12 router violations at the `fakeram_256x64`
+  pins, which run 51's gap between stacked macros removes; the tile's static drop in the flow's
+  own analysis (6.4% against 1.0%) with its one-track M6 straps; the top's DRC and LVS, not yet
+  run; the top was laid out with the tile's views from before the tile's grid repair, which
+  sign-off's macro check reports.
+- The bench's ten runs take 95 to 105 s against 40 s; the engine-bound traffic alone is 75 s at
   the simulator's rate.
 - At three lanes the engine runs at the two-lane rate, so nine AxC a tile would miss the rate.
-- The routed tile reads -65.7 ps setup and -18.7 ps hold with the flow's extraction (run 50).
-  The flow's repair after global routing was stopped after 55 minutes, and about 8,400 hold
-  buffers sit mostly at scan inputs. The ECO stage is meant to close the rest on the routed
-  database.
-- The tile's VDD rails and M3 stripes between the macro columns reach no supply source in the
-  flow's drop analysis (PSM-0069, run 50), and 12 M4 spacing errors remain, one at the first
-  read-data pin of each `fakeram_256x64`.
-- Detailed routing of the tile needs 41.2 GB at 12 threads and the top's held 18.8 GB a third
-  into its first round, so the two cannot run side by side on this machine. The top's GDS, the
-  sign-off run in every mode, IR drop, DRC and LVS, flat timing (`make flat-timing`, written but not yet
-  run on sign-off netlists), scan shift on the final netlists and the hand-off views are not
-  done. Nothing here is signed off.
+- Nothing here is signed off.
 
 ## Running
 
