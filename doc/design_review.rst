@@ -146,4 +146,6 @@ bench runs are described in the verification notes and their results are in the 
        clock tree is small, meets the same bound by 83.4 ps.
      - None yet. The constraint is as the specification's budgets state it; a shallower spine
        tree cannot reach the arrival needed while the tiles are balanced against it.
-     - run 30 (probe session on the global-routed database)
+     - run 30 (probe session on the global-routed database); sign-off of the routed top reads
+       -253.4 ps at SS, and flat timing of both levels -380.4 ps (``runs/first_signoff.rst``,
+       ``runs/flat_timing.rst``)

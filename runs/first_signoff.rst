@@ -134,7 +134,17 @@ in the func, mbist and shift modes. What failed, with the figures of the run:
   synthesised netlist passed every bench run but mbist in the gate simulation, and the final
   netlist equals it (``equiv``), so the differences are taken to come from unpaired registers;
   this was not proved, and the points are in sign-off's ``rtl/points.txt``.
+- ``routing``: the router's 12 M4 spacing violations at the ``fakeram_256x64`` pins
+  (``routing/violations.txt``).
+- ``record``: ``runs/signoff.csv`` has no row for the tile, since this run was not started with
+  ``--record``.
 - ``size``: open, as before (92,726 cells against 81,000).
+
+The verdict was ``SIGNOFF FAIL``: 21 checks passed; gatesim, rtl, routing, slack, electrical and
+record failed; size is open; frozen, antenna, rebuilt, levels, goals and faults do not apply. The
+run took 75 minutes on 10 jobs. Its figures: 139,360 bench cycles, 59,292 symbol cycles, 2,566
+MBIST cycles, 100,400 synthesised cells, die 51,830 um2, cell area 14,702 um2, wire 735,790 um,
+155.5 mW at the workload (power with the fakeram views' typical figures, an estimate).
 
 Passed: lock, design, bench (13 items, 105 s of runs), coverage, mutants, placement, structure
 (with ``test_mode`` listed as unread), grid, equiv, lvs (metal and vias traced to every pin,
@@ -182,3 +192,8 @@ deck would have run for hours beside the rest of this pass. What failed:
 Passed: size, structure, equiv, rtl, placement, parasitics, corners, grid, power, ir (static,
 ideal supplies on the 23 M9 pin shapes of each net; the tile's power is only what its Liberty
 gives, so the figure is an estimate), exceptions, constrained, sdc.
+
+Picture of the routed top: ``doc/images/ulsc_top_routed.png``, drawn by
+``scripts/layout_image.py`` from the final DEF of run 30's ECO stage with the tiles as their
+abstract views and M6 to M9 cuts and M7 to M9 left out: the eight tiles in four mirrored pairs
+beside the spine, and the strips north and south.

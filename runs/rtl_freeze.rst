@@ -54,7 +54,14 @@ Outlines
      - eight tiles in four mirrored pairs, a 40.128 um spine, channels of 11.904 um and strips
        of 20.16 um north and south
 
-The tile outline of 205.44 x 252.288 um is the one to fix in the limits: it gives 52% at run
-15. It is about 1.2:1 against the plan's 2:1, since the tile has about four times the planned
+Run 51 adds 0.192 um between macros stacked in a column (the router could not keep M4 spacing
+at each ``fakeram_256x64``'s lowest pin against the macro below) and becomes 204.48 x 253.44 um
+(51,823 um2); the top's die becomes 449.28 x 1,089.792 um (489,622 um2). The routed tile of run
+50 reads 51.4% at sign-off (cell area 14,702 um2 with the macros' 11,938 um2 over a core of 51,802
+um2, whole sign-off run of ``runs/first_signoff.rst``).
+
+The tile outline of 205.44 x 252.288 um gives 52% at run 15 and 51.4% routed (run 50). Run 51's
+outline, 204.48 x 253.44 um, keeps the core area within 0.02% and adds the macro gap; it is the
+one proposed for the limits, and its routed utilization is not measured yet. It is about 1.2:1 against the plan's 2:1, since the tile has about four times the planned
 cells (``signoff/pending``: ``tile_aspect``, ``ulsc_tile:size``). The routed tile's final figure
 will replace run 15's once its detailed route ends.

@@ -19,8 +19,10 @@ flow's routed database by `scripts/layout_image.py`.
 sign-off runs, and the RTL is frozen at commit 5b45f75
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The tile (run 50) is routed with 12 violations at
 the `fakeram_256x64` pins, its supply grid mended by the ECO stage, and signed off in a whole run
-in the func, mbist and shift modes: its function, logic, grid, LVS and coverage checks pass, and
-its timing, electrical and DRC checks fail with the figures below. The top (run 30) is routed
+in the func, mbist and shift modes (`SIGNOFF FAIL`): 21 checks pass, DRC, LVS, grid, IR,
+coverage, mutants and clocks among them, and slack, electrical, routing (the 12 router
+violations), gatesim (the bench's fault paths at gate level), rtl (unpaired registers) and
+record fail, with the figures below. The top (run 30) is routed
 without violations, with its grid and netlist names mended by the ECO stage and its GDS merged with
 the tile's; its sign-off covers the timing, layout and logic groups, not yet DRC and LVS. The
 tile's timing ECO was stopped in its detailed route. Run 51, with the macro gap and the grid rules
