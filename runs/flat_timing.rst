@@ -14,6 +14,7 @@ excerpts of the runs that ended by this record (``build/flat_timing/*.rpt``)::
   FLAT tile shift slow setup_wns_ps 4754.0 setup_tns_ps 0.0 hold_wns_ps -13.4 hold_tns_ps -24.4
   FLAT tile shift fast setup_wns_ps 5182.0 setup_tns_ps 0.0 hold_wns_ps -17.2 hold_tns_ps -91.3
   FLAT flat func slow setup_wns_ps -380.4 setup_tns_ps -113801.3 hold_wns_ps -54.1 hold_tns_ps -7619.3
+  FLAT flat func fast setup_wns_ps -104.7 setup_tns_ps -738.0 hold_wns_ps -73.9 hold_tns_ps -16729.1
 
 The tile alone agrees with sign-off's own figures (-65.7 ps setup, -18.7 ps hold at SS,
 -16.1 ps hold at FF against -16.2 here). The whole subsystem, func mode at SS, worst setup
@@ -43,5 +44,6 @@ views hold the tiles' inputs to their budgets; and the end tiles' registers are 
 The worst hold (-54.1 ps) is the egress station's, as at the top's sign-off; hold inside the
 tiles was not read out separately.
 
-The flat runs of func at FF and of mbist and shift were still running at this record; a flat run
-takes about 20 minutes of one core and 9 GB at about a million cells.
+The flat runs of mbist and shift were still running at this record; a flat run takes about 20
+to 30 minutes of one core and 9 GB at about a million cells. At FF the whole subsystem misses
+setup by 104.7 ps (the reset bound again) and hold by 73.9 ps, as at the top's sign-off.

@@ -7,10 +7,10 @@ chain, inverted when the chain inverts. It runs on the tile's netlist alone (16 
 the top's netlist with the tile's netlist below it, so that the top's 136 chains run through the
 eight tile copies as they are wired.
 
-These runs are not on the final netlists. The routed tile and top did not exist yet, so the
-runs below use netlists written with ``write_verilog`` from earlier databases (fill, tap and
-decap cells left out, as the flow's final netlist does). The result lines must be taken again on
-``6_final.v`` of both levels with the commands below.
+The first runs below are not on the final netlists: the routed tile and top did not exist yet,
+so they use netlists written with ``write_verilog`` from earlier databases (fill, tap and decap
+cells left out, as the flow's final netlist does). The last two sections are on the final
+netlists of run 50 (tile) and run 30 (top).
 
 Method
 ------
@@ -249,4 +249,20 @@ chains::
   TIME trace 13 s, build 27 s, shift 410 s, shift memory 0.8 GB
   SCAN PASS tile
 
-The top's chains have not run on a final netlist, since the top is not routed yet.
+Final top netlist (run 30 after its ECO stage, with run 50's tile)
+-----------------------------------------------------------------
+
+``make scan-shift-top`` on the top's ``6_final.v`` of the ECO variant (nets renamed as in
+``runs/first_signoff.rst``) with the tile's ``6_final.v`` of run 50 below each of the eight copies
+traced and shifted all 136 chains::
+
+  SET spine chains 0-7: 379 to 380 flops, balance 0.3% (limit 10%)
+  SET tile chains 8-135: 692 to 692 flops, balance 0.0% (limit 10%)
+  TRACE PASS 136 chains
+  SHIFT PASS 136 chains (0 to 135 of 136), 852 shift cycles, longest chain 692
+  TIME trace 15 s, build 201 s, shift 2689 s, shift memory 6.6 GB
+  SCAN PASS top
+
+The tile netlist here is run 50's after its grid repair, which changed no scan connection; the
+13 scan outputs that lost their port buffers in run 50 still shift, since a buffer changes no
+value.

@@ -24,7 +24,7 @@ coverage, mutants and clocks among them, and slack, electrical, routing (the 12 
 violations), gatesim (the bench's fault paths at gate level), rtl (unpaired registers) and
 record fail, with the figures below. The top (run 30) is routed
 without violations, with its grid and netlist names mended by the ECO stage and its GDS merged with
-the tile's; its sign-off covers the timing, layout and logic groups, not yet DRC and LVS. The
+the tile's; its sign-off covers the timing, layout and logic groups, not yet DRC and LVS, and the scan shift passes through all 136 chains of both final netlists. The
 tile's timing ECO was stopped in its detailed route. Run 51, with the macro gap and the grid rules
 that remove the tile's known violations, is on its way through placement. Records:
 [runs/first_signoff.rst](runs/first_signoff.rst), [runs/tile_supply_grid.rst](runs/tile_supply_grid.rst),
@@ -48,7 +48,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -20.2 ps | run 13 |
 | Top setup slack after placement | -44 ps or better in this pass | -64.1 ps (flow's figure, views of the placed tile); run 22 read -459.3 ps at a tile's scan input | run 30 |
 | Top setup slack after the tree and global route (flow estimate) | 0 ps | -367.3 ps, hold -54.5 ps; the core reset's bound -405.9 ps | run 30 |
-| Tile utilization | 52% within 2 points (final database) | 51.8% at global route (flow's figure) | run 50 |
+| Tile utilization | 52% within 2 points (final database) | 51.4% routed (sign-off: 14,702 um2 of cells and 11,938 um2 of macros over 51,802 um2) | run 50, whole sign-off run |
 | SLVT share of cells | at most 28% | tile 24.5%, spine 24.0% after placement | runs 10 and 12 |
 | Tile cells | about 27,000 (plan), sign-off bar 81,000 | 100,418 synthesized | tile synthesis of commit 034c312 |
 | Spine cells | about 16,000 | 16,602 placed (30,569 with the west repeaters, buffers and taps, run 22) | runs 10 and 22 |
@@ -59,8 +59,8 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile passes on 110 of its 546 windows (34,984 markers in 15 rules that stock blocks break too, not judged); the router's 12 M4 violations at the macros' pins lie against obstructions that only the macros' LEF has; top not run (980 windows of 10 um) | run 50, whole sign-off run |
 | LVS (metal and vias traced to every pin) | clean | tile passes (macros as black boxes); top not run | run 50, whole sign-off run |
 | Slew at every pin (Liberty limit 320 ps) | none over | tile 94 pins over at SS (worst 461 ps); top 479 pins over at SS (worst 888 ps, spine stations) | sign-off, runs 50 and 30 |
-| Flat timing across both levels, extracted | reported | tile alone matches sign-off (-65.7 ps setup, -18.7 ps hold at SS); whole subsystem, func at SS: -380.4 ps setup (the core reset's bound), -267.5 ps at the tiles' scan inputs, -54.1 ps hold, clock arrivals spread over 448.8 ps; the other modes and FF not finished | `make flat-timing` ([runs/first_signoff.rst](runs/first_signoff.rst)) |
-| Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 379 to 380 (run 22); shift simulation passes through all 16 chains of the final tile netlist (run 50); top: chains traced through the final netlists of both levels (136 chains, spine 379 to 380 flops, 0.3%), shift simulation @@SCAN@@ | [runs/scan_shift.rst](runs/scan_shift.rst) |
+| Flat timing across both levels, extracted | reported | tile alone matches sign-off (-65.7 ps setup, -18.7 ps hold at SS); whole subsystem, func at SS: -380.4 ps setup (the core reset's bound), -267.5 ps at the tiles' scan inputs, -54.1 ps hold, clock arrivals spread over 448.8 ps; at FF -104.7 ps setup and -73.9 ps hold; mbist and shift not finished | `make flat-timing` ([runs/first_signoff.rst](runs/first_signoff.rst)) |
+| Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 379 to 380 (run 22); shift simulation passes through all 16 chains of the final tile netlist (run 50); top: shift simulation passes through all 136 chains of the final netlists of both levels (spine 379 to 380 flops, 0.3%; run 30 with run 50's tile) | [runs/scan_shift.rst](runs/scan_shift.rst) |
 | Control outputs known after reset (four-state) | no X or Z | none in 968 `clk` and 214 `ring_clk` cycles | [runs/fourstate.rst](runs/fourstate.rst) |
 | Port to tile and tile to port | at most 3 cycles | 3 and 3 (placed tile, trial top netlist) | `make port-stages` |
 | Data macro read to engine input register | one cycle | 12 of 12 macros, no register or BIST mux between | `make macro-read` |
@@ -82,8 +82,9 @@ Closed so far:
   balance, MBIST cycles and clock skew, each failing on its bad input in CI.
 - The tile placed within 5% of the period at the slow corner.
 - Both levels routed with GDS (tile run 50, top run 30), their supply grids connected (sign-off's
-  grid check passes at both levels), the tile's whole sign-off run in all three modes, and the
-  top's timing, layout and logic groups.
+  grid check passes at both levels), the tile's whole sign-off run in all three modes, the
+  top's timing, layout and logic groups, scan shift through all 136 chains of both final
+  netlists, and flat timing of both levels in func mode at both corners.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
