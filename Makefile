@@ -8,18 +8,22 @@ THREADS ?= 8
 SIGNOFF_JOBS ?= 6
 CASE_NAMES = workload mixed errors swap weights_one backpressure core_reset ring_reset mbist ring
 
-.PHONY: all test ci flow-checks unit model-test cases check-cases signoff-function signoff-early signoff signoff-tile signoff-top flat-timing lint clean
+.PHONY: all test ci formal flow-checks unit model-test cases check-cases signoff-function signoff-early signoff signoff-tile signoff-top flat-timing lint clean
 
 all: test
 
 # CI AND LOCAL CHECKS
 test: ci
 
-ci: model-test check-cases signoff-function signoff-coverage flow-checks
+ci: model-test check-cases formal signoff-function signoff-coverage flow-checks
 
 # The flow's own make must run serially: its floorplan rules race under a parallel make.
 flow-checks:
 	$(MAKE) -j1 check-floorplan check-floorplan-bad signoff-early targets-bad scan-shift-bad clock-skew-bad
+
+# The ring node's read word is loaded before every read, so its reset value is never seen.
+formal:
+	OUT=$(BUILD)/formal tb/formal/run.sh
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests

@@ -83,11 +83,15 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
 
 # ASYNCHRONOUS RESETS
 # rst_n and ring_rst_n are asynchronous to both clocks and reach only the first stage of their
-# reset synchronizers. Each keeps a bound of one core period, without clock latency.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# A hold check against an asynchronous edge means nothing, since the synchronizer takes either
-# value.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# reset synchronizers. Each keeps a bound of one core period, without clock latency. In shift the
+# tester drives them from the source of both clocks, so they are timed as synchronous inputs
+# with the 4 ns budget of every port there.
+if {!$shift} {
+  set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+  # A hold check against an asynchronous edge means nothing, since the synchronizer takes either
+  # value.
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}
 
 # CLOCK CROSSINGS
 # Outside shift clk and ring_clk are asynchronous. Every signal between them passes a two-flop
@@ -100,6 +104,20 @@ if {!$shift} {
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
   # A hold check between unrelated edges means nothing, since the synchronizer takes either value.
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+} else {
+  # In shift the scan enable holds every register on its scan input, so a D input between the two
+  # clocks captures nothing (the gate-level shift runs of every chain show each register taking
+  # its scan input). These crossings are built as asynchronous, so their hold on D is cut. Scan
+  # paths between the clocks, through the lockup latches to SI, keep their checks.
+  foreach {launch capture} {ring_clk clk clk ring_clk} {
+    set data_pins {}
+    foreach pin [all_registers -clock $capture -data_pins] {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend data_pins $pin
+      }
+    }
+    set_false_path -hold -from [get_clocks $launch] -to $data_pins
+  }
 }
 
 # STATIC TEST PINS

@@ -75,12 +75,6 @@ scheme = "qualified"
 from = ["u_ring_bridge.ack_status", "u_ring_bridge.ack_data", "u_ring_bridge.ack_seq"]
 reason = "response fields are held in the core half while acknowledge is high, and the ring half takes them once the synchronized acknowledge rises"
 
-[[crossing]]
-scheme = "static"
-from = ["u_tile*.scan_out"]
-to = ["scan_out"]
-reason = "tile scan outputs change only while the chains shift; no functional register reads them"
-
 # STRUCTURE
 [[allow]]
 what = "latch"

@@ -43,6 +43,9 @@ if {$::env(DESIGN_NAME) eq "ulsc_tile"} {
 set ::clock_tree_built 1
 source $::env(ULSC_SDC)
 estimate_parasitics -placement
+if {$::env(DESIGN_NAME) eq "ulsc_tile"} {
+  source $::env(ULSC_SCRIPTS)/tile_useful_skew.tcl
+}
 # Setup repair stops after 300 iterations, since a path that the tree's skew breaks gains little
 # from sizing here and the routed tile is repaired again. Hold is repaired in full.
 repair_timing_helper -max_iterations 300

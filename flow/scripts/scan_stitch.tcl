@@ -304,9 +304,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set tie_net [$buffer_input getNet]
     $buffer_input disconnect
     $buffer_input connect $previous
-    # The later setup repair removes buffers that it finds useless (run 50 lost 13 of the 16
-    # scan_out buffers so), and sign-off wants a buffer at every port.
-    $port_buffer setDoNotTouch 1
+    # The later setup repair removed 13 of these 16 buffers in run 50, and sign-off wants a
+    # buffer at every port. A dont_touch buffer stopped the next repair of the design instead
+    # (RSZ-3006 in run 51), so the flow skips buffer removal (SKIP_BUFFER_REMOVAL) and the ECO
+    # stage adds any port buffer still missing.
   } else {
     # The flow buffers no output that a tie drives, so the chain's end gets a port buffer here,
     # at the port, as every other output has one.
@@ -319,7 +320,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
     $scan_out connect $port_net
     [$buffer findITerm Y] connect $port_net
-    $buffer setDoNotTouch 1
   }
   scan_remove_unused $tie_net
   lappend lengths $flop_count

@@ -139,7 +139,7 @@ puts "Moved $relocated register tree buffers to the centre of their loads ([llen
 # An SRAM's clock pin is 25 fF, about three times the flops of a leaf, and hung on a leaf it made
 # that leaf and the SRAM up to 80 ps late. Each SRAM gets a leaf buffer of its own instead, twice
 # the leaves' size, on the last-level net nearest to its pin.
-set sram_leaf_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set sram_leaf_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set index 0
 foreach entry $::ulsc_sram_clocks {
   lassign $entry pin root

@@ -81,7 +81,12 @@ foreach net $nets {
 }
 
 # Arrival at the pin: the net's own plus the wire to the pin, within 120 um, the nearer the
-# better
+# better, and the buffer at the pin. Without that buffer the wire alone drove the pin, at up to
+# 317 ps of slew at TT (run 30), which the tile's view does not see but its first clock buffer
+# does.
+set pin_buffer_delay 20.0
+set attached {}
+set dbu [$block getDbUnitsPerMicron]
 foreach entry $::ulsc_tile_clocks {
   lassign $entry pin root
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -92,10 +97,10 @@ foreach entry $::ulsc_tile_clocks {
     set distance Inf
     foreach point $points {
       lassign $point x y
-      set distance [expr {min($distance, (abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0)}]
+      set distance [expr {min($distance, (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu))}]
     }
     if {$distance > 120.0} continue
-    set cost [expr {abs($arrival + 0.58 * $distance - $target) + 0.05 * $distance}]
+    set cost [expr {abs($arrival + 0.58 * $distance + $pin_buffer_delay - $target) + 0.05 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best [list $net $arrival $distance]
@@ -108,7 +113,21 @@ foreach entry $::ulsc_tile_clocks {
   }
   lassign $best net arrival distance
   $pin connect $net
+  lappend attached [list [[$pin getInst] getName] $pin_x $pin_y]
   puts [format "%s on %s: net arrival %.1f ps, %.1f um away" [[$pin getInst] getName] [$net getName] $arrival $distance]
+}
+
+# BUFFERS AT THE TILE PINS
+estimate_parasitics -placement
+set pin_buffers 0
+foreach entry $attached {
+  lassign $entry tile pin_x pin_y
+  set tile_pin [sta::find_pin "$tile/clk"]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $tile_pin \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name clkbuf_tile_$pin_buffers -net_name clknet_tile_$pin_buffers
+  [sta::sta_to_db_net [get_nets -of_objects $tile_pin]] setSigType CLOCK
+  incr pin_buffers
 }
 
 estimate_parasitics -placement

@@ -65,9 +65,10 @@ export MAX_ROUTING_LAYER = M6
 # tracks, and the incremental route after repair then stopped (GRT-0232).
 export PRE_GLOBAL_ROUTE_TCL = $(ULSC_SCRIPTS)/tile_route_layers.tcl
 # The flow's repair after global routing ran 55 minutes from -80 ps and still read -48 ps over
-# the same 619 endpoints (run 50), ahead of the longest step of the pass. Setup and hold are
-# repaired after the detailed route instead, on extracted parasitics (the ECO stage, eco.mk).
-export SKIP_INCREMENTAL_REPAIR = 1
+# the same 619 endpoints (run 50). The ECO stage's route after a repair on the routed tile costs
+# as much as a full detailed route, so from run 51 on, with useful skew after the tree
+# (tile_useful_skew.tcl), setup and hold are repaired at global route again.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
@@ -75,6 +76,9 @@ export PLACE_DENSITY = 0.50
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+# Setup repair removed 13 of the 16 scan_out port buffers in run 50; sign-off wants one at
+# every port, and a dont_touch buffer stops the repair of the design (RSZ-3006).
+export SKIP_BUFFER_REMOVAL = 1
 
 # SCAN
 # Chains are stitched by location once global placement has placed the flops.
@@ -87,5 +91,8 @@ export PRE_CTS_TCL = $(ULSC_SCRIPTS)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(ULSC_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder balances gated registers against the others only on average; the post-tree
-# hook balances every branch and gate (tile_clock_balance.tcl).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
+# hook balances every branch and gate (tile_clock_balance.tcl). The tree is built of SLVT
+# buffers from run 51 on: the top hangs each tile's clock pin at the spine's mean arrival less
+# the tile's insertion delay (364.8 ps in run 50), which only the upper levels of the spine's
+# tree arrive early enough for, and the end tiles' pins came 260 ps late.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL

@@ -69,6 +69,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 400}
 # Hold is repaired to 20 ps, for the gap between the flow's parasitics and sign-off's.
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+# Setup repair may remove a scan_out port buffer, which sign-off wants at every port, and a
+# dont_touch buffer stops the repair of the design (RSZ-3006): no buffer removal.
+export SKIP_BUFFER_REMOVAL = 1
 
 # SCAN
 # Chains are stitched by location once global placement has placed the flops. The spine's chain
