@@ -144,8 +144,10 @@ bench runs are described in the verification notes and their results are in the 
        the spine's mean arrival is 619.3 ps, held there by the tiles' own insertion delay and the
        1 mm spine. The core reset reads -405.9 ps with 182.2 ps of wire; the ring reset, whose
        clock tree is small, meets the same bound by 83.4 ps.
-     - None yet. The constraint is as the specification's budgets state it; a shallower spine
-       tree cannot reach the arrival needed while the tiles are balanced against it.
+     - None yet in func and mbist. The constraint is as the specification's budgets state it; a
+       shallower spine tree cannot reach the arrival needed while the tiles are balanced against
+       it. In shift the tester drives the resets from the clocks' source, so they are timed there
+       as synchronous inputs with the 4 ns budget of every port, which they meet.
      - run 30 (probe session on the global-routed database); sign-off of the routed top reads
        -253.4 ps at SS, and flat timing of both levels -380.4 ps (``runs/first_signoff.rst``,
        ``runs/flat_timing.rst``)

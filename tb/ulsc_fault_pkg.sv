@@ -21,7 +21,9 @@ package ulsc_fault_pkg;
 
   // A gate-level netlist names a macro by one escaped identifier of the flattened hierarchy
   // ("\u_buffers/u_buf[1].u_bank[1].u_sram/u_ram "), so a path is compared with '/' read as '.'
-  // and without the escape and its closing space.
+  // and without the escape and its closing space. The sign-off's flattened netlist prefixes such
+  // a name with "u_" ("u_u_buffers.u_buf[1]..."), so a level of the path also matches a level of
+  // the fragment with that prefix added.
   function automatic string plain_path(string path);
     string result;
     result = "";
@@ -32,14 +34,34 @@ package ulsc_fault_pkg;
     return result;
   endfunction
 
+  function automatic void split_levels(string path, ref string levels [$]);
+    int start;
+    levels.delete();
+    start = 0;
+    for (int i = 0; i <= path.len(); i++) begin
+      if (i == path.len() || path[i] == ".") begin
+        if (i > start) levels.push_back(path.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   function automatic bit path_contains(string raw_path, string fragment);
-    int length;
-    string path;
-    path = plain_path(raw_path);
-    length = fragment.len();
-    if (length == 0 || length > path.len()) return 0;
-    for (int start = 0; start + length <= path.len(); start++) begin
-      if (path.substr(start, start + length - 1) == fragment) return 1;
+    string path_levels [$];
+    string fragment_levels [$];
+    bit found;
+    split_levels(plain_path(raw_path), path_levels);
+    split_levels(fragment, fragment_levels);
+    if (fragment_levels.size() == 0 || fragment_levels.size() > path_levels.size()) return 0;
+    for (int start = 0; start + fragment_levels.size() <= path_levels.size(); start++) begin
+      found = 1;
+      foreach (fragment_levels[k]) begin
+        if (path_levels[start + k] != fragment_levels[k] && path_levels[start + k] != {"u_", fragment_levels[k]}) begin
+          found = 0;
+          break;
+        end
+      end
+      if (found) return 1;
     end
     return 0;
   endfunction

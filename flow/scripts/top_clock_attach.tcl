@@ -77,58 +77,106 @@ foreach net $nets {
       lappend points [list $x $y]
     }
   }
-  lappend candidates [list $net $arrival $points]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lappend candidates [list $net $arrival $points [list $driver_x $driver_y]]
 }
 
-# Arrival at the pin: the net's own plus the wire to the pin, within 120 um, the nearer the
-# better, and the buffer at the pin. Without that buffer the wire alone drove the pin, at up to
-# 317 ps of slew at TT (run 30), which the tile's view does not see but its first clock buffer
-# does.
+# Arrival at the pin: the net's own, the way to the pin and the buffer at the pin. Within 120 um
+# a plain wire takes the clock there; further away, up to 500 um, a chain of BUFx12 repeaters
+# every 100 um, so that the end tiles can reach the tree's upper levels near the spine's middle
+# (their nearest nets arrived 260 ps after the target in run 30). Without the buffer at the pin
+# the wire alone drove the pin, at up to 317 ps of slew at TT (run 30), which the tile's view
+# does not see but its first clock buffer does.
 set pin_buffer_delay 20.0
+set wire_rate 0.58
+set chain_rate 0.36
+set chain_step 100.0
 set attached {}
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set spine_x [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach entry $::ulsc_tile_clocks {
   lassign $entry pin root
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_cost Inf
   foreach candidate $candidates {
-    lassign $candidate net arrival points
+    lassign $candidate net arrival points driver
     set distance Inf
+    set nearest ""
     foreach point $points {
       lassign $point x y
-      set distance [expr {min($distance, (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu))}]
+      set d [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$d < $distance} {
+        set distance $d
+        set nearest $point
+      }
     }
-    if {$distance > 120.0} continue
-    set cost [expr {abs($arrival + 0.58 * $distance + $pin_buffer_delay - $target) + 0.05 * $distance}]
+    # A chain starts at the net's driver, since a long wire from the driver to a far sink is slow.
+    if {$distance > 120.0} {
+      set nearest $driver
+      lassign $driver x y
+      set distance [expr {(abs($x - $spine_x) + abs($y - $pin_y) + abs($spine_x - $pin_x)) / double($dbu)}]
+    }
+    if {$distance > 500.0} continue
+    set rate [expr {$distance > 120.0 ? $chain_rate : $wire_rate}]
+    set cost [expr {abs($arrival + $rate * $distance + $pin_buffer_delay - $target) + 0.05 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
-      set best [list $net $arrival $distance]
+      set best [list $net $arrival $distance $nearest]
     }
   }
   if {$best eq ""} {
-    utl::warn FLW 923 "No tree net within 120 um of [[$pin getInst] getName]/clk, left on the clock root"
+    utl::warn FLW 923 "No tree net within 500 um of [[$pin getInst] getName]/clk, left on the clock root"
     $pin connect $root
     continue
   }
-  lassign $best net arrival distance
+  lassign $best net arrival distance nearest
   $pin connect $net
-  lappend attached [list [[$pin getInst] getName] $pin_x $pin_y]
+  lappend attached [list [[$pin getInst] getName] $pin_x $pin_y $distance $nearest]
   puts [format "%s on %s: net arrival %.1f ps, %.1f um away" [[$pin getInst] getName] [$net getName] $arrival $distance]
 }
 
-# BUFFERS AT THE TILE PINS
+# REPEATERS AND BUFFERS AT THE TILE PINS
+# Repeaters go along the way from the net's nearest pin across to the spine's middle, along it
+# and across to the tile's pin, the farthest first, so that each later one sits between the last
+# and the pin.
 estimate_parasitics -placement
 set pin_buffers 0
 foreach entry $attached {
-  lassign $entry tile pin_x pin_y
+  lassign $entry tile pin_x pin_y distance nearest
   set tile_pin [sta::find_pin "$tile/clk"]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $tile_pin \
-    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-    -buffer_name clkbuf_tile_$pin_buffers -net_name clknet_tile_$pin_buffers
-  [sta::sta_to_db_net [get_nets -of_objects $tile_pin]] setSigType CLOCK
-  incr pin_buffers
+  set places {}
+  if {$distance > 120.0} {
+    lassign $nearest start_x start_y
+    set corners [list [list $start_x $start_y] [list $spine_x $start_y] [list $spine_x $pin_y] [list $pin_x $pin_y]]
+    set count [expr {int(ceil($distance / $chain_step)) - 1}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set left [expr {$index * $distance * $dbu / ($count + 1)}]
+      foreach {from to} [list 0 1 1 2 2 3] {
+        lassign [lindex $corners $from] from_x from_y
+        lassign [lindex $corners $to] to_x to_y
+        set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+        if {$left <= $length || $to == 3} {
+          set fraction [expr {$length > 0 ? min(1.0, $left / double($length)) : 0.0}]
+          set x [expr {($from_x + $fraction * ($to_x - $from_x)) / double($dbu)}]
+          set y [expr {($from_y + $fraction * ($to_y - $from_y)) / double($dbu)}]
+          break
+        }
+        set left [expr {$left - $length}]
+      }
+      lappend places [list $x $y]
+    }
+  }
+  lappend places [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  foreach place $places {
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $tile_pin -location $place \
+      -buffer_name clkbuf_tile_$pin_buffers -net_name clknet_tile_$pin_buffers
+    [sta::sta_to_db_net [get_nets -of_objects $tile_pin]] setSigType CLOCK
+    incr pin_buffers
+  }
 }
+puts "Tile clock buffers and repeaters: $pin_buffers"
 
 estimate_parasitics -placement
 sta::worst_slack_cmd max
