@@ -459,16 +459,16 @@ the clock tree on, timing uses the propagated tree.
      - :doc:`rebuild`, :doc:`first_signoff`
    * - 51
      - frozen RTL; gap of 0.192 um between stacked macros, no row on the south edge, no M6
-       strap without a cut, scan_out buffers kept (outline 204.48 x 253.44 um)
-     - synthesis to post-placement repair, then started again from its floorplan when the
-       macro placement hook changed; in progress at this record
-     - -20.8 after the post-placement repair (repair's figure, first start)
-     - -651 (first start)
-     - n/a
-     - n/a
+       strap without a cut, no dont_touch on scan_out buffers, SLVT clock tree, useful skew,
+       repair at global route (outline 204.48 x 253.44 um)
+     - global route; detailed route waits for the sign-off runs
+     - -44.7 after the repair at global route (-19.3 after placement, -25.5 after the tree)
+     - -353
+     - +18.0
+     - 0 at the route, 2 tracks in one gcell after the repair
      - not run
-     - 13,853 with taps (25,791 with the macros, flow's report, first start)
+     - 15,015 (26,953 with the macros)
+     - 122,769 with taps and buffers
+     - 52.1%
      - n/a
-     - 50% (flow's report, first start)
-     - n/a
-     - :doc:`tile_supply_grid`
+     - :doc:`tile_run51`

@@ -1,0 +1,68 @@
+Whole sign-off runs of both levels
+==================================
+
+Both levels were signed off in whole runs with ``--record``, in the func, mbist and shift modes:
+the tile on run 50 after its grid repair, the top on run 30 after its ECO stage with the tile's
+views of run 50. The databases are those of ``runs/first_signoff.rst``; what changed since is the
+top's shift-mode constraints, one crossing entry, and the bench's fault targets. Machine: 15
+cores, 47 GB.
+
+Memory
+------
+
+The first top run of this pass was killed by the kernel ten minutes in (12.7 GB in the
+sign-off's own process), while the tile's run, run 51's placement and two probe sessions ran
+beside it. It was started again on 4 jobs. In the second, the routing check's ``openroad``
+(15.7 GB) was killed the same way, so that check reads ERROR in the whole run; it was repeated
+alone (``--only routing``, below). At this size one sign-off run of a level, with nothing else
+large beside it, is what the machine holds.
+
+Tile (run 50)
+-------------
+
+``signoff run signoff/ulsc_tile.toml --record -j 4``, 2 h 42 min. Verdict ``SIGNOFF FAIL``, with
+21 checks passing and every failure but one on the pending list: gatesim, size, rtl, routing,
+slack and electrical are open with the figures of ``runs/first_signoff.rst``. The one failure
+outside the list is ``record``, whose pending row said that no row had been written yet; the run
+wrote the tile's 15 figures to ``runs/signoff.csv``, and the row is gone.
+
+- ``gatesim``: the mbist run still found no fault model on either netlist. The sign-off's
+  flattened netlist names a macro ``u_u_buffers.u_buf[1].u_bank[1].u_sram.u_ram``, with a ``u_``
+  before the escaped name, which the bench's targets (``u_tile0.u_buffers.u_buf[1]...``) did not
+  contain. The bench now compares a target with a path level by level and lets a path level carry
+  that prefix. With that change the synthesised netlist's mbist run, built and run again by the
+  sign-off's own command files in a scratch folder, ends in ``BENCH PASS`` with every injected
+  fault reported at its macro and address; the RTL mbist run passes too. The gatesim check itself
+  was not repeated in this pass.
+- ``rtl``: 1,176 of 10,908 registers and 1,244 of 1,264 macro inputs differ, with 1,009 RTL and
+  603 netlist registers unpaired (``u_ring.counter`` of the RTL, ``u_engine.location`` of the
+  netlist among them). Not investigated further in this pass.
+- ``mutants`` passed (28 of 30 and 19 of 20). Its survivors are 14, 17 and 92. 17 inverts bit 22
+  of the ring node's read word under reset. The read word is loaded at the low address byte of
+  every frame before any byte of it goes out, so its reset value should never be seen, and
+  ``make formal`` (``tb/formal``) proves that on ``tile_ring_node.sv``: two nodes from one reset,
+  one with any reset value of its read word, give the same outputs in every cycle (PDR, 70 s). The
+  same proof fails on a node whose load was removed. 14 inverts bit 1 of the engine's final
+  headroom where the block's magnitude is below 16, which turns a headroom of 11 to 15 into 9 to
+  15. The headroom reaches the outputs only through the next pass's shift, which is the guard
+  (2 to 5 bits) less the headroom and at least zero, so every such value gives a shift of zero.
+  That is a reading of ``fft_engine.sv`` and ``engine_pkg.sv``, not a proof.
+
+Top (run 30)
+------------
+
+``signoff run signoff/ulsc_top.toml --record -j 4``. Passed so far: lock, size, structure,
+design, equiv, placement, parasitics, corners, crossings (the tiles' scan_out entry, which
+matched nothing, is gone), grid, power, bench, exceptions, constrained, sdc, rtl, coverage,
+gatesim, ir and LVS (metal and vias traced to every pin, tiles and macros as black boxes, the
+first LVS of the top). Open as listed: slack, electrical, clocks and macros.
+
+The shift mode now meets setup and its hold misses only at the egress stations, as func does:
+
+- The resets carried the 4 ns shift budget of every port and the one-period bound of an
+  asynchronous input at once, which no layout meets (-3,853.4 ps). In shift the tester drives
+  them from the clocks' source, so they are timed as synchronous inputs there.
+- The crossings between ``clk`` and ``ring_clk``, built as asynchronous, missed hold by up to
+  388.9 ps in shift, where both clocks come from the tester and are timed together. Scan enable
+  holds every register on its scan input in shift, so the D inputs of those crossings capture
+  nothing; their hold is cut in shift, and the scan paths between the clocks keep theirs.
