@@ -44,6 +44,18 @@ views hold the tiles' inputs to their budgets; and the end tiles' registers are 
 The worst hold (-54.1 ps) is the egress station's, as at the top's sign-off; hold inside the
 tiles was not read out separately.
 
-The flat runs of mbist and shift were still running at this record; a flat run takes about 20
-to 30 minutes of one core and 9 GB at about a million cells. At FF the whole subsystem misses
-setup by 104.7 ps (the reset bound again) and hold by 73.9 ps, as at the top's sign-off.
+At FF the whole subsystem misses setup by 104.7 ps (the reset bound again) and hold by 73.9 ps,
+as at the top's sign-off.
+
+The mbist and shift runs of the whole subsystem ended in the next pass, one at a time (about 20
+minutes and 9 to 11 GB each), on the same netlists and parasitics; shift read the top's new
+shift-mode constraints (``runs/whole_signoff.rst``)::
+
+  FLAT flat mbist slow setup_wns_ps -380.4 setup_tns_ps -113801.3 hold_wns_ps -54.1 hold_tns_ps -7619.3
+  FLAT flat mbist fast setup_wns_ps -104.7 setup_tns_ps -738.0 hold_wns_ps -73.9 hold_tns_ps -16729.1
+  FLAT flat shift slow setup_wns_ps 4282.1 setup_tns_ps 0.0 hold_wns_ps -54.1 hold_tns_ps -395.3
+  FLAT flat shift fast setup_wns_ps 4800.6 setup_tns_ps 0.0 hold_wns_ps -73.9 hold_tns_ps -4533.0
+
+mbist times as func does, since the two modes differ only in the static ``mbist_mode`` pin. In
+shift, setup is met by more than 4 ns, and the worst hold is the egress stations' again; none of the listed hold misses is at the ring
+bridge, whose crossings missed by up to 388.9 ps in shift at the top's earlier sign-off.

@@ -35,8 +35,17 @@ wrote the tile's 15 figures to ``runs/signoff.csv``, and the row is gone.
   fault reported at its macro and address; the RTL mbist run passes too. The gatesim check itself
   was not repeated in this pass.
 - ``rtl``: 1,176 of 10,908 registers and 1,244 of 1,264 macro inputs differ, with 1,009 RTL and
-  603 netlist registers unpaired (``u_ring.counter`` of the RTL, ``u_engine.location`` of the
-  netlist among them). Not investigated further in this pass.
+  603 netlist registers unpaired. The final netlist shows why they do not pair: Yosys turned
+  small unpacked arrays into memories and mapped them to flops by wide words. The ring node's
+  eight 16-bit counters are ``u_ring/counter[0][0..63]`` and ``counter[1][0..63]`` in the
+  netlist, the MBIST's sixteen 8-bit ``first_fail`` are ``first_fail[0]`` and ``[1]`` of 64
+  bits, and the engine's ``location[15:7]`` of 50 bits each is ``location[1]`` (50 bits) to
+  ``[3]`` (200 bits). What those registers feed (the ring's read word, the macros' inputs) can
+  then not be proved. A trial synthesis with ``read_slang --no-implicit-memories``
+  (``SYNTH_SLANG_ARGS``) kept the arrays out of memory inference, but named their flops as one
+  flat vector (``counter[0]`` to ``counter[127]``), which pairs no better with the RTL's
+  ``counter[4][14]``, and its cell area came out 6% smaller (22,743 against 24,197 um2, 7% fewer
+  in flops), which is not yet explained. It was not adopted; the flow is unchanged.
 - ``mutants`` passed (28 of 30 and 19 of 20). Its survivors are 14, 17 and 92. 17 inverts bit 22
   of the ring node's read word under reset. The read word is loaded at the low address byte of
   every frame before any byte of it goes out, so its reset value should never be seen, and
