@@ -492,7 +492,10 @@ transform changes it only when every output of the last pass is below 16 in magn
 only between values of 9 and 15. The headroom is used only against guard bits of at most 5, so
 the pass shift is the same. A mutant of the reset value of a tile ring node's read word is never
 read, since the word is loaded from the request at byte 2 of every frame before bytes 3 to 6
-can send it, and the node's selection is reset with it. A mutant that lets the job
+can send it, and the node's selection is reset with it. ``make formal`` proves this on the
+node's RTL: after a common reset, a node with any reset value of its read word gives the same
+outputs as the original in every cycle (``tb/formal``, property-directed reachability); the same
+proof fails on a node without the load at byte 2. A mutant that lets the job
 controller's match step go ahead while the descriptor store is not ready changes nothing,
 because the store is always ready then: its sweep ends 34 cycles after a match, and the next
 match follows a whole FFT. A mutant that keeps a lane table enabled in every cycle only adds

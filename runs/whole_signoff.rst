@@ -60,11 +60,24 @@ wrote the tile's 15 figures to ``runs/signoff.csv``, and the row is gone.
 Top (run 30)
 ------------
 
-``signoff run signoff/ulsc_top.toml --record -j 4``. Passed so far: lock, size, structure,
-design, equiv, placement, parasitics, corners, crossings (the tiles' scan_out entry, which
-matched nothing, is gone), grid, power, bench, exceptions, constrained, sdc, rtl, coverage,
-gatesim, ir and LVS (metal and vias traced to every pin, tiles and macros as black boxes, the
-first LVS of the top). Open as listed: slack, electrical, clocks and macros.
+``signoff run signoff/ulsc_top.toml --record -j 4``. Every check but DRC ended: lock, size,
+structure, design, equiv, placement, parasitics, corners, crossings (the tiles' scan_out entry,
+which matched nothing, is gone), grid, power, bench, exceptions, constrained, sdc, rtl, coverage,
+gatesim (20 of 20, mbist at gate level included), ir, mutants (27 of 30 and 18 of 20) and LVS
+(metal and vias traced to every pin, tiles and macros as black boxes, the first LVS of the top)
+passed. Slack, electrical, clocks and macros are open as listed. The routing check ended in
+ERROR when the kernel killed its ``openroad``; run alone afterwards (``--only routing``, 35
+minutes) it passed 6 of 6.
+
+The DRC of the top runs the deck on a fifth of its 10 um windows, 980 of them, at about 1.5
+minutes a window on each job. After 80 minutes it had checked 212 windows, so the run would not
+have ended within the session on 4 jobs. It was stopped, and a second whole run on 10 jobs was
+started; it had not ended at this record, so the top has no row in ``runs/signoff.csv`` yet.
+
+Mutant survivors at the top: 10 (bit 23 of a butterfly adder input in tile 4), 13 (a lane table
+enable of tile 1 stuck at 1), 28 (MBIST arming of tile 5), 92 (reset value of tile 2's weight
+read valid) and 102 (the address generator's start in tile 0). ``doc/verification.rst`` argues
+13 and 28 harmless; 10, 92 and 102 are not analysed.
 
 The shift mode now meets setup and its hold misses only at the egress stations, as func does:
 

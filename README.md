@@ -15,20 +15,22 @@ The routed tile before fill (run 50, 205 x 252 um): the SRAM macros in a west co
 double column in the middle, the logic routed between them and to the east. Drawn from the
 flow's routed database by `scripts/layout_image.py`.
 
-**Status: not signed off.** The first full pass has reached both GDS files and the first
-sign-off runs, and the RTL is frozen at commit 5b45f75
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The tile (run 50) is routed with 12 violations at
-the `fakeram_256x64` pins, its supply grid mended by the ECO stage, and signed off in a whole run
-in the func, mbist and shift modes (`SIGNOFF FAIL`): 21 checks pass, DRC, LVS, grid, IR,
-coverage, mutants and clocks among them, and slack, electrical, routing (the 12 router
-violations), gatesim (the bench's fault paths at gate level), rtl (unpaired registers) and
-record fail, with the figures below. The top (run 30) is routed
-without violations, with its grid and netlist names mended by the ECO stage and its GDS merged with
-the tile's; its sign-off covers the timing, layout and logic groups, not yet DRC and LVS, and the scan shift passes through all 136 chains of both final netlists. The
-tile's timing ECO was stopped in its detailed route. Run 51, with the macro gap and the grid rules
-that remove the tile's known violations, is on its way through placement. Records:
-[runs/first_signoff.rst](runs/first_signoff.rst), [runs/tile_supply_grid.rst](runs/tile_supply_grid.rst),
-[runs/rebuild.rst](runs/rebuild.rst), [runs/eco_stage.rst](runs/eco_stage.rst).
+**Status: not signed off.** The first full pass has reached both GDS files and whole sign-off
+runs at both levels in the func, mbist and shift modes, and the RTL is frozen at commit 5b45f75
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The tile (run 50 after its grid repair) has a
+whole run with `--record` (`SIGNOFF FAIL` only on the stale record row, since removed; every
+other miss is on the pending list): 21 checks pass, DRC, LVS, grid, IR, coverage, mutants and
+clocks among them, and gatesim, rtl, routing, slack, electrical and size stay open. The top (run
+30, with run 50's views) passed every check but DRC in its whole run, LVS included, with slack,
+electrical, clocks and macros open; its routing check, killed there for lack of memory, passes
+alone; and its DRC (980 windows of 10 um, about 1.5 minutes each) was still running in a
+second whole run at this record, so the top has no `--record` row yet. Scan shift passes
+through all 136 chains of both final netlists, and flat timing of both levels is done in all
+three modes at both corners. Run 51 of the tile (macro gap, SLVT tree, useful skew, repair at
+global route) is at global route with -44.7 ps and +18.0 ps hold, waiting for its detailed
+route. Records: [runs/whole_signoff.rst](runs/whole_signoff.rst),
+[runs/tile_run51.rst](runs/tile_run51.rst), [runs/top_clock_trials.rst](runs/top_clock_trials.rst),
+[runs/first_signoff.rst](runs/first_signoff.rst), [runs/flat_timing.rst](runs/flat_timing.rst).
 
 ## Targets and results
 
@@ -43,7 +45,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | MBIST of all 128 macros | at most 12,000 cycles | 2,566; per-macro pass/fail and first failing address | [runs/mbist_results.rst](runs/mbist_results.rst) |
 | Bench runs on the RTL | all pass | 10 of 10 at both levels, also from random and all-ones starts | `signoff run --only bench` |
 | Bench run time | under 40 s | 95 to 103 s (764,410 cycles at about 7,400 cycles a second) | [runs/bench_runtime.rst](runs/bench_runtime.rst) |
-| Mutants caught (all modules, control logic) | 26 of 30 and 14 of 20 at each level | tile 28 and 19, top 27 and 18 | `signoff run --only mutants` |
+| Mutants caught (all modules, control logic) | 26 of 30 and 14 of 20 at each level | tile 28 and 19, top 27 and 18; the tile's survivor 17 is proved equivalent (`make formal`) | whole sign-off runs of this pass ([runs/whole_signoff.rst](runs/whole_signoff.rst)) |
 | Coverage, lines and branches | 90% at each level | tile 100% and 100%, top 99.7% and 99.5% | `make signoff-coverage` |
 | Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -20.2 ps | run 13 |
 | Top setup slack after placement | -44 ps or better in this pass | -64.1 ps (flow's figure, views of the placed tile); run 22 read -459.3 ps at a tile's scan input | run 30 |
@@ -52,14 +54,14 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | SLVT share of cells | at most 28% | tile 24.5%, spine 24.0% after placement | runs 10 and 12 |
 | Tile cells | about 27,000 (plan), sign-off bar 81,000 | 100,418 synthesized | tile synthesis of commit 034c312 |
 | Spine cells | about 16,000 | 16,602 placed (30,569 with the west repeaters, buffers and taps, run 22) | runs 10 and 22 |
-| Tile setup slack after the clock tree (flow estimate) | 0 ps | -38.8 ps after the tree's repair, -80.0 ps at global route without the flow's repair after it, hold -19.9 ps | run 50 |
+| Tile setup slack after the clock tree (flow estimate) | 0 ps | run 50: -38.8 ps after the tree's repair, -80.0 ps at global route without repair; run 51 (SLVT tree, useful skew): -25.5 ps after the tree, -44.7 ps at global route after repair, hold +18.0 ps | runs 50 and 51 ([runs/tile_run51.rst](runs/tile_run51.rst)) |
 | Tile clock spread at the flops (slow corner, placement parasitics) | none set | 109.8 ps (run 15), 38.1 ps with the balanced tree (run 45) | `make clock-skew` |
 | Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile (sign-off, whole run): setup -65.7 ps in func and mbist (344 endpoints), shift met; hold -18.7 ps (SS), -16.1 ps (FF) in all three modes. Top (sign-off, timing group, tile views): setup -253.4 ps at the core reset synchronizer, -248.0 ps at the scan outputs; hold -54.1 ps (SS), -74.0 ps (FF) | run 50 after its grid repair; run 30 after its ECO stage ([runs/first_signoff.rst](runs/first_signoff.rst)) |
 | Static IR drop | 1.0% tile, 2.0% top | flow's own analysis (sources on every top strap, not the bumps): tile VDD 40.1 mV (6.4%), top VDD 1.27% and VSS 1.39%; sign-off (static, ideal supplies on the pin shapes): tile passes over its M6 pins, top passes over its M9 pins with the tile's power from its Liberty only, so the top's figure is an estimate | run 50 and run 30 after their ECO stages |
-| DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile passes on 110 of its 546 windows (34,984 markers in 15 rules that stock blocks break too, not judged); the router's 12 M4 violations at the macros' pins lie against obstructions that only the macros' LEF has; top not run (980 windows of 10 um) | run 50, whole sign-off run |
-| LVS (metal and vias traced to every pin) | clean | tile passes (macros as black boxes); top not run | run 50, whole sign-off run |
+| DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile passes on 110 of its 546 windows (34,984 markers in 15 rules that stock blocks break too, not judged); the router's 12 M4 violations at the macros' pins lie against obstructions that only the macros' LEF has; top: 212 of its 980 windows checked when its first whole run was stopped, the second whole run still running at this record | run 50 and run 30, whole sign-off runs |
+| LVS (metal and vias traced to every pin) | clean | tile and top pass (macros and tiles as black boxes) | runs 50 and 30, whole sign-off runs |
 | Slew at every pin (Liberty limit 320 ps) | none over | tile 94 pins over at SS (worst 461 ps); top 479 pins over at SS (worst 888 ps, spine stations) | sign-off, runs 50 and 30 |
-| Flat timing across both levels, extracted | reported | tile alone matches sign-off (-65.7 ps setup, -18.7 ps hold at SS); whole subsystem, func at SS: -380.4 ps setup (the core reset's bound), -267.5 ps at the tiles' scan inputs, -54.1 ps hold, clock arrivals spread over 448.8 ps; at FF -104.7 ps setup and -73.9 ps hold; mbist and shift not finished | `make flat-timing` ([runs/first_signoff.rst](runs/first_signoff.rst)) |
+| Flat timing across both levels, extracted | reported | tile alone matches sign-off (-65.7 ps setup, -18.7 ps hold at SS); whole subsystem in func and mbist at SS: -380.4 ps setup (the core reset's bound), -267.5 ps at the tiles' scan inputs, -54.1 ps hold, clock arrivals spread over 448.8 ps; at FF -104.7 ps setup and -73.9 ps hold; shift meets setup and misses hold by 54.1 / 73.9 ps at the egress stations | `make flat-timing` ([runs/flat_timing.rst](runs/flat_timing.rst)) |
 | Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 379 to 380 (run 22); shift simulation passes through all 16 chains of the final tile netlist (run 50); top: shift simulation passes through all 136 chains of the final netlists of both levels (spine 379 to 380 flops, 0.3%; run 30 with run 50's tile) | [runs/scan_shift.rst](runs/scan_shift.rst) |
 | Control outputs known after reset (four-state) | no X or Z | none in 968 `clk` and 214 `ring_clk` cycles | [runs/fourstate.rst](runs/fourstate.rst) |
 | Port to tile and tile to port | at most 3 cycles | 3 and 3 (placed tile, trial top netlist) | `make port-stages` |
@@ -82,9 +84,10 @@ Closed so far:
   balance, MBIST cycles and clock skew, each failing on its bad input in CI.
 - The tile placed within 5% of the period at the slow corner.
 - Both levels routed with GDS (tile run 50, top run 30), their supply grids connected (sign-off's
-  grid check passes at both levels), the tile's whole sign-off run in all three modes, the
-  top's timing, layout and logic groups, scan shift through all 136 chains of both final
-  netlists, and flat timing of both levels in func mode at both corners.
+  grid check passes at both levels), whole sign-off runs of both levels in all three modes (the
+  top's with every check but DRC, which had not ended), LVS clean at both levels, scan shift
+  through all 136 chains of both final netlists, and flat timing of both levels in all three
+  modes at both corners.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
@@ -94,21 +97,32 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   outline grew to hold it at 52%, so the tile is about 1.2:1 instead of 2:1 and the die about
   450 um wide instead of 292.
 - Tile timing after routing: -65.7 ps setup in the multiplier lanes and -18.7 ps hold, mostly on
-  scan inputs, and 94 pins over the slew limit (sign-off, run 50). The ECO stage's repair reached
-  -16.9 ps and +3.7 ps before its detailed route, which was stopped: that route runs every round
-  over the whole tile at about 40 GB and started again from its first round after a pin-access
-  error.
+  scan inputs, and 94 pins over the slew limit (sign-off, run 50). Run 51 moves the repairs
+  ahead of the detailed route (useful skew after the tree, repair at global route), since an ECO
+  route on the routed tile costs as much as a full one; it reads -44.7 ps at global route and is
+  not yet routed.
+- The tile's `rtl` check: registers that Yosys turned from small unpacked arrays into wide words
+  (the ring node's counters, the MBIST's first failing addresses, the engine's locations) do not
+  pair with the RTL's, so what they feed is not proved. The tile's `gatesim` check: the bench's
+  fault targets now match the sign-off's flattened macro names and the synthesised netlist's
+  mbist run passes, but the check itself has not been repeated.
 - Top timing: the core reset's one-period bound (-253.4 ps at sign-off, design review R16), the
   scan outputs of the end tiles (-248.0 ps), hold up to -74.0 ps at the egress stations, 479
   pins over the slew limit at the spine's stations, port registers up to 70 ps from their mean
-  clock arrival against 44 ps, and the end tiles' clock pins joining the tree late. The egress hop
-  runs on credits with fenced ports and stations (design review R15), a change of the plan that
-  has not had an independent review.
-- Layout: the tile's DRC (see the table) and its 12 router violations at the `fakeram_256x64`
-  pins, which run 51's gap between stacked macros removes; the tile's static drop in the flow's
-  own analysis (6.4% against 1.0%) with its one-track M6 straps; the top's DRC and LVS, not yet
-  run; the top was laid out with the tile's views from before the tile's grid repair, which
-  sign-off's macro check reports.
+  clock arrival against 44 ps, clock-pin slew up to 197 ps at the spine's leaves, and the end
+  tiles' clock pins joining the tree late. Shift mode meets setup since its reset and crossing
+  constraints were corrected. Run 31 takes smaller clock clusters, a buffer at each tile clock
+  pin and repeater chains to the end tiles, tried at placement in
+  [runs/top_clock_trials.rst](runs/top_clock_trials.rst). The egress hop runs on credits with
+  fenced ports and stations (design review R15), a change of the plan that has not had an
+  independent review.
+- Layout: the tile's 12 router violations at the `fakeram_256x64` pins, which run 51's gap
+  between stacked macros removes; the tile's static drop in the flow's own analysis (6.4%
+  against 1.0%) with its one-track M6 straps; the top's DRC, whose whole run was still running
+  at this record; the top was laid out with the tile's views from before the tile's grid
+  repair, which sign-off's macro check reports.
+- Mutant survivors: at the top, a butterfly adder bit, a weight read valid's reset value and the
+  address generator's start are not analysed and need better tests.
 - The bench's ten runs take 95 to 105 s against 40 s; the engine-bound traffic alone is 75 s at
   the simulator's rate.
 - At three lanes the engine runs at the two-lane rate, so nine AxC a tile would miss the rate.
@@ -117,11 +131,12 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
 ## Running
 
 The project needs these installed tools: the `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), OpenSTA, Verilator, Icarus
-Verilog, and Python 3 with NumPy and pytest.
+OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), SymbiYosys with Yosys's ABC,
+OpenSTA, Verilator, Icarus Verilog, and Python 3 with NumPy and pytest.
 
 ```sh
 make test                                  # what CI runs (.ci/run)
+make formal                                # proof that the ring node's read word is loaded before it is read
 make -f tb/bench.mk run TEST=workload      # one bench run
 make tile-place                            # tile through detailed placement
 make top-place                             # top through placement
