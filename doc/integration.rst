@@ -103,3 +103,5 @@ Test
 - The spine chain that carries the 96 ``ring_clk`` flops passes to the ``clk`` flops through a
   lockup latch (``scan_lockup_*``), so ``clk`` and ``ring_clk`` must be driven in phase during
   shift. The clock gates are opened by ``scan_en``.
+- In ``shift``, ``rst_n`` and ``ring_rst_n`` are timed like any other input, 4 ns from the
+  clock edge, since the tester drives them from the clocks' source.

@@ -133,7 +133,10 @@ pins hang on the register tree, not on a separate macro tree.
 ``ring_clk`` clocks only the ring half of the ring bridge in the spine. In the ``shift`` mode the
 tester drives both clocks at 100 MHz and they are timed together. In ``func`` and ``mbist`` they
 are asynchronous, and every crossing goes through a two-flop synchronizer with a bound of one core
-period on its path.
+period on its path. In ``shift`` the resets come from the tester too and are timed as synchronous
+inputs with the 4 ns of every port. Scan enable then holds every register on its scan input, so
+the D inputs of the bridge's crossings capture nothing, and only the scan paths between the two
+clocks, through the lockup latch, are held to hold there.
 
 .. list-table:: Timing budgets at the slow corner
    :header-rows: 1
