@@ -501,6 +501,12 @@ because the store is always ready then: its sweep ends 34 cycles after a match, 
 match follows a whole FFT. A mutant that keeps a lane table enabled in every cycle only adds
 reads that nothing uses. A mutant of the MBIST collector's arming of one tile can only delay the
 end of a run by a cycle when that tile finishes after the others, which identical tiles never
-do. The butterfly adder bit, the weight read valid and the address generator's start survivors
-at the top were not analysed, and stand as weaknesses of the bench until a test catches them
-or a proof shows them equivalent.
+do. The three other survivors at the top were read in the RTL, not proved. Bit 23 of a
+butterfly adder input flips only bit 23 of the 24-bit sum, and the scaled output takes bits 1
+to 16 after a right shift of at most 6 (the pass shift of at most 5 plus the rounding bit), so
+no bit above 22 reaches it. A weight store whose read valid comes out of reset high loads one
+word of the SRAM's output into the read data register, which the first real read overwrites
+before the engine takes a weight. An address generator that takes its AxC number in every cycle
+but the start instead of at the start holds the same number from its set-up on, because the job
+controller sets that number with the FFT's command and keeps it through every despread of the
+same buffer. They stand as weaknesses of the bench until a proof shows them equivalent.

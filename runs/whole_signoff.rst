@@ -77,7 +77,7 @@ started; it had not ended at this record, so the top has no row in ``runs/signof
 Mutant survivors at the top: 10 (bit 23 of a butterfly adder input in tile 4), 13 (a lane table
 enable of tile 1 stuck at 1), 28 (MBIST arming of tile 5), 92 (reset value of tile 2's weight
 read valid) and 102 (the address generator's start in tile 0). ``doc/verification.rst`` argues
-13 and 28 harmless; 10, 92 and 102 are not analysed.
+each of them harmless from the RTL; none is proved.
 
 The shift mode now meets setup and its hold misses only at the egress stations, as func does:
 

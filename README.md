@@ -121,8 +121,9 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   against 1.0%) with its one-track M6 straps; the top's DRC, whose whole run was still running
   at this record; the top was laid out with the tile's views from before the tile's grid
   repair, which sign-off's macro check reports.
-- Mutant survivors: at the top, a butterfly adder bit, a weight read valid's reset value and the
-  address generator's start are not analysed and need better tests.
+- Mutant survivors: besides the tile's read-word reset, which is proved equivalent, the
+  survivors of both levels are argued equivalent from the RTL (doc/verification.rst), not
+  proved.
 - The bench's ten runs take 95 to 105 s against 40 s; the engine-bound traffic alone is 75 s at
   the simulator's rate.
 - At three lanes the engine runs at the two-lane rate, so nine AxC a tile would miss the rate.
