@@ -147,7 +147,10 @@ bench runs are described in the verification notes and their results are in the 
      - None yet in func and mbist. The constraint is as the specification's budgets state it; a
        shallower spine tree cannot reach the arrival needed while the tiles are balanced against
        it. In shift the tester drives the resets from the clocks' source, so they are timed there
-       as synchronous inputs with the 4 ns budget of every port, which they meet.
+       as synchronous inputs with the 4 ns budget of every port, which they meet. The 400 ps at
+       the mean arrival comes from the locked port entry that covers every port without an entry
+       of its own, the resets included, while the specification gives the resets only the
+       one-period bound; the conflict is listed as pending.
      - run 30 (probe session on the global-routed database); sign-off of the routed top reads
        -253.4 ps at SS, and flat timing of both levels -380.4 ps (``runs/first_signoff.rst``,
        ``runs/flat_timing.rst``)
