@@ -20,11 +20,12 @@ runs at both levels in the func, mbist and shift modes, and the RTL is frozen at
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The tile (run 50 after its grid repair) has a
 whole run with `--record` (`SIGNOFF FAIL` only on the stale record row, since removed; every
 other miss is on the pending list): 21 checks pass, DRC, LVS, grid, IR, coverage, mutants and
-clocks among them, and gatesim, rtl, routing, slack, electrical and size stay open. The top (run
-30, with run 50's views) passed every check but DRC in its whole run, LVS included, with slack,
-electrical, clocks and macros open; its routing check, killed there for lack of memory, passes
-alone; and its DRC (980 windows of 10 um, about 1.5 minutes each) was still running in a
-second whole run at this record, so the top has no `--record` row yet. Scan shift passes
+clocks among them, and gatesim, rtl, routing, slack, electrical and size stay open. In the top's
+whole run (run 30, with run 50's views) every check but DRC ended: LVS and 19 others passed,
+slack, electrical, clocks and macros are open as listed, and the routing check, killed there for
+lack of memory, passed when run alone. The top's DRC (980 windows of 10 um, about 1.5 minutes
+each) was still running in a second whole run at this record, so the top has no `--record` row
+yet. Scan shift passes
 through all 136 chains of both final netlists, and flat timing of both levels is done in all
 three modes at both corners. Run 51 of the tile (macro gap, SLVT tree, useful skew, repair at
 global route) is at global route with -44.7 ps and +18.0 ps hold, waiting for its detailed
