@@ -21,7 +21,7 @@ runs at both levels in the func, mbist and shift modes, and the RTL is frozen at
 whole run with `--record` (`SIGNOFF FAIL` only on the stale record row, since removed; every
 other miss is on the pending list): 21 checks pass, DRC, LVS, grid, IR, coverage, mutants and
 clocks among them, and gatesim, rtl, routing, slack, electrical and size stay open. In the top's
-whole run (run 30, with run 50's views) every check but DRC ended: LVS and 19 others passed,
+whole run (run 30, with run 50's views) every check but DRC ended: LVS and 20 others passed,
 slack, electrical, clocks and macros are open as listed, and the routing check, killed there for
 lack of memory, passed when run alone. The top's DRC (980 windows of 10 um, about 1.5 minutes
 each) was still running in a second whole run at this record, so the top has no `--record` row
