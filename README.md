@@ -58,7 +58,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Tile setup slack after the clock tree (flow estimate) | 0 ps | run 50: -38.8 ps after the tree's repair, -80.0 ps at global route without repair; run 51 (SLVT tree, useful skew): -25.5 ps after the tree, -44.7 ps at global route after repair, hold +18.0 ps | runs 50 and 51 ([runs/tile_run51.rst](runs/tile_run51.rst)) |
 | Tile clock spread at the flops (slow corner, placement parasitics) | none set | 109.8 ps (run 15), 38.1 ps with the balanced tree (run 45) | `make clock-skew` |
 | Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile (sign-off, whole run): setup -65.7 ps in func and mbist (344 endpoints), shift met; hold -18.7 ps (SS), -16.1 ps (FF) in all three modes. Top (sign-off, timing group, tile views): setup -253.4 ps at the core reset synchronizer, -248.0 ps at the scan outputs; hold -54.1 ps (SS), -74.0 ps (FF) | run 50 after its grid repair; run 30 after its ECO stage ([runs/first_signoff.rst](runs/first_signoff.rst)) |
-| Static IR drop | 1.0% tile, 2.0% top | flow's own analysis (sources on every top strap, not the bumps): tile VDD 40.1 mV (6.4%), top VDD 1.27% and VSS 1.39%; sign-off (static, ideal supplies on the pin shapes): tile passes over its M6 pins, top passes over its M9 pins with the tile's power from its Liberty only, so the top's figure is an estimate | run 50 and run 30 after their ECO stages |
+| Static IR drop | 1.0% tile, 2.0% top | flow's own analysis (sources on every top strap, not the bumps): tile VDD 40.1 mV (6.4%), top VDD 1.27% and VSS 1.39%; sign-off (static, ideal supplies on the pin shapes): tile passes over its M6 pins; top 8.05% VDD and 8.35% VSS with each tile at its sign-off power of 155.5 mW (an estimate from the fakeram views) | run 50 and run 30, whole sign-off runs ([runs/whole_signoff.rst](runs/whole_signoff.rst)) |
 | DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile passes on 110 of its 546 windows (34,984 markers in 15 rules that stock blocks break too, not judged); the router's 12 M4 violations at the macros' pins lie against obstructions that only the macros' LEF has; top: 212 of its 980 windows checked when its first whole run was stopped, the second whole run still running at this record | run 50 and run 30, whole sign-off runs |
 | LVS (metal and vias traced to every pin) | clean | tile and top pass (macros and tiles as black boxes) | runs 50 and 30, whole sign-off runs |
 | Slew at every pin (Liberty limit 320 ps) | none over | tile 94 pins over at SS (worst 461 ps); top 479 pins over at SS (worst 888 ps, spine stations) | sign-off, runs 50 and 30 |
@@ -117,6 +117,8 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   [runs/top_clock_trials.rst](runs/top_clock_trials.rst). The egress hop runs on credits with
   fenced ports and stations (design review R15), a change of the plan that has not had an
   independent review.
+- The top's static IR drop, 8.05% on VDD against 2%, once the tiles draw their sign-off power:
+  its grid needs more sources and metal over the tiles.
 - Layout: the tile's 12 router violations at the `fakeram_256x64` pins, which run 51's gap
   between stacked macros removes; the tile's static drop in the flow's own analysis (6.4%
   against 1.0%) with its one-track M6 straps; the top's DRC, whose whole run was still running
