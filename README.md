@@ -23,9 +23,10 @@ other miss is on the pending list): 21 checks pass, DRC, LVS, grid, IR, coverage
 clocks among them, and gatesim, rtl, routing, slack, electrical and size stay open. In the top's
 whole run (run 30, with run 50's views) every check but DRC ended: LVS and 20 others passed,
 slack, electrical, clocks and macros are open as listed, and the routing check, killed there for
-lack of memory, passed when run alone. The top's DRC (980 windows of 10 um, about 1.5 minutes
-each) was still running in a second whole run at this record, so the top has no `--record` row
-yet. Scan shift passes
+lack of memory, passed when run alone. A second whole run found the top's static drop at 8.05%
+against 2% once each tile draws its sign-off power (the first read the tiles at zero). The top's
+DRC (980 windows of 10 um, about 1.5 minutes each) was still running in that second run at this
+record, so the top has no `--record` row yet. Scan shift passes
 through all 136 chains of both final netlists, and flat timing of both levels is done in all
 three modes at both corners. Run 51 of the tile (macro gap, SLVT tree, useful skew, repair at
 global route) is at global route with -44.7 ps and +18.0 ps hold, waiting for its detailed
