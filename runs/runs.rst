@@ -461,7 +461,7 @@ the clock tree on, timing uses the propagated tree.
      - frozen RTL; gap of 0.192 um between stacked macros, no row on the south edge, no M6
        strap without a cut, no dont_touch on scan_out buffers, SLVT clock tree, useful skew,
        repair at global route (outline 204.48 x 253.44 um)
-     - global route; detailed route waits for the sign-off runs
+     - global route; detailed route started at this record
      - -44.7 after the repair at global route (-19.3 after placement, -25.5 after the tree)
      - -353
      - +18.0

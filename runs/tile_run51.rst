@@ -73,5 +73,6 @@ horizontal tracks (``congestion.rpt``).
      - 52.1%
 
 Worst path at global route: ``u_engine/u_phase/phase[26]``, the twiddle phase accumulator,
-which neither sizing nor skew could move. Detailed routing waits for the sign-off runs of this
-pass to end, since it needs about 41 GB; its result is not in this record.
+which neither sizing nor skew could move. Detailed routing waited for the sign-off runs of this
+pass, since it needs about 41 GB, and started on 12 threads at this record; its result is not in
+this record.

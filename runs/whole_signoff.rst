@@ -72,7 +72,9 @@ minutes) it passed 6 of 6.
 The DRC of the top runs the deck on a fifth of its 10 um windows, 980 of them, at about 1.5
 minutes a window on each job. After 80 minutes it had checked 212 windows, so the run would not
 have ended within the session on 4 jobs. It was stopped, and a second whole run on 10 jobs was
-started; it had not ended at this record, so the top has no row in ``runs/signoff.csv`` yet.
+started. That run repeated every other check in 65 minutes and was then stopped as its DRC began,
+to free the machine for run 51's detailed route (about 41 GB); the top therefore has no DRC
+result and no row in ``runs/signoff.csv`` yet. Its DRC belongs to run 31, which replaces run 30.
 
 The second whole run found the top's static IR drop at 8.05% on VDD (56.3 mV, at ``u_tile2``)
 and 8.35% on VSS against the top's share of 2%. The check takes each tile's power from the
@@ -80,7 +82,7 @@ tile's own sign-off report (155.5 mW at the workload, itself an estimate from th
 in the first run the tile's report had been emptied by its own run, so the tiles drew nothing
 and the check passed. The top's grid (M7 straps of 0.544 um every 10.8 um, M8 and M9 of 1.6 um
 every 20 um, 23 M9 pin shapes for each net as ideal sources) is too thin for 1.24 W of tiles.
-Its routing check was killed by the kernel again, with the CI dry run beside it.
+Its routing check was killed by the kernel again, with a CI dry run beside it.
 
 Mutant survivors at the top: 10 (bit 23 of a butterfly adder input in tile 4), 13 (a lane table
 enable of tile 1 stuck at 1), 28 (MBIST arming of tile 5), 92 (reset value of tile 2's weight

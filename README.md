@@ -25,12 +25,12 @@ whole run (run 30, with run 50's views) every check but DRC ended: LVS and 20 ot
 slack, electrical, clocks and macros are open as listed, and the routing check, killed there for
 lack of memory, passed when run alone. A second whole run found the top's static drop at 8.05%
 against 2% once each tile draws its sign-off power (the first read the tiles at zero). The top's
-DRC (980 windows of 10 um, about 1.5 minutes each) was still running in that second run at this
-record, so the top has no `--record` row yet. Scan shift passes
+DRC (980 windows of 10 um, about 1.5 minutes each) did not fit beside the rest: both runs were
+stopped before it ended, so the top has no DRC result and no `--record` row yet. Scan shift passes
 through all 136 chains of both final netlists, and flat timing of both levels is done in all
 three modes at both corners. Run 51 of the tile (macro gap, SLVT tree, useful skew, repair at
-global route) is at global route with -44.7 ps and +18.0 ps hold, waiting for its detailed
-route. Records: [runs/whole_signoff.rst](runs/whole_signoff.rst),
+global route) reached global route with -44.7 ps and +18.0 ps hold; its detailed route started
+at this record. Records: [runs/whole_signoff.rst](runs/whole_signoff.rst),
 [runs/tile_run51.rst](runs/tile_run51.rst), [runs/top_clock_trials.rst](runs/top_clock_trials.rst),
 [runs/first_signoff.rst](runs/first_signoff.rst), [runs/flat_timing.rst](runs/flat_timing.rst).
 
@@ -60,7 +60,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Tile clock spread at the flops (slow corner, placement parasitics) | none set | 109.8 ps (run 15), 38.1 ps with the balanced tree (run 45) | `make clock-skew` |
 | Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile (sign-off, whole run): setup -65.7 ps in func and mbist (344 endpoints), shift met; hold -18.7 ps (SS), -16.1 ps (FF) in all three modes. Top (sign-off, timing group, tile views): setup -253.4 ps at the core reset synchronizer, -248.0 ps at the scan outputs; hold -54.1 ps (SS), -74.0 ps (FF) | run 50 after its grid repair; run 30 after its ECO stage ([runs/first_signoff.rst](runs/first_signoff.rst)) |
 | Static IR drop | 1.0% tile, 2.0% top | flow's own analysis (sources on every top strap, not the bumps): tile VDD 40.1 mV (6.4%), top VDD 1.27% and VSS 1.39%; sign-off (static, ideal supplies on the pin shapes): tile passes over its M6 pins; top 8.05% VDD and 8.35% VSS with each tile at its sign-off power of 155.5 mW (an estimate from the fakeram views) | run 50 and run 30, whole sign-off runs ([runs/whole_signoff.rst](runs/whole_signoff.rst)) |
-| DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile passes on 110 of its 546 windows (34,984 markers in 15 rules that stock blocks break too, not judged); the router's 12 M4 violations at the macros' pins lie against obstructions that only the macros' LEF has; top: 212 of its 980 windows checked when its first whole run was stopped, the second whole run still running at this record | run 50 and run 30, whole sign-off runs |
+| DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile passes on 110 of its 546 windows (34,984 markers in 15 rules that stock blocks break too, not judged); the router's 12 M4 violations at the macros' pins lie against obstructions that only the macros' LEF has; top: 212 of its 980 windows checked when its first whole run was stopped, none in the second, stopped as its DRC began | run 50 and run 30, whole sign-off runs |
 | LVS (metal and vias traced to every pin) | clean | tile and top pass (macros and tiles as black boxes) | runs 50 and 30, whole sign-off runs |
 | Slew at every pin (Liberty limit 320 ps) | none over | tile 94 pins over at SS (worst 461 ps); top 479 pins over at SS (worst 888 ps, spine stations) | sign-off, runs 50 and 30 |
 | Flat timing across both levels, extracted | reported | tile alone matches sign-off (-65.7 ps setup, -18.7 ps hold at SS); whole subsystem in func and mbist at SS: -380.4 ps setup (the core reset's bound), -267.5 ps at the tiles' scan inputs, -54.1 ps hold, clock arrivals spread over 448.8 ps; at FF -104.7 ps setup and -73.9 ps hold; shift meets setup and misses hold by 54.1 / 73.9 ps at the egress stations | `make flat-timing` ([runs/flat_timing.rst](runs/flat_timing.rst)) |
@@ -87,7 +87,7 @@ Closed so far:
 - The tile placed within 5% of the period at the slow corner.
 - Both levels routed with GDS (tile run 50, top run 30), their supply grids connected (sign-off's
   grid check passes at both levels), whole sign-off runs of both levels in all three modes (the
-  top's with every check but DRC, which had not ended), LVS clean at both levels, scan shift
+  top's with every check but DRC), LVS clean at both levels, scan shift
   through all 136 chains of both final netlists, and flat timing of both levels in all three
   modes at both corners.
 
@@ -122,8 +122,8 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   its grid needs more sources and metal over the tiles.
 - Layout: the tile's 12 router violations at the `fakeram_256x64` pins, which run 51's gap
   between stacked macros removes; the tile's static drop in the flow's own analysis (6.4%
-  against 1.0%) with its one-track M6 straps; the top's DRC, whose whole run was still running
-  at this record; the top was laid out with the tile's views from before the tile's grid
+  against 1.0%) with its one-track M6 straps; the top's DRC, stopped in both whole runs of this
+  pass; the top was laid out with the tile's views from before the tile's grid
   repair, which sign-off's macro check reports.
 - Mutant survivors: besides the tile's read-word reset, which is proved equivalent, the
   survivors of both levels are argued equivalent from the RTL (doc/verification.rst), not
