@@ -41,7 +41,12 @@ module engine_address
   logic [9:0] stride [6];
   logic [2:0] digit_count;
   logic [10:0] carrier_words;            // H, words of the FFT's half-length transform
-  logic signed [12:0] pair_offset [4];   // lane output index from 2 x position, by range
+  logic        carrier_n1536;            // H is 768 words, else 1024
+  // Lane output index from 2 x position, by range. Bit 0 of each offset is fixed (0 for ranges 0
+  // and 2, 1 for ranges 1 and 3, since the first pair and H are whole words), so only bits 12:1
+  // are registers.
+  logic [12:1] pair_offset [4];
+  logic [12:0] pair_offset_next [4];
   logic setting_up;
   logic [2:0] setup_step;
   logic running;
@@ -95,9 +100,14 @@ module engine_address
       threes <= factor_threes;
       twos <= factor_twos;
       first_pair <= first_pair_raw < 0 ? 10'(first_pair_raw + (job_n1536 ? 11'sd768 : 11'sd1024)) : first_pair_raw[9:0];
-      carrier_words <= job_n1536 ? 11'd768 : 11'd1024;
+      carrier_n1536 <= job_n1536;
     end
   end
+
+  // H takes two values, so only the choice is a register. Held as an 11-bit register, its eight
+  // low bits were registers of constant zero, which synthesis removes while an equivalence check
+  // of the netlist against the RTL takes the RTL's as free.
+  assign carrier_words = carrier_n1536 ? 11'd768 : 11'd1024;
 
   // Set-up step 1: radices, phase step, pair offsets
   logic [2:0] factor_count;
@@ -138,16 +148,19 @@ module engine_address
                   | ({40{threes == 3'd2 && fives == 2'd2}} & 40'd4886718346);
 
   assign twice_first = $signed({2'b00, first_pair, 1'b0});
+  assign pair_offset_next[0] = twice_first;
+  assign pair_offset_next[1] = twice_first - $signed({2'b00, carrier_words}) + 13'sd1;
+  assign pair_offset_next[2] = twice_first - $signed({1'b0, carrier_words, 1'b0});
+  assign pair_offset_next[3] = twice_first - $signed({1'b0, carrier_words, 1'b0}) - $signed({2'b00, carrier_words}) + 13'sd1;
 
   always_ff @(posedge clk) begin
     if (setting_up && setup_step == 3'd1) begin
       weight_base <= 8'(job_axc_local * 8'd25);
       digit_count <= job_idft ? factor_count : 3'd5;
       phase_step <= job_idft ? odd_step >> ({1'b0, twos} + 4'd1) : (job_n1536 ? 40'd1099153713835 : 40'd1099243192320);
-      pair_offset[0] <= twice_first;
-      pair_offset[1] <= twice_first - $signed({2'b00, carrier_words}) + 13'sd1;
-      pair_offset[2] <= twice_first - $signed({1'b0, carrier_words, 1'b0});
-      pair_offset[3] <= twice_first - $signed({1'b0, carrier_words, 1'b0}) - $signed({2'b00, carrier_words}) + 13'sd1;
+      for (int range_index = 0; range_index < 4; range_index++) begin
+        pair_offset[range_index] <= pair_offset_next[range_index][12:1];
+      end
       for (int digit = 0; digit < 6; digit++) begin
         radix[digit] <= factor_radix[digit];
       end
@@ -345,7 +358,7 @@ module engine_address
 
   always_comb begin
     for (int range_index = 0; range_index < 4; range_index++) begin
-      candidate[range_index] = {2'b00, a1_position, 1'b0} + 13'(pair_offset[range_index]);
+      candidate[range_index] = {2'b00, a1_position, 1'b0} + {pair_offset[range_index], 1'(range_index % 2)};
     end
     twice_pair = candidate[0];
     if (twice_pair < {2'b00, carrier_words}) begin
