@@ -40,7 +40,7 @@ Changes after the freeze
      - run 51's worst path at global route, -44.7 ps over 30 cells from ``chunk_product[1]``
        to ``phase[26]`` (``5_global_route.rpt``); the engine's unit benches at 1, 2 and 3 lanes
        are bit-exact, and the ten bench runs pass with the cycle counts of the freeze
-   * - the commit that adds this row
+   * - 20e0a1c
      - ``engine_address`` registers only the choice of H (``carrier_n1536``) and bits 12:1 of
        the four pair offsets, and writes the fixed values (H of 768 or 1024 words, offset bit 0 of
        0, 1, 0, 1) as constants; no change of function or latency

@@ -504,3 +504,47 @@ the clock tree on, timing uses the propagated tree.
      - 85.3% (tiles counted as macros)
      - n/a
      - flow's stage reports; paths not yet read
+   * - 53
+     - run 52 repeated from an empty build on a new machine (commit 91d6064), 8 threads to
+       global route, 12 in the detailed route
+     - global route, detailed route, ECO stage and views (runs/tile_run53.rst)
+     - -8.1 after placement repair, -83.3 after the tree (the tree step's figure), -42.0 after
+       the repair at global route: each equal to run 52's
+     - -121 after placement; -252.9 at global route
+     - +18.6 at global route (1,594 hold buffers there)
+     - see runs/tile_run53.rst
+     - see runs/tile_run53.rst
+     - n/a
+     - see runs/tile_run53.rst
+     - see runs/tile_run53.rst
+     - n/a
+     - :doc:`tile_run53`
+   * - 32
+     - top run 31 repeated with tile views written from run 53 after its tree, 4 threads
+     - global route; not routed
+     - -54.9 after detailed placement, -612.7 after the tree, -389.7 at global route: each
+       equal to run 31's
+     - -935 after placement; -7,557 at global route
+     - +19.7 at global route (2,278 hold buffers)
+     - not read
+     - not run
+     - n/a
+     - n/a
+     - 85.3% (tiles counted as macros)
+     - n/a
+     - :doc:`tile_run53` (the top's paths at global route)
+   * - 54 to 56
+     - tile synthesis and floorplan only, for the rtl check on the floorplan netlist: 54 with the
+       case tables mapped to logic, 55 also with H derived from a registered choice, 56 with
+       the whole address generator change of commit 20e0a1c
+     - floorplan (scan flops swapped in)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - synthesised cells in the size check: 100,510 (54), 99,550 (55), 100,240 (56)
+     - n/a
+     - n/a
+     - :doc:`tile_array_names`; the rtl check passes on trial 56
