@@ -30,8 +30,15 @@ stopped before it ended, so the top has no DRC result and no `--record` row yet.
 through all 136 chains of both final netlists, and flat timing of both levels is done in all
 three modes at both corners. Run 51 of the tile (macro gap, SLVT tree, useful skew, repair at
 global route) was routed with no router violations and read -21.7 ps setup and +11.2 ps hold in
-the flow's final report; the machine was replaced before sign-off judged it, and run 52 repeats
-it from an empty build. Records: [runs/whole_signoff.rst](runs/whole_signoff.rst),
+the flow's final report; the machine was replaced before sign-off judged it. Runs 52 and 53
+repeated it from empty builds on new machines with the same figures to global route (-42.0 ps,
+hold +18.6 ps); run 52 was stopped at the end of its session and run 53's detailed route was
+killed for lack of memory at 9 router violations ([runs/tile_run53.rst](runs/tile_run53.rst)), so
+no routed tile of the current RTL exists yet. The tile's `rtl` check, run on the netlist after
+floorplan, passes since synthesis maps case tables to logic and the address generator keeps no
+constant bits in registers (trial 56, [runs/tile_array_names.rst](runs/tile_array_names.rst));
+run 53's netlist after placement, made before those changes, had 4 registers that differ.
+Records: [runs/whole_signoff.rst](runs/whole_signoff.rst),
 [runs/tile_run51.rst](runs/tile_run51.rst), [runs/top_clock_trials.rst](runs/top_clock_trials.rst),
 [runs/first_signoff.rst](runs/first_signoff.rst), [runs/flat_timing.rst](runs/flat_timing.rst).
 
@@ -47,7 +54,8 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Sustained rate, six AxC symbols per tile (`symbol_cycles`) | at most 60,268 cycles | 59,292 | bench `workload` |
 | MBIST of all 128 macros | at most 12,000 cycles | 2,566; per-macro pass/fail and first failing address | [runs/mbist_results.rst](runs/mbist_results.rst) |
 | Bench runs on the RTL | all pass | 10 of 10 at both levels, also from random and all-ones starts | `signoff run --only bench` |
-| Bench run time | under 40 s | 95 to 103 s (764,410 cycles at about 7,400 cycles a second) | [runs/bench_runtime.rst](runs/bench_runtime.rst) |
+| Bench run time | under 40 s | 95 to 103 s (764,410 cycles at about 7,400 cycles a second); 125 s in the tile's bench check of commit 20e0a1c's RTL, beside a detailed route | [runs/bench_runtime.rst](runs/bench_runtime.rst) |
+| Tile netlist against the RTL (sign-off `rtl`) | every register and macro input | netlist after floorplan of commit 20e0a1c: passes (trial 56); run 53 after placement: 4 of 11,658 registers differ; run 50 routed: 1,176 of 10,908 | [runs/tile_array_names.rst](runs/tile_array_names.rst) |
 | Mutants caught (all modules, control logic) | 26 of 30 and 14 of 20 at each level | tile 28 and 19, top 27 and 18; the tile's survivor 17 is proved equivalent (`make formal`) | whole sign-off runs of this pass ([runs/whole_signoff.rst](runs/whole_signoff.rst)) |
 | Coverage, lines and branches | 90% at each level | tile 100% and 100%, top 99.7% and 99.5% | `make signoff-coverage` |
 | Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -20.2 ps | run 13 |
@@ -104,11 +112,13 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   ahead of the detailed route (useful skew after the tree, repair at global route), since an ECO
   route on the routed tile costs as much as a full one; routed, it reads -21.7 ps setup, +11.2 ps
   hold and one pin at 322.9 ps in the flow's final report, not yet judged by sign-off.
-- The tile's `rtl` check: registers that Yosys turned from small unpacked arrays into wide words
-  (the ring node's counters, the MBIST's first failing addresses, the engine's locations) do not
-  pair with the RTL's, so what they feed is not proved. Synthesis now maps those arrays one
-  word an element before the memory passes run ([runs/tile_array_names.rst](runs/tile_array_names.rst)),
-  and run 52 takes that change; its rtl check is not run yet. The tile's `gatesim` check: the bench's
+- The tile's `rtl` check on a routed netlist: run 50's routed netlist had 1,176 registers that
+  differ, mostly small arrays that Yosys turned into wide words. Synthesis now maps those arrays
+  one word an element and maps case tables to logic, and the address generator keeps no constant
+  bits in registers (a change after the freeze, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)); the
+  check passes on the netlist after floorplan (trial 56), with 60 of 35,623 compare points
+  resting on random cycles, but no routed tile has these changes yet
+  ([runs/tile_array_names.rst](runs/tile_array_names.rst)). The tile's `gatesim` check: the bench's
   fault targets now match the sign-off's flattened macro names and the synthesised netlist's
   mbist run passes, but the check itself has not been repeated.
 - Top timing: the core reset's one-period bound (-253.4 ps at sign-off, design review R16), the
