@@ -6,8 +6,8 @@ specification, not from the RTL, and takes its stimulus and expected output from
 the system model writes (system model notes, section "Case files"). A run passes only when every
 expected section has arrived bit-exact, nothing else has left the egress port, every ring
 response and register value is right and no port rule was broken. Its last line is then
-``BENCH PASS``. Any failure prints ``BENCH FAIL`` with the first error, after the errors
-themselves with their cycle numbers.
+``BENCH PASS``. A run ends at its first error, which it prints with its cycle number, then
+``BENCH FAIL`` with the same text.
 
 Testbench
 ---------
@@ -274,7 +274,7 @@ jobs, four by default) into ``build/bench/`` and runs it from the repository roo
 
 The last target prints the wall time and figures of every run, then the sum of the times and of
 the cycles. Plusargs: ``+test``, ``+cases`` (default ``tests/cases``), ``+seed``, ``+watchdog``,
-``+max_errors`` (default 20, after which the run stops) and ``+flip_expected=N``, which inverts
+``+max_errors`` (default 1, after which the run stops) and ``+flip_expected=N``, which inverts
 bit 0 of expected beat N. A run with it fails at that beat even on a correct design, which shows
 that the comparison can fail. The faulty MBIST half does the same for the MBIST checks.
 

@@ -120,8 +120,9 @@ module ulsc_tb;
     $finish;
   endtask
 
-  // Stop early once the first errors have been shown, since later ones follow from them.
-  int max_errors = 20;
+  // A run ends at its first error, which decides it, since the mutant check repeats every run
+  // many times. +max_errors=N shows more of the errors that follow.
+  int max_errors = 1;
 
   always @(posedge clk) begin
     if (error_count >= max_errors) finish_run();
@@ -1232,7 +1233,7 @@ module ulsc_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = (test_name == "workload") ? 400000 : 250000;
     if (!$value$plusargs("flip_expected=%d", flip_expected)) flip_expected = -1;
-    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 20;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
     case_dir = {case_root, "/", test_name};
     random_ready = (test_name == "backpressure");
     ready_state = seed * 32'h9E37_79B9 | 32'h1;
