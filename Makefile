@@ -6,23 +6,27 @@ BUILD ?= build
 SIGNOFF ?= signoff
 THREADS ?= 8
 SIGNOFF_JOBS ?= 6
+TOP_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+TILE_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+EARLY_SIGNOFF_JOBS ?= 4
 CASE_NAMES = workload mixed errors swap weights_one backpressure core_reset ring_reset mbist ring
 
 .PHONY: all test ci formal flow-checks unit reset-bad model-test cases check-cases signoff-function signoff-function-tile
-.PHONY: signoff-function-top signoff-early signoff signoff-tile signoff-top flat-timing lint clean
+.PHONY: signoff-function-top signoff-early signoff-early-tile signoff-early-top tile-views-stand-in
+.PHONY: signoff signoff-tile signoff-top flat-timing lint clean
 
 all: test
 
 # CI AND LOCAL CHECKS
 test: ci
 
-# The top's function checks take longest (its mutants about 39 minutes in the last dry run), so
-# under make -j they start ahead of the flow and of the tile's checks.
-ci: model-test check-cases formal signoff-function-top flow-checks signoff-function-tile signoff-coverage
+# The top's mutants wait about 14 minutes for the sign-off's equivalence model before their first
+# run, so under make -j its checks start first, and the tile's checks, the flow and the short
+# checks use the cores meanwhile (runs/ci_path.rst). The flow's longest chain is the tile's
+# synthesis, floorplan and global placement.
+ci: signoff-function-top signoff-function-tile flow-checks model-test check-cases formal
 
-# The flow's own make must run serially: its floorplan rules race under a parallel make.
-flow-checks:
-	$(MAKE) -j1 check-floorplan check-floorplan-bad signoff-early targets-bad port-stages-bad scan-shift-bad clock-skew-bad
+flow-checks: check-floorplan check-floorplan-bad signoff-early clock-skew-bad targets-bad port-stages-bad scan-shift-bad
 
 # The ring node's read word is loaded before every read, so its reset value is never seen. The
 # control port's skid valid may take any value in a core reset, since the skid's word is reset
@@ -43,20 +47,33 @@ check-cases:
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
 	for case in $(CASE_NAMES); do diff -r -q tests/cases/$$case $(BUILD)/cases/$$case || exit 1; done
 
+# Each level's function checks, coverage included, in one sign-off call, whose cores the runs of
+# the bench and coverage checks use while the mutant check builds its equivalence model.
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+FUNCTION_DIR = $(BUILD)/function
+
 signoff-function: signoff-function-tile signoff-function-top
 
 signoff-function-tile:
-	$(SIGNOFF) run signoff/ulsc_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ulsc_tile.toml --only $(FUNCTION_CHECKS) -j $(TILE_SIGNOFF_JOBS) --out $(FUNCTION_DIR)/ulsc_tile
 
 signoff-function-top:
-	$(SIGNOFF) run signoff/ulsc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ulsc_top.toml --only $(FUNCTION_CHECKS) -j $(TOP_SIGNOFF_JOBS) --out $(FUNCTION_DIR)/ulsc_top
 
-# The top's early check reads the tile's views where sign-off expects the routed tile's, so the
-# floorplan's views stand there until the routed tile has written its own.
-signoff-early: tile-gpl top-synth
+# The top's early check needs only the top's netlist and the tile's views, so it runs beside the
+# tile's global placement.
+signoff-early: signoff-early-tile signoff-early-top
+
+signoff-early-tile: tile-gpl
+	$(SIGNOFF) run signoff/ulsc_tile.toml --early $(TILE_GPL_ODB) -D build=$(BUILD) -j $(EARLY_SIGNOFF_JOBS) --out $(BUILD)/signoff/ulsc_tile.early
+
+signoff-early-top: top-synth tile-views-stand-in
+	$(SIGNOFF) run signoff/ulsc_top.toml --early $(TOP_SYNTH_V) -D build=$(BUILD) -j $(EARLY_SIGNOFF_JOBS) --out $(BUILD)/signoff/ulsc_top.early
+
+# The top's sign-off reads the tile's views where it expects the routed tile's, so the floorplan's
+# views stand there until the routed tile has written its own.
+tile-views-stand-in: tile-abstract-plan
 	if [ ! -f $(TILE_VIEWS)/ulsc_tile.lef ]; then mkdir -p $(TILE_VIEWS) && cp $(TILE_VIEWS_PLAN)/* $(TILE_VIEWS)/; fi
-	$(SIGNOFF) run signoff/ulsc_tile.toml --early $(TILE_GPL_ODB)
-	$(SIGNOFF) run signoff/ulsc_top.toml --early $(TOP_SYNTH_V)
 
 # Unit benches, outside CI. The engine bench runs at every lane count (R6).
 unit:

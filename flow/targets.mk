@@ -112,10 +112,12 @@ expect_failure = $(1) > $(2) 2>&1; status=$$?; cat $(2); \
 
 TARGETS_BAD = $(TARGETS_BUILD)/bad
 
+# The folder is shared with the other bad cases, which may run beside this one under make -j, so
+# only its own databases are removed.
 targets-bad:
-	rm -rf $(TARGETS_BAD)
 	mkdir -p $(TARGETS_BAD)
 	for level in ulsc_tile ulsc_top; do \
+	  rm -f $(TARGETS_BAD)/$$level.odb; \
 	  TARGETS_LEVEL=$$level TARGETS_DATABASE=$(TARGETS_BAD)/$$level.odb \
 	    $(OPENROAD) -exit -no_init tests/cases/targets_bad/databases.tcl > $(TARGETS_BAD)/$$level.log 2>&1 \
 	    || { cat $(TARGETS_BAD)/$$level.log; exit 1; }; \
