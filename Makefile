@@ -8,7 +8,7 @@ THREADS ?= 8
 SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 TILE_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
-EARLY_SIGNOFF_JOBS ?= 4
+EARLY_SIGNOFF_JOBS ?= 6
 CASE_NAMES = workload mixed errors swap weights_one backpressure core_reset ring_reset mbist ring
 
 .PHONY: all test ci formal flow-checks unit reset-bad model-test cases check-cases signoff-function signoff-function-tile
