@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 TILE_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 EARLY_SIGNOFF_JOBS ?= 6
+TILE_SIGNOFF_NICE ?= 0
 CASE_NAMES = workload mixed errors swap weights_one backpressure core_reset ring_reset mbist ring
 
 .PHONY: all test ci formal flow-checks unit reset-bad model-test cases check-cases signoff-function signoff-function-tile
@@ -48,14 +49,17 @@ check-cases:
 	for case in $(CASE_NAMES); do diff -r -q tests/cases/$$case $(BUILD)/cases/$$case || exit 1; done
 
 # Each level's function checks, coverage included, in one sign-off call, whose cores the runs of
-# the bench and coverage checks use while the mutant check builds its equivalence model.
+# the bench and coverage checks use while the mutant check builds its equivalence model. CI runs
+# the tile's call at a lower priority (TILE_SIGNOFF_NICE), since it has time to spare and would
+# otherwise slow the top's equivalence model and the tile's synthesis, which lie on CI's two
+# longest paths.
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 FUNCTION_DIR = $(BUILD)/function
 
 signoff-function: signoff-function-tile signoff-function-top
 
 signoff-function-tile:
-	$(SIGNOFF) run signoff/ulsc_tile.toml --only $(FUNCTION_CHECKS) -j $(TILE_SIGNOFF_JOBS) --out $(FUNCTION_DIR)/ulsc_tile
+	nice -n $(TILE_SIGNOFF_NICE) $(SIGNOFF) run signoff/ulsc_tile.toml --only $(FUNCTION_CHECKS) -j $(TILE_SIGNOFF_JOBS) --out $(FUNCTION_DIR)/ulsc_tile
 
 signoff-function-top:
 	$(SIGNOFF) run signoff/ulsc_top.toml --only $(FUNCTION_CHECKS) -j $(TOP_SIGNOFF_JOBS) --out $(FUNCTION_DIR)/ulsc_top
