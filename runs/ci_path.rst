@@ -93,3 +93,153 @@ since each mutant runs the bench until a run fails and a survivor runs all ten. 
 would bring the top's mutants to about 15 minutes, and the flow checks (about 28 minutes with
 the reports skipped, an estimate) would become the critical path, set by synthesis (ABC 302 s) and the two
 timing-driven repairs in global placement.
+
+Parallel schedule
+-----------------
+
+We measured every CI target again, on its own with ``/usr/bin/time`` and inside two runs of
+``.ci/run`` on clean clones of this branch, and read the dry run's log of 78 minutes
+(``make -j2``, before the changes below) for the figures before. The shared machine carried a
+load of 10 to 48 from other work throughout, with a tile detailed route of up to 40 GB during
+the targets timed alone, so the figures are noisy. One step took up to ten times as long from
+one run to the next (``3_1_place_gp_skip_io`` 22 s in the dry run, 4 min 6 s in run 1). We give
+what we measured.
+
+Where the time goes:
+
+- The top's mutant check first reads the RTL (about 2.5 minutes), then the sign-off builds an
+  equivalence model of the whole top in one Yosys process (610 to 816 s of CPU, 10.7 GB peak),
+  and no mutant runs before it is done. In the dry run that took 14.5 minutes and the 50 mutants
+  another 28.4 at ``-j 6``. The end is set by the seven survivors, each of which runs all ten
+  runs one after the other and then the sign-off's own proofs (7 minutes after the last
+  survivor's runs in run 1).
+- The tile's mutant check waits 5.3 minutes for its model and ran 22 minutes at ``-j 6``. The
+  tile's bench is the top's, so its runs cost the same as the top's.
+- The flow's longest chain is the tile's synthesis (ABC on 81 modules one after another, 300 to
+  400 s), its floorplan, global placement (755 s at four threads) and its early run (302 s at
+  ``-j 4``: nine timing sessions and three audits). The top's views, synthesis and early run
+  need only the tile's floorplan.
+- A failing bench run went on to its 20th error or to its end. Mutant 107, for one, failed at
+  cycle 1,323 of ``backpressure`` and ran to cycle 42,382.
+
+Changes:
+
+- The bench stops at its first error (``+max_errors`` default 1). The last run of each of the
+  top's mutants took 2.48 million cycles in all against 3.48 million in the dry run, the tile's
+  1.73 against 2.83 million. The sign-off orders the runs by their measured times, which follow the
+  machine's load, so the cycles of the passing runs before each catch moved between runs, and
+  the totals (top 12.67 and 10.97 million, tile 10.79 and 12.59 million) show no gain of their own.
+- Each level's function checks, coverage included, run in one sign-off call with its own output
+  folder, so that the bench and coverage runs use the cores while the mutant check waits for
+  its model. The top's call gets 12 cores and the tile's 10, for its mutants to run while the
+  top's wait. In run 1 the tile's synthesis then got 56% of a core (``1_2_yosys`` 16 min 13 s
+  for 546 s of CPU) and the top's model took 19.9 minutes, so from run 2 on the tile's call runs
+  at ``nice 10``. In run 2 the same two steps took 9 min 4 s and 11.9 minutes under a higher
+  load, and the tile's call, left to the cores that the other jobs on the machine did not take,
+  48 minutes.
+- The flow checks are plain prerequisites of ``ci`` under the same ``make -j6``. The flow's own
+  make has run one job at a time since the tile and the top were built side by side, so the
+  serial sub-make is gone. The tile's views, the top's synthesis and the top's early run now run
+  beside the tile's global placement, and the bad cases beside everything. The early runs get
+  six cores each, where they took all 15 before. ``targets-bad`` removes only its own databases,
+  since it shares its folder with ``port-stages-bad``.
+- Unchanged: global placement stays timing-driven. The flow keeps the resizer's changes of that
+  placement (``keep resizer changes at: 1``), so the early run judges the constraints on the
+  netlist that the flow places, and a placement without them would judge another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 16 10 38
+
+   * - Target
+     - Minutes before
+     - Minutes after
+     - Threads
+     - How measured
+   * - ``signoff-function-top`` (after with coverage)
+     - 45.2
+     - 51.1
+     - 6, then 12
+     - Dry run beside the serial flow checks, and run 1 beside the tile's checks and the flow.
+       Load 15 to 35 in run 1. Run 2 lost this call to the machine's out-of-memory killer at
+       37 minutes, with 3 GB in the sign-off's own process
+   * - its equivalence model
+     - 14.5
+     - 19.9 (run 1), 11.9 (run 2)
+     - 1
+     - Yosys's times in ``proofs/proof.log``, 816, 741 and 610 s of CPU
+   * - its mutants after the model
+     - 28.4
+     - 27.6
+     - 6, then 12
+     - Same runs. Seven survivors, whose runs and proofs end the check
+   * - ``signoff-function-tile`` (after with coverage)
+     - 30.5, after the top's
+     - 18.8 (run 1), 48.4 (run 2)
+     - 6, then 10
+     - Run 2 at ``nice 10`` under a load of 30 to 48
+   * - ``signoff-coverage``
+     - 12.0, both levels one after the other
+     - in the calls above, 5.7 (tile) and 5.1 (top) side by side
+     - 6, then 10 and 12
+     - Run 1. Alone at ``-j 4``, the top's bench and coverage took 4.6 minutes
+   * - tile synthesis
+     - 13.4
+     - 19.9 (run 1), 12.4 (run 2), 14.3 alone
+     - 1
+     - Alone: at the start of the detailed route, load 13 to 23
+   * - tile floorplan
+     - 4.0
+     - 8.6 (run 1), 5.9 (run 2), 3.1 alone
+     - 8, 4 alone
+     - Alone: beside the detailed route, load 10 to 14
+   * - tile global placement (``3_1`` to ``3_3``)
+     - 17.2
+     - 23.7 (run 1), 26.7 (run 2), 12.6 alone
+     - 8, 4 alone
+     - Same
+   * - tile early run
+     - 7.2
+     - 4.6 (run 1), 5.0 alone
+     - 15, then 6, 4 alone
+     - Same
+   * - tile views, top synthesis, top early run
+     - 9.1, after the tile's placement
+     - 14.8 beside it (run 1), 6.7 alone
+     - 8 and 4, 4 alone
+     - Off the longest path in runs 1 and 2
+   * - floorplan checks and bad cases
+     - 4.7
+     - about 2, beside the flow (run 1), 2.8 alone
+     - 1 to 3
+     - ``clock-skew-bad`` 62 s, ``check-floorplan`` 43 s and ``check-floorplan-bad`` 41 s
+       alone, the others under 15 s
+   * - ``model-test``, ``check-cases``, ``formal``
+     - 4.0, one after the other
+     - 0.3, 4.3 and about 3, side by side (run 1)
+     - 1
+     - Before: alone on this branch's base, 16, 140 and 84 s, load 14 to 24
+   * - ``.ci/run``
+     - 77.9, rc 0
+     - 57.2, rc 0 (run 1)
+     - 15 and more
+     - Run 2 ended with rc 2 at 48.4 minutes when the top's call was killed. It used 14,303 s
+       of user CPU, 5.1 cores on average. The final run is below
+
+So the two longest paths are now the top's function checks and the tile's flow chain, each
+about 50 to 57 minutes on this machine as loaded. On an idle machine of the same kind we expect
+each to take 20 to 22 minutes (the model's 610 s of CPU, synthesis at 5 min 43 s and global
+placement at 560 s in the first CI path run, the rest at the figures above), which was not
+measured.
+
+What stays open:
+
+- The 20-minute aim was not shown here. The top's equivalence model (10 to 14 minutes of one
+  process) is the sign-off's and comes before every mutant, and the survivors' runs and proofs
+  follow it. CI used at least 250 core-minutes (run 2, cut short), so 15 cores need at least 17
+  minutes even with perfect packing.
+- The top's mutant check needs about 14 GB (its model 10.7 GB and the sign-off's process 3 GB).
+  On this shared machine the out-of-memory killer took the model once and the sign-off's process
+  once, and a killed call fails CI, as it must.
+- The flow chain keeps two steps that only copy the floorplan's database (``3_1`` and ``3_2``,
+  about 40 s idle and up to 7 minutes under load), since they are the flow's own.
