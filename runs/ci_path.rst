@@ -97,8 +97,8 @@ timing-driven repairs in global placement.
 Parallel schedule
 -----------------
 
-We measured every CI target again, on its own with ``/usr/bin/time`` and inside two runs of
-``.ci/run`` on clean clones of this branch, and read the dry run's log of 78 minutes
+We measured every CI target again, on its own with ``/usr/bin/time`` and inside three runs of
+``.ci/run`` on clean clones of this branch (runs 1 and 2 and the final run), and read the dry run's log of 78 minutes
 (``make -j2``, before the changes below) for the figures before. The shared machine carried a
 load of 10 to 48 from other work throughout, with a tile detailed route of up to 40 GB during
 the targets timed alone, so the figures are noisy. One step took up to ten times as long from
@@ -221,14 +221,39 @@ Changes:
      - Before: alone on this branch's base, 16, 140 and 84 s, load 14 to 24
    * - ``.ci/run``
      - 77.9, rc 0
-     - 57.2, rc 0 (run 1)
+     - 34.2, rc 0 (final run), 57.2, rc 0 (run 1)
      - 15 and more
-     - Run 2 ended with rc 2 at 48.4 minutes when the top's call was killed. It used 14,303 s
-       of user CPU, 5.1 cores on average. The final run is below
+     - Final run on a clean clone of commit 66f9a46, load 6 to 24, most of it CI's own. Run 2
+       ended with rc 2 at 48.4 minutes when the top's call was killed
 
-So the two longest paths are now the top's function checks and the tile's flow chain, each
-about 50 to 57 minutes on this machine as loaded. On an idle machine of the same kind we expect
-each to take 20 to 22 minutes (the model's 610 s of CPU, synthesis at 5 min 43 s and global
+The final run (``env -i HOME=... bash .ci/run`` on a clean clone of commit 66f9a46) passed in
+34.2 minutes and used 16,635 s of CPU, 8.1 cores on average. The other jobs on the machine were
+lighter than in runs 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Steps
+     - Minutes
+   * - Tile flow, the longest
+     - synthesis 10.2 (``1_2_yosys`` 450 s), floorplan 3.1, ``3_1`` and ``3_2`` 2.9, global
+       placement 12.7, early run 5.1 (306 s at ``-j 6``)
+     - 34.1
+   * - Top's function checks
+     - bench 106 s and coverage 146 s beside the model, which took 10.8 (610 s), then the
+       mutants 16.1
+     - 29.0
+   * - Tile's function checks, at ``nice 10``
+     - bench 220 s, coverage 270 s, mutants 705 s
+     - 11.8
+   * - Top's chain beside the tile's placement
+     - tile views 3.6, top synthesis 3.5, top early run 1.3
+     - 8.4
+
+So the two longest paths are now the tile's flow chain and the top's function checks, 34 and 29
+minutes in the final run and 50 to 57 minutes in runs 1 and 2 under heavier load. On an idle
+machine of the same kind we expect each to take 20 to 22 minutes (the model's 610 s of CPU, synthesis at 5 min 43 s and global
 placement at 560 s in the first CI path run, the rest at the figures above), which was not
 measured.
 
@@ -236,8 +261,10 @@ What stays open:
 
 - The 20-minute aim was not shown here. The top's equivalence model (10 to 14 minutes of one
   process) is the sign-off's and comes before every mutant, and the survivors' runs and proofs
-  follow it. CI used at least 250 core-minutes (run 2, cut short), so 15 cores need at least 17
-  minutes even with perfect packing.
+  follow it. The final run used 277 core-minutes, so 15 cores need at least 18.5 minutes even
+  with perfect packing.
+- The tile's early run ends CI, and the top's call had ended two seconds before it started in
+  the final run, so it could take 12 cores there instead of 6. That was not tried.
 - The top's mutant check needs about 14 GB (its model 10.7 GB and the sign-off's process 3 GB).
   On this shared machine the out-of-memory killer took the model once and the sign-off's process
   once, and a killed call fails CI, as it must.
