@@ -1,11 +1,13 @@
 # MATCHED TAPS AND TILE PINS
 # The trunk's branches are equal, but the tree builder's trees below the taps are two or three
-# buffers deep by their sinks. Each tap is therefore delayed to the latest tap's mean arrival.
-# The tiles' registers are clocked, on average, the tile's mean register latency after the
-# tile's pin, so the registers' branch below each quarter's node is then delayed until the
-# registers' mean arrival less that latency is no earlier than the latest tile pin, and each tile
-# pin is delayed to that target. Delay is added by buffers in front of the tap, branch or pin buffer, chosen by
-# their measured effect. Arrivals are late ones at the slow corner with placement parasitics.
+# buffers deep by their sinks. Each tap is therefore delayed to the latest mean arrival among the
+# taps of its kind: the sixteenths' taps together, and each pair station's own. The tiles'
+# registers are clocked, on average, the tile's mean register latency after the tile's pin, so
+# each branch below a quarter's node, the registers' and each station's, is then delayed until
+# its registers' mean arrival less that latency is no earlier than the latest tile pin, nor
+# than the latest branch. Each tile pin is delayed to that target. Delay is added by buffers in
+# front of the tap, branch or pin buffer, chosen by their measured effect. Arrivals are late ones
+# at the slow corner with placement parasitics.
 set block [ord::get_db_block]
 set_propagated_clock [get_clocks clk]
 estimate_parasitics -placement
@@ -121,25 +123,30 @@ proc ulsc_sinks_below {inst} {
 }
 
 # TAPS
-set taps {}
+# A station's taps are named after it (clktrunk_tap_ingress_2_0), the sixteenths' after their bin.
+set groups [dict create]
 set registers {}
 foreach inst [$block getInsts] {
-  if {![string match clktrunk_tap_* [$inst getName]]} continue
+  if {![regexp {^clktrunk_tap_((?:ingress|egress)_\d)?} [$inst getName] -> station]} continue
   set sinks [ulsc_sinks_below $inst]
-  lappend taps [list [sta::find_pin [$inst getName]/A] $sinks [ulsc_mean $sinks]]
+  dict lappend groups [expr {$station eq "" ? "registers" : $station}] \
+    [list [sta::find_pin [$inst getName]/A] $sinks [ulsc_mean $sinks]]
   lappend registers {*}$sinks
 }
-set latest [tcl::mathfunc::max {*}[lmap tap $taps {lindex $tap 2}]]
-foreach tap $taps {
-  lassign $tap input sinks mean
-  if {$latest - $mean > 2.0} {
-    ulsc_delay $input $sinks [expr {$latest - $mean}]
+dict for {group taps} $groups {
+  set latest [tcl::mathfunc::max {*}[lmap tap $taps {lindex $tap 2}]]
+  foreach tap $taps {
+    lassign $tap input sinks mean
+    if {$latest - $mean > 2.0} {
+      ulsc_delay $input $sinks [expr {$latest - $mean}]
+    }
   }
+  puts [format "Taps of %s: %d, latest %.1f ps" $group [llength $taps] $latest]
 }
-puts [format "Register taps: %d, latest %.1f ps, mean of the registers now %.1f ps" [llength $taps] $latest \
+puts [format "Register taps: %d groups, mean of the registers now %.1f ps" [dict size $groups] \
   [ulsc_mean $registers]]
 
-# REGISTER BRANCHES AND TILE PINS
+# BRANCHES AND TILE PINS
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ulsc_tile"} {
@@ -148,11 +155,24 @@ foreach inst [$block getInsts] {
   }
 }
 set latest_pin [tcl::mathfunc::max {*}[lmap tile $tiles {ulsc_late_arrival [lindex $tile 1]}]]
-set shortfall [expr {$latest_pin - ([ulsc_mean $registers] - $insertion)}]
-if {$shortfall > 0} {
-  foreach inst [$block getInsts] {
-    if {![string match clktrunk_registers_* [$inst getName]]} continue
-    ulsc_delay [sta::find_pin [$inst getName]/A] [ulsc_sinks_below $inst] $shortfall
+set branches {}
+set goal [expr {$latest_pin + $insertion}]
+set limit "the latest tile pin"
+foreach inst [$block getInsts] {
+  if {![regexp {^clktrunk_(registers_\d|station_(ingress|egress)_\d)$} [$inst getName]]} continue
+  set sinks [ulsc_sinks_below $inst]
+  set mean [ulsc_mean $sinks]
+  lappend branches [list [sta::find_pin [$inst getName]/A] $sinks $mean]
+  if {$mean > $goal} {
+    set goal $mean
+    set limit [$inst getName]
+  }
+}
+puts [format "Branches: %d, registers' mean to be %.1f ps, set by %s" [llength $branches] $goal $limit]
+foreach branch $branches {
+  lassign $branch input sinks mean
+  if {$goal - $mean > 2.0} {
+    ulsc_delay $input $sinks [expr {$goal - $mean}]
   }
 }
 set mean [ulsc_mean $registers]

@@ -91,11 +91,18 @@ export ULSC_SCAN_CHAINS := $(shell $(PYTHON_EXE) -c "import sys, tomllib; \
 # The trunk is built before the tree: a binary tree along the spine from the middle channel, with
 # each tile pair's clock pins on its quarter's node and the registers on taps below the
 # sixteenths. The tree builder builds only below the taps. After it, each tap is delayed to the
-# latest tap, and the registers' branches and the tile pins are delayed until each tile's
-# registers, its insertion delay after its pin, meet the spine registers' mean arrival. The
-# insertion delay is the views' clock tree path, so from the tree on the top is timed with the
-# views of the routed tile.
+# latest tap of its kind, and the registers' and stations' branches and the tile pins are delayed
+# until each tile's registers, its mean register latency after its pin, meet the spine
+# registers' mean arrival. The latency is written beside the views, so from the tree on the top
+# is timed with the views of the routed tile.
 export PRE_CTS_TCL = $(ULSC_SCRIPTS)/top_clock_trunk.tcl
+# Pair stations whose taps hang on their pair's quarter node instead of the sixteenths
+# (ingress_N: the ingress and control station of pair N, egress_N: its egress station). These
+# three have tighter hops to their tiles than to their ports. Pair 3's ingress and control
+# station is left out: its hops to the north ports are as tight as those to its tiles, and its
+# branch from quarter 0's node, 490 um long, would make it the latest and put the registers'
+# mean 37 ps later at SS.
+export ULSC_CLOCK_STATIONS ?= ingress_2 egress_0 egress_1
 export POST_CTS_TCL = $(ULSC_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The spine is 26 um wide and 788 um tall, and the stock clusters of 30 sinks within 50 um gave
