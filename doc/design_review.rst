@@ -274,9 +274,18 @@ cover it. It found these to hold:
        costs the hop from the north ports 15.3 ps (the ingress port into the pair 3 station reads
        +20.5 ps on p1, and tile 7's ready into its control station +13.0 ps). The plan's hop budget
        must count the derate on clock that a hop does not share, about 31 ps at SS for a hop
-       through the root, besides the 27 ps of uncertainty.
-     - top sign-off timing (5% derates and reconvergence, SS and FF) once the taps are changed and
-       the top is routed
+       through the root, besides the 27 ps of uncertainty. The trunk now hangs the stations listed
+       in ``ULSC_CLOCK_STATIONS`` on their pair's quarter node: the ingress and control station of
+       pair 2 and the egress stations of pairs 0 and 1. Pair 3's ingress and control station stays
+       on its height taps. On run 34's placement its hops to the north ports are as tight as those
+       to its tiles (+2.1 and +0.5 ps), and hung on quarter 0's node it set the registers' mean
+       40 ps later, which took the reset bound to -0.4 ps. Its fence must move north before its
+       clock can, and that needs a new placement.
+     - runs 34q, 34r and 34s at global route (the record of the top's clock structure): the moved
+       stations' tile hops gain 22.6 to 22.9 ps of reconvergence credit at SS (7.7 ps for egress
+       station 0) and their port hops lose 15.2 to 15.4 ps, with 59 ps or more left. The stations
+       sit 10 to 24 ps after the registers' mean at FF. Pair 3's control station into tile 7 is
+       not covered (+2.3 ps in 34s). Top sign-off timing once the top is routed is still to run.
    * - R22
      - moderate
      - Both drop analyses take every M9 strap as a source along its whole length. The plan feeds

@@ -610,3 +610,43 @@ the clock tree on, timing uses the propagated tree.
      - n/a
      - n/a
      - :doc:`top_reserved_tracks` (route guides equal to run 33b's)
+   * - 34q
+     - run 34's placement (copy); the tree with every pair station on its pair's quarter node,
+       station wires repeated at 140 um, and global route; tile views of routed run 57e; 4 threads
+     - global route; not routed
+     - -23.9 at global route (flow's figure), -23.9 in func at SS
+     - -68.3 at global route
+     - +20.0 in func at FF (2,654 hold buffers after the tree, 187 at global route)
+     - 0
+     - not run
+     - n/a
+     - 25,678 standard cells without taps at global route
+     - n/a
+     - n/a
+     - :doc:`top_clock_structure` (registers' mean 40 ps later, reset bound -0.4 ps)
+   * - 34r
+     - as 34q with only ``ingress_2 egress_0 egress_1`` on their quarter nodes
+     - global route; not routed
+     - -19.7 at global route (flow's figure), -19.7 in func at SS
+     - -39.2 at global route
+     - +17.4 in func at FF (2,769 + 139 hold buffers)
+     - 0
+     - not run
+     - n/a
+     - 25,653 standard cells without taps at global route
+     - n/a
+     - n/a
+     - :doc:`top_clock_structure`
+   * - 34s
+     - as 34r with the station wires repeated at 70 um, scripts of commit 1a76ee2
+     - global route; not routed
+     - -19.5 at global route (flow's figure), -19.5 in func at SS
+     - -39.3 at global route
+     - +15.0 in func at FF (2,766 + 131 hold buffers)
+     - 0
+     - not run
+     - n/a
+     - 25,651 standard cells without taps at global route
+     - n/a
+     - n/a
+     - :doc:`top_clock_structure`

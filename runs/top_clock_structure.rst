@@ -407,3 +407,277 @@ and run by ``make clock-skew-bad``: every tile port but the clock cut from its n
 (``clock_skew result FAIL no register on a port path of clk``), the corner ``worst``, a slow tile
 view without ``max_clock_tree_path`` and a fast view given as the slow one. Each was seen to fail
 with its own line on tile run 57's placement.
+
+Runs 34q, 34r and 34s: pair stations on their quarter nodes
+------------------------------------------------------------
+
+The design review's finding R21 is that the trunk hangs every register on a tap by its height
+alone, so a hop whose ends lie in opposite halves of the die shares only the entry and the root.
+The ingress and control stations of pairs 2 and 3 are fenced halfway to the north ports and sit
+in the north half, while their tiles are in the south half. The egress station of pair 1 is in
+the south half and its tiles in the north. On run 34's own global route the timer gives those
+hops 16.3 ps of reconvergence credit at SS, against 39 ps where both ends share a quarter node.
+
+Change
+~~~~~~
+
+``flow/scripts/top_clock_trunk.tcl`` takes the registers of the stations listed in
+``ULSC_CLOCK_STATIONS`` (``ingress_N`` for the ingress and control station of pair N,
+``egress_N`` for its egress station) out of the sixteenths. Each listed station gets a branch
+buffer beside the quarter node that clocks its pair's tile pins, a wire repeated every 70 um
+along the spine's middle to the station's mean height, and taps of its own at the wire's end.
+The wire has no node buffer of its own, so that the far stations are not clocked after the other
+registers. ``flow/scripts/top_clock_trim.tcl`` now delays each tap to the latest tap of its kind
+(the sixteenths' taps together, each station's taps apart), then delays every branch below a
+quarter node, the registers' and the stations', to one mean: the latest tile pin plus the tile's
+mean register latency, or the latest branch if that is later. The tile pins follow as before.
+An unknown station name stops the trunk (``[ERROR FLW-0943] Unknown pair station ingress_4 in
+ULSC_CLOCK_STATIONS``, tried once by hand on run 34's placement).
+
+Runs
+~~~~
+
+All three runs are the tree step and global route from a copy of run 34's ``3_place.odb`` and
+``3_place.sdc``, with the views of the routed tile run 57e (slow, typical and fast, with their
+``.clock`` files) and 4 threads, each in its own work folder. The scripts are those of commit
+1a76ee2, with these station settings:
+
+- ``34q``: all eight stations, wire repeated at the trunk's 140 um
+- ``34r``: ``ingress_2 egress_0 egress_1``, wire repeated at 140 um
+- ``34s``: ``ingress_2 egress_0 egress_1``, wire repeated at 70 um (the commit as it stands)
+
+Each tree step took 6 to 7 min (2.4 GB) and each global route 8 to 9 min (4.9 GB), with no
+overflow. Timing was read with ``constraints/ulsc_top.func.sdc``, global-route parasitics and the
+tile view of the corner, one corner a session. Clock figures come from ``scripts/clock_skew.tcl``
+with ``CLOCK_SKEW_ESTIMATE=global_routing``. Run 34 was read the same way from its own
+``5_1_grt.odb``. TT was not read.
+
+In ``34q`` the station of pair 3 sets the registers' mean. Its branch runs 490 um from quarter
+0's node back to the station, and the trim delays everything else to it::
+
+  Taps of registers: 14, latest 529.6 ps
+  Taps of ingress_3: 2, latest 661.2 ps
+  Branches: 12, registers' mean to be 661.0 ps, set by clktrunk_station_ingress_3
+  Spine registers: 3214, mean arrival 658.6 ps, tile pin target 391.1 ps
+
+In ``34s`` the three stations' taps come in 20 to 80 ps before the mean that the tile pins set,
+so the mean stays where run 34 had it (621.3 ps there)::
+
+  Taps of registers: 23, latest 541.6 ps
+  Taps of ingress_2: 2, latest 604.6 ps
+  Taps of egress_1: 2, latest 545.2 ps
+  Taps of egress_0: 2, latest 603.5 ps
+  Branches: 7, registers' mean to be 624.8 ps, set by the latest tile pin
+  Spine registers: 3214, mean arrival 624.2 ps, tile pin target 356.7 ps
+
+Results
+~~~~~~~
+
+Worst setup slack of each hop at SS in ps, with the reconvergence credit of that path in
+parentheses. The north ports are the port registers of the ingress and control ports, the port
+queue the egress merge's registers outside the stations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - 34
+     - 34q
+     - 34r
+     - 34s
+   * - control station 3 to tile 7 ``dsc_data``
+     - +0.9 (16.3)
+     - +9.0 (39.2)
+     - +0.3 (16.3)
+     - +2.3 (16.3)
+   * - ingress station 3 to tiles 6 and 7
+     - +0.5 (16.3)
+     - +3.3 (39.2)
+     - 0.0 (16.3)
+     - -0.5 (16.3)
+   * - tiles 6 and 7 to ingress station 3
+     - +10.8 (16.3)
+     - +7.0 (39.2)
+     - +6.1 (16.3)
+     - +6.5 (16.3)
+   * - north ports to ingress station 3
+     - +10.0 (31.5)
+     - +32.0 (16.3)
+     - +7.8 (31.6)
+     - +6.7 (31.6)
+   * - ingress station 3 to north ports
+     - +2.1 (31.5)
+     - +0.8 (16.3)
+     - +3.0 (31.6)
+     - +2.5 (31.6)
+   * - ingress station 2 to tiles 4 and 5
+     - +12.4 (16.3)
+     - +34.4 (38.9)
+     - +20.2 (38.9)
+     - +19.8 (38.9)
+   * - tiles 4 and 5 to ingress station 2
+     - +23.8 (16.3)
+     - +35.3 (38.9)
+     - +36.3 (38.9)
+     - +39.5 (38.9)
+   * - control station 2 to tile 4 ``dsc_data``
+     - +116.1 (16.3)
+     - +138.2 (38.9)
+     - +145.5 (38.9)
+     - +148.0 (38.9)
+   * - north ports to ingress station 2
+     - +79.9 (31.5)
+     - +94.7 (16.3)
+     - +59.3 (16.3)
+     - +59.9 (16.3)
+   * - tiles 0 and 1 to egress station 0
+     - +5.7 (31.5)
+     - +6.5 (39.1)
+     - +13.4 (39.2)
+     - +20.7 (39.2)
+   * - egress station 0 to tiles 0 and 1
+     - +9.1 (31.5)
+     - +0.6 (39.1)
+     - +17.9 (39.2)
+     - +11.6 (39.2)
+   * - egress station 0 to the port queue
+     - +5.6 (16.3)
+     - +3.8 (16.3)
+     - +11.0 (16.3)
+     - +2.8 (16.3)
+   * - tiles 2 and 3 to egress station 1
+     - +8.6 (16.3)
+     - +9.9 (39.0)
+     - +7.4 (39.1)
+     - +0.4 (39.0)
+   * - egress station 1 to tiles 2 and 3
+     - +30.1 (16.3)
+     - +42.9 (39.0)
+     - +50.0 (39.1)
+     - +57.8 (39.0)
+   * - egress station 1 to the port queue
+     - +137.0 (31.7)
+     - +123.1 (16.3)
+     - +127.8 (16.3)
+     - +130.5 (16.3)
+   * - core reset's one-period bound, ``rst_n``
+     - +7.9
+     - -0.4
+     - +13.8
+     - +19.3
+
+The credit moves exactly as the review worked it out: a station hung on its pair's quarter node
+gains 22.6 to 22.9 ps on its tile hops and loses 15.2 to 15.4 ps on a port hop that shared a
+half before. Egress station 0 gains 7.7 ps on its tile hops and loses nothing, since its hop to the
+port queue shares only the root either way. The slacks move less cleanly, because the tile pins
+and the data paths are not the same from run to run. The trim's small asks at the tile pins
+overshoot (``Delay at clktrunk_tile_u_tile2/A: 4.1 ps asked, 14.4 ps added`` in ``34s``, where
+run 34 had up to 10.2 ps added for asks of 2.0 to 4.9 ps), so tiles 2 and 3 are clocked 14.6 ps
+later at SS in ``34s`` than in run 34, and egress station 1 is clocked 3.6 ps earlier. Of the
+22.7 ps of credit on the tiles' hops into that station about 4.5 ps remain, and the data path
+took the rest, so the slack reads +0.4 ps against +8.6 ps.
+
+Pair 3's ingress and control station cannot be helped this way. Its hops to the north ports are
+as tight as those to its tiles (+2.1 and +0.5 ps in run 34), so the credit only moves from one to
+the other, and in ``34q`` its branch made it the latest sink. The registers' mean rose by 40 ps,
+the tiles followed, and the reset bound fell to -0.4 ps. Its worst hop stays near zero in every
+run.
+
+Clock figures and totals, SS / FF unless marked (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 34
+     - 34q
+     - 34r
+     - 34s
+   * - spine registers' mean arrival
+     - 637.6 / 448.0
+     - 677.5 / 477.5
+     - 639.3 / 453.1
+     - 639.8 / 452.1
+   * - spread of the registers' arrivals
+     - 23.4 / 27.9
+     - 21.8 / 56.7
+     - 22.9 / 43.8
+     - 22.2 / 40.7
+   * - moved stations less the mean at FF (ingress 2, egress 0, egress 1)
+     - +3.5, +8.7, +4.3
+     - +17.8, +22.8, +11.3 (ingress 3 +32.3)
+     - +21.3, +26.4, +16.4
+     - +18.6, +24.1, +9.8
+   * - tiles' registers less the spine's mean
+     - -8.4 to 2.2 / 6.7 to 11.3
+     - -11.2 to -4.6 / -5.4 to 0.7
+     - -5.1 to 5.1 / 4.0 to 8.5
+     - -5.5 to 4.4 / 6.6 to 9.4
+   * - port registers, furthest from the mean (limit 44.4)
+     - 7.8 / 7.2
+     - 9.2 / 17.2
+     - 7.2 / 20.5
+     - 6.8 / 17.9
+   * - worst clock-pin slew at SS (pins over 60 ps)
+     - 34.2 (0)
+     - 49.3 (0)
+     - 32.5 (0)
+     - 32.5 (0)
+   * - setup WNS / TNS, func, SS
+     - -24.3 / -49.9
+     - -23.9 / -47.6
+     - -19.7 / -41.7
+     - -19.5 / -43.8
+   * - hold WNS, func, FF
+     - +20.0
+     - +20.0
+     - +17.4
+     - +15.0
+   * - flow's own WNS / TNS at global route
+     - -24.3 / -48.5
+     - -23.9 / -68.3
+     - -19.7 / -39.2
+     - -19.5 / -39.3
+   * - hold buffers (tree step + global route)
+     - 2,885 + 83
+     - 2,654 + 187
+     - 2,769 + 139
+     - 2,766 + 131
+   * - trunk cells and delay buffers
+     - 73 and 48
+     - 87 and 96
+     - 81 and 51
+     - 88 and 51
+   * - standard cells without taps at global route
+     - 25,709
+     - 25,678
+     - 25,653
+     - 25,651
+
+The worst setup path is ``u_tile6/rst_n`` from ``u_reset_dist/pair_rst_n[3]`` in every run; it
+has nothing to do with the trunk. The hold figure at FF in ``34s`` is an input port path
+(``in_data[43]`` to ``u_ingress_port/u_port/out_data[43]``), whose input delay counts from the
+mean arrival, which the late stations move at FF. In run 34 it is a path inside egress station 1.
+
+The trim matches arrivals at SS only. A station's branch carries 170 to 290 um more clock wire
+than a register branch, which has more of its delay in buffers (about 85 ps against 25 to 81 ps),
+and wire delay shrinks less than cell delay from SS to FF. The three stations therefore sit 10 to 24 ps after
+the registers' mean at FF in ``34s``, and the spread of the registers' arrivals at FF grows from
+27.9 to 40.7 ps. Repeating the station wires at 70 um instead of 140 um took 2 to 7 ps off that.
+
+What stays open after 34s
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The fix as the review states it, every pair's stations on the pair's quarter node (``34q``),
+  fails: the reset bound reads -0.4 ps at SS and pair 3's hop to the north ports +0.8 ps. The
+  committed setting leaves pair 3's station on its height taps, so R21's own failing case (pair
+  3's control station into tile 7, +0.9 ps on run 34) is not improved by the trunk. Moving that
+  station's fence north, so that the hop with the larger credit takes the longer wire, would need
+  a new placement and was not tried.
+- The slack gains on run 34's placement are within the run-to-run change of the tile pins and
+  data paths (up to 15 ps), so only the credit figures are exact. The trim's overshoot on small
+  tile pin asks, already open after run 33b, is the largest part of that change.
+- FF clock matching is worse (spread 40.7 ps against 27.9, port registers 17.9 ps against 7.2),
+  though within the port limit. FF hold in func is 15.0 ps against 20.0.
+- No detailed route, extraction or sign-off timing; TT not read. The stop for a listed station
+  with no registers (``FLW-0944``) was not tried.

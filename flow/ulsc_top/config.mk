@@ -100,8 +100,8 @@ export PRE_CTS_TCL = $(ULSC_SCRIPTS)/top_clock_trunk.tcl
 # (ingress_N: the ingress and control station of pair N, egress_N: its egress station). These
 # three have tighter hops to their tiles than to their ports. Pair 3's ingress and control
 # station is left out: its hops to the north ports are as tight as those to its tiles, and its
-# branch from quarter 0's node, 490 um long, would make it the latest and put the registers'
-# mean 37 ps later at SS.
+# branch from quarter 0's node, 490 um long, would make it the latest and set the registers'
+# mean 36 ps later at the tree step (run 34q).
 export ULSC_CLOCK_STATIONS ?= ingress_2 egress_0 egress_1
 export POST_CTS_TCL = $(ULSC_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
