@@ -636,6 +636,9 @@ the clock tree on, timing uses the propagated tree.
      - n/a
      - n/a
      - n/a
+     - n/a
+     - n/a
+     - :doc:`top_clock_structure`
    * - 34q
      - run 34's placement (copy); the tree with every pair station on its pair's quarter node,
        station wires repeated at 140 um, and global route; tile views of routed run 57e; 4 threads
