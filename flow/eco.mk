@@ -24,7 +24,10 @@ tile-eco: tile-final
 	$(TILE_FLOW) $(ECO_FINISH)
 
 # TOP
+# The stage first clocks the pair reset registers earlier where their tile pins miss setup
+# (top_reset_skew.tcl), and repairs setup with a 10 ps margin, since the ECO's own route took up to
+# 36 ps from paths that its repair had left at 0 ps (run 34, runs/top_run34.rst).
 top-eco: top-final tile-abstract
 	$(call timed,$(TOP_WORK)/logs/asap7/ulsc_top/$(ECO_VARIANT)/6_eco.log) \
-	  $(TOP_FLOW_ROUTED) $(call eco_args,ulsc_top,$(TOP_RESULTS)) ULSC_ECO_POWER=1 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
+	  $(TOP_FLOW_ROUTED) $(call eco_args,ulsc_top,$(TOP_RESULTS)) ULSC_ECO_POWER=1 ULSC_ECO_EDITS=$(CURDIR)/flow/scripts/top_reset_skew.tcl ULSC_ECO_SETUP_MARGIN=10 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
 	$(TOP_FLOW_ROUTED) $(ECO_FINISH)

@@ -220,6 +220,22 @@ if { $timing_eco } {
   }
   puts "ECO port buffers: $port_buffers"
 
+  # EDITS
+  # Scripts that ULSC_ECO_EDITS names (spaces between them) change the netlist before the repairs,
+  # each with its reason in its own header. ULSC_ECO_STOP = edits ends the stage after them and
+  # writes nothing, to read what they did; ULSC_ECO_STOP = repairs ends it after the repairs, before
+  # placement and routing.
+  foreach edit [env_var_or_empty ULSC_ECO_EDITS] {
+    log_cmd source $edit
+  }
+  if { [env_var_exists_and_non_empty ULSC_ECO_EDITS] } {
+    report_eco_slack edited
+  }
+  if { [env_var_or_empty ULSC_ECO_STOP] == "edits" } {
+    puts "ECO stopped after its edits (ULSC_ECO_STOP), nothing written"
+    exit 0
+  }
+
   # SLEW AND CAPACITANCE
   log_cmd repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
   report_eco_slack designed
@@ -247,6 +263,11 @@ if { $timing_eco } {
   }
   puts "ECO cells: $inserted inserted, $resized resized, $removed removed"
   report_eco_slack repaired
+  if { [env_var_or_empty ULSC_ECO_STOP] == "repairs" } {
+    report_checks -path_delay max -group_path_count 5 -corner slow -format end
+    puts "ECO stopped after its repairs (ULSC_ECO_STOP), nothing written"
+    exit 0
+  }
 
   # Only new and resized cells move, so the rest of the routing stays valid.
   set_placement_padding -global \

@@ -168,3 +168,27 @@ foreach name [dict keys $fences] {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
+
+# PAIR RESET REGISTERS AT THEIR TILES
+# Each pair's reset register in the reset distribution drives the rst_n pins of its two tiles,
+# where the tile's view asks 266 ps of setup at SS, since its reset reaches 2,168 registers
+# (design review R16). Left to the placer, the registers stand beside the reset synchronizer that
+# feeds them: in run 34 pair 3's stood 314 um north of its tiles' pins and missed the one-period
+# bound by 54 ps at sign-off. Each is placed in the spine's middle at its pair's rst_n pins and
+# held FIRM with the fenced cells, so that the long wire lies on its data input from the core
+# reset, which has a whole cycle and no tile setup.
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / 1000.0}]
+set placed_resets 0
+foreach inst [$block getInsts] {
+  set plain [string map {\\ {}} [$inst getName]]
+  if {![regexp {^u_reset_dist/pair_rst_n\[(\d)\]} $plain -> pair]} continue
+  set y [expr {$core_lower + $row_height * round(([ulsc_pin_height $pair rst_n] - $core_lower) / $row_height)}]
+  set x [expr {$site_width * round($middle / $site_width)}]
+  $inst setLocation [ulsc_dbu $x] [ulsc_dbu $y]
+  $inst setPlacementStatus FIRM
+  incr placed_resets
+  puts [format "Pair reset register %s at (%.2f, %.2f) um" $plain $x $y]
+}
+if {$placed_resets != 4} {
+  utl::error FLW 915 "Found $placed_resets pair reset registers, expected 4"
+}

@@ -1,0 +1,129 @@
+Top run 34: routed on the routed tile's views, its ECO stage and sign-off
+==========================================================================
+
+Run 34 is the top of the current RTL placed from its floorplan with the clock trunk and trims
+(the trims balanced against the tile's mean register latency, design review R20), the
+reserved-track obstructions, the mirrored supply grid and the tile scan inputs cut outside
+shift, on the views of tile run 57e (routed, with the derate shifts at their inputs and the
+supply pins at the M7 landings). Its placement, tree and global route are in
+:doc:`top_clock_structure` (section "Run 34"). The flow ran at 4 threads throughout.
+
+Detailed route, finish and ECO stage
+------------------------------------
+
+Each step as ORFS ``do-*`` targets on the global-route database, times and peak memory from
+``/usr/bin/time``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Peak memory
+     - Result
+   * - detailed route
+     - 2 h 15 min
+     - 25.4 GB
+     - violations by iteration 7,510, 857, 530, 4, 0
+   * - finish (fill, final report skipped, GDS)
+     - 13 min 31 s
+     - 4.8 GB
+     -
+   * - ECO stage (``flow/scripts/route_eco.tcl``, the flow's parasitics, 0 ps setup and 5 ps
+       hold margin, 5% slew margin)
+     - 1 h 26 min
+     - 28.3 GB
+     - 22 cells inserted, 28 resized; 99 nets touched; the router's violations by iteration
+       1,490, 186, 184, 1, 1, 0
+   * - ECO finish
+     - 16 min 17 s
+     - 5.0 GB
+     -
+
+The ECO's repair read -58.3 ps (u_tile7/rst_n) before and after it, with TNS from -3,012.5 ps to
+-116.6 ps, and hold from -11.6 ps to +7.0 ps at FF. After its route the flow's extraction read
+-53.95 ps, TNS -145.9 ps at SS, and +7.05 ps hold at FF. The router again walked the whole top
+for 99 nets, as on the tile (:doc:`tile_run57`).
+
+Sign-off of run 34
+------------------
+
+``signoff run signoff/ulsc_top.toml --record -j 12``, on the ECO stage's database, beside other
+work (log ``build/logs/top34_signoff.log``). Its checks in the order they ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure
+   * - lock, size, structure, design, placement, equiv, bench, parasitics, corners, crossings,
+       coverage, gatesim, rtl, power, grid, constrained, exceptions, sdc, lvs, routing, mutants
+     - pass
+     - power with each tile at the 157.1 mW of its own run; lvs traces the GDS's metal to the
+       pins, tiles and macros as black boxes
+   * - slack
+     - open
+     - setup -53.9 ps at SS in func and mbist, 7 endpoints, TNS -145.9 ps: the pair 3 reset
+       register to ``u_tile6/rst_n`` and ``u_tile7/rst_n`` (-53.9 ps), a control station of
+       pair 2 to ``u_tile5/dsc_valid`` (-34.1 ps), pair 3's control station to ``u_tile7`` (-1.9
+       and -1.0 ps); hold met at every corner in every mode; shift met
+   * - electrical
+     - open
+     - 15 pins over the 320 ps slew limit at FF in every mode, worst 327.1 ps at the scan-enable
+       pins of the ingress station of pair 0 (``skid_data[48]``); none at SS
+   * - clocks
+     - pass
+     - the pending row failed, since nothing fails under it, and is removed
+   * - macros
+     - pass
+     - the pending row is removed likewise
+   * - ir
+     - pass
+     - 0.84% on VDD and 0.92% on VSS against the top's 2% share, each tile's current drawn at
+       the M7 landings that its view states; the pending row is removed
+
+The ``levels`` check cannot pass while the tile is open. The DRC and the record are given below
+as they end.
+
+The pair 3 reset path
+~~~~~~~~~~~~~~~~~~~~~
+
+The setup report (``timing/func/SS/setup.rpt``) shows the register ``pair_rst_n[3]`` clocked at
+575 ps and its path to the tile pins taking 375 ps, 300 ps of which is a buffered wire of 314 um
+from the register, which the placer left beside the reset synchronizer at y = 457.7 um, to the
+tiles' ``rst_n`` pins at y = 143.5 um. The tile view asks 266 ps of setup at ``rst_n``, since
+its reset reaches 2,168 registers. The register of pair 0 stands 225 um from its tiles' pins, and
+those of pairs 1 and 2 within 72 um.
+
+Two changes follow from it:
+
+- ECO edit (``flow/scripts/top_reset_skew.tcl``, sourced by the ECO stage through
+  ``ULSC_ECO_EDITS``). The register is no port register, and its data input from the core reset
+  has about 600 ps to spare, so its clock pin moves up the spine's tree one buffer level at a
+  time while the tile pins miss, as long as its data input keeps 30 ps and every path that it
+  launches keeps the stage's hold margin at FF; a hold miss at an endpoint with 100 ps of setup
+  to spare is left to the stage's hold repair. Tried on run 34's base route with
+  ``ULSC_ECO_STOP`` (no route)::
+
+    RESET SKEW u_reset_dist/pair_rst_n\[3\]$_DFF_P_: clknet_3_1_0_clktrunk_tap_6_0_out -> clknet_0_clktrunk_tap_6_0_out, launch setup -58.3 -> -2.5 ps, data setup 598.7 ps, launch hold 5.3 ps (FF) at u_egress_merge/gen_pair[1].u_station/held_word[20]$_SDFFE_PN0N_/SI
+    RESET SKEW hold left to the repair at u_egress_merge/gen_pair[1].u_station/held_word[20]$_SDFFE_PN0N_/SI: -12.2 ps (FF)
+    RESET SKEW u_reset_dist/pair_rst_n\[3\]$_DFF_P_: clknet_0_clktrunk_tap_6_0_out -> clktrunk_tap_6_0_out, launch setup -2.5 -> 28.9 ps, data setup 571.6 ps, launch hold 113.0 ps (FF) at u_ctl_parser/gen_pair[3].u_station/u_stage/out_data[34]$_SDFFE_PN0P_/D
+    ECO repaired     slow  WNS      0.00  TNS       0.00  worst hold     28.88  hold TNS       0.00
+    ECO repaired     fast  WNS      0.00  TNS       0.00  worst hold      6.97  hold TNS       0.00
+
+  The stage is then run with a 10 ps setup margin (run 34b below).
+- Placement (``flow/scripts/top_fences.tcl``, for the next top run). Each pair's reset register
+  is placed in the spine's middle at its pair's ``rst_n`` pins and held FIRM with the fenced
+  cells through global placement, so that the long wire lies on its data input. Tried on a copy
+  of run 34's floorplan to detailed placement (placement parasitics, ideal clock, SS): the four
+  registers stand at y = 939.6, 673.9, 409.1 and 143.9 um, their data inputs keep 304 to 604 ps,
+  and the worst path that they launch ends in a station of their own pair with 29 to 221 ps.
+  The tile pins were not among the three worst paths of any of them.
+
+Run 34b
+-------
+
+The ECO stage again on run 34's base route, with the reset edit and a 10 ps setup margin,
+``FLOW_VARIANT=eco_b`` (script ``top34b_eco.sh`` in the build folder, the same make variables
+as ``make top-eco`` with ``ULSC_ECO_SETUP_MARGIN=10``). In progress at this record.
