@@ -27,7 +27,8 @@ budget_session = $(budget_flow) ULSC_BUDGET_ODB=$(abspath $(1)) ULSC_BUDGET_MODE
   ULSC_BUDGET_SPEF_DIR=$(if $(5),$(abspath $(5))) ULSC_BUDGET_OUT=$(abspath $(4)).tsv \
   RUN_SCRIPT=$(CURDIR)/scripts/tile_budgets.tcl RUN_LOG_NAME_STEM=budget.$(2).$(3) run > $(4).log 2>&1 \
   || { tail -20 $(4).log; exit 1; }; grep '^BUDGET' $(4).log
-budget_merge = $(OPENROAD) -exit -no_init -python scripts/tile_budgets.py --out $(1) --run "$(2)" $(3) \
+budget_merge = $(OPENROAD) -exit -no_init -python scripts/tile_budgets.py --out $(1) --run "$(2)" \
+  --views $(TILE_BUDGET_VIEWS) --ports signoff/ulsc_tile.toml --build $(BUILD) $(3) \
   --held $(foreach pattern,$(TILE_BUDGET_HELD),'$(pattern)')
 
 # Every mode and corner of one top database, one session each, then the fragment and the table.
