@@ -48,6 +48,17 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# The routed top leaves some ports less than that. Outside shift those ports take the top's
+# delays, which make tile-budgets derives and writes as the fragment. The flow reads a copy of
+# this file from its results folder, so the fragment is then found from the checkout.
+if {!$shift} {
+  set fragment [file join [file dirname [info script]] ulsc_tile.budgets.sdc]
+  if {![file exists $fragment] && [info exists ::env(ULSC_ROOT)]} {
+    set fragment [file join $::env(ULSC_ROOT) constraints ulsc_tile.budgets.sdc]
+  }
+  source $fragment
+}
+
 # STATIC TEST PINS
 # mbist_mode is set before a test and then held, and every sign-off mode holds it by case
 # analysis. In the flow alone its paths are cut, so that repair does not buffer its fanout to
