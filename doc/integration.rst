@@ -330,22 +330,34 @@ Tile port budgets
 ``make tile-budgets`` derives, for every tile port, the input or output delay that the top leaves
 it. It reads a top database with the tile views that the top was timed with, in func and in
 mbist, at the slow and the fast corner, one session each, and takes the worst over the eight
-copies and so over both orientations. Each delay counts from the clock's edge at the tile's
-``clk`` pin, without uncertainty, which the tile's own constraints add. The script writes a tile
-SDC fragment of ``set_input_delay`` and ``set_output_delay`` for each port and the table below,
-and fails when a port has no timed path, a corner or mode is missing, a ``-max`` delay lies
-outside 0 to one period, or a ``-min`` delay exceeds its ``-max``. The ports that func and mbist
-hold static (``scan_en``, ``test_mode``, ``mbist_mode``, ``scan_in``, ``scan_out``) get no
-budget. ``make tile-budgets-bad`` shows it failing on a top whose driver of ``u_tile0``'s
-``din_valid`` stands 800 um away, and on a missing corner.
+copies and so over both orientations. Each delay is first measured from the clock's edge at the
+tile's ``clk`` pin, without uncertainty, which the tile's own constraints add. The ports that func
+and mbist hold static (``scan_en``, ``test_mode``, ``mbist_mode``, ``scan_in``, ``scan_out``) get no
+budget.
 
-The table is from top run 32 at global route, with tile views written from run 53 after its tree
-and parasitics estimated from the global routes. It is an estimate until a routed top exists.
-func and mbist gave the same delays. Times are in ps from the clock's edge at the tile's ``clk``
-pin. A ``-min`` output delay below zero means that the spine's register takes the data that late
-after the edge.
+The tile's constraints count port delays from its reference register, the register nearest its
+mean clock arrival. The script therefore converts each delay with the mean register latency that
+the views give at that corner, taken 5% late where the register launches an input or captures an
+output's hold and 5% early otherwise, and keeps the worst corner. It fails when a port has no timed
+path, a corner or mode is missing, a ``-max`` delay from the register lies outside 0 to one period,
+or a ``-min`` delay exceeds its ``-max``. ``make tile-budgets-bad`` shows it failing on a top whose
+driver of ``u_tile0``'s ``din_valid`` stands 800 um away (6,241.0 ps from the register) and on a
+missing corner.
 
-.. list-table:: Tile port delays, top run 32 at global route (ps)
+The script writes ``ulsc_tile.budgets.sdc`` with one line for each port or bus (its worst bit)
+whose top delay is tighter than the tile's own budget of 0 to 300 ps, and a table. The fragment is
+copied into ``constraints/`` and read by ``constraints/ulsc_tile.sdc`` after the 300 ps budgets in
+every mode but shift, in the flow too. Where the top leaves more than 300 ps of the cycle, or a
+``-min`` later than the register's edge, the tile keeps its own budget.
+
+The table is from top run 34, routed after its ECO stage, with sign-off's extracted parasitics of
+that database and tile run 57e's routed views (mean register latency 267.5 ps at SS and 176.6 ps at
+FF). func and mbist gave the same delays, and two runs gave the same session files. The four
+columns after the direction count from the ``clk`` pin, and the register columns from the
+reference register. A ``-min`` output delay below zero at the pin means that the spine's register
+takes the data that long after the edge.
+
+.. list-table:: Tile port delays from top run 34, routed, after its ECO stage (ps)
    :header-rows: 1
 
    * - Port
@@ -355,190 +367,314 @@ after the edge.
      - FF max
      - FF min
      - Latest copy at SS
+     - Register max
+     - Register min
+     - Tile SDC
    * - ``bist_start``
      - input
-     - 696.8
-     - 460.6
-     - 513.0
-     - 325.7
-     - u_tile7 (MY)
+     - 674.9
+     - 431.5
+     - 479.7
+     - 267.9
+     - u_tile6 (R0)
+     - 394.0
+     - 100.1
+     - -max 394.1
    * - ``din_axc`` (4 bits)
      - input
-     - 783.3
-     - 306.8
-     - 525.8
-     - 187.5
-     - u_tile7 (MY)
+     - 875.4
+     - 350.2
+     - 567.9
+     - 205.7
+     - u_tile6 (R0)
+     - 594.5
+     - 37.9
+     - -max 594.6
    * - ``din_data`` (64 bits)
      - input
-     - 828.7
-     - 323.2
-     - 612.8
-     - 195.3
-     - u_tile7 (MY)
+     - 902.8
+     - 348.3
+     - 611.3
+     - 201.2
+     - u_tile6 (R0)
+     - 621.9
+     - 33.4
+     - -max 622.0
    * - ``din_last``
      - input
-     - 740.0
-     - 337.2
-     - 486.6
-     - 220.2
+     - 797.5
+     - 371.6
+     - 515.8
+     - 211.1
      - u_tile7 (MY)
+     - 516.6
+     - 43.3
+     - -max 516.7
    * - ``din_sf`` (4 bits)
      - input
-     - 748.0
-     - 311.3
-     - 504.1
-     - 197.9
-     - u_tile7 (MY)
+     - 875.7
+     - 346.8
+     - 558.0
+     - 204.3
+     - u_tile6 (R0)
+     - 594.8
+     - 36.5
+     - -max 594.9
    * - ``din_sym`` (4 bits)
      - input
-     - 829.4
-     - 310.2
-     - 630.7
-     - 196.5
-     - u_tile4 (R0)
+     - 880.5
+     - 337.9
+     - 563.6
+     - 199.8
+     - u_tile6 (R0)
+     - 599.6
+     - 32.0
+     - -max 599.7
    * - ``din_valid``
      - input
-     - 751.0
-     - 332.2
-     - 488.4
-     - 211.4
-     - u_tile7 (MY)
+     - 781.0
+     - 367.8
+     - 544.4
+     - 207.1
+     - u_tile6 (R0)
+     - 500.1
+     - 39.3
+     - -max 500.2
    * - ``dout_ready``
      - input
-     - 618.6
-     - 261.9
-     - 431.1
-     - 166.2
-     - u_tile0 (R0)
+     - 640.7
+     - 339.0
+     - 442.9
+     - 199.3
+     - u_tile1 (MY)
+     - 359.8
+     - 31.5
+     - -max 359.9
    * - ``dsc_data`` (32 bits)
      - input
-     - 804.4
-     - 325.8
-     - 543.8
-     - 212.1
+     - 879.9
+     - 339.1
+     - 612.7
+     - 199.7
      - u_tile7 (MY)
+     - 599.0
+     - 31.9
+     - -max 599.1
    * - ``dsc_first``
      - input
-     - 777.0
-     - 349.0
-     - 525.4
-     - 228.0
+     - 881.2
+     - 350.1
+     - 582.1
+     - 204.9
      - u_tile7 (MY)
+     - 600.3
+     - 37.1
+     - -max 600.4
    * - ``dsc_last``
      - input
-     - 790.5
-     - 369.9
-     - 530.7
-     - 243.1
+     - 864.5
+     - 342.7
+     - 575.4
+     - 200.8
      - u_tile7 (MY)
+     - 583.6
+     - 33.0
+     - -max 583.7
    * - ``dsc_valid``
      - input
-     - 783.7
-     - 346.0
-     - 535.8
-     - 226.1
-     - u_tile4 (R0)
+     - 814.3
+     - 356.5
+     - 534.6
+     - 210.8
+     - u_tile5 (MY)
+     - 533.4
+     - 43.0
+     - -max 533.5
    * - ``rng_in_data`` (8 bits)
      - input
-     - 805.4
-     - 355.2
-     - 537.6
-     - 209.1
+     - 799.0
+     - 421.2
+     - 504.6
+     - 254.5
      - u_tile2 (R0)
+     - 518.1
+     - 86.7
+     - -max 518.2
    * - ``rng_in_frame``
      - input
-     - 758.0
-     - 356.4
-     - 502.3
-     - 209.3
-     - u_tile2 (R0)
+     - 810.8
+     - 498.4
+     - 503.9
+     - 292.6
+     - u_tile6 (R0)
+     - 529.9
+     - 124.8
+     - -max 530.0
    * - ``rst_n``
      - input
-     - 565.3
-     - 437.8
-     - 400.9
-     - 294.2
-     - u_tile1 (MY)
+     - 649.5
+     - 364.6
+     - 462.2
+     - 213.6
+     - u_tile6 (R0)
+     - 368.6
+     - 45.8
+     - -max 368.7
    * - ``bist_done``
      - output
-     - 202.6
-     - -258.5
-     - 117.5
-     - -195.3
+     - 172.4
+     - -203.9
+     - 115.0
+     - -141.4
      - u_tile7 (MY)
+     - 426.5
+     - 44.1
+     - -max 426.6
    * - ``din_ready``
      - output
-     - 426.6
-     - -142.1
-     - 307.8
-     - -110.3
+     - 404.2
+     - -152.1
+     - 281.2
+     - -91.1
      - u_tile7 (MY)
+     - 658.3
+     - 94.4
+     - -max 658.4
    * - ``dout_data`` (64 bits)
      - output
-     - 315.0
-     - -201.6
-     - 200.5
-     - -167.9
+     - 346.7
+     - -182.0
+     - 224.1
+     - -119.5
      - u_tile0 (R0)
+     - 600.8
+     - 66.0
+     - -max 600.9
    * - ``dout_first``
      - output
-     - 371.3
-     - -181.6
-     - 222.2
-     - -158.5
-     - u_tile0 (R0)
+     - 362.7
+     - -168.0
+     - 239.7
+     - -99.8
+     - u_tile1 (MY)
+     - 616.8
+     - 85.7
+     - -max 616.9
    * - ``dout_last``
      - output
-     - 312.7
-     - -195.6
-     - 191.6
-     - -160.5
+     - 395.3
+     - -175.3
+     - 252.6
+     - -112.6
      - u_tile1 (MY)
+     - 649.4
+     - 72.9
+     - -max 649.5
    * - ``dout_valid``
      - output
-     - 322.0
-     - -208.1
-     - 199.9
-     - -166.0
+     - 382.8
+     - -170.0
+     - 277.2
+     - -104.1
      - u_tile1 (MY)
+     - 636.9
+     - 81.4
+     - -max 637.0
    * - ``dsc_ready``
      - output
-     - 377.1
-     - -163.1
-     - 274.2
-     - -125.9
-     - u_tile7 (MY)
+     - 413.3
+     - -144.1
+     - 283.4
+     - -84.3
+     - u_tile6 (R0)
+     - 667.4
+     - 101.2
+     - -max 667.5
    * - ``rng_out_data`` (8 bits)
      - output
-     - 320.2
-     - -225.3
-     - 238.1
-     - -163.9
-     - u_tile1 (MY)
+     - 195.0
+     - -204.7
+     - 114.2
+     - -148.6
+     - u_tile5 (MY)
+     - 449.1
+     - 36.9
+     - -max 449.2
    * - ``rng_out_frame``
      - output
-     - 299.5
-     - -219.0
-     - 221.0
-     - -159.0
-     - u_tile1 (MY)
+     - 123.1
+     - -199.3
+     - 75.7
+     - -147.2
+     - u_tile5 (MY)
+     - 377.2
+     - 38.3
+     - -max 377.3
 
-The tile's own constraints give every port 300 ps from the mean clock arrival at its registers,
-which in the tile's slow view lies between 169 and 268 ps after the ``clk`` pin, so about 470 to
-570 ps from the pin for an input. At global route the top leaves the tile less than that on most
-inputs (up to 829 ps on ``din_sym`` and ``din_data``, mostly at the end pairs), and on every
-output once an output delay is counted from the mean arrival (its delay from the pin plus the
-tile's insertion). The top still meets these pins at global route, since the tile's port
-registers stand at its pins. The tile's constraints do not read the fragment yet.
+Every port's ``-max`` tightens. From the register, inputs get 360 to 622 ps against the 300 ps
+assumed (``din_data`` 622.0 ps, the ``dsc_`` buses about 600 ps, ``rst_n`` 368.7 ps), so
+``din_data`` has 240 ps of the cycle after uncertainty instead of 562 ps. Outputs get 377 to 668 ps
+(``dsc_ready`` 667.5 ps, ``din_ready`` 658.4 ps, ``dout_data`` 600.9 ps). No ``-min`` tightens:
+every port's earliest delay lies 31 to 125 ps after the register's edge, so the 0 ps hold budget
+stays. The worst copies are mostly the south pair (``u_tile6``, ``u_tile7``) for ingress and control,
+and pair 0 for egress.
 
-We read the fragment into run 53's tile after its tree (placement parasitics, clock propagated,
-slow corner, no uncertainty) and took the worst slack from or to eleven ports. Without derates
-each equals the period less the port's delay and the view's setup time to 0.1 ps, so the
-fragment puts each pin where the top sees it. With the constraints' 5% derates the tile alone
-reads 16 to 32 ps less setup slack and 15 to 20 ps less hold slack on those paths than the view
-gave the top, since the timing view was written without the derates. The views written since
-(from run 57e on) carry that loss in each input's checks (Open items).
+From the ``clk`` pin, top run 34 gives ``din_data`` up to 902.8 ps at SS, more than a period. The
+tile's registers are clocked 265 to 268 ps after that pin, so the data still arrives 622 ps after
+their edge. The script used to hold the delay from the pin to one period, and failed on that run.
+
+We timed the routed tile (sign-off's export of run 57e and its SS and FF parasitics, clock
+propagated, func) with the constraints before and after the fragment, in an OpenROAD session of
+our own. Before, it read the sign-off's figures exactly (-22.7 ps setup at SS, 8.2 ps hold). After,
+the worst slack from or to each port class at SS is:
+
+.. list-table:: Routed tile run 57e against the budgets of top run 34, func at SS (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, 300 ps budgets
+     - Setup, top's budgets
+     - Top sign-off at the tile pin
+   * - ``rst_n``
+     - -0.9
+     - -69.6
+     - -53.9 (``u_tile7``)
+   * - ``dsc_valid``
+     - 172.2
+     - -61.3
+     - -34.1 (``u_tile5``)
+   * - ``dsc_data``
+     - 259.8
+     - -39.3
+     - -1.0 (``u_tile7``, bit 8)
+   * - ``dsc_first``
+     - 272.2
+     - -28.2
+     - -1.9 (``u_tile7``)
+   * - ``din_valid``
+     - 174.0
+     - -26.2
+     - -0.3 (``u_tile6``)
+   * - ``din_data``
+     - 312.3
+     - -9.7
+     - met
+   * - ``dout_ready``
+     - 55.3
+     - -4.6
+     - met
+   * - every output
+     - 304.0 or more
+     - 35.7 or more (``din_ready``)
+     - met
+
+At SS the tile then reads -69.6 ps WNS and -17,203.7 ps TNS, against -22.7 ps and -116.7 ps with
+its own budgets. Hold is unchanged (8.2 ps at SS, 5.2 ps at FF), and at FF every port path meets
+setup with 94 ps or more. The tile alone is 16 to 38 ps more pessimistic than the top's sign-off at
+the same pins. Part of that is known: a bus takes its worst bit and a port its worst copy, and the
+tile's own ``clk`` driver arrives 3 ps later at the reference register than at the capture
+register. On ``rst_n``, a single port whose worst copy is the one that the top reports, about 12 ps
+remains unexplained.
 
 Test
 ----
@@ -637,8 +773,10 @@ Open items
   top has been timed with them.
 - Flat, the tiles' scan inputs miss by up to 267.5 ps in func with the top's current port delays,
   and hold misses by up to 74 ps at the egress stations (``runs/flat_timing.rst``).
-- At global route the top leaves the tiles less of the cycle than the tile's constraints assume
-  (Tile port budgets); the tile is not yet constrained from the derived budgets.
+- The tile's constraints now carry the budgets of routed top run 34 (Tile port budgets). Routed
+  tile run 57e misses them by up to 69.6 ps at SS (``rst_n``, the ``dsc_`` inputs, ``din_valid``,
+  ``din_data``, ``dout_ready``) in our own timing; no tile has been built or signed off against
+  them yet. The tile alone reads these pins 16 to 38 ps worse than the top does.
 - The tile's timing views are written without the derates, which ``write_timing_model`` leaves
   out (the slow view of run 57's tree was the same to the byte with and without them). The top
   derates the views' delay arcs itself; each input's setup and hold checks now take what the
