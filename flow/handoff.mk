@@ -76,7 +76,11 @@ HANDOFF_TOP_RUN ?=
 handoff_args = --out $(HANDOFF) --tile-final $(HANDOFF_TILE_FINAL) --top-final $(HANDOFF_TOP_FINAL) \
   --tile-signoff $(HANDOFF_TILE_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
   --tile-run "$(HANDOFF_TILE_RUN)" --top-run "$(HANDOFF_TOP_RUN)"
-handoff_view = $(TILE_FLOW) $(if $(filter-out all,$(1)),CORNERS=$(1)) ULSC_ABSTRACT_DIR=$(abspath $(HANDOFF)) \
+# The view sessions keep their flow logs in a work folder of their own, so that the tile's build
+# folder records only its build.
+HANDOFF_WORK = $(BUILD)/handoff_work
+handoff_view = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ulsc_tile/config.mk WORK_HOME=$(abspath $(HANDOFF_WORK)) \
+  $(if $(filter-out all,$(1)),CORNERS=$(1)) ULSC_ABSTRACT_DIR=$(abspath $(HANDOFF)) \
   ULSC_ABSTRACT_CORNER=$(1) ULSC_ABSTRACT_DB=$(abspath $(2)) \
   ULSC_ABSTRACT_SPEF=$(if $(3),$(abspath $(HANDOFF_TILE_SIGNOFF))/parasitics/$(3).spef) \
   RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_abstract.tcl RUN_LOG_NAME_STEM=handoff_$(1) run \
