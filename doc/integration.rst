@@ -56,13 +56,56 @@ with a note of any uncommitted change to the RTL, constraints, flow or scripts, 
 must be built from the checkout that built the databases.
 
 The mode constraints source ``/opt/signoff/sdc.tcl``, which comes with the sign-off command and
-places each port delay at the mean clock arrival of the registers. The top has no abstract or
-timing view of its own. It is timed flat from the netlists and parasitics of both levels
-(``make flat-timing``, ``runs/flat_timing.rst``).
+is not part of the hand-off. It places each port delay at the mean clock arrival of the registers
+and propagates the clocks, but only once ``::clock_tree_built`` is set to 1. A user who times a
+routed level from these files must set it before ``read_sdc``. Read without it, the clocks stay
+ideal and every port delay counts from the clock's edge, which in our trial gave top run 34 a WNS
+of -11.7 ps at SS instead of sign-off's -53.9 ps. The tile's constraints also read
+``constraints/ulsc_tile.budgets.sdc``, which the hand-off copies with them.
 
-No final database of the current RTL exists yet, so no hand-off has been built. The target was
-run on stand-in copies: databases at global route, with parasitics estimated from the global
-routes in place of sign-off's.
+The top has no LEF, abstract or timing view of its own, although the hand-off should include one.
+It is timed from its netlist and parasitics with the tile's views, or flat from the netlists and
+parasitics of both levels (``make flat-timing``, ``runs/flat_timing.rst``).
+
+``make handoff`` has not yet completed on a final database. On top run 34 and tile run 57e it
+stops at its first check, since the top's sign-off of run 34 had not yet written its report. We ran
+its four tile view sessions by hand with the same settings, and timed the top from the views, the
+top's netlist and parasitics and the repository's constraints in a fresh OpenROAD session, one
+corner at a time (``runs/handoff_trial.rst``). With ``::clock_tree_built`` set, it gave the top's
+sign-off figures in func to 0.01 ps:
+
+.. list-table:: Top run 34 from the hand-off's files, func
+   :header-rows: 1
+
+   * - Corner
+     - WNS (ps)
+     - TNS (ps)
+     - Setup endpoints below zero
+     - Worst hold (ps)
+     - Sign-off (WNS, hold)
+   * - SS
+     - -53.95 (``u_tile7/rst_n``)
+     - -145.91
+     - 7
+     - 38.48
+     - -53.9, 38.5
+   * - FF
+     - 178.42 (met)
+     - 0
+     - 0
+     - 12.04
+     - 178.4, 12.0
+
+The views written for the hand-off (from sign-off's export and parasitics of run 57e, with the
+constraints that now read the budgets) equal the views that top run 34 was built and signed off
+with, to 0.01 ps, in every arc but these, whose cause we have not found:
+
+- the arcs of scan chains 3 and 4 (``scan_in[4]``, ``scan_in[5]``, ``scan_out[3]``,
+  ``scan_out[4]``), 8 to 24 ps apart at every corner, and ``scan_en``'s hold check, 6 ps at SS.
+  func holds or cuts all of them.
+- the clock's minimum tree path, 8.2 ps apart at FF and 6.2 ps at TT.
+- the mean register latency beside the views, 265.0 ps at SS and 175.0 ps at FF against 267.5
+  and 176.6 ps.
 
 Outline and placement
 ---------------------
