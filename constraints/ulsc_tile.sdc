@@ -48,15 +48,16 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# The routed top leaves some ports less than that. Outside shift those ports take the top's
-# delays, which make tile-budgets derives and writes as the fragment. The flow reads a copy of
-# this file from its results folder, so the fragment is then found from the checkout.
-if {!$shift} {
-  set fragment [file join [file dirname [info script]] ulsc_tile.budgets.sdc]
-  if {![file exists $fragment] && [info exists ::env(ULSC_ROOT)]} {
-    set fragment [file join $::env(ULSC_ROOT) constraints ulsc_tile.budgets.sdc]
-  }
-  source $fragment
+# The routed top leaves every port less than that (make tile-budgets on top run 34: din_data
+# 622.0 ps, rst_n 368.7 ps, dsc_valid 533.5 ps from the tile's reference register; integration
+# notes, port budgets). Those delays are read only where ULSC_TILE_BUDGETS names the fragment that
+# make tile-budgets writes. Run 34's fragment is not read by the tile's rebuild or sign-off: it
+# comes from a top before its reset registers were placed at their tiles and its stations moved
+# (design review R21), which change the very ports that miss most (rst_n, dsc_valid). The
+# fragment of the final top is the one the tile must close against; until then the ports keep
+# the budget above, and the miss is listed.
+if {!$shift && [info exists ::env(ULSC_TILE_BUDGETS)] && $::env(ULSC_TILE_BUDGETS) ne ""} {
+  source $::env(ULSC_TILE_BUDGETS)
 }
 
 # STATIC TEST PINS

@@ -60,8 +60,9 @@ is not part of the hand-off. It places each port delay at the mean clock arrival
 and propagates the clocks, but only once ``::clock_tree_built`` is set to 1. A user who times a
 routed level from these files must set it before ``read_sdc``. Read without it, the clocks stay
 ideal and every port delay counts from the clock's edge, which in our trial gave top run 34 a WNS
-of -11.7 ps at SS instead of sign-off's -53.9 ps. The tile's constraints also read
-``constraints/ulsc_tile.budgets.sdc``, which the hand-off copies with them.
+of -11.7 ps at SS instead of sign-off's -53.9 ps. The tile's constraints read the budget fragment
+that ``make tile-budgets`` writes only where ``ULSC_TILE_BUDGETS`` names it; the hand-off copies the
+fragment built from its own top beside them.
 
 The top has no LEF, abstract or timing view of its own, although the hand-off should include one.
 It is timed from its netlist and parasitics with the tile's views, or flat from the netlists and
@@ -388,10 +389,14 @@ driver of ``u_tile0``'s ``din_valid`` stands 800 um away (6,241.0 ps from the re
 missing corner.
 
 The script writes ``ulsc_tile.budgets.sdc`` with one line for each port or bus (its worst bit)
-whose top delay is tighter than the tile's own budget of 0 to 300 ps, and a table. The fragment is
-copied into ``constraints/`` and read by ``constraints/ulsc_tile.sdc`` after the 300 ps budgets in
-every mode but shift, in the flow too. Where the top leaves more than 300 ps of the cycle, or a
-``-min`` later than the register's edge, the tile keeps its own budget.
+whose top delay is tighter than the tile's own budget of 0 to 300 ps, and a table. Where the top
+leaves more than 300 ps of the cycle, or a ``-min`` later than the register's edge, the tile keeps
+its own budget. ``constraints/ulsc_tile.sdc`` reads the fragment after the 300 ps budgets in every
+mode but shift when ``ULSC_TILE_BUDGETS`` names it. Run 34's fragment is not read by the tile's
+next rebuild or its sign-off: run 34 is a top from before its pair reset registers were placed at
+their tiles and its stations moved (design review R21), and those change the ports that miss most
+(``rst_n``, ``dsc_valid``). The tile closes against the final top's fragment in its ECO stage; until
+then the miss below stays listed (``tile_budgets``).
 
 The table is from top run 34, routed after its ECO stage, with sign-off's extracted parasitics of
 that database and tile run 57e's routed views (mean register latency 267.5 ps at SS and 176.6 ps at

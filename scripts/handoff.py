@@ -44,8 +44,6 @@ def sources(arguments):
         files += [(f"{level}_{name}.spef", os.path.join(signoff, "parasitics", f"{corner}.spef")) for corner, name in CORNERS]
         files += [(f"constraints/{level}.sdc", os.path.join("constraints", f"{level}.sdc"))]
         files += [(f"constraints/{level}.{mode}.sdc", os.path.join("constraints", f"{level}.{mode}.sdc")) for mode in MODES]
-        if level == LEVELS[0]:
-            files += [(f"constraints/{level}.budgets.sdc", os.path.join("constraints", f"{level}.budgets.sdc"))]
         found[level] = files
     return found
 
