@@ -275,9 +275,10 @@ in cycle d, so the wires to the macros have a whole cycle.
    * - d + 2
      - Read data of the word, the table entries
    * - d + 3
-     - Input register (bank selected). Table entry register
+     - Input register (bank selected). Table entry register, with the octant's swap and signs
+       applied to the operands
    * - d + 4
-     - Taylor correction products and base terms. Weight word register
+     - Taylor correction products and signed base terms. Weight word register
    * - d + 5
      - Coefficient (twiddle or weight) registered
    * - d + 6, d + 7
@@ -394,6 +395,12 @@ loads them. A twiddle exp(j 2 pi X / T) is generated as follows.
    sin = S 2^22 + E 2^14 - E (C >> 3), both in 2^-38.
 #. Unfolding by octant (swap for octants 1, 2, 5 and 6, cosine negated for 2 to 5, sine negated
    for 4 to 7) and rounding to Q2.16: (value + 2^21) >> 22.
+
+The generator unfolds before it multiplies. Each output takes the formula that the swap gives
+it, its sign goes into E and into the base term, and the sine's 2^14 E term goes into the high
+operand of C >> 3 as C[15:10] - 128. The last stage then adds three registers (signed base with
+the rounding half, high product shifted by 7, low product), which is the same sum modulo 2^41 as
+the order above, so the coefficient is the same bit for bit.
 
 The phase product is shared: lane 0 takes X times the step (zero in the cross pass, whose lane 0
 twiddle is 1) and lane 1 the same plus one step in the rotation pass, where its exponent is one

@@ -95,6 +95,8 @@ module fft_engine
   // pass shift from the headroom of what that pass wrote. The second read of a word (one lane)
   // is not counted in flight.
   logic [5:0] inflight;
+  logic drained;                         // nothing in flight, registered
+  logic counted_read;
   logic barrier;
   logic read_valid;
   logic bubble;
@@ -103,10 +105,11 @@ module fft_engine
   logic [9:0] write_location;
   logic [63:0] write_data;
 
-  assign barrier = issue_first_pass && inflight != 6'd0;
+  assign barrier = issue_first_pass && !drained;
   assign read_valid = issue_valid && !barrier;
   assign read_issue = read_valid && !bubble;
   assign advance = !issue_valid || read_issue;
+  assign counted_read = read_issue && !issue_tag.lane;
 
   // MEMORY REQUESTS
   // Every request leaves from a register, so the wires to the macros have a whole cycle. A read
@@ -163,6 +166,7 @@ module fft_engine
       done <= 1'b0;
       finished <= 1'b0;
       inflight <= '0;
+      drained <= 1'b1;
       issued_all <= 1'b0;
       job_first_pass <= 1'b0;
       buffer_headroom <= '0;
@@ -175,7 +179,10 @@ module fft_engine
     end else begin
       finished <= finishing;
       done <= finished;
-      inflight <= inflight + 6'(read_issue && !issue_tag.lane) - 6'(write);
+      inflight <= inflight + 6'(counted_read) - 6'(write);
+      // The flag is formed from the present count, not the new one, to keep the read and write
+      // decisions off a compare of the sum.
+      drained <= (drained && counted_read == write) || (inflight == 6'd1 && !counted_read && write);
       if (accept) begin
         busy <= 1'b1;
         issued_all <= 1'b0;
