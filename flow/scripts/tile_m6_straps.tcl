@@ -2,15 +2,16 @@ source $::env(ULSC_SCRIPTS)/plan.tcl
 
 # M6 STRAPS AND SUPPLY PINS
 # An M6 strap is one track wide, since a wider one would cover or crowd a reserved track. Each
-# group of three tracks holds VDD on its first free track and VSS on its second, every eighth
-# group. pdngen cannot drop a cut on so narrow a strap (the cut's M5 enclosure leaves the
-# crossing), so the straps, their VIA56 cuts onto the M5 straps and the supply pins are drawn
-# here, after the flow's pdngen.
+# group of three tracks holds VDD on its first free track and VSS on its second, every fourth
+# group, since the tile takes its current only where the top's M7 straps land on these. pdngen
+# cannot drop a cut on so narrow a strap (the cut's M5 enclosure leaves the crossing), so the
+# straps, their VIA56 cuts onto the M5 straps and the supply pins are drawn here, after the
+# flow's pdngen.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m6 [dict get [ulsc_plan] m6]
 set pitch [ulsc_dbu [dict get $m6 pitch]]
-set strap_pitch [expr {8 * $pitch * [dict get $m6 every]}]
+set strap_pitch [expr {4 * $pitch * [dict get $m6 every]}]
 set half [ulsc_dbu 0.016]
 set die [$block getDieArea]
 set layer [$tech findLayer M6]

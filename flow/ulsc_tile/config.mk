@@ -75,6 +75,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+# Detailed placement leaves one site free on each side of every cell, so that the M2 wires to the
+# pins of neighbouring cells keep their end-of-line spacing. Run 57's router met 26,019 violations
+# in its first iteration, 18,137 on M2 (8,991 end-of-line keep-outs) and 5,622 on M3.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # Hold is repaired to 12 ps: the routed tile read about 7 ps less than at global route (run 51),
 # and 5 ps must be left for flat timing. At 20 ps nearly every scan path took a buffer, since
 # one between two flops on a leaf has about 18 ps at the fast corner.

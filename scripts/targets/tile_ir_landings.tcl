@@ -1,5 +1,9 @@
 # DESIGN AND LIBRARIES
+# Cells added after the floorplan (placement repair, the tree) have no supply connection in the
+# flow's databases before routing, 13,665 of them on run 57's tree, and a cell without one draws
+# no current in the analysis. The database's own connection rules are applied first.
 read_db $::env(TILE_IR_ODB)
+global_connect
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_TT_nldm_2*.lib*] {
   read_liberty $lib
