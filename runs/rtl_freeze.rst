@@ -72,6 +72,18 @@ Changes after the freeze
        the frozen RTL at 4 edges; the egress handshake of ``make port-stages`` passes (6,285
        beats, worst 3) and fails on the frozen station (105 headers at 4 edges); the egress unit
        bench bounds the latency at three edges (3 seeds pass, the frozen station fails)
+   * - a995cc7
+     - ``twiddle_gen`` applies the octant's swap and signs at the table entry register (stage T2),
+       so stage T4 adds three registers (signed base with the rounding half, the two correction
+       products); the sine's 2^14 E term goes into the high operand as C[15:10] - 128.
+       ``fft_engine`` bars a pass's first read on a registered ``drained`` flag instead of a
+       compare of ``inflight``. No change of function or latency
+     - sign-off of tile run 57e, func at SS (``timing/func/SS/setup.rpt``): -22.7 ps from
+       ``g_twiddle[1].u_twiddle/octant_3[0]`` through the unfolding's selects to
+       ``coefficient_real[15]`` (also ``coefficient_imag[9]`` -16.8 ps and ``coefficient_real[13]``
+       -9.2 ps), and -8.2 ps from ``inflight[1]`` to ``u_queue/data[5][33]`` with 18 more
+       ``data[5]`` bits; one ECO pass of sizing and cloning left them. Checked as listed under
+       the twiddle change below
 
 Both changes were checked together at commit 86ea22b, which also holds the four-cycle shortest
 reset of the specification and the bench:
@@ -96,6 +108,57 @@ reset of the specification and the bench:
 Not run on the new RTL: the gate-level runs, coverage of the tile, the tile's mutant check, and
 the crossings and timing checks, which need a netlist and layout of the new RTL (the next top
 run). The crossings entries were read by ``signoff validate`` only.
+
+The twiddle change and the drained flag
+---------------------------------------
+
+Commit a995cc7 is checked on the RTL only. It stays off the main line until the tile is rebuilt
+with it (tile run 58), since the routed tile of run 57e must match the RTL that sign-off reads.
+
+- The engine's unit bench (``tb/unit/engine/run.sh``, Verilator and the four-state Icarus run) is
+  bit-exact in all 60 steps at 1, 2 and 3 lanes, and every step line (exponent and cycle count
+  against the model) equals that of the frozen generator. The reference symbol takes 19,098
+  cycles at one lane and 9,845 at two and three. The three-lane run fails its own rate bound
+  (nine AxC symbols in 88,605 cycles against 60,268), as at the freeze.
+- ``make -C tb/unit/tile all``: the five benches pass.
+- ``signoff run signoff/ulsc_tile.toml --only design,bench -j 4``: design and the 13 bench runs
+  pass, with 59,292 symbol cycles, 139,360 bench cycles and 2,566 MBIST cycles, the figures of
+  the freeze.
+- ``signoff run signoff/ulsc_tile.toml --only mutants -j 4`` (18 minutes): passes with 29 of 30
+  and 19 of 20 caught. Survivors 17 (the ring node's read word, proved equivalent by ``make
+  formal``) and 92 (``job_controller``'s ``match_ready`` stuck at 1) are those of the sign-off
+  run of 57e. Mutant 5 fell in the new ``real_word_2`` register and was caught.
+- ``make model-test``: 236 tests pass.
+
+The flow's synthesis of run 58 against run 57's, timed in OpenSTA at SS with ideal clocks and
+no wires (so the figures show the depth of the logic, not the routed slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Run 57 (frozen RTL)
+     - Run 58 (commit a995cc7)
+   * - ``coefficient_real`` and ``_imag``
+     - 736.9 ps, 24 cells, from ``octant_3[0]``
+     - 683.7 ps, 21 cells, from ``real_low_3[15]``
+   * - Correction products (stage T3)
+     - 757.9 ps, 22 cells (``angle_sine_high``)
+     - 723.8 ps, 24 cells (``real_low_3``)
+   * - ``u_queue/data`` from the in-flight count
+     - 603.3 ps, 20 cells, from ``inflight[2]``
+     - 558.4 ps, 17 cells, from ``drained``
+   * - ``u_queue/data``, worst of all
+     - 603.3 ps
+     - 618.3 ps, 16 cells, from ``pass_radix[1]`` (588.7 ps in run 57)
+
+The unfolding's selects and their fan-out to 246 select inputs are gone from stage T4. On the
+routed tile the five cells after ``octant_3[0]`` (two buffers, the octant's XNOR and the gates
+that we read as select and complement) took 221 ps of the 810 ps from its clock pin to
+``coefficient_real[15]``; an estimate without placement shows little of that fan-out. The queue's worst path now starts at ``pass_radix``, which is
+30 ps longer than in run 57's synthesis with no change to its logic. Not run on the new RTL: the
+gate-level runs, coverage, equivalence, the ``rtl`` check and every layout check, which wait for
+the rebuild.
 
 Function at the freeze
 ----------------------
