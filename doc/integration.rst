@@ -196,7 +196,7 @@ The block takes VDD and VSS from bumps on M9, each rail on a 40 um pitch over th
 with 16 um pads. M8 and M9 carry only power, a 1.6 um strap of each rail every 20 um, so that
 every bump lands on a strap. The M7 straps, 0.544 um wide, alternate VDD and VSS every 4.992 um
 about the spine's axis and drop onto each tile's one-track M6 straps, one of each rail every
-1.536 um.
+0.768 um.
 
 The tile's view states its supply pins only where an M7 strap of the same rail lands on one of
 its M6 straps. Each pin shape is that crossing, 0.544 by 0.032 um, and the rest of every strap
@@ -211,12 +211,12 @@ lies under the M6 obstruction of its band. In tile coordinates the landings are:
      - Pin shapes
    * - VDD
      - 4.896 + 9.984 k um, k = 0 to 20 (the last one clipped at the tile's edge to 0.176 um)
-     - 1.616 + 1.536 j um, 164 straps
-     - 3,444
+     - 0.848 + 0.768 j um, 329 straps
+     - 6,909
    * - VSS
      - 9.888 + 9.984 k um, k = 0 to 19
-     - 0.144 + 1.536 j um, 165 straps
-     - 3,300
+     - 0.144 + 0.768 j um, 330 straps
+     - 6,600
 
 The mirrored top grid gives the R0 and MY copies the same landings. The view takes them from the
 top's floorplan plan, so a change of the top's M7 step or axis needs the tile's views written
@@ -237,12 +237,13 @@ share. Each tile draws about 155.5 mW in the sign-off's power estimate from the 
      - Source
    * - Tile, fed at the M7 landings
      - 1.0%
-     - 1.42% VDD, 1.43% VSS (estimate, miss)
-     - ``make tile-ir-landings`` on tile run 57's tree database
+     - 0.81% VDD, 0.82% VSS (estimate); run 57's grid 1.71% and 1.74% on its tree
+     - ``make tile-ir-landings`` on tile run 58's placed database
    * - Tile, fed over the whole M6 straps as sign-off's check feeds it
      - for reference
-     - 0.92% (6.41 mV), sign-off; 1.09% in the same estimate as above
-     - sign-off of run 50; ``make tile-ir-landings``
+     - 0.92% (6.41 mV), sign-off of run 50's grid; 0.55% VDD and 0.62% VSS in the same estimate
+       as above
+     - sign-off of run 50; ``make tile-ir-landings`` on run 58's placement
    * - Top, to the landings
      - 2.0%
      - not yet run; expected at or below 0.78% VDD and 1.00% VSS, the figures with the current
@@ -251,7 +252,7 @@ share. Each tile draws about 155.5 mW in the sign-off's power estimate from the 
 
 With the landing view the top's sign-off check and our own analysis draw each tile's current at
 the same places, where it enters the tile, so they use the same model. The drop along the M6 straps from the
-landings now falls in the tile's share, and there it is a miss. The record of the decision is in
+landings now falls in the tile's share, which the grid of tile run 58 holds in the estimate. The record of the decision is in
 ``runs/top_supply_symmetry.rst``.
 
 Clocks and resets

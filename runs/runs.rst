@@ -610,3 +610,19 @@ the clock tree on, timing uses the propagated tree.
      - n/a
      - n/a
      - :doc:`top_reserved_tracks` (route guides equal to run 33b's)
+   * - 58
+     - tile RTL of commit a995cc7 (twiddle unfolding at the table entry, registered drained
+       flag) from an empty build; M5 strap pairs every 2.7 um, M6 pair in every fourth group,
+       one free site beside every cell in detailed placement (commit 92705a8); 4 threads
+     - global route; not routed
+     - -60.3 after placement repair, -19.7 after the tree's repair, -129.0 after the repair at
+       global route
+     - -474.5 after placement; -6,601.5 at global route
+     - -9.5 at global route; 1,677 hold buffers after the tree and 493 at global route
+     - 0 (27 extra iterations)
+     - not run
+     - not read
+     - 99,254 synthesized, 113,774 at global route
+     - 50.8% at global route
+     - not read
+     - :doc:`tile_run58`

@@ -1,0 +1,226 @@
+Tile run 58 to global route: twiddle unfolding, a denser grid and cell padding
+==============================================================================
+
+Run 58 prepares the tile's rebuild. It builds the tile from an empty build folder with three
+changes, each made at a figure read on run 57, and stops at global route. It ran at 4 threads
+from synthesis to global route (run 57: 8), since a detailed route of the top held most of the
+machine.
+
+- RTL (commit a995cc7, ``runs/rtl_freeze.rst``). The twiddle generator applies the octant's swap
+  and signs at its table entry register, so its last stage is a sum of three registers. The
+  engine's first read of a pass waits on a registered ``drained`` flag. Sign-off of run 57e read
+  -22.7 ps from ``octant_3[0]`` to ``coefficient_real[15]`` and -8.2 ps from ``inflight[1]`` to
+  ``u_queue/data[5]``.
+- Supply grid (commit 92705a8). M5 strap pairs every 2.7 um instead of 5.4 um, and the M6 strap
+  pair in every fourth group of tracks instead of every eighth. Fed only at the top's M7
+  landings, run 57's grid misses the tile's 1.0% share.
+- One free site on each side of every cell in detailed placement
+  (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1``). Run 57's router met 26,019 violations in its
+  first iteration, 18,137 of them on M2 (8,991 end-of-line keep-outs) and 5,622 on M3.
+
+Supply grid
+-----------
+
+The trials redrew the grid on a copy of run 57's tree database with the changed scripts and ran
+``make tile-ir-landings`` on it (vectorless power scaled to the sign-off's 155.5 mW, so every
+figure is an estimate). The first trial, with the grid unchanged, read 1.34% fed over the whole
+straps where the record of the landing view read 1.09% on the same database. The difference is
+the cells' supply pins. 13,665 cells of run 57's tree (9,019 placement buffers, 1,656 hold
+buffers, and the tree's buffers) had no connection to VDD or VSS, since the flow connects them
+only later, and a cell without one draws no current in the analysis. The script now connects
+every cell first, and run 57's figure at the landings becomes 1.71% / 1.74% instead of 1.42% /
+1.43%.
+
+.. list-table:: Drop on run 57's tree, VDD / VSS, every cell connected
+   :header-rows: 1
+
+   * - Trial
+     - M5 pairs
+     - M6 pairs
+     - Whole straps
+     - At the landings
+   * - A, run 57's grid
+     - 0.12 um every 5.4 um
+     - every eighth group
+     - 1.34% / 1.32%
+     - 1.71% / 1.74%
+   * - B
+     - 0.12 um every 5.4 um
+     - every fourth group
+     - 1.21% / 1.16%
+     - 1.43% / 1.45%
+   * - F
+     - 0.12 um every 5.4 um
+     - every second group
+     - 1.14% / 1.08%
+     - 1.27% / 1.26%
+   * - C
+     - 0.216 um every 5.4 um
+     - every fourth group
+     - 1.03% / not read
+     - not read
+   * - G
+     - 0.12 um every 2.7 um
+     - every eighth group
+     - 0.70% / 0.72%
+     - 0.96% / not read
+   * - D, chosen
+     - 0.12 um every 2.7 um
+     - every fourth group
+     - 0.61% / 0.63%
+     - 0.77% / 0.83%
+
+Trials C and G and the first run of D were stopped by the kernel for lack of memory while the
+top's route ran. D was run again whole, and C and G were not. Most of the drop lies below M6,
+since fed over the whole straps the tile still read 1.34%: only the denser M5 moves that part
+much, and the M6 straps add the stretch from the landings.
+
+On run 58's own placed database (``3_place.odb``, after the placement repair), with the grid of
+D:
+
+.. code-block:: text
+
+   TILE_IR straps VDD worst drop 3.86 mV (0.55%) at u_engine/g_lane\[0\].u_multiplier/_16523_ at (72.5490, 25.1100)
+   TILE_IR straps VSS worst drop 4.34 mV (0.62%) at u_engine/g_lane\[0\].u_multiplier/_11424_ at (66.6630, 42.6600)
+   TILE_IR VDD: 329 M6 straps, 21 M7 straps of step 4.992 um
+   TILE_IR VSS: 330 M6 straps, 20 M7 straps of step 4.992 um
+   TILE_IR landings VDD worst drop 5.68 mV (0.81%) at u_engine/g_lane\[1\].u_multiplier/place14686 at (39.2310, 99.0900)
+   TILE_IR landings VSS worst drop 5.75 mV (0.82%) at u_engine/g_lane\[0\].u_multiplier/_15634_ at (72.2250, 23.7600)
+   TILE_IR PASS against 1.0%: 0.82% with the tile fed at the M7 landings
+
+The floorplan check passes on the placed database (``scripts/check_floorplan.py``: 0 of 50,990
+M6 shapes on or next to a reserved track). The floorplan draws 49,672 VIA56 cuts (run 57:
+12,310), and pdngen leaves 548 M4-to-M5 crossings on the macros without a cut (run 57: 330).
+The tile's view now states 6,909 VDD and 6,600 VSS pin shapes at the landings (329 and 330
+straps, 0.768 um apart).
+
+The grid costs routing resources. The global router's resources before its own derating:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Run 57
+     - Run 58
+     - Change
+   * - M3
+     - 1,857,503
+     - 1,778,687
+     - -4.2%
+   * - M5
+     - 1,565,655
+     - 1,462,434
+     - -6.6%
+   * - M6
+     - 818,601
+     - 694,722
+     - -15.1%
+
+Global route ends without overflow, after 27 extra iterations against run 57's 11 (16 min at 4
+threads against 6 min at 8). Usage reads 38.5% on M2, 44.4% on M3 and 14.6% on M6 (run 57:
+37.9%, 42.1%, 10.5%), and the wire is 3.9% longer (944,707 um against 905,587 um).
+
+Cell padding
+------------
+
+Detailed placement with the padding moved cells by 27,311 um in all (run 57: 22,937 um), 0.3 um
+on average and 16.1 um at most, and raised the wire length by 4% (run 57: 3%). It failed no
+cell. Its effect on the router's first iteration is what it was made for, and it is not measured
+here, since no detailed route was run.
+
+Timing
+------
+
+.. list-table:: Flow's figures at the slow corner, from each stage's metrics and, for the tree and before the repair at global route, the repair's own table (run 57 at 8 threads, run 58 at 4)
+   :header-rows: 1
+
+   * - Stage
+     - Run 57
+     - Run 58
+   * - synthesis
+     - 100,253 cells, 24,202.3 um2
+     - 99,254 cells, 24,098.8 um2
+   * - detailed placement, before repair
+     - -203.6 ps, TNS -16,188 ps
+     - -337.0 ps, TNS -34,425 ps
+   * - placement repair
+     - -16.4 ps, TNS -176.1 ps
+     - -60.3 ps, TNS -474.5 ps (``difference_sum_imag[21]`` in the butterfly)
+   * - tree and its repair
+     - -20.4 ps, hold -21.6 ps left, 1,647 hold buffers
+     - -19.7 ps, hold -43.2 ps left, 1,677 hold buffers
+   * - global route, before repair
+     - -203.1 ps
+     - -211.9 ps (``u_engine/magnitude[2]``)
+   * - global route, after repair
+     - -55.9 ps, TNS -2,164 ps, hold +2.7 ps, 681 hold buffers
+     - -129.0 ps, TNS -6,602 ps, hold -9.5 ps, 493 hold buffers
+   * - cells and utilization at global route
+     - 113,320, 50.7%
+     - 113,774, 50.8%
+
+Run 58 is worse than run 57 at global route. The twiddle's last stage is no longer where it
+fails. Its worst path now starts at a product register (``imag_high_3[5]``), and the queue's
+paths from the in-flight count are gone from the list. What fails is the wire between the
+twiddle generators and the lanes:
+
+.. code-block:: text
+
+   Startpoint: u_engine/g_twiddle[0].u_twiddle/coefficient_real[17]$_DFF_P_
+   Endpoint: u_engine/g_lane[0].u_multiplier/ir_high[18]$_DFF_P_
+        3   40.73  178.66   59.24  712.01 v u_engine/g_lane[0].u_multiplier/_09836_/Y (XNOR2x2_ASAP7_75t_SL)
+                  317.71   97.26  809.27 v u_engine/g_lane[0].u_multiplier/_09890_/A (XOR2x2_ASAP7_75t_SL)
+        2   27.92  162.35   56.91 1090.26 ^ u_engine/g_lane[0].u_multiplier/_10429_/Y (AO31x2_ASAP7_75t_SL)
+                  244.52   67.66 1157.92 ^ u_engine/g_lane[0].u_multiplier/_10430_/A (AND3x1_ASAP7_75t_SL)
+                                -129.00   slack (VIOLATED)
+
+The two long nets span 42.2 um and 58.7 um across the middle macro column (x 81 to 140 um). Both
+runs' global placement put the twiddle generators east of that column, beside their tables, and
+the multipliers west of it, beside the data macros, with part of lane 0's multiplier east of it
+(1,700 cells in run 57, 2,326 in run 58). In run 58 the second generator also lies far north of
+its lane (median y 185 um against 81 um for lane 1's multiplier; run 57: 97 um). With placement
+parasitics and the propagated tree on both global-route databases, the worst paths read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Run 57
+     - Run 58
+   * - coefficient registers
+     - +3.5 ps (from ``octant_3[0]``)
+     - -26.1 ps (from ``imag_high_3[5]``)
+   * - multipliers
+     - -9.8 ps (from a coefficient register)
+     - -34.6 ps (from a coefficient register)
+   * - queue data
+     - +20.7 ps (from ``inflight[1]``)
+     - +38.7 ps
+   * - other engine registers
+     - -11.2 ps (``job_idft``)
+     - -56.1 ps, ``issue_valid`` to ``issue_tag[9]`` through the read decision and the address
+       pipeline's hold enable, ending on a repeater that drives 35 fF
+   * - butterfly
+     - -11.2 ps
+     - -16.7 ps
+
+The butterfly, whose RTL is unchanged, also synthesized differently: its worst path reads
+817.0 ps in run 58's netlist against 759.6 ps in run 57's (OpenSTA at SS, ideal clock, no
+wires), and placement left -60.3 ps on a ripple of 22 majority cells.
+
+Not done and open
+-----------------
+
+- No detailed route was run, so the padding is not judged; the figure to compare is the first
+  iteration's 26,019 violations of run 57. The denser grid takes 4% of M3 and 15% of M6 from the
+  router.
+- Setup at global route is -129.0 ps against run 57's -55.9 ps. The coefficient's path from the
+  generators to the multipliers crosses the macro column, so the next change is either one
+  register stage on it or placing each generator with its lane. A stage costs one cycle a pass
+  (26 passes in the reference symbol, so 9,871 cycles and 59,226 for six AxC against 60,268, by
+  the engine notes' cycle budget), and the model's cycle count, the engine notes and the bench's
+  expected cycles change with it. Neither was tried.
+- Hold at global route reads -9.5 ps after repair (run 57: +2.7 ps), and the tree left -43.2 ps
+  at ``u_phase/phase[18]``'s scan input.
+- The drop figures are estimates on a placed database, with vectorless power; the routed tile's
+  analysis waits for the rebuild.

@@ -63,7 +63,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Tile detailed route | about 1 h and under 28 GB | 1 h 36 min at 10 threads, 39.6 GB peak, 0 router violations after 5 iterations | run 57 |
 | `make signoff` from an empty build | within about 6.5 h, top DRC included | not yet run whole; the tile alone took 4 h 05 min to its routed database (run 57) | open |
 | Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile run 57 (sign-off, current RTL): setup -22.3 ps in func and mbist (89 endpoints, twiddle octant to coefficient register), shift met; hold -2.6 ps (SS), -1.0 ps (FF), -9.2 ps in shift at FF (mbist_mode to an SRAM input). Top (run 30, sign-off with the old port entries): setup -253.4 ps at the core reset synchronizer, -248.0 ps at the scan outputs; hold -54.1 ps (SS), -74.0 ps (FF) | run 57 ([runs/tile_run57.rst](runs/tile_run57.rst)); run 30 ([runs/first_signoff.rst](runs/first_signoff.rst)) |
-| Static IR drop | 1.0% tile, 2.0% top | tile: sign-off 0.92% (6.41 mV) fed over its whole M6 straps; fed only at the top's M7 landings, as in the top, 1.42% / 1.43% (`make tile-ir-landings`, an estimate), a miss. Top, with the tile's view stating its pins at the landings, each tile drawing its sign-off power (155.5 mW, an estimate from the fakeram views) there: not yet run, expected at or below 0.78% / 1.00% (the figures with the current spread along the whole straps), one model for the check and the own analysis (`make top-ir`); sign-off of run 30 read 8.05% / 8.35% with whole-strap pins | run 50 whole run; run 57 tree database and the mirrored grid's trial placement ([runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst)) |
+| Static IR drop | 1.0% tile, 2.0% top | tile: sign-off 0.92% (6.41 mV) fed over its whole M6 straps; fed only at the top's M7 landings, as in the top, 1.71% / 1.74% on run 57's tree with every cell connected (`make tile-ir-landings`, an estimate), a miss; run 58's grid reads 0.81% / 0.82% on its placement. Top, with the tile's view stating its pins at the landings, each tile drawing its sign-off power (155.5 mW, an estimate from the fakeram views) there: not yet run, expected at or below 0.78% / 1.00% (the figures with the current spread along the whole straps), one model for the check and the own analysis (`make top-ir`); sign-off of run 30 read 8.05% / 8.35% with whole-strap pins | run 50 whole run; run 57 tree database and the mirrored grid's trial placement ([runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst)) |
 | DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile passes on 110 of its 546 windows (34,984 markers in 15 rules that stock blocks break too, not judged); the router's 12 M4 violations at the macros' pins lie against obstructions that only the macros' LEF has; top: 212 of its 980 windows checked when its first whole run was stopped, none in the second, stopped as its DRC began | run 50 and run 30, whole sign-off runs |
 | LVS (metal and vias traced to every pin) | clean | tile run 57 and top run 30 pass (macros and tiles as black boxes) | sign-off |
 | Slew at every pin (Liberty limit 320 ps) | none over | tile run 57: 10 pins at SS (worst 323.3 ps), 23 at FF (worst 327.9 ps); top run 30: 479 pins at SS (worst 888 ps, spine stations) | sign-off, runs 57 and 30 |
@@ -121,9 +121,10 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   (`make check-floorplan-top-bad`); tried to global route (run 33b), not yet routed.
 - Static IR drop: the tile's view now states its supply pins only where the top's M7 straps land
   on its M6 straps, so the top's sign-off check draws each tile's current where it enters
-  (not yet run in the project's model of the check, expected at or below 0.78% / 1.00%). Fed only at those landings, the tile
-  reads 1.42% / 1.43% (an estimate) against its 1.0% share, and needs more metal in its grid and
-  a rebuild ([runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst)).
+  (not yet run in the project's model of the check, expected at or below 0.78% / 1.00%). Fed only at those landings, the
+  routed tile of run 57 misses its 1.0% share (1.71% / 1.74% on its tree, an estimate). The grid of
+  run 58, with twice the M5 and M6 straps, reads 0.81% / 0.82% on run 58's placement; it lands with
+  the tile's rebuild ([runs/tile_run58.rst](runs/tile_run58.rst)).
 - Mutant survivors at both levels besides those proved equivalent (`make formal`) are argued
   harmless from the RTL (doc/verification.rst), not proved.
 - At three lanes the engine runs at the two-lane rate, so nine AxC a tile would miss the rate.
