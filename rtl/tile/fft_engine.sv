@@ -99,7 +99,7 @@ module fft_engine
   logic counted_read;
   logic barrier;
   logic read_valid;
-  logic bubble;
+  logic read_blocked;
   logic read_issue;
   logic write;
   logic [9:0] write_location;
@@ -107,8 +107,11 @@ module fft_engine
 
   assign barrier = issue_first_pass && !drained;
   assign read_valid = issue_valid && !barrier;
-  assign read_issue = read_valid && !bubble;
-  assign advance = !issue_valid || read_issue;
+  assign read_issue = read_valid && !read_blocked;
+  // Same as !issue_valid || read_issue. The enable reaches every register of the address
+  // pipeline, and in tile run 58 it failed by 56.1 ps at global route from issue_valid through
+  // read_valid and the queue's slot selection.
+  assign advance = !issue_valid || !(barrier || read_blocked);
   assign counted_read = read_issue && !issue_tag.lane;
 
   // MEMORY REQUESTS
@@ -525,7 +528,7 @@ module fft_engine
     .write,
     .write_location,
     .write_data,
-    .bubble
+    .read_blocked
   );
 
 endmodule
