@@ -44,7 +44,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, six AxC symbols per tile (`symbol_cycles`) | at most 60,268 cycles | 59,292 | bench `workload` |
+| Sustained rate, six AxC symbols per tile (`symbol_cycles`) | at most 60,268 cycles | 59,472 with the lane input register (commit 785d829); 59,292 at the freeze | bench `workload` |
 | MBIST of all 128 macros | at most 12,000 cycles | 2,566; per-macro pass/fail and first failing address | [runs/mbist_results.rst](runs/mbist_results.rst) |
 | Bench runs on the RTL | all pass | 10 of 10 at both levels, also from random and all-ones starts | `signoff run --only bench` |
 | Tile netlist against the RTL (sign-off `rtl`) | every register and macro input | netlist after floorplan of commit 20e0a1c: passes (trial 56); run 53 after placement: 4 of 11,658 registers differ; run 50 routed: 1,176 of 10,908 | [runs/tile_array_names.rst](runs/tile_array_names.rst) |
