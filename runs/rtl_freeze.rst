@@ -84,6 +84,24 @@ Changes after the freeze
        -9.2 ps), and -8.2 ps from ``inflight[1]`` to ``u_queue/data[5][33]`` with 18 more
        ``data[5]`` bits; one ECO pass of sizing and cloning left them. Checked as listed under
        the twiddle change below
+   * - 3403798
+     - ``fft_engine`` registers each lane's coefficient and sample once more beside its
+       multiplier (stage d + 6). The tags, gather, butterfly locations and queue load follow a
+       stage later, and the model's read-to-write delay goes from 17 to 18 cycles: one cycle a
+       pass, 9,875 cycles for the reference symbol (was 9,845), 59,250 for six AxC against 60,268.
+       Products are bit-exact
+     - tile run 58 at global route, after repair: -129.0 ps from
+       ``g_twiddle[0].u_twiddle/coefficient_real[17]`` to
+       ``g_lane[0].u_multiplier/ir_high[18]``, with nets of 42.2 and 58.7 um across the middle
+       macro column between the generators and the multipliers. Checked as listed under the
+       coefficient register below
+   * - 785d829
+     - ``write_queue`` gives ``read_blocked``, formed without ``read_valid`` and with the fullness
+       test read from slot 6 - r of its gap-free fill; ``fft_engine``'s hold enable is
+       ``!issue_valid || !(barrier || read_blocked)``. No change of function or latency
+     - tile run 58 at global route, placement parasitics: -56.1 ps from ``issue_valid`` through
+       ``read_valid``, the queue's slot selection and the bubble to the hold enable and
+       ``issue_tag[9]``, whose last repeater drives 35 fF
 
 Both changes were checked together at commit 86ea22b, which also holds the four-cycle shortest
 reset of the specification and the bench:
@@ -159,6 +177,35 @@ that we read as select and complement) took 221 ps of the 810 ps from its clock 
 30 ps longer than in run 57's synthesis with no change to its logic. Not run on the new RTL: the
 gate-level runs, coverage, equivalence, the ``rtl`` check and every layout check, which wait for
 the rebuild.
+
+The coefficient register and the hold enable
+--------------------------------------------
+
+Commits 3403798 and 785d829 were checked together on the RTL, and the lane register alone with
+the engine's unit bench. The tile run 58 record, section "Coefficient register", has the cycle
+table and the synthesis figures.
+
+- The engine's unit bench is bit-exact in all 60 steps at 1, 2 and 3 lanes, in Verilator and
+  Icarus, with every cycle count equal to the model's. The reference symbol takes 19,124 cycles
+  at one lane and 9,875 at two and three. The three-lane run fails its own rate bound (88,875
+  cycles for nine AxC), as at the freeze.
+- ``make -C tb/unit/tile all``: the five benches pass.
+- ``signoff run signoff/ulsc_tile.toml --only bench,coverage,design -j 4``: design and the 13
+  bench runs pass, with 59,472 symbol cycles (59,292 before), 139,734 bench cycles and 2,566
+  MBIST cycles. Coverage reaches 100% of lines and branches.
+- ``signoff run signoff/ulsc_tile.toml --only mutants -j 4`` (23 minutes): passes with 29 of 30
+  and 19 of 20 caught. Survivors 17 (the ring node's read word, proved equivalent by ``make
+  formal``) and 92 (``job_controller``'s ``match_ready`` stuck at 1) are those of the previous
+  runs. No mutant fell in the new registers or the queue's new decode.
+- ``make model-test``: 236 tests pass.
+
+The flow's synthesis of commit 785d829 against run 58's, in OpenSTA at SS with an ideal clock
+and no wires: the multipliers' half products read 764.9 ps in both, now from the lane register,
+whose own path holds 65.2 ps of logic. ``issue_valid`` reaches ``issue_tag`` in 305.4 ps over
+7 cells (run 58: 591.8 ps over 18), and the worst path into ``issue_tag`` falls from 630.6 ps to
+549.6 ps. The unchanged generator mapped 81 ps deeper at its coefficient registers. Not run on
+the new RTL: the gate-level runs, equivalence, the ``rtl`` check, the top's configuration and
+every layout check, which wait for the next tile run.
 
 Function at the freeze
 ----------------------

@@ -215,12 +215,158 @@ Not done and open
   iteration's 26,019 violations of run 57. The denser grid takes 4% of M3 and 15% of M6 from the
   router.
 - Setup at global route is -129.0 ps against run 57's -55.9 ps. The coefficient's path from the
-  generators to the multipliers crosses the macro column, so the next change is either one
-  register stage on it or placing each generator with its lane. A stage costs one cycle a pass
-  (26 passes in the reference symbol, so 9,871 cycles and 59,226 for six AxC against 60,268, by
-  the engine notes' cycle budget), and the model's cycle count, the engine notes and the bench's
-  expected cycles change with it. Neither was tried.
+  generators to the multipliers crosses the macro column. The register stage on it is made in
+  the RTL (see "Coefficient register" below) and waits for a tile run; placing each generator
+  with its lane was not tried.
 - Hold at global route reads -9.5 ps after repair (run 57: +2.7 ps), and the tree left -43.2 ps
   at ``u_phase/phase[18]``'s scan input.
 - The drop figures are estimates on a placed database, with vectorless power; the routed tile's
   analysis waits for the rebuild.
+
+Coefficient register
+--------------------
+
+Two RTL changes answer the two worst classes of run 58 at global route. Neither has been placed
+yet, so this section gives their cost in cycles, the function checks and the synthesized depth.
+
+- Lane input register (commit 3403798). Each lane registers its coefficient and its sample once
+  more, in ``g_lane``, and the multiplier takes both from there. The register is driven from the
+  generator's coefficient register with no logic between, so the wire across the macro column
+  gets a cycle of its own, and the register can be placed beside the multiplier. The tags, the
+  gather, the butterfly locations and the queue load follow one stage later (``tag[8]``,
+  ``location[16]``), and the model's ``READ_TO_WRITE`` goes from 17 to 18.
+- Hold enable (commit 785d829). The write queue gives ``read_blocked``, formed without
+  ``read_valid``: a read must wait when the queue could not take the next butterfly and every
+  queued word is in the read bank. The engine's enable becomes
+  ``!issue_valid || !(barrier || read_blocked)``, the same function as before. The queue fills
+  from slot 0 without gaps, so the fullness test reads slot 6 - r instead of comparing a count.
+  No register and no cycle is added.
+
+The path of the second change on run 58's global-route database, with placement parasitics and
+the propagated tree (the queue's cells lie between ``place18980`` and ``_07924_``):
+
+.. code-block:: text
+
+     2    1.8   67.6  443.2 v u_engine/u_address/issue_valid$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)
+     1    1.5   27.5  506.2 v u_engine/_07897_/Y (AO21x1_ASAP7_75t_SL)
+     7    7.5   29.6  598.6 ^ u_engine/u_queue/place18980/Y (BUFx3_ASAP7_75t_SL)
+     1    1.5   19.5  758.1 v u_engine/_07924_/Y (NOR2x1_ASAP7_75t_SL)
+     3   11.1   54.9  838.6 v u_engine/_10087_/Y (OR2x4_ASAP7_75t_SL)
+     6   35.0   86.7 1041.5 v u_engine/u_address/wire26814/Y (BUFx16f_ASAP7_75t_R)
+     1    0.7  149.0 1190.5 ^ u_engine/u_address/_6880_/Y (NAND2x1_ASAP7_75t_R)
+                                -56.1   slack (VIOLATED)
+
+Cycles
+~~~~~~
+
+The stage costs one cycle in each of the 26 passes of the reference symbol. The wait for queued
+words at a pass's end shifts by a cycle in some passes, and adds four cycles over the symbol, so
+the symbol takes 30 cycles more, not 26.
+
+.. list-table:: Engine model (``model/addressing.py``), engine unit bench and tile bench
+   :header-rows: 1
+
+   * - Figure
+     - Before (commit a995cc7)
+     - After (commit 785d829)
+   * - Reference symbol, 2 lanes
+     - 9,845
+     - 9,875
+   * - Six AxC symbols (limit 60,268)
+     - 59,070
+     - 59,250
+   * - Reference symbol, 1 lane (three AxC)
+     - 19,098 (57,294)
+     - 19,124 (57,372)
+   * - Nine AxC at 3 lanes
+     - 88,605
+     - 88,875
+   * - FFT 2048, FFT 1536
+     - 6,276, 4,739
+     - 6,283, 4,746
+   * - Bench ``symbol_cycles`` (limit 60,268)
+     - 59,292
+     - 59,472
+   * - Bench cycles, MBIST cycles
+     - 139,360, 2,566
+     - 139,734, 2,566
+
+What was run on commit 785d829:
+
+- ``tb/unit/engine/run.sh`` at LANES 1, 2 and 3 (Verilator with random register starts, then
+  Icarus): every one of the 60 steps is bit-exact in both simulators, and every cycle count equals
+  the model's. The three-lane run fails its own rate bound (88,875 cycles for nine AxC), as
+  before. The lane register alone (commit 3403798) gave the same lines.
+- ``make -C tb/unit/tile all``: the five benches pass.
+- ``make model-test``: 236 tests pass; ``test_reference_symbol_budget`` prints 9,875 cycles and
+  59,250 for six AxC.
+- ``signoff run signoff/ulsc_tile.toml --only bench,coverage,design --out ... -j 4`` (3 min 14 s):
+  design 14 of 14, the 13 bench runs pass (120 s of runs), coverage 100% of lines and branches.
+  The stale flood of ``errors`` still meets the sweep: the descriptor store's branch for a stale
+  drop and a sweep kill in one cycle is reached twice in that run's coverage.
+- ``signoff run signoff/ulsc_tile.toml --only mutants --out ... -j 4`` (23 min): passes with 29
+  of 30 and 19 of 20 caught. Survivors 17 (the ring node's read word, proved equivalent by ``make
+  formal``) and 92 (``job_controller``'s ``match_ready`` stuck at 1) are those of the previous
+  runs. No mutant fell in the new registers or the queue's new decode.
+
+Synthesis
+~~~~~~~~~
+
+We ran the flow's synthesis (``do-yosys-canonicalize do-yosys``, 7 min 47 s) on commit 785d829
+into a build folder of its own and timed both netlists in OpenSTA at SS with the flow's SDC, an
+ideal clock and no wires. The figures show the depth of the logic, not what placement will read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Run 58 (commit a995cc7)
+     - Commit 785d829
+   * - Multiplier half products (``*_high``)
+     - 764.9 ps, 22 cells, from ``g_twiddle[0].u_twiddle/coefficient_imag[12]``
+     - 764.9 ps, 22 cells, from ``g_lane[0].sine[12]``
+   * - Lane input registers
+     -
+     - 65.2 ps, 2 cells, from ``coefficient_real[0]``
+   * - Coefficient registers
+     - 683.7 ps, 21 cells, from ``real_low_3[15]``
+     - 765.0 ps, 24 cells, from ``real_low_3[10]``
+   * - ``issue_tag``
+     - 630.6 ps, 18 cells, from ``u_queue/valid[3]``
+     - 549.6 ps, 14 cells, from ``pass_radix[1]``
+   * - ``issue_tag`` from ``issue_valid``
+     - 591.8 ps, 18 cells
+     - 305.4 ps, 7 cells
+   * - Phase registers (``u_phase``)
+     - 661.7 ps, 18 cells, from ``u_queue/valid[3]``
+     - 604.6 ps, 14 cells, from ``pass_radix[2]``
+   * - Butterfly
+     - 825.3 ps, 26 cells
+     - 803.8 ps, 23 cells
+   * - Tile
+     - 99,254 cells, 24,098.8 um2
+     - 101,254 cells, 24,286.7 um2
+
+What the stage bought before placement: the multiplier's logic is the same 764.9 ps, but it now
+starts at registers of its own lane. In run 58 the two long nets of the failing path (97.3 ps and
+67.7 ps of wire) lay inside lane 0's multiplier, part of which was placed east of the column
+beside the generator that fed it. The crossing now lies on the path into the lane register,
+65.2 ps of logic with 780 ps left. Whether the placer then keeps the whole multiplier west of
+the column is seen only at placement. The hold enable no longer waits for ``issue_valid`` and
+the barrier to pass the queue's slot selection, and the worst path into ``issue_tag`` is 81 ps
+shorter.
+
+The generator's RTL did not change, yet its mapping did (5,504 cells against 5,473 in
+``g_twiddle[0]``). Its coefficient registers read 81 ps deeper, and its worst path, a correction
+product (``imag_low_3[22]``, 802.3 ps), is the tile's worst in this netlist (run 58: 723.8 ps at
+``real_low_3``). The butterfly moved 21.5 ps the other way. Run 58 showed the same variation in
+the butterfly with its RTL unchanged.
+
+Open after this change:
+
+- Neither change is placed. Whether the placer puts the lane register beside the multiplier,
+  and what the enable path reads after placement and repair, waits for the next tile run.
+- The generator's correction products are the deepest logic of this synthesis, with 42.5 ps of
+  ideal slack and no wires.
+- Not run on the new RTL: gate-level runs, equivalence, the ``rtl`` check, the top's sign-off
+  configuration and every layout check.
