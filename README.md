@@ -45,7 +45,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, six AxC symbols per tile (`symbol_cycles`) | at most 60,268 cycles | 59,292 | bench `workload` |
+| Sustained rate, six AxC symbols per tile (`symbol_cycles`) | at most 60,268 cycles | 59,472 with the lane input register (commit 785d829); 59,292 at the freeze | bench `workload` |
 | MBIST of all 128 macros | at most 12,000 cycles | 2,566; per-macro pass/fail and first failing address | [runs/mbist_results.rst](runs/mbist_results.rst) |
 | Bench runs on the RTL | all pass | 10 of 10 at both levels, also from random and all-ones starts | `signoff run --only bench` |
 | Tile netlist against the RTL (sign-off `rtl`) | every register and macro input | passes on the routed and ECO'd tile, 58 of 35,623 compare points on 20,000 random cycles (run 57e); run 50 routed: 1,176 of 10,908 registers differed | run 57e, whole sign-off run |
@@ -64,7 +64,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Tile detailed route | about 1 h and under 28 GB | 1 h 36 min at 10 threads, 37.8 GiB (40.6 GB) peak, 0 router violations after 5 iterations (run 57); the ECO's route of 357 changed nets walked the whole tile again: 1 h 17 min, 40.9 GB (run 57e) | runs 57 and 57e |
 | `make signoff` from an empty build | within about 6.5 h, top DRC included | not yet run whole; the tile alone took 4 h 05 min to its routed database (run 57) | open |
 | Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile run 57e (sign-off, current RTL, after one ECO pass): setup -22.7 ps in func and mbist at SS (23 endpoints, TNS -116.7 ps: twiddle octant to coefficient register, engine queue), met at TT and FF and in shift; hold met everywhere (+8.2 ps SS, +5.2 ps FF). Top (run 30, sign-off with the old port entries): setup -253.4 ps at the core reset synchronizer, -248.0 ps at the scan outputs; hold -54.1 ps (SS), -74.0 ps (FF); run 34 at global route: -24.3 ps, hold +20.0 ps (flow's figures) | run 57e ([runs/tile_run57.rst](runs/tile_run57.rst)); runs 30 and 34 |
-| Static IR drop | 1.0% tile, 2.0% top | tile: sign-off 0.92% (6.41 mV) fed over its whole M6 straps; fed only at the top's M7 landings, as in the top, 1.42% / 1.43% (`make tile-ir-landings`, an estimate), a miss. Top, with the tile's view stating its pins at the landings, each tile drawing its sign-off power (155.5 mW, an estimate from the fakeram views) there: not yet run, expected at or below 0.78% / 1.00% (the figures with the current spread along the whole straps), one model for the check and the own analysis (`make top-ir`); sign-off of run 30 read 8.05% / 8.35% with whole-strap pins | run 50 whole run; run 57 tree database and the mirrored grid's trial placement ([runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst)) |
+| Static IR drop | 1.0% tile, 2.0% top | tile: sign-off 0.92% (6.41 mV) fed over its whole M6 straps; fed only at the top's M7 landings, as in the top, 1.71% / 1.74% on run 57's tree with every cell connected (`make tile-ir-landings`, an estimate), a miss; run 58's grid reads 0.81% / 0.82% on its placement. Top, with the tile's view stating its pins at the landings, each tile drawing its sign-off power (155.5 mW, an estimate from the fakeram views) there: not yet run, expected at or below 0.78% / 1.00% (the figures with the current spread along the whole straps), one model for the check and the own analysis (`make top-ir`); sign-off of run 30 read 8.05% / 8.35% with whole-strap pins | run 50 whole run; run 57 tree database and the mirrored grid's trial placement ([runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst)) |
 | DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile run 57e passes (sign-off's drc check, whole run); top: 212 of its 980 windows checked when its first whole run was stopped, none since | run 57e; run 30 |
 | LVS (metal and vias traced to every pin) | clean | tile run 57e and top run 30 pass (macros and tiles as black boxes) | sign-off |
 | Slew at every pin (Liberty limit 320 ps) | none over | tile run 57e: none at SS, 8 pins at FF in the sorter's descriptor store (worst 327.9 ps); top run 30: 479 pins at SS (worst 888 ps, spine stations) | sign-off, runs 57e and 30 |
