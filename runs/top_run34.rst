@@ -83,8 +83,21 @@ work (log ``build/logs/top34_signoff.log``). Its checks in the order they ended:
      - 0.84% on VDD and 0.92% on VSS against the top's 2% share, each tile's current drawn at
        the M7 landings that its view states; the pending row is removed
 
-The ``levels`` check cannot pass while the tile is open. The DRC and the record are given below
-as they end.
+   * - drc
+     - pass
+     - the first top DRC to end: the deck on 981 of the die's 4,905 windows of 10 um (the
+       sign-off's draw), 411,305 markers in 17 rules that stock blocks break too, not judged, and
+       none in any other rule; the pending row is removed
+   * - levels
+     - fail
+     - the tile's own whole run (57e) is not a pass; the check also found that the tile's RTL
+       had changed since that run (the lane input register, merged while the top's run went on)
+
+Verdict ``SIGNOFF FAIL ulsc_top (not signed off)``: 22 checks passed; failed macros, ir, drc and
+clocks (each only on its pending row, now removed) and levels; open slack and electrical. Wall
+time 3 h 05 min at ``-j 12``, 17.5 GB peak in the sign-off's own process, of which the DRC took
+about 2 h 35 min beside a detailed route. The run wrote the top's 16 figures to
+``runs/signoff.csv`` (setup -53.9 ps, hold +12.0 ps, power 1,280 mW, wire 613,050 um).
 
 The pair 3 reset path
 ~~~~~~~~~~~~~~~~~~~~~
