@@ -13,12 +13,79 @@ set ::skew_max_steps 3
 set skew_total_steps 4
 set skew_rounds 3
 
+# PORT REGISTERS
+# Sign-off holds every register that a port reaches through logic, an input to its D pin or its
+# output to an output port, within 5% of the period of the registers' mean clock arrival, and
+# routing adds to whatever offset the tree leaves. In run 58's tree 83 of the 2,170 port registers
+# had been clocked later here, rst_n loads among them, and they were all 28 that lay more than
+# 25 ps from the mean (midway between early and late arrival, at SS). Port registers therefore
+# keep their leaf's arrival. The search is the one that scripts/clock_skew.tcl makes, and it
+# stops at a pin held constant.
+proc skew_constant {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [expr {$pin ne "NULL" && [sta::pin_sim_logic_value $pin] in {0 1}}]
+}
+
+proc skew_sequential {master} {
+  return [expr {[string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master] ||
+    [string match fakeram* $master]}]
+}
+
+set ::skew_port_registers [dict create]
+foreach term [[ord::get_db_block] getBTerms] {
+  if {[$term getSigType] in {POWER GROUND CLOCK} || [$term getNet] eq "NULL"} continue
+  set port_pin [sta::find_pin [$term getName]]
+  if {$port_pin eq "NULL" || [sta::is_clock_src $port_pin]} continue
+  if {[sta::pin_sim_logic_value $port_pin] in {0 1}} continue
+  set input [expr {[$term getIoType] eq "INPUT"}]
+  set queue [list [$term getNet]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    if {$input} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [skew_constant $iterm]} continue
+        set inst [$iterm getInst]
+        if {[skew_sequential [[$inst getMaster] getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set ::skew_port_registers [$inst getName] 1
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [skew_constant $driver]} continue
+      set inst [$driver getInst]
+      if {[skew_sequential [[$inst getMaster] getName]]} {
+        dict set ::skew_port_registers [$inst getName] 1
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![skew_constant $iterm]} {
+          lappend queue [$iterm getNet]
+        }
+      }
+    }
+  }
+}
+puts "Useful skew: [dict size $::skew_port_registers] port registers keep their leaf's arrival"
+
 proc skew_register_pins {} {
   set found {}
   foreach pin [all_registers -edge_triggered -data_pins] {
     if {[get_property $pin lib_pin_name] ne "D"} continue
     set cell [get_cells -of_objects $pin]
     if {![string match SDF* [get_property $cell ref_name]]} continue
+    if {[dict exists $::skew_port_registers [[sta::sta_to_db_inst $cell] getName]]} continue
     lappend found $pin
   }
   return $found
