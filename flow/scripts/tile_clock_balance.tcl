@@ -102,8 +102,117 @@ while {1} {
   if {![llength $above]} break
   lappend levels $above
 }
+# MIDDLE MACRO COLUMN
+# The macros block M1 to M4, so a clock wire that crosses the middle column runs east-west only
+# on M6, where the straps and the top's reserved tracks leave few tracks free. The global router
+# took some of these wires round by the tile's edge. On the lower three levels of run 57's tree,
+# 7 of the 11 loads across the column arrived 18 to 35 ps later routed than estimated, and the
+# port registers below them were up to 72 ps from the mean at sign-off; in run 58 one load
+# arrived 53 ps late at global route. None of the crossings above them moved. On the lower
+# three levels every load is therefore driven from its own side of the column, by the nearest
+# driver of that level on that side.
+set column_west Inf
+set column_east -Inf
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax]} continue
+  set column_west [expr {min($column_west, [$box xMin])}]
+  set column_east [expr {max($column_east, [$box xMax])}]
+}
+set ::column_west $column_west
+
+proc column_side {x} {
+  return [expr {$x <= $::column_west ? "west" : "east"}]
+}
+
+proc real_loads {buffer} {
+  set loads {}
+  foreach iterm [[[$buffer getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set output [[$iterm getInst] getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+proc crossing_loads {level} {
+  set count 0
+  foreach buffer $level {
+    lassign [location [$buffer getFirstOutput]] x
+    foreach iterm [real_loads $buffer] {
+      if {[column_side [lindex [location $iterm] 0]] ne [column_side $x]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+proc split_by_column {level} {
+  # Each driver takes the side where most of its loads lie, and stands at their centre.
+  set sides {}
+  set centres {}
+  foreach buffer $level {
+    set count(west) 0
+    set count(east) 0
+    set sum(west) {0 0}
+    set sum(east) {0 0}
+    foreach iterm [real_loads $buffer] {
+      lassign [location $iterm] x y
+      set side [column_side $x]
+      incr count($side)
+      lassign $sum($side) sum_x sum_y
+      set sum($side) [list [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+    }
+    if {$count(west) + $count(east) == 0} continue
+    if {$count(west) == $count(east)} {
+      set side [column_side [lindex [location [$buffer getFirstOutput]] 0]]
+    } else {
+      set side [expr {$count(west) > $count(east) ? "west" : "east"}]
+    }
+    if {$count($side) == 0} continue
+    lassign $sum($side) sum_x sum_y
+    dict set sides $buffer $side
+    dict set centres $buffer [list [expr {$sum_x / $count($side)}] [expr {$sum_y / $count($side)}]]
+  }
+  set moved 0
+  dict for {buffer side} $sides {
+    foreach iterm [real_loads $buffer] {
+      set here [location $iterm]
+      set load_side [column_side [lindex $here 0]]
+      if {$load_side eq $side} continue
+      set best ""
+      set best_distance Inf
+      dict for {candidate candidate_side} $sides {
+        if {$candidate_side ne $load_side} continue
+        set there [distance $here [dict get $centres $candidate]]
+        if {$there < $best_distance} {
+          set best $candidate
+          set best_distance $there
+        }
+      }
+      if {$best eq ""} continue
+      $iterm disconnect
+      $iterm connect [[$best getFirstOutput] getNet]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+set crossing_levels 3
 set relocated 0
+set level_index 0
 foreach level $levels {
+  if {$level_index < $crossing_levels && $column_west < $column_east} {
+    set before [crossing_loads $level]
+    set moved [split_by_column $level]
+    puts "Level $level_index above the leaves: $moved of $before loads across the middle column moved to a driver on their side"
+  }
+  incr level_index
   foreach buffer $level {
     set sum_x 0
     set sum_y 0
@@ -134,6 +243,14 @@ foreach level $levels {
   }
 }
 puts "Moved $relocated register tree buffers to the centre of their loads ([llength $levels] levels)"
+set level_index 0
+foreach level $levels {
+  puts "Level $level_index above the leaves: [crossing_loads $level] loads across the middle column"
+  incr level_index
+}
+dict for {leaf parent} $leaves {
+  dict set leaves $leaf [driver_of [clock_input $leaf]]
+}
 
 # SRAM CLOCK PINS
 # An SRAM's clock pin is 25 fF, about three times the flops of a leaf, and hung on a leaf it made
@@ -147,6 +264,8 @@ foreach entry $::ulsc_sram_clocks {
   set best ""
   set best_distance Inf
   foreach candidate $parents {
+    if {$column_west < $column_east &&
+        [column_side [lindex [location [$candidate getFirstOutput]] 0]] ne [column_side [lindex $here 0]]} continue
     set there [distance $here [location [$candidate getFirstOutput]]]
     if {$there < $best_distance} {
       set best $candidate
