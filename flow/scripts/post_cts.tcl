@@ -46,6 +46,7 @@ estimate_parasitics -placement
 if {$::env(DESIGN_NAME) eq "ulsc_tile"} {
   source $::env(ULSC_SCRIPTS)/tile_useful_skew.tcl
   source $::env(ULSC_SCRIPTS)/scan_reorder.tcl
+  source $::env(ULSC_SCRIPTS)/tile_ties.tcl
   estimate_parasitics -placement
 }
 # Setup repair stops after 300 iterations, since a path that the tree's skew breaks gains little
