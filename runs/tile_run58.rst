@@ -208,6 +208,147 @@ The butterfly, whose RTL is unchanged, also synthesized differently: its worst p
 817.0 ps in run 58's netlist against 759.6 ps in run 57's (OpenSTA at SS, ideal clock, no
 wires), and placement left -60.3 ps on a ripple of 22 majority cells.
 
+Port registers at the tree
+--------------------------
+
+Sign-off of run 57e failed its clock check: 30 of the 2,176 port registers lay more than 44.4 ps
+(5% of the period) from the registers' mean clock arrival at SS, all of them loads of ``rst_n``:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk  0.07172 ns (at most 0.044445), u_mbist/failed[4]$_SDFFE_PP0P_/CLK at 0.3566,
+                          mean 0.2849; 30 of 2176 port registers over
+
+``scripts/clock_skew.tcl`` reads the same figures on run 57e's database with sign-off's SS
+parasitics (30 outside, worst 71.7 ps at ``u_mbist/failed[4]``), so we used it, with the func SDC,
+for every figure below. It takes each register midway between its early and late arrival, as
+sign-off does.
+
+We compared every clock buffer's arrival on run 57's tree (placement estimates) with the routed
+run 57e. Of the 1,705 buffer loads whose net stays on one side of the middle macro column, one
+arrived 0.1 ps later on average and none more than 6.1 ps later. Of the 14 loads whose net
+crosses the column, 7 arrived 18 to 35 ps late, all on the lower three levels of the register tree:
+
+.. code-block:: text
+
+   clkbuf_4_14_0  (123.2,197.4) -> clkbuf_6_56__f (86.5,184.9)   estimate 11.1 ps, routed 46.2 ps
+   clkbuf_6_56__f (86.5,184.9)  -> clkbuf_leaf_417 (136.5,185.2) estimate 10.8 ps, routed 37.3 ps
+
+Over the column the macros block M1 to M4, so an east-west wire there can use only M6, where the
+straps and the top's reserved tracks leave few tracks. The route guide of ``clknet_4_14_0``
+climbs on M5 from y = 205 um to the tile's north edge, crosses there, and comes back down. The
+balance script's move of each buffer to the centre of its loads had put ``clkbuf_6_56__f`` at the
+column's west edge, with four of its leaves on the east side. ``u_mbist/failed[4]`` was 1.4 ps
+from the mean on the tree and 71.7 ps from it routed. Run 58 shows the same at global route
+(global-route estimates): one crossing load, ``clkbuf_4_3_0`` behind ``clkbuf_3_1_0``, arrives
+52.8 ps later than on the tree, and all 37 port registers outside the window sit below it. The
+crossings on the upper levels (three in each run) did not move.
+
+The tree itself left a second cause. In run 58's tree all 28 port registers more than 25 ps from
+the mean sat behind useful-skew buffers (83 of the 2,170 port registers had been delayed, the
+worst ``u_engine/u_address/butterfly_exponent[11]`` by +35.5 ps).
+
+The fix is in the tree step's scripts:
+
+- ``tile_clock_balance.tcl``: on the lower three levels, each driver takes the side of the column
+  where most of its loads lie, and every load on the other side moves to the nearest driver of
+  the same level on its own side, before the buffers move to the centre of their loads. The SRAM
+  leaf buffers hang on a last-level net of their own side. The column is found from the macros
+  that touch neither side of the die.
+- ``tile_useful_skew.tcl``: port registers, found by the search that ``clock_skew.tcl`` makes
+  (2,170 on run 58's netlist, the same count), are never clocked later.
+
+Run 58b is the tree step and global route of run 58's placed database with these commits, at 4
+threads, started from a copy of run 58's work folder (``make do-4_1_cts do-4_cts do-5_1_grt``
+in ORFS). Its balance script moved 4 leaves, 3 last-level buffers and 2 buffers of the level
+above to their side, and left one crossing on each of the three upper levels. It needed 327
+delay buffers (run 58: 156), and the target arrival rose from 334.2 ps to 353.9 ps.
+
+.. list-table:: Port registers against the registers' mean arrival, SS, ``scripts/clock_skew.tcl`` with the func SDC
+   :header-rows: 1
+
+   * - Database
+     - Offsets
+     - Outside 25 ps
+     - Outside 44.4 ps
+     - Register spread (late)
+   * - run 57, tree
+     - -17.4 to +61.0 ps
+     - 32
+     - 7
+     - 97.2 ps
+   * - run 57e, routed, sign-off's parasitics
+     - -23.3 to +71.7 ps
+     - 56
+     - 30
+     - 142.4 ps
+   * - run 58, tree
+     - -17.4 to +35.5 ps
+     - 28
+     - 0
+     - 117.8 ps
+   * - run 58, global route
+     - -21.2 to +76.1 ps
+     - 57
+     - 37
+     - 149.7 ps
+   * - run 58b, tree
+     - -20.5 to +8.6 ps
+     - 0
+     - 0
+     - 121.0 ps
+   * - run 58b, global route
+     - GRT_OFFSETS
+     - GRT_OUT25
+     - GRT_OUT44
+     - GRT_SPREAD
+
+At FF (placement estimates) run 58b's tree reads -10.1 to +9.3 ps against run 58's -19.0 to
++21.7 ps. The port registers now sit at the balance target, and the mean lies above them because
+useful skew still delays 545 other registers. The earliest are the MBIST result registers at
+-20.5 ps, so the margin left for routing is about 24 ps on the early side.
+
+.. list-table:: The flow's own figures at SS (repair tables in the tree step and global route logs)
+   :header-rows: 1
+
+   * - Stage
+     - Run 58
+     - Run 58b
+   * - tree, after its repair
+     - setup -19.7 ps, hold -43.2 ps left (``u_phase/phase[18]/SI``), 1,677 hold buffers
+     - setup -22.2 ps, hold -40.1 ps left (``u_phase/phase[25]/SI``), 1,809 hold buffers
+   * - global route, after repair
+     - setup -129.0 ps, TNS -6,602 ps, hold -9.5 ps, 493 hold buffers
+     - GRT_TIMING
+
+Fast-corner slew
+----------------
+
+Sign-off of run 57e found 8 pins over Liberty's 320 ps slew limit at FF and none at SS. We read
+them on run 57e's database with sign-off's FF parasitics. All 8 are loads of one net, ``net25``,
+which a single ``TIELOx1`` in the message decoder (``u_sorter/u_decoder/_2362__26``) drives to
+66 pins across the descriptor store: XOR and XNOR inputs and the D pins of unused entry bits, over
+18 x 36 um, with 86.5 fF at FF. Sign-off's SS reading has no pin of this net over 297.4 ps; why
+FF reads higher on the same wire was not looked into. A tie output has no timing arc, so its slew is 0 and every load's slew comes
+from the wire alone, up to 327.9 ps at ``_08928_/A``.
+
+.. code-block:: text
+
+   Driver pins
+    u_sorter/u_decoder/_2362__26/L output (TIELOx1_ASAP7_75t_L) (198, 172)
+   u_sorter/u_store/entry[40]$_DFF_P_/D   slew 321.9/327.7
+   u_sorter/u_decoder/_2362__26/L         slew   0.0/  0.0
+
+The floorplan's tie repair inserted 46 ties in run 58 and left this one with its 66 loads (we
+take it that the decoder's output port counted as one load, which was not checked in the
+tool's source), and repair_design does not buffer a tie's net: run 57e's ECO ran it with sign-off's
+FF parasitics loaded and a 5% margin and did not touch ``net25``. A second corner or a larger slew
+margin would therefore change nothing. Run 58's global-route database has the same tie with 66
+loads (and two more with 12 and 3). The tree step now gives every load of a tie its own tie beside
+it (``tile_ties.tcl``, sourced before the tree's repair). In run 58b it split the 3 nets with 78
+ties. The worst slew on a tie's net at FF (placement estimates) fell from 128.3 ps on run 58's
+tree to 7.5 ps on run 58b's.
+
 Not done and open
 -----------------
 
@@ -224,3 +365,12 @@ Not done and open
   at ``u_phase/phase[18]``'s scan input.
 - The drop figures are estimates on a placed database, with vectorless power; the routed tile's
   analysis waits for the rebuild.
+- Run 58b was taken to global route only. Whether the port registers stay inside 44.4 ps routed,
+  with sign-off's parasitics, is first seen on run 59. The crossings left on the three upper
+  levels did not move in runs 57 and 58, but nothing holds them to it.
+- Run 58b's tree is 20 ps later than run 58's and took 132 more hold buffers at the tree.
+- The hold miss at ``phase[18]``'s scan input (run 58, -43.5 ps at FF on the tree database) is a
+  scan link from ``u_sorter/u_store/entry[702]``, clocked behind an entry gate at 167.7 ps, to a
+  register that useful skew delayed by three buffers to 254.2 ps. Useful skew reads the hold
+  slack at the D pin only. Run 58b leaves the same kind of miss at ``phase[25]`` (-40.1 ps). Guarding
+  the scan input as well was not tried.

@@ -1,7 +1,7 @@
 # TIE CELLS
-# The floorplan's tie repair takes a module port for a single load, so the tie that holds one
-# of the message decoder's outputs low fed 66 pins across the descriptor store in runs 57 and 58
-# (a net of 60 um and 86 fF at FF). A tie cell has no timing arc, so repair_design leaves its net
+# The floorplan's tie repair left the tie that holds one of the message decoder's outputs low
+# with 66 pins across the descriptor store in runs 57 and 58 (a net of 54 to 60 um, 86 fF at
+# FF). A tie cell has no timing arc, so repair_design leaves its net
 # alone, even with sign-off's FF parasitics and a 5% margin (run 57e's ECO), and the wire alone
 # gave 328 ps of slew at FF against Liberty's 320 ps. Every load gets a tie of its own beside it.
 set block [ord::get_db_block]
