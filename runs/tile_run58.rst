@@ -298,17 +298,17 @@ delay buffers (run 58: 156), and the target arrival rose from 334.2 ps to 353.9 
      - 0
      - 121.0 ps
    * - run 58b, global route
-     - GRT_OFFSETS
-     - GRT_OUT25
-     - GRT_OUT44
-     - GRT_SPREAD
+     - -24.2 to +22.2 ps
+     - 0
+     - 0
+     - 139.7 ps
 
 At FF (placement estimates) run 58b's tree reads -10.1 to +9.3 ps against run 58's -19.0 to
 +21.7 ps. The port registers now sit at the balance target, and the mean lies above them because
 useful skew still delays 545 other registers. The earliest are the MBIST result registers at
 -20.5 ps, so the margin left for routing is about 24 ps on the early side.
 
-.. list-table:: The flow's own figures at SS (repair tables in the tree step and global route logs)
+.. list-table:: The flow's own figures at SS (the repair tables, and the stage's metrics after the global route's repair)
    :header-rows: 1
 
    * - Stage
@@ -317,9 +317,12 @@ useful skew still delays 545 other registers. The earliest are the MBIST result 
    * - tree, after its repair
      - setup -19.7 ps, hold -43.2 ps left (``u_phase/phase[18]/SI``), 1,677 hold buffers
      - setup -22.2 ps, hold -40.1 ps left (``u_phase/phase[25]/SI``), 1,809 hold buffers
+   * - global route, before repair
+     - -211.9 ps
+     - -126.9 ps (``u_mbist/mismatch[8]``)
    * - global route, after repair
      - setup -129.0 ps, TNS -6,602 ps, hold -9.5 ps, 493 hold buffers
-     - GRT_TIMING
+     - setup -62.1 ps, TNS -1,853 ps, hold +6.9 ps, 702 hold buffers
 
 Fast-corner slew
 ----------------
@@ -365,6 +368,9 @@ Not done and open
   at ``u_phase/phase[18]``'s scan input.
 - The drop figures are estimates on a placed database, with vectorless power; the routed tile's
   analysis waits for the rebuild.
+- Run 58b's setup at global route (-62.1 ps against -129.0 ps) is not attributed: its paths were
+  not read. Its global route took 28 extra iterations (run 58: 27), and the machine was loaded
+  (1 h 08 min for the step).
 - Run 58b was taken to global route only. Whether the port registers stay inside 44.4 ps routed,
   with sign-off's parasitics, is first seen on run 59. The crossings left on the three upper
   levels did not move in runs 57 and 58, but nothing holds them to it.
