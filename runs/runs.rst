@@ -610,7 +610,6 @@ the clock tree on, timing uses the propagated tree.
      - n/a
      - n/a
      - :doc:`top_reserved_tracks` (route guides equal to run 33b's)
-<<<<<<< HEAD
    * - 57e
      - run 57's routed database through one pass of the timing ECO stage (commit ffe62cc, sign-off's
        parasitics, 5 ps setup and hold margins, 5% slew margin); 10 threads
@@ -680,7 +679,6 @@ the clock tree on, timing uses the propagated tree.
      - n/a
      - n/a
      - :doc:`top_clock_structure`
-=======
    * - 58
      - tile RTL of commit a995cc7 (twiddle unfolding at the table entry, registered drained
        flag) from an empty build; M5 strap pairs every 2.7 um, M6 pair in every fourth group,
@@ -697,4 +695,3 @@ the clock tree on, timing uses the propagated tree.
      - 50.8% at global route
      - not read
      - :doc:`tile_run58`
->>>>>>> h5-s12
