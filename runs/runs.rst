@@ -628,17 +628,34 @@ the clock tree on, timing uses the propagated tree.
      - top RTL of run 33; trunk and trims with the mean register latency (design review R20),
        reserved-track obstructions, tile scan inputs cut outside shift; tile views of run 57e
        (routed, derate shifts at the inputs, landing supply pins); 4 threads
-     - global route, then detailed route (in progress at this record)
-     - -24.3 at global route (u_tile6/rst_n, 2 endpoints)
-     - -48.5 at global route
-     - +20.0 at global route; 2,885 hold buffers after the tree and 83 at global route
+     - routed (2 h 15 min, 25.4 GB), ECO stage, whole sign-off (3 h 05 min at 12 jobs)
+     - -24.3 at global route (u_tile6/rst_n); -53.9 in sign-off at SS (pair 3 reset register to
+       its tiles' rst_n, 7 endpoints)
+     - -48.5 at global route; -145.9 in sign-off
+     - +20.0 at global route; +12.0 (FF) in sign-off, every mode; 2,885 hold buffers after the
+       tree, 83 at global route, 3 in the ECO
      - 0
+     - passes (981 windows), the top's first DRC to end
+     - 3,937.8 (sign-off's cell area outside the tiles and macros)
+     - 18,376 synthesized
      - n/a
      - n/a
+     - :doc:`top_run34`
+   * - 34b
+     - run 34's base route through the ECO stage again, with the pair reset registers clocked
+       earlier where their tile pins miss (``top_reset_skew.tcl``) and a 10 ps setup margin; 4
+       threads
+     - ECO stage and finish; sign-off's timing checks only
+     - 0.0 after the repair before its route; -27.8 after its route (flow's extraction)
+     - -135.6 after its route
+     - +29.0 (SS) and +7.1 (FF) after its route
+     - n/a
+     - not run
+     - n/a
+     - 25 inserted, 63 resized in the ECO
      - n/a
      - n/a
-     - n/a
-     - :doc:`top_clock_structure`
+     - :doc:`top_run34`
    * - 34q
      - run 34's placement (copy); the tree with every pair station on its pair's quarter node,
        station wires repeated at 140 um, and global route; tile views of routed run 57e; 4 threads
@@ -695,3 +712,19 @@ the clock tree on, timing uses the propagated tree.
      - 50.8% at global route
      - not read
      - :doc:`tile_run58`
+   * - 59
+     - tile RTL of commit 88d2a9c (lane input register on the coefficient and sample, the write
+       queue's read_blocked), grid and padding of run 58, tree fixes of commit 1be17fb (port
+       registers kept out of useful skew, lower tree levels on their side of the macro column,
+       ties split by load); from an empty build, 4 threads, detailed route at 8
+     - placed (placement repair 0.0 ps), tree and global route in progress at this record
+     - 0.0 after placement repair
+     - 0.0 after placement repair
+     - n/a
+     - n/a
+     - not run
+     - 24,286.7 synthesized
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_run58` (run 59 record to follow)

@@ -17,24 +17,33 @@ tables, and the placement density of the logic in 2.5 um bins. Drawn by `scripts
 (`make layout-map-tile`). The top's placement of run 33, with the spine's stations, is drawn the
 same way in [runs/top_run33.rst](runs/top_run33.rst).
 
-**Status: not signed off.** Tile run 57 (current RTL, from an empty build) went through one pass
-of the timing ECO on its routed database (run 57e) and a whole sign-off run: every check passes
-but three, each listed in [signoff/pending](signoff/pending): setup -22.7 ps at SS at 23
-endpoints (the twiddle generator's coefficient registers and the engine's queue), 8 pins over
-the slew limit at FF (worst 327.9 ps), and 30 of 2,168 port registers outside the clock window
-of 44.4 ps (worst 71.7 ps). Hold passes in every mode at every corner. The tile's DRC, LVS, rtl,
-gatesim, routing, equivalence, power and mutant checks pass. The router reroutes the whole tile
-after any change (1 h 17 min, 40.9 GB for the ECO's 357 nets), so the ECO was kept to one pass
-and the remaining fixes (a register in the twiddle generator's cone, the tree's port registers,
-more metal in the tile's grid for its landing-fed supply) wait for the next tile rebuild
-([runs/tile_run57.rst](runs/tile_run57.rst)). The top (run 34) was placed from its floorplan
-with the current scripts on the routed tile's views, which now carry the derates at their
-inputs and the tile's mean register latency; its clock trunk put the tile pins within 8 ps of
-their target, and global route reads -24.3 ps setup and +20.0 ps hold with no overflow
-([runs/top_clock_structure.rst](runs/top_clock_structure.rst)). The top's detailed route, ECO
-and sign-off, its DRC and flat timing of both levels are open. The reserved M6 tracks over the
-tiles are closed to the top's routers from the floorplan on, and the floorplan check reads the
-routed top for wires on them ([runs/top_reserved_tracks.rst](runs/top_reserved_tracks.rst)).
+**Status: not signed off.** Both levels have had a whole sign-off run on the current layouts,
+and neither passes yet.
+
+- Tile run 57e (the RTL of commit 5b45f75 with the changes listed up to run 57 in
+  [runs/rtl_freeze.rst](runs/rtl_freeze.rst)): every check passes but three, each listed in
+  [signoff/pending](signoff/pending): setup -22.7 ps at SS at 23 endpoints, 8 pins over the slew
+  limit at FF, and 30 of 2,168 port registers outside the clock window of 44.4 ps. Hold passes in
+  every mode at every corner; DRC, LVS, rtl, gatesim, routing, equivalence, power and mutants pass
+  ([runs/tile_run57.rst](runs/tile_run57.rst)).
+- Top run 34 (routed on run 57e's views, after its ECO stage): 22 checks pass, among them the
+  top's first DRC to end (981 windows, no judged marker), LVS, routing, clocks, macros and the
+  static drop (0.84% VDD, 0.92% VSS against 2%). Open: setup -53.9 ps at SS on the pair 3 reset
+  register's path to its tiles' `rst_n` pins and -34.1 ps at one tile input, and 15 scan-enable
+  pins over the slew limit at FF. Hold passes everywhere ([runs/top_run34.rst](runs/top_run34.rst)).
+  The ECO stage again with the reset register clocked earlier (run 34b) read -27.8 ps after its
+  route (flow's extraction); the next top places each pair reset register at its tiles.
+- The RTL on main has moved on for the next tile rebuild (run 59): a register on each lane's
+  coefficient and sample beside the multiplier, and a simpler hold enable in the engine (six AxC
+  take 59,472 cycles against 60,268). Its tree step keeps port registers out of useful skew and
+  the lower tree levels on their side of the middle macro column (run 58b at global route: no
+  port register outside the window), splits tie cells by load (the FF slew misses), and the grid
+  is denser for the landing-fed supply. The routed tile and its sign-off are therefore from the
+  RTL before these changes; the tile's `levels` entry at the top fails on that until run 59 is
+  routed and signed off. Run 59 was being placed at this record.
+- The routed top leaves every tile port less than the tile's 300 ps budget (`make
+  tile-budgets`, [doc/integration.rst](doc/integration.rst)); the tile closes against the final
+  top's budgets in its ECO stage, and the miss is listed (`tile_budgets`).
 
 ## Targets and results
 
@@ -63,11 +72,11 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Tile hold buffers | under 1,500 | 1,809 (1,107 after the tree, 681 at global route, 21 in the ECO); run 53: 8,756 | runs 57 and 57e ([runs/tile_run57.rst](runs/tile_run57.rst)) |
 | Tile detailed route | about 1 h and under 28 GB | 1 h 36 min at 10 threads, 37.8 GiB (40.6 GB) peak, 0 router violations after 5 iterations (run 57); the ECO's route of 357 changed nets walked the whole tile again: 1 h 17 min, 40.9 GB (run 57e) | runs 57 and 57e |
 | `make signoff` from an empty build | within about 6.5 h, top DRC included | not yet run whole; the tile alone took 4 h 05 min to its routed database (run 57) | open |
-| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile run 57e (sign-off, current RTL, after one ECO pass): setup -22.7 ps in func and mbist at SS (23 endpoints, TNS -116.7 ps: twiddle octant to coefficient register, engine queue), met at TT and FF and in shift; hold met everywhere (+8.2 ps SS, +5.2 ps FF). Top (run 30, sign-off with the old port entries): setup -253.4 ps at the core reset synchronizer, -248.0 ps at the scan outputs; hold -54.1 ps (SS), -74.0 ps (FF); run 34 at global route: -24.3 ps, hold +20.0 ps (flow's figures) | run 57e ([runs/tile_run57.rst](runs/tile_run57.rst)); runs 30 and 34 |
-| Static IR drop | 1.0% tile, 2.0% top | tile: sign-off 0.92% (6.41 mV) fed over its whole M6 straps; fed only at the top's M7 landings, as in the top, 1.71% / 1.74% on run 57's tree with every cell connected (`make tile-ir-landings`, an estimate), a miss; run 58's grid reads 0.81% / 0.82% on its placement. Top, with the tile's view stating its pins at the landings, each tile drawing its sign-off power (155.5 mW, an estimate from the fakeram views) there: not yet run, expected at or below 0.78% / 1.00% (the figures with the current spread along the whole straps), one model for the check and the own analysis (`make top-ir`); sign-off of run 30 read 8.05% / 8.35% with whole-strap pins | run 50 whole run; run 57 tree database and the mirrored grid's trial placement ([runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst)) |
-| DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile run 57e passes (sign-off's drc check, whole run); top: 212 of its 980 windows checked when its first whole run was stopped, none since | run 57e; run 30 |
-| LVS (metal and vias traced to every pin) | clean | tile run 57e and top run 30 pass (macros and tiles as black boxes) | sign-off |
-| Slew at every pin (Liberty limit 320 ps) | none over | tile run 57e: none at SS, 8 pins at FF in the sorter's descriptor store (worst 327.9 ps); top run 30: 479 pins at SS (worst 888 ps, spine stations) | sign-off, runs 57e and 30 |
+| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile run 57e (sign-off, after one ECO pass): setup -22.7 ps in func and mbist at SS (23 endpoints, TNS -116.7 ps: twiddle octant to coefficient register, engine queue), met at TT and FF and in shift; hold met everywhere (+8.2 ps SS, +5.2 ps FF). Top run 34 (sign-off, after its ECO stage, tile views of run 57e): setup -53.9 ps at SS in func and mbist (7 endpoints, TNS -145.9 ps: the pair 3 reset register to its tiles' `rst_n`, a control station to `u_tile5/dsc_valid`), shift met; hold met everywhere (+12.0 ps at FF); run 34b (ECO with the reset register clocked earlier): -27.8 ps after its route, flow's extraction | runs 57e and 34 whole sign-off runs ([runs/tile_run57.rst](runs/tile_run57.rst), [runs/top_run34.rst](runs/top_run34.rst)) |
+| Static IR drop | 1.0% tile, 2.0% top | tile: sign-off 0.92% (6.41 mV) fed over its whole M6 straps (run 50); fed only at the top's M7 landings, as in the top, 1.71% / 1.74% on run 57's tree with every cell connected (`make tile-ir-landings`, an estimate), a miss; run 58's denser grid reads 0.81% / 0.82% on its placement (estimate). Top run 34: 0.84% (VDD) and 0.92% (VSS), sign-off's check with each tile's current drawn at the M7 landings that its view states (tile power 157.1 mW from its own run, on fakeram views: an estimate) | run 34 whole sign-off run; [runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst) |
+| DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile run 57e passes (110 windows); top run 34 passes, the first top DRC to end: 981 of 4,905 windows, 411,305 markers in 17 rules that stock blocks break too (not judged), none in any other rule, about 2 h 35 min at 12 jobs beside a detailed route | runs 57e and 34, whole sign-off runs |
+| LVS (metal and vias traced to every pin) | clean | tile run 57e and top run 34 pass (macros and tiles as black boxes) | sign-off |
+| Slew at every pin (Liberty limit 320 ps) | none over | tile run 57e: none at SS, 8 pins at FF, all loads of one tie cell with 66 loads (worst 327.9 ps; the next tree step splits ties, run 58b: 7.5 ps); top run 34: none at SS, 15 scan-enable pins at FF of one BUFx24 net with 71 loads in the ingress station of pair 0 (worst 327.1 ps) | sign-off, runs 57e and 34 |
 | Flat timing across both levels, extracted | reported | tile alone matches sign-off (-65.7 ps setup, -18.7 ps hold at SS); whole subsystem in func and mbist at SS: -380.4 ps setup (the core reset's bound), -267.5 ps at the tiles' scan inputs, -54.1 ps hold, clock arrivals spread over 448.8 ps; at FF -104.7 ps setup and -73.9 ps hold; shift meets setup and misses hold by 54.1 / 73.9 ps at the egress stations | `make flat-timing` ([runs/flat_timing.rst](runs/flat_timing.rst)) |
 | Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 379 to 380 (run 22); shift simulation passes through all 16 chains of the final tile netlist (run 50); top: shift simulation passes through all 136 chains of the final netlists of both levels (spine 379 to 380 flops, 0.3%; run 30 with run 50's tile) | [runs/scan_shift.rst](runs/scan_shift.rst) |
 | Control outputs known after reset (four-state) | no X or Z | none in 968 `clk` and 214 `ring_clk` cycles | [runs/fourstate.rst](runs/fourstate.rst) |
@@ -104,25 +113,31 @@ Closed so far:
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
 - Tile (run 57e): setup -22.7 ps at SS at 23 endpoints, 8 pins over the slew limit at FF, and
-  30 port registers outside the clock window. One ECO pass did not fix them, and a second costs
-  a whole-tile reroute; the fixes (a register in the twiddle generator's cone, the tree's port
-  registers) wait for the next tile rebuild, which a branch prepares.
-- Tile supply: fed only at the top's M7 landings, as it is in the top, the tile reads
-  1.42% / 1.43% against its 1.0% share (an estimate, `make tile-ir-landings`); sign-off's own ir
-  check feeds it over its whole M6 straps. The fix is more metal in the tile's grid and a rebuild.
-- Top (run 34): placed, tree and global route done (-24.3 ps setup, +20.0 ps hold, no overflow);
-  detailed route, ECO, sign-off with the new limits and DRC are open, and so is flat timing of
-  both levels after that. The top's static drop with the tile's landing pins has not been run in
-  sign-off. Design review R21 (station hops that share only the trunk's root) is in trial.
+  30 port registers outside the clock window. The fixes are on main for the rebuild (run 59):
+  the lane input register, the tree's port registers and tie split, and the denser grid for the
+  landing-fed supply (1.71% / 1.74% on run 57's tree against 1.0%, an estimate). Run 59 is not
+  yet routed.
+- Top (run 34): setup -53.9 ps (the pair 3 reset path, one tile input) and 15 FF slew pins. The
+  ECO stage now clocks a pair reset register earlier where its tile pins miss (run 34b: -27.8 ps
+  after its route, flow's extraction, not yet signed off), and the next top places each pair
+  reset register at its tiles. The top will be rebuilt on run 59's views.
+- Tile port budgets: the routed top leaves every tile port less than 300 ps, and the tile of
+  run 57e misses those budgets by up to 69.6 ps (`rst_n`). The tile closes against the final
+  top's budgets in its ECO stage.
+- Flat timing of both levels on the current layouts: run on top run 34 and tile run 57e after
+  this record's sign-off runs; see [runs/flat_timing.rst](runs/flat_timing.rst) for the figures
+  as they stand.
+- Hand-off: the views were written and read back once as a user would, and gave the top's
+  sign-off figures ([runs/handoff_trial.rst](runs/handoff_trial.rst)); the top has no LEF or
+  Liberty of its own yet, and the release run is not made.
 - Build time (the project's own aims, not sign-off's): the tile's detailed route takes 1 h 36 min
   and 40.6 GB against about an hour and 28 GB, the tile has 1,809 hold buffers against 1,500,
   and `make signoff` from an empty build (about 6.5 h aimed) has not been run whole: the tile
-  alone takes 4 h 05 min to its routed database, its ECO 1 h 37 min and its sign-off 2 h, and
-  the top's DRC 2 to 3 h.
+  alone takes 4 h 05 min to its routed database, its ECO 1 h 37 min and its sign-off 2 h; the
+  top's route 2 h 15 min, its ECO 1 h 26 min and its sign-off 3 h 05 min (DRC about 2 h 35 min).
 - Mutant survivors at both levels besides those proved equivalent (`make formal`) are argued
   harmless from the RTL (doc/verification.rst), not proved.
 - At three lanes the engine runs at the two-lane rate, so nine AxC a tile would miss the rate.
-- Hand-off views (`make handoff`) and the per-tile budgets from a routed top are not yet built.
 - Nothing here is signed off.
 
 ## Running
