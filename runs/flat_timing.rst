@@ -59,3 +59,27 @@ shift-mode constraints (``runs/whole_signoff.rst``)::
 mbist times as func does, since the two modes differ only in the static ``mbist_mode`` pin. In
 shift, setup is met by more than 4 ns, and the worst hold is the egress stations' again; none of the listed hold misses is at the ring
 bridge, whose crossings missed by up to 388.9 ps in shift at the top's earlier sign-off.
+
+Tile run 57e and top run 34
+---------------------------
+
+``make flat-timing`` on the sign-off exports of tile run 57e and top run 34 (after its ECO
+stage), started after both whole sign-off runs. The first attempt was stopped by the kernel for
+lack of memory beside the top's ECO route; the second ran at low priority beside the tile's
+rebuild. Sessions that ended by this record::
+
+  FLAT tile func slow setup_wns_ps -22.7 setup_tns_ps -116.7 hold_wns_ps 8.2 hold_tns_ps 0.0
+  FLAT tile func fast setup_wns_ps 162.5 setup_tns_ps 0.0 hold_wns_ps 5.2 hold_tns_ps 0.0
+  FLAT tile mbist slow setup_wns_ps -22.7 setup_tns_ps -116.7 hold_wns_ps 8.2 hold_tns_ps 0.0
+  FLAT flat func slow setup_wns_ps -67.3 setup_tns_ps -26566.0 hold_wns_ps 10.3 hold_tns_ps 0.0
+
+The tile alone gives its sign-off's figures. The whole subsystem in func at SS meets hold
+(+10.3 ps) and misses setup by 67.3 ps on the path of the top's worst miss: from the pair 3
+reset register (``u_reset_dist/pair_rst_n[3]``) through the top's 314 um wire into tile 7's
+reset tree, to ``u_tile7/u_packer/out_word[30]``. The reset reaches about 2,168 registers in
+each of tiles 6 and 7, so this one wire gives most of the -26,566 ps of TNS. Flat timing reads
+it 13.4 ps worse than the top did through the tile's view (-53.9 ps), within the margin that
+the tile's views leave to flat timing. The reset skew of run 34b and the reset registers'
+placement of the next top address it (:doc:`top_run34`). The clock arrivals spread from 470.2 ps
+(a spine station) to 722.8 ps (a tile's butterfly register). The mbist, shift and fast-corner
+sessions of the whole subsystem had not ended by this record.

@@ -139,4 +139,21 @@ Run 34b
 
 The ECO stage again on run 34's base route, with the reset edit and a 10 ps setup margin,
 ``FLOW_VARIANT=eco_b`` (script ``top34b_eco.sh`` in the build folder, the same make variables
-as ``make top-eco`` with ``ULSC_ECO_SETUP_MARGIN=10``). In progress at this record.
+as ``make top-eco`` with ``ULSC_ECO_SETUP_MARGIN=10``). The edit moved the pair 3 register's
+clock pin up two levels, as in the trial; the stage then inserted 25 cells and resized 63, and
+its repair read 0.0 ps at SS and +7.0 ps hold at FF before the route. The router walked the whole
+top again (violations by iteration 1,662, 180, then 0; 2 h 10 min at 4 threads beside other work).
+
+After the route the flow's extraction read -27.8 ps, TNS -135.6 ps at SS, hold +29.0 ps (SS)
+and +7.1 ps (FF). Sign-off's timing checks alone on it (``signoff run --only
+slack,electrical,clocks -D build=build/r34b``, a folder of links to run 34b's ECO variant):
+
+- slack: setup -27.8 ps at SS in func and mbist, 28 endpoints, TNS -135.6 ps; the worst is the
+  control station of pair 2 to ``u_tile5/dsc_valid`` again, which the repair had brought to its
+  10 ps margin and the route took back. The pair 3 reset path is no longer among the misses.
+- electrical: the same 15 scan-enable pins at FF.
+- clocks: pass.
+
+That station is one of the three that the trunk's quarter nodes serve in the next top (design
+review R21), which moves its fence. A second ECO pass on run 34b was not run, since each pass
+reroutes the whole top and the top is rebuilt on the next tile's views.
