@@ -77,7 +77,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile run 57e passes (110 windows); top run 34 passes, the first top DRC to end: 981 of 4,905 windows, 411,305 markers in 17 rules that stock blocks break too (not judged), none in any other rule, about 2 h 35 min at 12 jobs beside a detailed route | runs 57e and 34, whole sign-off runs |
 | LVS (metal and vias traced to every pin) | clean | tile run 57e and top run 34 pass (macros and tiles as black boxes) | sign-off |
 | Slew at every pin (Liberty limit 320 ps) | none over | tile run 57e: none at SS, 8 pins at FF, all loads of one tie cell with 66 loads (worst 327.9 ps; the next tree step splits ties, run 58b: 7.5 ps); top run 34: none at SS, 15 scan-enable pins at FF of one BUFx24 net with 71 loads in the ingress station of pair 0 (worst 327.1 ps) | sign-off, runs 57e and 34 |
-| Flat timing across both levels, extracted | reported | tile alone matches sign-off (-65.7 ps setup, -18.7 ps hold at SS); whole subsystem in func and mbist at SS: -380.4 ps setup (the core reset's bound), -267.5 ps at the tiles' scan inputs, -54.1 ps hold, clock arrivals spread over 448.8 ps; at FF -104.7 ps setup and -73.9 ps hold; shift meets setup and misses hold by 54.1 / 73.9 ps at the egress stations | `make flat-timing` ([runs/flat_timing.rst](runs/flat_timing.rst)) |
+| Flat timing across both levels, extracted | reported | tile run 57e alone matches its sign-off (-22.7 ps setup, +8.2 ps hold at SS); whole subsystem with top run 34 in func at SS: -67.3 ps setup (TNS -26,566 ps, the pair 3 reset register's wire into tiles 6 and 7), hold +10.3 ps; the other modes and FF had not ended at this record | `make flat-timing` ([runs/flat_timing.rst](runs/flat_timing.rst)) |
 | Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 379 to 380 (run 22); shift simulation passes through all 16 chains of the final tile netlist (run 50); top: shift simulation passes through all 136 chains of the final netlists of both levels (spine 379 to 380 flops, 0.3%; run 30 with run 50's tile) | [runs/scan_shift.rst](runs/scan_shift.rst) |
 | Control outputs known after reset (four-state) | no X or Z | none in 968 `clk` and 214 `ring_clk` cycles | [runs/fourstate.rst](runs/fourstate.rst) |
 | Port to tile and tile to port | at most 3 cycles | 3 and 3 (placed tile, trial top netlist); every egress beat, section headers included, within 3 edges of its tile's output register (RTL with stand-in tiles, and the bench's `workload` and `backpressure` runs) | `make port-stages`, `make -f tb/bench.mk latency` |
@@ -124,9 +124,9 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
 - Tile port budgets: the routed top leaves every tile port less than 300 ps, and the tile of
   run 57e misses those budgets by up to 69.6 ps (`rst_n`). The tile closes against the final
   top's budgets in its ECO stage.
-- Flat timing of both levels on the current layouts: run on top run 34 and tile run 57e after
-  this record's sign-off runs; see [runs/flat_timing.rst](runs/flat_timing.rst) for the figures
-  as they stand.
+- Flat timing of both levels (tile 57e, top 34): func at SS misses setup by 67.3 ps on the pair
+  3 reset wire, the top's own worst miss, and meets hold; the other sessions had not ended at
+  this record ([runs/flat_timing.rst](runs/flat_timing.rst)).
 - Hand-off: the views were written and read back once as a user would, and gave the top's
   sign-off figures ([runs/handoff_trial.rst](runs/handoff_trial.rst)); the top has no LEF or
   Liberty of its own yet, and the release run is not made.
