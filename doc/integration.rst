@@ -796,7 +796,7 @@ Rules for the user
      - Send the bursts of a symbol period in radio order (AxC 0 to 47)
    * - Message order
      - For each AxC symbol, send its section descriptors with the final one last, so that they
-       reach the tile before the job's FFT ends (6,283 cycles after the job starts), and at most
+       reach the tile before the job's FFT ends (6,276 cycles after the job starts), and at most
        69 symbols ahead
    * - Weights
      - Write weights only into the bank that is not current, then swap to it

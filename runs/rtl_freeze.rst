@@ -247,3 +247,25 @@ outline, 204.48 x 253.44 um, keeps the core area within 0.02% and adds the macro
 one proposed for the limits, and its routed utilization is not measured yet. It is about 1.2:1 against the plan's 2:1, since the tile has about four times the planned
 cells (``signoff/pending``: ``tile_aspect``, ``ulsc_tile:size``). The routed tile's final figure
 will replace run 15's once its detailed route ends.
+
+Held off the main line: the lane input register and the twiddle unfolding
+--------------------------------------------------------------------------
+
+The changes of the two rows above and the twiddle unfolding with the registered drained flag
+were merged for tile run 59 (commit 88d2a9c) and then taken off the main line again, because
+CI's mutant check of the top on them failed: 25 of 30 caught over all modules, against 85%
+(``build/function/ulsc_top/mutants/mutants.csv`` of the CI dry run at commit 4fa0505). The
+survivors, each to get a better test before the changes return:
+
+- 10: ``rtl/tile/butterfly.sv:248``, bit 23 of a butterfly adder input inverted in tile 4;
+- 11: ``rtl/tile/twiddle_gen.sv:146``, ``real_high_3[6]`` stuck at 1 in tile 7's generator 0;
+- 14: ``rtl/tile/ulsc_tile.sv:375``, tile 1's table read enable stuck at 1;
+- 26: ``rtl/common/sync_2ff.sv:17``, the ring bridge's acknowledge synchronizer never reset;
+- 28: ``rtl/spine/mbist_ctrl.sv:39``, ``armed[5]`` inverted in the MBIST controller;
+- in control logic, 92, 100 and 102 (the weight store's read_valid reset, the control port's
+  skid reset, the engine address generator's start).
+
+The tile's own mutant check on the same RTL caught 29 of 30 and 19 of 20. The draw follows the
+RTL, so the previous RTL's draw (26 of 30 at the top) is no evidence for these survivors. Tile
+run 59 is built from commit 88d2a9c, so its routed tile does not match the main line's RTL
+until the changes return.

@@ -33,14 +33,14 @@ and neither passes yet.
   pins over the slew limit at FF. Hold passes everywhere ([runs/top_run34.rst](runs/top_run34.rst)).
   The ECO stage again with the reset register clocked earlier (run 34b) read -27.8 ps after its
   route (flow's extraction); the next top places each pair reset register at its tiles.
-- The RTL on main has moved on for the next tile rebuild (run 59): a register on each lane's
-  coefficient and sample beside the multiplier, and a simpler hold enable in the engine (six AxC
-  take 59,472 cycles against 60,268). Its tree step keeps port registers out of useful skew and
+- The next tile rebuild (run 59) is built from the RTL of commit 88d2a9c: a register on each
+  lane's coefficient and sample beside the multiplier, the twiddle unfolding, and a simpler hold
+  enable in the engine (six AxC take 59,472 cycles against 60,268). That RTL is held off main:
+  CI's mutant check of the top on it caught 25 of 30 (85% needed), and its survivors need better
+  tests first ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The tree step on main keeps port registers out of useful skew and
   the lower tree levels on their side of the middle macro column (run 58b at global route: no
   port register outside the window), splits tie cells by load (the FF slew misses), and the grid
-  is denser for the landing-fed supply. The routed tile and its sign-off are therefore from the
-  RTL before these changes; the tile's `levels` entry at the top fails on that until run 59 is
-  routed and signed off. Run 59 was being placed at this record.
+  is denser for the landing-fed supply. Run 59 was at its global route at this record.
 - The routed top leaves every tile port less than the tile's 300 ps budget (`make
   tile-budgets`, [doc/integration.rst](doc/integration.rst)); the tile closes against the final
   top's budgets in its ECO stage, and the miss is listed (`tile_budgets`).
@@ -54,7 +54,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, six AxC symbols per tile (`symbol_cycles`) | at most 60,268 cycles | 59,472 with the lane input register (commit 785d829); 59,292 at the freeze | bench `workload` |
+| Sustained rate, six AxC symbols per tile (`symbol_cycles`) | at most 60,268 cycles | 59,292 (59,472 with the lane input register of the next tile rebuild, held on a branch, see below) | bench `workload` |
 | MBIST of all 128 macros | at most 12,000 cycles | 2,566; per-macro pass/fail and first failing address | [runs/mbist_results.rst](runs/mbist_results.rst) |
 | Bench runs on the RTL | all pass | 10 of 10 at both levels, also from random and all-ones starts | `signoff run --only bench` |
 | Tile netlist against the RTL (sign-off `rtl`) | every register and macro input | passes on the routed and ECO'd tile, 58 of 35,623 compare points on 20,000 random cycles (run 57e); run 50 routed: 1,176 of 10,908 registers differed | run 57e, whole sign-off run |
