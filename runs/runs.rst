@@ -717,14 +717,15 @@ the clock tree on, timing uses the propagated tree.
        queue's read_blocked), grid and padding of run 58, tree fixes of commit 1be17fb (port
        registers kept out of useful skew, lower tree levels on their side of the macro column,
        ties split by load); from an empty build, 4 threads, detailed route at 8
-     - placed (placement repair 0.0 ps), tree and global route in progress at this record
+     - placed (placement repair 0.0 ps), tree (+0.6 ps after its repair), global route in
+       progress at this record
+     - 0.0 after placement repair, +0.6 after the tree's repair
      - 0.0 after placement repair
-     - 0.0 after placement repair
-     - n/a
+     - -29.1 after the tree's repair, 1,696 hold buffers
      - n/a
      - not run
      - 24,286.7 synthesized
      - n/a
      - n/a
      - n/a
-     - :doc:`tile_run58` (run 59 record to follow)
+     - :doc:`tile_run59`
