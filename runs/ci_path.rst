@@ -282,3 +282,33 @@ What stays open:
   once, and a killed call fails CI, as it must.
 - The flow chain keeps two steps that only copy the floorplan's database (``3_1`` and ``3_2``,
   about 40 s idle and up to 7 minutes under load), since they are the flow's own.
+
+Dry run on a new machine
+------------------------
+
+``.ci/run`` on a clean clone of commit 0dd47f9 with ``env -i`` (empty HOME), on a newly booted
+machine of the same kind, beside the tile's and the top's synthesis of tile run 60 (about 2
+cores): rc 0 after 22 min 55 s, 213 min of user CPU (9.3 cores on average). Step times from its
+log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Steps
+     - Minutes
+   * - Tile flow
+     - ``1_2_yosys`` 4 min 42 s, floorplan stages 1 min 10 s, ``3_1`` and ``3_2`` 25 s, global
+       placement 9 min 47 s (267% CPU), views 1 min 46 s, then the early run
+     - about 19
+   * - Top's function checks (``-j 12``)
+     - bench 97 s (13 runs), coverage 113 s, mutants 433 s
+     - about 11
+   * - Tile's function checks (``-j 10``, ``nice 10``)
+     - bench 55 s, coverage 69 s, mutants 1,314 s
+     - about 23, the longest
+
+Both bench checks note that their runs take 86 and 88 s against the sign-off's 40 s. The tile's
+call at ``nice 10`` now ends CI, since the top's model and mutants took 9 minutes less than in
+the final run above. Raising the tile's priority would shorten it at the cost of the flow chain,
+which was not tried. The 20-minute aim is missed by about 3 minutes in this run.

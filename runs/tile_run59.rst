@@ -51,3 +51,12 @@ window; run 58: 28 more than 25 ps away).
 Global route was in its extra iterations against overflow at this record (27 of 30, as run 58
 needed). Detailed route waits for the memory that it needs (about 41 GB at 8 threads), after
 CI's dry run; the routed figures, the ECO stage and the sign-off follow in the next pass.
+
+Lost at global route
+--------------------
+
+The machine that ran run 59 was replaced while its global route was in its extra iterations,
+and its build folder went with it. Nothing after the tree was recorded. Run 60 builds the same
+RTL and flow again from an empty folder at 8 threads, with the top (run 35) beside it
+(:doc:`tile_run60`).
+
