@@ -26,8 +26,10 @@ tile-eco: tile-final
 # TOP
 # The stage first clocks the pair reset registers earlier where their tile pins miss setup
 # (top_reset_skew.tcl), and repairs setup with a 10 ps margin, since the ECO's own route took up to
-# 36 ps from paths that its repair had left at 0 ps (run 34, runs/top_run34.rst).
+# 36 ps from paths that its repair had left at 0 ps (run 34, runs/top_run34.rst). Slew is repaired
+# with a 10% margin, since the 5% one left 15 scan-enable pins up to 2.2% over the limit at
+# sign-off's fast corner in run 34.
 top-eco: top-final tile-abstract
 	$(call timed,$(TOP_WORK)/logs/asap7/ulsc_top/$(ECO_VARIANT)/6_eco.log) \
-	  $(TOP_FLOW_ROUTED) $(call eco_args,ulsc_top,$(TOP_RESULTS)) ULSC_ECO_POWER=1 ULSC_ECO_EDITS=$(CURDIR)/flow/scripts/top_reset_skew.tcl ULSC_ECO_SETUP_MARGIN=10 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
+	  $(TOP_FLOW_ROUTED) $(call eco_args,ulsc_top,$(TOP_RESULTS)) ULSC_ECO_POWER=1 ULSC_ECO_EDITS=$(CURDIR)/flow/scripts/top_reset_skew.tcl ULSC_ECO_SETUP_MARGIN=10 ULSC_ECO_SLEW_MARGIN=10 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
 	$(TOP_FLOW_ROUTED) $(ECO_FINISH)
