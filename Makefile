@@ -15,6 +15,7 @@ CASE_NAMES = workload mixed errors swap weights_one backpressure core_reset ring
 .PHONY: all test ci formal flow-checks unit reset-bad model-test cases check-cases signoff-function signoff-function-tile
 .PHONY: signoff-function-top signoff-early signoff-early-tile signoff-early-top tile-views-stand-in
 .PHONY: signoff signoff-tile signoff-top flat-timing lint clean
+.PHONY: bump-sources check-bump-sources check-bump-sources-bad
 
 all: test
 
@@ -25,7 +26,7 @@ test: ci
 # run, so under make -j its checks start first, and the tile's checks, the flow and the short
 # checks use the cores meanwhile (runs/ci_path.rst). The flow's longest chain is the tile's
 # synthesis, floorplan and global placement.
-ci: signoff-function-top signoff-function-tile flow-checks model-test check-cases formal
+ci: signoff-function-top signoff-function-tile flow-checks model-test check-cases check-bump-sources check-bump-sources-bad formal
 
 flow-checks: check-floorplan check-floorplan-bad signoff-early clock-skew-bad targets-bad port-stages-bad scan-shift-bad
 
@@ -47,6 +48,24 @@ check-cases:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
 	for case in $(CASE_NAMES); do diff -r -q tests/cases/$$case $(BUILD)/cases/$$case || exit 1; done
+
+# BUMP SOURCES
+# The top's sign-off feeds each rail at the bumps of the floorplan plan, from a block at the end
+# of its configuration that bump_sources.py writes. The committed block must equal what the script
+# writes now. The bad case moves the VSS column next to the spine's axis onto its mirror image.
+BUMP_SOURCES_BAD = $(BUILD)/bump_sources_bad
+
+bump-sources:
+	$(PYTHON) scripts/bump_sources.py --write signoff/ulsc_top.toml
+
+check-bump-sources:
+	$(PYTHON) scripts/bump_sources.py --check signoff/ulsc_top.toml
+
+check-bump-sources-bad:
+	mkdir -p $(BUMP_SOURCES_BAD)
+	sed -f tests/cases/bump_sources_bad/mirror_vss_column.sed signoff/ulsc_top.toml > $(BUMP_SOURCES_BAD)/ulsc_top.toml
+	$(call expect_failure,$(PYTHON) scripts/bump_sources.py --check $(BUMP_SOURCES_BAD)/ulsc_top.toml,\
+	  $(BUMP_SOURCES_BAD)/check.log,^bump sources FAIL: .* differs from the plan.s in 27 lines)
 
 # Each level's function checks, coverage included, in one sign-off call, whose cores the runs of
 # the bench and coverage checks use while the mutant check builds its equivalence model. CI runs
