@@ -65,13 +65,17 @@ mbist-report:
 	  --commit "commit $$(git rev-parse --short HEAD)$${changed:+ with uncommitted changes in $$changed}"
 
 # TOP STATIC DROP
-# Each tile draws its sign-off power over its supply pin shapes, the M7 landings (top_ir.tcl).
-# The bad case draws it at the middles of whole M6 straps, the view before the landings, and must
-# fail. TOP_IR_TILE_LEF reads another tile view on a database built with the older one.
+# Each tile draws its sign-off power over its supply pin shapes, the M7 landings, and each rail
+# is fed at the plan's bumps as in sign-off (top_ir.tcl). The bad case draws the tiles' power at
+# the middles of whole M6 straps, the view before the landings, and must fail.
+# TOP_IR_TILE_LEF reads another tile view on a database built with the older one, and
+# TOP_IR_SOURCES = pins feeds the rails over the whole M9 straps, as before the bumps.
 TOP_IR_LIMIT_PCT = 2.0
 TOP_IR_TILE_REPORT ?= $(BUILD)/signoff/ulsc_tile/report.json
 TOP_IR_TILE_LEF ?=
-top_ir = FLOW_HOME=$(FLOW_HOME) TOP_IR_OUT=$(1) TOP_IR_SPREAD=$(2) TOP_IR_LIMIT_PCT=$(TOP_IR_LIMIT_PCT) \
+TOP_IR_SOURCES ?= bumps
+top_ir = FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON) ULSC_ROOT=$(CURDIR) TOP_IR_OUT=$(1) TOP_IR_SPREAD=$(2) \
+  TOP_IR_SOURCES=$(TOP_IR_SOURCES) TOP_IR_LIMIT_PCT=$(TOP_IR_LIMIT_PCT) \
   TOP_IR_ODB=$(TARGETS_TOP_ODB) TOP_IR_SDC=constraints/ulsc_top.func.sdc TOP_IR_TILE_REPORT=$(TOP_IR_TILE_REPORT) \
   TOP_IR_TILE_LEF=$(TOP_IR_TILE_LEF) \
   $(OPENROAD) -exit -no_init scripts/targets/top_ir.tcl

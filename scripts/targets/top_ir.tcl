@@ -6,12 +6,20 @@
 # sink of its own drawing an equal share of the tile's sign-off power, and the tile itself is
 # taken off the supply nets. With TOP_IR_SPREAD = 0 each strap is drawn as one pin as long as
 # the tile, the view before the landings, with its current at its middle.
+#
+# Each rail is fed at the bumps of the floorplan plan, as the top's sign-off is. With
+# TOP_IR_SOURCES = pins the top's M9 pins feed it instead, every strap along its whole length.
 
 package require json
 
 set out $::env(TOP_IR_OUT)
 file mkdir $out
 set spread [expr {[info exists ::env(TOP_IR_SPREAD)] ? $::env(TOP_IR_SPREAD) : 1}]
+set sources [expr {[info exists ::env(TOP_IR_SOURCES)] ? $::env(TOP_IR_SOURCES) : "bumps"}]
+if {$sources ni {bumps pins}} {
+  puts "TOP_IR FAIL: TOP_IR_SOURCES is $sources, not bumps or pins"
+  exit 1
+}
 set limit_pct $::env(TOP_IR_LIMIT_PCT)
 set supply 0.7
 set piece_um 5.4
@@ -168,10 +176,28 @@ foreach entry $plan {
 }
 
 # ANALYSIS
+# The analysis's own bump pattern (-source_type BUMPS) starts at the die's corner and serves only
+# a net without pins, so the plan's bumps go in as a source file: centre, pad size and volts of
+# each bump. A source is every M9 node of the rail under the pad.
 set verdict PASS
 foreach net_name {VDD VSS} {
-  set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq "VDD" ? $supply : 0.0}]
-  analyze_power_grid -net $net_name -voltage_file $out/$net_name.voltage.csv
+  set volts [expr {$net_name eq "VDD" ? $supply : 0.0}]
+  set_pdnsim_net_voltage -net $net_name -voltage $volts
+  if {$sources eq "bumps"} {
+    set vsrc $out/$net_name.vsrc
+    exec $::env(PYTHON_EXE) $::env(ULSC_ROOT)/scripts/bump_sources.py --vsrc $net_name $volts > $vsrc
+    set stream [open $vsrc]
+    set bumps [llength [split [string trim [read $stream]] \n]]
+    close $stream
+    if {$bumps == 0} {
+      puts "TOP_IR FAIL: no bumps for $net_name in $vsrc"
+      exit 1
+    }
+    puts "$net_name: $bumps bumps from the floorplan plan"
+    analyze_power_grid -net $net_name -vsrc $vsrc -voltage_file $out/$net_name.voltage.csv
+  } else {
+    analyze_power_grid -net $net_name -voltage_file $out/$net_name.voltage.csv
+  }
 
   set file [open $out/$net_name.voltage.csv]
   gets $file
@@ -207,7 +233,8 @@ foreach net_name {VDD VSS} {
     set verdict FAIL
   }
 }
-puts "TOP_IR $verdict against $limit_pct% ([expr {$spread ? {current over the tile pin shapes} : {current at the middles of whole straps}}])"
+set feed [expr {$sources eq "bumps" ? {fed at the bumps} : {fed over the M9 straps}}]
+puts "TOP_IR $verdict against $limit_pct% ([expr {$spread ? {current over the tile pin shapes} : {current at the middles of whole straps}}], $feed)"
 if {$verdict ne "PASS"} {
   exit 1
 }
