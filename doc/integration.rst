@@ -236,11 +236,46 @@ the tracks closed.
 Supply
 ------
 
-The block takes VDD and VSS from bumps on M9, each rail on a 40 um pitch over the whole block,
-with 16 um pads. M8 and M9 carry only power, a 1.6 um strap of each rail every 20 um, so that
-every bump lands on a strap. The M7 straps, 0.544 um wide, alternate VDD and VSS every 4.992 um
-about the spine's axis and drop onto each tile's one-track M6 straps, one of each rail every
+The block takes VDD and VSS from bumps on M9. M8 and M9 carry only power, in 1.6 um straps that
+alternate VDD and VSS. The M9 straps run north to south every 10 um, with a VDD strap on the
+spine's axis (x = 224.544 um in the block), so each rail has a strap every 20 um: VDD at
+x = 4.544 + 20 k um (k = 0 to 22) and VSS at x = 14.544 + 20 k um (k = 0 to 21). The M7 straps,
+0.544 um wide, alternate VDD and VSS every 4.992 um with a VDD strap on the same axis (VDD at
+x = 4.896 + 9.984 k um), and drop onto each tile's one-track M6 straps, one of each rail every
 0.768 um.
+
+Each rail has a bump every 40 um in both directions, with a 16 um pad, so a bump column takes
+every other M9 strap of its rail. The columns of the two rails are only 10 um apart, so the VSS
+rows sit 20 um from the VDD rows and no two pads overlap. Every pad lies inside the block. The
+array is the floorplan plan's, and both the top's sign-off and ``make top-ir`` feed the rails at
+these bumps, so the chip's bump map must put its bumps here. A map drawn on a 40 um grid of the
+chip's own can put a column over straps of the other rail.
+
+.. list-table:: Bumps, block coordinates
+   :header-rows: 1
+
+   * - Rail
+     - Columns (x)
+     - Rows (y)
+     - Pad
+     - Bumps
+   * - VDD
+     - 24.544 + 40 k um, k = 0 to 10 (k = 5 on the axis)
+     - 14.896 + 40 j um, j = 0 to 26
+     - 16 x 16 um
+     - 297
+   * - VSS
+     - 14.544 + 40 k um, k = 0 to 10
+     - 34.896 + 40 j um, j = 0 to 26
+     - 16 x 16 um
+     - 297
+
+The VDD columns mirror about the axis, but the VSS columns cannot. A VSS strap lies an odd
+multiple of 10 um from the axis, so the image of a VSS column falls on a VSS strap 20 um from the
+nearest column. This is the one asymmetry between the R0 and MY tiles. The outer VSS landings of
+the east tiles (x = 439.2 um) lie 24.7 um from the easternmost VSS column, those of the west
+tiles 4.7 um from the westmost, and the east tiles read 4.3 to 4.6 mV more VSS drop in the
+estimate below. The top's worst figure is set by VDD (12.10 mV), not by this asymmetry.
 
 The tile's view states its supply pins only where an M7 strap of the same rail lands on one of
 its M6 straps. Each pin shape is that crossing, 0.544 by 0.032 um, and the rest of every strap
@@ -288,16 +323,23 @@ share. Each tile draws about 155.5 mW in the sign-off's power estimate from the 
      - 0.92% (6.41 mV), sign-off of run 50's grid; 0.55% VDD and 0.62% VSS in the same estimate
        as above
      - sign-off of run 50; ``make tile-ir-landings`` on run 58's placement
-   * - Top, to the landings
+   * - Top, fed at the bumps, to the landings
      - 2.0%
-     - not yet run; expected at or below 0.78% VDD and 1.00% VSS, the figures with the current
-       spread along the whole straps on the same grid (estimate)
-     - ``make top-ir`` with the landing view on the trial placement of the mirrored grid
+     - 1.73% VDD (12.10 mV), 1.72% VSS (12.06 mV), each tile at 157.1 mW (estimate)
+     - ``make top-ir`` on top run 35's placement
+   * - Top, fed over the whole M9 straps
+     - for reference
+     - 0.84% VDD, 0.92% VSS, sign-off of top run 34 before the bumps; 0.85% and 0.68% in the
+       same estimate as above
+     - sign-off of top run 34; ``make top-ir TOP_IR_SOURCES=pins`` on top run 35's placement
 
 With the landing view the top's sign-off check and our own analysis draw each tile's current at
-the same places, where it enters the tile, so they use the same model. The drop along the M6 straps from the
-landings now falls in the tile's share, which the grid of tile run 58 holds in the estimate. The record of the decision is in
-``runs/top_supply_symmetry.rst``.
+the same places, where it enters the tile, and both feed each rail at the bumps (sign-off at
+three points on the strap under each pad, our analysis at every M9 node under it). The drop along the M6 straps from the landings now falls in the tile's share, which
+the grid of tile run 58 holds in the estimate. Fed at the bumps, the top's drop is about twice
+the figure over the whole straps and leaves 1.9 mV of its 14 mV. Sign-off's own check has not yet
+read a routed top with the bump sources. The records are ``runs/top_supply_symmetry.rst`` and
+``runs/top_ir.rst``.
 
 Clocks and resets
 -----------------
