@@ -62,3 +62,87 @@ Not done
   analysis covers that side.
 - The bumps of the plan (a 40 um pitch on each rail, 16 um pads) are not modelled; the top's M9
   pins are the sources, as in the check.
+
+Top fed at the bumps (top run 35, placed)
+=========================================
+
+Both drop analyses of the top fed each rail over its M9 pins, which are the whole M9 straps, so
+every point of a strap was held at the supply. The plan feeds the top from bumps on M9, 16 um pads
+on a 40 um pitch for each rail (design review R22). The floorplan plan now gives that array
+(integration notes, Supply). The top's sign-off configuration takes its ``[power]`` sources from
+it, three points on the strap under each pad, written by ``scripts/bump_sources.py`` and held to
+the plan by ``make check-bump-sources``. ``make top-ir`` feeds each rail through a source file of
+the same bumps, in which every M9 node of the rail under a pad is a source. OpenROAD's own bump
+pattern (``-source_type BUMPS``) was not used, since it starts at the die's corner and serves only
+a net without pins.
+
+What was run
+------------
+
+``make top-ir`` with the bumps and with ``TOP_IR_SOURCES=pins`` (the whole straps, as before), and
+``make top-ir-bad``, all on a copy of top run 35's placed database (``3_place.odb``) with its tile
+landing view (6,909 VDD and 6,600 VSS pin shapes a tile). No tile sign-off report of the same build
+existed, so each tile drew 157.1 mW, the power of tile run 57e that top run 34's sign-off used,
+typed into a stand-in report. The spine's cells draw their typical-corner power at the func SDC's
+default activity, 1.28 W in all with the tiles. The figures are estimates, since the tiles' power
+rests on the fakeram views, which are typical only. Each run took 5 to 6 minutes at 3.5 to 3.7 GB.
+
+.. code-block:: text
+
+   VDD: 297 bumps from the floorplan plan
+   [INFO PSM-0015] Reading location of sources from: .../top_ir/VDD.vsrc.
+   TOP_IR VDD worst drop 12.10 mV (1.73%) at ir_sink_u_tile2_VDD_966 at (204.3920, 587.0240), 83031 terminals
+   TOP_IR VSS worst drop 12.06 mV (1.72%) at ir_sink_u_tile7_VSS_2939 at (439.2000, 132.4320), 80559 terminals
+   TOP_IR PASS against 2.0% (current over the tile pin shapes, fed at the bumps)
+
+.. list-table:: Worst static drop of the top, tiles at 157.1 mW (estimate)
+   :header-rows: 1
+
+   * - Case
+     - VDD
+     - VSS
+   * - fed over the whole M9 straps (``TOP_IR_SOURCES=pins``)
+     - 5.92 mV (0.85%)
+     - 4.73 mV (0.68%)
+   * - fed at the bumps (``make top-ir``)
+     - 12.10 mV (1.73%), pass
+     - 12.06 mV (1.72%), pass
+   * - at the bumps, worst tile pin of the west (R0) / east (MY) tiles
+     - 12.10 / 11.94 mV
+     - 7.81 / 12.06 mV
+   * - at the bumps, current at the middles of whole straps (``make top-ir-bad``)
+     - 47.68 mV (6.81%), fail
+     - 48.38 mV (6.91%), fail
+   * - sign-off of top run 34, routed, fed over the whole straps
+     - 0.84%
+     - 0.92%
+
+Fed at the bumps, the drop is about twice the figure over the whole straps, 1.73% against the
+top's share of 2.0%, which leaves 1.9 mV. The review's model gave about 1.5%. Over the whole
+straps the worst points were spine registers at the south end. At the bumps the worst VDD point
+is the landing on the spine edge of tile 2 (x = 204.39 um), 20 um from the VDD columns on either
+side, and every tile reads within 0.3 mV of it.
+
+The VSS figure shows the asymmetry of the VSS columns. The outer VSS landings of the east tiles
+(x = 439.2 um) lie 24.7 um from the easternmost VSS column (414.544 um), and the VSS strap at
+434.544 um between them has no bump. Those landings read 12.03 to 12.06 mV. The outer landings
+of the west tiles lie 4.7 um from the westmost column (14.544 um), and the west tiles read at
+most 7.81 mV. The copies of a pair thus differ by 4.3 to 4.6 mV, against the 0.2 mV of the
+review's model. Columns taken 10 um east of the axis instead would move the difference onto the
+west tiles, and the die's worst point is on VDD either way.
+
+With the whole straps, the run reads 0.85% and 0.68% where top run 34's routed sign-off read
+0.84% and 0.92% on the same model, and the bad case still fails with the bumps.
+
+Not done
+--------
+
+- Sign-off's ir check with the bump sources has not run. It needs a routed top, and the next
+  routed top is the run that covers R22. It feeds each bump at three points on the strap and our
+  analysis at every M9 node under the pad, so the check may read a little higher.
+- The database is placed, not routed. The supply grid is complete from the floorplan, but the
+  spine's cells are at placement, before the tree and repairs.
+- Each tile draws run 57e's sign-off power, spread equally over its landings, not the power of
+  the tile in this build. No MBIST activity has been through the analysis (R24).
+- A bump is an ideal source. The resistance of the bump and what lies beyond it are outside the
+  top's share.
