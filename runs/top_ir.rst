@@ -121,7 +121,7 @@ Fed at the bumps, the drop is about twice the figure over the whole straps, 1.73
 top's share of 2.0%, which leaves 1.9 mV. The review's model gave about 1.5%. Over the whole
 straps the worst points were spine registers at the south end. At the bumps the worst VDD point
 is the landing on the spine edge of tile 2 (x = 204.39 um), 20 um from the VDD columns on either
-side, and every tile reads within 0.3 mV of it.
+side, and every tile reads within 0.4 mV of it.
 
 The VSS figure shows the asymmetry of the VSS columns. The outer VSS landings of the east tiles
 (x = 439.2 um) lie 24.7 um from the easternmost VSS column (414.544 um), and the VSS strap at
@@ -131,15 +131,18 @@ most 7.81 mV. The copies of a pair thus differ by 4.3 to 4.6 mV, against the 0.2
 review's model. Columns taken 10 um east of the axis instead would move the difference onto the
 west tiles, and the die's worst point is on VDD either way.
 
-With the whole straps, the run reads 0.85% and 0.68% where top run 34's routed sign-off read
-0.84% and 0.92% on the same model, and the bad case still fails with the bumps.
+With the whole straps, the run reads 0.85% and 0.68%, near top run 34's routed sign-off (0.84%
+and 0.92%), which read another database with the check's own resistances. The bad case still
+fails with the bumps.
 
 Not done
 --------
 
 - Sign-off's ir check with the bump sources has not run. It needs a routed top, and the next
   routed top is the run that covers R22. It feeds each bump at three points on the strap and our
-  analysis at every M9 node under the pad, so the check may read a little higher.
+  analysis at every M9 node under the pad, so the check may read a little higher. Over the whole
+  straps the check read VSS 0.24 points above this analysis (on run 34 against run 35). The same
+  gap on the bump figure would give about 1.96%, at the edge of the share.
 - The database is placed, not routed. The supply grid is complete from the floorplan, but the
   spine's cells are at placement, before the tree and repairs.
 - Each tile draws run 57e's sign-off power, spread equally over its landings, not the power of
