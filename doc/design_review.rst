@@ -307,8 +307,18 @@ cover it. It found these to hold:
      - ``make top-ir`` must take its sources from the plan's bump array (``analyze_power_grid
        -source_type BUMPS`` with a 40 um pitch and 16 um bumps, or a source file of the array).
        The 20 um offset of the VSS columns is listed as the one asymmetry left between the tile
-       orientations.
-     - still to run: ``make top-ir`` with bump sources on the mirrored grid
+       orientations. The floorplan plan now gives the bump array (VDD columns on the axis, VSS
+       rows 20 um off the VDD rows so that no pads overlap). The top's sign-off takes its
+       ``[power]`` sources from it, three points on the strap under each pad, in a block that
+       ``scripts/bump_sources.py`` writes and ``make check-bump-sources`` holds to the plan in CI.
+       ``make top-ir`` feeds each rail through a source file of the same bumps, since the
+       analysis's own bump pattern starts at the die's corner and serves only a net without pins.
+       The integration notes list the VSS asymmetry.
+     - ``make top-ir`` on top run 35's placement (estimate, runs/top_ir.rst): 1.73% VDD and 1.72%
+       VSS fed at the bumps, against 0.85% and 0.68% over the whole straps; the east tiles read 4.3
+       to 4.6 mV more VSS drop than the west ones, not 0.2 mV. Still to run: sign-off's ir on the
+       next routed top with the bump sources, which over the whole straps read VSS 0.24 points
+       above our analysis
    * - R23
      - minor
      - The integration notes ask for bumps that land on the M9 straps, but they give neither the
@@ -318,7 +328,11 @@ cover it. It found these to hold:
        (VDD 1.00%, VSS 1.08%), not the mirrored one (0.78% and 1.00%).
      - The supply section of the integration notes must give the axis, the strap steps and the
        columns that each rail's bumps take, and quote the mirrored grid's figures with their run.
-     - a change to the integration notes, nothing to run
+       The section now gives the axis, the M7 and M9 straps of each rail, the bump columns, rows
+       and pad as a table, the VSS asymmetry, and the top's drop with its runs.
+     - the integration notes: top run 34's sign-off over the whole straps (0.84% VDD, 0.92% VSS)
+       and ``make top-ir`` at the bumps on top run 35's placement (1.73% and 1.72%, estimate);
+       the figure of sign-off's check with the bump sources waits for the next routed top
    * - R24
      - moderate
      - The drop figures rest on the fakeram views, in which every macro draws its clock energy
