@@ -197,8 +197,6 @@ def top_plan(settings):
             "first_rail": "POWER" if first % 2 == 0 else "GROUND",
         }
 
-    bumps = bump_array(top, width, height, axis, supply["m9"])
-
     # Channels west and east of the spine hold only repeaters.
     soft = []
     for lower, upper in mouths:
@@ -222,57 +220,6 @@ def top_plan(settings):
         "m6": m6_reservation(settings),
         "axis": axis,
         "supply": supply,
-        "bumps": bumps,
-    }
-
-
-def bump_array(top, width, height, axis, m9):
-    pitch = top["bump_pitch_um"]
-    pad = top["bump_pad_um"]
-    rail_of_strap = {0: m9["first_rail"], 1: "GROUND" if m9["first_rail"] == "POWER" else "POWER"}
-
-    # COLUMNS
-    # Every column of a rail whose pad fits in the die, and each on an M9 strap of that rail.
-    columns = {}
-    for net, offset in top["bump_column_um"].items():
-        start = axis + offset
-        first = math.ceil((pad / 2 - start) / pitch - 1e-9)
-        last = math.floor((width - pad / 2 - start) / pitch + 1e-9)
-        columns[net] = [round(start + k * pitch, 3) for k in range(first, last + 1)]
-        for x in columns[net]:
-            strap = (x - m9["first"]) / m9["step"]
-            if abs(strap - round(strap)) > 1e-6 or rail_of_strap[round(strap) % 2] != ("POWER" if net == "VDD" else "GROUND"):
-                raise SystemExit(f"floorplan: the {net} bump column at x = {x} um is not on an M9 strap of {net}")
-
-    # ROWS
-    # VDD and VSS rows alternate at half a pitch, as many as fit, centred on the die's height.
-    count = math.floor((height - pad) / (pitch / 2) + 1e-9) + 1
-    bottom = (height - (count - 1) * pitch / 2) / 2
-    rows = {"VDD": [], "VSS": []}
-    for index in range(count):
-        rows["VDD" if index % 2 == 0 else "VSS"].append(round(bottom + index * pitch / 2, 3))
-
-    # PADS OF THE TWO RAILS
-    gap_x = min(abs(a - b) for a in columns["VDD"] for b in columns["VSS"])
-    gap_y = min(abs(a - b) for a in rows["VDD"] for b in rows["VSS"])
-    if gap_x < pad and gap_y < pad:
-        raise SystemExit(f"floorplan: VDD and VSS bump pads overlap ({gap_x:.3f} and {gap_y:.3f} um apart in x and y)")
-
-    # MIRROR ABOUT THE AXIS
-    # For each rail whose columns are not their own mirror image, the distance from an image to
-    # the nearest column.
-    unmirrored = {}
-    for net, xs in columns.items():
-        images = [round(2 * axis - x, 3) for x in xs]
-        if sorted(images) != xs:
-            unmirrored[net] = round(max(min(abs(image - x) for x in xs) for image in images), 3)
-
-    return {
-        "pitch": pitch,
-        "pad": pad,
-        "columns": columns,
-        "rows": rows,
-        "unmirrored": unmirrored,
     }
 
 
@@ -301,13 +248,6 @@ def describe(design, plan, settings):
         ]
     else:
         lines = [f"die {plan['width']} x {plan['height']} um, spine {plan['spine']}, channel {plan['channel']} um"]
-        bumps = plan["bumps"]
-        for net in ("VDD", "VSS"):
-            xs, ys = bumps["columns"][net], bumps["rows"][net]
-            lines.append(f"{net} bumps: {len(xs)} columns x = {xs[0]} to {xs[-1]} um, {len(ys)} rows y = {ys[0]} to {ys[-1]} um,"
-                         f" pitch {bumps['pitch']} um, pad {bumps['pad']} um")
-        for net, offset in bumps["unmirrored"].items():
-            lines.append(f"{net} bump columns do not mirror about the axis x = {plan['axis']} um: an image lies {offset} um from a column")
     return "\n".join(lines)
 
 
