@@ -68,7 +68,7 @@ Top fed at the bumps (top run 35, placed)
 
 Both drop analyses of the top fed each rail over its M9 pins, which are the whole M9 straps, so
 every point of a strap was held at the supply. The plan feeds the top from bumps on M9, 16 um pads
-on a 40 um pitch for each rail (design review R22). The floorplan plan now gives that array
+on a 40 um pitch for each rail (design review R22). ``flow/floorplan/bumps.toml`` now gives that array
 (integration notes, Supply). The top's sign-off configuration takes its ``[power]`` sources from
 it, three points on the strap under each pad, written by ``scripts/bump_sources.py`` and held to
 the plan by ``make check-bump-sources``. ``make top-ir`` feeds each rail through a source file of
