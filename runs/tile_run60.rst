@@ -18,3 +18,59 @@ Run 60 uses 8 threads where run 59 used 4, so its placement is not expected to e
 The top brings the placement and routing changes made since run 34: the control and ingress
 stations on the quarter nodes (design review R21) and each pair reset register fenced at its
 pair's ``rst_n`` pin height.
+
+Tile to global route
+--------------------
+
+The tile's figures equal run 59's up to the tree, at 8 threads as at 4: placement repair ends at
+0.0 ps, the tree's repair at +0.6 ps with hold -29.1 ps left and 1,696 hold buffers, and the tie
+split adds 73 ties. Global route needed 29 extra iterations of its first pass and 23 of its
+second, then ended without overflow (M2 39.5%, M3 43.8% used).
+
+.. list-table:: Tile at SS, the flow's figures
+   :header-rows: 1
+
+   * - Stage
+     - Run 58
+     - Run 60
+   * - placement repair
+     - -60.3 ps
+     - 0.0 ps
+   * - tree and its repair
+     - -19.7 ps, hold -43.2 ps, 1,677 hold buffers
+     - +0.6 ps, hold -29.1 ps, 1,696 hold buffers
+   * - global route, before its repair
+     - not recorded
+     - -111.7 ps, TNS -24,849.8 ps, 874 endpoints
+   * - global route, after its repair
+     - -129.0 ps, hold -9.5 ps, 493 hold buffers
+     - -25.1 ps, TNS -97.8 ps, 8 endpoints (``g_lane[1].u_multiplier/ir_high[23]``); hold met
+       with its 12 ps margin, 548 hold buffers
+
+Run 57 read -54.7 ps at the same point. The tree and global route together took 42 minutes at 8
+threads on this machine (run 57: 1 h 22 min).
+
+Top to global route
+-------------------
+
+The top's trunk hangs the ingress station of pair 2 on quarter 1's node and the egress stations of
+pairs 0 and 1 on the nodes of quarters 3 and 2 (27 nodes, 30 register taps, 8 tile pins).
+
+.. list-table:: Top at SS, the flow's figures (tile views of run 60's tree)
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - tree, before its repair
+     - -129.0 ps at ``u_tile6/din_valid``, 471 endpoints
+   * - tree, after its repair
+     - -4.9 ps, 12 endpoints (``u_egress_merge/gen_pair[0].u_station/hop_word[56]``); hold
+       -23.2 ps against its 20 ps margin at the same station's scan inputs, 2,756 hold buffers
+   * - global route, before its repair
+     - -24.8 ps, 167 endpoints
+   * - global route, after its repair
+     - -2.3 ps at one endpoint (``u_tile7/bist_start``); hold met with its 20 ps margin, 142
+       hold buffers
+
+The top's global route had no overflow and needed no extra iteration. The whole top, from
+synthesis to global route, took 23 minutes at 4 threads beside the tile.
