@@ -45,13 +45,21 @@ TILE_PLACE_ODB = $(TILE_RESULTS)/3_6_place_repair_timing.odb
 TOP_SYNTH_V = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACE_ODB = $(TOP_RESULTS)/3_place.odb
 
-# Floorplan inputs that ORFS does not track. A change to any of them restarts from the floorplan.
+# Floorplan inputs that ORFS does not track. A change to the content of any of them restarts from
+# the floorplan. Their hash is kept beside the floorplan, since a commit that changes a file and a
+# later one that restores it give it a new date but the same content. A floorplan without a hash
+# falls back to the dates.
 TILE_FLOORPLAN_INPUTS = flow/ulsc_tile/config.mk flow/floorplan/floorplan.py flow/floorplan/settings.toml \
   flow/scripts/plan.tcl flow/scripts/tile_footprint.tcl flow/scripts/tile_tracks.tcl flow/scripts/tile_pins.tcl \
   flow/scripts/tile_macros.tcl flow/scripts/south_row.tcl flow/scripts/tile_pdn.tcl flow/scripts/tile_m6_straps.tcl flow/scripts/scan_swap.tcl
 TOP_FLOORPLAN_INPUTS = flow/ulsc_top/config.mk flow/floorplan/floorplan.py flow/floorplan/settings.toml \
   flow/scripts/plan.tcl flow/scripts/top_pins.tcl flow/scripts/top_macros.tcl flow/scripts/south_row.tcl flow/scripts/top_pdn.tcl \
   flow/scripts/top_reserved_tracks.tcl flow/scripts/scan_swap.tcl
+
+floorplan_restart = if [ -f $(2)/2_1_floorplan.odb ]; then \
+	  if [ -f $(2)/floorplan_inputs.sha1 ]; then \
+	    [ "$$(cat $(1) | sha1sum)" = "$$(cat $(2)/floorplan_inputs.sha1)" ] || $(3) clean_floorplan; \
+	  elif [ -n "$$(find $(1) -newer $(2)/2_1_floorplan.odb 2>/dev/null)" ]; then $(3) clean_floorplan; fi; fi
 
 .PHONY: restore-mtime tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-final
 .PHONY: tile-abstract-plan tile-abstract-tree tile-abstract
@@ -68,9 +76,9 @@ tile-synth: restore-mtime
 	$(TILE_FLOW) synth
 
 tile-floorplan: tile-synth
-	@if [ -n "$$(find $(TILE_FLOORPLAN_INPUTS) -newer $(TILE_RESULTS)/2_1_floorplan.odb 2>/dev/null)" ]; then \
-	  $(TILE_FLOW) clean_floorplan; fi
+	@$(call floorplan_restart,$(TILE_FLOORPLAN_INPUTS),$(TILE_RESULTS),$(TILE_FLOW))
 	$(TILE_FLOW) floorplan
+	cat $(TILE_FLOORPLAN_INPUTS) | sha1sum > $(TILE_RESULTS)/floorplan_inputs.sha1
 
 tile-gpl: tile-floorplan
 	$(TILE_FLOW) $(TILE_GPL_ODB)
@@ -129,9 +137,9 @@ top-synth: tile-abstract-plan
 	$(TOP_FLOW) synth
 
 top-floorplan: top-synth
-	@if [ -n "$$(find $(TOP_FLOORPLAN_INPUTS) -newer $(TOP_RESULTS)/2_1_floorplan.odb 2>/dev/null)" ]; then \
-	  $(TOP_FLOW) clean_floorplan; fi
+	@$(call floorplan_restart,$(TOP_FLOORPLAN_INPUTS),$(TOP_RESULTS),$(TOP_FLOW))
 	$(TOP_FLOW) floorplan
+	cat $(TOP_FLOORPLAN_INPUTS) | sha1sum > $(TOP_RESULTS)/floorplan_inputs.sha1
 
 top-place: top-floorplan
 	$(TOP_FLOW) place
