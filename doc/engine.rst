@@ -208,7 +208,7 @@ exp(-j 2 pi k / N), in the inverse exp(+j 2 pi t / 12P).
 Bank schedule
 -------------
 
-A butterfly's outputs enter a write queue of six words, from which the first may be written 17
+A butterfly's outputs enter a write queue of six words, from which the first may be written 18
 cycles after the butterfly's last read was decided. In every
 cycle the engine reads the next word and writes the oldest queued word whose bank differs from
 the read bank, preferring one in the bank of the following read. When every queued word is in the
@@ -275,22 +275,30 @@ in cycle d, so the wires to the macros have a whole cycle.
    * - d + 2
      - Read data of the word, the table entries
    * - d + 3
-     - Input register (bank selected). Table entry register
+     - Input register (bank selected). Table entry register, with the octant's swap and signs
+       applied to the operands
    * - d + 4
-     - Taylor correction products and base terms. Weight word register
+     - Taylor correction products and signed base terms. Weight word register
    * - d + 5
-     - Coefficient (twiddle or weight) registered
-   * - d + 6, d + 7
+     - Coefficient (twiddle or weight) registered in the generator
+   * - d + 6
+     - Lane input register: coefficient and sample registered again beside the multiplier
+   * - d + 7, d + 8
      - Complex multiplier, half products then sums
-   * - d + 7
+   * - d + 8
      - Gather of the product in its butterfly slot
-   * - last read + 7, + 8
+   * - last read + 8, + 9
      - Butterfly start for lane 0, then for lane 1
    * - start + 1 to + 8
      - Input register, pair sums, slot sums, halves of the constant products, rounded products,
        pair terms, outputs, scaling
-   * - last read + 17
+   * - last read + 18
      - First write decision of the butterfly
+
+The generators are placed beside their tables and the multipliers beside the data macros, on
+the two sides of the middle macro column. The lane input register gives that wire a cycle of its
+own. Without it, tile run 58 failed setup by 129.0 ps at global route from a coefficient register
+to lane 0's multiplier, over nets of 42.2 and 58.7 um.
 
 The multipliers split the 18-bit coefficient into 9-bit halves. The phase product takes three
 exponent bits a term from the step's multiples 0 to 7, which are formed once for each job. The
@@ -395,6 +403,12 @@ loads them. A twiddle exp(j 2 pi X / T) is generated as follows.
 #. Unfolding by octant (swap for octants 1, 2, 5 and 6, cosine negated for 2 to 5, sine negated
    for 4 to 7) and rounding to Q2.16: (value + 2^21) >> 22.
 
+The generator unfolds before it multiplies. Each output takes the formula that the swap gives
+it, its sign goes into E and into the base term, and the sine's 2^14 E term goes into the high
+operand of C >> 3 as C[15:10] - 128. The last stage then adds three registers (signed base with
+the rounding half, high product shifted by 7, low product), which is the same sum modulo 2^41 as
+the order above, so the coefficient is the same bit for bit.
+
 The phase product is shared: lane 0 takes X times the step (zero in the cross pass, whose lane 0
 twiddle is 1) and lane 1 the same plus one step in the rotation pass, where its exponent is one
 more.
@@ -408,7 +422,7 @@ rounding to the multiplier's 16 fraction bits it is at most 1.50e-5, within that
 Cycle budget
 ------------
 
-A pass of W words with radix r takes W + 16 + r cycles from its first read decision to the cycle
+A pass of W words with radix r takes W + 17 + r cycles from its first read decision to the cycle
 after its last write decision, plus its bubbles and a cycle or two when words wait in the queue
 at its end. A step adds 13 cycles from the command to the first read decision (seven set-up
 cycles for the factors, radices, phase step and strides, and the address pipeline) and one cycle
@@ -422,27 +436,31 @@ for the last write to go out before ``done``. The next step may be taken in the 
      - Pass cycles
      - Step cycles
    * - FFT 2048
-     - 5 x 1,044 + 1,042
-     - 6,276
+     - 5 x 1,045 + 1,044
+     - 6,283
    * - IDFT 576
-     - 310 + 307 + 306 + 308 + 308 + 310
-     - 1,863
+     - 310 + 308 + 308 + 309 + 309 + 310
+     - 1,868
    * - IDFT 288
-     - 4 x 164 + 162
-     - 832
+     - 166 + 4 x 165
+     - 840
    * - IDFT 192
-     - 115 + 114 + 116 + 116 + 114
-     - 589
+     - 116 + 115 + 117 + 117 + 115
+     - 594
    * - IDFT 96
-     - 67 + 3 x 68
-     - 285
+     - 4 x 69
+     - 290
    * - Total
      -
-     - 9,845
+     - 9,875
 
-Six AxC symbols take 59,070 cycles against the limit of 60,268. ``test_reference_symbol_budget``
+Six AxC symbols take 59,250 cycles against the limit of 60,268. ``test_reference_symbol_budget``
 prints this derivation, and the unit bench measures the same counts on the RTL. The 1536-point
-FFT takes 4,739 cycles.
+FFT takes 4,746 cycles.
+
+The lane input register costs one cycle in each of the 26 passes of the reference symbol, and
+the queue's end adds four more, so the symbol takes 30 cycles more than the 9,845 it took
+without it.
 
 Lanes
 -----
@@ -455,15 +473,15 @@ Lanes
      - Cycles for the reference symbol
    * - 2
      - Two twiddle generators and tables, two complex multipliers, one shared butterfly
-     - 9,845, so six AxC symbols take 59,070
+     - 9,875, so six AxC symbols take 59,250
    * - 1
      - One twiddle generator and table, one complex multiplier, the shared butterfly. Every word
        is read twice, and the lane takes its even sample on the first read and its odd sample
        on the second, one sample a cycle. The even read of the cross pass takes exponent 0
-     - 19,098, so three AxC symbols take 57,294
+     - 19,124, so three AxC symbols take 57,372
    * - 3
      - As LANES = 2. The third table port is idle (``tbl_rd_en[2]`` low)
-     - 9,845, so nine AxC symbols take 88,605
+     - 9,875, so nine AxC symbols take 88,875
 
 LANES = 1 and 2 meet the symbol period for their three and six AxC. The work-buffer port moves
 one word (two samples) a cycle, so a third lane has no data to work on, and LANES = 3 cannot
@@ -482,7 +500,7 @@ Verification
      - Placement and pair map cover the buffer once. Every pass of both FFTs and of every
        inverse length reads and writes one word a cycle in different banks, bubbles counted.
        A naive placement fails the check. Reference budget
-     - Pass, 9,845 cycles a symbol
+     - Pass, 9,875 cycles a symbol
    * - ``model/tests/test_twiddle.py``
      - Table format, every twiddle of every length against double precision, a bad entry fails
      - Pass

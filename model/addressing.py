@@ -2,7 +2,7 @@ BANKS = 4
 WORDS_PER_BANK = 256
 
 # Pipeline delays of the engine in cycles, shared with the RTL.
-READ_TO_WRITE = 17          # last read of a butterfly to its first write, as decided
+READ_TO_WRITE = 18          # last read of a butterfly to its first write, as decided
 JOB_START_CYCLES = 13       # command accepted to the first read decision
 JOB_END_CYCLES = 1          # last write decision plus one to the done pulse
 WRITE_QUEUE = 6             # butterfly outputs waiting for a free bank

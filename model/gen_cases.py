@@ -343,10 +343,10 @@ def mixed():
 
 # The stale flood of the errors case: descriptors of AxC 0 for subframe 9 symbol 8, behind every
 # job of the case, sent as the FFT of AxC 0 in symbol 3 ends. The next burst waits 6,262 cycles
-# after that burst, a little less than its FFT (6,276 cycles, engine notes, "Cycle budget"), so
+# after that burst, a little less than its FFT (6,283 cycles, engine notes, "Cycle budget"), so
 # that the first descriptors wait in the store, the sweep at the FFT end finds them in
-# consecutive cycles and the later ones arrive during the sweep. On the current RTL the idle
-# counts from 6,255 to 6,270 reach that overlap. The count does not depend on this timing, since
+# consecutive cycles and the later ones arrive during the sweep. The idle counts from 6,255 to
+# 6,270 reached that overlap when the FFT took 6,276 cycles, and 6,262 still reaches it. The count does not depend on this timing, since
 # what the sweep misses is stale at the next job of AxC 0.
 STALE_FLOOD_IDLE = 6262
 STALE_FLOOD_COUNT = 18

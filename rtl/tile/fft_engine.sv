@@ -95,18 +95,24 @@ module fft_engine
   // pass shift from the headroom of what that pass wrote. The second read of a word (one lane)
   // is not counted in flight.
   logic [5:0] inflight;
+  logic drained;                         // nothing in flight, registered
+  logic counted_read;
   logic barrier;
   logic read_valid;
-  logic bubble;
+  logic read_blocked;
   logic read_issue;
   logic write;
   logic [9:0] write_location;
   logic [63:0] write_data;
 
-  assign barrier = issue_first_pass && inflight != 6'd0;
+  assign barrier = issue_first_pass && !drained;
   assign read_valid = issue_valid && !barrier;
-  assign read_issue = read_valid && !bubble;
-  assign advance = !issue_valid || read_issue;
+  assign read_issue = read_valid && !read_blocked;
+  // Same as !issue_valid || read_issue. The enable reaches every register of the address
+  // pipeline, and in tile run 58 it failed by 56.1 ps at global route from issue_valid through
+  // read_valid and the queue's slot selection.
+  assign advance = !issue_valid || !(barrier || read_blocked);
+  assign counted_read = read_issue && !issue_tag.lane;
 
   // MEMORY REQUESTS
   // Every request leaves from a register, so the wires to the macros have a whole cycle. A read
@@ -163,6 +169,7 @@ module fft_engine
       done <= 1'b0;
       finished <= 1'b0;
       inflight <= '0;
+      drained <= 1'b1;
       issued_all <= 1'b0;
       job_first_pass <= 1'b0;
       buffer_headroom <= '0;
@@ -175,7 +182,10 @@ module fft_engine
     end else begin
       finished <= finishing;
       done <= finished;
-      inflight <= inflight + 6'(read_issue && !issue_tag.lane) - 6'(write);
+      inflight <= inflight + 6'(counted_read) - 6'(write);
+      // The flag is formed from the present count, not the new one, to keep the read and write
+      // decisions off a compare of the sum.
+      drained <= (drained && counted_read == write) || (inflight == 6'd1 && !counted_read && write);
       if (accept) begin
         busy <= 1'b1;
         issued_all <= 1'b0;
@@ -215,29 +225,29 @@ module fft_engine
 
   // READ PIPELINE TAGS
   // Stage n holds the element decided n cycles earlier; its read goes out at stage 1.
-  logic [7:1] tag_valid;
-  element_tag_t tag [1:7];
+  logic [8:1] tag_valid;
+  element_tag_t tag [1:8];
   logic [1:0] weight_select [1:3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[6:1], read_issue};
+      tag_valid <= {tag_valid[7:1], read_issue};
     end
   end
 
   element_tag_t tag_2;
   element_tag_t tag_3;
-  element_tag_t tag_7;
+  element_tag_t tag_8;
 
   assign tag_2 = tag[2];
   assign tag_3 = tag[3];
-  assign tag_7 = tag[7];
+  assign tag_8 = tag[8];
 
   always_ff @(posedge clk) begin
     tag[1] <= issue_tag;
-    for (int stage = 2; stage < 8; stage++) begin
+    for (int stage = 2; stage < 9; stage++) begin
       tag[stage] <= tag[stage - 1];
     end
     weight_select[1] <= issue_weight_select;
@@ -291,9 +301,9 @@ module fft_engine
   logic [2:0] gather_slot;
 
   assign table_read = read_issue && !(job_idft && issue_tag.kind == KIND_FIRST);
-  assign launch = tag_valid[7] && tag_7.last_element;
-  assign gather_element = tag_7.element;
-  assign gather_slot = slot_of(gather_element, tag_7.radix);
+  assign launch = tag_valid[8] && tag_8.last_element;
+  assign gather_element = tag_8.element;
+  assign gather_slot = slot_of(gather_element, tag_8.radix);
 
   logic [27:0] phase [GENERATORS];
 
@@ -334,6 +344,10 @@ module fft_engine
   end
 
   for (genvar lane = 0; lane < GENERATORS; lane++) begin : g_lane
+    logic signed [17:0] cosine_5;
+    logic signed [17:0] sine_5;
+    logic signed [15:0] sample_real_5;
+    logic signed [15:0] sample_imag_5;
     logic signed [17:0] cosine;
     logic signed [17:0] sine;
     logic signed [15:0] sample_real;
@@ -348,18 +362,28 @@ module fft_engine
 
       assign tag_5 = tag[5];
       assign sample_lane = tag_5.lane;
-      assign target_lane = tag_7.lane;
-      assign cosine = twiddle_real[0];
-      assign sine = twiddle_imag[0];
+      assign target_lane = tag_8.lane;
+      assign cosine_5 = twiddle_real[0];
+      assign sine_5 = twiddle_imag[0];
     end else begin : g_parallel
       assign sample_lane = 1'(lane);
       assign target_lane = 1'(lane);
-      assign cosine = twiddle_real[lane];
-      assign sine = twiddle_imag[lane];
+      assign cosine_5 = twiddle_real[lane];
+      assign sine_5 = twiddle_imag[lane];
     end
 
-    assign sample_real = sample_lane ? word_5[47:32] : word_5[15:0];
-    assign sample_imag = sample_lane ? word_5[63:48] : word_5[31:16];
+    assign sample_real_5 = sample_lane ? word_5[47:32] : word_5[15:0];
+    assign sample_imag_5 = sample_lane ? word_5[63:48] : word_5[31:16];
+
+    // The coefficient is registered again beside the multiplier, and the sample with it. The
+    // generators sit beside their tables across the middle macro column, and their wire to the
+    // multiplier failed setup by 129.0 ps at global route (tile run 58).
+    always_ff @(posedge clk) begin
+      cosine <= cosine_5;
+      sine <= sine_5;
+      sample_real <= sample_real_5;
+      sample_imag <= sample_imag_5;
+    end
 
     complex_multiplier u_multiplier (
       .clk,
@@ -372,7 +396,7 @@ module fft_engine
     );
 
     always_ff @(posedge clk) begin
-      if (tag_valid[7]) begin
+      if (tag_valid[8]) begin
         slot_real[target_lane][gather_slot] <= product_real;
         slot_imag[target_lane][gather_slot] <= product_imag;
       end
@@ -383,7 +407,7 @@ module fft_engine
       assign live_imag[0] = product_imag;
       assign live_real[1] = product_real;
       assign live_imag[1] = product_imag;
-      assign live_own = {tag_7.lane, !tag_7.lane};
+      assign live_own = {tag_8.lane, !tag_8.lane};
     end else begin : g_parallel_live
       assign live_real[lane] = product_real;
       assign live_imag[lane] = product_imag;
@@ -448,13 +472,13 @@ module fft_engine
   // BUTTERFLY LOCATIONS AND LANE 0 RESULTS
   // Locations ride with the first start; lane 0's results wait a cycle for lane 1's.
   logic [9:0] slot_location [5];
-  logic [15:7] butterfly_valid;
-  logic [5*10-1:0] location [15:7];
+  logic [16:8] butterfly_valid;
+  logic [5*10-1:0] location [16:8];
   logic [5*32-1:0] lane_0_output;
 
   always_ff @(posedge clk) begin
-    if (tag_valid[7]) begin
-      slot_location[gather_slot] <= {tag_7.bank, tag_7.address};
+    if (tag_valid[8]) begin
+      slot_location[gather_slot] <= {tag_8.bank, tag_8.address};
     end
   end
 
@@ -462,15 +486,15 @@ module fft_engine
     if (!rst_n) begin
       butterfly_valid <= '0;
     end else begin
-      butterfly_valid <= {butterfly_valid[14:7], launch};
+      butterfly_valid <= {butterfly_valid[15:8], launch};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int element = 0; element < 5; element++) begin
-      location[7][10*element +: 10] <= (slot_of(3'(element), pass_radix) == gather_slot) ? {tag_7.bank, tag_7.address} : slot_location[slot_of(3'(element), pass_radix)];
+      location[8][10*element +: 10] <= (slot_of(3'(element), pass_radix) == gather_slot) ? {tag_8.bank, tag_8.address} : slot_location[slot_of(3'(element), pass_radix)];
     end
-    for (int stage = 8; stage < 16; stage++) begin
+    for (int stage = 9; stage < 17; stage++) begin
       location[stage] <= location[stage - 1];
     end
     for (int element = 0; element < 5; element++) begin
@@ -485,14 +509,14 @@ module fft_engine
   always_comb begin
     for (int element = 0; element < 5; element++) begin
       load_data[element] = {output_imag[element], output_real[element], lane_0_output[32*element +: 32]};
-      load_location[element] = location[15][10*element +: 10];
+      load_location[element] = location[16][10*element +: 10];
     end
   end
 
   write_queue u_queue (
     .clk,
     .rst_n,
-    .load(butterfly_valid[15]),
+    .load(butterfly_valid[16]),
     .load_count(pass_radix),
     .load_data,
     .load_location,
@@ -504,7 +528,7 @@ module fft_engine
     .write,
     .write_location,
     .write_data,
-    .bubble
+    .read_blocked
   );
 
 endmodule

@@ -78,80 +78,90 @@ module twiddle_gen (
     diagonal_held <= diagonal_1;
   end
 
-  // STAGE T2: TABLE ENTRY
-  logic [15:0] sine_2;
-  logic [15:0] one_minus_cosine_2;
-  logic signed [15:0] angle_2;
-  logic [2:0] octant_2;
+  // STAGE T2: TABLE ENTRY, UNFOLDED BY OCTANT
+  // The octant's swap and signs are applied to the operands here, where the table read leaves
+  // time, so that stage T4 is a plain sum of three registers. Each output takes the cosine
+  // formula (base C, correction E S) or the sine formula (base S, correction E C, with the
+  // 2^14 E term folded into the high operand as C[15:10] - 128), and its sign goes into E.
+  logic [15:0] sine_entry;
+  logic [15:0] one_minus_cosine_entry;
+  logic real_sine_formula;
+  logic real_negated;
+  logic imag_negated;
+  logic [15:0] real_word_2;              // C, or S in the sine formula
+  logic signed [7:0] real_high_2;
+  logic [6:0] real_low_2;
+  logic signed [15:0] real_angle_2;      // E, negated unless the output is
+  logic real_sine_formula_2;
+  logic real_negated_2;
+  logic [15:0] imag_word_2;
+  logic signed [7:0] imag_high_2;
+  logic [6:0] imag_low_2;
+  logic signed [15:0] imag_angle_2;
+  logic imag_negated_2;
+
+  assign sine_entry = diagonal_held ? SIN_45 : table_data[15:0];
+  assign one_minus_cosine_entry = diagonal_held ? ONE_MINUS_COS_45 : table_data[31:16];
+  assign real_sine_formula = octant_held[0] ^ octant_held[1];
+  assign real_negated = octant_held[1] ^ octant_held[2];
+  assign imag_negated = octant_held[2];
 
   always_ff @(posedge clk) begin
-    sine_2 <= diagonal_held ? SIN_45 : table_data[15:0];
-    one_minus_cosine_2 <= diagonal_held ? ONE_MINUS_COS_45 : table_data[31:16];
-    angle_2 <= angle_held;
-    octant_2 <= octant_held;
-  end
-
-  // STAGE T3: CORRECTION PRODUCTS, HALVES OF S >> 2 AND C >> 3, AND THE BASE TERMS
-  // Base terms in 2^-38: cosine (2^17 - C) 2^21, sine S 2^22 + E 2^14.
-  logic signed [23:0] angle_sine_high;
-  logic signed [23:0] angle_sine_low;
-  logic signed [23:0] angle_cosine_high;
-  logic signed [23:0] angle_cosine_low;
-  logic [17:0] cosine_3;
-  logic signed [40:0] sine_base_3;
-  logic [2:0] octant_3;
-
-  always_ff @(posedge clk) begin
-    angle_sine_high <= angle_2 * $signed({1'b0, sine_2[15:9]});
-    angle_sine_low <= angle_2 * $signed({1'b0, sine_2[8:2]});
-    angle_cosine_high <= angle_2 * $signed({1'b0, one_minus_cosine_2[15:10]});
-    angle_cosine_low <= angle_2 * $signed({1'b0, one_minus_cosine_2[9:3]});
-    cosine_3 <= 18'h20000 - {2'b00, one_minus_cosine_2};
-    sine_base_3 <= $signed({3'b000, sine_2, 22'd0}) + (41'(angle_2) <<< 14);
-    octant_3 <= octant_2;
-  end
-
-  // STAGE T4: CORRECTED VALUES IN 2^-38, UNFOLDED AND ROUNDED TO Q2.16, OR THE WEIGHT
-  // cos = (2^17 - C) 2^21 - E (S >> 2) and sin = S 2^22 + E 2^14 - E (C >> 3). The octant's
-  // swap and sign go on the three terms of one sum, each subtracted term as its complement plus
-  // one.
-  logic cosine_from_sine;
-  logic cosine_negated;
-  logic sine_negated;
-  logic signed [40:0] cosine_terms [3];
-  logic signed [40:0] sine_terms [3];
-  logic signed [40:0] cosine_sum;
-  logic signed [40:0] sine_sum;
-  logic [2:0] cosine_subtract;
-  logic [2:0] sine_subtract;
-
-  assign cosine_from_sine = octant_3[0] ^ octant_3[1];
-  assign cosine_negated = octant_3[1] ^ octant_3[2];
-  assign sine_negated = octant_3[2];
-
-  assign cosine_terms[0] = $signed({5'b00000, cosine_3, 18'd0}) <<< 3;
-  assign cosine_terms[1] = 41'(angle_sine_high) <<< 7;
-  assign cosine_terms[2] = 41'(angle_sine_low);
-  assign sine_terms[0] = sine_base_3;
-  assign sine_terms[1] = 41'(angle_cosine_high) <<< 7;
-  assign sine_terms[2] = 41'(angle_cosine_low);
-
-  // Terms 1 and 2 are subtracted, all three flipped when the octant negates the result
-  assign cosine_subtract = {3{cosine_negated}} ^ 3'b110;
-  assign sine_subtract = {3{sine_negated}} ^ 3'b110;
-
-  always_comb begin
-    cosine_sum = 41'sd2097152;
-    sine_sum = 41'sd2097152;
-    for (int term = 0; term < 3; term++) begin
-      cosine_sum = cosine_sum + ((cosine_from_sine ? sine_terms[term] : cosine_terms[term]) ^ {41{cosine_subtract[term]}}) + 41'(cosine_subtract[term]);
-      sine_sum = sine_sum + ((cosine_from_sine ? cosine_terms[term] : sine_terms[term]) ^ {41{sine_subtract[term]}}) + 41'(sine_subtract[term]);
+    if (real_sine_formula) begin
+      real_word_2 <= sine_entry;
+      real_high_2 <= {2'b10, one_minus_cosine_entry[15:10]};
+      real_low_2 <= one_minus_cosine_entry[9:3];
+      imag_word_2 <= one_minus_cosine_entry;
+      imag_high_2 <= {1'b0, sine_entry[15:9]};
+      imag_low_2 <= sine_entry[8:2];
+    end else begin
+      real_word_2 <= one_minus_cosine_entry;
+      real_high_2 <= {1'b0, sine_entry[15:9]};
+      real_low_2 <= sine_entry[8:2];
+      imag_word_2 <= sine_entry;
+      imag_high_2 <= {2'b10, one_minus_cosine_entry[15:10]};
+      imag_low_2 <= one_minus_cosine_entry[9:3];
     end
+    real_angle_2 <= real_negated ? angle_held : -angle_held;
+    imag_angle_2 <= imag_negated ? angle_held : -angle_held;
+    real_sine_formula_2 <= real_sine_formula;
+    real_negated_2 <= real_negated;
+    imag_negated_2 <= imag_negated;
   end
 
+  // STAGE T3: CORRECTION PRODUCTS AND SIGNED BASE TERMS
+  // Base in 2^-17: plus or minus (2^17 - C) or 2 S, with the rounding half of the final sum.
+  logic signed [18:0] real_magnitude;
+  logic signed [18:0] imag_magnitude;
+  logic signed [18:0] real_base_3;
+  logic signed [18:0] imag_base_3;
+  logic signed [23:0] real_high_3;
+  logic signed [23:0] real_low_3;
+  logic signed [23:0] imag_high_3;
+  logic signed [23:0] imag_low_3;
+
+  assign real_magnitude = real_sine_formula_2 ? $signed({2'b00, real_word_2, 1'b0}) : 19'sd131072 - $signed({3'b000, real_word_2});
+  assign imag_magnitude = real_sine_formula_2 ? 19'sd131072 - $signed({3'b000, imag_word_2}) : $signed({2'b00, imag_word_2, 1'b0});
+
   always_ff @(posedge clk) begin
-    coefficient_real <= use_weight ? weight_real : cosine_sum[39:22];
-    coefficient_imag <= use_weight ? weight_imag : sine_sum[39:22];
+    real_high_3 <= real_angle_2 * real_high_2;
+    real_low_3 <= real_angle_2 * $signed({1'b0, real_low_2});
+    imag_high_3 <= imag_angle_2 * imag_high_2;
+    imag_low_3 <= imag_angle_2 * $signed({1'b0, imag_low_2});
+    real_base_3 <= (real_negated_2 ? -real_magnitude : real_magnitude) + 19'sd1;
+    imag_base_3 <= (imag_negated_2 ? -imag_magnitude : imag_magnitude) + 19'sd1;
+  end
+
+  // STAGE T4: SUMS IN 2^-38, ROUNDED TO Q2.16, OR THE WEIGHT
+  logic signed [40:0] real_sum;
+  logic signed [40:0] imag_sum;
+
+  assign real_sum = (41'(real_base_3) <<< 21) + (41'(real_high_3) <<< 7) + 41'(real_low_3);
+  assign imag_sum = (41'(imag_base_3) <<< 21) + (41'(imag_high_3) <<< 7) + 41'(imag_low_3);
+
+  always_ff @(posedge clk) begin
+    coefficient_real <= use_weight ? weight_real : real_sum[39:22];
+    coefficient_imag <= use_weight ? weight_imag : imag_sum[39:22];
   end
 
 endmodule

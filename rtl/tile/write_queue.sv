@@ -16,7 +16,7 @@ module write_queue
   output logic write,
   output logic [9:0] write_location,
   output logic [63:0] write_data,
-  output logic bubble                    // the read must wait one cycle
+  output logic read_blocked              // a read in this cycle must wait one cycle
 );
 
   localparam int DEPTH = QUEUE_DEPTH;
@@ -26,6 +26,7 @@ module write_queue
   logic [9:0] location [DEPTH];
 
   // SELECTION
+  logic [DEPTH-1:0] apart;
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] preferred;
   logic [2:0] count;
@@ -35,6 +36,7 @@ module write_queue
   logic [2:0] first_eligible;
   logic [2:0] first_preferred;
   logic full_for_next;
+  logic bubble;
 
   always_comb begin
     count = '0;
@@ -43,7 +45,8 @@ module write_queue
     any_eligible = 1'b0;
     any_preferred = 1'b0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      eligible[slot] = valid[slot] && !(read_valid && location[slot][9:8] == read_bank);
+      apart[slot] = valid[slot] && location[slot][9:8] != read_bank;
+      eligible[slot] = read_valid ? apart[slot] : valid[slot];
       preferred[slot] = eligible[slot] && next_valid && location[slot][9:8] == next_bank;
       count = count + 3'(valid[slot]);
     end
@@ -59,8 +62,14 @@ module write_queue
     end
   end
 
-  assign full_for_next = {1'b0, count} > 4'(DEPTH) - {1'b0, radix};
-  assign bubble = valid[0] && !any_eligible && full_for_next;
+  // The queue fills from slot 0 without gaps, so it holds more than DEPTH - radix words exactly
+  // when slot DEPTH - radix is taken (radix 2 to 5), and no count is needed here.
+  assign full_for_next = valid[3'(DEPTH) - radix];
+
+  // The block is formed without read_valid, so that the engine's hold enable does not wait for
+  // the issue valid and the barrier to pass through the slot selection.
+  assign read_blocked = full_for_next && !(|apart);
+  assign bubble = read_valid && read_blocked;
   assign write = any_eligible || bubble;
   assign pick = any_preferred ? first_preferred : (any_eligible ? first_eligible : 3'd0);
   assign write_location = location[pick];
