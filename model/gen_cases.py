@@ -51,6 +51,11 @@ def waveform(rng, n1536, rms):
     bins = ulsc.subcarrier_bins(0, prbs, n1536)
     spectrum[bins] += symbols * channel[bins]
 
+    return symbol_beats(spectrum, n1536, rms)
+
+
+def symbol_beats(spectrum, n1536, rms):
+    size = ulsc.carrier_size(n1536)
     useful = np.fft.ifft(spectrum) * np.exp(1j * np.pi * np.arange(size) / size)
     useful *= rms / np.sqrt(np.mean(np.abs(useful) ** 2))
     prefix = -useful[size - ulsc.cyclic_prefix(n1536, 0):]
@@ -58,6 +63,21 @@ def waveform(rng, n1536, rms):
     real = np.clip(np.round(full.real), -32768, 32767)
     imag = np.clip(np.round(full.imag), -32768, 32767)
     return ulsc.pack_samples(real + 1j * imag)
+
+
+def tone_waveform(rng, first_prb, prb_count, position, turn, level, rms):
+    """A 20 MHz symbol of random 16-QAM whose subcarriers from first_prb carry one tone instead,
+    so that the despread section of those PRBs is a single impulse at `position`."""
+    size = ulsc.carrier_size(False)
+    prbs = ulsc.carrier_prbs(False)
+    levels = np.array([-3, -1, 1, 3]) / np.sqrt(10)
+    spectrum = np.zeros(size, dtype=complex)
+    spectrum[ulsc.subcarrier_bins(0, prbs, False)] = (rng.choice(levels, 12 * prbs)
+                                                       + 1j * rng.choice(levels, 12 * prbs))
+    length = 12 * prb_count
+    tone = level * np.exp(2j * np.pi * (np.arange(length) * position / length + turn))
+    spectrum[ulsc.subcarrier_bins(first_prb, prb_count, False)] = tone
+    return symbol_beats(spectrum, False, rms)
 
 
 def weight_set(rng, scale=1.0):
@@ -126,8 +146,9 @@ class Case:
         return self.model.tiles[axc % ulsc.TILES].n1536(axc // ulsc.TILES)
 
     # WAVEFORMS
-    def add_wave(self, n1536, rms):
-        beats = waveform(self.rng, n1536, rms)
+    def add_wave(self, n1536, rms, beats=None):
+        if beats is None:
+            beats = waveform(self.rng, n1536, rms)
         offset = self.wave_beats
         self.waves.append(beats)
         self.wave_beats += len(beats)
@@ -628,6 +649,22 @@ def ring_reset():
     return case
 
 
+# A tone section on tile 7. Of every twiddle of the FFTs and of the despread lengths, only
+# exponent 214 of 960 changes when bit 6 of the generator's real correction product is stuck at
+# 1, and a 960-point despread uses it once, in lane 0 of its last radix-4 pass. The tone makes
+# the section an impulse at position 253, so that butterfly takes large inputs while the other
+# PRB blocks stay near zero with a block exponent of 0. With that bit stuck on the model, 10 of
+# 48 tone positions, phases and levels changed the section, this one and its neighbours among
+# them.
+TONE_AXC = 7
+TONE_SECTION = (KIND_PUSCH, 10, 80)
+TONE_POSITION = 253
+TONE_TURN = 0.3
+TONE_LEVEL = 2.0
+TONE_RMS = 3000
+TONE_WEIGHT = complex(12288, 0)
+
+
 def mbist():
     # One job after MBIST shows that the tables and weights were written again.
     case = Case("mbist", tables=TABLES_RING, identity=True)
@@ -636,6 +673,15 @@ def mbist():
     case.send(ulsc.swap_message(0, 1, 0, 0))
     case.send(section_words(0, 0, 0, REFERENCE))
     case.burst(0, 0, 0, wave)
+
+    _, first_prb, prb_count = TONE_SECTION
+    tone = case.add_wave(False, TONE_RMS,
+                         tone_waveform(case.rng, first_prb, prb_count, TONE_POSITION, TONE_TURN,
+                                       TONE_LEVEL, TONE_RMS))
+    case.load_weights(TONE_AXC, 1, [TONE_WEIGHT] * ulsc.BANK_PRBS)
+    case.send(ulsc.swap_message(TONE_AXC, 1, 0, 0))
+    case.send(section_words(TONE_AXC, 0, 0, [TONE_SECTION]))
+    case.burst(TONE_AXC, 0, 0, tone)
     case.model.finish()
     case.expect_counters()
     case.expect_register(0, ulsc.MBIST_STATUS, 0)

@@ -596,25 +596,27 @@ def test_case_files_read_back(small_case):
 
     bursts = read_mem(os.path.join(folder, "bursts.mem"), 24)
     assert [(line >> 88, (line >> 64) & 0xFFFF, (line >> 32) & 0xFFFFFFFF) for line in bursts] == \
-        [(0, 1104, 0)]
+        [(0, 1104, 0), (gen_cases.TONE_AXC, 1104, 1104)]
     waves = read_mem(os.path.join(folder, "waves.mem"), 16)
-    assert len(waves) == 1104
+    assert len(waves) == 2 * 1104
 
+    # The tone AxC's weights, swap and single section follow the first burst.
     control = read_mem(os.path.join(folder, "control.mem"), 16)
-    assert [line >> 48 for line in control] == [0] * 102 + [0] * 12
+    assert [line >> 48 for line in control] == [0] * 114 + [1] * 104
     assert (control[0] >> 32) & 3 == 2 and (control[100] >> 32) & 3 == 1
     assert (control[101] >> 32) & 3 == 3
+    assert (control[114] >> 32) & 3 == 2 and (control[215] >> 32) & 3 == 3
 
     expected = read_mem(os.path.join(folder, "expected.mem"), 18)
     flags = [line >> 64 for line in expected]
-    assert sum(flag & 2 for flag in flags) // 2 == 6
+    assert sum(flag & 2 for flag in flags) // 2 == 7
     assert all(flag & 4 for flag in flags)
     assert [line & ((1 << 64) - 1) for line in expected] == \
         [data for section in case.model.sections for _, _, data in section.beats]
 
     registers = read_mem(os.path.join(folder, "registers.mem"), 14)
     assert registers[0] == ulsc.SPINE_ID_VALUE
-    assert (0 << 48) | (ulsc.SPINE_SECTIONS << 32) | 6 in registers
+    assert (0 << 48) | (ulsc.SPINE_SECTIONS << 32) | 7 in registers
 
 
 def test_case_file_reader_rejects_a_bad_line(small_case, tmp_path):
