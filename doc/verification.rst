@@ -211,8 +211,9 @@ Each run is one ``+test`` entry (ten of the twelve allowed) and reads ``tests/ca
        count and one line for every one of the 128 macros. A write of 1 to ``BAD_TAG``
        with ``mbist_mode`` still high must leave ``MBIST_STATUS`` at done. Then
        ``mbist_mode`` low, a core reset, the tables written over the ring again, and the case's
-       job. The registers after it include ``MBIST_PASS`` of every tile and
-       ``MBIST_FAIL_ADDR`` of four faulty macros, which the reset must have cleared
+       jobs, one of AxC 0 and a tone section of 80 PRBs on AxC 7 (see Mutants). The registers
+       after them include ``MBIST_PASS`` of every tile and ``MBIST_FAIL_ADDR`` of four faulty
+       macros, which the reset must have cleared
      - MBIST target
    * - ``ring``
      - No traffic and no table load. After the case's registers: spine and tile ``ID``,
@@ -284,13 +285,13 @@ folder under ``build/coverage``, so that it can run beside the other function ch
 Results
 -------
 
-The runs below were made by the bench check of ``signoff run signoff/ulsc_tile.toml --only
-lock,design,bench,mutants -j 1`` on the RTL of commit 76b71d6 with the duplicated reset
-registers of ``reset_dist`` (uncommitted at the time) and the current bench and cases. The
-check runs the ten runs one after the other on a machine that was loaded to about 14 of its 15
-cores. The same runs passed in the check of ``ulsc_top`` with the same cycle counts, in 98 s
-together. A run's time varies by about 20% with the machine's load, and the cycle counts do
-not vary. The runs must be repeated whenever the RTL or the cases change.
+The runs below were made by the bench check of ``signoff run signoff/ulsc_top.toml --only
+lock,design,bench,coverage,mutants -j 6`` on commit df3f27c (the tile RTL of commit 88d2a9c and
+the tone section of ``mbist``). The check runs the ten runs one after the other, here on a
+machine shared with other jobs. The same runs passed in the check of
+``ulsc_tile`` with the same cycle counts, in 99 s together. A run's time varies by about 20%
+with the machine's load, and the cycle counts do not vary. The runs must be repeated whenever
+the RTL or the cases change.
 
 .. list-table::
    :header-rows: 1
@@ -303,69 +304,63 @@ not vary. The runs must be repeated whenever the RTL or the cases change.
      - First error
    * - ``workload``
      - pass
-     - 139,364
-     - 20.6
+     - 139,734
+     - 16.8
      -
    * - ``mixed``
      - pass
-     - 70,418
-     - 8.8
+     - 70,445
+     - 8.3
      -
    * - ``errors``
      - pass
-     - 78,107
-     - 8.9
+     - 78,234
+     - 9.2
      -
    * - ``swap``
      - pass
-     - 111,697
-     - 16.0
+     - 111,927
+     - 14.2
      -
    * - ``weights_one``
      - pass
-     - 92,355
-     - 12.9
+     - 92,544
+     - 10.6
      -
    * - ``backpressure``
      - pass
      - 42,382
-     - 6.5
+     - 5.4
      -
    * - ``core_reset``
      - pass
-     - 75,990
-     - 10.5
+     - 76,098
+     - 9.5
      -
    * - ``ring_reset``
      - pass
-     - 51,292
-     - 6.4
+     - 51,382
+     - 6.0
      -
    * - ``mbist``
      - pass
-     - 75,035
-     - 10.6
+     - 75,607
+     - 9.0
      -
    * - ``ring``
      - pass
      - 27,770
-     - 3.6
+     - 3.1
      -
    * - all
      - 10 of 10
-     - 764,410
-     - 103
+     - 766,123
+     - 92
      -
 
 Every section of every case arrived bit-exact, and both MBIST runs, the clean one and the one
 with faults, gave the expected pass bits and failing addresses. Neither scan nor ``test_mode``
 is exercised by this bench.
-
-After the control words of ``core_reset`` were made to wait at its long reset, the bench check
-of ``ulsc_top`` (``signoff run signoff/ulsc_top.toml --only lock,design,bench -j 3`` on commit
-929e2c5) passed all ten runs. ``core_reset`` took 76,008 cycles, and every other run the count
-in the table. The runs took 145 s together with three running at once, so their times are not
-comparable with the table's.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -374,7 +369,7 @@ comparable with the table's.
      - Value
      - Limit
    * - ``symbol_cycles``
-     - 59,292
+     - 59,472
      - 60,268 (goal)
    * - ``mbist_cycles``
      - 2,566
@@ -387,7 +382,8 @@ leaves the second period, and so ``symbol_cycles``, as it was.
 Bench time
 ~~~~~~~~~~
 
-The sign-off wants the ten runs under 40 s together. They take 103 s, so the aim is not met.
+The sign-off wants the ten runs under 40 s together. They take 92 s in the run above (103 s
+earlier in this pass), so the aim is not met. The tone section of ``mbist`` added 536 cycles.
 The run record "Bench run time" splits the cycles of each run into configuration, traffic and
 readout, and weighs what could be cut.
 
@@ -407,9 +403,9 @@ fewer and shorter tests.
 Coverage
 ~~~~~~~~
 
-``make signoff-coverage``, which runs ``signoff run signoff/ulsc_tile.toml --only coverage``
-and the same for ``ulsc_top``, with all ten runs on the same RTL and bench as the results
-above. The check counts lines and branches (both arms of each ``if`` and ``?:``, each case
+The coverage check of the same two sign-off runs on commit df3f27c (``make signoff-coverage``
+runs the same check alone at both levels), with all ten runs on the same RTL and bench as the
+results above. The check counts lines and branches (both arms of each ``if`` and ``?:``, each case
 item) over all runs, a module's instances as one, and wants 90% of each.
 
 .. list-table::
@@ -420,13 +416,13 @@ item) over all runs, a module's instances as one, and wants 90% of each.
      - Branches
      - Points excluded
    * - ``ulsc_tile``
-     - 100% (1,888 of 1,888)
-     - 100% (728 of 728)
-     - 4 of 971
+     - 100% (1,908 of 1,908)
+     - 100% (740 of 740)
+     - 4 of 983
    * - ``ulsc_top``
-     - 99.70% (2,362 of 2,369)
-     - 99.48% (959 of 964)
-     - 6 of 1,251
+     - 99.96% (2,408 of 2,409)
+     - 99.59% (982 of 986)
+     - 6 of 1,274
 
 Both configurations exclude the points below, each with its reason. Without the exclusions the
 check read 99.84% and 99.59% (tile) and 99.37% and 99.07% (top) earlier in this pass, so neither
@@ -442,7 +438,7 @@ level needs them to pass.
 - The ring master's time-out, at the top level only. Every node and station passes a frame on
   within a fixed number of cycles, and no input stops the internal ring.
 
-What stays unreached at the top is three ring bridge points that need an eight-byte frame or a
+What stays unreached at the top is two ring bridge branches that need an eight-byte frame or a
 request meeting a reset event in a narrow window, the ring master's answer to a write to an
 unknown spine address, and the saturation of ``MBIST_CYCLES``, which a run whose
 ``mbist_mode`` falls outside a core reset could reach. The interface specification defines none
@@ -482,13 +478,33 @@ below were added for mutants that the earlier cases missed.
    * - The ring master's decode of ``MBIST_CTRL`` taken for every spine write
      - ``mbist`` writes 1 to ``BAD_TAG`` with ``mbist_mode`` high, and ``MBIST_STATUS`` must
        stay at done
+   * - Bit 6 of the real correction product of tile 7's first twiddle generator stuck at 1
+     - ``mbist`` ends with a PUSCH section of 80 PRBs on AxC 7 whose subcarriers carry one tone
+       (below)
 
-With these tests both mutant checks passed, at the tile and at the top, with the results below.
-The tile's come from ``signoff run --only lock,design,bench,mutants -j 1`` on the same RTL, bench
-and cases as the results above, and its draw and survivors are those of the previous run on
-commit 76b71d6 without the reset change of ``reset_dist``. The top's come from ``signoff run
-signoff/ulsc_top.toml --only mutants -j 3`` on commit 929e2c5, after the station and reset
-synchronizer changes (the run before them caught 27 of 30 and 18 of 20).
+The tone section answers a mutant of the twiddle generator that random data cannot show. The
+generator's high correction product enters the coefficient's sum at weights from 2^-31 up, so
+bit 6 stuck at 1 adds 2^-25 whenever that bit is 0, and the coefficient, rounded at 2^-17,
+moves by one LSB only when the sum lies within 2^-25 below a rounding point. Over every twiddle
+of both FFTs and of every despread length, lane 0 meets this once: exponent 214 of the
+960-point despread of 80 PRBs, in its last radix-4 pass, where the real part becomes 11,099
+instead of 11,098. With random data that LSB was lost in the rounding of the later passes and in
+the nine-bit block floating point of the output. The tone section makes the despread an impulse
+at position 253, so the butterfly that uses this twiddle takes inputs near full scale, while
+every other PRB block stays near zero with a block exponent of 0 and shows a change of one LSB.
+The tone's position, phase and level were chosen on the model with the stuck bit added to its
+twiddle sum, a probe outside the repository, in which 10 of 48 settings changed the section.
+In the mutant's own run of ``mbist`` on the sign-off's mutant bench, beat 137 of the section
+differed, and the run failed there.
+
+With these tests both mutant checks pass, at the tile and at the top, with the results below.
+They come from ``signoff run signoff/ulsc_top.toml --only lock,design,bench,coverage,mutants -j
+6`` and the same for ``ulsc_tile``, on 23 December 2026 on commit df3f27c, which holds the tile
+RTL of commit 88d2a9c (the lane input register and the twiddle unfolding). Before the tone
+section, the top's check on the same RTL caught 25 of 30 and 17 of 20, with survivor 11 the
+twiddle bit above. The tile's draw, all in ``u_tile0``, is that of the earlier runs on this
+RTL. Its list also holds three mutants that the sign-off proved equivalent and one that it set
+aside by rule as a change of a RAM's idle pins or unused reads, each replaced in the draw.
 
 .. list-table:: Tile-level mutants, last run
    :header-rows: 1
@@ -498,13 +514,13 @@ synchronizer changes (the run before them caught 27 of 30 and 18 of 20).
      - Bar
      - Survivors
    * - All modules
-     - 28 of 30
+     - 29 of 30
      - 26
-     - final block headroom, reset value of the ring node's read word
+     - 17, reset value of the ring node's read word (proved)
    * - Control logic
      - 19 of 20
      - 14
-     - match step of the job controller taken with the descriptor store not ready
+     - 92, match step of the job controller taken with the descriptor store not ready (argued)
 
 .. list-table:: Top-level mutants, last run
    :header-rows: 1
@@ -516,62 +532,79 @@ synchronizer changes (the run before them caught 27 of 30 and 18 of 20).
    * - All modules
      - 26 of 30
      - 26
-     - top bit of a butterfly adder input in tile 4, lane table enable of tile 1, the ring
-       bridge's event synchronizer without its ring reset, MBIST arming of tile 5
+     - 10, bit 23 of a butterfly adder input in tile 4; 14, a lane table enable of tile 1
+       stuck at 1; 26, the second stage of the ring bridge's event synchronizer without its
+       ring reset; 28, ``armed[5]`` inverted in the MBIST collector's update (all argued)
    * - Control logic
      - 17 of 20
      - 14
-     - reset value of a weight read valid in tile 2, the control port's skid valid without its
-       core reset, the address generator's start in tile 0
+     - 92, reset value of a weight read valid in tile 2 (argued); 100, the control port's skid
+       valid without its core reset (proved); 102, the address generator's AxC taken outside
+       its start in tile 0 (argued)
 
-Some survivors cannot be caught at the ports. A mutant of the final block headroom of a
-transform changes it only when every output of the last pass is below 16 in magnitude, and then
-only between values of 9 and 15. The headroom is used only against guard bits of at most 5, so
-the pass shift is the same. A mutant of the reset value of a tile ring node's read word is never
-read, since the word is loaded from the request at byte 2 of every frame before bytes 3 to 6
-can send it, and the node's selection is reset with it. ``make formal`` proves this on the
-node's RTL: after a common reset, a node with any reset value of its read word gives the same
-outputs as the original in every cycle (``tb/formal``, property-directed reachability); the same
-proof fails on a node without the load at byte 2. A mutant that lets the job
-controller's match step go ahead while the descriptor store is not ready changes nothing,
-because the store is always ready then: its sweep ends 34 cycles after a match, and the next
-match follows a whole FFT. A mutant that keeps a lane table enabled in every cycle only adds
-reads that nothing uses. A mutant of the MBIST collector's arming of one tile can only delay the
-end of a run by a cycle when that tile finishes after the others, which identical tiles never
-do. The three other survivors at the top were read in the RTL, not proved. Bit 23 of a
-butterfly adder input flips only bit 23 of the 24-bit sum, and the scaled output takes bits 1
-to 16 after a right shift of at most 6 (the pass shift of at most 5 plus the rounding bit), so
-no bit above 22 reaches it. A weight store whose read valid comes out of reset high loads one
-word of the SRAM's output into the read data register, which the first real read overwrites
-before the engine takes a weight. An address generator that takes its AxC number in every cycle
-but the start instead of at the start holds the same number from its set-up on, because the job
-controller sets that number with the FFT's command and keeps it through every despread of the
-same buffer. They stand as weaknesses of the bench until a proof shows them equivalent.
+No input can show these survivors at the ports. Two are proved with ``make formal``, which we
+ran again on this RTL, and the others are argued from the RTL below, not proved.
 
-A control port whose skid valid is not cleared by a core reset cannot be caught either. A reset
-of two cycles or more clears the skid anyway, because the port's output register is reset in
-the first cycle and the skid then empties into it. A pulse of one cycle, shorter than the legal
-width but passed on whole by the synchronizer, can leave the skid valid set. Its word is reset
-to zero with it, though, and has no ``ctl_first``, so the parser, which is reset too, drops it
-like the rest of a cut message. Nothing reaches a tile or a counter. ``make formal`` proves
-this with the skid valid free in every reset cycle (``tb/formal``, property-directed
-reachability). After a common reset, that parser gives the same ``ctl_ready``, the same
-``CTL_BAD`` events and the same descriptor transfers as the original, for any ``dsc_ready``
-and pair resets. A second proof shows that a tile's message decoder gives the same outputs,
-``dsc_ready`` included, whatever the descriptor bus carries while its valid is low. The
-descriptor buses feed only the decoders, so no output of the top can change. The first proof
-fails on a port whose skid word keeps its value through the reset, and the second on a decoder
-whose skid register takes the bus word without a transfer.
+Proved. A mutant of the reset value of a tile ring node's read word is never read, since the
+word is loaded from the request at byte 2 of every frame before bytes 3 to 6 can send it, and
+the node's selection is reset with it. ``make formal`` proves this on the node's RTL: after a
+common reset, a node with any reset value of its read word gives the same outputs as the
+original in every cycle (``tb/formal``, property-directed reachability). The same proof fails on
+a node without the load at byte 2.
 
-In a trial, the earlier ``core_reset`` case ran on a copy of the RTL with this mutant, with
-fifteen one-cycle core resets added to the bench, each while the port held words back. Three
-of them left the skid valid set, and the zero word reached the parser and was dropped.
-``rst_n``, ``in_ready``, ``ctl_ready``, the egress and ring outputs and the descriptor valids
-matched the original RTL in all 77,008 cycles, and so did the log, whose errors (the model
-plans no such resets) were the same. The long reset of ``core_reset`` now falls while the port
-holds a control word back (see the burst flags above), as a reset in mid-traffic should, but
-it is of legal width and cannot show this mutant. The sign-off's own proof of it was still
-undecided when its time ran out, so it remains a survivor of the check.
+A control port whose skid valid is not cleared by a core reset is proved harmless the same way.
+A reset of two cycles or more clears the skid anyway, because the port's output register is
+reset in the first cycle and the skid then empties into it. A pulse of one cycle, shorter than
+the legal width but passed on whole by the synchronizer, can leave the skid valid set. Its word
+is reset to zero with it, though, and has no ``ctl_first``, so the parser, which is reset too,
+drops it like the rest of a cut message. Nothing reaches a tile or a counter. ``make formal``
+proves this with the skid valid free in every reset cycle. After a common reset, that parser
+gives the same ``ctl_ready``, the same ``CTL_BAD`` events and the same descriptor transfers as
+the original, for any ``dsc_ready`` and pair resets. A second proof shows that a tile's message
+decoder gives the same outputs, ``dsc_ready`` included, whatever the descriptor bus carries
+while its valid is low. The descriptor buses feed only the decoders, so no output of the top can
+change. The first proof fails on a port whose skid word keeps its value through the reset, and
+the second on a decoder whose skid register takes the bus word without a transfer. In a trial,
+the earlier ``core_reset`` case ran on a copy of the RTL with this mutant, with fifteen
+one-cycle core resets added to the bench, each while the port held words back. Three of them
+left the skid valid set, and the zero word reached the parser and was dropped. ``rst_n``,
+``in_ready``, ``ctl_ready``, the egress and ring outputs and the descriptor valids matched the
+original RTL in all 77,008 cycles. The sign-off's own proof of this mutant was still undecided
+when its time ran out, so it remains a survivor of the check.
 
-The survivor in the ring bridge's event synchronizer, which lost its ring reset, is neither
-argued nor proved in these notes.
+Argued, not proved:
+
+- Butterfly (10). Bit 23 of the input ``p1_real`` of an output adder flips only bit 23 of the
+  24-bit sum. The scaled output takes bits 1 to 16 after a right shift of at most 6 (the pass
+  shift, at most 5 because no guard count exceeds 5, plus the rounding bit), so no bit above 22
+  reaches it.
+- Lane table enable (14). Held high, it adds reads of the table whose data nothing uses. Writes
+  keep their own enable, and in MBIST mode the wrapper takes the BIST enable instead. Only the
+  table output of the cycle after a read reaches a coefficient that a multiplier uses, and our
+  table model drives noise in every cycle without a read, so a use of unread data would already
+  fail the comparison of every run.
+- Event synchronizer (26). The sign-off names the reset net of the acknowledge synchronizer,
+  which the event synchronizer shares, and only the event synchronizer's second stage loses its
+  ring reset. The first stage is still cleared, and the second takes its zero at the next
+  ``ring_clk`` edge, so a ring reset that lasts two or more ``ring_clk`` cycles inside the
+  bridge leaves the same state as the original. The four cycles that the specification asks at
+  the pin give at least three inside. Only a reset of one cycle inside the bridge could leave a
+  stale event bit, for one cycle.
+- MBIST arming (28). With ``armed[5]`` inverted in ``armed | ~done_q``, the bit is set in every
+  cycle in which tile 5's done is low, as in the original, and it toggles only while that done
+  stays high. The run ends on the first cycle in which every tile is armed and done. All eight
+  tiles start from the bits of one ``bist_start`` register, run a March C- of fixed length that
+  does not stop at a failure, and drive ``done_q`` without a station, so they finish in the same
+  cycle, when ``armed[5]`` is still set. A stale done from the previous run, at a start without a core reset
+  in between, falls in all tiles in the same cycle too, and the other tiles are armed only after
+  it.
+- Weight read valid (92). A read valid that comes out of reset high loads one word of the SRAM's
+  output into the read data register, which the first real read overwrites before the engine
+  takes a weight.
+- Address generator start (102). A generator that takes its AxC number in every cycle but the
+  start holds the same number from set-up step 1 on, where the number is first used, because
+  the job controller sets it with the FFT's command and keeps it through every despread of the
+  same buffer.
+- Job controller match step (92 at the tile). A match step that goes ahead while the descriptor
+  store is not ready changes nothing, because the store is always ready then. Its sweep ends 34
+  cycles after a match, and the next match follows a whole FFT.

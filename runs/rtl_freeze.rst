@@ -269,3 +269,72 @@ The tile's own mutant check on the same RTL caught 29 of 30 and 19 of 20. The dr
 RTL, so the previous RTL's draw (26 of 30 at the top) is no evidence for these survivors. Tile
 run 59 is built from commit 88d2a9c, so its routed tile does not match the main line's RTL
 until the changes return.
+
+A better test for survivor 11 brings the top back over its bar. The ``mbist`` case now ends with
+a PUSCH section of 80 PRBs on AxC 7 (tile 7) whose subcarriers carry one tone (commit df3f27c).
+A 960-point despread is the only transform in which lane 0 uses a twiddle that the stuck bit
+changes (exponent 214, real part 11,099 instead of 11,098), and the tone turns the section into
+an impulse, so that butterfly takes inputs near full scale while the other PRB blocks keep a
+block exponent of 0 and show a change of one LSB. The mutant's own run of ``mbist`` on the
+sign-off's mutant bench (``+signoff_mutant=11``) failed at beat 137 of the section, and the run
+without a mutant passed with 75,607 cycles (75,071 before).
+
+Both function checks were then run in full on commit df3f27c on 23 December 2026, with six jobs
+each:
+
+- ``signoff run signoff/ulsc_top.toml --only lock,design,bench,coverage,mutants -j 6``: every
+  check passes (``SIGNOFF PARTIAL``, 26 minutes for the mutants). The ten bench runs pass with
+  766,123 cycles in 92 s, with 59,472 symbol cycles and 2,566 MBIST cycles. Coverage reads
+  99.96% of lines and 99.59% of branches.
+- ``signoff run signoff/ulsc_tile.toml --only lock,design,bench,coverage,mutants -j 6``: every
+  check passes. The same runs take 99 s, and coverage is 100% of lines and branches.
+- ``make model-test check-cases``: 236 tests pass, and the committed cases equal what the model
+  writes. ``make formal``: both proofs pass on this RTL and both bad cases fail.
+
+.. code-block:: text
+
+   ulsc_top   PASS  mutants      2 of 2 items passed, 1578 s
+              all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+              control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+   ulsc_tile  PASS  mutants      2 of 2 items passed, 564 s
+              all      96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent, 1 set aside)
+              control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - Commit 423b3d5 (RTL alone)
+     - Commit df3f27c (tone section)
+     - Bar
+   * - Top, all modules
+     - 25 of 30
+     - 26 of 30
+     - 26
+   * - Top, control logic
+     - 17 of 20
+     - 17 of 20
+     - 14
+   * - Tile, all modules
+     - 29 of 30 (earlier run)
+     - 29 of 30
+     - 26
+   * - Tile, control logic
+     - 19 of 20 (earlier run)
+     - 19 of 20
+     - 14
+
+The survivors left at the top are 10 (bit 23 of a butterfly adder input in tile 4), 14 (tile
+1's table enable stuck at 1), 26 (the second stage of the ring bridge's event synchronizer
+without its ring reset), 28 (``armed[5]`` inverted in the MBIST collector's update), 92 (tile
+2's weight read valid high in reset), 100 (the control port's skid valid without its core
+reset) and 102 (the address generator's AxC loaded outside its start). At the tile they are 17
+(the ring node's read word reset value) and 92 (the job controller's ``match_ready`` stuck at
+1). Survivors 17 and 100 are proved to change no output by ``make formal``. The others change
+no output that we can find and are argued from the RTL in the verification notes, section
+"Mutants", not proved. The top meets its bar with no margin, so any new survivor in a later
+draw fails the check.
+
+The bench still takes 92 s against the 40 s of ``bench.seconds``, which was missed by the same
+amount before this change, and the tone section adds 536 cycles. Not run: the gate-level runs
+and every check that needs a netlist or layout of this RTL.
