@@ -649,13 +649,13 @@ def ring_reset():
     return case
 
 
-# A tone section on tile 7. Of every twiddle of the FFTs and of the despread lengths, only
-# exponent 214 of 960 changes when bit 6 of the generator's real correction product is stuck at
-# 1, and a 960-point despread uses it once, in lane 0 of its last radix-4 pass. The tone makes
-# the section an impulse at position 253, so that butterfly takes large inputs while the other
-# PRB blocks stay near zero with a block exponent of 0. With that bit stuck on the model, 10 of
-# 48 tone positions, phases and levels changed the section, this one and its neighbours among
-# them.
+# A tone section on tile 7. Of every twiddle that lane 0 takes in the FFTs and in the despreads
+# of every length, only exponent 214 of 960 changes when bit 6 of the generator's real
+# correction product is stuck at 1, and a 960-point despread uses it once, in its last radix-4
+# pass. The tone makes the section an impulse at position 253, so that butterfly takes large
+# inputs while the other PRB blocks stay near zero with a block exponent of 0. On the model with
+# that bit stuck, 10 of 48 tone positions, phases and levels changed the section, this one and
+# some of its neighbours among them.
 TONE_AXC = 7
 TONE_SECTION = (KIND_PUSCH, 10, 80)
 TONE_POSITION = 253
