@@ -717,8 +717,8 @@ the clock tree on, timing uses the propagated tree.
        queue's read_blocked), grid and padding of run 58, tree fixes of commit 1be17fb (port
        registers kept out of useful skew, lower tree levels on their side of the macro column,
        ties split by load); from an empty build, 4 threads, detailed route at 8
-     - placed (placement repair 0.0 ps), tree (+0.6 ps after its repair), global route in
-       progress at this record
+     - placed (placement repair 0.0 ps), tree (+0.6 ps after its repair); lost with its
+       machine during global route
      - 0.0 after placement repair, +0.6 after the tree's repair
      - 0.0 after placement repair
      - -29.1 after the tree's repair, 1,696 hold buffers
@@ -729,3 +729,33 @@ the clock tree on, timing uses the propagated tree.
      - n/a
      - n/a
      - :doc:`tile_run59`
+   * - 60
+     - run 59 again (tile RTL of commit 88d2a9c, now on main with the mbist case's tone section;
+       flow of commit 1be17fb) from an empty build, 8 threads; the top's run 35 beside it
+     - global route, detailed route at 8 threads
+     - 0.0 after placement repair, +0.6 after the tree's repair, -25.1 after the repair at global
+       route (-111.7 before it)
+     - -97.8 at global route
+     - met at global route (12 ps margin); 1,696 hold buffers after the tree and 548 at global
+       route
+     - 0 (29 and 23 extra iterations)
+     - see :doc:`tile_run60`
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`tile_run60`
+   * - 35
+     - top of the same commit on run 60's tree views: stations on their quarter nodes (R21), each
+       pair reset register fenced at its pair's rst_n pin height; 4 threads
+     - global route
+     - -4.9 after the tree's repair, -2.3 after the repair at global route (u_tile7/bist_start)
+     - -2.3 at global route
+     - met at global route (20 ps margin); 2,756 hold buffers after the tree, 142 at global route
+     - 0
+     - see :doc:`tile_run60`
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - :doc:`tile_run60`
