@@ -74,3 +74,17 @@ pairs 0 and 1 on the nodes of quarters 3 and 2 (27 nodes, 30 register taps, 8 ti
 
 The top's global route had no overflow and needed no extra iteration. The whole top, from
 synthesis to global route, took 23 minutes at 4 threads beside the tile.
+
+Restart of the detailed route
+-----------------------------
+
+The first ``make tile-final`` after global route started the tile again from its floorplan,
+because ``scripts/restore_mtime.py`` gives each file the date of the last commit that touched it,
+and a commit that added the top's bump array to the floorplan settings was followed by one that
+took it out again. The floorplan inputs' content was unchanged. We stopped the run after two
+minutes of its new global placement, set the dates of the saved databases back into stage order
+(the floorplan and the first two placement steps, which had been written again, are deterministic
+and were left as written), and checked with ``make -n`` on every flow stage of both levels that
+nothing would run again before the detailed route. The floorplan check now compares a hash of its
+inputs' content, kept beside the floorplan, and falls back to the dates only where a floorplan has
+none (commit 277e331).
