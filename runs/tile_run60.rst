@@ -88,3 +88,32 @@ and were left as written), and checked with ``make -n`` on every flow stage of b
 nothing would run again before the detailed route. The floorplan check now compares a hash of its
 inputs' content, kept beside the floorplan, and falls back to the dates only where a floorplan has
 none (commit 277e331).
+
+Detailed route
+--------------
+
+``make tile-final`` at 8 threads (``SKIP_REPORT_METRICS=1``): the detailed route took 1 h 24 min
+35 s at 636% CPU with a peak of 39.8 GB (``/usr/bin/time``'s 39,808,720 KB), and ended with no
+violation after eight iterations:
+
+=====================  ==========
+Iteration              Violations
+=====================  ==========
+0 (initial route)      18,014
+1                      2,991
+2                      2,131
+3                      94
+4 (guide tiles)        11
+5 (guide tiles)        5
+6 (guide tiles)        5
+7 (stubborn tiles)     0
+=====================  ==========
+
+Wire length 751,179 um (M3 314,419 um, M2 154,523 um), 1,094,240 vias, no antenna violation.
+Fill, the final report and the GDS merge took 6 minutes more. The routed tile is drawn in
+``doc/images/ulsc_tile_run60.png`` (``make layout-map-tile LAYOUT_TILE_RUN=60``): 107,729 cells and
+the 16 macros, densest 2.5 um bin 89%.
+
+No ECO stage ran in this pass. The routed database stands in the ECO variant's place (links to the
+base results), its views were written from it, and the tile's whole sign-off runs on it, so that
+the ECO that follows can take the sign-off's parasitics.
