@@ -117,3 +117,59 @@ the 16 macros, densest 2.5 um bin 89%.
 No ECO stage ran in this pass. The routed database stands in the ECO variant's place (links to the
 base results), its views were written from it, and the tile's whole sign-off runs on it, so that
 the ECO that follows can take the sign-off's parasitics.
+
+Timeline
+--------
+
+Every step that the flow timed, from the tile's logs (``scripts/stage_timeline.py``, the routed
+views' sessions at 4 threads and the floorplan and tree views' at 8 given by hand, since their
+logs state none). Start times count from the first step's start (2026-12-23 20:24 UTC). The
+killed restart overwrote the logs of ``3_3_place_gp`` and ``3_6_place_repair_timing``, which are
+left out; the make output of the first pass gives them as 9 min 19 s at 260% CPU and 2.3 GB, and
+5 min 08 s at 269% and 1.8 GB. The floorplan rows are those of the restart, whose databases
+replaced the first ones, and the 25 minutes between global route and detailed route are the
+restart.
+
+=======================  =======  =======  =========  =======  ====  ===========
+Stage                    Variant  Start    Wall time  Threads  CPU   Peak memory
+=======================  =======  =======  =========  =======  ====  ===========
+1_1_yosys_canonicalize   base     0:00:00  0:00:07    1        100%  0.2 GiB
+1_2_yosys                base     0:00:10  0:04:34    1        101%  1.5 GiB
+1_synth                  base     0:04:47  0:00:13    8        99%   0.9 GiB
+abstract_plan_all        base     0:07:12  0:00:17    8        100%  1.0 GiB
+abstract_plan_slow       base     0:07:29  0:00:20    8        238%  0.7 GiB
+abstract_plan_fast       base     0:07:49  0:00:21    8        220%  0.8 GiB
+abstract_plan_typ        base     0:08:10  0:00:20    8        208%  0.8 GiB
+3_4_place_resized        base     0:17:10  0:02:31    8        157%  1.5 GiB
+3_5_place_dp             base     0:19:45  0:03:03    8        135%  1.7 GiB
+4_1_cts                  base     0:28:13  0:08:14    8        227%  2.4 GiB
+abstract_tree_all        base     0:36:30  0:00:20    8        99%   1.0 GiB
+5_1_grt                  base     0:36:36  0:34:20    8        178%  3.8 GiB
+abstract_tree_slow       base     0:36:50  0:00:36    8        262%  1.2 GiB
+abstract_tree_fast       base     0:37:27  0:00:32    8        270%  1.2 GiB
+abstract_tree_typ        base     0:37:59  0:00:38    8        279%  1.2 GiB
+2_1_floorplan            base     1:12:32  0:00:24    8        165%  1.2 GiB
+2_2_floorplan_macro      base     1:13:00  0:00:13    8        99%   0.8 GiB
+2_3_floorplan_tapcell    base     1:13:16  0:00:11    8        99%   0.8 GiB
+2_4_floorplan_pdn        base     1:13:30  0:00:17    8        99%   1.0 GiB
+3_1_place_gp_skip_io     base     1:13:58  0:00:12    8        99%   0.8 GiB
+3_2_place_iop            base     1:14:13  0:00:12    8        99%   0.8 GiB
+5_2_route                base     1:22:06  1:24:35    8        636%  38.0 GiB
+5_3_fillcell             base     2:46:45  0:00:20    8        97%   1.2 GiB
+6_1_fill                 base     2:47:15  0:00:15    8        100%  1.0 GiB
+6_report                 base     2:47:35  0:05:11    8        117%  4.2 GiB
+6_1_merge                base     2:52:58  0:00:13    1        99%   1.0 GiB
+abstract_all             base     2:53:39  0:00:26    4        99%   1.6 GiB
+abstract_slow            base     2:54:05  0:01:11    4        155%  1.7 GiB
+abstract_fast            base     2:55:16  0:01:14    4        152%  1.7 GiB
+abstract_typ             base     2:56:30  0:01:13    4        175%  1.7 GiB
+sum of the stages                          2:32:31                   38.0 GiB
+first start to last end                    2:57:43
+=======================  =======  =======  =========  =======  ====  ===========
+
+Left out: 3_3_place_gp.log, 3_6_place_repair_timing.log.
+
+Against run 57 on the previous machine (4 h 32 min of timed steps, 4 h 55 min from first start
+to last end, detailed route 1 h 36 min at 10 threads and 37.8 GiB), the same stages took about
+2 h 47 min with the two steps left out added back, and the detailed route 1 h 25 min at 8 threads
+and 38.0 GiB.
