@@ -312,3 +312,9 @@ Both bench checks note that their runs take 86 and 88 s against the sign-off's 4
 call at ``nice 10`` now ends CI, since the top's model and mutants took 9 minutes less than in
 the final run above. Raising the tile's priority would shorten it at the cost of the flow chain,
 which was not tried. The 20-minute aim is missed by about 3 minutes in this run.
+
+A second dry run, on commit 46363a0 (the tile RTL of run 60 with the mbist case's tone section,
+the bump-source check and its bad case), beside the top's detailed route at 4 threads and the
+tile's finish: rc 0 after 23 min 18 s, 200 min of user CPU. The top's bench took 208 s (its runs
+93 s in all), its coverage 210 s and its mutants 836 s; the tile's mutants, at ``nice 10``,
+1,266 s. The tile's synthesis took 4 min 34 s and its global placement 9 min 27 s.
