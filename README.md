@@ -9,41 +9,37 @@ sections to the eCPRI framer in block floating point. Eight identical hardened t
 (`ulsc_tile`, six antenna-carriers each, 16 SRAM macros each) sit beside a spine (`ulsc_top`)
 that distributes ingress, parses control, merges egress and runs the register ring and MBIST.
 
-![Tile run 57, final routed database](doc/images/ulsc_tile_run57.png)
+![Tile run 60, final routed database](doc/images/ulsc_tile_run60.png)
 
-Tile run 57's final routed database (204.5 x 253.4 um): the twelve 256x64 data macros, six in a
+Tile run 60's final routed database (204.5 x 253.4 um): the twelve 256x64 data macros, six in a
 west column and six in the middle beside the two 256x128 weight macros and the two 256x32
 tables, and the placement density of the logic in 2.5 um bins. Drawn by `scripts/layout_map.py`
 (`make layout-map-tile`). The top's placement of run 33, with the spine's stations, is drawn the
 same way in [runs/top_run33.rst](runs/top_run33.rst).
 
-**Status: not signed off.** Both levels have had a whole sign-off run on the current layouts,
-and neither passes yet.
+**Status: not signed off.** The build machine was replaced between two working periods and every
+build result went with it, so both levels were built again from an empty folder: tile run 60 and
+top run 35 beside it ([runs/tile_run60.rst](runs/tile_run60.rst)). No whole sign-off run of either
+level on these databases had ended at this record.
 
-- Tile run 57e (the RTL of commit 5b45f75 with the changes listed up to run 57 in
-  [runs/rtl_freeze.rst](runs/rtl_freeze.rst)): every check passes but three, each listed in
-  [signoff/pending](signoff/pending): setup -22.7 ps at SS at 23 endpoints, 8 pins over the slew
-  limit at FF, and 30 of 2,168 port registers outside the clock window of 44.4 ps. Hold passes in
-  every mode at every corner; DRC, LVS, rtl, gatesim, routing, equivalence, power and mutants pass
-  ([runs/tile_run57.rst](runs/tile_run57.rst)).
-- Top run 34 (routed on run 57e's views, after its ECO stage): 22 checks pass, among them the
-  top's first DRC to end (981 windows, no judged marker), LVS, routing, clocks, macros and the
-  static drop (0.84% VDD, 0.92% VSS against 2%). Open: setup -53.9 ps at SS on the pair 3 reset
-  register's path to its tiles' `rst_n` pins and -34.1 ps at one tile input, and 15 scan-enable
-  pins over the slew limit at FF. Hold passes everywhere ([runs/top_run34.rst](runs/top_run34.rst)).
-  The ECO stage again with the reset register clocked earlier (run 34b) read -27.8 ps after its
-  route (flow's extraction); the next top places each pair reset register at its tiles.
-- The next tile rebuild (run 59) is built from the RTL of commit 88d2a9c: a register on each
-  lane's coefficient and sample beside the multiplier, the twiddle unfolding, and a simpler hold
-  enable in the engine (six AxC take 59,472 cycles against 60,268). That RTL is held off main:
-  CI's mutant check of the top on it caught 25 of 30 (85% needed), and its survivors need better
-  tests first ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The tree step on main keeps port registers out of useful skew and
-  the lower tree levels on their side of the middle macro column (run 58b at global route: no
-  port register outside the window), splits tie cells by load (the FF slew misses), and the grid
-  is denser for the landing-fed supply. Run 59 was at its global route at this record.
-- The routed top leaves every tile port less than the tile's 300 ps budget (`make
-  tile-budgets`, [doc/integration.rst](doc/integration.rst)); the tile closes against the final
-  top's budgets in its ECO stage, and the miss is listed (`tile_budgets`).
+- Tile run 60 (the RTL now on main: a register on each lane's coefficient and sample beside the
+  multiplier, the twiddle unfolding, the simpler hold enable; six AxC take 59,472 cycles against
+  60,268) is routed with no router violation: placement repair 0.0 ps, +0.6 ps after the tree,
+  -25.1 ps after the repair at global route (run 57: -54.7 ps), hold met. Its detailed route took
+  1 h 25 min at 8 threads and 38.0 GiB. No ECO stage has run on it; its whole sign-off runs on
+  the routed database.
+- Top run 35, on run 60's tree views, with the stations on their quarter nodes (design review
+  R21) and each pair reset register fenced at its tiles: -2.3 ps at one endpoint after the repair
+  at global route, hold met, no overflow (run 34 read -24.3 ps there). Its detailed route and ECO
+  stage were running at this record.
+- The top's mutant check on the new RTL catches 26 of 30 and 17 of 20 since the mbist case ends
+  with a tone section on tile 7 that shows mutant 11 (one twiddle bit); the tile's catches 29 of
+  30 and 19 of 20 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+- The top is now fed at the plan's bumps, in sign-off's ir check and in `make top-ir` (design
+  review R22 and R23): 1.73% (VDD) and 1.72% (VSS) against 2.0% on run 35's placement, an
+  estimate, against 0.85% and 0.68% fed over the whole M9 straps ([runs/top_ir.rst](runs/top_ir.rst)).
+- Top run 34 and tile run 57e, the last levels with whole sign-off runs, are in their records;
+  their databases were lost with the machine.
 
 ## Targets and results
 
@@ -54,24 +50,24 @@ that rests on the fakeram timing views (typical only) is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, six AxC symbols per tile (`symbol_cycles`) | at most 60,268 cycles | 59,292 (59,472 with the lane input register of the next tile rebuild, held on a branch, see below) | bench `workload` |
+| Sustained rate, six AxC symbols per tile (`symbol_cycles`) | at most 60,268 cycles | 59,472 (59,292 at the RTL freeze, before the lane input register) | bench `workload` |
 | MBIST of all 128 macros | at most 12,000 cycles | 2,566; per-macro pass/fail and first failing address | [runs/mbist_results.rst](runs/mbist_results.rst) |
 | Bench runs on the RTL | all pass | 10 of 10 at both levels, also from random and all-ones starts | `signoff run --only bench` |
 | Tile netlist against the RTL (sign-off `rtl`) | every register and macro input | passes on the routed and ECO'd tile, 58 of 35,623 compare points on 20,000 random cycles (run 57e); run 50 routed: 1,176 of 10,908 registers differed | run 57e, whole sign-off run |
-| Mutants caught (all modules, control logic) | 26 of 30 and 14 of 20 at each level | tile 28 and 19 (whole run of the previous pass); top 26 and 17 after the R17 and R18 changes; the tile's survivor 17 and the top's 99 are proved equivalent (`make formal`) | `signoff run --only mutants` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) |
+| Mutants caught (all modules, control logic) | 26 of 30 and 14 of 20 at each level | tile 29 and 19; top 26 and 17 (commit df3f27c, with the mbist case's tone section; 25 of 30 without it); the tile's survivor 17 and the top's 100 are proved to change no output (`make formal`), the rest argued in doc/verification.rst | `signoff run --only mutants` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) |
 | Coverage, lines and branches | 90% at each level | tile 100% and 100%; top 99.96% and 99.59% after the R17 and R18 changes | `make signoff-coverage` |
 | Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -20.2 ps | run 13 |
 | Top setup slack after placement | -44 ps or better in this pass | -64.1 ps (flow's figure, views of the placed tile); run 22 read -459.3 ps at a tile's scan input | run 30 |
-| Top setup slack after the tree and global route (flow estimate) | 0 ps | -367.3 ps, hold -54.5 ps; the core reset's bound -405.9 ps | run 30 |
+| Top setup slack after the tree and global route (flow estimate) | 0 ps | run 35: -4.9 ps after the tree's repair, -2.3 ps after the repair at global route (`u_tile7/bist_start`), hold met; run 34: -24.3 ps at global route | runs 35 and 34 |
 | Tile utilization | 52% within 2 points (final database) | 51.4% routed (sign-off: 14,702 um2 of cells and 11,938 um2 of macros over 51,802 um2) | run 50, whole sign-off run |
 | SLVT share of cells | at most 28% | tile 24.5%, spine 24.0% after placement | runs 10 and 12 |
 | Tile cells | about 100,000 (plan, corrected), sign-off limit 200,000 | 100,253 synthesized (sign-off's size check passes, run 57) | tile run 57 |
 | Spine cells | about 16,000 | 16,602 placed (30,569 with the west repeaters, buffers and taps, run 22) | runs 10 and 22 |
-| Tile setup slack after the clock tree (flow estimate) | 0 ps | run 57: -20.4 ps after the tree's repair, -54.7 ps at global route after repair, hold +12.0 ps; routed -22.3 ps; after one ECO pass -22.7 ps (flow's extraction) | runs 57 and 57e ([runs/tile_run57.rst](runs/tile_run57.rst)) |
+| Tile setup slack after the clock tree (flow estimate) | 0 ps | run 60: +0.6 ps after the tree's repair, -25.1 ps at global route after repair (8 endpoints), hold met; run 57: -20.4 ps, -54.7 ps, routed -22.3 ps, -22.7 ps after one ECO pass | runs 60 and 57 ([runs/tile_run60.rst](runs/tile_run60.rst)) |
 | Tile clock spread at the flops (slow corner) | none set; port registers within 44.4 ps of the mean (sign-off) | run 57: 97.2 ps after the tree (placement estimates), 142.4 ps routed (run 57e, sign-off's parasitics); port registers: 7 of 2,168 outside after the tree, 30 routed (worst 71.7 ps), a sign-off miss | `scripts/clock_skew.tcl`, run 57e whole sign-off run |
-| Tile hold buffers | under 1,500 | 1,809 (1,107 after the tree, 681 at global route, 21 in the ECO); run 53: 8,756 | runs 57 and 57e ([runs/tile_run57.rst](runs/tile_run57.rst)) |
-| Tile detailed route | about 1 h and under 28 GB | 1 h 36 min at 10 threads, 37.8 GiB (40.6 GB) peak, 0 router violations after 5 iterations (run 57); the ECO's route of 357 changed nets walked the whole tile again: 1 h 17 min, 40.9 GB (run 57e) | runs 57 and 57e |
-| `make signoff` from an empty build | within about 6.5 h, top DRC included | not yet run whole; the tile alone took 4 h 05 min to its routed database (run 57) | open |
+| Tile hold buffers | under 1,500 | run 60: 2,244 (1,696 after the tree, 548 at global route); run 57: 1,809 | runs 60 and 57 |
+| Tile detailed route | about 1 h and under 28 GB | run 60: 1 h 25 min at 8 threads, 38.0 GiB, 0 violations after 8 iterations (this machine); run 57: 1 h 36 min at 10 threads, 37.8 GiB | runs 60 and 57 |
+| `make signoff` from an empty build | within about 6.5 h, top DRC included | not yet run whole; the tile took 2 h 47 min of timed steps to its routed database and views (run 60, this machine), the top 23 min to global route beside it | open |
 | Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile run 57e (sign-off, after one ECO pass): setup -22.7 ps in func and mbist at SS (23 endpoints, TNS -116.7 ps: twiddle octant to coefficient register, engine queue), met at TT and FF and in shift; hold met everywhere (+8.2 ps SS, +5.2 ps FF). Top run 34 (sign-off, after its ECO stage, tile views of run 57e): setup -53.9 ps at SS in func and mbist (7 endpoints, TNS -145.9 ps: the pair 3 reset register to its tiles' `rst_n`, a control station to `u_tile5/dsc_valid`), shift met; hold met everywhere (+12.0 ps at FF); run 34b (ECO with the reset register clocked earlier): -27.8 ps after its route, flow's extraction | runs 57e and 34 whole sign-off runs ([runs/tile_run57.rst](runs/tile_run57.rst), [runs/top_run34.rst](runs/top_run34.rst)) |
 | Static IR drop | 1.0% tile, 2.0% top | tile: sign-off 0.92% (6.41 mV) fed over its whole M6 straps (run 50); fed only at the top's M7 landings, as in the top, 1.71% / 1.74% on run 57's tree with every cell connected (`make tile-ir-landings`, an estimate), a miss; run 58's denser grid reads 0.81% / 0.82% on its placement (estimate). Top run 34: 0.84% (VDD) and 0.92% (VSS), sign-off's check with each tile's current drawn at the M7 landings that its view states (tile power 157.1 mW from its own run, on fakeram views: an estimate) | run 34 whole sign-off run; [runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst) |
 | DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile run 57e passes (110 windows); top run 34 passes, the first top DRC to end: 981 of 4,905 windows, 411,305 markers in 17 rules that stock blocks break too (not judged), none in any other rule, about 2 h 35 min at 12 jobs beside a detailed route | runs 57e and 34, whole sign-off runs |
@@ -89,7 +85,8 @@ Closed so far:
 
 - Interface specification, plan, engine notes and design review (R1 to R18 closed, each with the
   run or test that covers it; R19 to R25, from the review of the clock trunk and the mirrored
-  grid, are open, and R19 and R20 are fixed in the tile views and the trim of run 34).
+  grid, are open; R19 and R20 are fixed in the tile views and the trim of run 34, R21 in the
+  trunk of run 35, and R22 and R23 in the bump sources and the integration notes).
 - Bit-exact Python model of the engine and the system, with model tests of the address scheme at
   every length, the twiddle error bound and every IDFT length against double precision.
 - RTL of every tile and spine unit at two lanes, bit-exact with the model in all ten bench runs
@@ -104,39 +101,40 @@ Closed so far:
   balance, MBIST cycles, clock skew, supply symmetry, tile port budgets, the floorplan (reserved
   M6 tracks on the routed top too) and stage timelines, each failing on its bad input.
 - The tile's size against the corrected estimate of 100,000 cells (plan, Size).
-- Tile run 57e (current RTL): whole sign-off run with every check passed but slack, electrical
-  and clocks, DRC and LVS among them; hold met in every mode at every corner; scan shift through
-  all 16 chains of its final netlist (`make scan-shift-tile`), with mbist_mode held and watched.
+- Tile run 57e (the RTL before the lane input register): whole sign-off run with every check
+  passed but slack, electrical and clocks, DRC and LVS among them; hold met in every mode at
+  every corner; scan shift through all 16 chains of its final netlist (`make scan-shift-tile`),
+  with mbist_mode held and watched.
 - The top's scan chains: the one chain that passes from `ring_clk` to `clk` does so through a
   lockup latch, and no chain ends on a synchronizer's first stage ([runs/scan_shift.rst](runs/scan_shift.rst)).
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- Tile (run 57e): setup -22.7 ps at SS at 23 endpoints, 8 pins over the slew limit at FF, and
-  30 port registers outside the clock window. The fixes are on main for the rebuild (run 59):
-  the lane input register, the tree's port registers and tie split, and the denser grid for the
-  landing-fed supply (1.71% / 1.74% on run 57's tree against 1.0%, an estimate). Run 59 is not
-  yet routed.
-- Top (run 34): setup -53.9 ps (the pair 3 reset path, one tile input) and 15 FF slew pins. The
-  ECO stage now clocks a pair reset register earlier where its tile pins miss (run 34b: -27.8 ps
-  after its route, flow's extraction, not yet signed off), and the next top places each pair
-  reset register at its tiles. The top will be rebuilt on run 59's views.
-- Tile port budgets: the routed top leaves every tile port less than 300 ps, and the tile of
-  run 57e misses those budgets by up to 69.6 ps (`rst_n`). The tile closes against the final
-  top's budgets in its ECO stage.
-- Flat timing of both levels (tile 57e, top 34): func at SS misses setup by 67.3 ps on the pair
-  3 reset wire, the top's own worst miss, and meets hold; the other sessions had not ended at
-  this record ([runs/flat_timing.rst](runs/flat_timing.rst)).
+- Tile: its last whole sign-off (run 57e, lost with the machine) failed setup by 22.7 ps, slew at
+  8 FF pins and 30 port registers outside the clock window. Run 60 brings the fixes for all
+  three (the lane input register and twiddle unfolding, port registers out of useful skew, ties
+  split by load); its sign-off is the next record.
+- Top: its last whole sign-off (run 34) failed setup by 53.9 ps on the pair 3 reset path and
+  slew at 15 FF scan-enable pins. Run 35 fences each pair reset register at its tiles, its ECO
+  clocks a reset register earlier where its tile pins miss and repairs slew with a 10% margin.
+- Tile port budgets: the tile closes against the final top's budgets in its ECO stage, which
+  needs a signed-off top first (run 34 left every port less than 300 ps and 57e missed that by up
+  to 69.6 ps at `rst_n`).
+- Flat timing of both levels: last run on tile 57e and top 34 (func at SS -67.3 ps on the pair 3
+  reset wire, hold met); to be run again on runs 60 and 35 ([runs/flat_timing.rst](runs/flat_timing.rst)).
+- Top static drop fed at the bumps: 1.73% / 1.72% against 2.0% in our own estimate, and sign-off's
+  ir check with the bump sources has not run on a routed top. The VSS bump columns cannot mirror
+  about the spine's axis, which costs the east tiles 4.3 to 4.6 mV more than the west ones.
 - Hand-off: the views were written and read back once as a user would, and gave the top's
   sign-off figures ([runs/handoff_trial.rst](runs/handoff_trial.rst)); the top has no LEF or
   Liberty of its own yet, and the release run is not made.
-- Build time (the project's own aims, not sign-off's): the tile's detailed route takes 1 h 36 min
-  and 40.6 GB against about an hour and 28 GB, the tile has 1,809 hold buffers against 1,500,
-  and `make signoff` from an empty build (about 6.5 h aimed) has not been run whole: the tile
-  alone takes 4 h 05 min to its routed database, its ECO 1 h 37 min and its sign-off 2 h; the
-  top's route 2 h 15 min, its ECO 1 h 26 min and its sign-off 3 h 05 min (DRC about 2 h 35 min).
-- Mutant survivors at both levels besides those proved equivalent (`make formal`) are argued
-  harmless from the RTL (doc/verification.rst), not proved.
+- Build time (the project's own aims, not sign-off's): the tile's detailed route takes 1 h 25 min
+  and 38.0 GiB at 8 threads against about an hour and 28 GB, the tile has 2,244 hold buffers
+  against 1,500, and `make signoff` from an empty build has not been run whole. CI takes about
+  23 minutes against 20 ([runs/ci_path.rst](runs/ci_path.rst)), and both benches take 86 and 93 s
+  against the sign-off's 40 s.
+- Mutant survivors besides those proved (`make formal`) are argued harmless from the RTL
+  (doc/verification.rst), not proved. The top meets its bar of 26 of 30 exactly.
 - At three lanes the engine runs at the two-lane rate, so nine AxC a tile would miss the rate.
 - Nothing here is signed off.
 
@@ -160,7 +158,8 @@ make layout-map-tile LAYOUT_TILE_RUN=57     # layout picture of a level's databa
 make timeline-tile timeline-top             # wall time, threads and peak memory of each flow step, as an RST table
 make signoff                               # both levels side by side, then the top's whole sign-off, flat timing, own scripts, scan shift
 make tile-budgets handoff                  # per-tile port budgets from the top, and the hand-off views in build/handoff
-make top-ir top-ir-bad                     # top static drop to the tiles' supply pin shapes, and its bad case
+make top-ir top-ir-bad                     # top static drop, fed at the bumps, to the tiles' supply pin shapes, and its bad case
+make check-bump-sources check-bump-sources-bad   # sign-off's bump sources against the floorplan plan, and one moved column
 make tile-ir-landings                      # tile static drop fed only at the top's M7 landings
 make targets-bad scan-shift-bad clock-skew-bad timeline-bad   # each own script fails on its bad input
 ```
