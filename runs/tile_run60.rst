@@ -173,3 +173,51 @@ Against run 57 on the previous machine (4 h 32 min of timed steps, 4 h 55 min fr
 to last end, detailed route 1 h 36 min at 10 threads and 37.8 GiB), the same stages took about
 2 h 47 min with the two steps left out added back, and the detailed route 1 h 25 min at 8 threads
 and 38.0 GiB.
+
+Sign-off of the routed tile, before its ECO stage
+-------------------------------------------------
+
+``signoff run signoff/ulsc_tile.toml -D build=... --record`` on the routed database (standing in
+the ECO variant's place). A first call at ``-j 6`` was killed by the machine's out-of-memory
+killer after 2 minutes (its own process at 8.9 GB beside the top's detailed route) and was
+started again at ``-j 4``. Checks in the order they ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure
+   * - lock, placement, size, structure, grid, design, equiv, lvs, crossings, parasitics,
+       corners, coverage, exceptions, constrained, sdc, macros, routing
+     - pass
+     - 93,280 cells against the 200,000 planned; routing passes after 48 minutes of the call
+   * - clocks
+     - pass on its own items (15 of 16); the run fails the check only because the pending row
+       ``ulsc_tile:clocks`` now covers nothing, and the row is removed
+     - every port register within the window at every corner (run 57e: 30 outside at SS)
+   * - slack
+     - open
+     - setup -24.4 ps at SS in func and mbist, 10 endpoints, TNS -114.4 ps, all from ``rst_n`` into
+       the sorter's descriptor store; hold -0.5 ps at FF at one endpoint in every mode
+       (``u_sorter/u_decoder/section_final`` to ``u_store/entry[600]``); met at TT and in shift
+       for setup
+   * - electrical
+     - open
+     - 30 pins over the 320 ps slew limit at SS and FF, 27 at TT, in every mode; worst
+       ``u_engine/place17180/A``, 351.9 ps at FF
+
+The worst setup path at SS, from ``setup.rpt``::
+
+  rst_n (in)                          0.6151   (300 ps input delay after the reference register)
+  input173/Y (BUFx12)                 0.6622
+  place22746/Y (BUFx5)                0.7948
+  place22737/Y (BUFx6f, 80 loads)     0.8431   slew 100.1 ps
+  u_sorter/u_store/_14602_/Y (OA211)  1.0329
+  ...
+  u_sorter/u_store/valid[15]/D        1.1319   required 1.1074, slack -0.0244
+
+The twiddle and lane paths that ended run 57e (-22.7 ps) now meet. What is left is the reset's
+placement buffer tree into the descriptor store, one hold endpoint and the slew pins, which are
+the ECO stage's work: a buffer split on the 80-load net, a hold buffer and slew repair on the
+sign-off's parasitics.
