@@ -221,3 +221,51 @@ The twiddle and lane paths that ended run 57e (-22.7 ps) now meet. What is left 
 placement buffer tree into the descriptor store, one hold endpoint and the slew pins, which are
 the ECO stage's work: a buffer split on the 80-load net, a hold buffer and slew repair on the
 sign-off's parasitics.
+
+The call went on with power, bench, rtl (57 of 36,192 compare points on 20,000 random cycles,
+the rest proved), ir and gatesim, each a pass. DRC, the mutant check and the project checks had
+not ended at this record.
+
+Top run 35: detailed route and ECO stage
+----------------------------------------
+
+The top's detailed route ran at 4 threads from 23:11 to 00:02 (51 minutes, beside the tile's
+finish and CI's dry run; run 34 took 2 h 15 min on the previous machine) and ended with no
+violation after its fourth iteration. Its ECO stage took the views of the routed tile (run 60,
+written from the routed database before the tile's ECO) and read, at the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the ECO stage
+     - Setup at SS
+     - Hold at FF
+   * - before
+     - -97.3 ps, TNS -4,141.5 ps
+     - -28.7 ps, TNS -107.5 ps
+   * - after the reset register edit (``top_reset_skew.tcl``)
+     - unchanged: no pair reset pin misses
+     - unchanged
+   * - after repair (10 ps setup margin, 5 ps hold margin, 10% slew margin)
+     - -93.0 ps at ``u_tile6/din_valid``, TNS -303.1 ps, 7 endpoints
+     - +5.2 ps
+
+The pair reset paths, -53.9 ps in run 34's sign-off, no longer appear among the misses. The tile
+input paths do: the routed tile's view asks more of its inputs than its tree view did, on which
+the top was placed, routed and repaired.
+
+=====================  ========================  ====================
+Routed tile run 60     tree view (``4_cts``)     routed view
+=====================  ========================  ====================
+mean register latency  294.1 ps                  274.3 ps
+setup at din_valid     128.3 ps                  171.9 ps
+setup at dsc_valid     27.6 ps                   63.7 ps
+setup at rst_n         236.4 ps                  279.7 ps
+=====================  ========================  ====================
+
+So the top loses about 64 ps at ``din_valid`` between the views (43.5 ps of setup and 19.8 ps of
+earlier tile clock), which its repair, working on the tree view until global route, never saw.
+The tile meets its own 300 ps input budget at these pins, so the miss is the budget's: the top
+leaves less than 300 ps. The fix is the one the hand-off plan names, the tile's ECO against the
+budgets that the routed top leaves (``make tile-budgets``, ``ULSC_TILE_BUDGETS``), which shortens
+the tile's input paths where the top needs it.
