@@ -222,9 +222,16 @@ placement buffer tree into the descriptor store, one hold endpoint and the slew 
 the ECO stage's work: a buffer split on the 80-load net, a hold buffer and slew repair on the
 sign-off's parasitics.
 
-The call went on with power, bench, rtl (57 of 36,192 compare points on 20,000 random cycles,
-the rest proved), ir and gatesim, each a pass. DRC, the mutant check and the project checks had
-not ended at this record.
+The call went on with power (157.9 mW at ``func``, an estimate on the fakeram views), bench,
+rtl (57 of 36,192 compare points on 20,000 random cycles, the rest proved), ir, gatesim, drc and
+mutants, each a pass, and ended after 1 h 14 min::
+
+  SIGNOFF FAIL ulsc_tile (not signed off): 25 passed; failed: clocks; open: slack, electrical;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``clocks`` failed only on the pending row that it no longer needed, which is removed, so with the
+pending list as committed the same figures read OPEN on slack and electrical alone. The figures
+are in ``runs/signoff.csv``.
 
 Top run 35: detailed route and ECO stage
 ----------------------------------------
