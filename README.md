@@ -20,18 +20,24 @@ same way in [runs/top_run33.rst](runs/top_run33.rst).
 **Status: not signed off.** The build machine was replaced between two working periods and every
 build result went with it, so both levels were built again from an empty folder: tile run 60 and
 top run 35 beside it ([runs/tile_run60.rst](runs/tile_run60.rst)). No whole sign-off run of either
-level on these databases had ended at this record.
+level on these databases passes yet.
 
 - Tile run 60 (the RTL now on main: a register on each lane's coefficient and sample beside the
   multiplier, the twiddle unfolding, the simpler hold enable; six AxC take 59,472 cycles against
-  60,268) is routed with no router violation: placement repair 0.0 ps, +0.6 ps after the tree,
-  -25.1 ps after the repair at global route (run 57: -54.7 ps), hold met. Its detailed route took
-  1 h 25 min at 8 threads and 38.0 GiB. No ECO stage has run on it; its whole sign-off runs on
-  the routed database.
+  60,268) is routed with no router violation and has had a whole sign-off run on its routed
+  database, before any ECO stage: 25 checks pass, DRC, LVS, rtl, gatesim, mutants, ir and power
+  among them, and the port registers now lie within the clock window (`clocks`, whose run failed
+  only on its stale pending row, since removed). Open: setup -24.4 ps at SS on `rst_n` into the
+  descriptor store (10 endpoints), hold -0.5 ps at FF at one endpoint, and 30 pins over the slew
+  limit (worst 351.9 ps at FF). Its ECO stage on sign-off's parasitics was running at this record.
 - Top run 35, on run 60's tree views, with the stations on their quarter nodes (design review
   R21) and each pair reset register fenced at its tiles: -2.3 ps at one endpoint after the repair
-  at global route, hold met, no overflow (run 34 read -24.3 ps there). Its detailed route and ECO
-  stage were running at this record.
+  at global route, hold met, no overflow (run 34 read -24.3 ps there). Routed with no violation
+  in 51 minutes, then its ECO stage on the routed tile's views: -96.6 ps after the ECO's route
+  (flow's extraction) at `u_tile6/din_valid`, hold +5.6 ps at FF. The pair reset paths no longer
+  miss; the tile inputs do, since the routed tile's view asks 43.5 ps more setup at `din_valid`
+  than its tree view, on which the top was built, and clocks the tile 19.8 ps earlier. The tile's
+  ECO against the routed top's port budgets is the fix ([runs/tile_run60.rst](runs/tile_run60.rst)).
 - The top's mutant check on the new RTL catches 26 of 30 and 17 of 20 since the mbist case ends
   with a tone section on tile 7 that shows mutant 11 (one twiddle bit); the tile's catches 29 of
   30 and 19 of 20 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
