@@ -59,7 +59,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Sustained rate, six AxC symbols per tile (`symbol_cycles`) | at most 60,268 cycles | 59,472 (59,292 at the RTL freeze, before the lane input register) | bench `workload` |
 | MBIST of all 128 macros | at most 12,000 cycles | 2,566; per-macro pass/fail and first failing address | [runs/mbist_results.rst](runs/mbist_results.rst) |
 | Bench runs on the RTL | all pass | 10 of 10 at both levels, also from random and all-ones starts | `signoff run --only bench` |
-| Tile netlist against the RTL (sign-off `rtl`) | every register and macro input | passes on the routed and ECO'd tile, 58 of 35,623 compare points on 20,000 random cycles (run 57e); run 50 routed: 1,176 of 10,908 registers differed | run 57e, whole sign-off run |
+| Tile netlist against the RTL (sign-off `rtl`) | every register and macro input | passes on routed tile run 60, 57 of 36,192 compare points on 20,000 random cycles, the rest proved; run 57e passed too | run 60, whole sign-off run |
 | Mutants caught (all modules, control logic) | 26 of 30 and 14 of 20 at each level | tile 29 and 19; top 26 and 17 (commit df3f27c, with the mbist case's tone section; 25 of 30 without it); the tile's survivor 17 and the top's 100 are proved to change no output (`make formal`), the rest argued in doc/verification.rst | `signoff run --only mutants` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) |
 | Coverage, lines and branches | 90% at each level | tile 100% and 100%; top 99.96% and 99.59% after the R17 and R18 changes | `make signoff-coverage` |
 | Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -20.2 ps | run 13 |
@@ -67,18 +67,18 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Top setup slack after the tree and global route (flow estimate) | 0 ps | run 35: -4.9 ps after the tree's repair, -2.3 ps after the repair at global route (`u_tile7/bist_start`), hold met; run 34: -24.3 ps at global route | runs 35 and 34 |
 | Tile utilization | 52% within 2 points (final database) | 51.4% routed (sign-off: 14,702 um2 of cells and 11,938 um2 of macros over 51,802 um2) | run 50, whole sign-off run |
 | SLVT share of cells | at most 28% | tile 24.5%, spine 24.0% after placement | runs 10 and 12 |
-| Tile cells | about 100,000 (plan, corrected), sign-off limit 200,000 | 100,253 synthesized (sign-off's size check passes, run 57) | tile run 57 |
+| Tile cells | about 100,000 (plan, corrected), sign-off limit 200,000 | 101,238 synthesized (run 60; sign-off's size check passes) | tile run 60 |
 | Spine cells | about 16,000 | 16,602 placed (30,569 with the west repeaters, buffers and taps, run 22) | runs 10 and 22 |
 | Tile setup slack after the clock tree (flow estimate) | 0 ps | run 60: +0.6 ps after the tree's repair, -25.1 ps at global route after repair (8 endpoints), hold met; run 57: -20.4 ps, -54.7 ps, routed -22.3 ps, -22.7 ps after one ECO pass | runs 60 and 57 ([runs/tile_run60.rst](runs/tile_run60.rst)) |
-| Tile clock spread at the flops (slow corner) | none set; port registers within 44.4 ps of the mean (sign-off) | run 57: 97.2 ps after the tree (placement estimates), 142.4 ps routed (run 57e, sign-off's parasitics); port registers: 7 of 2,168 outside after the tree, 30 routed (worst 71.7 ps), a sign-off miss | `scripts/clock_skew.tcl`, run 57e whole sign-off run |
+| Tile clock spread at the flops (slow corner) | none set; port registers within 44.4 ps of the mean (sign-off) | run 60: every port register within the window at every corner (sign-off `clocks`, routed); run 57e: 30 of 2,168 outside | run 60 whole sign-off run |
 | Tile hold buffers | under 1,500 | run 60: 2,244 (1,696 after the tree, 548 at global route); run 57: 1,809 | runs 60 and 57 |
 | Tile detailed route | about 1 h and under 28 GB | run 60: 1 h 25 min at 8 threads, 38.0 GiB, 0 violations after 8 iterations (this machine); run 57: 1 h 36 min at 10 threads, 37.8 GiB | runs 60 and 57 |
 | `make signoff` from an empty build | within about 6.5 h, top DRC included | not yet run whole; the tile took 2 h 47 min of timed steps to its routed database and views (run 60, this machine), the top 23 min to global route beside it | open |
-| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile run 57e (sign-off, after one ECO pass): setup -22.7 ps in func and mbist at SS (23 endpoints, TNS -116.7 ps: twiddle octant to coefficient register, engine queue), met at TT and FF and in shift; hold met everywhere (+8.2 ps SS, +5.2 ps FF). Top run 34 (sign-off, after its ECO stage, tile views of run 57e): setup -53.9 ps at SS in func and mbist (7 endpoints, TNS -145.9 ps: the pair 3 reset register to its tiles' `rst_n`, a control station to `u_tile5/dsc_valid`), shift met; hold met everywhere (+12.0 ps at FF); run 34b (ECO with the reset register clocked earlier): -27.8 ps after its route, flow's extraction | runs 57e and 34 whole sign-off runs ([runs/tile_run57.rst](runs/tile_run57.rst), [runs/top_run34.rst](runs/top_run34.rst)) |
+| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile run 60 (sign-off, routed, before its ECO stage): setup -24.4 ps at SS in func and mbist (10 endpoints, TNS -114.4 ps, `rst_n` into the descriptor store), hold -0.5 ps at FF at one endpoint; top run 35 after its ECO: -96.6 ps at a tile input (flow's extraction, not signed off). Tile run 57e (sign-off, after one ECO pass): setup -22.7 ps in func and mbist at SS (23 endpoints, TNS -116.7 ps: twiddle octant to coefficient register, engine queue), met at TT and FF and in shift; hold met everywhere (+8.2 ps SS, +5.2 ps FF). Top run 34 (sign-off, after its ECO stage, tile views of run 57e): setup -53.9 ps at SS in func and mbist (7 endpoints, TNS -145.9 ps: the pair 3 reset register to its tiles' `rst_n`, a control station to `u_tile5/dsc_valid`), shift met; hold met everywhere (+12.0 ps at FF); run 34b (ECO with the reset register clocked earlier): -27.8 ps after its route, flow's extraction | runs 57e and 34 whole sign-off runs ([runs/tile_run57.rst](runs/tile_run57.rst), [runs/top_run34.rst](runs/top_run34.rst)) |
 | Static IR drop | 1.0% tile, 2.0% top | tile: sign-off 0.92% (6.41 mV) fed over its whole M6 straps (run 50); fed only at the top's M7 landings, as in the top, 1.71% / 1.74% on run 57's tree with every cell connected (`make tile-ir-landings`, an estimate), a miss; run 58's denser grid reads 0.81% / 0.82% on its placement (estimate). Top run 34: 0.84% (VDD) and 0.92% (VSS), sign-off's check with each tile's current drawn at the M7 landings that its view states (tile power 157.1 mW from its own run, on fakeram views: an estimate) | run 34 whole sign-off run; [runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst) |
-| DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile run 57e passes (110 windows); top run 34 passes, the first top DRC to end: 981 of 4,905 windows, 411,305 markers in 17 rules that stock blocks break too (not judged), none in any other rule, about 2 h 35 min at 12 jobs beside a detailed route | runs 57e and 34, whole sign-off runs |
-| LVS (metal and vias traced to every pin) | clean | tile run 57e and top run 34 pass (macros and tiles as black boxes) | sign-off |
-| Slew at every pin (Liberty limit 320 ps) | none over | tile run 57e: none at SS, 8 pins at FF, all loads of one tie cell with 66 loads (worst 327.9 ps; the next tree step splits ties, run 58b: 7.5 ps); top run 34: none at SS, 15 scan-enable pins at FF of one BUFx24 net with 71 loads in the ingress station of pair 0 (worst 327.1 ps) | sign-off, runs 57e and 34 |
+| DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile run 60 passes (routed, before its ECO); tile run 57e passes (110 windows); top run 34 passes, the first top DRC to end: 981 of 4,905 windows, 411,305 markers in 17 rules that stock blocks break too (not judged), none in any other rule, about 2 h 35 min at 12 jobs beside a detailed route | runs 57e and 34, whole sign-off runs |
+| LVS (metal and vias traced to every pin) | clean | tile runs 60 and 57e and top run 34 pass (macros and tiles as black boxes) | sign-off |
+| Slew at every pin (Liberty limit 320 ps) | none over | tile run 60 (routed, before its ECO): 30 pins at SS and FF, worst 351.9 ps at FF on placement buffers' loads; tile run 57e: none at SS, 8 pins at FF, all loads of one tie cell with 66 loads (worst 327.9 ps; the next tree step splits ties, run 58b: 7.5 ps); top run 34: none at SS, 15 scan-enable pins at FF of one BUFx24 net with 71 loads in the ingress station of pair 0 (worst 327.1 ps) | sign-off, runs 57e and 34 |
 | Flat timing across both levels, extracted | reported | tile run 57e alone matches its sign-off (-22.7 ps setup, +8.2 ps hold at SS); whole subsystem with top run 34 in func at SS: -67.3 ps setup (TNS -26,566 ps, the pair 3 reset register's wire into tiles 6 and 7), hold +10.3 ps; the other modes and FF had not ended at this record | `make flat-timing` ([runs/flat_timing.rst](runs/flat_timing.rst)) |
 | Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 379 to 380 (run 22); shift simulation passes through all 16 chains of the final tile netlist (run 50); top: shift simulation passes through all 136 chains of the final netlists of both levels (spine 379 to 380 flops, 0.3%; run 30 with run 50's tile) | [runs/scan_shift.rst](runs/scan_shift.rst) |
 | Control outputs known after reset (four-state) | no X or Z | none in 968 `clk` and 214 `ring_clk` cycles | [runs/fourstate.rst](runs/fourstate.rst) |
