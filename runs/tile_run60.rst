@@ -276,3 +276,38 @@ The tile meets its own 300 ps input budget at these pins, so the miss is the bud
 leaves less than 300 ps. The fix is the one the hand-off plan names, the tile's ECO against the
 budgets that the routed top leaves (``make tile-budgets``, ``ULSC_TILE_BUDGETS``), which shortens
 the tile's input paths where the top needs it.
+
+After its route the ECO stage read -96.6 ps at SS (TNS -308.6 ps) and +5.6 ps of hold at FF at the
+flow's extraction, in 59 minutes from the routed top (its router reached no violation after four
+iterations).
+
+Top run 35: sign-off's timing checks
+------------------------------------
+
+``signoff run signoff/ulsc_top.toml -D build=... -j 8 --only
+slack,clocks,electrical,ir,power,routing,lvs,macros,grid,parasitics,corners,sdc,constrained,exceptions``
+on the ECO stage's database, with the views of routed tile run 60 (its own folder, no record):
+
+- slack: open. Setup -96.6 ps at SS in func and mbist, 7 endpoints, TNS -308.5 ps; met at TT and
+  FF and in shift; hold met in every mode at every corner. The misses, from ``setup.rpt``:
+
+  ==========================================================  ===================  ========
+  Start                                                       End                  Slack
+  ==========================================================  ===================  ========
+  ``u_ingress_dist/gen_pair[3].u_station/u_stage/out_data[77]``  ``u_tile6/din_valid``  -96.6 ps
+  the same                                                    ``u_tile7/din_valid``  -73.6 ps
+  ``u_mbist_ctrl/bist_start[6]``                              ``u_tile7/bist_start`` -67.2 ps
+  the same                                                    ``u_tile6/bist_start`` -66.7 ps
+  the same                                                    ``u_tile1/bist_start`` -2.7 ps
+  ==========================================================  ===================  ========
+
+- electrical: every slew and capacitance item passes (run 34: 15 scan-enable pins at FF); the
+  check failed only on its pending row, which is removed.
+- The core reset's one-period bound, from ``rst_n`` to the synchronizers' first stages, reads
+  +87.3 ps at SS, +242.4 ps at TT and +325.0 ps at FF on this routed top (+11.6 ps at SS at global
+  route on run 32), so the row ``lock_reset_budget`` is removed.
+- power and ir: not run. The tile's ECO stage had started and taken down the links that stood for
+  its ECO variant, so the tile's GDS was missing when they began, and both stopped with an error.
+  The top's ir with the bump sources is still to run.
+- The other checks of the call (clocks, routing, lvs, macros, grid, parasitics, corners, sdc,
+  constrained, exceptions) had not all ended at this record.
