@@ -36,8 +36,11 @@ level on these databases passes yet.
   in 51 minutes, then its ECO stage on the routed tile's views: -96.6 ps after the ECO's route
   (flow's extraction) at `u_tile6/din_valid`, hold +5.6 ps at FF. The pair reset paths no longer
   miss; the tile inputs do, since the routed tile's view asks 43.5 ps more setup at `din_valid`
-  than its tree view, on which the top was built, and clocks the tile 19.8 ps earlier. The tile's
-  ECO against the routed top's port budgets is the fix ([runs/tile_run60.rst](runs/tile_run60.rst)).
+  than its tree view, on which the top was built, and clocks the tile 19.8 ps earlier. Sign-off's
+  timing checks agree: setup -96.6 ps at SS (7 endpoints, tile 6 and 7 `din_valid` and three
+  `bist_start` pins), hold met everywhere, no slew or capacitance miss, and the core reset's bound
+  +87.3 ps at SS. The tile's ECO against the routed top's port budgets is the fix
+  ([runs/tile_run60.rst](runs/tile_run60.rst)).
 - The top's mutant check on the new RTL catches 26 of 30 and 17 of 20 since the mbist case ends
   with a tone section on tile 7 that shows mutant 11 (one twiddle bit); the tile's catches 29 of
   30 and 19 of 20 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
@@ -78,7 +81,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Static IR drop | 1.0% tile, 2.0% top | tile: sign-off 0.92% (6.41 mV) fed over its whole M6 straps (run 50); fed only at the top's M7 landings, as in the top, 1.71% / 1.74% on run 57's tree with every cell connected (`make tile-ir-landings`, an estimate), a miss; run 58's denser grid reads 0.81% / 0.82% on its placement (estimate). Top run 34: 0.84% (VDD) and 0.92% (VSS), sign-off's check with each tile's current drawn at the M7 landings that its view states (tile power 157.1 mW from its own run, on fakeram views: an estimate) | run 34 whole sign-off run; [runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst) |
 | DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile run 60 passes (routed, before its ECO); tile run 57e passes (110 windows); top run 34 passes, the first top DRC to end: 981 of 4,905 windows, 411,305 markers in 17 rules that stock blocks break too (not judged), none in any other rule, about 2 h 35 min at 12 jobs beside a detailed route | runs 57e and 34, whole sign-off runs |
 | LVS (metal and vias traced to every pin) | clean | tile runs 60 and 57e and top run 34 pass (macros and tiles as black boxes) | sign-off |
-| Slew at every pin (Liberty limit 320 ps) | none over | tile run 60 (routed, before its ECO): 30 pins at SS and FF, worst 351.9 ps at FF on placement buffers' loads; tile run 57e: none at SS, 8 pins at FF, all loads of one tie cell with 66 loads (worst 327.9 ps; the next tree step splits ties, run 58b: 7.5 ps); top run 34: none at SS, 15 scan-enable pins at FF of one BUFx24 net with 71 loads in the ingress station of pair 0 (worst 327.1 ps) | sign-off, runs 57e and 34 |
+| Slew at every pin (Liberty limit 320 ps) | none over | tile run 60 (routed, before its ECO): 30 pins at SS and FF, worst 351.9 ps at FF on placement buffers' loads; tile run 57e: none at SS, 8 pins at FF, all loads of one tie cell with 66 loads (worst 327.9 ps; the next tree step splits ties, run 58b: 7.5 ps); top run 35 (after its ECO, 10% slew margin): none; top run 34: none at SS, 15 scan-enable pins at FF of one BUFx24 net with 71 loads in the ingress station of pair 0 (worst 327.1 ps) | sign-off, runs 57e and 34 |
 | Flat timing across both levels, extracted | reported | tile run 57e alone matches its sign-off (-22.7 ps setup, +8.2 ps hold at SS); whole subsystem with top run 34 in func at SS: -67.3 ps setup (TNS -26,566 ps, the pair 3 reset register's wire into tiles 6 and 7), hold +10.3 ps; the other modes and FF had not ended at this record | `make flat-timing` ([runs/flat_timing.rst](runs/flat_timing.rst)) |
 | Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 379 to 380 (run 22); shift simulation passes through all 16 chains of the final tile netlist (run 50); top: shift simulation passes through all 136 chains of the final netlists of both levels (spine 379 to 380 flops, 0.3%; run 30 with run 50's tile) | [runs/scan_shift.rst](runs/scan_shift.rst) |
 | Control outputs known after reset (four-state) | no X or Z | none in 968 `clk` and 214 `ring_clk` cycles | [runs/fourstate.rst](runs/fourstate.rst) |
