@@ -311,3 +311,30 @@ on the ECO stage's database, with the views of routed tile run 60 (its own folde
   The top's ir with the bump sources is still to run.
 - The other checks of the call (clocks, routing, lvs, macros, grid, parasitics, corners, sdc,
   constrained, exceptions) had not all ended at this record.
+
+Tile run 60: ECO stage
+----------------------
+
+``make tile-eco`` at 8 threads, on sign-off's SS and FF parasitics of the routed tile (newer than
+the database, so ``flow/eco.mk`` takes them), started at 01:08 once the tile's sign-off and the
+top's ECO stage had ended. Its repair, from ``6_eco.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS
+     - Hold (SS / FF)
+   * - before
+     - -35.9 ps, TNS -321.9 ps (sign-off read -24.4 ps on the same parasitics; the ECO times the
+       flow's constraints)
+     - +1.8 / -0.5 ps
+   * - slew repair (5% margin)
+     - 4 nets over, 5 buffers inserted
+     -
+   * - setup and hold repair
+     - 0.0 ps after 15 resizes and 14 pin swaps
+     - +5.7 / +5.1 ps after 12 hold buffers
+   * - in all
+     - 17 cells inserted, 10 resized
+     -
