@@ -290,7 +290,12 @@ cover it. It found these to hold:
        stations' tile hops gain 22.6 to 22.9 ps of reconvergence credit at SS (7.7 ps for egress
        station 0) and their port hops lose 15.2 to 15.4 ps, with 59 ps or more left. The stations
        sit 10 to 24 ps after the registers' mean at FF. Pair 3's control station into tile 7 is
-       not covered (+2.3 ps in 34s). Top sign-off timing once the top is routed is still to run.
+       not covered (+2.3 ps in 34s). Top run 35, routed with the moved stations, in sign-off's timing
+       checks after its ECO stage (views of routed tile run 60): no hop of a moved station
+       misses; pair 3's ingress station, still on its height taps, misses into ``din_valid`` of
+       tiles 6 and 7 by 96.6 and 73.6 ps at SS, most of it from the routed tile view's 43.5 ps
+       more setup and 19.8 ps earlier clock than the tree view on which the top was built
+       (runs/tile_run60.rst).
    * - R22
      - moderate
      - Both drop analyses take every M9 strap as a source along its whole length. The plan feeds
