@@ -309,8 +309,18 @@ on the ECO stage's database, with the views of routed tile run 60 (its own folde
 - power and ir: not run. The tile's ECO stage had started and taken down the links that stood for
   its ECO variant, so the tile's GDS was missing when they began, and both stopped with an error.
   The top's ir with the bump sources is still to run.
-- The other checks of the call (clocks, routing, lvs, macros, grid, parasitics, corners, sdc,
-  constrained, exceptions) had not all ended at this record.
+- lvs: not run, for the same missing GDS.
+- clocks, grid, parasitics, corners, sdc, constrained, exceptions: pass.
+- macros: fails on the tile's LEF. The routed view's LEF carries obstructions on the threshold
+  implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN and one more) that the tree view's LEF, with which
+  the top was placed and routed, does not. The flow's comment that the three view sets share one
+  LEF no longer holds, and the view step must write the same LEF at every stage (or the top must
+  take the routed LEF from its floorplan on, as run 34 did).
+- routing: stopped with an error. One of its router sessions was killed by the out-of-memory
+  killer (exit -9) beside the tile's ECO route at 8 threads, so it has no verdict.
+
+The call ended ``SIGNOFF FAIL`` (7 checks passed; macros and electrical failed, electrical only
+on its stale pending row; power, ir, lvs and routing could not run; slack open).
 
 Tile run 60: ECO stage
 ----------------------
