@@ -119,16 +119,19 @@ Closed so far:
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- Tile: its last whole sign-off (run 57e, lost with the machine) failed setup by 22.7 ps, slew at
-  8 FF pins and 30 port registers outside the clock window. Run 60 brings the fixes for all
-  three (the lane input register and twiddle unfolding, port registers out of useful skew, ties
-  split by load); its sign-off is the next record.
-- Top: its last whole sign-off (run 34) failed setup by 53.9 ps on the pair 3 reset path and
-  slew at 15 FF scan-enable pins. Run 35 fences each pair reset register at its tiles, its ECO
-  clocks a reset register earlier where its tile pins miss and repairs slew with a 10% margin.
-- Tile port budgets: the tile closes against the final top's budgets in its ECO stage, which
-  needs a signed-off top first (run 34 left every port less than 300 ps and 57e missed that by up
-  to 69.6 ps at `rst_n`).
+- Tile (run 60, routed, before its ECO stage): setup -24.4 ps on `rst_n` into the descriptor
+  store, hold -0.5 ps at one endpoint and 30 slew pins. Its ECO stage on sign-off's parasitics
+  repaired to 0.0 ps and +5.1 ps hold in the flow's timing (17 cells inserted, 10 resized); its
+  route and a new sign-off follow.
+- Top (run 35 after its ECO stage, sign-off's timing checks): setup -96.6 ps at SS into tile
+  inputs (`din_valid` of tiles 6 and 7 from pair 3's ingress station, `bist_start` of tiles 6, 7
+  and 1). Slew, hold and the core reset's bound now pass. The macros check fails because the
+  routed tile's LEF has implant-layer obstructions that the tree view's LEF, on which the top was
+  built, lacks. Routing, power, ir with the bump sources and LVS have no verdict on run 35 yet.
+- Tile port budgets: no tile has been closed against the routed top's budgets yet, and the top's
+  tile-input misses of run 35 are exactly that gap (`tile_budgets`). The tile's ECO with the
+  budgets from the routed top (`make tile-budgets`, `ULSC_TILE_BUDGETS`) and the top's ECO on the
+  new views are next.
 - Flat timing of both levels: last run on tile 57e and top 34 (func at SS -67.3 ps on the pair 3
   reset wire, hold met); to be run again on runs 60 and 35 ([runs/flat_timing.rst](runs/flat_timing.rst)).
 - Top static drop fed at the bumps: 1.73% / 1.72% against 2.0% in our own estimate, and sign-off's
