@@ -732,28 +732,32 @@ the clock tree on, timing uses the propagated tree.
    * - 60
      - run 59 again (tile RTL of commit 88d2a9c, now on main with the mbist case's tone section;
        flow of commit 1be17fb) from an empty build, 8 threads; the top's run 35 beside it
-     - global route, detailed route at 8 threads
+     - routed (1 h 25 min at 8 threads, 38.0 GiB), whole sign-off before its ECO stage (25
+       checks pass); ECO repair done, its route stopped
      - 0.0 after placement repair, +0.6 after the tree's repair, -25.1 after the repair at global
-       route (-111.7 before it)
-     - -97.8 at global route
-     - met at global route (12 ps margin); 1,696 hold buffers after the tree and 548 at global
-       route
+       route (-111.7 before it); -24.4 in sign-off (rst_n into the descriptor store)
+     - -97.8 at global route; -114.4 in sign-off
+     - met at global route (12 ps margin); -0.5 (FF) at one endpoint in sign-off; 1,696 hold
+       buffers after the tree and 548 at global route
      - 0 (29 and 23 extra iterations)
-     - see :doc:`tile_run60`
-     - not read
-     - not read
+     - 0 router violations after 8 iterations; sign-off DRC passes
+     - 14,202.1 (sign-off)
+     - 101,238 synthesized
      - not read
      - not read
      - :doc:`tile_run60`
    * - 35
      - top of the same commit on run 60's tree views: stations on their quarter nodes (R21), each
        pair reset register fenced at its pair's rst_n pin height; 4 threads
-     - global route
-     - -4.9 after the tree's repair, -2.3 after the repair at global route (u_tile7/bist_start)
-     - -2.3 at global route
-     - met at global route (20 ps margin); 2,756 hold buffers after the tree, 142 at global route
+     - routed (51 min at 4 threads), ECO stage on the routed tile's views, sign-off's timing
+       checks
+     - -4.9 after the tree's repair, -2.3 after the repair at global route (u_tile7/bist_start);
+       -96.6 in sign-off after the ECO (u_tile6/din_valid, routed tile views)
+     - -2.3 at global route; -308.5 in sign-off
+     - met at global route (20 ps margin); met in sign-off, every mode and corner; 2,756 hold
+       buffers after the tree, 142 at global route, 28 in the ECO
      - 0
-     - see :doc:`tile_run60`
+     - 0 router violations after 4 iterations (route and ECO route)
      - not read
      - not read
      - n/a

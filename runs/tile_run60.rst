@@ -348,3 +348,9 @@ top's ECO stage had ended. Its repair, from ``6_eco.log``:
    * - in all
      - 17 cells inserted, 10 resized
      -
+
+The ECO's route walked the whole tile again, as in run 57e, and was stopped during its initial
+pass (about 8 minutes in), since it could not end before this record; the routed tile of this
+pass is therefore the one before its ECO. The repaired database was not kept. The next pass runs
+the ECO stage again with the port budgets of the routed top (``make tile-budgets``), so that it
+closes the tile inputs that top run 35 misses as well.
