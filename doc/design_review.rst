@@ -321,9 +321,8 @@ cover it. It found these to hold:
        The integration notes list the VSS asymmetry.
      - ``make top-ir`` on top run 35's placement (estimate, runs/top_ir.rst): 1.73% VDD and 1.72%
        VSS fed at the bumps, against 0.85% and 0.68% over the whole straps; the east tiles read 4.3
-       to 4.6 mV more VSS drop than the west ones, not 0.2 mV. Still to run: sign-off's ir on the
-       next routed top with the bump sources, which over the whole straps read VSS 0.24 points
-       above our analysis
+       to 4.6 mV more VSS drop than the west ones, not 0.2 mV. Sign-off's ir on routed top run 35
+       with the bump sources: 0.93% (VDD) and 1.05% (VSS) against 2.0% (runs/tile_run60.rst)
    * - R23
      - minor
      - The integration notes ask for bumps that land on the M9 straps, but they give neither the

@@ -322,6 +322,18 @@ on the ECO stage's database, with the views of routed tile run 60 (its own folde
 The call ended ``SIGNOFF FAIL`` (7 checks passed; macros and electrical failed, electrical only
 on its stale pending row; power, ir, lvs and routing could not run; slack open).
 
+Once the tile's ECO route was stopped, ``--only power,ir,lvs,routing`` ran again on the same top
+database with a build folder of links that gives the routed tile's GDS in the ECO variant's place
+(``-j 10``, 19 minutes). All four pass:
+
+- power: the top's own 23.2 mW (the tiles come in at their own run's power), an estimate;
+- ir, fed at the plan's bumps (891 points on each rail, three under each of 297 pads): VDD 0.93%
+  (6.52 mV), VSS 1.05% (7.32 mV), against the top's 2.0% share. Run 34, fed over the whole M9
+  straps, read 0.84% and 0.92%. Our own analysis on run 35's placement read 1.73% and 1.72%
+  (``runs/top_ir.rst``), so it is the more pessimistic of the two;
+- lvs: passes (metal and vias traced to every pin, the tiles as black boxes);
+- routing: passes, no router marker, no open or short.
+
 Tile run 60: ECO stage
 ----------------------
 

@@ -45,8 +45,10 @@ level on these databases passes yet.
   with a tone section on tile 7 that shows mutant 11 (one twiddle bit); the tile's catches 29 of
   30 and 19 of 20 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 - The top is now fed at the plan's bumps, in sign-off's ir check and in `make top-ir` (design
-  review R22 and R23): 1.73% (VDD) and 1.72% (VSS) against 2.0% on run 35's placement, an
-  estimate, against 0.85% and 0.68% fed over the whole M9 straps ([runs/top_ir.rst](runs/top_ir.rst)).
+  review R22 and R23): sign-off's ir on routed top run 35 reads 0.93% (VDD) and 1.05% (VSS)
+  against 2.0%, and its routing and LVS pass; our own analysis on run 35's placement reads 1.73%
+  and 1.72% ([runs/top_ir.rst](runs/top_ir.rst)). Both rest on the fakeram views, so they are
+  estimates.
 - Top run 34 and tile run 57e, the last levels with whole sign-off runs, are in their records;
   their databases were lost with the machine.
 
@@ -78,7 +80,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Tile detailed route | about 1 h and under 28 GB | run 60: 1 h 25 min at 8 threads, 38.0 GiB, 0 violations after 8 iterations (this machine); run 57: 1 h 36 min at 10 threads, 37.8 GiB | runs 60 and 57 |
 | `make signoff` from an empty build | within about 6.5 h, top DRC included | not yet run whole; the tile took 2 h 47 min of timed steps to its routed database and views (run 60, this machine), the top 23 min to global route beside it | open |
 | Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile run 60 (sign-off, routed, before its ECO stage): setup -24.4 ps at SS in func and mbist (10 endpoints, TNS -114.4 ps, `rst_n` into the descriptor store), hold -0.5 ps at FF at one endpoint; top run 35 after its ECO: -96.6 ps at a tile input (flow's extraction, not signed off). Tile run 57e (sign-off, after one ECO pass): setup -22.7 ps in func and mbist at SS (23 endpoints, TNS -116.7 ps: twiddle octant to coefficient register, engine queue), met at TT and FF and in shift; hold met everywhere (+8.2 ps SS, +5.2 ps FF). Top run 34 (sign-off, after its ECO stage, tile views of run 57e): setup -53.9 ps at SS in func and mbist (7 endpoints, TNS -145.9 ps: the pair 3 reset register to its tiles' `rst_n`, a control station to `u_tile5/dsc_valid`), shift met; hold met everywhere (+12.0 ps at FF); run 34b (ECO with the reset register clocked earlier): -27.8 ps after its route, flow's extraction | runs 57e and 34 whole sign-off runs ([runs/tile_run57.rst](runs/tile_run57.rst), [runs/top_run34.rst](runs/top_run34.rst)) |
-| Static IR drop | 1.0% tile, 2.0% top | tile: sign-off 0.92% (6.41 mV) fed over its whole M6 straps (run 50); fed only at the top's M7 landings, as in the top, 1.71% / 1.74% on run 57's tree with every cell connected (`make tile-ir-landings`, an estimate), a miss; run 58's denser grid reads 0.81% / 0.82% on its placement (estimate). Top run 34: 0.84% (VDD) and 0.92% (VSS), sign-off's check with each tile's current drawn at the M7 landings that its view states (tile power 157.1 mW from its own run, on fakeram views: an estimate) | run 34 whole sign-off run; [runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst) |
+| Static IR drop | 1.0% tile, 2.0% top | tile: sign-off 0.92% (6.41 mV) fed over its whole M6 straps (run 50); fed only at the top's M7 landings, as in the top, 1.71% / 1.74% on run 57's tree with every cell connected (`make tile-ir-landings`, an estimate), a miss; run 58's denser grid reads 0.81% / 0.82% on its placement (estimate). Top run 35, fed at the plan's bumps (891 points a rail): 0.93% (VDD) and 1.05% (VSS), sign-off's ir; top run 34, fed over the whole M9 straps: 0.84% (VDD) and 0.92% (VSS), sign-off's check with each tile's current drawn at the M7 landings that its view states (tile power 157.1 mW from its own run, on fakeram views: an estimate) | run 34 whole sign-off run; [runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst) |
 | DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile run 60 passes (routed, before its ECO); tile run 57e passes (110 windows); top run 34 passes, the first top DRC to end: 981 of 4,905 windows, 411,305 markers in 17 rules that stock blocks break too (not judged), none in any other rule, about 2 h 35 min at 12 jobs beside a detailed route | runs 57e and 34, whole sign-off runs |
 | LVS (metal and vias traced to every pin) | clean | tile runs 60 and 57e and top run 34 pass (macros and tiles as black boxes) | sign-off |
 | Slew at every pin (Liberty limit 320 ps) | none over | tile run 60 (routed, before its ECO): 30 pins at SS and FF, worst 351.9 ps at FF on placement buffers' loads; tile run 57e: none at SS, 8 pins at FF, all loads of one tie cell with 66 loads (worst 327.9 ps; the next tree step splits ties, run 58b: 7.5 ps); top run 35 (after its ECO, 10% slew margin): none; top run 34: none at SS, 15 scan-enable pins at FF of one BUFx24 net with 71 loads in the ingress station of pair 0 (worst 327.1 ps) | sign-off, runs 57e and 34 |
@@ -127,16 +129,17 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   inputs (`din_valid` of tiles 6 and 7 from pair 3's ingress station, `bist_start` of tiles 6, 7
   and 1). Slew, hold and the core reset's bound now pass. The macros check fails because the
   routed tile's LEF has implant-layer obstructions that the tree view's LEF, on which the top was
-  built, lacks. Routing, power, ir with the bump sources and LVS have no verdict on run 35 yet.
+  built, lacks. Routing, LVS, power and ir with the bump sources pass on run 35.
 - Tile port budgets: no tile has been closed against the routed top's budgets yet, and the top's
   tile-input misses of run 35 are exactly that gap (`tile_budgets`). The tile's ECO with the
   budgets from the routed top (`make tile-budgets`, `ULSC_TILE_BUDGETS`) and the top's ECO on the
   new views are next.
 - Flat timing of both levels: last run on tile 57e and top 34 (func at SS -67.3 ps on the pair 3
   reset wire, hold met); to be run again on runs 60 and 35 ([runs/flat_timing.rst](runs/flat_timing.rst)).
-- Top static drop fed at the bumps: 1.73% / 1.72% against 2.0% in our own estimate, and sign-off's
-  ir check with the bump sources has not run on a routed top. The VSS bump columns cannot mirror
-  about the spine's axis, which costs the east tiles 4.3 to 4.6 mV more than the west ones.
+- Top static drop fed at the bumps: sign-off reads 0.93% / 1.05% on routed run 35 and our own
+  analysis 1.73% / 1.72%, both against 2.0% and both estimates on the fakeram views. The VSS bump
+  columns cannot mirror about the spine's axis, which costs the east tiles 4.3 to 4.6 mV more
+  than the west ones.
 - Hand-off: the views were written and read back once as a user would, and gave the top's
   sign-off figures ([runs/handoff_trial.rst](runs/handoff_trial.rst)); the top has no LEF or
   Liberty of its own yet, and the release run is not made.
