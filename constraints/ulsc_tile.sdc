@@ -48,16 +48,19 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# The routed top leaves every port less than that (make tile-budgets on top run 34: din_data
-# 622.0 ps, rst_n 368.7 ps, dsc_valid 533.5 ps from the tile's reference register; integration
-# notes, port budgets). Those delays are read only where ULSC_TILE_BUDGETS names the fragment that
-# make tile-budgets writes. Run 34's fragment is not read by the tile's rebuild or sign-off: it
-# comes from a top before its reset registers were placed at their tiles and its stations moved
-# (design review R21), which change the very ports that miss most (rst_n, dsc_valid). The
-# fragment of the final top is the one the tile must close against; until then the ports keep
-# the budget above, and the miss is listed.
-if {!$shift && [info exists ::env(ULSC_TILE_BUDGETS)] && $::env(ULSC_TILE_BUDGETS) ne ""} {
-  source $::env(ULSC_TILE_BUDGETS)
+# The routed top leaves some ports less than that. make tile-budgets measures what it leaves
+# each port at both corners, the worst over the eight copies, and writes the delays that are
+# tighter than the budget above into ulsc_tile.budgets.sdc beside this file (a generated file,
+# committed with the run that made it; integration notes, port budgets). The tile is closed
+# against it in every mode but shift. ULSC_TILE_BUDGETS names another fragment to try.
+if {!$shift} {
+  if {[info exists ::env(ULSC_TILE_BUDGETS)] && $::env(ULSC_TILE_BUDGETS) ne ""} {
+    source $::env(ULSC_TILE_BUDGETS)
+  } elseif {[info exists ::env(ULSC_ROOT)]} {
+    source [file join $::env(ULSC_ROOT) constraints ulsc_tile.budgets.sdc]
+  } else {
+    source [file join [file dirname [info script]] ulsc_tile.budgets.sdc]
+  }
 }
 
 # STATIC TEST PINS

@@ -18,9 +18,12 @@ ECO_FINISH = FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # TILE
 # The stage also mends the supply grid where an older floorplan left it open (power_repair.tcl).
+# The installed router walks the whole tile again after any ECO, however few nets it changed
+# (run 60: 1,044,959 guides and track assignment of every net for 82 touched nets, 39 GiB at 30%
+# of its first pass), so each antenna round would cost another whole route: the tile takes one.
 tile-eco: tile-final
 	$(call timed,$(TILE_WORK)/logs/asap7/ulsc_tile/$(ECO_VARIANT)/6_eco.log) \
-	  $(TILE_FLOW) $(call eco_args,ulsc_tile,$(TILE_RESULTS)) ULSC_ECO_POWER=1 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
+	  $(TILE_FLOW) $(call eco_args,ulsc_tile,$(TILE_RESULTS)) ULSC_ECO_POWER=1 ULSC_ECO_ANTENNA_ROUNDS=1 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
 	$(TILE_FLOW) $(ECO_FINISH)
 
 # TOP
@@ -28,8 +31,9 @@ tile-eco: tile-final
 # (top_reset_skew.tcl), and repairs setup with a 10 ps margin, since the ECO's own route took up to
 # 36 ps from paths that its repair had left at 0 ps (run 34, runs/top_run34.rst). Slew is repaired
 # with a 10% margin, since the 5% one left 15 scan-enable pins up to 2.2% over the limit at
-# sign-off's fast corner in run 34.
+# sign-off's fast corner in run 34. The stage reads the routed top's DEF with the tile view's
+# LEF of today (ULSC_ECO_RELINK), since the database keeps the LEF of the top's floorplan.
 top-eco: top-final tile-abstract
 	$(call timed,$(TOP_WORK)/logs/asap7/ulsc_top/$(ECO_VARIANT)/6_eco.log) \
-	  $(TOP_FLOW_ROUTED) $(call eco_args,ulsc_top,$(TOP_RESULTS)) ULSC_ECO_POWER=1 ULSC_ECO_EDITS=$(CURDIR)/flow/scripts/top_reset_skew.tcl ULSC_ECO_SETUP_MARGIN=10 ULSC_ECO_SLEW_MARGIN=10 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
+	  $(TOP_FLOW_ROUTED) $(call eco_args,ulsc_top,$(TOP_RESULTS)) ULSC_ECO_POWER=1 ULSC_ECO_RELINK=1 ULSC_ECO_EDITS=$(CURDIR)/flow/scripts/top_reset_skew.tcl ULSC_ECO_SETUP_MARGIN=10 ULSC_ECO_SLEW_MARGIN=10 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
 	$(TOP_FLOW_ROUTED) $(ECO_FINISH)

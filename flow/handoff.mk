@@ -21,7 +21,7 @@ TILE_BUDGET_CORNERS = slow fast
 TILE_BUDGET_BAD = $(TILE_BUDGET_DIR)/bad
 TILE_BUDGET_BAD_ODB ?= $(TOP_RESULTS)/5_1_grt.odb
 
-budget_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ulsc_top/config.mk WORK_HOME=$(abspath $(TILE_BUDGET_DIR))/work \
+budget_flow = $(ORFS) NUM_CORES=3 DESIGN_CONFIG=$(CURDIR)/flow/ulsc_top/config.mk WORK_HOME=$(abspath $(TILE_BUDGET_DIR))/work \
   ULSC_TILE_ABSTRACT=$(abspath $(TILE_BUDGET_VIEWS))
 budget_session = $(budget_flow) ULSC_BUDGET_ODB=$(abspath $(1)) ULSC_BUDGET_MODE=$(2) CORNERS=$(3) \
   ULSC_BUDGET_SPEF_DIR=$(if $(5),$(abspath $(5))) ULSC_BUDGET_OUT=$(abspath $(4)).tsv \
@@ -31,14 +31,16 @@ budget_merge = $(OPENROAD) -exit -no_init -python scripts/tile_budgets.py --out 
   --views $(TILE_BUDGET_VIEWS) --ports signoff/ulsc_tile.toml --build $(BUILD) $(3) \
   --held $(foreach pattern,$(TILE_BUDGET_HELD),'$(pattern)')
 
-# Every mode and corner of one top database, one session each, then the fragment and the table.
+# Every mode and corner of one top database, one session each, side by side (about 1 GiB and
+# 5 minutes each on run 35), then the fragment and the table. Any failed session fails the target.
 define tile_budgets
 	@test -n "$(2)" || { echo "BUDGET FAIL name the top's run: TILE_BUDGET_RUN='top run N, routed'"; exit 1; }
 	rm -rf $(1)
 	mkdir -p $(1)
-	for mode in $(TILE_BUDGET_MODES); do for corner in $(TILE_BUDGET_CORNERS); do \
-	  $(call budget_session,$(TILE_BUDGET_ODB),$$mode,$$corner,$(1)/$$mode.$$corner,$(TILE_BUDGET_SPEF)) || exit 1; \
-	done; done
+	pids=; for mode in $(TILE_BUDGET_MODES); do for corner in $(TILE_BUDGET_CORNERS); do \
+	  ( $(call budget_session,$(TILE_BUDGET_ODB),$$mode,$$corner,$(1)/$$mode.$$corner,$(TILE_BUDGET_SPEF)) ) & pids="$$pids $$!"; \
+	done; done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; [ $$failed = 0 ]
 	$(call budget_merge,$(1),$(2),$(foreach mode,$(TILE_BUDGET_MODES),$(foreach corner,$(TILE_BUDGET_CORNERS),$(1)/$(mode).$(corner).tsv)))
 endef
 

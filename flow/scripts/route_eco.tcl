@@ -120,7 +120,38 @@ proc route_violations { report } {
 # LOAD
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $eco_db
+# A database keeps the LEF of each hardened block with which its floorplan was made. With
+# ULSC_ECO_RELINK = 1 the stage reads the database's DEF (the flow's 6_final.def beside it) with
+# today's LEFs instead, so that the top takes the tile view's current LEF, as sign-off's macros
+# check compares them (top run 35 kept the tree view's).
+if { [env_var_exists_and_non_empty ULSC_ECO_RELINK] && $::env(ULSC_ECO_RELINK) } {
+  set eco_def [file rootname $eco_db].def
+  if { ![file isfile $eco_def] || [file mtime $eco_def] < [file mtime $eco_db] } {
+    error "ECO relink: $eco_def is missing or older than $eco_db"
+  }
+  log_cmd read_lef $::env(TECH_LEF)
+  log_cmd read_lef $::env(SC_LEF)
+  foreach lef [env_var_or_empty ADDITIONAL_LEFS] {
+    log_cmd read_lef $lef
+  }
+  log_cmd read_def $eco_def
+  set relinked [ord::get_db_block]
+  # The DEF must hold what the database holds.
+  set db_check [odb::dbDatabase_create]
+  odb::read_db $db_check $eco_db
+  set original [[$db_check getChip] getBlock]
+  foreach {what getter} {instances getInsts nets getNets ports getBTerms} {
+    set count_db [llength [$original $getter]]
+    set count_def [llength [$relinked $getter]]
+    if { $count_db != $count_def } {
+      error "ECO relink: the DEF has $count_def $what, the database $count_db"
+    }
+  }
+  odb::dbDatabase_destroy $db_check
+  puts "ECO relinked from $eco_def with [llength [env_var_or_empty ADDITIONAL_LEFS]] block LEFs"
+} else {
+  log_cmd read_db $eco_db
+}
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
