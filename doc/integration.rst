@@ -61,8 +61,8 @@ and propagates the clocks, but only once ``::clock_tree_built`` is set to 1. A u
 routed level from these files must set it before ``read_sdc``. Read without it, the clocks stay
 ideal and every port delay counts from the clock's edge, which in our trial gave top run 34 a WNS
 of -11.7 ps at SS instead of sign-off's -53.9 ps. The tile's constraints read the budget fragment
-that ``make tile-budgets`` writes only where ``ULSC_TILE_BUDGETS`` names it; the hand-off copies the
-fragment built from its own top beside them.
+``constraints/ulsc_tile.budgets.sdc``, which ``make tile-budgets`` wrote from routed top run 35 and
+which is committed with the run that made it; the hand-off copies it beside them.
 
 The top has no LEF, abstract or timing view of its own, although the hand-off should include one.
 It is timed from its netlist and parasitics with the tile's views, or flat from the netlists and
@@ -434,21 +434,28 @@ missing corner.
 The script writes ``ulsc_tile.budgets.sdc`` with one line for each port or bus (its worst bit)
 whose top delay is tighter than the tile's own budget of 0 to 300 ps, and a table. Where the top
 leaves more than 300 ps of the cycle, or a ``-min`` later than the register's edge, the tile keeps
-its own budget. ``constraints/ulsc_tile.sdc`` reads the fragment after the 300 ps budgets in every
-mode but shift when ``ULSC_TILE_BUDGETS`` names it. Run 34's fragment is not read by the tile's
-next rebuild or its sign-off: run 34 is a top from before its pair reset registers were placed at
-their tiles and its stations moved (design review R21), and those change the ports that miss most
-(``rst_n``, ``dsc_valid``). The tile closes against the final top's fragment in its ECO stage; until
-then the miss below stays listed (``tile_budgets``).
+its own budget. The fragment of top run 35 after its ECO stage is committed as
+``constraints/ulsc_tile.budgets.sdc`` (a generated file, named as such in its header), and
+``constraints/ulsc_tile.sdc`` reads it after the 300 ps budgets in every mode but shift, in the
+flow, in the ECO stage and in sign-off. ``ULSC_TILE_BUDGETS`` names another fragment to try. A
+rebuild of the tile is thus closed against run 35's budgets from synthesis on; a top that leaves
+less than they do needs the fragment made again from it.
 
-The table is from top run 34, routed after its ECO stage, with sign-off's extracted parasitics of
-that database and tile run 57e's routed views (mean register latency 267.5 ps at SS and 176.6 ps at
-FF). func and mbist gave the same delays, and two runs gave the same session files. The four
-columns after the direction count from the ``clk`` pin, and the register columns from the
-reference register. A ``-min`` output delay below zero at the pin means that the spine's register
-takes the data that long after the edge.
+Run 35's fragment (``make tile-budgets`` on sign-off's export of top run 35 after its ECO stage,
+with the routed views of tile run 60, mean register latency 274.25 ps at SS and 180.80 ps at FF)
+tightens 23 of the 24 ports and buses; no ``-min`` tightens. From the reference register, inputs get
+389.9 ps (``dout_ready``) to 663.0 ps (``din_sym``), with ``din_valid`` at 498.7 ps, ``dsc_valid``
+504.2 ps and ``bist_start`` 523.6 ps; outputs 385.2 ps (``bist_done``) to 621.1 ps (``dsc_ready``).
+``rst_n`` keeps the tile's own budget. Before its ECO stage, routed tile run 60 read against this
+fragment -127.9 ps at ``din_valid``, -42.4 ps at ``dsc_valid`` and -21.7 ps at ``dout_ready`` at SS
+(func, sign-off's parasitics, our own session), and every output met.
 
-.. list-table:: Tile port delays from top run 34, routed, after its ECO stage (ps)
+The table is from top run 35 after its ECO stage, with sign-off's extracted parasitics of that
+database and tile run 60's routed views (written before the tile's ECO stage). The four columns
+after the direction count from the ``clk`` pin, and the register columns from the reference
+register. It is ``tile_budgets.rst`` as ``make tile-budgets`` wrote it.
+
+.. list-table:: Tile port delays from top run 35 after its ECO stage (ps)
    :header-rows: 1
 
    * - Port
@@ -463,248 +470,249 @@ takes the data that long after the edge.
      - Tile SDC
    * - ``bist_start``
      - input
-     - 674.9
-     - 431.5
-     - 479.7
-     - 267.9
-     - u_tile6 (R0)
-     - 394.0
-     - 100.1
-     - -max 394.1
+     - 811.5
+     - 433.4
+     - 576.6
+     - 282.2
+     - u_tile7 (MY)
+     - 523.5
+     - 110.4
+     - -max 523.6
    * - ``din_axc`` (4 bits)
      - input
-     - 875.4
-     - 350.2
-     - 567.9
-     - 205.7
+     - 901.2
+     - 378.3
+     - 589.7
+     - 216.9
      - u_tile6 (R0)
-     - 594.5
-     - 37.9
-     - -max 594.6
+     - 613.2
+     - 45.1
+     - -max 613.3
    * - ``din_data`` (64 bits)
      - input
-     - 902.8
-     - 348.3
-     - 611.3
-     - 201.2
+     - 948.0
+     - 361.3
+     - 627.7
+     - 206.9
      - u_tile6 (R0)
-     - 621.9
-     - 33.4
-     - -max 622.0
+     - 660.0
+     - 35.1
+     - -max 660.1
    * - ``din_last``
      - input
-     - 797.5
-     - 371.6
-     - 515.8
-     - 211.1
-     - u_tile7 (MY)
-     - 516.6
-     - 43.3
-     - -max 516.7
+     - 906.4
+     - 390.9
+     - 591.3
+     - 225.1
+     - u_tile6 (R0)
+     - 618.4
+     - 53.3
+     - -max 618.5
    * - ``din_sf`` (4 bits)
      - input
-     - 875.7
-     - 346.8
-     - 558.0
-     - 204.3
+     - 945.6
+     - 389.4
+     - 612.4
+     - 221.7
      - u_tile6 (R0)
-     - 594.8
-     - 36.5
-     - -max 594.9
+     - 657.6
+     - 49.9
+     - -max 657.7
    * - ``din_sym`` (4 bits)
      - input
-     - 880.5
-     - 337.9
-     - 563.6
-     - 199.8
+     - 950.9
+     - 375.9
+     - 623.2
+     - 216.8
      - u_tile6 (R0)
-     - 599.6
-     - 32.0
-     - -max 599.7
+     - 662.9
+     - 45.0
+     - -max 663.0
    * - ``din_valid``
      - input
-     - 781.0
-     - 367.8
-     - 544.4
-     - 207.1
+     - 786.6
+     - 384.9
+     - 573.1
+     - 222.2
      - u_tile6 (R0)
-     - 500.1
-     - 39.3
-     - -max 500.2
+     - 498.6
+     - 50.4
+     - -max 498.7
    * - ``dout_ready``
      - input
-     - 640.7
-     - 339.0
-     - 442.9
-     - 199.3
-     - u_tile1 (MY)
-     - 359.8
-     - 31.5
-     - -max 359.9
+     - 677.8
+     - 360.3
+     - 479.3
+     - 211.9
+     - u_tile0 (R0)
+     - 389.8
+     - 40.1
+     - -max 389.9
    * - ``dsc_data`` (32 bits)
      - input
-     - 879.9
-     - 339.1
-     - 612.7
-     - 199.7
-     - u_tile7 (MY)
-     - 599.0
-     - 31.9
-     - -max 599.1
+     - 893.2
+     - 349.9
+     - 592.2
+     - 207.7
+     - u_tile6 (R0)
+     - 605.2
+     - 35.9
+     - -max 605.3
    * - ``dsc_first``
      - input
-     - 881.2
-     - 350.1
-     - 582.1
-     - 204.9
-     - u_tile7 (MY)
-     - 600.3
-     - 37.1
-     - -max 600.4
+     - 903.1
+     - 357.7
+     - 602.5
+     - 212.5
+     - u_tile6 (R0)
+     - 615.1
+     - 40.7
+     - -max 615.2
    * - ``dsc_last``
      - input
-     - 864.5
-     - 342.7
-     - 575.4
-     - 200.8
-     - u_tile7 (MY)
-     - 583.6
-     - 33.0
-     - -max 583.7
+     - 896.8
+     - 353.1
+     - 598.4
+     - 209.0
+     - u_tile6 (R0)
+     - 608.8
+     - 37.2
+     - -max 608.9
    * - ``dsc_valid``
      - input
-     - 814.3
-     - 356.5
-     - 534.6
-     - 210.8
-     - u_tile5 (MY)
-     - 533.4
-     - 43.0
-     - -max 533.5
+     - 792.1
+     - 370.0
+     - 553.3
+     - 216.1
+     - u_tile7 (MY)
+     - 504.1
+     - 44.3
+     - -max 504.2
    * - ``rng_in_data`` (8 bits)
      - input
-     - 799.0
-     - 421.2
-     - 504.6
-     - 254.5
-     - u_tile2 (R0)
-     - 518.1
-     - 86.7
-     - -max 518.2
+     - 810.6
+     - 429.7
+     - 526.7
+     - 256.4
+     - u_tile4 (R0)
+     - 522.6
+     - 84.6
+     - -max 522.7
    * - ``rng_in_frame``
      - input
-     - 810.8
-     - 498.4
-     - 503.9
-     - 292.6
-     - u_tile6 (R0)
-     - 529.9
-     - 124.8
-     - -max 530.0
+     - 764.6
+     - 434.6
+     - 488.7
+     - 259.3
+     - u_tile4 (R0)
+     - 476.6
+     - 87.5
+     - -max 476.7
    * - ``rst_n``
      - input
-     - 649.5
-     - 364.6
-     - 462.2
-     - 213.6
+     - 439.4
+     - 347.4
+     - 249.9
+     - 205.1
      - u_tile6 (R0)
-     - 368.6
-     - 45.8
-     - -max 368.7
+     - 151.4
+     - 33.3
+     - own
    * - ``bist_done``
      - output
-     - 172.4
-     - -203.9
-     - 115.0
-     - -141.4
-     - u_tile7 (MY)
-     - 426.5
-     - 44.1
-     - -max 426.6
+     - 124.6
+     - -224.6
+     - 91.7
+     - -145.4
+     - u_tile6 (R0)
+     - 385.1
+     - 44.4
+     - -max 385.2
    * - ``din_ready``
      - output
-     - 404.2
-     - -152.1
-     - 281.2
-     - -91.1
+     - 338.1
+     - -157.0
+     - 251.9
+     - -91.4
      - u_tile7 (MY)
-     - 658.3
-     - 94.4
-     - -max 658.4
+     - 598.6
+     - 98.4
+     - -max 598.7
    * - ``dout_data`` (64 bits)
      - output
-     - 346.7
-     - -182.0
-     - 224.1
-     - -119.5
+     - 308.3
+     - -220.9
+     - 178.0
+     - -141.9
      - u_tile0 (R0)
-     - 600.8
-     - 66.0
-     - -max 600.9
+     - 568.8
+     - 47.9
+     - -max 568.9
    * - ``dout_first``
      - output
-     - 362.7
-     - -168.0
-     - 239.7
-     - -99.8
+     - 357.7
+     - -199.3
+     - 216.0
+     - -119.1
      - u_tile1 (MY)
-     - 616.8
-     - 85.7
-     - -max 616.9
+     - 618.2
+     - 70.7
+     - -max 618.3
    * - ``dout_last``
      - output
-     - 395.3
-     - -175.3
-     - 252.6
-     - -112.6
+     - 225.1
+     - -203.9
+     - 136.0
+     - -128.9
      - u_tile1 (MY)
-     - 649.4
-     - 72.9
-     - -max 649.5
+     - 485.6
+     - 60.9
+     - -max 485.7
    * - ``dout_valid``
      - output
-     - 382.8
-     - -170.0
-     - 277.2
-     - -104.1
+     - 240.3
+     - -203.2
+     - 163.1
+     - -122.0
      - u_tile1 (MY)
-     - 636.9
-     - 81.4
-     - -max 637.0
+     - 500.8
+     - 67.8
+     - -max 500.9
    * - ``dsc_ready``
      - output
-     - 413.3
-     - -144.1
-     - 283.4
-     - -84.3
-     - u_tile6 (R0)
-     - 667.4
-     - 101.2
-     - -max 667.5
+     - 360.5
+     - -185.2
+     - 227.0
+     - -110.6
+     - u_tile5 (MY)
+     - 621.0
+     - 79.2
+     - -max 621.1
    * - ``rng_out_data`` (8 bits)
      - output
-     - 195.0
-     - -204.7
-     - 114.2
-     - -148.6
-     - u_tile5 (MY)
-     - 449.1
-     - 36.9
-     - -max 449.2
+     - 216.2
+     - -231.8
+     - 140.3
+     - -150.1
+     - u_tile3 (MY)
+     - 476.7
+     - 39.7
+     - -max 476.8
    * - ``rng_out_frame``
      - output
-     - 123.1
-     - -199.3
-     - 75.7
-     - -147.2
-     - u_tile5 (MY)
-     - 377.2
-     - 38.3
-     - -max 377.3
+     - 163.6
+     - -216.6
+     - 101.0
+     - -142.8
+     - u_tile3 (MY)
+     - 424.1
+     - 47.0
+     - -max 424.2
 
-Every port's ``-max`` tightens. From the register, inputs get 360 to 622 ps against the 300 ps
+With top run 34, the top before run 35's station and reset changes, every port's ``-max``
+tightened. From the register, inputs got 360 to 622 ps against the 300 ps
 assumed (``din_data`` 622.0 ps, the ``dsc_`` buses about 600 ps, ``rst_n`` 368.7 ps), so
-``din_data`` has 240 ps of the cycle after uncertainty instead of 562 ps. Outputs get 377 to 668 ps
+``din_data`` has 240 ps of the cycle after uncertainty instead of 562 ps. Outputs got 377 to 668 ps
 (``dsc_ready`` 667.5 ps, ``din_ready`` 658.4 ps, ``dout_data`` 600.9 ps). No ``-min`` tightens:
 every port's earliest delay lies 31 to 125 ps after the register's edge, so the 0 ps hold budget
 stays. The worst copies are mostly the south pair (``u_tile6``, ``u_tile7``) for ingress and control,

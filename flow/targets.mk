@@ -18,7 +18,7 @@ TARGETS_TILE_V ?= $(TILE_FINAL)/6_final.v
 TARGETS_TOP_V ?= $(TOP_FINAL)/6_final.v
 TARGETS_TILE_LEF ?= $(TILE_WORK)/abstract/ulsc_tile.lef
 
-.PHONY: targets slvt-share channel-width port-stages port-stages-bad macro-read scan-balance mbist-report
+.PHONY: targets slvt-share channel-width port-stages port-stages-bad macro-read scan-balance mbist-report mbist-release
 .PHONY: fourstate fourstate-bad targets-bad
 
 targets: slvt-share channel-width port-stages macro-read scan-balance check-floorplan-final fourstate mbist-report \
@@ -63,6 +63,20 @@ mbist-report:
 	changed=$$(for path in rtl tb tests/cases/mbist; do git diff --quiet HEAD -- $$path || echo $$path/; done | paste -sd ' ' -); \
 	$(PYTHON) scripts/targets/mbist_report.py $(TARGETS_BUILD)/mbist.log --out runs/mbist_results.rst \
 	  --commit "commit $$(git rev-parse --short HEAD)$${changed:+ with uncommitted changes in $$changed}"
+
+# MBIST ON THE RELEASE NETLISTS
+# Sign-off's gatesim runs the bench's mbist run on each level's final netlist: at the tile, the
+# eight copies are the tile's netlist below the spine's RTL; at the top, the spine's netlist with
+# the tiles as their RTL. No run has both levels' netlists at once. The tables are read from the
+# first random start's log of each; RELEASE_RUN names the databases.
+RELEASE_RUN ?=
+MBIST_GATES_LOG = gatesim/final/run.test=mbist.seed1.log
+mbist-release:
+	@test -n "$(RELEASE_RUN)" || { echo "MBIST REPORT FAIL name the databases: RELEASE_RUN='tile run N, top run M'"; exit 1; }
+	$(PYTHON) scripts/targets/mbist_report.py $(BUILD)/signoff/ulsc_tile/$(MBIST_GATES_LOG) --out runs/mbist_release_tile.rst \
+	  --run "signoff run signoff/ulsc_tile.toml (gatesim, final netlist, first random start)" --commit "$(RELEASE_RUN)"
+	$(PYTHON) scripts/targets/mbist_report.py $(BUILD)/signoff/ulsc_top/$(MBIST_GATES_LOG) --out runs/mbist_release_top.rst \
+	  --run "signoff run signoff/ulsc_top.toml (gatesim, final netlist, first random start)" --commit "$(RELEASE_RUN)"
 
 # TOP STATIC DROP
 # Each tile draws its sign-off power over its supply pin shapes, the M7 landings, and each rail
