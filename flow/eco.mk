@@ -5,10 +5,12 @@ SIGNOFF_PARASITICS = $(abspath $(BUILD))/signoff/$(1)/parasitics
 # ECO INVOCATION
 # A corner takes sign-off's parasitics only when they are newer than the routed database, since
 # older ones describe a database that the flow has since replaced.
+# $(1) is the folder of sign-off's parasitics, $(2) the results folder of the database that the
+# stage reads.
 eco_spef = $(if $(shell [ $(1) -nt $(2) ] && echo newer),$(1),$(dir $(2))6_final.spef)
 eco_args = FLOW_VARIANT=$(ECO_VARIANT) ULSC_ECO_DB=$(2)/6_final.odb \
-  ULSC_ECO_SPEF_SLOW=$(call eco_spef,$(call SIGNOFF_PARASITICS,$(1))/SS.spef,$(2)/6_final.odb) \
-  ULSC_ECO_SPEF_FAST=$(call eco_spef,$(call SIGNOFF_PARASITICS,$(1))/FF.spef,$(2)/6_final.odb)
+  ULSC_ECO_SPEF_SLOW=$(call eco_spef,$(1)/SS.spef,$(2)/6_final.odb) \
+  ULSC_ECO_SPEF_FAST=$(call eco_spef,$(1)/FF.spef,$(2)/6_final.odb)
 
 # The ECO writes 6_1_fill.odb and the final SDC of its own variant. The flow's copy of
 # 5_route.sdc is skipped, because the variant has no route stage.
@@ -19,11 +21,20 @@ ECO_FINISH = FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 # TILE
 # The stage also mends the supply grid where an older floorplan left it open (power_repair.tcl).
 # The installed router walks the whole tile again after any ECO, however few nets it changed
-# (run 60: 1,044,959 guides and track assignment of every net for 82 touched nets, 39 GiB at 30%
-# of its first pass), so each antenna round would cost another whole route: the tile takes one.
+# (run 60e1: 1,044,959 guides and track assignment of every net for 539 touched nets, 44 minutes
+# at 8 threads and 42.9 GB for the stage), so each antenna round would cost another whole route:
+# the tile takes one. The new route also moves the timing of nets that the ECO never touched:
+# repaired to 0.0 ps on sign-off's parasitics, run 60e1 read -14.8 ps on sign-off's parasitics of
+# its own route. Setup is therefore repaired with a 20 ps margin.
+# TILE_ECO_SOURCE names the results folder that the stage reads (the routed tile by default) and
+# TILE_ECO_PARASITICS the sign-off parasitics that it takes where they are newer than that
+# database, for a second pass on an earlier ECO's result.
+TILE_ECO_SOURCE ?= $(TILE_RESULTS)
+TILE_ECO_PARASITICS ?= $(call SIGNOFF_PARASITICS,ulsc_tile)
 tile-eco: tile-final
 	$(call timed,$(TILE_WORK)/logs/asap7/ulsc_tile/$(ECO_VARIANT)/6_eco.log) \
-	  $(TILE_FLOW) $(call eco_args,ulsc_tile,$(TILE_RESULTS)) ULSC_ECO_POWER=1 ULSC_ECO_ANTENNA_ROUNDS=1 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
+	  $(TILE_FLOW) $(call eco_args,$(TILE_ECO_PARASITICS),$(TILE_ECO_SOURCE)) ULSC_ECO_POWER=1 ULSC_ECO_ANTENNA_ROUNDS=1 \
+	  ULSC_ECO_SETUP_MARGIN=20 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
 	$(TILE_FLOW) $(ECO_FINISH)
 
 # TOP
@@ -35,5 +46,5 @@ tile-eco: tile-final
 # LEF of today (ULSC_ECO_RELINK), since the database keeps the LEF of the top's floorplan.
 top-eco: top-final tile-abstract
 	$(call timed,$(TOP_WORK)/logs/asap7/ulsc_top/$(ECO_VARIANT)/6_eco.log) \
-	  $(TOP_FLOW_ROUTED) $(call eco_args,ulsc_top,$(TOP_RESULTS)) ULSC_ECO_POWER=1 ULSC_ECO_RELINK=1 ULSC_ECO_EDITS=$(CURDIR)/flow/scripts/top_reset_skew.tcl ULSC_ECO_SETUP_MARGIN=10 ULSC_ECO_SLEW_MARGIN=10 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
+	  $(TOP_FLOW_ROUTED) $(call eco_args,$(call SIGNOFF_PARASITICS,ulsc_top),$(TOP_RESULTS)) ULSC_ECO_POWER=1 ULSC_ECO_RELINK=1 ULSC_ECO_EDITS=$(CURDIR)/flow/scripts/top_reset_skew.tcl ULSC_ECO_SETUP_MARGIN=10 ULSC_ECO_SLEW_MARGIN=10 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
 	$(TOP_FLOW_ROUTED) $(ECO_FINISH)
