@@ -132,20 +132,23 @@ signoff-top: top-eco
 	$(SIGNOFF) run signoff/ulsc_top.toml
 
 # Flat timing of the subsystem from both levels' sign-off netlists and parasitics, one mode and
-# corner a session.
+# corner a session, FLAT_JOBS sessions side by side (a session of the whole subsystem took about
+# 20 minutes and 9 to 11 GB). FLAT_LEVELS = tile times the tile alone, flat the whole subsystem.
+# Any failed session fails the target after the others end.
 FLAT_DIR = $(BUILD)/flat_timing
 FLAT_TILE_DIR ?= $(BUILD)/signoff/ulsc_tile
 FLAT_TOP_DIR ?= $(BUILD)/signoff/ulsc_top
+FLAT_JOBS ?= 2
+FLAT_LEVELS ?= tile flat
 flat-timing:
 	mkdir -p $(FLAT_DIR)
-	for level in tile flat; do for mode in func mbist shift; do for corner in slow fast; do \
-	  name=$$level.$$mode.$$corner; \
-	  FLAT_LEVEL=$$level FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TILE=$(FLAT_TILE_DIR) \
-	    FLAT_TOP=$(FLAT_TOP_DIR) FLAT_REPORT=$(FLAT_DIR)/$$name.rpt \
-	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$name.log 2>&1 \
-	    || { tail -20 $(FLAT_DIR)/$$name.log; exit 1; }; \
-	  grep '^FLAT ' $(FLAT_DIR)/$$name.rpt || exit 1; \
-	done; done; done
+	for level in $(FLAT_LEVELS); do for mode in func mbist shift; do for corner in slow fast; do \
+	  echo $$level $$mode $$corner; done; done; done | xargs -P $(FLAT_JOBS) -L 1 sh -c '\
+	  name=$$0.$$1.$$2; \
+	  FLAT_LEVEL=$$0 FLAT_MODE=$$1 FLAT_CORNER=$$2 FLAT_TILE=$(FLAT_TILE_DIR) FLAT_TOP=$(FLAT_TOP_DIR) \
+	    FLAT_REPORT=$(FLAT_DIR)/$$name.rpt sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$name.log 2>&1 \
+	    || { tail -20 $(FLAT_DIR)/$$name.log; echo "FLAT FAIL $$name"; exit 1; }; \
+	  grep "^FLAT " $(FLAT_DIR)/$$name.rpt || { echo "FLAT FAIL $$name: no FLAT line"; exit 1; }'
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/cases

@@ -23,9 +23,10 @@ ECO_FINISH = FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 # The installed router walks the whole tile again after any ECO, however few nets it changed
 # (run 60e1: 1,044,959 guides and track assignment of every net for 539 touched nets, 44 minutes
 # at 8 threads and 42.9 GB for the stage), so each antenna round would cost another whole route:
-# the tile takes one. The new route also moves the timing of nets that the ECO never touched:
-# repaired to 0.0 ps on sign-off's parasitics, run 60e1 read -14.8 ps on sign-off's parasitics of
-# its own route. Setup is therefore repaired with a 20 ps margin.
+# the tile takes one. The repair estimates the nets it changes, and the new route lays every net
+# again: repaired to 0.0 ps on sign-off's parasitics, run 60e1 read -42.0 ps on sign-off's
+# parasitics of its own route (bist_start into the MBIST collector). Setup is therefore repaired
+# with a 20 ps margin.
 # TILE_ECO_SOURCE names the results folder that the stage reads (the routed tile by default) and
 # TILE_ECO_PARASITICS the sign-off parasitics that it takes where they are newer than that
 # database, for a second pass on an earlier ECO's result.
