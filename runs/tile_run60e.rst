@@ -1,0 +1,100 @@
+Tile run 60e and top run 35e: both levels against the routed top's port budgets
+================================================================================
+
+Tile run 60 and top run 35 were routed from an empty build folder (:doc:`tile_run60`). The top's
+sign-off timing then missed setup at tile inputs (-96.6 ps at ``u_tile6/din_valid``), since the
+top leaves those ports less than the tile's own 300 ps budget, and its macros check failed on
+the tile's LEF. This record takes both levels through their ECO stages against the budgets that
+the routed top leaves the tile, on the same build folder, from commit 1a4274c on.
+
+Port budgets of top run 35
+--------------------------
+
+``make tile-budgets`` on sign-off's export of top run 35 after its ECO stage (``layout/final.odb``
+with its SS and FF parasitics), with the routed views of tile run 60, in func and mbist at the
+slow and fast corners. The four sessions now run side by side at three threads each; they took
+1 min 34 s together (about 1 GB each), where one after another had taken about 5 minutes each.
+
+The script tightened 23 of the 24 ports and buses; no ``-min`` tightened, and ``rst_n`` keeps the
+tile's own budget. From the tile's reference register at SS, inputs get 389.9 ps (``dout_ready``)
+to 663.0 ps (``din_sym``), among them ``din_valid`` 498.7 ps, ``dsc_valid`` 504.2 ps and
+``bist_start`` 523.6 ps; outputs 385.2 ps (``bist_done``) to 621.1 ps (``dsc_ready``). The full
+table is in the integration notes (Tile port budgets).
+
+The fragment is committed as ``constraints/ulsc_tile.budgets.sdc`` (generated, its header names
+the run), and the tile's constraints read it in every mode but shift: in the flow, the ECO stage
+and sign-off. Before its ECO stage, routed tile run 60 read against it (our own session, func at
+SS, sign-off's parasitics of run 60): -127.9 ps at ``din_valid`` (the input buffer, two placement
+buffers of 52 and 19 loads and a 218 ps slew on an AND3x1 into the ingress beat register),
+-42.4 ps at ``dsc_valid`` and -21.7 ps at ``dout_ready``, WNS -127.9 ps and TNS -6,254.8 ps. Every
+output met. A first session of ours read the same constraints without ``::clock_tree_built`` set,
+which left the reference register's clock ideal and shifted every port path by about 300 ps; the
+integration notes warn users of the same trap.
+
+One LEF for every stage
+-----------------------
+
+``write_abstract_lef`` states the placed cells' threshold implant shapes (LVTN, LVTP, RVTN, RVTP,
+SLVTN, SLVTP) as obstructions, about 220,000 rectangles on routed run 60, and at the floorplan one
+cell edge 9 nm below the outline on M1. So each stage's LEF differed, and the top, whose database
+keeps the LEF of its floorplan, failed sign-off's macros check against the routed view's LEF. The
+view step now keeps obstructions on routing and cut layers inside the outline only. Without
+the implant layers, the tree and routed LEFs of run 60 are the same file, the view step's filter
+gives that file from the routed database, and the floorplan LEF differs from it only in the M1
+edge that the filter also removes.
+
+The top's database still holds its floorplan's LEF, and OpenDB does not remove a master's
+obstructions (``odb::dbBox_destroy`` on them left all 219,894 in place). The top's ECO stage
+therefore reads the routed top's DEF with today's LEFs (``ULSC_ECO_RELINK``), and checks that
+the DEF gives as many instances, nets and ports as the database. On run 35 the read took 7 s and
+gave 272,060 instances.
+
+Tile ECO, first pass (run 60e1)
+-------------------------------
+
+``make -o tile-final tile-eco`` at 8 threads, on routed run 60 with sign-off's parasitics of run
+60 and the budget fragment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS
+     - Hold at FF
+   * - before (sign-off's parasitics)
+     - -121.3 ps, TNS -17,571.0 ps
+     - -0.5 ps
+   * - slew repair (4 nets, 5 buffers)
+     - unchanged
+     - unchanged
+   * - setup and hold repair, no margin (27 cells inserted, 221 resized)
+     - 0.0 ps
+     - +5.1 ps
+   * - after the route (the flow's extraction)
+     - -42.0 ps, TNS -3,469.9 ps
+     - +5.4 ps
+
+Only 66 earlier cells moved and 539 nets were touched, but the router walked the whole tile
+again: it read 1,044,959 guides, assigned tracks to every net and started from 1,606
+violations, then 364, 344, 5 and 0 after its fourth iteration, in 38 min 22 s at 8 threads and
+41.9 GB peak. The stage took 44 min 33 s and 42.9 GB, the report and GDS 6 min 20 s. No antenna
+repair was needed. Since each antenna round would cost another whole route, the tile's stage now
+takes one round at most.
+
+Sign-off's extraction of the new database (its parasitics step, 1 minute into a sign-off call
+that was then stopped) equals the flow's to within a few hundred bytes of SPEF, and the stage's
+own figure on it is the same -42.0 ps. That figure is in the flow's constraints, which leave
+``scan_en``, ``test_mode`` and ``mbist_mode`` free. Our own sessions at SS on that extraction read:
+
+- flow constraints: WNS -48.5 ps and TNS -4,914.4 ps, from ``bist_start`` (budget 523.6 ps) through
+  the MBIST collector's start decode (an OR5 of 92 ps and a buffer that the stage's repair had
+  cloned, 15 loads) into ``u_mbist/first_fail``; these paths are live in sign-off's mbist mode;
+- func: WNS -14.8 ps and TNS -547.8 ps, spread over paths that met before the route (a lane
+  multiplier, ``u_engine/g_lane[1].u_multiplier/ir_high[23]``, -14.8 ps; the packer's output words,
+  -13.7 ps) and the port paths at ``din_valid`` (-8.9 ps), ``dsc_valid`` (-12.2 ps) and
+  ``dout_ready`` (-13.7 ps).
+
+The repair works on sign-off's parasitics for the nets it leaves alone and on estimates for the
+nets it changes, and the router then lays every net again. Both took the repaired 0.0 ps to
+-42 ps. The tile's stage now repairs setup with a 20 ps margin, and a second pass (run 60e2)
+starts from run 60e1 with sign-off's parasitics of run 60e1.
