@@ -271,7 +271,10 @@ if { $timing_eco } {
   log_cmd repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
   report_eco_slack designed
 
-  log_cmd repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes -skip_buffering -verbose
+  # Buffer removal is left out as well: on run 60e1's database it crashed the resizer (signal 11
+  # in UnbufferMove, estimating slews after a removal) at a 20 ps margin.
+  log_cmd repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes -skip_buffering \
+    -skip_buffer_removal -verbose
   log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_passes $repair_passes -verbose
 
