@@ -273,7 +273,10 @@ if { $timing_eco } {
 
   # Buffer removal is left out as well: on run 60e1's database it crashed the resizer (signal 11
   # in UnbufferMove, estimating slews after a removal) at a 20 ps margin.
-  log_cmd repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes -skip_buffering \
+  # ULSC_ECO_BUFFERING = 1 lets the setup repair buffer as well.
+  set buffering [expr { [env_var_exists_and_non_empty ULSC_ECO_BUFFERING] && $::env(ULSC_ECO_BUFFERING) ?
+    {} : {-skip_buffering} }]
+  log_cmd repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes {*}$buffering \
     -skip_buffer_removal -verbose
   log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_passes $repair_passes -verbose
@@ -354,7 +357,11 @@ if { $timing_eco } {
   puts "ECO placement moved $moved earlier cells, $touched nets touched, $destroyed wires destroyed here"
 
   # ROUTE
-  log_cmd global_route -end_incremental -congestion_report_file $reports_dir/6_eco_congestion.rpt
+  # The router lays every net again from these guides. On a database that an earlier ECO pass had
+  # routed (run 60e1) the incremental global route ended with overflow (GRT-0116) after a
+  # placement that moved cells by 3.2 um at most, so overflow is allowed here and left to the
+  # detailed router, whose violations the stage counts below.
+  log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/6_eco_congestion.rpt
 
   source_step_tcl PRE DETAIL_ROUTE
   set_propagated_clock [all_clocks]
