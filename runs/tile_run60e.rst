@@ -98,3 +98,22 @@ The repair works on sign-off's parasitics for the nets it leaves alone and on es
 nets it changes, and the router then lays every net again. Both took the repaired 0.0 ps to
 -42 ps. The tile's stage now repairs setup with a 20 ps margin, and a second pass (run 60e2)
 starts from run 60e1 with sign-off's parasitics of run 60e1.
+
+Run 60e1 is the tile's final database of this record. A second pass from it with a 20 ps margin
+(run 60e2) first crashed in the resizer's buffer removal (signal 11 in ``UnbufferMove``), and
+without buffer removal its sizing reached only -9.6 ps before its incremental global route ended
+with overflow (GRT-0116) on a placement that had moved cells by 3.2 um at most. Buffering in the
+repair fails on routed nets (RSZ-0075, no global route for a net with wires). The pass was
+stopped there, since its whole-tile route (about 40 minutes) could at best have left the tile a
+few picoseconds short and would have delayed the top's ECO on the tile's final views. The stage
+now skips buffer removal and leaves overflow to the detailed router; neither change has run to a
+routed database yet.
+
+Tile static drop at the M7 landings
+-----------------------------------
+
+``make tile-ir-landings`` on run 60e1 (the routed grid of run 58: M5 strap pairs every 2.7 um):
+the tile fed only where the top's M7 straps land on its M6 straps reads 0.81% (5.68 mV, VDD) and
+0.72% (5.04 mV, VSS) against its 1.0% share, and 0.61% and 0.53% fed over its whole M6 straps.
+The power is the flow's vectorless estimate with the macros at their stated power, scaled to the
+tile's 155.5 mW, on the fakeram views: an estimate. The ``tile_ir_landings`` row is closed.
