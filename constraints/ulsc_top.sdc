@@ -33,8 +33,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 set clock_ports [get_ports {clk ring_clk}]
 set inputs [get_ports -filter "direction == input" *]
 set inputs [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $inputs [get_ports clk]] [get_ports ring_clk]]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y $clock_ports
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+# The hand-off's timing view of the top is written without them (no_port_drivers), since
+# write_timing_model would count them into every arc.
+if {![info exists no_port_drivers] || !$no_port_drivers} {
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y $clock_ports
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+}
 set_load 10 [all_outputs]
 
 # PORT BUDGETS

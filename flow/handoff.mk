@@ -88,6 +88,16 @@ handoff_view = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ulsc_tile/config.mk WORK_HOM
   RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_abstract.tcl RUN_LOG_NAME_STEM=handoff_$(1) run \
   > $(HANDOFF)/logs/view_$(1).log 2>&1 || { tail -20 $(HANDOFF)/logs/view_$(1).log; exit 1; }
 
+# The top's views: its LEF from the final database, its Liberty from sign-off's export at each
+# corner with the hand-off's own tile views of that corner (top_abstract.tcl).
+handoff_top_view = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ulsc_top/config.mk WORK_HOME=$(abspath $(HANDOFF_WORK))/top \
+  ULSC_TILE_ABSTRACT=$(abspath $(HANDOFF)) $(if $(filter-out all,$(1)),CORNERS=$(1)) \
+  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(HANDOFF))/ulsc_tile_typ.lib $$(ULSC_MACRO_LIBS)' \
+  ULSC_ABSTRACT_DIR=$(abspath $(HANDOFF)) ULSC_ABSTRACT_CORNER=$(1) ULSC_ABSTRACT_DB=$(abspath $(2)) \
+  ULSC_ABSTRACT_SPEF=$(if $(3),$(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics/$(3).spef) \
+  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl RUN_LOG_NAME_STEM=handoff_top_$(1) run \
+  > $(HANDOFF)/logs/top_view_$(1).log 2>&1 || { tail -20 $(HANDOFF)/logs/top_view_$(1).log; exit 1; }
+
 handoff: TILE_BUDGET_ODB = $(HANDOFF_TOP_SIGNOFF)/layout/final.odb
 handoff: TILE_BUDGET_SPEF = $(HANDOFF_TOP_SIGNOFF)/parasitics
 handoff:
@@ -99,6 +109,11 @@ handoff:
 	$(call handoff_view,typ,$(HANDOFF_TILE_SIGNOFF)/layout/final.odb,TT)
 	$(call handoff_view,fast,$(HANDOFF_TILE_SIGNOFF)/layout/final.odb,FF)
 	grep -h "^Tile views from" $(HANDOFF)/logs/view_*.log
+	$(call handoff_top_view,all,$(HANDOFF_TOP_FINAL)/6_final.odb)
+	$(call handoff_top_view,slow,$(HANDOFF_TOP_SIGNOFF)/layout/final.odb,SS)
+	$(call handoff_top_view,typ,$(HANDOFF_TOP_SIGNOFF)/layout/final.odb,TT)
+	$(call handoff_top_view,fast,$(HANDOFF_TOP_SIGNOFF)/layout/final.odb,FF)
+	grep -h "^Top view" $(HANDOFF)/logs/top_view_*.log
 	$(call tile_budgets,$(TILE_BUDGET_DIR)/handoff,$(HANDOFF_TOP_RUN))
 	cp $(TILE_BUDGET_DIR)/handoff/ulsc_tile.budgets.sdc $(TILE_BUDGET_DIR)/handoff/tile_budgets.rst $(HANDOFF)/
 	$(PYTHON) scripts/handoff.py assemble $(handoff_args)

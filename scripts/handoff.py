@@ -84,6 +84,10 @@ def assemble(arguments):
     generated += [(f"ulsc_tile_{name}.lib", LEVELS[0],
                    f"{exported} with {os.path.join(arguments.tile_signoff, 'parasitics', corner + '.spef')}")
                   for corner, name in CORNERS]
+    generated += [("ulsc_top.lef", LEVELS[1], os.path.join(arguments.top_final, "6_final.odb"))]
+    generated += [(f"ulsc_top_{name}.lib", LEVELS[1],
+                   f"{top} with {os.path.join(arguments.top_signoff, 'parasitics', corner + '.spef')} and ulsc_tile_{name}.lib")
+                  for corner, name in CORNERS]
     generated += [(name, LEVELS[1], f"{top} with {os.path.join(arguments.top_signoff, 'parasitics')} (SS, FF)")
                   for name in ("ulsc_tile.budgets.sdc", "tile_budgets.rst")]
     rows = []

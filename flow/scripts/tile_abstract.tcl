@@ -116,70 +116,10 @@ if {$::env(ULSC_ABSTRACT_CORNER) eq "all"} {
   # routed one on six implant layers, and the top built on the first failed sign-off's macros
   # check against the second (top run 35). The top's tools read neither: its router and placer
   # see routing and cut layers only, and the merged GDS carries the tile's own layers. The
-  # obstructions keep routing and cut layers inside the outline, so the LEF is the same at every
-  # stage (pins and obstructions come from the floorplan).
-  set kept_types {ROUTING CUT}
-  set outline [list 0.0 0.0 [expr {[$die dx] / double([$block getDbUnitsPerMicron])}] \
-    [expr {[$die dy] / double([$block getDbUnitsPerMicron])}]]
-  set stream [open $directory/ulsc_tile.lef.raw]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  set written {}
-  set in_obs 0
-  set layer_line ""
-  set layer_rects {}
-  set dropped [dict create]
-  set flush {
-    if {$layer_line ne "" && [llength $layer_rects] > 0} {
-      lappend written $layer_line {*}$layer_rects
-    }
-    set layer_line ""
-    set layer_rects {}
-  }
-  foreach line $lines {
-    if {!$in_obs} {
-      lappend written $line
-      if {[regexp {^\s*OBS\s*$} $line]} {
-        set in_obs 1
-      }
-      continue
-    }
-    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
-      eval $flush
-      set layer [$tech findLayer $name]
-      if {$layer eq "NULL"} {
-        error "the written LEF names layer $name, which the technology lacks"
-      }
-      if {[$layer getType] in $kept_types} {
-        set layer_line $line
-      } else {
-        set layer_line ""
-        dict incr dropped $name
-      }
-    } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
-      if {$layer_line ne ""} {
-        lassign $outline left bottom right top
-        if {$x2 > $left && $x1 < $right && $y2 > $bottom && $y1 < $top} {
-          lappend layer_rects $line
-        } else {
-          dict incr dropped outside
-        }
-      }
-    } elseif {[regexp {^\s*END\s*$} $line]} {
-      eval $flush
-      lappend written $line
-      set in_obs 0
-    } else {
-      error "unparsed line in the written LEF's obstructions: $line"
-    }
-  }
-  if {$in_obs} {
-    error "the written LEF's obstructions have no END"
-  }
-  set stream [open $directory/ulsc_tile.lef w]
-  puts -nonewline $stream [join $written "\n"]
-  close $stream
-  file delete $directory/ulsc_tile.lef.raw
+  # obstructions keep routing and cut layers inside the outline (lef_filter.tcl), so the LEF is
+  # the same at every stage (pins and obstructions come from the floorplan).
+  source $::env(ULSC_SCRIPTS)/lef_filter.tcl
+  set dropped [ulsc_lef_filter $directory/ulsc_tile.lef.raw $directory/ulsc_tile.lef $block]
   puts "Tile LEF: obstructions left out: $dropped"
 } else {
   # TIMING VIEW
