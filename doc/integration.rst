@@ -25,12 +25,15 @@ databases (its netlists and extracted parasitics). Name the runs on the command 
      - ``ulsc_top.gds`` (the tiles merged in), ``ulsc_tile.gds``
      - each level's final GDS
    * - Abstract
-     - ``ulsc_tile.lef``
-     - written from the final tile
+     - ``ulsc_top.lef``, ``ulsc_tile.lef``
+     - written from each level's final database; obstructions on routing and cut layers inside
+       the outline only, so that the tile's LEF is the same at every stage of its build
    * - Timing
-     - ``ulsc_tile_slow.lib``, ``ulsc_tile_typ.lib``, ``ulsc_tile_fast.lib``
+     - ``ulsc_top_slow.lib``, ``ulsc_top_typ.lib``, ``ulsc_top_fast.lib``, the same for
+       ``ulsc_tile``
      - each written in a session of its own with one corner loaded, with sign-off's
-       parasitics of that corner and without port drivers
+       parasitics of that corner and without port drivers; the top's in func, with the tiles as
+       the hand-off's own tile views of the same corner
    * - Netlist
      - ``ulsc_top.v``, ``ulsc_tile.v``
      - sign-off's export, whose net names match its parasitics
@@ -64,9 +67,10 @@ of -11.7 ps at SS instead of sign-off's -53.9 ps. The tile's constraints read th
 ``constraints/ulsc_tile.budgets.sdc``, which ``make tile-budgets`` wrote from routed top run 35 and
 which is committed with the run that made it; the hand-off copies it beside them.
 
-The top has no LEF, abstract or timing view of its own, although the hand-off should include one.
-It is timed from its netlist and parasitics with the tile's views, or flat from the netlists and
-parasitics of both levels (``make flat-timing``, ``runs/flat_timing.rst``).
+The top's own LEF and timing views (``flow/scripts/top_abstract.tcl``) are new in the hand-off
+target and have not been built from a signed-off top yet. The top is also timed from its netlist
+and parasitics with the tile's views, or flat from the netlists and parasitics of both levels
+(``make flat-timing``, ``runs/flat_timing.rst``).
 
 ``make handoff`` has not yet completed on a final database. On top run 34 and tile run 57e it
 stops at its first check, since the top's sign-off of run 34 had not yet written its report. We ran
