@@ -361,3 +361,16 @@ Not run: the top's shift simulation, which took 6.6 GB on run 30's netlists (its
 stopped at a memory cap of 4 GB here), and sign-off's timing at either level. The top's watch of
 the eight tiles' ``mbist_mode`` pins is written into its harness but has only been simulated on
 the bad case's block.
+
+Release netlists: tile run 60e1
+-------------------------------
+
+``make scan-shift-tile`` on the final netlist of tile run 60e1 (the tile closed against the
+routed top's port budgets, :doc:`tile_run60e`)::
+
+  SET tile chains 0-15: 698 to 699 flops, balance 0.1% (limit 10%)
+  STATIC mbist_mode held low through shift, watched at 1 pins: mbist_mode
+  TRACE PASS 16 chains
+  SHIFT PASS 16 chains (0 to 15 of 16), 859 shift cycles, longest chain 699, 1 static pins held
+  TIME trace 6 s, build 15 s, shift 215 s, shift memory 0.8 GB
+  SCAN PASS tile
