@@ -43,9 +43,12 @@ tile-eco: tile-final
 # (top_reset_skew.tcl), and repairs setup with a 10 ps margin, since the ECO's own route took up to
 # 36 ps from paths that its repair had left at 0 ps (run 34, runs/top_run34.rst). Slew is repaired
 # with a 10% margin, since the 5% one left 15 scan-enable pins up to 2.2% over the limit at
-# sign-off's fast corner in run 34. The stage reads the routed top's DEF with the tile view's
-# LEF of today (ULSC_ECO_RELINK), since the database keeps the LEF of the top's floorplan.
+# sign-off's fast corner in run 34. The database keeps the tile LEF of the top's floorplan. The
+# stage could read the routed top's DEF with today's LEF instead (ULSC_ECO_RELINK = 1), but on
+# run 35 its router then left 174 spacing violations on M1 and M2 between the clock trunk's nets
+# and the rails after eleven iterations, which the same stage on the database itself never had,
+# so it reads the database.
 top-eco: top-final tile-abstract
 	$(call timed,$(TOP_WORK)/logs/asap7/ulsc_top/$(ECO_VARIANT)/6_eco.log) \
-	  $(TOP_FLOW_ROUTED) $(call eco_args,$(call SIGNOFF_PARASITICS,ulsc_top),$(TOP_RESULTS)) ULSC_ECO_POWER=1 ULSC_ECO_RELINK=1 ULSC_ECO_EDITS=$(CURDIR)/flow/scripts/top_reset_skew.tcl ULSC_ECO_SETUP_MARGIN=10 ULSC_ECO_SLEW_MARGIN=10 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
+	  $(TOP_FLOW_ROUTED) $(call eco_args,$(call SIGNOFF_PARASITICS,ulsc_top),$(TOP_RESULTS)) ULSC_ECO_POWER=1 ULSC_ECO_EDITS=$(CURDIR)/flow/scripts/top_reset_skew.tcl ULSC_ECO_SETUP_MARGIN=10 ULSC_ECO_SLEW_MARGIN=10 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
 	$(TOP_FLOW_ROUTED) $(ECO_FINISH)

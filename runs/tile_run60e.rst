@@ -117,3 +117,21 @@ the tile fed only where the top's M7 straps land on its M6 straps reads 0.81% (5
 0.72% (5.04 mV, VSS) against its 1.0% share, and 0.61% and 0.53% fed over its whole M6 straps.
 The power is the flow's vectorless estimate with the macros at their stated power, scaled to the
 tile's 155.5 mW, on the fakeram views: an estimate. The ``tile_ir_landings`` row is closed.
+
+Top ECO on the DEF: stopped
+---------------------------
+
+The top's ECO stage (run 35e) first read the routed top's DEF with the tile's new LEF
+(``ULSC_ECO_RELINK``). Before its repair it read setup met at SS and hold -55.0 ps at FF (TNS
+-548.7 ps) on the tile views of run 60e1, and its repair (99 hold buffers) left -19.9 ps of hold
+at FF. Its router then started from 784 violations and stood at 174 from its second iteration to
+its eleventh, all spacing on M1 and M2, most between the clock trunk's tap nets
+(``clknet_0_clktrunk_tap_*``, which carry the tree's non-default rule) and the VDD and VSS rails,
+which the same stage on the database itself never had (run 35: no violation after four
+iterations). It was stopped after 65 minutes, and the stage now reads the database again at 8
+threads.
+
+The top's database keeps the tile LEF of its build, tile run 60's tree view with its implant-layer
+obstructions. Without the implant layers that LEF equals the routed view's written with the new
+filter, so the top's sign-off now names the tree view's LEF (``signoff/ulsc_top.toml``), which is
+what the top was placed and routed with; from an empty build every stage writes the same LEF.
