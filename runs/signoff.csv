@@ -2,18 +2,18 @@ name,figure,value
 ulsc_tile,bench_cycles,139734
 ulsc_tile,bench_mbist_cycles,2566
 ulsc_tile,bench_symbol_cycles,59472
-ulsc_tile,cell_area_um2,14202.1
+ulsc_tile,cell_area_um2,14208.1
 ulsc_tile,core_area_um2,51777.5
 ulsc_tile,die_area_um2,51823.4
 ulsc_tile,excepted_endpoints,0
 ulsc_tile,exceptions,9
-ulsc_tile,hold_slack_ns,-0.000471
+ulsc_tile,hold_slack_ns,0.00214
 ulsc_tile,period_ns,0.8889
-ulsc_tile,power_mw,157.917
-ulsc_tile,setup_slack_ns,-0.024414
+ulsc_tile,power_mw,157.934
+ulsc_tile,setup_slack_ns,-0.029612
 ulsc_tile,synth_cells,101238
 ulsc_tile,timed_endpoints,71116
-ulsc_tile,wire_length_um,751179
+ulsc_tile,wire_length_um,751418
 ulsc_top,bench_cycles,139364
 ulsc_top,bench_mbist_cycles,2566
 ulsc_top,bench_symbol_cycles,59292
