@@ -763,3 +763,32 @@ the clock tree on, timing uses the propagated tree.
      - n/a
      - n/a
      - :doc:`tile_run60`
+   * - 60e1
+     - run 60's routed database; ECO stage against the port budgets of routed top run 35 (committed
+       fragment), sign-off's parasitics, no setup margin; 8 threads
+     - ECO routed (the router laid the whole tile again, 38 min, 41.9 GB), whole sign-off
+     - 0.0 after the repair (27 cells inserted, 221 resized), -42.0 after the route in the flow's
+       constraints; sign-off: -29.6 (mbist, bist_start into u_mbist/first_fail), -14.8 (func)
+     - -1,765 in sign-off (mbist)
+     - +2.1 in sign-off, every mode and corner
+     - n/a
+     - 0 router violations after 4 iterations; sign-off DRC passes
+     - 14,208.1 (sign-off)
+     - 93,280 placed (sign-off size)
+     - not read
+     - not read
+     - :doc:`tile_run60e`
+   * - 60e2
+     - run 60e1 again with a 20 ps setup margin
+     - stopped: its first start crashed in the resizer's buffer removal, its second reached only
+       -9.6 ps by sizing and its incremental global route ended with overflow
+     - -9.6 after the repair (flow's constraints, sign-off's parasitics of 60e1)
+     - -138.8 after the repair
+     - +5.8
+     - GRT-0116
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_run60e`
