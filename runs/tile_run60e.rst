@@ -135,3 +135,34 @@ The top's database keeps the tile LEF of its build, tile run 60's tree view with
 obstructions. Without the implant layers that LEF equals the routed view's written with the new
 filter, so the top's sign-off now names the tree view's LEF (``signoff/ulsc_top.toml``), which is
 what the top was placed and routed with; from an empty build every stage writes the same LEF.
+
+Sign-off of tile run 60e1
+-------------------------
+
+``signoff run signoff/ulsc_tile.toml -D build=... --record -j 4`` on run 60e1 (1 h 12 min, beside
+the top's ECO stage)::
+
+  SIGNOFF FAIL ulsc_tile (not signed off): 26 passed; failed: electrical; open: slack;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- electrical: every pin within the slew and capacitance limits at every corner. The check failed
+  only because its pending row now covers nothing, and the row is removed, so with the pending
+  list as committed the tile reads OPEN on slack alone.
+- slack: setup -29.6 ps at SS in mbist, 128 endpoints, TNS -1,765 ps, all from ``bist_start`` into
+  the MBIST collector's ``first_fail`` registers; -14.8 ps in func at 3 endpoints (TNS -20.3 ps,
+  a lane multiplier and two packer words); met at TT and FF and in shift. Hold met in every
+  mode at every corner, worst +2.1 ps.
+- The ``bist_start`` path is the input buffer, a NAND2, an OR5 of 92 ps, an AND2x6, a buffer that
+  the ECO's repair cloned (15 loads) and an OA211 into each ``first_fail`` register; every cell on it
+  is already SLVT, so no threshold swap, which needs no new route, is left for it. The budget of
+  523.6 ps is what the top leaves between the spine's MBIST controller and the tile pin.
+- Every other check passes: DRC, LVS, rtl (57 of 36,192 compare points on 20,000 random cycles,
+  the rest proved), gatesim (20 of 20), mutants, ir, power (157.9 mW at func, an estimate on the
+  fakeram views), clocks, crossings, coverage, macros, routing.
+
+``make flat-timing`` with ``FLAT_LEVELS=tile`` on the same export gives the same figures: func
+-14.8 ps and mbist -30.9 ps at SS, hold +5.8 ps at SS and +1.6 ps at FF in func, shift met with
+5.4 ns of setup and +2.8 ps of hold.
+
+``make scan-shift-tile`` on its final netlist: all 16 chains shift, 698 to 699 flops
+(runs/scan_shift.rst).
