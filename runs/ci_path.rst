@@ -318,3 +318,6 @@ the bump-source check and its bad case), beside the top's detailed route at 4 th
 tile's finish: rc 0 after 23 min 18 s, 200 min of user CPU. The top's bench took 208 s (its runs
 93 s in all), its coverage 210 s and its mutants 836 s; the tile's mutants, at ``nice 10``,
 1,266 s. The tile's synthesis took 4 min 34 s and its global placement 9 min 27 s.
+- commit 343f987 (the tile's committed port budgets, the shared LEF filter, the top's view
+  script, parallel flat-timing and budget sessions): rc 0 after 24 min 27 s, beside the top's
+  ECO route at 8 threads and its sign-off.
