@@ -17,30 +17,28 @@ tables, and the placement density of the logic in 2.5 um bins. Drawn by `scripts
 (`make layout-map-tile`). The top's placement of run 33, with the spine's stations, is drawn the
 same way in [runs/top_run33.rst](runs/top_run33.rst).
 
-**Status: not signed off.** The build machine was replaced between two working periods and every
-build result went with it, so both levels were built again from an empty folder: tile run 60 and
-top run 35 beside it ([runs/tile_run60.rst](runs/tile_run60.rst)). No whole sign-off run of either
-level on these databases passes yet.
+**Status: not signed off.** Both levels were taken through their ECO stages against the port
+budgets that the routed top leaves each tile ([runs/tile_run60e.rst](runs/tile_run60e.rst)). Each
+level now misses only setup at SS, by tens of picoseconds, and hold is met everywhere.
 
-- Tile run 60 (the RTL now on main: a register on each lane's coefficient and sample beside the
-  multiplier, the twiddle unfolding, the simpler hold enable; six AxC take 59,472 cycles against
-  60,268) is routed with no router violation and has had a whole sign-off run on its routed
-  database, before any ECO stage: 25 checks pass, DRC, LVS, rtl, gatesim, mutants, ir and power
-  among them, and the port registers now lie within the clock window (`clocks`, whose run failed
-  only on its stale pending row, since removed). Open: setup -24.4 ps at SS on `rst_n` into the
-  descriptor store (10 endpoints), hold -0.5 ps at FF at one endpoint, and 30 pins over the slew
-  limit (worst 351.9 ps at FF). Its ECO stage on sign-off's parasitics was running at this record.
-- Top run 35, on run 60's tree views, with the stations on their quarter nodes (design review
-  R21) and each pair reset register fenced at its tiles: -2.3 ps at one endpoint after the repair
-  at global route, hold met, no overflow (run 34 read -24.3 ps there). Routed with no violation
-  in 51 minutes, then its ECO stage on the routed tile's views: -96.6 ps after the ECO's route
-  (flow's extraction) at `u_tile6/din_valid`, hold +5.6 ps at FF. The pair reset paths no longer
-  miss; the tile inputs do, since the routed tile's view asks 43.5 ps more setup at `din_valid`
-  than its tree view, on which the top was built, and clocks the tile 19.8 ps earlier. Sign-off's
-  timing checks agree: setup -96.6 ps at SS (7 endpoints, tile 6 and 7 `din_valid` and three
-  `bist_start` pins), hold met everywhere, no slew or capacitance miss, and the core reset's bound
-  +87.3 ps at SS. The tile's ECO against the routed top's port budgets is the fix
-  ([runs/tile_run60.rst](runs/tile_run60.rst)).
+- Tile run 60e1 (run 60's routed tile after its ECO stage against the committed budgets of routed
+  top run 35): whole sign-off run, 26 checks pass (DRC, LVS, rtl, gatesim, mutants, ir, power,
+  clocks, electrical's own items), slew and capacitance now met, hold met in every mode at every
+  corner (+2.1 ps). Open: setup -29.6 ps at SS in mbist (`bist_start` into the MBIST collector,
+  every cell on the path already SLVT) and -14.8 ps in func (a lane multiplier path). The repair
+  reached 0.0 ps, but the installed router lays the whole tile again after any ECO, which moved
+  it. The tile's drop fed only at the top's M7 landings reads 0.81% / 0.72% against 1.0%.
+- Top run 35e (run 35's routed top after its ECO stage on run 60e1's views): sign-off's timing
+  checks read setup -11.3 ps at SS at one endpoint (pair 3's ingress station into
+  `u_tile6/din_valid`, func and mbist), against -96.6 ps before; hold met everywhere (+5.5 ps at
+  FF), slew and capacitance met, clocks, macros (now on the LEF the top was built with), power,
+  coverage, rtl and gatesim pass. The rest of its whole sign-off run (routing, LVS, ir, mutants,
+  DRC) was running at this record.
+- Flat timing of the whole subsystem from both levels' sign-off exports, func: -15.8 ps setup at
+  SS (tile 6's ingress `beat_last`, then the tiles' lane multiplier at -14.8 ps), hold met (+7.2 ps
+  SS, +5.4 ps FF), setup met at FF. Flat, pins at the tile boundary read up to 368.7 ps of slew
+  against 320 ps (the egress station of pair 2 behind tile outputs, hold buffers behind tile
+  inputs), which neither level's sign-off sees ([runs/flat_timing.rst](runs/flat_timing.rst)).
 - The top's mutant check on the new RTL catches 26 of 30 and 17 of 20 since the mbist case ends
   with a tone section on tile 7 that shows mutant 11 (one twiddle bit); the tile's catches 29 of
   30 and 19 of 20 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
@@ -49,8 +47,6 @@ level on these databases passes yet.
   against 2.0%, and its routing and LVS pass; our own analysis on run 35's placement reads 1.73%
   and 1.72% ([runs/top_ir.rst](runs/top_ir.rst)). Both rest on the fakeram views, so they are
   estimates.
-- Top run 34 and tile run 57e, the last levels with whole sign-off runs, are in their records;
-  their databases were lost with the machine.
 
 ## Targets and results
 
@@ -79,12 +75,12 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Tile hold buffers | under 1,500 | run 60: 2,244 (1,696 after the tree, 548 at global route); run 57: 1,809 | runs 60 and 57 |
 | Tile detailed route | about 1 h and under 28 GB | run 60: 1 h 25 min at 8 threads, 38.0 GiB, 0 violations after 8 iterations (this machine); run 57: 1 h 36 min at 10 threads, 37.8 GiB | runs 60 and 57 |
 | `make signoff` from an empty build | within about 6.5 h, top DRC included | not yet run whole; the tile took 2 h 47 min of timed steps to its routed database and views (run 60, this machine), the top 23 min to global route beside it | open |
-| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile run 60 (sign-off, routed, before its ECO stage): setup -24.4 ps at SS in func and mbist (10 endpoints, TNS -114.4 ps, `rst_n` into the descriptor store), hold -0.5 ps at FF at one endpoint; top run 35 after its ECO: -96.6 ps at a tile input (flow's extraction, not signed off). Tile run 57e (sign-off, after one ECO pass): setup -22.7 ps in func and mbist at SS (23 endpoints, TNS -116.7 ps: twiddle octant to coefficient register, engine queue), met at TT and FF and in shift; hold met everywhere (+8.2 ps SS, +5.2 ps FF). Top run 34 (sign-off, after its ECO stage, tile views of run 57e): setup -53.9 ps at SS in func and mbist (7 endpoints, TNS -145.9 ps: the pair 3 reset register to its tiles' `rst_n`, a control station to `u_tile5/dsc_valid`), shift met; hold met everywhere (+12.0 ps at FF); run 34b (ECO with the reset register clocked earlier): -27.8 ps after its route, flow's extraction | runs 57e and 34 whole sign-off runs ([runs/tile_run57.rst](runs/tile_run57.rst), [runs/top_run34.rst](runs/top_run34.rst)) |
-| Static IR drop | 1.0% tile, 2.0% top | tile: sign-off 0.92% (6.41 mV) fed over its whole M6 straps (run 50); fed only at the top's M7 landings, as in the top, 1.71% / 1.74% on run 57's tree with every cell connected (`make tile-ir-landings`, an estimate), a miss; run 58's denser grid reads 0.81% / 0.82% on its placement (estimate). Top run 35, fed at the plan's bumps (891 points a rail): 0.93% (VDD) and 1.05% (VSS), sign-off's ir; top run 34, fed over the whole M9 straps: 0.84% (VDD) and 0.92% (VSS), sign-off's check with each tile's current drawn at the M7 landings that its view states (tile power 157.1 mW from its own run, on fakeram views: an estimate) | run 34 whole sign-off run; [runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst) |
+| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile run 60e1 (sign-off, after its ECO against top run 35's port budgets): setup -29.6 ps at SS in mbist (128 endpoints, TNS -1,765 ps, `bist_start` into `u_mbist/first_fail`), -14.8 ps in func (3 endpoints), met at TT, FF and in shift; hold met in every mode at every corner (+2.1 ps). Top run 35e (sign-off, after its ECO on run 60e1's views): setup -11.3 ps at SS at one endpoint (pair 3's ingress station into `u_tile6/din_valid`, func and mbist), hold met everywhere (+5.5 ps at FF). Earlier: tile run 60 before its ECO -24.4 ps, top run 35 -96.6 ps, tile run 57e -22.7 ps, top run 34 -53.9 ps | runs 60e1 and 35e whole sign-off runs ([runs/tile_run60e.rst](runs/tile_run60e.rst)) |
+| Static IR drop | 1.0% tile, 2.0% top | tile: sign-off's ir passes on run 60e1; fed only at the top's M7 landings, as in the top, 0.81% (VDD) / 0.72% (VSS) on routed run 60e1 (`make tile-ir-landings`, run 58's grid, an estimate; run 57's coarser grid read 1.71% / 1.74%). Top run 35, fed at the plan's bumps (891 points a rail): 0.93% (VDD) and 1.05% (VSS), sign-off's ir; top run 34, fed over the whole M9 straps: 0.84% (VDD) and 0.92% (VSS), sign-off's check with each tile's current drawn at the M7 landings that its view states (tile power 157.1 mW from its own run, on fakeram views: an estimate) | run 34 whole sign-off run; [runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst) |
 | DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile run 60 passes (routed, before its ECO); tile run 57e passes (110 windows); top run 34 passes, the first top DRC to end: 981 of 4,905 windows, 411,305 markers in 17 rules that stock blocks break too (not judged), none in any other rule, about 2 h 35 min at 12 jobs beside a detailed route | runs 57e and 34, whole sign-off runs |
 | LVS (metal and vias traced to every pin) | clean | tile runs 60 and 57e and top run 34 pass (macros and tiles as black boxes) | sign-off |
-| Slew at every pin (Liberty limit 320 ps) | none over | tile run 60 (routed, before its ECO): 30 pins at SS and FF, worst 351.9 ps at FF on placement buffers' loads; tile run 57e: none at SS, 8 pins at FF, all loads of one tie cell with 66 loads (worst 327.9 ps; the next tree step splits ties, run 58b: 7.5 ps); top run 35 (after its ECO, 10% slew margin): none; top run 34: none at SS, 15 scan-enable pins at FF of one BUFx24 net with 71 loads in the ingress station of pair 0 (worst 327.1 ps) | sign-off, runs 57e and 34 |
-| Flat timing across both levels, extracted | reported | tile run 57e alone matches its sign-off (-22.7 ps setup, +8.2 ps hold at SS); whole subsystem with top run 34 in func at SS: -67.3 ps setup (TNS -26,566 ps, the pair 3 reset register's wire into tiles 6 and 7), hold +10.3 ps; the other modes and FF had not ended at this record | `make flat-timing` ([runs/flat_timing.rst](runs/flat_timing.rst)) |
+| Slew at every pin (Liberty limit 320 ps) | none over | tile run 60e1: none at any corner (sign-off); top run 35e: none (sign-off, tile views); flat, with both levels' netlists: 15 pins at SS at the tile boundary, worst 368.7 ps at a buffer of pair 2's egress station behind a tile output, and tile hold buffers behind tile inputs up to 342.0 ps | sign-off of runs 60e1 and 35e, `make flat-timing` |
+| Flat timing across both levels, extracted | reported | tile run 60e1 with top run 35e, func: setup -15.8 ps at SS (tile 6's ingress `beat_last`; the tiles' lane multiplier -14.8 ps), hold met (+7.2 ps at SS, +5.4 ps at FF), setup met at FF (+165.7 ps); the tile alone gives its sign-off's figures (func -14.8 ps, mbist -30.9 ps, shift met) | `make flat-timing` ([runs/flat_timing.rst](runs/flat_timing.rst)) |
 | Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 379 to 380 (run 22); shift simulation passes through all 16 chains of the final tile netlist (run 50); top: shift simulation passes through all 136 chains of the final netlists of both levels (spine 379 to 380 flops, 0.3%; run 30 with run 50's tile) | [runs/scan_shift.rst](runs/scan_shift.rst) |
 | Control outputs known after reset (four-state) | no X or Z | none in 968 `clk` and 214 `ring_clk` cycles | [runs/fourstate.rst](runs/fourstate.rst) |
 | Port to tile and tile to port | at most 3 cycles | 3 and 3 (placed tile, trial top netlist); every egress beat, section headers included, within 3 edges of its tile's output register (RTL with stand-in tiles, and the bench's `workload` and `backpressure` runs) | `make port-stages`, `make -f tb/bench.mk latency` |
@@ -121,32 +117,35 @@ Closed so far:
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- Tile (run 60, routed, before its ECO stage): setup -24.4 ps on `rst_n` into the descriptor
-  store, hold -0.5 ps at one endpoint and 30 slew pins. Its ECO stage on sign-off's parasitics
-  repaired to 0.0 ps and +5.1 ps hold in the flow's timing (17 cells inserted, 10 resized); its
-  route and a new sign-off follow.
-- Top (run 35 after its ECO stage, sign-off's timing checks): setup -96.6 ps at SS into tile
-  inputs (`din_valid` of tiles 6 and 7 from pair 3's ingress station, `bist_start` of tiles 6, 7
-  and 1). Slew, hold and the core reset's bound now pass. The macros check fails because the
-  routed tile's LEF has implant-layer obstructions that the tree view's LEF, on which the top was
-  built, lacks. Routing, LVS, power and ir with the bump sources pass on run 35.
-- Tile port budgets: no tile has been closed against the routed top's budgets yet, and the top's
-  tile-input misses of run 35 are exactly that gap (`tile_budgets`). The tile's ECO with the
-  budgets from the routed top (`make tile-budgets`, `ULSC_TILE_BUDGETS`) and the top's ECO on the
-  new views are next.
-- Flat timing of both levels: last run on tile 57e and top 34 (func at SS -67.3 ps on the pair 3
-  reset wire, hold met); to be run again on runs 60 and 35 ([runs/flat_timing.rst](runs/flat_timing.rst)).
+- Tile (run 60e1, whole sign-off): setup -29.6 ps at SS in mbist on `bist_start` into the MBIST
+  collector, whose cells are all SLVT already, and -14.8 ps in func (`ulsc_tile:slack`). The
+  ECO's repair reaches 0.0 ps, but the installed router lays the whole tile again after any ECO
+  (run 60e1: every net's track assignment, 38 minutes, 41.9 GB) and moved it; a second pass with
+  a 20 ps margin reached only -9.6 ps by sizing, since buffering fails on routed nets. The
+  `bist_start` path needs a shorter wire from the spine's MBIST controller or a register at the
+  tile input. Five attempts are recorded (runs 50, 51, 57e, 60, 60e1).
+- Top (run 35e, sign-off's timing checks): setup -11.3 ps at SS at `u_tile6/din_valid` from pair
+  3's ingress station (`ulsc_top:slack`), the one endpoint left of run 35's seven (-96.6 ps).
+  The rest of its whole sign-off run had not ended at this record. The top cannot sign off while
+  the tile is open (sign-off's levels check).
+- Tile port budgets: the tile now closes against the budgets of routed top run 35
+  (`constraints/ulsc_tile.budgets.sdc`), and the top's tile-input misses fell from seven to one.
+  The tile's own misses against them are the `ulsc_tile:slack` row (`tile_budgets`).
+- Flat timing (tile 60e1 with top 35e): func at SS -15.8 ps, hold met at both corners; 15 pins at
+  the tile boundary over the slew limit, up to 368.7 ps, which neither level's sign-off sees
+  (`flat_timing`); the mbist and shift sessions of the whole subsystem are in the record.
 - Top static drop fed at the bumps: sign-off reads 0.93% / 1.05% on routed run 35 and our own
   analysis 1.73% / 1.72%, both against 2.0% and both estimates on the fakeram views. The VSS bump
   columns cannot mirror about the spine's axis, which costs the east tiles 4.3 to 4.6 mV more
   than the west ones.
 - Hand-off: the views were written and read back once as a user would, and gave the top's
-  sign-off figures ([runs/handoff_trial.rst](runs/handoff_trial.rst)); the top has no LEF or
-  Liberty of its own yet, and the release run is not made.
+  sign-off figures ([runs/handoff_trial.rst](runs/handoff_trial.rst)). `make handoff` now also
+  writes the top's own LEF and Liberty (`flow/scripts/top_abstract.tcl`), not yet run; the
+  release run is not made.
 - Build time (the project's own aims, not sign-off's): the tile's detailed route takes 1 h 25 min
-  and 38.0 GiB at 8 threads against about an hour and 28 GB, the tile has 2,244 hold buffers
-  against 1,500, and `make signoff` from an empty build has not been run whole. CI takes about
-  23 minutes against 20 ([runs/ci_path.rst](runs/ci_path.rst)), and both benches take 86 and 93 s
+  and 38.0 GiB at 8 threads against about an hour and 28 GB, each ECO route of the tile another
+  38 minutes, the tile has 2,244 hold buffers against 1,500, and `make signoff` from an empty
+  build has not been run whole. CI takes about 24 minutes against 20 ([runs/ci_path.rst](runs/ci_path.rst)), and both benches take 86 and 93 s
   against the sign-off's 40 s.
 - Mutant survivors besides those proved (`make formal`) are argued harmless from the RTL
   (doc/verification.rst), not proved. The top meets its bar of 26 of 30 exactly.
