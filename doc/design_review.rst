@@ -295,7 +295,10 @@ cover it. It found these to hold:
        misses; pair 3's ingress station, still on its height taps, misses into ``din_valid`` of
        tiles 6 and 7 by 96.6 and 73.6 ps at SS, most of it from the routed tile view's 43.5 ps
        more setup and 19.8 ps earlier clock than the tree view on which the top was built
-       (runs/tile_run60.rst).
+       (runs/tile_run60.rst). With the tile closed against the routed top's port budgets (tile
+       run 60e1) and the top's ECO on its views (top run 35e), sign-off's timing leaves one miss,
+       pair 3's ingress station into ``u_tile6/din_valid`` at -11.3 ps at SS; the ``bist_start``
+       hops meet at the top (runs/tile_run60e.rst).
    * - R22
      - moderate
      - Both drop analyses take every M9 strap as a source along its whole length. The plan feeds
