@@ -9,13 +9,14 @@ sections to the eCPRI framer in block floating point. Eight identical hardened t
 (`ulsc_tile`, six antenna-carriers each, 16 SRAM macros each) sit beside a spine (`ulsc_top`)
 that distributes ingress, parses control, merges egress and runs the register ring and MBIST.
 
-![Tile run 60, final routed database](doc/images/ulsc_tile_run60.png)
+![Tile run 60e1, final routed database](doc/images/ulsc_tile_run60e1.png)
 
-Tile run 60's final routed database (204.5 x 253.4 um): the twelve 256x64 data macros, six in a
+Tile run 60e1's final routed database (204.5 x 253.4 um): the twelve 256x64 data macros, six in a
 west column and six in the middle beside the two 256x128 weight macros and the two 256x32
 tables, and the placement density of the logic in 2.5 um bins. Drawn by `scripts/layout_map.py`
-(`make layout-map-tile`). The top's placement of run 33, with the spine's stations, is drawn the
-same way in [runs/top_run33.rst](runs/top_run33.rst).
+(`make layout-map-tile`). The top of run 35e, with the eight tiles and the spine's stations and
+ports boxed, is drawn the same way in
+[doc/images/ulsc_top_run35e.png](doc/images/ulsc_top_run35e.png).
 
 **Status: not signed off.** Both levels were taken through their ECO stages against the port
 budgets that the routed top leaves each tile ([runs/tile_run60e.rst](runs/tile_run60e.rst)). Each
