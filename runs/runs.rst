@@ -792,3 +792,17 @@ the clock tree on, timing uses the propagated tree.
      - n/a
      - n/a
      - :doc:`tile_run60e`
+   * - 35e
+     - run 35's routed database; ECO stage on tile run 60e1's views; 8 threads
+     - ECO routed (the router laid the whole top again, 24 min), sign-off
+     - -44.3 before, -7.6 after the repair, -11.3 after the route; -11.3 in sign-off (pair 3's
+       ingress station into u_tile6/din_valid)
+     - -11.3 in sign-off
+     - -28.7 (FF) before, +5.5 after; met in sign-off, every mode and corner
+     - n/a
+     - 0 router violations after 4 iterations; sign-off DRC running at this record
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - :doc:`tile_run60e`

@@ -166,3 +166,61 @@ the top's ECO stage)::
 
 ``make scan-shift-tile`` on its final netlist: all 16 chains shift, 698 to 699 flops
 (runs/scan_shift.rst).
+
+Top ECO on its database (run 35e)
+---------------------------------
+
+``make -o top-final -o tile-abstract top-eco`` at 8 threads, on routed top run 35 with the views
+of tile run 60e1 (written with sign-off's parasitics of run 60e1, one corner a session; mean
+register latency 274.5 ps at SS, 214.5 ps at TT, 181.0 ps at FF), the flow's extraction of the
+routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS
+     - Hold at FF
+   * - before
+     - -44.3 ps, TNS -2,620.1 ps
+     - -28.7 ps, TNS -107.5 ps
+   * - repair (10 ps setup margin, 5 ps hold margin, 10% slew margin; 60 cells inserted, 34
+       resized)
+     - -7.6 ps at one endpoint
+     - +5.2 ps
+   * - after the route
+     - -11.3 ps at one endpoint
+     - +5.5 ps
+
+The router laid the whole top again as well (1,580 violations at its first iteration, none after
+its fourth, 23 min 51 s at 8 threads, 28.4 GB); the stage took 28 min 7 s and 29.1 GB, its report
+11 min 48 s and the merged GDS 36 s.
+
+Sign-off of top run 35e
+-----------------------
+
+``signoff run signoff/ulsc_top.toml -D build=... --record -j 6`` on run 35e, its tile named by the
+LEF that the top was built with. Checks that had ended at this record:
+
+- slack: open. Setup -11.3 ps at SS in func and mbist at one endpoint of 7,619, pair 3's ingress
+  station (``out_data[77]``) into ``u_tile6/din_valid``; met at TT and FF and in shift; hold met in
+  every mode at every corner (+5.5 ps at FF, +17.8 ps at SS); the core reset's bound and every
+  other item of the check pass (43 of 45 items).
+- electrical (19 of 19), clocks, constrained, exceptions, sdc, corners, parasitics, grid,
+  crossings, equiv, design, structure, placement, size, bench, coverage, rtl, gatesim, power:
+  pass.
+- macros: every item passes; the check failed only on its pending row, which covered the LEF of
+  run 35 and is removed.
+- routing, LVS, ir, mutants and DRC were running. The DRC cut the top's GDS into 821 windows of
+  10 um in 9 min 44 s (05:43:43 to 05:53:27), each window's GDS 7.8 to 10 MB, before the deck's
+  first window; run 34's DRC took 2 h 35 min at 12 jobs on the previous machine, so this run's
+  was not expected to end before this record.
+
+MBIST and scan on the final netlists
+------------------------------------
+
+``make mbist-release`` reads sign-off's gatesim runs of the mbist case on each level's final
+netlist (``runs/mbist_release_tile.rst``: the tile's netlist in all eight copies below the spine's
+RTL; ``runs/mbist_release_top.rst``: the spine's netlist with the tiles as RTL). Both: 2,566 cycles
+clean and with faults against 12,000, every macro passes clean, and the eight macros with
+injected faults fail at their first failing address. No run has both levels' netlists at once.
