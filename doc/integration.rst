@@ -866,29 +866,27 @@ Rules for the user
 Open items
 ----------
 
-- Neither level is signed off. The routed tile of the current RTL (run 57e) passes every
-  sign-off check but slack (-22.7 ps setup at SS), electrical (8 slew pins at FF) and clocks (30
-  port registers outside the window); the top of the current design (run 34) has reached global
-  route. Figures above that name run 50, run 30 or top run 32 predate them.
-- The core reset's one-period bound missed by 253.4 ps at the top's sign-off of run 30 (-380.4 ps
-  flat), under a port budget that the limits no longer give the resets (design review R16). With
-  the constraints of the new limits it reads +11.6 ps on top run 32 at global route; no routed
-  top has been timed with them.
-- Flat, the tiles' scan inputs miss by up to 267.5 ps in func with the top's current port delays,
-  and hold misses by up to 74 ps at the egress stations (``runs/flat_timing.rst``).
-- The tile's constraints now carry the budgets of routed top run 34 (Tile port budgets). Routed
-  tile run 57e misses them by up to 69.6 ps at SS (``rst_n``, the ``dsc_`` inputs, ``din_valid``,
-  ``din_data``, ``dout_ready``) in our own timing; no tile has been built or signed off against
-  them yet. The tile alone reads these pins 16 to 38 ps worse than the top does.
+- Neither level is signed off (runs/tile_run60e.rst). Tile run 60e1, closed against the budgets
+  of routed top run 35, passes every sign-off check but slack: setup -29.6 ps at SS in mbist
+  (``bist_start`` into the MBIST collector) and -14.8 ps in func, hold met everywhere. Top run
+  35e, on run 60e1's views, misses setup by 11.3 ps at SS at ``u_tile6/din_valid`` and meets hold
+  everywhere; its DRC and the rest of its whole sign-off run had not ended at this record.
+  Figures above that name earlier runs predate them.
+- The core reset's one-period bound passes in sign-off on top runs 35 and 35e at every corner
+  (+87.3 ps at SS on run 35).
+- Flat timing of runs 60e1 and 35e: func and mbist miss setup by 15.8 ps at SS inside the tiles
+  (tile 6's ingress ``beat_last``, the lane multipliers) and meet hold at SS and FF. In context the
+  ``bist_start`` paths meet: the tile's budget for them is the worst over the eight copies. Flat,
+  15 pins at the tile boundary exceed the 320 ps slew limit at SS (up to 368.7 ps at pair 2's
+  egress station behind a tile output, and tile hold buffers behind tile inputs up to 342.0 ps),
+  which neither level's sign-off sees, since each takes the other side from a view or a driving
+  cell (``runs/flat_timing.rst``).
 - The tile's timing views are written without the derates, which ``write_timing_model`` leaves
-  out (the slow view of run 57's tree was the same to the byte with and without them). The top
-  derates the views' delay arcs itself; each input's setup and hold checks now take what the
-  derates cost that input's worst path in the tile alone (``flow/scripts/tile_abstract.tcl``;
-  run 57e: up to 133.8 ps of setup at SS on ``scan_en``, a static pin, and 31 ps on ``rst_n``).
-  Flat timing, which needs no view, has not yet been run on run 57e and run 34.
-- The reserved-track obstructions are in top run 34 from its floorplan on; its detailed route
-  was running at this record, so no routed top has yet been checked for wires on the reserved
-  tracks.
-- No LEF or Liberty view of ``ulsc_top`` is written, and the top has no DRC result.
-- The top's static drop in sign-off's check stands at 8.05% (a fault of the check's model, with
-  the project's own analysis at 1.00%).
+  out; the top derates the views' delay arcs itself, and each input's setup and hold checks take
+  what the derates cost that input's worst path in the tile alone (run 60e1: up to 136.1 ps of
+  setup at SS on a static pin).
+- The top's LEF and Liberty are written by ``make handoff`` (``flow/scripts/top_abstract.tcl``),
+  which has not been run on the final databases yet.
+- The top's database keeps the tile LEF of its build (run 60's tree view, with implant-layer
+  obstructions); its routing and cut layers equal the final tile LEF's. From an empty build every
+  stage writes the same LEF.
