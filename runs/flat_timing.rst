@@ -83,3 +83,45 @@ the tile's views leave to flat timing. The reset skew of run 34b and the reset r
 placement of the next top address it (:doc:`top_run34`). The clock arrivals spread from 470.2 ps
 (a spine station) to 722.8 ps (a tile's butterfly register). The mbist, shift and fast-corner
 sessions of the whole subsystem had not ended by this record.
+
+Tile run 60e1 and top run 35e
+-----------------------------
+
+``make flat-timing`` on the sign-off exports of tile run 60e1 (its whole sign-off run) and top
+run 35e (its sign-off run, whose export and parasitics were written in its first minute), two
+sessions side by side (``FLAT_JOBS=2``), every mode at both corners, all twelve sessions ended::
+
+  FLAT tile func slow setup_wns_ps -14.8 setup_tns_ps -20.3 hold_wns_ps 5.8 hold_tns_ps 0.0
+  FLAT tile func fast setup_wns_ps 85.5 setup_tns_ps 0.0 hold_wns_ps 1.6 hold_tns_ps 0.0
+  FLAT tile mbist slow setup_wns_ps -30.9 setup_tns_ps -1929.7 hold_wns_ps 5.8 hold_tns_ps 0.0
+  FLAT tile mbist fast setup_wns_ps 85.5 setup_tns_ps 0.0 hold_wns_ps 1.6 hold_tns_ps 0.0
+  FLAT tile shift slow setup_wns_ps 5420.5 setup_tns_ps 0.0 hold_wns_ps 19.0 hold_tns_ps 0.0
+  FLAT tile shift fast setup_wns_ps 5592.6 setup_tns_ps 0.0 hold_wns_ps 2.8 hold_tns_ps 0.0
+  FLAT flat func slow setup_wns_ps -15.8 setup_tns_ps -227.0 hold_wns_ps 7.2 hold_tns_ps 0.0
+  FLAT flat func fast setup_wns_ps 165.7 setup_tns_ps 0.0 hold_wns_ps 5.4 hold_tns_ps 0.0
+  FLAT flat mbist slow setup_wns_ps -15.8 setup_tns_ps -227.0 hold_wns_ps 7.2 hold_tns_ps 0.0
+  FLAT flat mbist fast setup_wns_ps 165.7 setup_tns_ps 0.0 hold_wns_ps 5.4 hold_tns_ps 0.0
+  FLAT flat shift slow setup_wns_ps 74.5 setup_tns_ps 0.0 hold_wns_ps 17.8 hold_tns_ps 0.0
+  FLAT flat shift fast setup_wns_ps 309.5 setup_tns_ps 0.0 hold_wns_ps 5.4 hold_tns_ps 0.0
+
+Reading:
+
+- The tile alone gives its sign-off's figures (func -14.8 ps, mbist -30.9 ps here against
+  sign-off's -29.6 ps).
+- The whole subsystem meets hold in every mode at both corners (worst +5.4 ps at FF), so the
+  margin that the tile's ECO leaves (5 ps) holds in context.
+- Setup misses at SS in func and mbist by 15.8 ps (TNS -227.0 ps): ``u_tile6/u_ingress/beat_last``
+  (the ``din_valid`` path that the top's sign-off reads at -11.3 ps at the tile pin) and the lane
+  multiplier path of each tile copy at -14.8 ps, the tile's own miss. In mbist the ``bist_start``
+  paths, which miss by 29.6 ps in the tile alone against their 523.6 ps budget, do not appear
+  among the misses: the budget is the worst over the eight copies and both corners, and each
+  copy's real wire from the MBIST controller leaves more.
+- In shift, setup is bounded by the reset pin's one-period limit (+74.5 ps at SS from ``rst_n``
+  to the core reset synchronizer's first stage); every scan path meets by nanoseconds.
+- 15 pins exceed the 320 ps slew limit at SS, all at the tile boundary: buffers of pair 2's and
+  pair 1's egress stations behind tile outputs (worst 368.7 ps at
+  ``u_egress_merge/gen_pair[2].u_station/place11036/A``) and hold buffers just inside tile inputs
+  (``u_tile2/hold22816/A``, 342.0 ps). Neither level's sign-off sees them, since the top takes a
+  tile output's slew from the view's tables and the tile takes its inputs' from a BUFx4 driving
+  cell. The fix is a stronger port buffer at the tile's outputs or a tighter input transition in
+  the tile's constraints; neither is made yet.
