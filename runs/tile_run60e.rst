@@ -224,3 +224,16 @@ netlist (``runs/mbist_release_tile.rst``: the tile's netlist in all eight copies
 RTL; ``runs/mbist_release_top.rst``: the spine's netlist with the tiles as RTL). Both: 2,566 cycles
 clean and with faults against 12,000, every macro passes clean, and the eight macros with
 injected faults fail at their first failing address. No run has both levels' netlists at once.
+
+The top's own views, tried once
+-------------------------------
+
+``flow/scripts/top_abstract.tcl`` (the top's LEF and Liberty in ``make handoff``) was run once by
+hand on run 35e, outside the hand-off target, which waits for the top's sign-off report: the
+slow view (26 s) with sign-off's SS parasitics and tile run 60e1's slow view reads a worst setup
+slack of -11.3 ps in func, as sign-off does, and has 484 pins; the typical view reads +124.8 ps;
+the LEF (from the final database, 74 MB, 1,682,403 rectangles on M1 to M9 with the implant layers
+left out) keeps the routing shapes as they are, so the reserved M6 tracks over the tiles stay
+open in it. The first try stopped at once: the flow's Liberty reader loops over a variable named
+``corner`` and unsets it, which the script now avoids. The fast view and the whole target have not
+been run.

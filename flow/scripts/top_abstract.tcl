@@ -11,16 +11,17 @@
 #   ULSC_ABSTRACT_DIR     where the views go
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
-set corner $::env(ULSC_ABSTRACT_CORNER)
+# The flow's read_liberty.tcl loops over and unsets a variable named corner.
+set view_corner $::env(ULSC_ABSTRACT_CORNER)
 set directory $::env(ULSC_ABSTRACT_DIR)
-if {$corner ne "all"} {
+if {$view_corner ne "all"} {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
 }
 read_db $::env(ULSC_ABSTRACT_DB)
 set block [ord::get_db_block]
-puts "Top views from $::env(ULSC_ABSTRACT_DB) ($corner)"
+puts "Top views from $::env(ULSC_ABSTRACT_DB) ($view_corner)"
 
-if {$corner eq "all"} {
+if {$view_corner eq "all"} {
   write_abstract_lef -bloat_factor 0 $directory/ulsc_top.lef.raw
   source $::env(ULSC_SCRIPTS)/lef_filter.tcl
   set dropped [ulsc_lef_filter $directory/ulsc_top.lef.raw $directory/ulsc_top.lef $block]
@@ -28,7 +29,7 @@ if {$corner eq "all"} {
 } else {
   set spef $::env(ULSC_ABSTRACT_SPEF)
   if {![file isfile $spef]} {
-    error "no parasitics for the top's $corner view: $spef"
+    error "no parasitics for the top's $view_corner view: $spef"
   }
   read_spef $spef
   set ::clock_tree_built 1
@@ -36,13 +37,13 @@ if {$corner eq "all"} {
   source $::env(ULSC_ROOT)/constraints/ulsc_top.func.sdc
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ulsc_top_$corner $directory/ulsc_top_$corner.lib
-  set stream [open $directory/ulsc_top_$corner.lib]
+  write_timing_model -library_name ulsc_top_$view_corner $directory/ulsc_top_$view_corner.lib
+  set stream [open $directory/ulsc_top_$view_corner.lib]
   set text [read $stream]
   close $stream
   set pins [regexp -all {\n\s*pin\(} $text]
   if {$pins == 0} {
-    error "the top's $corner view has no pin"
+    error "the top's $view_corner view has no pin"
   }
-  puts [format "Top view %s: %d pins, worst setup slack %s ps in func" $corner $pins [sta::format_time [sta::worst_slack_cmd max] 1]]
+  puts [format "Top view %s: %d pins, worst setup slack %s ps in func" $view_corner $pins [sta::format_time [sta::worst_slack_cmd max] 1]]
 }
