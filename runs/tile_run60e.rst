@@ -211,10 +211,13 @@ LEF that the top was built with. Checks that had ended at this record:
   pass.
 - macros: every item passes; the check failed only on its pending row, which covered the LEF of
   run 35 and is removed.
-- routing, LVS, ir, mutants and DRC were running. The DRC cut the top's GDS into 821 windows of
-  10 um in 9 min 44 s (05:43:43 to 05:53:27), each window's GDS 7.8 to 10 MB, before the deck's
-  first window; run 34's DRC took 2 h 35 min at 12 jobs on the previous machine, so this run's
-  was not expected to end before this record.
+- ir (the plan's bump sources) and LVS: pass.
+- routing, mutants and DRC were running at this record. Where the DRC's time goes: it cut the
+  top's 240.7 MB GDS into 981 windows of 10 um (a fifth of the die's, as in run 34), 7.8 to 10 MB
+  each, in about 13 minutes (the first 821 in 9 min 44 s), and then ran the deck on 84 windows in
+  the next 19 minutes, about 4.4 windows a minute with three KLayout processes at a time beside
+  the mutant check. At that rate the deck needs about 3.7 hours, more than this working period
+  had left, so the top has no DRC result on run 35e and no record row.
 
 MBIST and scan on the final netlists
 ------------------------------------
