@@ -374,3 +374,17 @@ routed top's port budgets, :doc:`tile_run60e`)::
   SHIFT PASS 16 chains (0 to 15 of 16), 859 shift cycles, longest chain 699, 1 static pins held
   TIME trace 6 s, build 15 s, shift 215 s, shift memory 0.8 GB
   SCAN PASS tile
+
+Release netlists: top run 35e with tile run 60e1
+------------------------------------------------
+
+``make scan-shift-top`` on the final netlists of top run 35e and tile run 60e1, all 136 chains
+through the eight tile copies as wired, with ``mbist_mode`` watched at the port and at every
+tile's pin::
+
+  SET spine chains 0-7: 413 to 414 flops, balance 0.2% (limit 10%)
+  SET tile chains 8-135: 698 to 699 flops, balance 0.1% (limit 10%)
+  TRACE PASS 136 chains
+  SHIFT PASS 136 chains (0 to 135 of 136), 859 shift cycles, longest chain 699, 9 static pins held
+  TIME trace 11 s, build 117 s, shift 2088 s, shift memory 6.5 GB
+  SCAN PASS top

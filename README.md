@@ -60,7 +60,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate, six AxC symbols per tile (`symbol_cycles`) | at most 60,268 cycles | 59,472 (59,292 at the RTL freeze, before the lane input register) | bench `workload` |
-| MBIST of all 128 macros | at most 12,000 cycles | 2,566; per-macro pass/fail and first failing address | [runs/mbist_results.rst](runs/mbist_results.rst) |
+| MBIST of all 128 macros | at most 12,000 cycles | 2,566; per-macro pass/fail and first failing address, on the RTL and on the final netlists of tile run 60e1 and top run 35e (sign-off's gatesim runs, each level's netlist with the other level as RTL) | [runs/mbist_results.rst](runs/mbist_results.rst), [runs/mbist_release_tile.rst](runs/mbist_release_tile.rst), [runs/mbist_release_top.rst](runs/mbist_release_top.rst) |
 | Bench runs on the RTL | all pass | 10 of 10 at both levels, also from random and all-ones starts | `signoff run --only bench` |
 | Tile netlist against the RTL (sign-off `rtl`) | every register and macro input | passes on routed tile run 60, 57 of 36,192 compare points on 20,000 random cycles, the rest proved; run 57e passed too | run 60, whole sign-off run |
 | Mutants caught (all modules, control logic) | 26 of 30 and 14 of 20 at each level | tile 29 and 19; top 26 and 17 (commit df3f27c, with the mbist case's tone section; 25 of 30 without it); the tile's survivor 17 and the top's 100 are proved to change no output (`make formal`), the rest argued in doc/verification.rst | `signoff run --only mutants` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) |
@@ -83,7 +83,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | LVS (metal and vias traced to every pin) | clean | tile runs 60 and 57e and top run 34 pass (macros and tiles as black boxes) | sign-off |
 | Slew at every pin (Liberty limit 320 ps) | none over | tile run 60e1: none at any corner (sign-off); top run 35e: none (sign-off, tile views); flat, with both levels' netlists: 15 pins at SS at the tile boundary, worst 368.7 ps at a buffer of pair 2's egress station behind a tile output, and tile hold buffers behind tile inputs up to 342.0 ps | sign-off of runs 60e1 and 35e, `make flat-timing` |
 | Flat timing across both levels, extracted | reported | tile run 60e1 with top run 35e, func: setup -15.8 ps at SS (tile 6's ingress `beat_last`; the tiles' lane multiplier -14.8 ps), hold met (+7.2 ps at SS, +5.4 ps at FF), setup met at FF (+165.7 ps); the tile alone gives its sign-off's figures (func -14.8 ps, mbist -30.9 ps, shift met) | `make flat-timing` ([runs/flat_timing.rst](runs/flat_timing.rst)) |
-| Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 of 692 flops (0.0%), spine 8 of 379 to 380 (run 22); shift simulation passes through all 16 chains of the final tile netlist (run 50); top: shift simulation passes through all 136 chains of the final netlists of both levels (spine 379 to 380 flops, 0.3%; run 30 with run 50's tile) | [runs/scan_shift.rst](runs/scan_shift.rst) |
+| Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 chains of 698 to 699 flops (0.1%), spine 8 of 413 to 414 (0.2%); shift simulation passes through all 136 chains of the final netlists of top run 35e and tile run 60e1, and all 16 of tile run 60e1 alone, with `mbist_mode` held and watched at every tile pin | [runs/scan_shift.rst](runs/scan_shift.rst) |
 | Control outputs known after reset (four-state) | no X or Z | none in 968 `clk` and 214 `ring_clk` cycles | [runs/fourstate.rst](runs/fourstate.rst) |
 | Port to tile and tile to port | at most 3 cycles | 3 and 3 (placed tile, trial top netlist); every egress beat, section headers included, within 3 edges of its tile's output register (RTL with stand-in tiles, and the bench's `workload` and `backpressure` runs) | `make port-stages`, `make -f tb/bench.mk latency` |
 | Data macro read to engine input register | one cycle | 12 of 12 macros, no register or BIST mux between | `make macro-read` |
