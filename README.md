@@ -110,10 +110,16 @@ Closed so far:
   balance, MBIST cycles, clock skew, supply symmetry, tile port budgets, the floorplan (reserved
   M6 tracks on the routed top too) and stage timelines, each failing on its bad input.
 - The tile's size against the corrected estimate of 100,000 cells (plan, Size).
-- Tile run 57e (the RTL before the lane input register): whole sign-off run with every check
-  passed but slack, electrical and clocks, DRC and LVS among them; hold met in every mode at
-  every corner; scan shift through all 16 chains of its final netlist (`make scan-shift-tile`),
-  with mbist_mode held and watched.
+- Tile run 60e1 (the current RTL, closed against the routed top's port budgets): whole sign-off
+  run with every check passed but slack, DRC, LVS, electrical (slew and capacitance), clocks,
+  gatesim, mutants and ir among them; hold met in every mode at every corner; its drop fed only
+  at the top's M7 landings within the tile's 1.0% share (0.81% / 0.72%, an estimate).
+- Top run 35e: every sign-off check that ended passes but slack (one endpoint), hold, electrical,
+  macros, LVS, ir at the bumps, mutants and gatesim among them.
+- Flat timing of both levels in every mode at both corners: hold met everywhere.
+- MBIST (all 128 macros, 2,566 cycles, per-macro results with injected faults) on both levels'
+  final netlists, and scan shift through all 136 chains of the final netlists of both levels,
+  with mbist_mode held and watched at every tile pin.
 - The top's scan chains: the one chain that passes from `ring_clk` to `clk` does so through a
   lockup latch, and no chain ends on a synchronizer's first stage ([runs/scan_shift.rst](runs/scan_shift.rst)).
 
