@@ -240,3 +240,17 @@ left out) keeps the routing shapes as they are, so the reserved M6 tracks over t
 open in it. The first try stopped at once: the flow's Liberty reader loops over a variable named
 ``corner`` and unsets it, which the script now avoids. The fast view and the whole target have not
 been run.
+
+Budgets of top run 35e
+----------------------
+
+``make tile-budgets`` on top run 35e's sign-off export (into its own folder; the committed fragment
+is unchanged) shows that the top's ECO took back part of what the tile's ECO gave: from the tile's
+reference register at SS, ``din_valid`` now arrives 532.8 ps after the edge (34.1 ps later than in
+run 35), ``din_data`` 696.0 ps (35.9 ps later), ``dsc_first`` 642.9 ps (27.7 ps later), ``dsc_data``
+632.6 ps (27.3 ps later) and ``dout_ready`` 396.7 ps (6.8 ps later); ``bist_start`` and every output
+moved by less than 2 ps. The top's repair works on the tile's views until its own paths meet, and
+its hold buffers and the new route of its ingress wires spent the slack that the tile's ECO had
+made at those pins. Budgets measured from the other level after each ECO do not converge when
+each level spends the other's slack: the next step is a split fixed before either ECO, with a
+margin on each side, rather than another measurement.
