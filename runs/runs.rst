@@ -800,7 +800,7 @@ the clock tree on, timing uses the propagated tree.
      - -11.3 in sign-off
      - -28.7 (FF) before, +5.5 after; met in sign-off, every mode and corner
      - n/a
-     - 0 router violations after 4 iterations; sign-off DRC running at this record
+     - 0 router violations after 4 iterations; sign-off DRC passes (981 windows)
      - not read
      - not read
      - n/a

@@ -14,19 +14,19 @@ ulsc_tile,setup_slack_ns,-0.029612
 ulsc_tile,synth_cells,101238
 ulsc_tile,timed_endpoints,71116
 ulsc_tile,wire_length_um,751418
-ulsc_top,bench_cycles,139364
+ulsc_top,bench_cycles,139734
 ulsc_top,bench_mbist_cycles,2566
-ulsc_top,bench_symbol_cycles,59292
-ulsc_top,cell_area_um2,3937.75
+ulsc_top,bench_symbol_cycles,59472
+ulsc_top,cell_area_um2,3962.2
 ulsc_top,core_area_um2,489589
 ulsc_top,die_area_um2,489622
 ulsc_top,excepted_endpoints,793
 ulsc_top,exceptions,17
-ulsc_top,hold_slack_ns,0.012044
+ulsc_top,hold_slack_ns,0.00547
 ulsc_top,max_delays_ns,0.8889
 ulsc_top,period_ns,0.8889
-ulsc_top,power_mw,1279.97
-ulsc_top,setup_slack_ns,-0.053946
+ulsc_top,power_mw,23.0703
+ulsc_top,setup_slack_ns,-0.011348
 ulsc_top,synth_cells,18376
 ulsc_top,timed_endpoints,23629
-ulsc_top,wire_length_um,613050
+ulsc_top,wire_length_um,614430

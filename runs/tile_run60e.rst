@@ -212,12 +212,24 @@ LEF that the top was built with. Checks that had ended at this record:
 - macros: every item passes; the check failed only on its pending row, which covered the LEF of
   run 35 and is removed.
 - ir (the plan's bump sources) and LVS: pass.
-- routing, mutants and DRC were running at this record. Where the DRC's time goes: it cut the
-  top's 240.7 MB GDS into 981 windows of 10 um (a fifth of the die's, as in run 34), 7.8 to 10 MB
-  each, in about 13 minutes (the first 821 in 9 min 44 s), and then ran the deck on 84 windows in
-  the next 19 minutes, about 4.4 windows a minute with three KLayout processes at a time beside
-  the mutant check. At that rate the deck needs about 3.7 hours, more than this working period
-  had left, so the top has no DRC result on run 35e and no record row.
+- mutants: pass (the same survivors as listed in the pending row).
+- DRC: pass, 981 of 4,905 windows, 613,601 markers in the 17 rules that stock blocks break too
+  (not judged), none in any other rule. Where its time goes: it cut the 240.7 MB GDS into 981
+  windows of 10 um (7.8 to 10 MB each) in about 13 minutes, then ran the deck at about 4.4
+  windows a minute beside the mutant check and about 9.5 a minute after it, 2 h 19 min for the
+  check in all (8,348 s into the call).
+- routing: its rule step's OpenROAD was killed by signal 9 (the out-of-memory killer, beside the
+  flat-timing and view sessions of this record), so the check ran 5 of 6 items and fails; it is
+  unjudged on run 35e, not a finding on the layout. It passed on run 35.
+- levels: fails while the tile's own run does not pass on its GDS.
+
+The call ended after 3 h 2 min::
+
+  SIGNOFF FAIL ulsc_top (not signed off): 25 passed; failed: macros, routing, levels; open: slack;
+  not applicable: frozen, antenna, rebuilt, faults, record
+
+With the pending list as committed (the macros row removed), the top reads FAIL on routing and
+levels and OPEN on slack. Its figures are in ``runs/signoff.csv``.
 
 MBIST and scan on the final netlists
 ------------------------------------

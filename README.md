@@ -33,9 +33,11 @@ level now misses only setup at SS, by tens of picoseconds, and hold is met every
   checks read setup -11.3 ps at SS at one endpoint (pair 3's ingress station into
   `u_tile6/din_valid`, func and mbist), against -96.6 ps before; hold met everywhere (+5.5 ps at
   FF), slew and capacitance met, and clocks, macros (now on the LEF the top was built with),
-  power, coverage, rtl, gatesim, ir (bump sources) and LVS pass. Its routing, mutant and DRC
-  checks were still running at this record; the DRC runs its deck on 981 windows at about 4.4
-  windows a minute at `-j 6`, so it needs about 3.7 hours and cannot end in this working period.
+  power, coverage, rtl, gatesim, ir (bump sources), LVS, mutants and DRC pass (981 windows, no
+  marker beyond the 17 rules that stock blocks break). The whole run reads `SIGNOFF FAIL ulsc_top`:
+  slack open; macros failed only on its stale pending row, since removed; routing's rule step was
+  killed by the out-of-memory killer (signal 9) beside other sessions and did not run, so routing
+  is unjudged on run 35e (it passed on run 35); levels fails while the tile is not signed off.
 - Flat timing of the whole subsystem from both levels' sign-off exports, func: -15.8 ps setup at
   SS (tile 6's ingress `beat_last`, then the tiles' lane multiplier at -14.8 ps), hold met (+7.2 ps
   SS, +5.4 ps FF), setup met at FF. Flat, pins at the tile boundary read up to 368.7 ps of slew
