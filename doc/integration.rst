@@ -870,7 +870,8 @@ Open items
   of routed top run 35, passes every sign-off check but slack: setup -29.6 ps at SS in mbist
   (``bist_start`` into the MBIST collector) and -14.8 ps in func, hold met everywhere. Top run
   35e, on run 60e1's views, misses setup by 11.3 ps at SS at ``u_tile6/din_valid`` and meets hold
-  everywhere; its DRC and the rest of its whole sign-off run had not ended at this record.
+  everywhere; its whole sign-off run passes DRC, LVS, ir and mutants, and its routing check went
+  unjudged (its rule step was killed for memory).
   Figures above that name earlier runs predate them.
 - The core reset's one-period bound passes in sign-off on top runs 35 and 35e at every corner
   (+87.3 ps at SS on run 35).

@@ -136,8 +136,8 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   tile input. Five attempts are recorded (runs 50, 51, 57e, 60, 60e1).
 - Top (run 35e, sign-off's timing checks): setup -11.3 ps at SS at `u_tile6/din_valid` from pair
   3's ingress station (`ulsc_top:slack`), the one endpoint left of run 35's seven (-96.6 ps).
-  The rest of its whole sign-off run had not ended at this record. The top cannot sign off while
-  the tile is open (sign-off's levels check).
+  Its whole sign-off run passes DRC, LVS, ir and mutants; routing went unjudged (its rule step
+  was killed for memory). The top cannot sign off while the tile is open (sign-off's levels check).
 - Tile port budgets: the tile now closes against the budgets of routed top run 35
   (`constraints/ulsc_tile.budgets.sdc`), and the top's tile-input misses fell from seven to one.
   The tile's own misses against them are the `ulsc_tile:slack` row (`tile_budgets`).
