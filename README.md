@@ -81,8 +81,8 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | `make signoff` from an empty build | within about 6.5 h, top DRC included | not yet run whole; the tile took 2 h 47 min of timed steps to its routed database and views (run 60, this machine), the top 23 min to global route beside it | open |
 | Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile run 60e1 (sign-off, after its ECO against top run 35's port budgets): setup -29.6 ps at SS in mbist (128 endpoints, TNS -1,765 ps, `bist_start` into `u_mbist/first_fail`), -14.8 ps in func (3 endpoints), met at TT, FF and in shift; hold met in every mode at every corner (+2.1 ps). Top run 35e (sign-off, after its ECO on run 60e1's views): setup -11.3 ps at SS at one endpoint (pair 3's ingress station into `u_tile6/din_valid`, func and mbist), hold met everywhere (+5.5 ps at FF). Earlier: tile run 60 before its ECO -24.4 ps, top run 35 -96.6 ps, tile run 57e -22.7 ps, top run 34 -53.9 ps | runs 60e1 and 35e whole sign-off runs ([runs/tile_run60e.rst](runs/tile_run60e.rst)) |
 | Static IR drop | 1.0% tile, 2.0% top | tile: sign-off's ir passes on run 60e1; fed only at the top's M7 landings, as in the top, 0.81% (VDD) / 0.72% (VSS) on routed run 60e1 (`make tile-ir-landings`, run 58's grid, an estimate; run 57's coarser grid read 1.71% / 1.74%). Top run 35, fed at the plan's bumps (891 points a rail): 0.93% (VDD) and 1.05% (VSS), sign-off's ir; top run 34, fed over the whole M9 straps: 0.84% (VDD) and 0.92% (VSS), sign-off's check with each tile's current drawn at the M7 landings that its view states (tile power 157.1 mW from its own run, on fakeram views: an estimate) | run 34 whole sign-off run; [runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst) |
-| DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile run 60 passes (routed, before its ECO); tile run 57e passes (110 windows); top run 34 passes, the first top DRC to end: 981 of 4,905 windows, 411,305 markers in 17 rules that stock blocks break too (not judged), none in any other rule, about 2 h 35 min at 12 jobs beside a detailed route | runs 57e and 34, whole sign-off runs |
-| LVS (metal and vias traced to every pin) | clean | tile runs 60 and 57e and top run 34 pass (macros and tiles as black boxes) | sign-off |
+| DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile run 60e1 passes; top run 35e passes, 981 of 4,905 windows, 613,601 markers in 17 rules that stock blocks break too (not judged), none in any other rule, 2 h 19 min at `-j 6` (13 min of it cutting the 240.7 MB GDS into windows); top run 34 passed the same way | runs 60e1 and 35e, whole sign-off runs |
+| LVS (metal and vias traced to every pin) | clean | tile run 60e1 and top run 35e pass (macros and tiles as black boxes) | sign-off |
 | Slew at every pin (Liberty limit 320 ps) | none over | tile run 60e1: none at any corner (sign-off); top run 35e: none (sign-off, tile views); flat, with both levels' netlists: 15 pins at SS at the tile boundary, worst 368.7 ps at a buffer of pair 2's egress station behind a tile output, and tile hold buffers behind tile inputs up to 342.0 ps | sign-off of runs 60e1 and 35e, `make flat-timing` |
 | Flat timing across both levels, extracted | reported | tile run 60e1 with top run 35e, func: setup -15.8 ps at SS (tile 6's ingress `beat_last`; the tiles' lane multiplier -14.8 ps), hold met (+7.2 ps at SS, +5.4 ps at FF), setup met at FF (+165.7 ps); the tile alone gives its sign-off's figures (func -14.8 ps, mbist -30.9 ps, shift met) | `make flat-timing` ([runs/flat_timing.rst](runs/flat_timing.rst)) |
 | Scan chains | 16 per tile, 8 in the spine, within 10% | tile 16 chains of 698 to 699 flops (0.1%), spine 8 of 413 to 414 (0.2%); shift simulation passes through all 136 chains of the final netlists of top run 35e and tile run 60e1, and all 16 of tile run 60e1 alone, with `mbist_mode` held and watched at every tile pin | [runs/scan_shift.rst](runs/scan_shift.rst) |
