@@ -77,7 +77,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=mbist",
-      "+test=ring"
+      "+test=ring",
+      "+test=short_sections +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -35,7 +35,8 @@ Stimulus:
   to hold also waits for the core reset of its burst. While valid is low, the data, tag and
   flag inputs carry noise.
 - ``eg_ready`` is high, except in the backpressure run, where a seeded generator holds it high
-  or low for 1 to 16 cycles at a time with an occasional stall of 400 cycles.
+  or low for 1 to 16 cycles at a time with an occasional stall of 400 cycles, and in
+  ``short_sections``, where it is high in about one cycle in ten at random.
 - Sequence inputs (``rst_n``, ``ring_rst_n``, ``mbist_mode`` and the ring inputs) change on the
   falling edge of their clock. ``mbist_mode`` is a static pin, so it changes only inside a core
   reset.
@@ -154,7 +155,7 @@ of a failed run without the per-macro lines, is one of the ``targets-bad`` cases
 Runs
 ----
 
-Each run is one ``+test`` entry (ten of the twelve allowed) and reads ``tests/cases/<test>/``.
+Each run is one ``+test`` entry (eleven of the twelve allowed) and reads ``tests/cases/<test>/``.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +223,10 @@ Each run is one ``+test`` entry (ten of the twelve allowed) and reads ``tests/ca
        ``BAD_ADDRESS`` for unknown addresses and nodes, ``BUSY`` for ``MBIST_CTRL``, and a
        request sent before the previous response dropped without an answer
      - register ring
+   * - ``short_sections +seed=1``
+     - Sections of one and two PRBs, and a few of three, from six AxC while ``eg_ready`` is
+       high in about one cycle in ten. Every section must leave with its own header
+     - egress sections
 
 R6 (lane counts 1 and 3) needs a parameter override, which the top-level bench does not make.
 It is left to the engine's own bench. R8 and R9 are covered by a model test and the floorplan

@@ -317,6 +317,35 @@ def backpressure():
     return case
 
 
+# Sections of one and two PRBs, which the drain reader reads whole before the packer has sent
+# their header beat, and a few longer ones between them.
+SHORT_ONE = [(KIND_SRS, 8 * index, 1) for index in range(10)]
+SHORT_TWO = [(KIND_SRS, 8 * index, 2) for index in range(10)]
+SHORT_MIXED = [(KIND_PUCCH, 0, 1), (KIND_SRS, 4, 1), (KIND_SRS, 10, 2), (KIND_PUCCH, 20, 2),
+               (KIND_PUSCH, 30, 3), (KIND_SRS, 40, 1), (KIND_PUSCH, 50, 2), (KIND_SRS, 60, 2),
+               (KIND_PUCCH, 70, 1), (KIND_SRS, 80, 1), (KIND_PUCCH, 99, 1)]
+SHORT_PLAN = [(0, SHORT_ONE), (1, SHORT_TWO), (2, SHORT_MIXED), (3, SHORT_ONE), (8, SHORT_MIXED),
+              (9, SHORT_TWO)]
+
+
+def short_sections():
+    # The bench holds eg_ready high in about one cycle in ten for this run.
+    case = Case("short_sections")
+    waves = [case.add_wave(False, case.rng.uniform(800, 3000)) for _ in range(3)]
+    for axc, allocation in SHORT_PLAN:
+        if any(kind == KIND_PUSCH for kind, _, _ in allocation):
+            case.load_weights(axc, 1, weight_set(case.rng))
+            case.send(ulsc.swap_message(axc, 1, 1, 2))
+    for position, (axc, allocation) in enumerate(SHORT_PLAN):
+        case.send(section_words(axc, 1, 2, allocation))
+        case.burst(axc, 1, 2, waves[position % len(waves)])
+    case.model.finish()
+    check(len(case.model.sections) == sum(len(allocation) for _, allocation in SHORT_PLAN),
+          "short_sections: sections")
+    case.expect_counters()
+    return case
+
+
 MIXED_ALLOCATIONS = {
     "A20": [(KIND_PUSCH, 0, 100)],
     "B20": [(KIND_PUCCH, 0, 2), (KIND_PUSCH, 2, 81), (KIND_PUSCH, 83, 9), (KIND_PUSCH, 92, 6),
@@ -704,7 +733,7 @@ def ring():
 CASES = {
     "workload": workload, "mixed": mixed, "errors": errors, "swap": swap,
     "weights_one": weights_one, "backpressure": backpressure, "core_reset": core_reset,
-    "ring_reset": ring_reset, "mbist": mbist, "ring": ring,
+    "ring_reset": ring_reset, "mbist": mbist, "ring": ring, "short_sections": short_sections,
 }
 
 

@@ -95,6 +95,7 @@ module ulsc_tb;
   longint watchdog_cycles = 600000;
   int flip_expected;
   bit random_ready;
+  bit slow_ready;
 
   // Outputs are judged only once the power-up reset has acted.
   bit powered_up = 0;
@@ -572,8 +573,14 @@ module ulsc_tb;
     end
 
     // READY
-    // Backpressure holds eg_ready in runs of random length, with an occasional long stall.
-    if (random_ready) begin
+    // Backpressure holds eg_ready in runs of random length, with an occasional long stall. A slow
+    // egress raises it in about one cycle in ten, so the tiles' output registers stay full.
+    if (slow_ready) begin
+      ready_state = ready_state ^ (ready_state << 13);
+      ready_state = ready_state ^ (ready_state >> 17);
+      ready_state = ready_state ^ (ready_state << 5);
+      eg_ready <= ready_state[7:0] < 8'd26;
+    end else if (random_ready) begin
       if (ready_hold == 0) begin
         ready_state = ready_state ^ (ready_state << 13);
         ready_state = ready_state ^ (ready_state >> 17);
@@ -1236,11 +1243,12 @@ module ulsc_tb;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
     case_dir = {case_root, "/", test_name};
     random_ready = (test_name == "backpressure");
+    slow_ready = (test_name == "short_sections");
     ready_state = seed * 32'h9E37_79B9 | 32'h1;
     $display("test %s, clk period %0.4f ns, seed %0d", test_name, period_ns, seed);
 
     if (!(test_name inside {"workload", "mixed", "errors", "swap", "weights_one", "backpressure", "core_reset",
-                            "ring_reset", "mbist", "ring"})) begin
+                            "ring_reset", "mbist", "ring", "short_sections"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
