@@ -341,7 +341,11 @@ registers, ``MBIST_CTRL`` with and without ``mbist_mode``, a request dropped bec
 before the response, the time-out and a frame that comes back after it. The reset cases sweep a
 core reset of 2, 5 and 30 cycles over 30 points of a ``TABLE_DATA`` write, check that an ``OK``
 answer comes with exactly one table write and a ``CORE_RESET`` answer with none after the reset,
-and follow each with an access. They also cover a request during a long core reset, a request in
+and follow each with an access. A second sweep puts a core reset of 6 cycles in each of the 24
+cycles after the master's response reaches the bridge, with the request's sequence bit at 0 and
+at 1, for a read of the spine ``ID``, a read of tile 7's ``ID``, a read of an unknown spine
+address and a ``TABLE_DATA`` write to a busy tile. Each answer must be the right one, or
+``CORE_RESET`` with zero data. They also cover a request during a long core reset, a request in
 the first ``ring_clk`` cycle after it, a ring reset at 30 points inside a frame and while a
 response is awaited, a ring reset during a time-out, and core registers across a ring reset.
 The bench runs once with ``sync_2ff`` and with three seeds of a bench model of ``sync_2ff`` whose

@@ -727,6 +727,77 @@ module ring_tb;
     end
   endtask
 
+  // A core reset in each of the cycles after the master's response reaches the bridge, with the
+  // request's sequence bit at 0 and at 1. The ring half must send the answer whole or end the
+  // access with CORE_RESET, never an answer that the reset has cleared.
+  localparam int RESPONSE_RESET_OFFSETS = 24;
+  localparam int RESPONSE_RESET_WIDTH   = 6;
+
+  task automatic test_core_reset_response(input logic write, input logic [3:0] node,
+                                          input logic [15:0] address, input logic [31:0] data,
+                                          input logic [1:0] answer_status, input logic [31:0] answer_data,
+                                          input string name);
+    logic [55:0] response;
+    logic [55:0] answer;
+    logic [55:0] refusal;
+    int previous;
+    int served;
+    int refused;
+    int waited;
+    served  = 0;
+    refused = 0;
+    answer  = {write, 1'b0, answer_status, node, address, answer_data};
+    refusal = {write, 1'b0, CORE_RESET, node, address, 32'h0};
+    for (int offset = 0; offset < RESPONSE_RESET_OFFSETS; offset++) begin
+      for (int sequence_bit = 0; sequence_bit < 2; sequence_bit++) begin
+        // The next request carries the inverse of the bit that the ring half holds now.
+        if (u_bridge.request_seq == 1'(sequence_bit)) begin
+          read_check(4'd0, 16'h0000, 32'h554C5343, $sformatf("%s offset %0d: sequence step", name, offset));
+        end
+        previous = table_writes[2];
+        fork
+          send_frame(write, 1'b0, node, address, data);
+          begin
+            waited = 0;
+            do begin
+              @(posedge clk);
+              waited++;
+            end while (!rsp_valid && waited < 2000);
+            checks++;
+            if (u_bridge.request_seq != 1'(sequence_bit)) begin
+              fail($sformatf("%s offset %0d: request sent with sequence bit %0d, wanted %0d", name, offset,
+                             u_bridge.request_seq, sequence_bit));
+            end
+            core_cycles(offset);
+            core_reset_pulse(RESPONSE_RESET_WIDTH);
+          end
+        join
+        wait_response(response, 3000);
+        core_cycles(10);
+        checks++;
+        if (response === answer) begin
+          served++;
+        end else if (response === refusal) begin
+          refused++;
+        end else begin
+          fail($sformatf("%s offset %0d sequence %0d: response %014h, expected %014h or %014h", name, offset,
+                         sequence_bit, response, answer, refusal));
+        end
+        checks++;
+        if (table_writes[2] != previous) begin
+          fail($sformatf("%s offset %0d sequence %0d: %0d table writes", name, offset, sequence_bit,
+                         table_writes[2] - previous));
+        end
+        read_check(4'd0, 16'h0000, 32'h554C5343, $sformatf("%s offset %0d sequence %0d: next access", name, offset, sequence_bit));
+      end
+    end
+    $display("%s: %0d answered, %0d answered CORE_RESET", name, served, refused);
+    checks++;
+    if (refused == 0) begin
+      fail($sformatf("%s: no access was caught by the reset", name));
+    end
+  endtask
+
   // Reset during a long core reset, and requests in the first cycles after its end.
   task automatic test_core_reset_window();
     logic [55:0] response;
@@ -878,6 +949,12 @@ module ring_tb;
     test_core_reset(2, "short core reset");
     test_core_reset(5, "core reset of five cycles");
     test_core_reset(30, "core reset of thirty cycles");
+    test_core_reset_response(1'b0, 4'd0, 16'h0000, 32'h0, OK, 32'h554C5343, "spine ID read");
+    test_core_reset_response(1'b0, 4'd8, 16'h0000, 32'h0, OK, 32'h54494C02, "tile 7 ID read");
+    test_core_reset_response(1'b0, 4'd0, 16'h0020, 32'h0, BAD_ADDRESS, 32'h0, "unknown spine address");
+    engine_busy[2] = 1'b1;
+    test_core_reset_response(1'b1, 4'd3, 16'h000C, 32'h5A5A_A5A5, BUSY, 32'h0, "table write while busy");
+    engine_busy[2] = 1'b0;
     test_core_reset_window();
     test_ring_reset();
     test_ring_reset_core();
