@@ -246,8 +246,8 @@ Where the interface specification leaves a choice, the bench takes the one below
 Checks inside the design
 ------------------------
 
-Two checks read signals inside ``ulsc_top``, which the sign-off's bench may not, so they run
-outside it.
+Three checks read signals inside ``ulsc_top`` or run a unit alone, which the sign-off's bench
+may not, so they run outside it.
 
 - Egress latency (design review R17). ``tb/ulsc_latency_tb.sv`` wraps the bench and feeds each
   tile's ``dout_valid`` and ``dout_ready`` to ``tb/egress_latency_check.sv``. Every beat,
@@ -265,6 +265,11 @@ outside it.
   eight offsets from the clock edge, eight times each, must reset all five copies alike or none,
   and a pulse of three cycles or away from the edge must reset them. ``make reset-bad`` runs it
   on the frozen synchronizer, which fails.
+- Tile control port in MBIST mode. The spine holds ``ctl_ready`` low while ``mbist_mode`` is
+  high, so the top-level ports cannot show a tile whose ``dsc_ready`` rises then. The tile's
+  unit bench (``make -C tb/unit/tile tile``) raises ``mbist_mode`` three cycles into a reset,
+  releases the reset ten cycles later with a ``SECTION`` header offered on ``dsc_*``, and
+  requires ``din_ready``, ``dsc_ready`` and ``dout_valid`` low in each of the next 20 cycles.
 
 Running
 -------

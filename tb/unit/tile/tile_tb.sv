@@ -375,6 +375,36 @@ module tile_tb;
     end
     mbist_mode = 1'b0;
 
+    // MBIST mode raised inside a reset: the ports stay closed from the release on, while a
+    // control message is offered
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    mbist_mode = 1'b1;
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
+    dsc_valid = 1'b1;
+    dsc_first = 1'b1;
+    dsc_last = 1'b0;
+    dsc_data = (32'd1 << 28) | (32'd11 << 14) | (32'd1 << 12) | (32'd1 << 11);
+    for (int c = 1; c <= 20; c++) begin
+      @(posedge clk);
+      if (din_ready || dsc_ready || dout_valid) begin
+        $display("BENCH FAIL ports open in MBIST mode, cycle %0d after the reset: din_ready %b dsc_ready %b dout_valid %b",
+                 c, din_ready, dsc_ready, dout_valid);
+        errors++;
+      end
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    dsc_valid = 1'b0;
+    dsc_first = 1'b0;
+    repeat (3) @(negedge clk);
+    mbist_mode = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+
     // core reset in the middle of a burst: ports closed while in reset, the cut burst's
     // tail is discarded by its length, and the next burst runs
     fork
