@@ -71,7 +71,7 @@ The section sorter issues one job step at a time.
        (held until the next ``done``)
 
 A new step may be taken in the cycle of ``done``. An inverse step must come after the FFT of the
-same buffer, because it takes its input headroom from what the engine wrote since that FFT (see
+same buffer, because it takes its input headroom from that FFT and the inverse steps after it (see
 block floating point). The engine runs any command to its end. A section outside the rules above
 gives undefined samples but never stalls the engine.
 
@@ -170,11 +170,14 @@ model, with random gaps between reads.
 Pass schedules
 --------------
 
-Every pass reads each word of its transform once and writes it once, in place. In pass i of a
-lane transform a butterfly combines the r positions that differ in digit i. The engine reads the
-butterfly's elements in a row, element digit fastest, then the lower digits in order (so the
-twiddle index k advances by one each butterfly), then the upper digits. The first pass has unit
-twiddles, so its multipliers apply the rotation (FFT) or the weights (inverse).
+Every pass reads each word of its transform once and writes it once, in place. In pass i of a lane
+transform a butterfly combines the r positions that differ in digit i. The engine reads the
+butterfly's elements in a row, element digit fastest, then the lower digits in order (so the twiddle
+index k advances by one each butterfly), then the upper digits. The factorization is decimation in
+time: before the butterfly, pass i multiplies each element by exp(-j 2 pi d_i t_i / (r_i R_i)), with
++j in the inverse. Here d_i is the element's digit i, R_i the product of the radices of the earlier
+passes, and t_i the sum of each earlier digit times the product of the radices before it. The first
+pass has unit twiddles, so its multipliers apply the rotation (FFT) or the weights (inverse).
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +324,9 @@ All rounding is to the nearest value with halves rounded up (add half, shift rig
      - 18-bit I and Q, two's complement, 16 fraction bits (Q2.16). A weight (Q2.14) is shifted
        left by two
    * - Product
-     - (x c + 2^13) >> 14, 21 bits with 2 fraction bits
+     - (x c + 2^13) >> 14, 21 bits with 2 fraction bits. Each component is rounded once, after
+       the sum of its two products: (x_re c_re - x_im c_im + 2^13) >> 14 and
+       (x_re c_im + x_im c_re + 2^13) >> 14
    * - Butterfly constant product
      - (v K + 2^14) >> 15 with K = round(c 2^15)
    * - Pass output
@@ -373,12 +378,12 @@ pass can overflow.
      - 4r
      - 5
 
-The FFT's first pass takes h = 0. An inverse step's first pass takes the least headroom of all
-that the engine wrote to the buffer since the last FFT, so a section that overlaps an earlier
-despread section cannot overflow either. A reset sets it to 0. ``done_exponent`` is the sum of the
-pass shifts of the step: the FFT output is the exact DFT of the rotated input divided by 2^E, and
-a despread section is the unnormalized inverse DFT (sum of X[k] w exp(+j 2 pi k n / 12P)) of its
-stored bins divided by 2^E.
+The FFT's first pass takes h = 0. An inverse step's first pass takes the least headroom of the last
+pass of the FFT and of the last pass of each earlier inverse step of the job, which is what the
+buffer holds, so a section that overlaps an earlier despread section cannot overflow either. A reset
+sets it to 0. ``done_exponent`` is the sum of the pass shifts of the step: the FFT output is the
+exact DFT of the rotated input divided by 2^E, and a despread section is the unnormalized inverse
+DFT (sum of X[k] w exp(+j 2 pi k n / 12P)) of its stored bins divided by 2^E.
 
 Twiddles
 --------
