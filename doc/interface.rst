@@ -40,15 +40,16 @@ than the legal width either resets every core register or none. The SRAM content
 descriptor is lost, and the configuration registers return to their reset values. A ring access
 to the core during a core reset is answered with status ``CORE_RESET`` and has no effect.
 
-A ring reset clears the ring-clock half of the ring bridge. The core keeps running, and traffic
-on the ingress, control and egress ports is not disturbed. A ring access that was in progress is
-lost without a response. The ring receiver leaves its reset through the synchronizer, so a
-request is served if its first byte is sampled on the fourth rising edge of ``ring_clk`` after the release of
-``ring_rst_n`` or later. A frame that starts earlier is cut by the reset and dropped without a
-response. After a core reset, a request whose first byte comes in the first ``ring_clk`` cycle after
-the release is served normally, and a request that completes while the ring half still sees the
-core reset is answered ``CORE_RESET``. An access answered ``CORE_RESET`` is never performed after
-the reset.
+A ring reset clears the ring-clock half of the ring bridge. The core keeps running, and traffic on
+the ingress, control and egress ports is not disturbed. A ring access that was in progress is lost
+without a response. The ring receiver leaves its reset through the synchronizer, so a request is
+served if its first byte is sampled on the fourth rising edge of ``ring_clk`` after the release of
+``ring_rst_n`` or later. A request whose first byte is sampled on the third edge is served if the
+synchronizer's first stage resolves at once and dropped otherwise. A frame that starts earlier is
+cut by the reset and dropped without a response. After a core reset, a request whose first byte
+comes in the first ``ring_clk`` cycle after the release is served normally, and a request that
+completes while the ring half still sees the core reset is answered ``CORE_RESET``. An access
+answered ``CORE_RESET`` is never performed after the reset.
 
 Either reset, synchronized into the other domain, clears both halves of the ring bridge. The core
 half holds a reset event until the ring half has acknowledged it through its synchronizer, so a
@@ -167,9 +168,11 @@ bursts of one symbol period in radio order (AxC 0 to 47). In that order the eigh
 consecutive bursts and the port never waits on a single tile.
 
 The spine discards a burst whose tag has ``in_axc`` of 48 or more, ``in_sym`` over 13 or ``in_sf``
-over 9, accepting all its beats, and increments ``BAD_TAG``. A tile discards a burst whose beat
-count differs from the table above, or whose local AxC is not served, and increments
-``BURST_BAD``. The first beats after a core reset belong to a burst whose start was lost, so that
+over 9, accepting all its beats, and increments ``BAD_TAG``. A tile serves local AxC 0 to
+3 x LANES - 1, where LANES is the engine's lane count in its ``ID`` register. It discards a burst
+whose beat count differs from the table above, or whose local AxC it does not serve, and increments
+``BURST_BAD``. A message for a local AxC that it does not serve is dropped and counted in
+``DESC_BAD``. The first beats after a core reset belong to a burst whose start was lost, so that
 burst is discarded by its length.
 
 Control messages
@@ -228,23 +231,27 @@ carries the message type in [31:28] and the AxC in [27:22].
 A section must lie within the carrier (first PRB plus P at most 100, or 75 at 15 MHz). A PUSCH
 section needs P of the form 2^a 3^b 5^c. Other bits are reserved and must be zero.
 
-``WEIGHTS`` writes per-PRB combining weights into one weight bank of one AxC. Header bit [21]
-names the bank, [20:14] the first PRB and [13:7] the PRB count. Both must be multiples of four,
-because a bank word holds four consecutive PRBs and has no write mask, and their sum must be at
-most 100 at either carrier. Each following word is the
+``WEIGHTS`` writes per-PRB combining weights into one weight bank of one AxC. Header bit [21] names
+the bank, [20:14] the first PRB and [13:7] the PRB count, and [6:0] are reserved and must be zero.
+First PRB and count must be multiples of four, because a bank word holds four consecutive PRBs and
+has no write mask, and their sum must be at most 100 at either carrier. Each following word is the
 weight of one PRB in ascending order, I in [15:0] and Q in [31:16], two's complement with 14
 fractional bits.
 
 ``SWAP`` makes a bank the current one from a given symbol on. Header bit [21] names the bank,
 [20:17] the subframe and [16:13] the symbol from which it applies.
 
-A message is malformed if its type is unknown, its AxC is 48 or more, a field is out of range, or
-``ctl_last`` does not come exactly on the word the header implies. The spine checks the type, AxC
-and length. It drops what it can recognize before forwarding, and increments ``CTL_BAD``. A
-message that ends too early is forwarded to the tile as it arrived, and the tile drops it. Words
-after the implied length, up to ``ctl_last``, are discarded. After a core reset, and after any
-malformed message, the spine discards words until the next word with ``ctl_first``. A word with
-``ctl_first`` in the middle of a message ends the message early, and that message is dropped.
+A message is malformed if its type is unknown, its AxC is 48 or more, a field is out of range, a
+reserved bit is set, or ``ctl_last`` does not come exactly on the word the header implies. The spine
+checks the type, AxC and length. It drops what it can recognize before forwarding, and increments
+``CTL_BAD``. The tile drops a message with a field out of range or a reserved bit set and increments
+``DESC_BAD``. A message that ends too early is forwarded to the tile as it arrived, and the tile
+drops it and increments ``DESC_BAD``. Of a ``WEIGHTS`` message cut short, the bank words completed
+before the cut are still written, or dropped and counted in ``WEIGHT_DROP`` if they fall on the
+current bank. Words after the implied length, up to ``ctl_last``, are discarded. After a core reset,
+and after any malformed message, the spine discards words until the next word with ``ctl_first``. A
+word with ``ctl_first`` in the middle of a message ends the message early, and that message is
+dropped.
 
 Descriptor matching
 -------------------
@@ -262,10 +269,12 @@ When the FFT of a job ends, the tile looks at the descriptors held for its AxC:
 - Otherwise the job is released without output and counted in ``JOB_EMPTY``. Its descriptors are
   dropped now, and any that arrive later are stale.
 
-A tile holds 32 descriptors. A descriptor that finds the store full is dropped and counted in
-``DESC_OVERFLOW``. Sections of one symbol should not overlap. If they do, the PUSCH sections are
-despread in place in descriptor order, so a later section that covers the same PRBs reads the
-despread samples of the earlier one. None of these cases stalls a port.
+A tile holds 32 descriptors. A descriptor keeps its slot until it is dropped or its section has been
+read out of the buffer for egress, so the room is 32 less the descriptors that wait for their job
+and those whose sections are still to be sent. A descriptor that finds the store full is dropped and
+counted in ``DESC_OVERFLOW``. Sections of one symbol should not overlap. If they do, the PUSCH
+sections are despread in place in descriptor order, so a later section that covers the same PRBs
+reads the despread samples of the earlier one. None of these cases stalls a port.
 
 Weights and swaps
 -----------------
@@ -366,11 +375,13 @@ seven bytes with ``frame`` high on each, sent on consecutive ``ring_clk`` cycles
      - read data, or zero for a write
 
 Status is 0 ``OK``, 1 ``CORE_RESET``, 2 ``BUSY`` or 3 ``BAD_ADDRESS``. The host must wait for the
-response before it sends the next request. A request that arrives earlier is dropped without a
-response. A broadcast write goes to all eight tiles and answers once. A read of an unknown
-address or node answers ``BAD_ADDRESS`` with zero data. Inside the subsystem the ring master in
-the spine forwards the request over an 8-bit ring in the core domain through the eight tiles, which
-it addresses by hop count.
+response before it sends the next request. A request is served if its first byte is sampled on the
+``ring_clk`` edge that sends the last byte of the previous response, or later. A request that starts
+earlier is dropped without a response. A broadcast write goes to all eight tiles whatever the node
+field holds, and answers once. An access to an unknown node or address, a write to a read-only
+register, a read of a write-only register and a broadcast read answer ``BAD_ADDRESS`` with zero data
+and change nothing. Inside the subsystem the ring master in the spine forwards the request over an
+8-bit ring in the core domain through the eight tiles, which it addresses by hop count.
 
 Spine registers (node 0)
 ------------------------
@@ -479,7 +490,8 @@ Tile registers (nodes 1 to 8)
    * - 0x030
      - ``STATUS``
      - RO
-     - [0] engine busy, [3:1] buffers holding jobs
+     - [0] high while a job is in the work buffer or the engine runs a step. [3:1] one bit for
+       each buffer that holds a job, not counting the buffer being filled
    * - 0x040
      - ``MBIST_PASS``
      - RO
@@ -519,6 +531,11 @@ Where requests meet
      - Outcome
    * - Weight write to the current bank
      - Dropped and counted, never back-pressured
+   * - Weight write to the other bank while the engine reads weights of another AxC from the
+       same macro
+     - The write waits, with ``ctl_ready`` low for every tile once the control path has filled.
+       The engine reads weights only in the first pass of an inverse step, so the wait is at most
+       6P cycles for a section of P PRBs, 12P at one lane (600 and 1,200 cycles at P = 100)
    * - Swap against jobs already running
      - A running job keeps its bank. The swap applies from the first job not behind its symbol
    * - Swap and weight write for the same bank racing
@@ -527,7 +544,8 @@ Where requests meet
      - Round-robin by whole section. The order between tiles is free
    * - Ring access during a core reset
      - Answered ``CORE_RESET``, no effect
-   * - Ring request before the previous response
+   * - Ring request that starts before the edge that sends the last byte of the previous
+       response
      - Dropped without a response
    * - MBIST against traffic
      - With ``mbist_mode`` high the core ports accept nothing and no job runs
@@ -557,7 +575,9 @@ A tile sees the same formats as the top, with these differences.
      - Local AxC (``in_axc / 8``), symbol, subframe
    * - ``dsc_valid``, ``dsc_ready``, ``dsc_data``, ``dsc_first``, ``dsc_last``
      - 1, 1, 32, 1, 1
-     - Control messages for this tile's AxC, as received by the spine
+     - Control messages for this tile's AxC, as received by the spine. The tile takes the local
+       AxC from header bits [27:25] and ignores [24:22]. A message longer than its header implies
+       takes effect, and its extra words are discarded without a count
    * - ``dout_valid``, ``dout_ready``, ``dout_data``, ``dout_first``, ``dout_last``
      - 1, 1, 64, 1, 1
      - Sections. The header carries the local AxC in [61:58] and zero in [63:62]. The spine

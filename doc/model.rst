@@ -70,10 +70,11 @@ model takes the following one.
      - ``SECTION``: subframe up to 9, symbol up to 13, kind up to 2, P at least 1, first PRB
        plus P within the carrier of the AxC, PUSCH P of the form 2^a 3^b 5^c, reserved bits
        zero. ``WEIGHTS``: first PRB and count multiples of four, count at least four, first PRB
-       plus count at most 100 at either carrier. ``SWAP``: subframe and symbol in range,
-       reserved bits zero. A failed check counts ``DESC_BAD``
+       plus count at most 100 at either carrier, reserved bits [6:0] zero. ``SWAP``: subframe
+       and symbol in range, reserved bits zero. A failed check counts ``DESC_BAD``
    * - A ``WEIGHTS`` message cut short
-     - The bank words completed before the cut are written
+     - The bank words completed before the cut are written, or counted once in ``WEIGHT_DROP``
+       if they fall on the current bank, and the message counts ``DESC_BAD``
    * - ``BURSTS`` after a core reset
      - The rest of a burst cut by the reset counts as a burst, and its tile counts
        ``BURST_BAD``

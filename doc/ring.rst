@@ -146,12 +146,14 @@ reset as seen on ``ring_clk`` (``core_rst_ring_n``), and the core half uses the 
 on ``clk`` (``ring_rst_core_n``). A reset pin reaches its synchronizer outputs two or three edges
 after it falls and is released two or three edges after it rises, as the first stage resolves.
 
-A ring reset clears the ring half. The core half sees it through ``ring_rst_core_n`` and goes to
-its settle state with ``ack`` low. The master keeps running, so the core half keeps the request
-fields, waits for the master's response and drops it. The core registers are not touched.
-The receiver registers are reset too, so a request is served when its first byte is sampled on
-the third ``ring_clk`` edge after the edge that first samples ``ring_rst_n`` high, or later. A
-byte sampled earlier is lost with the reset, and the rest of that frame is dropped as short.
+A ring reset clears the ring half. The core half sees it through ``ring_rst_core_n`` and goes to its
+settle state with ``ack`` low. The master keeps running, so the core half keeps the request fields,
+waits for the master's response and drops it. The core registers are not touched. The receiver
+registers are reset too, and they sample the ring two edges after the first stage first takes
+``ring_rst_n`` high. Counted from the release at the pin, a request is served when its first byte is
+sampled on the fourth ``ring_clk`` edge or later. On the third edge it is served if the first stage
+resolved high at the first edge, and dropped otherwise. A byte sampled earlier is lost with the
+reset, and the rest of that frame is dropped as short.
 
 A core reset clears the core half and the master. A core reset can be shorter than a ``ring_clk``
 cycle (the shortest legal one, four ``clk`` cycles, is 3.6 ns against 4 ns), so the ring half may
