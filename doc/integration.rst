@@ -849,19 +849,46 @@ Rules for the user
    * - Bursts
      - Send the bursts of a symbol period in radio order (AxC 0 to 47)
    * - Message order
-     - For each AxC symbol, send its section descriptors with the final one last, so that they
-       reach the tile before the job's FFT ends (6,276 cycles after the job starts), and at most
-       69 symbols ahead
+     - For each AxC symbol, send its section descriptors with the final one last, within the
+       deadline below, and at most 69 symbols ahead
    * - Weights
      - Write weights only into the bank that is not current, then swap to it
    * - Swap lead time
-     - A swap must reach the tile before the first inverse transform of the first job it is to
-       apply to, which starts after that job's FFT, and at most 69 symbols ahead of the symbol it
-       names
+     - Send a swap within the deadline below, counted from the burst of the first job it is to
+       apply to, and at most 69 symbols ahead of the symbol it names
    * - ``mbist_mode``
      - Change it only while ``rst_n`` is low
    * - Shift
      - ``clk`` and ``ring_clk`` in phase from one source, ``scan_en`` and ``test_mode`` high
+
+A job's descriptors must reach the tile before its FFT ends, and a swap before the job's first
+inverse transform, which comes later. The FFT ends 6,283 cycles after the engine takes the job at 20
+MHz and two lanes (engine notes, "Cycle budget"), but that start is not seen at the ports. The
+engine takes a job at the earliest just after the last beat of its burst, and later while it is
+busy, so the deadline is counted from that beat. A descriptor or swap accepted on the control port
+(``dsc_`` at the tile) no later than the cycles below after the burst's last beat is in time. The
+figures were measured for descriptors on the design, at the level named. The other lane counts and
+carriers have not been measured.
+
+.. list-table:: Deadline after the burst's last beat
+   :header-rows: 1
+
+   * - LANES
+     - Carrier
+     - Deadline (``clk`` cycles)
+     - Measured at
+   * - 2
+     - 20 MHz
+     - 6,286
+     - the top's ports
+   * - 2
+     - 15 MHz
+     - 4,749
+     - the top's ports
+   * - 1
+     - 20 MHz
+     - 12,428
+     - the tile's ports
 
 Open items
 ----------
