@@ -261,9 +261,11 @@ a buffer. We call ``s = 14 * subframe + symbol`` the extended symbol, counted mo
 descriptor or swap is ahead of a job if ``(s_message - s_job) mod 140`` is below 70, and behind it
 otherwise.
 
-When the FFT of a job ends, the tile looks at the descriptors held for its AxC:
+When the FFT of a job ends, the tile looks at the descriptors it holds:
 
-- Descriptors behind the job are stale. They are dropped and counted in ``DESC_STALE``.
+- Descriptors behind the job are stale, whatever their AxC. They are dropped and counted in
+  ``DESC_STALE``. Bursts come in radio order, so a descriptor behind a job of any AxC of the tile
+  can no longer meet its own job.
 - If the descriptor marked final for the job's symbol has arrived, the job runs. Each PUSCH
   section is despread in descriptor order, and then every section is sent in descriptor order.
 - Otherwise the job is released without output and counted in ``JOB_EMPTY``. Its descriptors are
@@ -280,16 +282,18 @@ Weights and swaps
 -----------------
 
 Each local AxC has two weight banks, a current bank (bank 0 after reset) and at most one pending
-swap. A job takes its bank when its first inverse transform starts:
+swap. A job has reached a swap if ``(s_job - s_swap) mod 140`` is below 70, so a job exactly 70
+symbols after the swap's symbol has not. A pending swap takes effect at the first of these events:
 
-- If a swap is pending and the job is not behind the swap's symbol, the swap takes effect. Its
-  bank becomes the current bank and the swap is no longer pending.
-- The job uses the current bank.
+- The FFT of a job of any AxC of the tile ends, and the job has reached the swap.
+- The first inverse transform of a job of the swap's AxC starts, and the job has reached the swap.
+
+Its bank then becomes the current bank and the swap is no longer pending. A job takes the current
+bank when its first inverse transform starts, and a job with no PUSCH section takes no bank.
 
 A swap holds until the next swap. A new swap replaces a pending one. Since bank 0 is current
-after a reset, the DU loads its first weights into bank 1 and then swaps to it. A job with no PUSCH
-section takes no bank, and a pending swap stays pending. A swap may be sent at most
-69 symbols ahead of the symbol it names.
+after a reset, the DU loads its first weights into bank 1 and then swaps to it. A swap may be sent
+at most 69 symbols ahead of the symbol it names.
 
 A weight write to the current bank of its AxC is dropped, because jobs use that bank. The
 writes of one message are checked one bank word at a time, and a message with at least one

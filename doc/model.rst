@@ -55,11 +55,12 @@ model takes the following one.
        and sends a swap to bank 1 from its first symbol
    * - A job released empty
      - Its own descriptors are dropped without a count. Descriptors for it that arrive later
-       count in ``DESC_STALE`` at the next FFT end of the AxC
+       count in ``DESC_STALE`` at the next FFT end in the tile
    * - Descriptors of a job
      - A job with the final mark uses every held descriptor of its symbol, in arrival order
    * - A job without PUSCH
-     - It takes no bank, and a pending swap stays pending
+     - It takes no bank. Its FFT end still retires every pending swap of the tile that it has
+       reached
    * - ``CTL_BAD``
      - Counted once for an unknown type or an AxC of 48 or more (the message is dropped), for a
        message cut short by ``ctl_last`` or by a new ``ctl_first`` (it is forwarded and the tile
@@ -306,7 +307,7 @@ few cycles before the FFT ends (6,283 cycles, engine notes, "Cycle budget"). Idl
 6,262 still gives it: the descriptor store's branch for a stale drop and a sweep kill in one
 cycle is reached twice in the coverage of ``errors`` and in no other run. The range was not
 measured again. The expected count does not depend on the
-timing, since a descriptor that the first sweep misses is stale at the next job of AxC 0, and the
+timing, since a descriptor that the first sweep misses is stale at the next job of the tile, and the
 store never holds more than 30 descriptors.
 
 Regenerating

@@ -424,18 +424,28 @@ class Tile:
 
     # TIMING GUARDS
     def check_order(self, local, burst_number, message_symbol):
-        """A descriptor that may meet a job's FFT end from either side makes the case ambiguous."""
+        """A descriptor that may meet a job's FFT end from either side makes the case ambiguous.
+        The FFT end of a job of any AxC drops the descriptors behind it."""
         for job in self.jobs:
-            if job.local != local or burst_number < job.burst_number + 2:
+            if burst_number < job.burst_number + 2:
                 continue
-            if message_symbol == job.extended or is_behind(message_symbol, job.extended):
+            meets = is_behind(message_symbol, job.extended)
+            if job.local == local:
+                meets = meets or message_symbol == job.extended
+            if meets:
                 raise Ambiguous("tile %d: descriptor for local AxC %d may miss or meet the job "
                                 "of burst %d" % (self.index, local, job.burst_number))
 
     def check_bank(self, local, burst_number):
-        """Weights and swaps may race a job that takes its bank, unless the job is recent."""
+        """Weights and swaps may race a job that takes its bank, unless the job is recent. The
+        FFT end of a job of any AxC also retires a pending swap that the job has reached, so a
+        message behind such a swap may race that job too."""
+        pending = self.pending_swap[local]
         for job in self.jobs:
-            if job.local == local and burst_number >= job.burst_number + 2:
+            if burst_number < job.burst_number + 2:
+                continue
+            retires = pending is not None and not is_behind(job.extended, pending[1])
+            if job.local == local or retires:
                 raise Ambiguous("tile %d: weights or swap for local AxC %d may race the job of "
                                 "burst %d" % (self.index, local, job.burst_number))
 
@@ -452,14 +462,19 @@ class Tile:
         return sections, trailing
 
     def run(self, job, axc_of, phase):
+        # FFT END
+        # Descriptors of every AxC behind the job are stale, and every pending swap that the
+        # job has reached takes effect.
         held = []
         for descriptor in self.store:
-            if descriptor.local != job.local:
-                held.append(descriptor)
-            elif is_behind(descriptor.extended, job.extended):
+            if is_behind(descriptor.extended, job.extended):
                 self.count(DESC_STALE)
             else:
                 held.append(descriptor)
+        for local, swap in enumerate(self.pending_swap):
+            if swap is not None and not is_behind(job.extended, swap[1]):
+                self.current_bank[local] = swap[0]
+                self.pending_swap[local] = None
         own = [d for d in held if d.local == job.local and d.extended == job.extended]
         self.store = [d for d in held if d not in own]
         if not any(d.final for d in own):

@@ -258,12 +258,29 @@ def test_stale_across_subframe_wrap(model):
     assert [s.descriptor.section_id for s in model.sections] == [5, 6]
 
 
-def test_other_axc_untouched(model):
-    model.control(descriptors(8, 0, 0))
+def test_other_axc_at_same_symbol_untouched(model):
+    model.control(descriptors(8, 0, 1))
     silent_burst(model, 0, 0, 1)
-    silent_burst(model, 8, 0, 0)
+    silent_burst(model, 8, 0, 1)
     model.finish()
     assert counters(model, 0) == {"ok": 2, "empty": 1, "sections": 2}
+
+
+def test_other_axc_ahead_untouched(model):
+    model.control(descriptors(8, 0, 2))
+    silent_burst(model, 0, 0, 1)
+    silent_burst(model, 8, 0, 2)
+    model.finish()
+    assert counters(model, 0) == {"ok": 2, "empty": 1, "sections": 2}
+
+
+def test_other_axc_behind_stale(model):
+    # Local AxC 1 sends no burst for symbol 0, so its descriptors go at the next job of any AxC.
+    model.control(descriptors(8, 0, 0))
+    silent_burst(model, 0, 0, 1)
+    model.finish()
+    assert counters(model, 0) == {"ok": 1, "empty": 1, "stale": 2}
+    assert model.tiles[0].store == []
 
 
 def test_store_overflow(model):
@@ -370,14 +387,50 @@ def test_swap_applies_at_first_inverse_transform(model):
     assert model.tiles[0].current_bank[0] == 1
 
 
-def test_swap_waits_for_a_job_with_pusch(model):
+def test_swap_retires_at_fft_end_without_pusch(model):
     model.control(ulsc.weights_message(0, 1, 0, weight_values(300)))
     model.control(ulsc.swap_message(0, 1, 0, 0))
     model.control(ulsc.section_message(0, 0, 0, KIND_PUCCH, True, 0, 0, 2))
     silent_burst(model, 0, 0, 0)
     model.finish()
-    assert model.tiles[0].current_bank[0] == 0
-    assert model.tiles[0].pending_swap[0] == (1, 0)
+    assert model.tiles[0].current_bank[0] == 1
+    assert model.tiles[0].pending_swap[0] is None
+
+
+def test_swap_retires_at_other_axc_job(model):
+    model.control(ulsc.weights_message(8, 1, 0, weight_values(300)))
+    model.control(ulsc.swap_message(8, 1, 0, 1))
+    silent_burst(model, 0, 0, 0)
+    model.finish()
+    assert model.tiles[0].pending_swap[1] == (1, 1)
+    silent_burst(model, 0, 0, 1)
+    model.finish()
+    assert model.tiles[0].current_bank[1] == 1
+    assert model.tiles[0].pending_swap[1] is None
+
+
+@pytest.mark.parametrize("distance, applies", [(0, True), (69, True), (70, False), (139, False)])
+def test_swap_window_at_fft_end(model, distance, applies):
+    model.control(ulsc.swap_message(8, 1, 0, 0))
+    symbol = distance % 14
+    subframe = distance // 14
+    silent_burst(model, 0, subframe, symbol)
+    model.finish()
+    assert model.tiles[0].current_bank[1] == int(applies)
+
+
+def test_swap_held_past_70_symbols_without_pusch(model):
+    model.control(ulsc.weights_message(0, 1, 0, weight_values(300)))
+    model.control(ulsc.swap_message(0, 1, 0, 5))
+    for extended in range(3, 80, 4):
+        model.control(ulsc.section_message(0, extended // 14, extended % 14, KIND_SRS, True, 0, 0, 2))
+        silent_burst(model, 0, extended // 14, extended % 14)
+        model.finish()
+    model.control(descriptors(0, 5, 10, first_id=8))
+    silent_burst(model, 0, 5, 10)
+    model.finish()
+    pusch = [s for s in model.sections if s.descriptor.kind == KIND_PUSCH]
+    assert [used_weight(s) for s in pusch] == [complex(300, -300)]
 
 
 def test_swap_across_subframe_wrap(model):

@@ -260,9 +260,6 @@ module ring_bridge (
     if (!core_half_rst_n) begin
       core_state    <= CORE_SETTLE;
       ack           <= 1'b0;
-      ack_seq       <= 1'b0;
-      ack_status    <= '0;
-      ack_data      <= '0;
       req_valid     <= 1'b0;
     end else begin
       req_valid <= 1'b0;
@@ -275,15 +272,12 @@ module ring_bridge (
         CORE_IDLE: begin
           if (accept) begin
             req_valid  <= 1'b1;
-            ack_seq    <= request_seq;
             core_state <= CORE_ACCESS;
           end
         end
         CORE_ACCESS: begin
           if (rsp_valid) begin
             ack        <= 1'b1;
-            ack_status <= rsp_status;
-            ack_data   <= rsp_rdata;
             core_state <= CORE_ACK;
           end
         end
@@ -294,6 +288,25 @@ module ring_bridge (
           end
         end
       endcase
+    end
+  end
+
+  // RESPONSE FIELDS
+  // The ring half may still take these while its copy of ack falls after a core reset, so only
+  // the ring reset clears them.
+  always_ff @(posedge clk) begin
+    if (!ring_rst_core_n) begin
+      ack_seq    <= 1'b0;
+      ack_status <= '0;
+      ack_data   <= '0;
+    end else if (core_half_rst_n) begin
+      if (accept) begin
+        ack_seq <= request_seq;
+      end
+      if ((core_state == CORE_ACCESS) && rsp_valid) begin
+        ack_status <= rsp_status;
+        ack_data   <= rsp_rdata;
+      end
     end
   end
 

@@ -40,6 +40,9 @@ module bfp_packer (
 
   logic         active;
   logic         header_pending;
+  logic [63:0]  header_word;    // taken with the handshake, since the reader moves on
+  logic         header_load;
+  logic         header_clk;
   logic [6:0]   prbs_left;      // blocks not yet loaded
   logic [223:0] block;
   logic         block_valid;
@@ -154,7 +157,7 @@ module bfp_packer (
     core_word = '0;
     if (header_pending) begin
       core_valid = 1'b1;
-      core_word = {1'b1, 1'b0, header_data};
+      core_word = {1'b1, 1'b0, header_word};
     end else if (block_valid) begin
       core_valid = 1'b1;
       if (!block_odd) begin
@@ -180,6 +183,7 @@ module bfp_packer (
   assign push = core_valid && core_ready;
   assign block_done = push && !header_pending && block_valid && (beat == (block_odd ? 2'd3 : 2'd2));
   assign header_ready = !active;
+  assign header_load = header_valid && header_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,7 +197,7 @@ module bfp_packer (
       tail_pending <= 1'b0;
       leftover <= '0;
     end else begin
-      if (header_valid && header_ready) begin
+      if (header_load) begin
         active <= 1'b1;
         header_pending <= 1'b1;
         prbs_left <= header_prb_count;
@@ -229,6 +233,17 @@ module bfp_packer (
   end
 
   // gated like the slots
+  clock_gate u_header_gate (
+    .clk(clk),
+    .enable(header_load),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_word <= header_data;
+  end
+
   clock_gate u_block_gate (
     .clk(clk),
     .enable(block_load),

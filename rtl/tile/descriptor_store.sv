@@ -93,18 +93,15 @@ module descriptor_store (
   logic             append_stale;
   logic             append_write;
   logic             sweep_window;
-  logic [3:0]       check_axc;
   logic [7:0]       check_symbol;
 
   logic             sweep_active;
   logic [4:0]       sweep_position;
-  logic [3:0]       sweep_axc;
   logic [7:0]       sweep_symbol;
   logic             sweep_stale;
   logic             sweep_read;
   logic [4:0]       sweep_read_position;
   logic             sweep_read_live;
-  logic [3:0]       sweep_read_axc;
   logic [7:0]       sweep_read_symbol;
   logic             sweep_hit;
   logic [4:0]       sweep_hit_position;
@@ -118,7 +115,7 @@ module descriptor_store (
   logic [33:0]      drain_fields;
   logic [DEPTH-1:0] sweep_select;
   logic [DEPTH-1:0] sweep_kill;
-  logic [12:0]      sweep_fields;
+  logic [8:0]       sweep_fields;
 
   // (a - b) mod 140 for extended symbols
   function automatic logic [7:0] symbol_distance(input logic [7:0] a, input logic [7:0] b);
@@ -178,7 +175,9 @@ module descriptor_store (
 
   // APPEND
   // A descriptor that arrives while a match and its sweep run, and that the sweep would find
-  // stale, is dropped as stale at once, since the sweep may have passed its slot. The rank
+  // stale, is dropped as stale at once, since the sweep may have passed its slot. Staleness
+  // ignores the AxC: bursts come in radio order, so a job of any AxC of the tile that is ahead
+  // of a descriptor means that the descriptor's own job has ended. The rank
   // counts the held descriptors of the same AxC symbol that stay unbound. It is written a
   // cycle after the descriptor, to keep the count out of the compare's cycle, and is read
   // only once a match has bound the slot, which is later still.
@@ -204,10 +203,9 @@ module descriptor_store (
 
 
   assign sweep_window = match_valid || sweep_active || sweep_read || sweep_hit;
-  assign check_axc = match_valid ? match_axc : sweep_axc;
   assign check_symbol = match_valid ? match_symbol : sweep_symbol;
   assign overflow = accept && full;
-  assign append_stale = accept && !full && sweep_window && (append_axc == check_axc) && (symbol_distance(append_symbol, check_symbol) >= 8'd70);
+  assign append_stale = accept && !full && sweep_window && (symbol_distance(append_symbol, check_symbol) >= 8'd70);
   assign append_write = accept && !full && !append_stale;
 
   always_ff @(posedge clk) begin
@@ -263,14 +261,13 @@ module descriptor_store (
       sweep_read <= 1'b0;
       sweep_read_position <= '0;
       sweep_read_live <= 1'b0;
-      sweep_read_axc <= '0;
       sweep_read_symbol <= '0;
       sweep_hit <= 1'b0;
       sweep_hit_position <= '0;
     end else begin
       sweep_read <= sweep_active;
       sweep_read_position <= sweep_position;
-      {sweep_read_live, sweep_read_axc, sweep_read_symbol} <= sweep_fields;
+      {sweep_read_live, sweep_read_symbol} <= sweep_fields;
       sweep_hit <= sweep_stale;
       sweep_hit_position <= sweep_read_position;
     end
@@ -285,24 +282,22 @@ module descriptor_store (
     despread_fields = '0;
     drain_fields = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      sweep_fields = sweep_fields | ({13{sweep_select[i]}} & {valid[i] && !bound[i], entry[i].axc, entry[i].symbol});
+      sweep_fields = sweep_fields | ({9{sweep_select[i]}} & {valid[i] && !bound[i], entry[i].symbol});
       despread_fields = despread_fields | ({14{despread_mark[i]}} & {entry[i].prb_start, entry[i].prb_count});
       drain_fields = drain_fields | ({34{drain_mark[i]}} & {entry[i].kind, entry[i].id, entry[i].prb_start, entry[i].prb_count, exponent[i]});
     end
   end
 
-  assign sweep_stale = sweep_read && sweep_read_live && (sweep_read_axc == sweep_axc) && (symbol_distance(sweep_read_symbol, sweep_symbol) >= 8'd70);
+  assign sweep_stale = sweep_read && sweep_read_live && (symbol_distance(sweep_read_symbol, sweep_symbol) >= 8'd70);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_active <= 1'b0;
       sweep_position <= '0;
-      sweep_axc <= '0;
       sweep_symbol <= '0;
     end else if (match_valid) begin
       sweep_active <= 1'b1;
       sweep_position <= '0;
-      sweep_axc <= match_axc;
       sweep_symbol <= match_symbol;
     end else if (sweep_active) begin
       sweep_position <= sweep_position + 5'd1;

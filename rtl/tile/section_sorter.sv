@@ -54,6 +54,8 @@ module section_sorter #(
   output logic         take_valid,
   output logic [3:0]   take_axc,
   output logic [7:0]   take_symbol,
+  output logic         retire_valid,
+  output logic [7:0]   retire_symbol,
   input  logic [3*LANES-1:0] current_bank,
 
   // DRAIN
@@ -269,5 +271,9 @@ module section_sorter #(
     .pair_data(pair_data),
     .prb_taken(prb_taken)
   );
+
+  // Every FFT end retires the tile's pending swaps that the job has reached.
+  assign retire_valid = match_valid;
+  assign retire_symbol = match_symbol;
 
 endmodule

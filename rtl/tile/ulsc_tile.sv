@@ -106,6 +106,8 @@ module ulsc_tile #(
   logic                  take_valid;
   logic [3:0]            take_axc;
   logic [7:0]            take_symbol;
+  logic                  retire_valid;
+  logic [7:0]            retire_symbol;
   logic [AXC_COUNT-1:0]  current_bank;
 
   logic                  drain_valid;
@@ -151,13 +153,10 @@ module ulsc_tile #(
   assign scan_out = '0;
 
   // MBIST MODE
-  // A static pin. The registered copy closes the ports and stops new jobs.
+  // A static pin, which changes only in reset. The copy follows it in reset too, so the ports
+  // are closed from the first cycle after the release.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mbist_active <= 1'b0;
-    end else begin
-      mbist_active <= mbist_mode;
-    end
+    mbist_active <= mbist_mode;
   end
 
   // INGRESS
@@ -240,6 +239,8 @@ module ulsc_tile #(
     .take_valid(take_valid),
     .take_axc(take_axc),
     .take_symbol(take_symbol),
+    .retire_valid(retire_valid),
+    .retire_symbol(retire_symbol),
     .current_bank(current_bank),
     .drain_valid(drain_valid),
     .drain_buffer(drain_buffer),
@@ -351,6 +352,8 @@ module ulsc_tile #(
     .take_valid(take_valid),
     .take_axc(take_axc),
     .take_symbol(take_symbol),
+    .retire_valid(retire_valid),
+    .retire_symbol(retire_symbol),
     .current_bank(current_bank),
     .wt_rd_en(wt_rd_en),
     .wt_rd_bank(wt_rd_bank),

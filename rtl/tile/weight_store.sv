@@ -24,6 +24,8 @@ module weight_store #(
   input  logic             take_valid,
   input  logic [3:0]       take_axc,
   input  logic [7:0]       take_symbol,
+  input  logic             retire_valid,   // FFT end of any job of the tile
+  input  logic [7:0]       retire_symbol,
   output logic [3*LANES-1:0] current_bank,
 
   // ENGINE READ
@@ -184,16 +186,20 @@ module weight_store #(
   end
 
   // SWAPS
-  // A take applies the pending swap unless the job is behind its symbol. A swap in the
-  // same cycle becomes the new pending one.
+  // A take applies the pending swap unless the job is behind its symbol. The FFT end of a job
+  // of any AxC does the same for every AxC, so that a swap that no PUSCH job takes still
+  // retires before it falls 70 symbols behind. A swap in the same cycle becomes the new
+  // pending one.
   for (genvar a = 0; a < AXC_COUNT; a++) begin : gen_axc
     logic take_here;
     logic swap_here;
+    logic retires;
     logic applies;
 
     assign take_here = take_valid && (take_axc == a);
     assign swap_here = swap_valid && (swap_axc == a);
-    assign applies = take_here && swap_pending[a] && (symbol_distance(take_symbol, swap_symbol_held[a]) < 8'd70);
+    assign retires = retire_valid && (symbol_distance(retire_symbol, swap_symbol_held[a]) < 8'd70);
+    assign applies = swap_pending[a] && (retires || (take_here && (symbol_distance(take_symbol, swap_symbol_held[a]) < 8'd70)));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
