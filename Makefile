@@ -10,7 +10,7 @@ TOP_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 TILE_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 EARLY_SIGNOFF_JOBS ?= 6
 TILE_SIGNOFF_NICE ?= 0
-CASE_NAMES = workload mixed errors swap weights_one backpressure core_reset ring_reset mbist ring short_sections
+CASE_NAMES = workload mixed errors swap weights_one backpressure core_reset ring_reset mbist ring short_sections held_messages
 
 .PHONY: all test ci formal flow-checks unit reset-bad model-test cases check-cases signoff-function signoff-function-tile
 .PHONY: signoff-function-top signoff-early signoff-early-tile signoff-early-top tile-views-stand-in

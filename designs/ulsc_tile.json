@@ -78,7 +78,8 @@
       "+test=ring_reset",
       "+test=mbist",
       "+test=ring",
-      "+test=short_sections +seed=1"
+      "+test=short_sections +seed=1",
+      "+test=held_messages"
     ]
   },
   "spec": "doc/interface.rst",

@@ -155,7 +155,8 @@ of a failed run without the per-macro lines, is one of the ``targets-bad`` cases
 Runs
 ----
 
-Each run is one ``+test`` entry (eleven of the twelve allowed) and reads ``tests/cases/<test>/``.
+Each run is one ``+test`` entry (twelve, the most that the sign-off allows) and reads
+``tests/cases/<test>/``.
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +228,12 @@ Each run is one ``+test`` entry (eleven of the twelve allowed) and reads ``tests
      - Sections of one and two PRBs, and a few of three, from six AxC while ``eg_ready`` is
        high in about one cycle in ten. Every section must leave with its own header
      - egress sections
+   * - ``held_messages``
+     - Descriptors of an AxC without bursts beside a live AxC of tile 0, stale at its next job.
+       On tile 1, swaps taken at the FFT end of a job without PUSCH and of another AxC, before
+       PUSCH jobs 75 symbols after them, and a swap that a job exactly 70 symbols after it
+       leaves pending
+     - descriptor matching, weights and swaps
 
 R6 (lane counts 1 and 3) needs a parameter override, which the top-level bench does not make.
 It is left to the engine's own bench. R8 and R9 are covered by a model test and the floorplan

@@ -546,6 +546,87 @@ def swap():
     return case
 
 
+# HELD MESSAGES
+# Tile 0 serves AxC 0, 8 and 16 and tile 1 AxC 1 and 9, all at 15 MHz. The radio of AxC 16 sends
+# no burst, yet the DU keeps sending descriptors for it, six in each symbol of AxC 0. They must go
+# stale at the next job of AxC 0, or the store fills in five symbols and drops those of AxC 0.
+# The descriptors of AxC 8 for symbol 4 are ahead of every job of AxC 0 before it and wait for
+# their own job.
+DEAD_AXC = 16
+LIVE_ALLOCATION = [(KIND_PUCCH, 10, 2), (KIND_PUSCH, 20, 4)]
+DEAD_ALLOCATION = [(KIND_PUCCH, 40 + index, 1) for index in range(6)]
+AHEAD_ALLOCATION = [(KIND_PUCCH, 0, 2), (KIND_SRS, 30, 4), (KIND_PUCCH, 73, 2)]
+HELD_STEPS = 5
+
+# AxC 1 takes bank 1 in symbol 0. Its swap to bank 0 for symbol 5 meets only a job without PUSCH
+# (symbol 7) before its next PUSCH job in extended symbol 80, 75 symbols after the swap. Its swap
+# back to bank 1 for extended symbol 85 meets only a job of AxC 9, 69 symbols after it, before the
+# next PUSCH job of AxC 1 in extended symbol 20, 75 symbols after it. The last swap, to bank 0
+# for extended symbol 25, meets a PUSCH job exactly 70 symbols after it, which is behind it.
+SWAP_ALLOCATION = [(KIND_PUCCH, 0, 2), (KIND_PUSCH, 2, 24), (KIND_PUCCH, 73, 2)]
+QUIET_ALLOCATION = [(KIND_PUCCH, 0, 2), (KIND_SRS, 20, 8), (KIND_PUCCH, 73, 2)]
+
+
+def held_messages():
+    case = Case("held_messages", carriers=(0x07, 0x03, 0, 0, 0, 0, 0, 0))
+    waves = [case.add_wave(True, case.rng.uniform(800, 3000)) for _ in range(3)]
+    weights = [weight_set(case.rng)[:76] for _ in range(4)]
+    case.load_weights(0, 1, weights[0])
+    case.send(ulsc.swap_message(0, 1, 0, 0))
+    case.load_weights(1, 1, weights[1])
+    case.send(ulsc.swap_message(1, 1, 0, 0))
+    case.send(section_words(8, 0, HELD_STEPS - 1, AHEAD_ALLOCATION))
+
+    # Each step after the first starts at a settle point, so that every swap and descriptor of
+    # tile 1 meets the FFT ends of the step before it on one side.
+    for step in range(HELD_STEPS):
+        if step:
+            case.settle()
+
+        # Tile 0, symbol `step`
+        case.burst(0, 0, step, waves[0])
+        case.send(section_words(DEAD_AXC, 0, step, DEAD_ALLOCATION))
+        case.send(section_words(0, 0, step, LIVE_ALLOCATION))
+        if step == HELD_STEPS - 1:
+            case.burst(8, 0, step, waves[1])
+
+        # Tile 1
+        if step == 0:
+            case.burst(1, 0, 0, waves[2])
+            case.send(section_words(1, 0, 0, SWAP_ALLOCATION))
+        elif step == 1:
+            case.load_weights(1, 0, weights[2])
+            case.send(ulsc.swap_message(1, 0, 0, 5))
+            case.burst(1, 0, 7, waves[2])
+            case.send(section_words(1, 0, 7, QUIET_ALLOCATION))
+        elif step == 2:
+            case.burst(1, 5, 10, waves[2])
+            case.send(section_words(1, 5, 10, SWAP_ALLOCATION))
+            case.load_weights(1, 1, weights[3])
+            case.send(ulsc.swap_message(1, 1, 6, 1))
+        elif step == 3:
+            case.burst(9, 1, 0, waves[1])
+            case.send(section_words(9, 1, 0, QUIET_ALLOCATION))
+            case.burst(1, 1, 6, waves[2])
+            case.send(section_words(1, 1, 6, SWAP_ALLOCATION))
+        else:
+            case.send(ulsc.swap_message(1, 0, 1, 11))
+            case.burst(1, 6, 11, waves[2])
+            case.send(section_words(1, 6, 11, SWAP_ALLOCATION))
+    case.model.finish()
+
+    check(counter(case, 0, ulsc.DESC_STALE) == (HELD_STEPS - 1) * len(DEAD_ALLOCATION),
+          "held_messages: descriptors of the AxC without bursts")
+    check(counter(case, 0, ulsc.DESC_OVERFLOW) == 0, "held_messages: store")
+    check(counter(case, 0, ulsc.JOB_EMPTY) == 0, "held_messages: jobs of AxC 0")
+    check(len([s for s in case.model.sections if s.axc == 8]) == len(AHEAD_ALLOCATION),
+          "held_messages: descriptors ahead")
+    banks = [s.bank for s in case.model.sections if s.axc == 1 and s.descriptor.kind == KIND_PUSCH]
+    check(banks == [1, 0, 1, 1], "held_messages: banks of AxC 1 %s" % banks)
+    case.expect_counters()
+    return case
+
+
 def weights_one():
     # AxC 0 and 8 share tile 0 (local 0 and 1), AxC 1 is on tile 1. Only AxC 8 changes.
     case = Case("weights_one")
@@ -734,6 +815,7 @@ CASES = {
     "workload": workload, "mixed": mixed, "errors": errors, "swap": swap,
     "weights_one": weights_one, "backpressure": backpressure, "core_reset": core_reset,
     "ring_reset": ring_reset, "mbist": mbist, "ring": ring, "short_sections": short_sections,
+    "held_messages": held_messages,
 }
 
 

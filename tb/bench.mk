@@ -19,7 +19,7 @@ BENCH_JOBS ?= 4
 # The run list matches the bench entries of the design description.
 RUNS := "+test=workload" "+test=mixed" "+test=errors" "+test=swap" "+test=weights_one" \
         "+test=backpressure +seed=1" "+test=core_reset" "+test=ring_reset" "+test=mbist" "+test=ring" \
-        "+test=short_sections +seed=1"
+        "+test=short_sections +seed=1" "+test=held_messages"
 
 .PHONY: bench run runs latency
 

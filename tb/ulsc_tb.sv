@@ -1248,7 +1248,8 @@ module ulsc_tb;
     $display("test %s, clk period %0.4f ns, seed %0d", test_name, period_ns, seed);
 
     if (!(test_name inside {"workload", "mixed", "errors", "swap", "weights_one", "backpressure", "core_reset",
-                            "ring_reset", "mbist", "ring", "short_sections"})) begin
+                            "ring_reset", "mbist", "ring", "short_sections",
+                            "held_messages"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
