@@ -372,10 +372,10 @@ and every one must make a bench fail.
      - 93
      - pass, ``MBIST_CYCLES`` 2,566
    * - ``ring_tb`` with ``sync_2ff``
-     - 568
+     - 1,531
      - pass
    * - ``ring_tb`` with the jitter model, seeds 1, 2 and 3
-     - 568 each
+     - 1,531 each
      - pass
    * - ``mutate.sh``, 11 faults (settle without the event acknowledge, settle with the master
        busy, no abort on the event, no event, wrong hop count, no ``BUSY``, no saturation, no tag
@@ -383,9 +383,11 @@ and every one must make a bench fail.
      - 11
      - every fault caught
 
-In the core reset sweeps between 7 and 12 of the 30 writes were served and the rest answered
-``CORE_RESET``. No bench reaches the ring half's sequence check with a wrong ``ack_seq``, because
-either reset clears ``ack`` and the ring half raises no request until it sees ``ack`` low. The
-check stays as a guard, and a fault in it is not caught.
+In the core reset sweeps over a write between 10 and 14 of the 30 writes were served and the
+rest answered ``CORE_RESET``. In the sweep after the master's response, 40 to 46 of the 48
+accesses of each kind were answered and the rest answered ``CORE_RESET``. No bench reaches the
+ring half's sequence check with a wrong ``ack_seq``, because either reset clears ``ack`` and the
+ring half raises no request until it sees ``ack`` low. The check stays as a guard, and a fault in
+it is not caught.
 
 We have not run the benches on a netlist, and the top-level bench is separate.

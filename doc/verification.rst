@@ -375,6 +375,12 @@ the RTL or the cases change.
      - 92
      -
 
+The runs ``short_sections`` and ``held_messages`` came later. In the bench check of ``signoff
+run signoff/ulsc_top.toml --only design,bench -j 4`` on commit b594a2a all twelve runs passed,
+the ten above with the cycle counts of the table, ``short_sections`` in 26,864 cycles (3.7 s) and
+``held_messages`` in 55,918 cycles (9.5 s), 133 s for all twelve. The same twelve passed in the
+check of ``ulsc_tile``. Coverage and mutants have not been run with the two new runs.
+
 Every section of every case arrived bit-exact, and both MBIST runs, the clean one and the one
 with faults, gave the expected pass bits and failing addresses. Neither scan nor ``test_mode``
 is exercised by this bench.
