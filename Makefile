@@ -15,7 +15,7 @@ CASE_NAMES = workload mixed errors swap weights_one backpressure core_reset ring
 .PHONY: all test ci formal flow-checks unit reset-bad model-test cases check-cases signoff-function signoff-function-tile
 .PHONY: signoff-function-top signoff-early signoff-early-tile signoff-early-top tile-views-stand-in
 .PHONY: signoff signoff-tile signoff-top flat-timing lint clean
-.PHONY: bump-sources check-bump-sources check-bump-sources-bad
+.PHONY: bump-sources check-bump-sources check-bump-sources-bad unit-ci
 
 all: test
 
@@ -26,7 +26,7 @@ test: ci
 # run, so under make -j its checks start first, and the tile's checks, the flow and the short
 # checks use the cores meanwhile (runs/ci_path.rst). The flow's longest chain is the tile's
 # synthesis, floorplan and global placement.
-ci: signoff-function-top signoff-function-tile flow-checks model-test check-cases check-bump-sources check-bump-sources-bad formal
+ci: signoff-function-top signoff-function-tile flow-checks model-test check-cases check-bump-sources check-bump-sources-bad formal unit-ci
 
 flow-checks: check-floorplan check-floorplan-bad signoff-early clock-skew-bad targets-bad port-stages-bad scan-shift-bad
 
@@ -105,6 +105,21 @@ unit:
 	tb/unit/spine/run.sh
 	tb/unit/ring/run.sh
 	tb/unit/reset/run.sh $(BUILD)/reset
+
+# The ring bench and the tile's own-port bench in CI: the bridge's answers around a core reset and
+# the tile's ports in MBIST mode are seen only there. The tile bench exits normally on a failure,
+# so its verdict is read from the log.
+UNIT_CI_DIR = $(abspath $(BUILD))/unit_ci
+unit-ci:
+	mkdir -p $(UNIT_CI_DIR)
+	BUILD=$(UNIT_CI_DIR) tb/unit/ring/run.sh
+	for bench in tile tile_identity; do \
+	  $(MAKE) -C tb/unit/tile $$bench BUILD=$(UNIT_CI_DIR)/tile > $(UNIT_CI_DIR)/$$bench.log 2>&1 \
+	    || { tail -20 $(UNIT_CI_DIR)/$$bench.log; exit 1; }; \
+	  ! grep "BENCH FAIL" $(UNIT_CI_DIR)/$$bench.log && grep -q "^BENCH PASS" $(UNIT_CI_DIR)/$$bench.log \
+	    || { echo "unit bench $$bench: no BENCH PASS"; exit 1; }; \
+	  echo "unit $$bench: BENCH PASS"; \
+	done
 
 # The frozen reset synchronizer, whose pins reset both stages, must fail the reset bench with
 # copies that differ.

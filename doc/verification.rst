@@ -254,7 +254,8 @@ Checks inside the design
 ------------------------
 
 Three checks read signals inside ``ulsc_top`` or run a unit alone, which the sign-off's bench
-may not, so they run outside it.
+may not, so they run outside it. CI also runs the ring bench (``tb/unit/ring/run.sh``, with its
+core reset sweeps) and the tile's unit bench (``make unit-ci``).
 
 - Egress latency (design review R17). ``tb/ulsc_latency_tb.sv`` wraps the bench and feeds each
   tile's ``dout_valid`` and ``dout_ready`` to ``tb/egress_latency_check.sv``. Every beat,
