@@ -264,8 +264,8 @@ otherwise.
 When the FFT of a job ends, the tile looks at the descriptors it holds:
 
 - Descriptors behind the job are stale, whatever their AxC. They are dropped and counted in
-  ``DESC_STALE``. Bursts come in radio order, so a descriptor behind a job of any AxC of the tile
-  can no longer meet its own job.
+  ``DESC_STALE``. In radio order a descriptor behind a job of any AxC of the tile can no longer
+  meet its own job, so a burst sent a whole symbol out of that order finds its descriptors gone.
 - If the descriptor marked final for the job's symbol has arrived, the job runs. Each PUSCH
   section is despread in descriptor order, and then every section is sent in descriptor order.
 - Otherwise the job is released without output and counted in ``JOB_EMPTY``. Its descriptors are
