@@ -6,4 +6,7 @@
 # this moved 18% of M2's demand and 7% of M3's to M4 and M5 with no overflow.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
+# At 10% on M4 to M6, thirty rounds on run 61's tree left 16 gcells over by one track, all in
+# the column beside the pins of the middle macro column (x 111.7 to 113.4 um), while those
+# layers carried 16% of their tracks, so they hold back 5%.
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.05
