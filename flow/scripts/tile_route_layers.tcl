@@ -6,7 +6,10 @@
 # this moved 18% of M2's demand and 7% of M3's to M4 and M5 with no overflow.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
-# At 10% on M4 to M6, thirty rounds on run 61's tree left 16 gcells over by one track, all in
-# the column beside the pins of the middle macro column (x 111.7 to 113.4 um), while those
-# layers carried 16% of their tracks, so they hold back 5%.
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.05
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
+
+# On run 61's tree thirty rounds of congestion repair left 16 gcells over by one track, all
+# beside the pins of the middle macro column, with the overflow report shrinking about twofold
+# every five rounds, so the router gets sixty. Holding back 5% of M4 to M6 instead left 429.
+# The flow reads these arguments after this hook.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 60 -congestion_report_iter_step 5 -verbose"
