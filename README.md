@@ -18,9 +18,22 @@ tables, and the placement density of the logic in 2.5 um bins. Drawn by `scripts
 ports boxed, is drawn the same way in
 [doc/images/ulsc_top_run35e.png](doc/images/ulsc_top_run35e.png).
 
-**Status: not signed off.** Both levels were taken through their ECO stages against the port
-budgets that the routed top leaves each tile ([runs/tile_run60e.rst](runs/tile_run60e.rst)). Each
-level now misses only setup at SS, by tens of picoseconds, and hold is met everywhere.
+**Status: not signed off.** Commit 7258ddf mends five functional faults of the tile and the ring
+bridge: a short section could leave under the next section's header when egress stalled,
+descriptors of an AxC whose bursts stop could fill the store, a swap that no PUSCH job took
+within 70 symbols was skipped, a core reset just after a ring response could turn it into OK with
+zero data, and a tile's control port could take a word right after a reset with `mbist_mode`
+high. Each fault has a test that fails on the old RTL and passes on the new one (bench runs
+`short_sections` and `held_messages`, the ring bench's core reset sweep of reads, the tile unit
+bench's MBIST-mode port check), and CI runs them all. Both levels are being laid out again from
+an empty build on that RTL ([runs/tile_run61.rst](runs/tile_run61.rst)): the top (run 36) is
+routed on the tile's tree views, and the tile (run 61) is at global route. Neither has been
+through its ECO stage or sign-off, so every layout figure below is of the RTL before that commit
+(runs 60e1 and 35e), which the current layout no longer reflects.
+
+Runs 60e1 and 35e took both levels through their ECO stages against the port budgets that the
+routed top leaves each tile ([runs/tile_run60e.rst](runs/tile_run60e.rst)). Each level then
+missed only setup at SS, by tens of picoseconds, and hold was met everywhere.
 
 - Tile run 60e1 (run 60's routed tile after its ECO stage against the committed budgets of routed
   top run 35): whole sign-off run, 26 checks pass (DRC, LVS, rtl, gatesim, mutants, ir, power,
