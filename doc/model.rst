@@ -306,17 +306,19 @@ RMS, and a few are reused across AxC. Sizes are data lines of each file.
      - 85
    * - ``held_messages``
      - Five steps, each after a settle point, with tiles 0 and 1 at 15 MHz. AxC 0 runs symbols 0
-       to 4 with six descriptors of AxC 16, which sends no burst, in each (``DESC_STALE`` 24 on
+       to 4 with six descriptors of AxC 16, which sends no burst, in each (``DESC_STALE`` 30 on
        tile 0), and AxC 8 runs symbol 4 with descriptors sent before the first burst. AxC 1 takes
        bank 1 in symbol 0, a swap to bank 0 for symbol 5 at a job without PUSCH in symbol 7 and
        a swap to bank 1 for extended symbol 85 at a job of AxC 9 in extended symbol 14. Its PUSCH
        jobs in extended symbols 80 and 20 use those banks, and a swap to bank 0 for extended
-       symbol 25 is still pending at its PUSCH job in extended symbol 95
+       symbol 25 is still pending at its PUSCH job in extended symbol 95. AxC 40 (tile 0, local
+       5) takes bank 1 at the first job of AxC 0. Its swap to bank 0 for symbol 6, sent in
+       symbol 3, leaves its PUSCH job in symbol 3 on bank 1 and applies at its job in symbol 6
      - 2
      - 2,484
-     - 12
-     - 435
-     - 640
+     - 14
+     - 603
+     - 842
      - 85
 
 The weight words of a 15 MHz AxC cover PRBs 0 to 75, since a bank word holds four PRBs.

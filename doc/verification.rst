@@ -232,7 +232,8 @@ Each run is one ``+test`` entry (twelve, the most that the sign-off allows) and 
      - Descriptors of an AxC without bursts beside a live AxC of tile 0, stale at its next job.
        On tile 1, swaps taken at the FFT end of a job without PUSCH and of another AxC, before
        PUSCH jobs 75 symbols after them, and a swap that a job exactly 70 symbols after it
-       leaves pending
+       leaves pending. On tile 0, a PUSCH job of local AxC 5 three symbols behind its pending
+       swap keeps the old bank, and its job at the swap's symbol takes the new one
      - descriptor matching, weights and swaps
 
 R6 (lane counts 1 and 3) needs a parameter override, which the top-level bench does not make.
@@ -502,6 +503,9 @@ below were added for mutants that the earlier cases missed.
    * - The ring master's decode of ``MBIST_CTRL`` taken for every spine write
      - ``mbist`` writes 1 to ``BAD_TAG`` with ``mbist_mode`` high, and ``MBIST_STATUS`` must
        stay at done
+   * - A pending swap of local AxC 5 applied by any job of its AxC, whatever the job's symbol
+     - In ``held_messages`` the job of AxC 40 in symbol 3, behind its swap for symbol 6, must
+       keep bank 1
    * - Bit 6 of the real correction product of tile 7's first twiddle generator stuck at 1
      - ``mbist`` ends with a PUSCH section of 80 PRBs on AxC 7 whose subcarriers carry one tone
        (below)

@@ -547,9 +547,10 @@ def swap():
 
 
 # HELD MESSAGES
-# Tile 0 serves AxC 0, 8 and 16 and tile 1 AxC 1 and 9, all at 15 MHz. The radio of AxC 16 sends
-# no burst, yet the DU keeps sending descriptors for it, six in each symbol of AxC 0. They must go
-# stale at the next job of AxC 0, or the store fills in five symbols and drops those of AxC 0.
+# Tile 0 serves AxC 0, 8, 16 and 40 and tile 1 AxC 1 and 9, all at 15 MHz. The radio of AxC 16
+# sends no burst, yet the DU keeps sending descriptors for it, six in each symbol of AxC 0. They
+# must go stale at the next job of the tile, or the store fills in five symbols and drops those
+# of AxC 0.
 # The descriptors of AxC 8 for symbol 4 are ahead of every job of AxC 0 before it and wait for
 # their own job.
 DEAD_AXC = 16
@@ -566,15 +567,24 @@ HELD_STEPS = 5
 SWAP_ALLOCATION = [(KIND_PUCCH, 0, 2), (KIND_PUSCH, 2, 24), (KIND_PUCCH, 73, 2)]
 QUIET_ALLOCATION = [(KIND_PUCCH, 0, 2), (KIND_SRS, 20, 8), (KIND_PUCCH, 73, 2)]
 
+# AxC 40 (tile 0, local 5) takes bank 1 at the FFT end of the first job of AxC 0. Its swap to
+# bank 0 for symbol 6 is sent in symbol 3, three symbols ahead of its PUSCH job in symbol 3,
+# which must keep bank 1. Every other job of tile 0 is behind symbol 6, so the swap stays
+# pending until the job of AxC 40 in symbol 6.
+LATE_AXC = 40
+LATE_SWAP_SYMBOL = 6
+
 
 def held_messages():
-    case = Case("held_messages", carriers=(0x07, 0x03, 0, 0, 0, 0, 0, 0))
+    case = Case("held_messages", carriers=(0x27, 0x03, 0, 0, 0, 0, 0, 0))
     waves = [case.add_wave(True, case.rng.uniform(800, 3000)) for _ in range(3)]
-    weights = [weight_set(case.rng)[:76] for _ in range(4)]
+    weights = [weight_set(case.rng)[:76] for _ in range(6)]
     case.load_weights(0, 1, weights[0])
     case.send(ulsc.swap_message(0, 1, 0, 0))
     case.load_weights(1, 1, weights[1])
     case.send(ulsc.swap_message(1, 1, 0, 0))
+    case.load_weights(LATE_AXC, 1, weights[4])
+    case.send(ulsc.swap_message(LATE_AXC, 1, 0, 0))
     case.send(section_words(8, 0, HELD_STEPS - 1, AHEAD_ALLOCATION))
 
     # Each step after the first starts at a settle point, so that every swap and descriptor of
@@ -587,6 +597,9 @@ def held_messages():
         case.burst(0, 0, step, waves[0])
         case.send(section_words(DEAD_AXC, 0, step, DEAD_ALLOCATION))
         case.send(section_words(0, 0, step, LIVE_ALLOCATION))
+        if step == 3:
+            case.load_weights(LATE_AXC, 0, weights[5])
+            case.send(ulsc.swap_message(LATE_AXC, 0, 0, LATE_SWAP_SYMBOL))
         if step == HELD_STEPS - 1:
             case.burst(8, 0, step, waves[1])
 
@@ -613,9 +626,17 @@ def held_messages():
             case.send(ulsc.swap_message(1, 0, 1, 11))
             case.burst(1, 6, 11, waves[2])
             case.send(section_words(1, 6, 11, SWAP_ALLOCATION))
+
+        # Tile 0, AxC 40 behind its swap and then at it
+        if step == 3:
+            case.burst(LATE_AXC, 0, 3, waves[2])
+            case.send(section_words(LATE_AXC, 0, 3, SWAP_ALLOCATION))
+        elif step == HELD_STEPS - 1:
+            case.burst(LATE_AXC, 0, LATE_SWAP_SYMBOL, waves[0])
+            case.send(section_words(LATE_AXC, 0, LATE_SWAP_SYMBOL, SWAP_ALLOCATION))
     case.model.finish()
 
-    check(counter(case, 0, ulsc.DESC_STALE) == (HELD_STEPS - 1) * len(DEAD_ALLOCATION),
+    check(counter(case, 0, ulsc.DESC_STALE) == HELD_STEPS * len(DEAD_ALLOCATION),
           "held_messages: descriptors of the AxC without bursts")
     check(counter(case, 0, ulsc.DESC_OVERFLOW) == 0, "held_messages: store")
     check(counter(case, 0, ulsc.JOB_EMPTY) == 0, "held_messages: jobs of AxC 0")
@@ -623,6 +644,9 @@ def held_messages():
           "held_messages: descriptors ahead")
     banks = [s.bank for s in case.model.sections if s.axc == 1 and s.descriptor.kind == KIND_PUSCH]
     check(banks == [1, 0, 1, 1], "held_messages: banks of AxC 1 %s" % banks)
+    banks = [s.bank for s in case.model.sections
+             if s.axc == LATE_AXC and s.descriptor.kind == KIND_PUSCH]
+    check(banks == [1, 0], "held_messages: banks of AxC 40 %s" % banks)
     case.expect_counters()
     return case
 
