@@ -378,10 +378,15 @@ the RTL or the cases change.
      -
 
 The runs ``short_sections`` and ``held_messages`` came later. In the bench check of ``signoff
-run signoff/ulsc_top.toml --only design,bench -j 4`` on commit b594a2a all twelve runs passed,
-the ten above with the cycle counts of the table, ``short_sections`` in 26,864 cycles (3.7 s) and
-``held_messages`` in 55,918 cycles (9.5 s), 133 s for all twelve. The same twelve passed in the
-check of ``ulsc_tile``. Coverage and mutants have not been run with the two new runs.
+run signoff/ulsc_top.toml --only design,bench -j 4`` on commit ce3ee55 all twelve runs passed,
+the ten above with the cycle counts of the table, ``short_sections`` in 26,864 cycles and
+``held_messages`` in 61,765 cycles (10.0 s alone), 123 s for all twelve. The same twelve passed
+with the same cycle counts in the check of ``ulsc_tile``, in 118 s. Coverage and mutants have
+not been run with the two new runs.
+
+On a copy of the tile RTL in which local AxC 5 applies its pending swap at every take of its
+bank, ``held_messages`` fails at cycle 33,572 on the first payload beat of the PUSCH section of
+AxC 40 in symbol 3. The case as it was before AxC 40 passes on that copy.
 
 Every section of every case arrived bit-exact, and both MBIST runs, the clean one and the one
 with faults, gave the expected pass bits and failing addresses. Neither scan nor ``test_mode``
