@@ -232,7 +232,8 @@ Each run is one ``+test`` entry (twelve, the most that the sign-off allows) and 
      - Descriptors of an AxC without bursts beside a live AxC of tile 0, stale at its next job.
        On tile 1, swaps taken at the FFT end of a job without PUSCH and of another AxC, before
        PUSCH jobs 75 symbols after them, and a swap that a job exactly 70 symbols after it
-       leaves pending
+       leaves pending. On tile 0, a PUSCH job of local AxC 5 three symbols behind its pending
+       swap keeps the old bank, and its job at the swap's symbol takes the new one
      - descriptor matching, weights and swaps
 
 R6 (lane counts 1 and 3) needs a parameter override, which the top-level bench does not make.
@@ -377,10 +378,15 @@ the RTL or the cases change.
      -
 
 The runs ``short_sections`` and ``held_messages`` came later. In the bench check of ``signoff
-run signoff/ulsc_top.toml --only design,bench -j 4`` on commit b594a2a all twelve runs passed,
-the ten above with the cycle counts of the table, ``short_sections`` in 26,864 cycles (3.7 s) and
-``held_messages`` in 55,918 cycles (9.5 s), 133 s for all twelve. The same twelve passed in the
-check of ``ulsc_tile``. Coverage and mutants have not been run with the two new runs.
+run signoff/ulsc_top.toml --only design,bench -j 4`` on commit ce3ee55 all twelve runs passed,
+the ten above with the cycle counts of the table, ``short_sections`` in 26,864 cycles and
+``held_messages`` in 61,765 cycles (10.0 s alone), 123 s for all twelve. The same twelve passed
+with the same cycle counts in the check of ``ulsc_tile``, in 118 s. Coverage and mutants have
+not been run with the two new runs.
+
+On a copy of the tile RTL in which local AxC 5 applies its pending swap at every take of its
+bank, ``held_messages`` fails at cycle 33,572 on the first payload beat of the PUSCH section of
+AxC 40 in symbol 3. The case as it was before AxC 40 passes on that copy.
 
 Every section of every case arrived bit-exact, and both MBIST runs, the clean one and the one
 with faults, gave the expected pass bits and failing addresses. Neither scan nor ``test_mode``
@@ -502,6 +508,9 @@ below were added for mutants that the earlier cases missed.
    * - The ring master's decode of ``MBIST_CTRL`` taken for every spine write
      - ``mbist`` writes 1 to ``BAD_TAG`` with ``mbist_mode`` high, and ``MBIST_STATUS`` must
        stay at done
+   * - A pending swap of local AxC 5 applied by any job of its AxC, whatever the job's symbol
+     - In ``held_messages`` the job of AxC 40 in symbol 3, behind its swap for symbol 6, must
+       keep bank 1
    * - Bit 6 of the real correction product of tile 7's first twiddle generator stuck at 1
      - ``mbist`` ends with a PUSCH section of 80 PRBs on AxC 7 whose subcarriers carry one tone
        (below)
