@@ -806,3 +806,33 @@ the clock tree on, timing uses the propagated tree.
      - n/a
      - n/a
      - :doc:`tile_run60e`
+   * - 61
+     - tile RTL of commit 7258ddf (five functional faults mended) from an empty build, flow of runs
+       59 and 60; 8 threads, detailed route at 10
+     - global route accepting 16 single-track overflows (attempt 61c, commit db94ada, no repair at
+       global route); detailed route running when this row was written
+     - -17.2 after placement repair (-171.2 before), -24.5 after the tree's repair
+     - -147.6 after placement repair, -432.4 after the tree's repair
+     - -41.1 after the tree's repair to its margin, 2,187 hold buffers
+     - 16 after thirty rounds (GRT-0116); 429 with 5% held back on M4 to M6 (61a); sixty rounds a
+       phase left 5 to 10 gcells after three phases (61b, stopped)
+     - not routed yet
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_run61`
+   * - 36
+     - top of commit 7258ddf on run 61's floorplan and tree views; 4 threads, detailed route at 6
+     - routed (52 min 42 s at 6 threads, 25.7 GB); no ECO stage, no sign-off
+     - -13.7 after the tree's repair, -53.5 after the repair at global route (the core reset pin
+       into ``u_reset_sync/u_core/first_stage``)
+     - -84.1 at global route
+     - +19.2 at global route; 2,727 hold buffers after the tree, 38 at global route
+     - 0
+     - 0 router violations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_run61`

@@ -22,3 +22,8 @@ if {[info commands ulsc_global_route] eq ""} {
     ulsc_global_route {*}$args
   }
 }
+
+# With congestion accepted, the antenna repair at the end of the stage drops the global route,
+# and the parasitics estimate after it stops (EST-0005), so antennas are left to the detailed
+# route stage and the ECO stage.
+set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
