@@ -531,9 +531,15 @@ In the mutant's own run of ``mbist`` on the sign-off's mutant bench, beat 137 of
 differed, and the run failed there.
 
 With these tests both mutant checks pass, at the tile and at the top, with the results below.
-They come from ``signoff run signoff/ulsc_top.toml --only lock,design,bench,coverage,mutants -j
-6`` and the same for ``ulsc_tile``, on 23 December 2026 on commit df3f27c, which holds the tile
-RTL of commit 88d2a9c (the lane input register and the twiddle unfolding). Before the tone
+They first came from ``signoff run signoff/ulsc_top.toml --only lock,design,bench,coverage,mutants
+-j 6`` and the same for ``ulsc_tile``, on 23 December 2026 on commit df3f27c, which holds the tile
+RTL of commit 88d2a9c (the lane input register and the twiddle unfolding). On the RTL of commit
+7258ddf the draws changed. The top's check in the CI run of commit 1239e6f caught 26 of 30 and 17
+of 20, with the same survivors, the address generator's renumbered from 102 to 101. The tile's
+check on commit 1239e6f left a new survivor, 9 (the take term of local AxC 5's swap rule stuck at
+1), which the longer ``held_messages`` catches: ``signoff run signoff/ulsc_tile.toml --only
+mutants -j 4`` on commit 7baec9e caught 29 of 30 and 19 of 20 with the survivors below. The top's
+check has not been run on commit 7baec9e. Before the tone
 section, the top's check on the same RTL caught 25 of 30 and 17 of 20, with survivor 11 the
 twiddle bit above. The tile's draw, all in ``u_tile0``, is that of the earlier runs on this
 RTL. Its list also holds three mutants that the sign-off proved equivalent and one that it set
@@ -572,7 +578,7 @@ aside by rule as a change of a RAM's idle pins or unused reads, each replaced in
      - 17 of 20
      - 14
      - 92, reset value of a weight read valid in tile 2 (argued); 100, the control port's skid
-       valid without its core reset (proved); 102, the address generator's AxC taken outside
+       valid without its core reset (proved); 101, the address generator's AxC taken outside
        its start in tile 0 (argued)
 
 No input can show these survivors at the ports. Two are proved with ``make formal``, which we
@@ -634,7 +640,7 @@ Argued, not proved:
 - Weight read valid (92). A read valid that comes out of reset high loads one word of the SRAM's
   output into the read data register, which the first real read overwrites before the engine
   takes a weight.
-- Address generator start (102). A generator that takes its AxC number in every cycle but the
+- Address generator start (101). A generator that takes its AxC number in every cycle but the
   start holds the same number from set-up step 1 on, where the number is first used, because
   the job controller sets it with the FFT's command and keeps it through every despread of the
   same buffer.

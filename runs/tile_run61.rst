@@ -96,9 +96,19 @@ route, as in run 35.
      - 51 min at 4 threads
      - 52 min 42 s at 6 threads, 25.7 GB, 0 violations
 
-The reset pin's path is bounded at one core period without clock latency (``ulsc_top.sdc``,
-asynchronous resets), so the -53.5 ps is wire from the west pin to the synchronizer. It is left to
-the top's ECO stage, which has not run.
+The reset pin's path is bounded at one core period from the input delay's reference register
+(``ulsc_top.sdc``, asynchronous resets). On the routed top's global route, at SS, the reference
+register (pair 3's ingress station) is clocked at 729 ps, the pin's buffers carry the edge 194 ps
+further to the synchronizer at (206.6, 540.5) um, and the setup time is 18.5 ps::
+
+  730.1 v input external delay
+  773.1 v rst_n (in)
+  905.2 v west_rst_n_2/Y (BUFx6f_ASAP7_75t_SL)
+  923.9 v u_reset_sync/u_core/first_stage$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+  870.4   data required time
+  -53.5   slack (VIOLATED)
+
+It is left to the top's ECO stage, which has not run.
 
 Not done
 --------
