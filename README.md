@@ -137,9 +137,22 @@ Closed so far:
   with mbist_mode held and watched at every tile pin.
 - The top's scan chains: the one chain that passes from `ring_clk` to `clk` does so through a
   lockup latch, and no chain ends on a synchronizer's first stage ([runs/scan_shift.rst](runs/scan_shift.rst)).
+- Five functional faults of the tile and the ring bridge, mended at their cause in commit
+  7258ddf, each with a test that fails before the mend and passes after it, in CI: a section
+  header taken at the packer's handshake, stale descriptors dropped for every AxC of a tile,
+  pending swaps retired at any FFT end that reaches them, the bridge's response fields kept
+  through a core reset, and a tile's ports closed from the first cycle after a reset in MBIST mode.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
+- Layout of the current RTL (commit 7258ddf): top run 36 is routed on the tile's tree views
+  (0 router violations, -53.5 ps at global route on the core reset pin's bound into its
+  synchronizer, which sits 194 ps of buffered wire from the west pin). Tile run 61's global
+  route kept 16 gcells over by one track beside the middle macro column's pins after thirty and
+  after sixty rounds of congestion repair, so the tile's stage now accepts that overflow and
+  leaves it to the detailed router, which was running when this was written. Neither level has
+  been through its ECO stage, sign-off or flat timing on this RTL, so the rows below are of runs
+  60e1 and 35e, on the RTL before it ([runs/tile_run61.rst](runs/tile_run61.rst)).
 - Tile (run 60e1, whole sign-off): setup -29.6 ps at SS in mbist on `bist_start` into the MBIST
   collector, whose cells are all SLVT already, and -14.8 ps in func (`ulsc_tile:slack`). The
   ECO's repair reaches 0.0 ps, but the installed router lays the whole tile again after any ECO
@@ -173,6 +186,9 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
 - Mutant survivors besides those proved (`make formal`) are argued harmless from the RTL
   (doc/verification.rst), not proved. The top meets its bar of 26 of 30 exactly.
 - At three lanes the engine runs at the two-lane rate, so nine AxC a tile would miss the rate.
+  A tile's own control port also takes the local AxC from header bits [27:25] only, so at three
+  lanes no message can name local AxC 8 (found by reading the RTL; at the top there are at most
+  six AxC a tile).
 - Nothing here is signed off.
 
 ## Running
