@@ -181,8 +181,9 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
 - Build time (the project's own aims, not sign-off's): the tile's detailed route takes 1 h 25 min
   and 38.0 GiB at 8 threads against about an hour and 28 GB, each ECO route of the tile another
   38 minutes, the tile has 2,244 hold buffers against 1,500, and `make signoff` from an empty
-  build has not been run whole. CI takes about 24 minutes against 20 ([runs/ci_path.rst](runs/ci_path.rst)), and both benches take 86 and 93 s
-  against the sign-off's 40 s.
+  build has not been run whole. CI took 16 min 12 s on its last landing and 29 min in a trial on this machine beside two
+  flow runs ([runs/ci_path.rst](runs/ci_path.rst)), and both benches now take 133 and 140 s against
+  the sign-off's 40 s.
 - Mutant survivors besides those proved (`make formal`) are argued harmless from the RTL
   (doc/verification.rst), not proved. The top meets its bar of 26 of 30 exactly.
 - At three lanes the engine runs at the two-lane rate, so nine AxC a tile would miss the rate.
@@ -200,6 +201,7 @@ OpenSTA, Verilator, Icarus Verilog, and Python 3 with NumPy and pytest.
 ```sh
 make test                                  # what CI runs (.ci/run)
 make formal                                # proof that the ring node's read word is loaded before it is read
+make unit-ci                               # ring bench with its core reset sweeps, and the tile's unit bench (in CI)
 make -f tb/bench.mk run TEST=workload      # one bench run
 make tile-place                            # tile through detailed placement
 make top-place                             # top through placement
