@@ -893,7 +893,9 @@ carriers have not been measured.
 Open items
 ----------
 
-- Neither level is signed off (runs/tile_run60e.rst). Tile run 60e1, closed against the budgets
+- Neither level is signed off. The current RTL is being laid out again (runs/tile_run61.rst)
+  and has not reached sign-off. The figures here are of the RTL before it (runs/tile_run60e.rst).
+  Tile run 60e1, closed against the budgets
   of routed top run 35, passes every sign-off check but slack: setup -29.6 ps at SS in mbist
   (``bist_start`` into the MBIST collector) and -14.8 ps in func, hold met everywhere. Top run
   35e, on run 60e1's views, misses setup by 11.3 ps at SS at ``u_tile6/din_valid`` and meets hold
