@@ -69,8 +69,10 @@ Run 60 had needed 29 and 23 extra rounds and ended clean. Three attempts followe
        router takes the single-track overflows (commit db94ada); no repair at global route
        (``SKIP_INCREMENTAL_REPAIR=1`` on the command line), since the ECO stage repairs on the
        routed tile
-     - the same 16 gcells over as the first route, written in 27 minutes; taken on to detailed
-       route
+     - the same 16 gcells over as the first route (GRT-0115, a warning now), but the antenna
+       repair at the end of the stage dropped the route and the parasitics estimate after it
+       stopped (EST-0005, after 27 minutes). Again with that repair skipped (commit 08c4be4):
+       written in 28.5 minutes, and taken on to detailed route at 10 threads
 
 Top to detailed route
 ---------------------
