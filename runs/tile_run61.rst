@@ -112,6 +112,12 @@ further to the synchronizer at (206.6, 540.5) um, and the setup time is 18.5 ps:
 
 It is left to the top's ECO stage, which has not run.
 
+.. image:: ../doc/images/ulsc_top_run36.png
+   :width: 45%
+
+The routed top of run 36 (``make layout-map-top LAYOUT_TOP_RUN=36`` on its ``5_route.odb``): the
+eight tile outlines, the spine's stations and ports boxed, and the placement density.
+
 Not done
 --------
 
