@@ -377,12 +377,13 @@ the RTL or the cases change.
      - 92
      -
 
-The runs ``short_sections`` and ``held_messages`` came later. In the bench check of ``signoff
+The runs ``short_sections`` and ``held_messages`` test the RTL of commit 7258ddf. In the bench check of ``signoff
 run signoff/ulsc_top.toml --only design,bench -j 4`` on commit ce3ee55 all twelve runs passed,
 the ten above with the cycle counts of the table, ``short_sections`` in 26,864 cycles and
 ``held_messages`` in 61,765 cycles (10.0 s alone), 123 s for all twelve. The same twelve passed
-with the same cycle counts in the check of ``ulsc_tile``, in 118 s. Coverage and mutants have
-not been run with the two new runs.
+with the same cycle counts in the check of ``ulsc_tile``, in 118 s. Coverage passed at both levels
+in the CI run of commit 1239e6f, before ``held_messages`` took its step for AxC 40 (tile 100% of
+lines and branches, top 99.96% and 99.60%), and the mutant results are below.
 
 On a copy of the tile RTL in which local AxC 5 applies its pending swap at every take of its
 bank, ``held_messages`` fails at cycle 33,572 on the first payload beat of the PUSCH section of
