@@ -123,7 +123,7 @@ Detailed route of the tile
 
 The tile's detailed route started from attempt 61c's global route at 10 threads, with 16
 gcells of single-track overflow. Its first pass ended with 26,649 violations after about 30
-minutes (run 60 had its first pass at a similar count), and its second pass was at 8,017 at 90%
+minutes, and its second pass was at 8,017 at 90%
 when this record was last written, 51 minutes in, with about 36 GB in use. The run was still in
 progress when the work was committed, so whether the router clears the overflow is not known.
 
