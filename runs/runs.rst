@@ -809,14 +809,15 @@ the clock tree on, timing uses the propagated tree.
    * - 61
      - tile RTL of commit 7258ddf (five functional faults mended) from an empty build, flow of runs
        59 and 60; 8 threads, detailed route at 10
-     - global route accepting 16 single-track overflows (attempt 61c, commit db94ada, no repair at
-       global route); detailed route running when this row was written
+     - global route accepting 16 single-track overflows (attempt 61c, commits db94ada and 08c4be4,
+       no repair at global route); routed (1 h 22 min 54 s at 10 threads, 40.2 GB); no ECO stage,
+       no sign-off
      - -17.2 after placement repair (-171.2 before), -24.5 after the tree's repair
      - -147.6 after placement repair, -432.4 after the tree's repair
      - -41.1 after the tree's repair to its margin, 2,187 hold buffers
      - 16 after thirty rounds (GRT-0116); 429 with 5% held back on M4 to M6 (61a); sixty rounds a
        phase left 5 to 10 gcells after three phases (61b, stopped)
-     - not routed yet
+     - 0 router violations after 7 passes
      - n/a
      - n/a
      - n/a

@@ -122,10 +122,9 @@ Detailed route of the tile
 --------------------------
 
 The tile's detailed route started from attempt 61c's global route at 10 threads, with 16
-gcells of single-track overflow. Its first pass ended with 26,649 violations after about 30
-minutes, and its second pass was at 8,017 at 90%
-when this record was last written, 51 minutes in, with about 36 GB in use. The run was still in
-progress when the work was committed, so whether the router clears the overflow is not known.
+gcells of single-track overflow, and ended clean: 1 h 22 min 54 s, 40.2 GB peak, 0 violations
+after seven passes (26,649, 3,093, 2,126, 54, 5, 5, 0). The router cleared the overflow. The
+flow's finish stage (report and GDS) was running when the work was committed.
 
 Not done
 --------

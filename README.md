@@ -27,7 +27,7 @@ high. Each fault has a test that fails on the old RTL and passes on the new one 
 `short_sections` and `held_messages`, the ring bench's core reset sweep of reads, the tile unit
 bench's MBIST-mode port check), and CI runs them all. Both levels are being laid out again from
 an empty build on that RTL ([runs/tile_run61.rst](runs/tile_run61.rst)): the top (run 36) is
-routed on the tile's tree views, and the tile (run 61) is at global route. Neither has been
+routed on the tile's tree views, and the tile (run 61) is routed with 0 router violations. Neither has been
 through its ECO stage or sign-off, so every layout figure below is of the RTL before that commit
 (runs 60e1 and 35e), which the current layout no longer reflects.
 
@@ -150,7 +150,8 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   synchronizer, which sits 194 ps of buffered wire from the west pin). Tile run 61's global
   route kept 16 gcells over by one track beside the middle macro column's pins after thirty and
   after sixty rounds of congestion repair, so the tile's stage now accepts that overflow and
-  leaves it to the detailed router, which was running when this was written. Neither level has
+  leaves it to the detailed router, which cleared it (0 violations, 1 h 23 min, 40.2 GB at 10
+  threads). Neither level has
   been through its ECO stage, sign-off or flat timing on this RTL, so the rows below are of runs
   60e1 and 35e, on the RTL before it ([runs/tile_run61.rst](runs/tile_run61.rst)).
 - Tile (run 60e1, whole sign-off): setup -29.6 ps at SS in mbist on `bist_start` into the MBIST
