@@ -90,7 +90,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Tile setup slack after the clock tree (flow estimate) | 0 ps | run 60: +0.6 ps after the tree's repair, -25.1 ps at global route after repair (8 endpoints), hold met; run 57: -20.4 ps, -54.7 ps, routed -22.3 ps, -22.7 ps after one ECO pass | runs 60 and 57 ([runs/tile_run60.rst](runs/tile_run60.rst)) |
 | Tile clock spread at the flops (slow corner) | none set; port registers within 44.4 ps of the mean (sign-off) | run 60: every port register within the window at every corner (sign-off `clocks`, routed); run 57e: 30 of 2,168 outside | run 60 whole sign-off run |
 | Tile hold buffers | under 1,500 | run 60: 2,244 (1,696 after the tree, 548 at global route); run 57: 1,809 | runs 60 and 57 |
-| Tile detailed route | about 1 h and under 28 GB | run 60: 1 h 25 min at 8 threads, 38.0 GiB, 0 violations after 8 iterations (this machine); run 57: 1 h 36 min at 10 threads, 37.8 GiB | runs 60 and 57 |
+| Tile detailed route | about 1 h and under 28 GB | run 61 (current RTL): 1 h 23 min at 10 threads, 40.2 GB, 0 violations after 7 passes from a global route with 16 gcells of overflow; run 60: 1 h 25 min at 8 threads, 38.0 GiB, 0 violations after 8 iterations (this machine); run 57: 1 h 36 min at 10 threads, 37.8 GiB | runs 60 and 57 |
 | `make signoff` from an empty build | within about 6.5 h, top DRC included | not yet run whole; the tile took 2 h 47 min of timed steps to its routed database and views (run 60, this machine), the top 23 min to global route beside it | open |
 | Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile run 60e1 (sign-off, after its ECO against top run 35's port budgets): setup -29.6 ps at SS in mbist (128 endpoints, TNS -1,765 ps, `bist_start` into `u_mbist/first_fail`), -14.8 ps in func (3 endpoints), met at TT, FF and in shift; hold met in every mode at every corner (+2.1 ps). Top run 35e (sign-off, after its ECO on run 60e1's views): setup -11.3 ps at SS at one endpoint (pair 3's ingress station into `u_tile6/din_valid`, func and mbist), hold met everywhere (+5.5 ps at FF). Earlier: tile run 60 before its ECO -24.4 ps, top run 35 -96.6 ps, tile run 57e -22.7 ps, top run 34 -53.9 ps | runs 60e1 and 35e whole sign-off runs ([runs/tile_run60e.rst](runs/tile_run60e.rst)) |
 | Static IR drop | 1.0% tile, 2.0% top | tile: sign-off's ir passes on run 60e1; fed only at the top's M7 landings, as in the top, 0.81% (VDD) / 0.72% (VSS) on routed run 60e1 (`make tile-ir-landings`, run 58's grid, an estimate; run 57's coarser grid read 1.71% / 1.74%). Top run 35, fed at the plan's bumps (891 points a rail): 0.93% (VDD) and 1.05% (VSS), sign-off's ir; top run 34, fed over the whole M9 straps: 0.84% (VDD) and 0.92% (VSS), sign-off's check with each tile's current drawn at the M7 landings that its view states (tile power 157.1 mW from its own run, on fakeram views: an estimate) | run 34 whole sign-off run; [runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst) |
