@@ -67,11 +67,11 @@ export MAX_ROUTING_LAYER = M6
 # With the stock 25% of each layer held back, thirty rounds left 51 gcells over by one to three
 # tracks, and the incremental route after repair then stopped (GRT-0232).
 export PRE_GLOBAL_ROUTE_TCL = $(ULSC_SCRIPTS)/tile_route_layers.tcl
-# The flow's repair after global routing ran 55 minutes from -80 ps and still read -48 ps over
-# the same 619 endpoints (run 50). The ECO stage's route after a repair on the routed tile costs
-# as much as a full detailed route, so from run 51 on, with useful skew after the tree
-# (tile_useful_skew.tcl), setup and hold are repaired at global route again.
-export SKIP_INCREMENTAL_REPAIR = 0
+# The global route accepts single-track overflow (tile_route_layers.tcl) and leaves it to the
+# detailed router, so its parasitics are no better a guide for a repair than the tree's. Setup
+# and hold are repaired after the tree and again by the ECO stage on the routed tile, and not at
+# global route (run 61, where the repair at global route was not tried with congestion accepted).
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
