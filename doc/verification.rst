@@ -539,8 +539,11 @@ RTL of commit 88d2a9c (the lane input register and the twiddle unfolding). On th
 of 20, with the same survivors, the address generator's renumbered from 102 to 101. The tile's
 check on commit 1239e6f left a new survivor, 9 (the take term of local AxC 5's swap rule stuck at
 1), which the longer ``held_messages`` catches: ``signoff run signoff/ulsc_tile.toml --only
-mutants -j 4`` on commit 7baec9e caught 29 of 30 and 19 of 20 with the survivors below. The top's
-check has not been run on commit 7baec9e. Before the tone
+mutants -j 4`` on commit 7baec9e caught 29 of 30 and 19 of 20 with the survivors below. A trial
+of the CI check (``.ci/run`` on a clean clone with an empty home) of commit e800ab6, which holds
+the RTL and cases of commit 7baec9e, gave the same at both levels: the tile 29 of 30 and 19 of 20
+(survivors 17 and 92), the top 26 of 30 and 17 of 20 (survivors 10, 14, 26, 28, 92, 100 and
+101), in 28 min 8 s. Before the tone
 section, the top's check on the same RTL caught 25 of 30 and 17 of 20, with survivor 11 the
 twiddle bit above. The tile's draw, all in ``u_tile0``, is that of the earlier runs on this
 RTL. Its list also holds three mutants that the sign-off proved equivalent and one that it set
