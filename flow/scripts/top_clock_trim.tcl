@@ -1,8 +1,7 @@
 # MATCHED TAPS AND TILE PINS
 # The trunk's branches are equal, but the tree builder's trees below the taps are two or three
 # buffers deep by their sinks. Each tap is therefore delayed to the latest mean arrival among the
-# taps of its kind: the sixteenths' taps together, and each pair station's own and the reset
-# synchronizers' own. The tiles'
+# taps of its kind: the sixteenths' taps together, and each pair station's own. The tiles'
 # registers are clocked, on average, the tile's mean register latency after the tile's pin, so
 # each branch below a quarter's node, the registers' and each station's, is then delayed until
 # its registers' mean arrival less that latency is no earlier than the latest tile pin, nor
@@ -124,12 +123,11 @@ proc ulsc_sinks_below {inst} {
 }
 
 # TAPS
-# A station's taps are named after it (clktrunk_tap_ingress_2_0, clktrunk_tap_reset_0), the
-# sixteenths' after their bin.
+# A station's taps are named after it (clktrunk_tap_ingress_2_0), the sixteenths' after their bin.
 set groups [dict create]
 set registers {}
 foreach inst [$block getInsts] {
-  if {![regexp {^clktrunk_tap_((?:ingress|egress)_\d|reset)?} [$inst getName] -> station]} continue
+  if {![regexp {^clktrunk_tap_((?:ingress|egress)_\d)?} [$inst getName] -> station]} continue
   set sinks [ulsc_sinks_below $inst]
   dict lappend groups [expr {$station eq "" ? "registers" : $station}] \
     [list [sta::find_pin [$inst getName]/A] $sinks [ulsc_mean $sinks]]
@@ -161,7 +159,7 @@ set branches {}
 set goal [expr {$latest_pin + $insertion}]
 set limit "the latest tile pin"
 foreach inst [$block getInsts] {
-  if {![regexp {^clktrunk_(registers_\d|station_(ingress|egress)_\d|station_reset)$} [$inst getName]]} continue
+  if {![regexp {^clktrunk_(registers_\d|station_(ingress|egress)_\d)$} [$inst getName]]} continue
   set sinks [ulsc_sinks_below $inst]
   set mean [ulsc_mean $sinks]
   lappend branches [list [sta::find_pin [$inst getName]/A] $sinks $mean]

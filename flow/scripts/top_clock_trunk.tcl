@@ -10,10 +10,8 @@ source $::env(ULSC_SCRIPTS)/sram_clock_detach.tcl
 # level as long as the others. Each tile pair's clock pins sit within 8 um of a quarter's centre,
 # and take their clock from that node. The registers hang on taps below the sixteenths, at most
 # ulsc_tap_sinks a tap, except the pair stations listed in ULSC_CLOCK_STATIONS, whose taps hang on
-# their pair's quarter node, and the reset synchronizers, which sit beside the clock pin
-# (top_openings.tcl) and hang on a branch of the entry buffer. The tree builder builds only below
-# the taps (-clk_nets). The post-tree hook then matches the taps and the tile pins
-# (top_clock_trim.tcl).
+# their pair's quarter node. The tree builder builds only below the taps (-clk_nets). The post-tree
+# hook then matches the taps and the tile pins (top_clock_trim.tcl).
 set plan [ulsc_plan]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -157,16 +155,11 @@ set clock_net [$clock_term getNet]
 set pitch [expr {$height / (1 << $levels)}]
 set sinks [dict create]
 set stations [dict create]
-set resets {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} continue
   lassign [$iterm getAvgXY] found x y
   set member [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set name [string map {\\ {}} [[$iterm getInst] getName]]
-  if {[string match u_reset_sync/* $name]} {
-    lappend resets $member
-    continue
-  }
   set station ""
   if {[regexp {^u_(?:ingress_dist|ctl_parser)/gen_pair\[(\d)\]\.u_station/} $name -> pair]} {
     set station ingress_$pair
@@ -195,17 +188,6 @@ set root_y [expr {$height / 2.0}]
 set entry [ulsc_trunk_buffer clktrunk_entry $line_master $pin_x $pin_y $clock_net]
 set root [ulsc_trunk_wire clktrunk_root $branch_master $entry \
   [list [list $pin_x $pin_y] [list $middle $pin_y] [list $middle $root_y]]]
-
-# RESET SYNCHRONIZERS
-# Their registers lie beside the clock pin, 200 um from the spine's taps. They get a branch of
-# their own from the entry buffer, where the trim adds the delay that brings them to the spine
-# registers' mean, as it does for a pair station's branch.
-if {[llength $resets]} {
-  set reset_branch [ulsc_trunk_buffer clktrunk_station_reset $line_master [expr {$pin_x + 4.0}] $pin_y $entry]
-  set reset_taps [ulsc_taps clktrunk_tap_reset $resets $reset_branch]
-  lappend reset_taps_all {*}$reset_taps
-  puts [format "Clock trunk: %d reset synchronizer registers on a branch of the entry" [llength $resets]]
-}
 
 # BINARY TREE ALONG THE SPINE
 # Node (level, index) sits at the centre of its 2^level-th of the height. A node is built only if
@@ -259,9 +241,6 @@ foreach pin $tile_pins {
 
 # Taps of the sixteenths
 set tap_nets {}
-if {[info exists reset_taps_all]} {
-  lappend tap_nets {*}$reset_taps_all
-}
 dict for {bin members} $sinks {
   lappend tap_nets {*}[ulsc_taps clktrunk_tap_$bin $members [dict get $nodes [list $levels $bin]]]
 }

@@ -9,8 +9,7 @@ source $::env(ULSC_SCRIPTS)/plan.tcl
 # (dont_touch), and what lies beyond the last repeater stays within the spine's columns. The
 # repeaters themselves are held only by their placement (FIRM), since the resizer cannot buffer
 # a net whose load is dont_touch (RSZ-3006).
-# The clocks are left to the tree builder, and the reset pins feed their synchronizers beside the
-# pins (below).
+# The clocks are left to the tree builder.
 set plan [ulsc_plan]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -64,7 +63,7 @@ set count 0
 foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND CLOCK}} continue
   set name [$term getName]
-  if {$name in {clk ring_clk rst_n ring_rst_n}} continue
+  if {$name in {clk ring_clk}} continue
   set box [[lindex [$term getBPins] 0] getBBox]
   if {[$box xMin] != $die_west} continue
   set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
@@ -119,52 +118,3 @@ foreach term [$block getBTerms] {
   incr count
 }
 puts "West repeaters: $count wires, [expr {3 * $count}] repeaters"
-
-# RESET SYNCHRONIZERS AT THE RESET PINS
-# Each reset pin's bound of one core period (ulsc_top.sdc, ASYNCHRONOUS RESETS) counts from the
-# input delay's reference register, clocked at the spine registers' mean arrival, which sits at
-# the end tiles' clock pins plus the tile's mean register latency: 720.7 ps at SS after the tree
-# in run 37. The three repeaters along the middle opening carried the edge 132 ps from the pin to
-# the spine's end at global route in run 36, and the bound missed by 53.5 ps there. The pin's wire
-# is RC-bound (BUFx12f SLVT repeaters gained 13 ps on run 37's placement), so the synchronizers
-# move to the pins instead: every cell of u_reset_sync is held at the west end of the middle
-# opening, one synchronizer to a row beside the pins, and its outputs cross the opening to the
-# spine on paths of a whole cycle from their second stages (run 37 after the tree: 260 ps of
-# slack at SS from the core reset's second stage into the ring bridge, with the synchronizers
-# at the spine). The first and second stages of each stay side by side.
-set reset_y [expr {([[[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox] yMin]) / 1000.0}]
-set synchronizers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_reset_sync/([^/]+)/} [$inst getName] -> sync]} {
-    dict lappend synchronizers $sync $inst
-  }
-}
-if {[dict size $synchronizers] != 4} {
-  utl::error FLW 932 "Expected four reset synchronizers under u_reset_sync, found [dict size $synchronizers]"
-}
-set sync_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] <= [ulsc_dbu 1.0]} {
-    lappend sync_rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - [ulsc_dbu $reset_y])}] $row]
-  }
-}
-set sync_rows [lsort -integer -index 0 $sync_rows]
-set placed 0
-foreach sync [lsort [dict keys $synchronizers]] entry [lrange $sync_rows 0 3] {
-  set row [lindex $entry 1]
-  set box [$row getBBox]
-  set site_width [[$row getSite] getWidth]
-  set cursor [expr {[$box xMin] + $site_width * int(([ulsc_dbu 1.0] - [$box xMin] + $site_width - 1) / $site_width)}]
-  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $synchronizers $sync]] {
-    $inst setOrient [$row getOrient]
-    $inst setLocation $cursor [$box yMin]
-    $inst setPlacementStatus FIRM
-    set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
-    incr placed
-  }
-  if {$cursor > [ulsc_dbu 11.0]} {
-    utl::error FLW 933 "Reset synchronizer $sync reaches [expr {$cursor / 1000.0}] um into the opening"
-  }
-}
-puts "Reset synchronizers at the pins: $placed cells in 4 rows from x = 1 um"
