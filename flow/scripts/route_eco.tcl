@@ -251,6 +251,7 @@ if { $timing_eco } {
   }
   puts "ECO port buffers: $port_buffers"
 
+
   # EDITS
   # Scripts that ULSC_ECO_EDITS names (spaces between them) change the netlist before the repairs,
   # each with its reason in its own header. ULSC_ECO_STOP = edits ends the stage after them and
@@ -280,6 +281,52 @@ if { $timing_eco } {
     -skip_buffer_removal -verbose
   log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_passes $repair_passes -verbose
+
+  # SCAN INPUT PADS
+  # The hold repair pads a scan input only where the flop that drives it keeps its setup margin on
+  # all its paths, and a scan flop's output usually also feeds the logic. On tile run 62 it left
+  # 467 buffers and still -26.3 ps at FF on scan inputs in the twiddle generators, whose drivers'
+  # functional paths are the tile's tightest, and -44.1 ps at the head of chain 0, which the port
+  # drives. A scan input still short of the hold margin at the fast corner is therefore padded
+  # on its own, one BUFx2 at a time beside the flop, at most twelve, while the scan path keeps the
+  # setup margin at the slow corner.
+  # The names are taken first, since an inserted buffer invalidates the paths found before it
+  # (the stage stopped with signal 11 after the first pad).
+  set scan_pads 0
+  set scan_inputs {}
+  foreach endpoint_path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+    -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $endpoint_path endpoint]
+    if { [get_property $pin lib_pin_name] == "SI" } {
+      lappend scan_inputs [get_full_name $pin]
+    }
+  }
+  foreach pin_name $scan_inputs {
+    set pin [get_pins $pin_name]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set units [$block getDbUnitsPerMicron]
+    for { set pad 0 } { $pad < 12 } { incr pad } {
+      set hold Inf
+      foreach path [find_timing_paths -to [get_pins $pin_name] -path_delay min -corner fast] {
+        set hold [expr { min($hold, [get_property $path slack]) }]
+      }
+      set setup Inf
+      foreach path [find_timing_paths -to [get_pins $pin_name] -path_delay max -corner slow] {
+        set setup [expr { min($setup, [get_property $path slack]) }]
+      }
+      if { $hold >= $hold_margin || $setup < $setup_margin + 30.0 } {
+        break
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin_name] \
+        -location [list [expr { $x / double($units) }] [expr { $y / double($units) }]] \
+        -buffer_name eco_scan_pad_$scan_pads
+      incr scan_pads
+    }
+    puts [format "ECO scan input %s: %d pads, hold %.1f ps at FF, setup %.1f ps at SS" $pin_name $pad \
+      $hold $setup]
+  }
+  puts "ECO scan input pads: $scan_pads on [llength $scan_inputs] scan inputs"
 
   set locked {}
   foreach inst [$block getInsts] {
