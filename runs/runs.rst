@@ -837,3 +837,35 @@ the clock tree on, timing uses the propagated tree.
      - n/a
      - n/a
      - :doc:`tile_run61`
+   * - 62
+     - tile RTL of commit 7258ddf from an empty build on a replaced machine, flow of run 61 with
+       its global route made the default (commit e800ab6); 8 threads, detailed route at 10
+     - routed (1 h 11 min 56 s at 10 threads, 41.4 GB); ECO stage 62e running at the time of
+       writing (see the record)
+     - -17.2 after placement repair, -24.5 after the tree's repair; routed, the flow's extraction
+       with the func SDC and the committed budgets: -139.4 before the ECO, -92.2 after its slew
+       repair, -3.3 after its setup repair (before its route)
+     - -3,263.5 routed before the ECO
+     - -41.1 after the tree's repair; routed -46.9 at FF before the ECO
+     - 16 single-track gcells after thirty rounds, accepted, as run 61
+     - 0 router violations after 7 passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_run62`
+   * - 37
+     - top of commit 7258ddf on run 62's floorplan and tree views, the flow of run 36; 4 threads,
+       detailed route at 6
+     - routed (42 min 2 s at 6 threads, 26.2 GB); no ECO stage yet (see the record)
+     - -13.7 after the tree's repair, -53.5 after the repair at global route (the core reset pin
+       into ``u_reset_sync/u_core/first_stage``), as run 36
+     - -84.1 at global route
+     - +19.2 at global route; 2,727 hold buffers after the tree, 38 at global route
+     - 0
+     - 0 router violations after 7 passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_run62`

@@ -1,0 +1,115 @@
+Tile run 62 and top run 37: the mended RTL rebuilt on a replaced machine
+==========================================================================
+
+The machine had been replaced again, and the build folder with the routed tile of run 61 and the
+routed top of run 36 was gone. Both levels were built again from synthesis on the same RTL
+(commit 7258ddf) and flow. The only flow change is commit e800ab6: the tile's configuration now
+skips the repair at global route (``SKIP_INCREMENTAL_REPAIR = 1``), which run 61 had been given
+on the command line, so that ``make`` rebuilds that run. The runs used a clean worktree::
+
+  make -j2 tile-grt top-grt BUILD=... THREADS=8 TOP_THREADS=4 SKIP_REPORT_METRICS=1
+  make -o tile-grt tile-final BUILD=... THREADS=10 SKIP_REPORT_METRICS=1
+  make -o tile-grt -o tile-final top-route BUILD=... TOP_THREADS=6 SKIP_REPORT_METRICS=1
+
+A first try started ``tile-grt`` and ``top-synth`` as two make commands in one build folder.
+Both ran the tile's synthesis, since the top's synthesis needs the tile's floorplan views, and
+one of them stopped in the flow's memory report while the other was writing ``mem.json``. The
+other ran on to the floorplan, and the tile's netlist of that run was kept (100,766 cells). The
+levels share the tile's stages, so they are built by one make command.
+
+Same figures as runs 61 and 36
+------------------------------
+
+At a fixed thread count the flow repeats itself: every stage so far gave the figures of runs 61
+and 36.
+
+.. list-table:: Flow figures at SS
+   :header-rows: 1
+
+   * - Stage
+     - Tile run 62
+     - Top run 37
+   * - placement repair
+     - -171.2 ps before, -17.2 ps after (18 min 3 s)
+     - n/a
+   * - tree and its repair
+     - -90.3 ps before, -24.5 ps after (10 endpoints), hold -41.1 ps to its margin, 2,187 hold
+       buffers (7 min 39 s)
+     - -135.1 ps before (571 endpoints), -13.7 ps after, hold -36.1 ps to its margin, 2,727 hold
+       buffers
+   * - global route
+     - 16 gcells over by one track after thirty rounds, accepted (M5 13, M6 2, M4 1), no repair
+       (24 min 20 s)
+     - no overflow (7.6% of the tracks), repair to -53.5 ps at ``u_reset_sync/u_core/first_stage``
+       (3 endpoints), hold +19.2 ps, 38 hold buffers (5 min)
+
+The top's global route was written twice from the same tree: a probe command meant for the
+placed top named the ``grt`` target by mistake and ran the stage beside the make command. Both
+logs read the same repair (-53.457 ps, 38 hold buffers), and the second wrote the database last.
+
+Why the core reset pin misses its bound
+---------------------------------------
+
+The bound of ``rst_n`` (``ulsc_top.sdc``, asynchronous resets) is one core period from the input
+delay, and the input delay counts from a reference register at the spine registers' mean clock
+arrival. The clock trim puts that mean at the end tiles' clock pins plus the tile's mean register
+latency, which the tile's tree view states (``ulsc_tile_slow.clock``)::
+
+  mean_register_latency_ps 361.20                          (tile run 62, tree view)
+  Spine registers: 3214, mean arrival 720.7 ps, tile pin target 359.5 ps   (top run 37, tree)
+
+Runs 30 to 35 had the spine's mean at 603 to 659 ps, with the tile pin targets of their records
+252 to 314 ps earlier; the tile of runs 61 and 62 adds 361.2 ps (its tree balances every
+register group to a late arrival of 402.9 ps at SS). With the synchronizer in the spine at
+(206.6, 540.5) um, 207 um from the west pin, 888.9 ps less 729 ps, the pin's input transition
+and the setup time leave about 100 ps for the wire, and the three BUFx6f repeaters on it took
+132 ps at global route.
+
+On run 37's placement, with placement parasitics, SLVT BUFx12f repeaters in place of the BUFx6f
+gained 13 ps and BUFx16f 2 ps: the wire's resistance sets its delay, not the repeaters' drive.
+
+Two attempts then moved the synchronizers to the pin (commits 54da9aa and 8bc455b, both taken
+back in commit a3c4e13):
+
+.. list-table:: Reset synchronizers beside the pin
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result
+   * - 37a
+     - every cell of ``u_reset_sync`` held at the west end of the middle opening, one
+       synchronizer a row, and the reset pins without repeaters; placement from global
+       placement on
+     - the synchronizers stayed at x = 0.7 to 3.7 um, and their outputs were buffered across the
+       opening. The tree's repair started at -344.7 ps at 1,937 endpoints (run 37: -135.1 ps at
+       571) and ended at -87.0 ps at 504 endpoints, the worst a hop from tile 7's
+       ``dsc_ready`` into pair 3's control station. The tree hung the synchronizers' four ``clk``
+       registers on a tap in the spine, 200 um away.
+   * - 37b
+     - as 37a, and the four registers on a clock branch of their own from the trunk's entry
+       buffer beside the clock pin, delayed by the trim to the spine's mean (607 ps added)
+     - the same placement and the same -344.7 ps before the tree's repair and -87.0 ps after it:
+       the placement, not the synchronizers' clock, had cost the other paths. Stopped at global
+       route.
+
+With the synchronizers held at the pin the whole placement changed and every other path lost
+more than the reset path could gain, so run 37 goes on with the synchronizer in the spine, and
+the reset bound is left to the top's ECO stage. What would move the bound is a smaller tile
+register latency, or a synchronizer at the pin whose placement leaves the rest as it was;
+neither was tried.
+
+Detailed route of the tile
+--------------------------
+
+From the global route with its 16 gcells of single-track overflow, at 10 threads, alone on the
+machine: 1 h 11 min 56 s, 41.4 GB peak, 0 violations after seven passes (26,649, 3,093, 2,126,
+54, 5, 5, 0), the passes of run 61. The finish stage (fill, reports, GDS) took another 9
+minutes.
+
+Detailed route of the top
+-------------------------
+
+From the global route of run 37 (the synchronizer in the spine) at 6 threads, beside the tile's
+finish stage: 42 min 2 s, 26.2 GB peak, 0 violations after seven passes (6,861, 812, 502, 12, 3,
+3, 0).
