@@ -113,3 +113,42 @@ Detailed route of the top
 From the global route of run 37 (the synchronizer in the spine) at 6 threads, beside the tile's
 finish stage: 42 min 2 s, 26.2 GB peak, 0 violations after seven passes (6,861, 812, 502, 12, 3,
 3, 0).
+
+ECO stage of the tile (62e)
+---------------------------
+
+``make -o tile-final tile-eco`` at 8 threads on the routed tile, with the flow's own extraction
+(no sign-off parasitics exist for this database), the func SDC and the committed budgets. Its
+figures, slow corner setup and fast corner hold (``ECO ...`` lines of its log)::
+
+  ECO before       slow  WNS   -139.36  TNS   -3263.49
+  ECO before       fast                                  worst hold    -46.91
+  ECO designed     slow  WNS    -92.24  TNS   -3166.21    (12 slew repairs, 11 buffers)
+  ECO repaired     slow  WNS     -3.25  TNS      -3.25  worst hold      3.47
+  ECO repaired     fast                                  worst hold    -10.25  hold TNS  -94.80
+  ECO routed       slow  WNS   -147.57  TNS  -11910.47  worst hold      3.32
+  ECO routed       fast                                  worst hold    -10.08  hold TNS  -93.36
+  ECO router violations: 3888, antenna nets: 0
+
+Before the ECO the routed tile misses setup on long wires that no repair had seen, since the
+global route skipped its repair: the worst, -139.4 ps into ``u_engine/word_3[7]``, crosses the
+tile from the job controller through three BUFx2 of fanout 17 to 23 and an AO21x1 driving
+31.8 fF at 514.7 ps of slew. The slew repair and the sizing brought the estimate to -3.3 ps.
+
+The hold repair left the head of scan chain 0 (``u_engine/g_twiddle[0].u_twiddle/imag_high_3[8]``,
+driven straight by ``scan_in[0]``) at -44.1 ps at FF in a trial of the repairs alone, and scan
+inputs in the twiddle generators at up to -26.3 ps, where the driving flop's own functional
+paths are within the setup margin. Trials with a buffer at the port (-35.7 ps) and then with
+each such scan input padded on its own (commit d7db263) showed the padding at work: 37 BUFx2 on
+22 scan inputs, each at +5.5 to +14.3 ps at FF, the scan paths keeping 327 ps or more of setup
+at SS. What the repair still left, -10.3 ps at FF over 94.8 ps, is on functional inputs.
+
+The stage's route then failed. The router stopped once on a pin without an access point
+(DRT-1231, a scan-enable pin in the twiddle generator), and the stage destroyed that net's wires
+and routed again as designed. The second route fell from 10,481 violations to 3,888 in its
+third pass and stayed at exactly 3,888 for the remaining passes: 1,760 shorts, 1,329 end-of-line
+keep-outs, 501 spacing, spread over the whole tile, many against VSS. The stage failed on them
+after 1 h 8 min 30 s (43.5 GB), and its extraction of that route reads -147.6 ps. Whether the
+37 pads, the slew buffers or the second route after DRT-1231 caused this was not found; run
+60e1's ECO stage on the same flow routed clean. No ECO result exists, so the tile's views,
+the top's finish and ECO stages and both sign-offs were not run in this session.
