@@ -893,8 +893,9 @@ carriers have not been measured.
 Open items
 ----------
 
-- Neither level is signed off. The current RTL is being laid out again (runs/tile_run61.rst)
-  and has not reached sign-off. The figures here are of the RTL before it (runs/tile_run60e.rst).
+- Neither level is signed off. The current RTL is laid out as tile run 62 and top run 37
+  (runs/tile_run62.rst), and neither has been through the whole sign-off. The figures here are of
+  the RTL before it (runs/tile_run60e.rst).
   Tile run 60e1, closed against the budgets
   of routed top run 35, passes every sign-off check but slack: setup -29.6 ps at SS in mbist
   (``bist_start`` into the MBIST collector) and -14.8 ps in func, hold met everywhere. Top run

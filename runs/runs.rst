@@ -840,8 +840,8 @@ the clock tree on, timing uses the propagated tree.
    * - 62
      - tile RTL of commit 7258ddf from an empty build on a replaced machine, flow of run 61 with
        its global route made the default (commit e800ab6); 8 threads, detailed route at 10
-     - routed (1 h 11 min 56 s at 10 threads, 41.4 GB); ECO stage 62e running at the time of
-       writing (see the record)
+     - routed (1 h 11 min 56 s at 10 threads, 41.4 GB); ECO stage 62e failed: its route stalled
+       at 3,888 violations (-147.6 ps on its extraction); no views, no sign-off
      - -17.2 after placement repair, -24.5 after the tree's repair; routed, the flow's extraction
        with the func SDC and the committed budgets: -139.4 before the ECO, -92.2 after its slew
        repair, -3.3 after its setup repair (before its route)
@@ -857,7 +857,8 @@ the clock tree on, timing uses the propagated tree.
    * - 37
      - top of commit 7258ddf on run 62's floorplan and tree views, the flow of run 36; 4 threads,
        detailed route at 6
-     - routed (42 min 2 s at 6 threads, 26.2 GB); no ECO stage yet (see the record)
+     - routed (42 min 2 s at 6 threads, 26.2 GB); no finish or ECO stage, since the tile's ECO
+       failed; no sign-off
      - -13.7 after the tree's repair, -53.5 after the repair at global route (the core reset pin
        into ``u_reset_sync/u_core/first_stage``), as run 36
      - -84.1 at global route

@@ -25,11 +25,12 @@ within 70 symbols was skipped, a core reset just after a ring response could tur
 zero data, and a tile's control port could take a word right after a reset with `mbist_mode`
 high. Each fault has a test that fails on the old RTL and passes on the new one (bench runs
 `short_sections` and `held_messages`, the ring bench's core reset sweep of reads, the tile unit
-bench's MBIST-mode port check), and CI runs them all. Both levels are being laid out again from
-an empty build on that RTL ([runs/tile_run61.rst](runs/tile_run61.rst)): the top (run 36) is
-routed on the tile's tree views, and the tile (run 61) is routed with 0 router violations. Neither has been
-through its ECO stage or sign-off, so every layout figure below is of the RTL before that commit
-(runs 60e1 and 35e), which the current layout no longer reflects.
+bench's MBIST-mode port check), and CI runs them all. Both levels are laid out on that RTL as
+tile run 62 and top run 37 ([runs/tile_run62.rst](runs/tile_run62.rst)), each routed with 0
+router violations, but the tile's ECO stage failed (its route stalled at 3,888 violations), so
+neither level has views, an ECO result or a sign-off run on this RTL. Every sign-off figure below
+is of the RTL before that commit (runs 60e1 and 35e), which the current layout no longer
+reflects.
 
 Runs 60e1 and 35e took both levels through their ECO stages against the port budgets that the
 routed top leaves each tile ([runs/tile_run60e.rst](runs/tile_run60e.rst)). Each level then
@@ -82,7 +83,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Coverage, lines and branches | 90% at each level | tile 100% and 100%; top 99.96% and 99.59% after the R17 and R18 changes | `make signoff-coverage` |
 | Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -20.2 ps | run 13 |
 | Top setup slack after placement | -44 ps or better in this pass | -64.1 ps (flow's figure, views of the placed tile); run 22 read -459.3 ps at a tile's scan input | run 30 |
-| Top setup slack after the tree and global route (flow estimate) | 0 ps | run 35: -4.9 ps after the tree's repair, -2.3 ps after the repair at global route (`u_tile7/bist_start`), hold met; run 34: -24.3 ps at global route | runs 35 and 34 |
+| Top setup slack after the tree and global route (flow estimate) | 0 ps | run 37 (current RTL): -13.7 ps after the tree's repair, -53.5 ps after the repair at global route (the core reset pin's bound), hold +19.2 ps; run 35: -4.9 ps after the tree's repair, -2.3 ps after the repair at global route (`u_tile7/bist_start`), hold met; run 34: -24.3 ps at global route | runs 37, 35 and 34 |
 | Tile utilization | 52% within 2 points (final database) | 51.4% routed (sign-off: 14,702 um2 of cells and 11,938 um2 of macros over 51,802 um2) | run 50, whole sign-off run |
 | SLVT share of cells | at most 28% | tile 24.5%, spine 24.0% after placement | runs 10 and 12 |
 | Tile cells | about 100,000 (plan, corrected), sign-off limit 200,000 | 101,238 synthesized (run 60; sign-off's size check passes) | tile run 60 |
@@ -90,7 +91,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Tile setup slack after the clock tree (flow estimate) | 0 ps | run 60: +0.6 ps after the tree's repair, -25.1 ps at global route after repair (8 endpoints), hold met; run 57: -20.4 ps, -54.7 ps, routed -22.3 ps, -22.7 ps after one ECO pass | runs 60 and 57 ([runs/tile_run60.rst](runs/tile_run60.rst)) |
 | Tile clock spread at the flops (slow corner) | none set; port registers within 44.4 ps of the mean (sign-off) | run 60: every port register within the window at every corner (sign-off `clocks`, routed); run 57e: 30 of 2,168 outside | run 60 whole sign-off run |
 | Tile hold buffers | under 1,500 | run 60: 2,244 (1,696 after the tree, 548 at global route); run 57: 1,809 | runs 60 and 57 |
-| Tile detailed route | about 1 h and under 28 GB | run 61 (current RTL): 1 h 23 min at 10 threads, 40.2 GB, 0 violations after 7 passes from a global route with 16 gcells of overflow; run 60: 1 h 25 min at 8 threads, 38.0 GiB, 0 violations after 8 iterations (this machine); run 57: 1 h 36 min at 10 threads, 37.8 GiB | runs 60 and 57 |
+| Tile detailed route | about 1 h and under 28 GB | run 62 (current RTL): 1 h 12 min at 10 threads, 41.4 GB, 0 violations after 7 passes from a global route with 16 gcells of overflow (run 61 the same passes in 1 h 23 min beside other runs); run 60: 1 h 25 min at 8 threads, 38.0 GiB, 0 violations after 8 iterations (this machine); run 57: 1 h 36 min at 10 threads, 37.8 GiB | runs 60 and 57 |
 | `make signoff` from an empty build | within about 6.5 h, top DRC included | not yet run whole; the tile took 2 h 47 min of timed steps to its routed database and views (run 60, this machine), the top 23 min to global route beside it | open |
 | Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile run 60e1 (sign-off, after its ECO against top run 35's port budgets): setup -29.6 ps at SS in mbist (128 endpoints, TNS -1,765 ps, `bist_start` into `u_mbist/first_fail`), -14.8 ps in func (3 endpoints), met at TT, FF and in shift; hold met in every mode at every corner (+2.1 ps). Top run 35e (sign-off, after its ECO on run 60e1's views): setup -11.3 ps at SS at one endpoint (pair 3's ingress station into `u_tile6/din_valid`, func and mbist), hold met everywhere (+5.5 ps at FF). Earlier: tile run 60 before its ECO -24.4 ps, top run 35 -96.6 ps, tile run 57e -22.7 ps, top run 34 -53.9 ps | runs 60e1 and 35e whole sign-off runs ([runs/tile_run60e.rst](runs/tile_run60e.rst)) |
 | Static IR drop | 1.0% tile, 2.0% top | tile: sign-off's ir passes on run 60e1; fed only at the top's M7 landings, as in the top, 0.81% (VDD) / 0.72% (VSS) on routed run 60e1 (`make tile-ir-landings`, run 58's grid, an estimate; run 57's coarser grid read 1.71% / 1.74%). Top run 35, fed at the plan's bumps (891 points a rail): 0.93% (VDD) and 1.05% (VSS), sign-off's ir; top run 34, fed over the whole M9 straps: 0.84% (VDD) and 0.92% (VSS), sign-off's check with each tile's current drawn at the M7 landings that its view states (tile power 157.1 mW from its own run, on fakeram views: an estimate) | run 34 whole sign-off run; [runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst) |
@@ -145,15 +146,19 @@ Closed so far:
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- Layout of the current RTL (commit 7258ddf): top run 36 is routed on the tile's tree views
-  (0 router violations, -53.5 ps at global route on the core reset pin's bound into its
-  synchronizer, which sits 194 ps of buffered wire from the west pin). Tile run 61's global
-  route kept 16 gcells over by one track beside the middle macro column's pins after thirty and
-  after sixty rounds of congestion repair, so the tile's stage now accepts that overflow and
-  leaves it to the detailed router, which cleared it (0 violations, 1 h 23 min, 40.2 GB at 10
-  threads). Neither level has
-  been through its ECO stage, sign-off or flat timing on this RTL, so the rows below are of runs
-  60e1 and 35e, on the RTL before it ([runs/tile_run61.rst](runs/tile_run61.rst)).
+- Layout of the current RTL (commit 7258ddf), runs 62 and 37 ([runs/tile_run62.rst](runs/tile_run62.rst)):
+  both routed with 0 router violations (tile 1 h 12 min, 41.4 GB at 10 threads, from a global
+  route that leaves 16 single-track overflows to the detailed router; top 42 min, 26.2 GB at 6
+  threads). The routed tile reads -139.4 ps setup and -46.9 ps hold at FF before its ECO (the
+  flow's extraction), since no repair ran at global route. The ECO stage (62e) repaired that to
+  -3.3 ps and, with scan inputs now padded on their own, hold to -10.3 ps at FF, but its route
+  stalled at 3,888 violations over the whole tile (-147.6 ps on its extraction), so no ECO
+  result, views, top ECO, sign-off or flat timing exist on this RTL, and the rows below are of
+  runs 60e1 and 35e. The top misses the core reset pin's one-period bound by 53.5 ps at global
+  route: the tile's mean register latency (361.2 ps) puts the spine's mean clock arrival at
+  720.7 ps, which leaves about 100 ps for 207 um of wire from the pin to the synchronizer; two
+  attempts with the synchronizers at the pin cost the rest of the top's placement more (-87.0 ps
+  after the tree's repair) and were taken back.
 - Tile (run 60e1, whole sign-off): setup -29.6 ps at SS in mbist on `bist_start` into the MBIST
   collector, whose cells are all SLVT already, and -14.8 ps in func (`ulsc_tile:slack`). The
   ECO's repair reaches 0.0 ps, but the installed router lays the whole tile again after any ECO
