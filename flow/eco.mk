@@ -16,6 +16,20 @@ eco_args = FLOW_VARIANT=$(ECO_VARIANT) ULSC_ECO_DB=$(2)/6_final.odb \
 # 5_route.sdc is skipped, because the variant has no route stage.
 ECO_FINISH = FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
+# A route that stops with DRT-1231 leaves the marker 6_eco_resume and the nets it named
+# (route_eco.tcl). The stage then runs again from its database before the route, at most three
+# times, each in a session of its own, as a second route in the stopped session starts from the
+# stopped route's state. $(1) is the flow call with the stage's arguments, $(2) its logs folder,
+# $(3) its results folder.
+eco_sessions = rm -f $(3)/6_eco_resume; \
+	$(call timed,$(2)/6_eco.log) $(1) RUN_LOG_NAME_STEM=6_eco run || { \
+	  for resume in 1 2 3; do \
+	    [ -f $(3)/6_eco_resume ] || exit 1; \
+	    rm -f $(3)/6_eco_resume; \
+	    $(call timed,$(2)/6_eco_resume$$resume.log) $(1) ULSC_ECO_RESUME=1 RUN_LOG_NAME_STEM=6_eco_resume$$resume run \
+	      && exit 0; \
+	  done; exit 1; }
+
 .PHONY: tile-eco top-eco
 
 # TILE
@@ -33,9 +47,8 @@ ECO_FINISH = FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 TILE_ECO_SOURCE ?= $(TILE_RESULTS)
 TILE_ECO_PARASITICS ?= $(call SIGNOFF_PARASITICS,ulsc_tile)
 tile-eco: tile-final
-	$(call timed,$(TILE_WORK)/logs/asap7/ulsc_tile/$(ECO_VARIANT)/6_eco.log) \
-	  $(TILE_FLOW) $(call eco_args,$(TILE_ECO_PARASITICS),$(TILE_ECO_SOURCE)) ULSC_ECO_POWER=1 ULSC_ECO_ANTENNA_ROUNDS=1 \
-	  ULSC_ECO_SETUP_MARGIN=20 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
+	$(call eco_sessions,$(TILE_FLOW) $(call eco_args,$(TILE_ECO_PARASITICS),$(TILE_ECO_SOURCE)) ULSC_ECO_POWER=1 \
+	  ULSC_ECO_ANTENNA_ROUNDS=1 ULSC_ECO_SETUP_MARGIN=20 RUN_SCRIPT=$(ECO_SCRIPT),$(TILE_WORK)/logs/asap7/ulsc_tile/$(ECO_VARIANT),$(TILE_FINAL))
 	$(TILE_FLOW) $(ECO_FINISH)
 
 # TOP
@@ -49,6 +62,7 @@ tile-eco: tile-final
 # and the rails after eleven iterations, which the same stage on the database itself never had,
 # so it reads the database.
 top-eco: top-final tile-abstract
-	$(call timed,$(TOP_WORK)/logs/asap7/ulsc_top/$(ECO_VARIANT)/6_eco.log) \
-	  $(TOP_FLOW_ROUTED) $(call eco_args,$(call SIGNOFF_PARASITICS,ulsc_top),$(TOP_RESULTS)) ULSC_ECO_POWER=1 ULSC_ECO_EDITS=$(CURDIR)/flow/scripts/top_reset_skew.tcl ULSC_ECO_SETUP_MARGIN=10 ULSC_ECO_SLEW_MARGIN=10 RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run
+	$(call eco_sessions,$(TOP_FLOW_ROUTED) $(call eco_args,$(call SIGNOFF_PARASITICS,ulsc_top),$(TOP_RESULTS)) ULSC_ECO_POWER=1 \
+	  ULSC_ECO_EDITS=$(CURDIR)/flow/scripts/top_reset_skew.tcl ULSC_ECO_SETUP_MARGIN=10 ULSC_ECO_SLEW_MARGIN=10 \
+	  RUN_SCRIPT=$(ECO_SCRIPT),$(TOP_WORK)/logs/asap7/ulsc_top/$(ECO_VARIANT),$(TOP_FINAL))
 	$(TOP_FLOW_ROUTED) $(ECO_FINISH)

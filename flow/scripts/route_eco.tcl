@@ -19,6 +19,13 @@ set threads [expr { [env_var_exists_and_non_empty ULSC_ECO_THREADS] ? $::env(ULS
 # the supply grid (ULSC_ECO_POWER = 1, power_repair.tcl).
 set timing_eco [expr { [env_var_exists_and_non_empty ULSC_ECO_TIMING] ? $::env(ULSC_ECO_TIMING) : 1 }]
 set power_eco [expr { [env_var_exists_and_non_empty ULSC_ECO_POWER] ? $::env(ULSC_ECO_POWER) : 0 }]
+# ULSC_ECO_RESUME = 1 starts from the database that the stage wrote before its route, after a
+# route that stopped with DRT-1231 (route_eco below).
+set resume [expr { [env_var_exists_and_non_empty ULSC_ECO_RESUME] && $::env(ULSC_ECO_RESUME) }]
+set eco_checkpoint $results_dir/6_eco_groute.odb
+set eco_counts $results_dir/6_eco_counts.tcl
+set eco_reroute_nets $results_dir/6_eco_reroute_nets.txt
+set eco_resume_marker $results_dir/6_eco_resume
 
 if { ![file isfile $eco_db] } {
   error "ECO database $eco_db does not exist"
@@ -67,7 +74,11 @@ proc net_pins { block } {
 }
 
 # After an ECO the router can stop on pins without an access point (DRT-1231), also on nets that
-# the ECO never touched. The wires of the named pins' nets are destroyed and the route runs once more.
+# the ECO never touched. A second route in the same session starts from the stopped route's state:
+# on tile run 62 it began at the 3,888 violations that the stopped route had reached and ended at
+# exactly that count after 64 iterations. The named pins' nets are therefore written to a list,
+# and the route runs again in a new session from the database written before it
+# (ULSC_ECO_RESUME = 1), with those nets' wires destroyed.
 proc route_eco { args } {
   set log_file $::env(REPORTS_DIR)/6_eco_route.log
   utl::teeFileBegin $log_file
@@ -92,19 +103,21 @@ proc route_eco { args } {
       set term [$block findITerm $pin]
     }
     if { $term != "NULL" && [$term getNet] != "NULL" } {
-      dict set nets [[$term getNet] getName] [$term getNet]
+      dict set nets [[$term getNet] getName] 1
     }
   }
   if { [dict size $nets] == 0 } {
     error "DRT-1231 named no pin that the ECO could find in $log_file"
   }
-  dict for {name net} $nets {
-    puts "ECO DRT-1231 on $name, rerouting it"
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
+  set stream [open $::eco_reroute_nets a]
+  foreach name [dict keys $nets] {
+    puts "ECO DRT-1231 on $name, to be rerouted in a new session"
+    puts $stream $name
   }
-  detailed_route {*}$args
+  close $stream
+  close [open $::eco_resume_marker w]
+  error "ECO route stopped with DRT-1231 on [dict size $nets] nets, listed in $::eco_reroute_nets:\
+    run the stage again with ULSC_ECO_RESUME = 1"
 }
 
 proc route_violations { report } {
@@ -124,7 +137,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # ULSC_ECO_RELINK = 1 the stage reads the database's DEF (the flow's 6_final.def beside it) with
 # today's LEFs instead, so that the top takes the tile view's current LEF, as sign-off's macros
 # check compares them (top run 35 kept the tree view's).
-if { [env_var_exists_and_non_empty ULSC_ECO_RELINK] && $::env(ULSC_ECO_RELINK) } {
+if { $resume } {
+  if { ![file isfile $eco_checkpoint] || ![file isfile $eco_counts] } {
+    error "ECO resume: $eco_checkpoint or $eco_counts is missing"
+  }
+  log_cmd read_db $eco_checkpoint
+} elseif { [env_var_exists_and_non_empty ULSC_ECO_RELINK] && $::env(ULSC_ECO_RELINK) } {
   set eco_def [file rootname $eco_db].def
   if { ![file isfile $eco_def] || [file mtime $eco_def] < [file mtime $eco_db] } {
     error "ECO relink: $eco_def is missing or older than $eco_db"
@@ -162,9 +180,10 @@ if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Sign-off's parasitics where a corner has them, else the flow's own extraction for every corner
+# Sign-off's parasitics where a corner has them, else the flow's own extraction for every corner.
+# A resumed stage reads none before its route.
 set flow_spef [file join [file dirname $eco_db] 6_final.spef]
-foreach corner $::env(CORNERS) {
+foreach corner [expr { $resume ? {} : $::env(CORNERS) }] {
   set variable ULSC_ECO_SPEF_[string toupper $corner]
   set spef [expr { [env_var_exists_and_non_empty $variable] ? $::env($variable) : $flow_spef }]
   if { ![file isfile $spef] } {
@@ -172,7 +191,9 @@ foreach corner $::env(CORNERS) {
   }
   log_cmd read_spef -corner $corner $spef
 }
-report_eco_slack before
+if { !$resume } {
+  report_eco_slack before
+}
 
 # NAMES
 # Verilog keeps nets and instances in one name space, so a net named like an instance makes the
@@ -180,7 +201,7 @@ report_eco_slack before
 # A net that keeps a port's name after the port was moved to another net reads as the port
 # itself in Verilog, which older top floorplans did at the west openings' outputs.
 set renamed 0
-foreach net [$block getNets] {
+foreach net [expr { $resume ? {} : [$block getNets] }] {
   set name [$net getName]
   set term [$block findBTerm $name]
   if { [$block findInst $name] != "NULL" } {
@@ -194,13 +215,16 @@ foreach net [$block getNets] {
 puts "ECO nets renamed: $renamed"
 
 # SUPPLY GRID
-if { $power_eco } {
+if { $power_eco && !$resume } {
   source $::env(ULSC_SCRIPTS)/power_repair.tcl
   ulsc_power_repair $block
 }
 set inserted 0
 set resized 0
 set removed 0
+if { $resume } {
+  source $eco_counts
+}
 set violations 0
 set antenna_nets [check_antennas]
 set route_note ""
@@ -208,11 +232,11 @@ if { !$timing_eco } {
   set route_note " (no route in this stage: the wires are the input database's)"
 }
 
-if { $timing_eco } {
+if { $timing_eco && [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+if { $timing_eco && !$resume } {
   # REPAIR
-  if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
-    set_dont_use $::env(DONT_USE_CELLS)
-  }
   log_cmd remove_fillers
   set before [instance_state $block]
   set pins_before [net_pins $block]
@@ -410,6 +434,31 @@ if { $timing_eco } {
   # detailed router, whose violations the stage counts below.
   log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/6_eco_congestion.rpt
 
+  # The database before the route, with its guides, from which a stopped route starts again.
+  log_cmd write_db $eco_checkpoint
+  set stream [open $eco_counts w]
+  puts $stream "set inserted $inserted\nset resized $resized\nset removed $removed"
+  close $stream
+  file delete $eco_reroute_nets
+}
+if { $timing_eco && $resume } {
+  set stream [open $eco_reroute_nets]
+  set names [split [string trim [read $stream]] "\n"]
+  close $stream
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      error "ECO resume: no net $name in $eco_checkpoint"
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO resume: wires of $name destroyed"
+  }
+}
+file delete $eco_resume_marker
+
+if { $timing_eco } {
   source_step_tcl PRE DETAIL_ROUTE
   set_propagated_clock [all_clocks]
   set route_args ""
