@@ -306,23 +306,24 @@ if { $timing_eco && !$resume } {
   log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_passes $repair_passes -verbose
 
-  # SCAN INPUT PADS
-  # The hold repair pads a scan input only where the flop that drives it keeps its setup margin on
-  # all its paths, and a scan flop's output usually also feeds the logic. On tile run 62 it left
+  # HOLD PADS
+  # The hold repair pads an input only where the cell that drives it keeps its setup margin on all
+  # its paths, and a scan flop's output usually also feeds the logic. On tile run 62 it left
   # 467 buffers and still -26.3 ps at FF on scan inputs in the twiddle generators, whose drivers'
   # functional paths are the tile's tightest, and -44.1 ps at the head of chain 0, which the port
-  # drives. A scan input still short of the hold margin at the fast corner is therefore padded
-  # on its own, one BUFx2 at a time beside the flop, at most twelve, while the scan path keeps the
-  # setup margin at the slow corner.
+  # drives; padding those scan inputs left -10.3 ps at FF on functional inputs. A cell input still
+  # short of the hold margin at the fast corner is therefore padded on its own, one BUFx2 at a
+  # time beside the cell, at most twelve, while its own paths keep the setup margin at the slow
+  # corner. Output ports are left to the repair.
   # The names are taken first, since an inserted buffer invalidates the paths found before it
   # (the stage stopped with signal 11 after the first pad).
   set scan_pads 0
   set scan_inputs {}
   foreach endpoint_path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
     -group_path_count 10000 -endpoint_path_count 1] {
-    set pin [get_property $endpoint_path endpoint]
-    if { [get_property $pin lib_pin_name] == "SI" } {
-      lappend scan_inputs [get_full_name $pin]
+    set pin_name [get_full_name [get_property $endpoint_path endpoint]]
+    if { [string first "/" $pin_name] >= 0 } {
+      lappend scan_inputs $pin_name
     }
   }
   foreach pin_name $scan_inputs {
@@ -344,13 +345,13 @@ if { $timing_eco && !$resume } {
       }
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin_name] \
         -location [list [expr { $x / double($units) }] [expr { $y / double($units) }]] \
-        -buffer_name eco_scan_pad_$scan_pads
+        -buffer_name eco_hold_pad_$scan_pads
       incr scan_pads
     }
-    puts [format "ECO scan input %s: %d pads, hold %.1f ps at FF, setup %.1f ps at SS" $pin_name $pad \
+    puts [format "ECO hold pad input %s: %d pads, hold %.1f ps at FF, setup %.1f ps at SS" $pin_name $pad \
       $hold $setup]
   }
-  puts "ECO scan input pads: $scan_pads on [llength $scan_inputs] scan inputs"
+  puts "ECO hold pads: $scan_pads on [llength $scan_inputs] inputs"
 
   set locked {}
   foreach inst [$block getInsts] {
