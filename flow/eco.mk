@@ -40,7 +40,9 @@ eco_sessions = rm -f $(3)/6_eco_resume; \
 # the tile takes one. The repair estimates the nets it changes, and the new route lays every net
 # again: repaired to 0.0 ps on sign-off's parasitics, run 60e1 read -42.0 ps on sign-off's
 # parasitics of its own route (bist_start into the MBIST collector). Setup is therefore repaired
-# with a 20 ps margin.
+# with a 20 ps margin. Hold pads may leave an input 10 ps of setup (route_eco.tcl): the ingress
+# data inputs of run 62 had 31 to 47 ps of setup at SS against -10.0 ps of hold at FF after the
+# repair.
 # TILE_ECO_SOURCE names the results folder that the stage reads (the routed tile by default) and
 # TILE_ECO_PARASITICS the sign-off parasitics that it takes where they are newer than that
 # database, for a second pass on an earlier ECO's result.
@@ -48,7 +50,7 @@ TILE_ECO_SOURCE ?= $(TILE_RESULTS)
 TILE_ECO_PARASITICS ?= $(call SIGNOFF_PARASITICS,ulsc_tile)
 tile-eco: tile-final
 	$(call eco_sessions,$(TILE_FLOW) $(call eco_args,$(TILE_ECO_PARASITICS),$(TILE_ECO_SOURCE)) ULSC_ECO_POWER=1 \
-	  ULSC_ECO_ANTENNA_ROUNDS=1 ULSC_ECO_SETUP_MARGIN=20 RUN_SCRIPT=$(ECO_SCRIPT),$(TILE_WORK)/logs/asap7/ulsc_tile/$(ECO_VARIANT),$(TILE_FINAL))
+	  ULSC_ECO_ANTENNA_ROUNDS=1 ULSC_ECO_SETUP_MARGIN=20 ULSC_ECO_PAD_SETUP_MARGIN=10 RUN_SCRIPT=$(ECO_SCRIPT),$(TILE_WORK)/logs/asap7/ulsc_tile/$(ECO_VARIANT),$(TILE_FINAL))
 	$(TILE_FLOW) $(ECO_FINISH)
 
 # TOP

@@ -8,7 +8,7 @@ database, else the flow's ``6_final.spef``, and writes a flow variant of its own
 routed database it starts from is kept. The flow then writes that variant's final report and GDS.
 
 The steps are the usual ones for an ECO on a routed block: fillers removed, incremental global
-route opened, setup repair, hold repair to 20 ps, detailed placement with every unchanged cell
+route opened, setup repair, hold repair to 5 ps, detailed placement with every unchanged cell
 locked, the wires of changed nets destroyed, incremental global route closed, detailed route,
 antenna repair, fill and supply connection. The stage fails when the router leaves a violation
 or an unrouted net, so the GDS is written only from a clean route.
@@ -27,8 +27,17 @@ Two points differ from the flow's own repair:
   routed database the resizer builds its buffer trees from global routes, and the nets that
   already carry wires have none, so buffering stops the tool (RSZ-0074). Hold repair still inserts
   buffers.
-- If the router stops on a pin without an access point (DRT-1231), the wires of the named pins'
-  nets are destroyed and the route runs once more.
+- Cell inputs that the hold repair leaves short of its margin at the fast corner are padded on
+  their own, one ``BUFx2`` at a time beside the cell, at most twelve, while the input's own paths
+  keep the setup margin plus 30 ps at the slow corner. The repair pads an input only where the
+  driving cell keeps its setup margin on all its paths, which a scan flop whose output also feeds
+  the logic often does not (tile run 62, ``runs/tile_run62.rst``).
+- The stage writes its database before the detailed route (``6_eco_groute.odb``, with the
+  guides). If the router stops on a pin without an access point (DRT-1231), the stage lists the
+  named pins' nets, leaves the marker ``6_eco_resume`` and fails; ``eco.mk`` then runs it again,
+  at most three times, with ``ULSC_ECO_RESUME = 1``, which reads that database, destroys the
+  listed nets' wires and routes. A second route in the stopped session instead started from the
+  stopped route's state and never left its violations (tile run 62e).
 
 Exercise on the flow's example design
 -------------------------------------
@@ -61,7 +70,8 @@ and hold misses after routing. Figures are the flow's own extraction, not sign-o
 
 The stage failed as it must on a missing database (make exits 2) and on a pin blocked by an
 obstruction with the router held to five rounds (four violations left, no GDS). The DRT-1231
-branch ran only against a stand-in router that raises that error, since a real case was not met.
+branch was first run against a stand-in router that raises that error; the tile's ECO stages of
+run 62 met it on the real router (``runs/tile_run62.rst``).
 
 Open
 ----

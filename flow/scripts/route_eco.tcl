@@ -58,6 +58,33 @@ proc instance_state { block } {
   return $state
 }
 
+# Threshold-voltage flavours of a cell share its outline, pins and obstructions, so a swap between
+# them leaves the cell's wires valid.
+proc master_footprint { name } {
+  if { [info exists ::footprints($name)] } {
+    return $::footprints($name)
+  }
+  set master [[ord::get_db] findMaster $name]
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend shapes [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  set ::footprints($name) $shapes
+  return $shapes
+}
+
+proc same_footprint { state_before state_after } {
+  return [expr { [lrange $state_before 1 end] == [lrange $state_after 1 end] &&
+    [master_footprint [lindex $state_before 0]] == [master_footprint [lindex $state_after 0]] }]
+}
+
 proc net_pins { block } {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -313,10 +340,14 @@ if { $timing_eco && !$resume } {
   # functional paths are the tile's tightest, and -44.1 ps at the head of chain 0, which the port
   # drives; padding those scan inputs left -10.3 ps at FF on functional inputs. A cell input still
   # short of the hold margin at the fast corner is therefore padded on its own, one BUFx2 at a
-  # time beside the cell, at most twelve, while its own paths keep the setup margin at the slow
-  # corner. Output ports are left to the repair.
+  # time beside the cell, at most twelve, while its own paths keep a setup margin at the slow
+  # corner. Output ports are left to the repair. A pad is one short net beside the cell, which
+  # the route hardly moves, so ULSC_ECO_PAD_SETUP_MARGIN may keep less than the stage's setup
+  # margin; a pad is added only while the input's setup exceeds it by 20 ps, about a BUFx2 at SS.
   # The names are taken first, since an inserted buffer invalidates the paths found before it
   # (the stage stopped with signal 11 after the first pad).
+  set pad_setup_margin [expr { [env_var_exists_and_non_empty ULSC_ECO_PAD_SETUP_MARGIN] ?
+    $::env(ULSC_ECO_PAD_SETUP_MARGIN) : $setup_margin }]
   set scan_pads 0
   set scan_inputs {}
   foreach endpoint_path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
@@ -340,7 +371,7 @@ if { $timing_eco && !$resume } {
       foreach path [find_timing_paths -to [get_pins $pin_name] -path_delay max -corner slow] {
         set setup [expr { min($setup, [get_property $path slack]) }]
       }
-      if { $hold >= $hold_margin || $setup < $setup_margin + 30.0 } {
+      if { $hold >= $hold_margin || $setup < $pad_setup_margin + 20.0 } {
         break
       }
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin_name] \
@@ -397,8 +428,12 @@ if { $timing_eco && !$resume } {
   }
   check_placement -verbose
 
-  # Destroy the wires of every net whose pins changed or whose cells moved or changed size. The
-  # resizer already drops them on most such nets, so this catches the rest.
+  # Destroy the wires of every net whose pins changed or whose cells moved or changed footprint.
+  # The resizer already drops them on some such nets, so this catches the rest. A net keeps its
+  # wires where its cells only changed threshold voltage: on tile run 62 the stage destroyed the
+  # wires of 3,478 nets, 1,070 of its 1,358 resizes were such swaps, and the rerouted nets came
+  # back with detours (80 um of wire became 215 um on one net, and setup fell from -2.8 ps to
+  # -139.4 ps there).
   set after [instance_state $block]
   set touched 0
   set destroyed 0
@@ -407,7 +442,8 @@ if { $timing_eco && !$resume } {
     set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins }]
     foreach iterm [$net getITerms] {
       set inst_name [[$iterm getInst] getName]
-      if { ![dict exists $before $inst_name] || [dict get $before $inst_name] != [dict get $after $inst_name] } {
+      if { ![dict exists $before $inst_name] ||
+        ![same_footprint [dict get $before $inst_name] [dict get $after $inst_name]] } {
         set changed 1
       }
     }
