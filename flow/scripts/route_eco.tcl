@@ -58,8 +58,8 @@ proc instance_state { block } {
   return $state
 }
 
-# Threshold-voltage flavours of a cell share its outline, pins and obstructions, so a swap between
-# them leaves the cell's wires valid.
+# Threshold-voltage flavours of a cell share its outline, pins and routing obstructions, and differ
+# only in their implant obstructions, so a swap between them leaves the cell's wires valid.
 proc master_footprint { name } {
   if { [info exists ::footprints($name)] } {
     return $::footprints($name)
@@ -69,12 +69,15 @@ proc master_footprint { name } {
   foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
-        lappend shapes [$mterm getName] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       }
     }
   }
   foreach box [$master getObstructions] {
-    lappend shapes [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    set layer [$box getTechLayer]
+    if { [$layer getType] in {ROUTING CUT} } {
+      lappend shapes [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
   }
   set ::footprints($name) $shapes
   return $shapes
