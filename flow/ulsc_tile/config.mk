@@ -68,10 +68,11 @@ export MAX_ROUTING_LAYER = M6
 # tracks, and the incremental route after repair then stopped (GRT-0232).
 export PRE_GLOBAL_ROUTE_TCL = $(ULSC_SCRIPTS)/tile_route_layers.tcl
 # The global route accepts single-track overflow (tile_route_layers.tcl) and leaves it to the
-# detailed router, so its parasitics are no better a guide for a repair than the tree's. Setup
-# and hold are repaired after the tree and again by the ECO stage on the routed tile, and not at
-# global route (run 61, where the repair at global route was not tried with congestion accepted).
-export SKIP_INCREMENTAL_REPAIR = 1
+# detailed router. Its parasitics still see the detours around the macros, which the estimates
+# after the tree do not, so slew and timing are repaired there. Without that repair (runs 61 and
+# 62) the routed tile had 37 pins over the slew limit on nets such as a 117 um span routed in
+# 249 um, which the ECO stage cannot buffer.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
