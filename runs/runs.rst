@@ -840,13 +840,17 @@ the clock tree on, timing uses the propagated tree.
    * - 62
      - tile RTL of commit 7258ddf from an empty build on a replaced machine, flow of run 61 with
        its global route made the default (commit e800ab6); 8 threads, detailed route at 10
-     - routed (1 h 11 min 56 s at 10 threads, 41.4 GB); ECO stage 62e failed: its route stalled
-       at 3,888 violations (-147.6 ps on its extraction); no views, no sign-off
+     - routed (1 h 11 min 56 s at 10 threads, 41.4 GB); ECO stage 62e failed: its second route in
+       the stopped session stalled at 3,888 violations; 62e1 and 62e2 routed clean (DRT-1231
+       rerouted in a new session), -139.4 and -113.9 ps on the flow's extraction; whole sign-off
+       run on 62e2; no views
      - -17.2 after placement repair, -24.5 after the tree's repair; routed, the flow's extraction
        with the func SDC and the committed budgets: -139.4 before the ECO, -92.2 after its slew
-       repair, -3.3 after its setup repair (before its route)
+       repair, -3.3 after its setup repair (before its route); 62e2 routed -113.9, sign-off
+       -113.9 at SS in func and mbist (187 and 245 endpoints)
      - -3,263.5 routed before the ECO
-     - -41.1 after the tree's repair; routed -46.9 at FF before the ECO
+     - -41.1 after the tree's repair; routed -46.9 at FF before the ECO; 62e2 sign-off -4.8 at FF
+       (ingress data inputs, 10 endpoints)
      - 16 single-track gcells after thirty rounds, accepted, as run 61
      - 0 router violations after 7 passes
      - n/a

@@ -145,13 +145,94 @@ at SS. What the repair still left, -10.3 ps at FF over 94.8 ps, is on functional
 
 The stage's route then failed. The router stopped once on a pin without an access point
 (DRT-1231, a scan-enable pin in the twiddle generator), and the stage destroyed that net's wires
-and routed again as designed. The second route fell from 10,481 violations to 3,888 in its
-third pass and stayed at exactly 3,888 for the remaining passes: 1,760 shorts, 1,329 end-of-line
-keep-outs, 501 spacing, spread over the whole tile, many against VSS. The stage failed on them
-after 1 h 8 min 30 s (43.5 GB), and its extraction of that route reads -147.6 ps. Whether the
-37 pads, the slew buffers or the second route after DRT-1231 caused this was not found; run
-60e1's ECO stage, without the padding, routed clean. No ECO result exists, so the tile's views,
-the top's finish and ECO stages and both sign-offs were not run in this session.
+and routed again in the same session. The second route began at the 3,888 violations that the
+stopped route had reached (its first pass read "10% with 3888 violations"), fell from 10,481 to
+3,888 in its third pass and stayed at exactly 3,888 for the remaining passes: 1,760 shorts,
+1,329 end-of-line keep-outs, 501 spacing, spread over the whole tile, many against VSS. These
+are the stopped route's state, not the layout's. The stage failed on them after 1 h 8 min 30 s
+(43.5 GB), and its extraction of that route reads -147.6 ps.
+
+ECO stages 62e1 and 62e2
+------------------------
+
+The stage now writes its database before the detailed route and, on DRT-1231, starts the route
+again in a new session from that database with the named nets' wires destroyed (commit b2c4600,
+``runs/eco_stage.rst``). Both passes below met DRT-1231 on the same scan-enable pin in the
+first session, about 12 minutes into the route, and routed clean in the second. Both read run
+62's routed tile with the flow's extraction, at 8 threads.
+
+.. list-table:: Tile ECO stages on run 62 (the flow's extraction, setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - Pass
+     - Wires destroyed
+     - Setup repaired (estimate)
+     - Hold repaired
+     - Routed setup
+     - Routed hold
+     - Router
+   * - 62e1, commit 73d88ac
+     - 3,478
+     - -3.3 ps
+     - -10.3 ps, TNS -94.6 ps (39 pads on 62 inputs)
+     - -139.4 ps, TNS -11,477 ps
+     - -10.0 ps
+     - 0 violations after 7 passes; 21 min + 55 min 43 s, 42.5 GB
+   * - 62e2, commit 9769c2c
+     - 1,398
+     - -3.3 ps
+     - -3.9 ps, TNS -21.5 ps (66 pads)
+     - -113.9 ps, TNS -8,142 ps
+     - -5.1 ps
+     - 0 violations after 7 passes; 25 min + 1 h 3 min 45 s, 42.0 GB
+
+In 62e1 the worst endpoint, ``u_engine/g_lane[0].u_multiplier/ir_high[23]``, had read -2.8 ps
+before the stage. The sizing had taken ``u_engine/_07828_`` from INVx3 to INVx4, so its net
+lost its wires, and the new route laid 215 um where the old one had 80 um: 41.5 fF, 409 ps of
+slew at the far AND2 and 136 ps of wire delay. The stage had destroyed every net of a resized
+cell, and 1,070 of its 1,358 resizes were threshold-voltage swaps, whose cells keep their
+outline and pins. From 62e2 on such nets keep their wires (commits 52f4573 and 9769c2c), which took the
+destroyed nets from 3,478 to 1,398.
+
+The threshold swaps also made the ingress data inputs' hold worse: ``din_data[8]`` into
+``u_ingress/beat_data[8]`` went from -2.0 ps before the stage to -10.0 ps, since its AND3 and
+AO21 became SLVT for setup. These registers are clocked 42 ps after the tile's mean at FF and
+36 ps before it at SS (their branch has more wire than the mean), so the budget's window is
+narrow at both ends: 31 to 47 ps of setup at SS against -10 ps of hold at FF. Hold pads may now
+leave such an input 10 ps of setup (``ULSC_ECO_PAD_SETUP_MARGIN``), which took the worst hold to
+-3.9 ps before the route and -5.1 ps after it.
+
+62e2 still routes at -113.9 ps. Its worst path, into ``u_sorter/u_drain/pair_data[19]``, runs
+through ``u_sorter/u_drain/place17721`` (BUFx3) driving one OR3 117 um away in the same row over
+249 um of wire, 37.9 fF and 465 ps of slew at the load. That net was the same in run 62 before
+the stage (one of 37 pins over the 320 ps limit there, worst 566 ps), and the stage's slew repair
+found only 12 violations, so it does not see these detours, and its setup repair cannot buffer
+on a routed tile. The global route sees them, and runs 61 and 62 skipped the repair there. The
+tile therefore repairs at global route again (run 63, commit 913bce0).
+
+Sign-off of 62e2
+----------------
+
+``signoff run signoff/ulsc_tile.toml -D build=... -j 4`` on 62e2, beside the global route of run
+63. Every check passes but these:
+
+- slack (open): setup -113.9 ps at SS in func (187 of 23,705 endpoints, TNS -4,892 ps) and mbist
+  (245, TNS -8,387 ps), the sorter's drain path above; hold -4.8 ps at FF from ``din_data[15]``
+  into ``u_ingress/beat_data[15]`` (10 endpoints in func and shift, 8 in mbist, TNS -21.5 ps),
+  the flow's -5.1 ps within a fraction of a picosecond.
+- electrical (fail): two pins over the 320 ps slew limit, ``u_sorter/u_drain/_1688_/A`` at
+  485.5 ps (SS) on the 249 um net above and ``place23049/A`` at 357.2 ps, both in run 62's list
+  before the ECO.
+
+DRC (110 of 546 windows, 62,753 markers in 14 rules that stock blocks break too), LVS, routing,
+rtl (73 of 36,470 compare points on 20,000 random cycles, the rest proved), gatesim, equiv,
+crossings, clocks, coverage, macros, ir, power and the rest pass.
+The mutant check passes with the survivors 17 and 92 of the RTL's record. The record check
+fails, since setup is 84 ps below the recorded -29.6 ps of run 60e1; the figures were not
+recorded. The call took 1 h 29 min::
+
+  SIGNOFF FAIL ulsc_tile (not signed off): 26 passed; failed: electrical, record; open: slack;
+  not applicable: frozen, antenna, rebuilt, levels, faults
 
 Pictures
 --------

@@ -93,7 +93,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Tile hold buffers | under 1,500 | run 60: 2,244 (1,696 after the tree, 548 at global route); run 57: 1,809 | runs 60 and 57 |
 | Tile detailed route | about 1 h and under 28 GB | run 62 (current RTL): 1 h 12 min at 10 threads, 41.4 GB, 0 violations after 7 passes from a global route with 16 gcells of overflow (run 61 the same passes in 1 h 23 min beside other runs); run 60: 1 h 25 min at 8 threads, 38.0 GiB, 0 violations after 8 iterations (this machine); run 57: 1 h 36 min at 10 threads, 37.8 GiB | runs 60 and 57 |
 | `make signoff` from an empty build | within about 6.5 h, top DRC included | not yet run whole; the tile took 2 h 47 min of timed steps to its routed database and views (run 60, this machine), the top 23 min to global route beside it | open |
-| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | tile run 60e1 (sign-off, after its ECO against top run 35's port budgets): setup -29.6 ps at SS in mbist (128 endpoints, TNS -1,765 ps, `bist_start` into `u_mbist/first_fail`), -14.8 ps in func (3 endpoints), met at TT, FF and in shift; hold met in every mode at every corner (+2.1 ps). Top run 35e (sign-off, after its ECO on run 60e1's views): setup -11.3 ps at SS at one endpoint (pair 3's ingress station into `u_tile6/din_valid`, func and mbist), hold met everywhere (+5.5 ps at FF). Earlier: tile run 60 before its ECO -24.4 ps, top run 35 -96.6 ps, tile run 57e -22.7 ps, top run 34 -53.9 ps | runs 60e1 and 35e whole sign-off runs ([runs/tile_run60e.rst](runs/tile_run60e.rst)) |
+| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | current RTL: tile 62e2 (whole sign-off run, [runs/tile_run62.rst](runs/tile_run62.rst)) setup -113.9 ps at SS in func and mbist, hold -4.8 ps at FF, two pins over the slew limit; no top run on it yet. RTL before commit 7258ddf: tile run 60e1 (sign-off, after its ECO against top run 35's port budgets): setup -29.6 ps at SS in mbist (128 endpoints, TNS -1,765 ps, `bist_start` into `u_mbist/first_fail`), -14.8 ps in func (3 endpoints), met at TT, FF and in shift; hold met in every mode at every corner (+2.1 ps). Top run 35e (sign-off, after its ECO on run 60e1's views): setup -11.3 ps at SS at one endpoint (pair 3's ingress station into `u_tile6/din_valid`, func and mbist), hold met everywhere (+5.5 ps at FF). Earlier: tile run 60 before its ECO -24.4 ps, top run 35 -96.6 ps, tile run 57e -22.7 ps, top run 34 -53.9 ps | runs 60e1 and 35e whole sign-off runs ([runs/tile_run60e.rst](runs/tile_run60e.rst)) |
 | Static IR drop | 1.0% tile, 2.0% top | tile: sign-off's ir passes on run 60e1; fed only at the top's M7 landings, as in the top, 0.81% (VDD) / 0.72% (VSS) on routed run 60e1 (`make tile-ir-landings`, run 58's grid, an estimate; run 57's coarser grid read 1.71% / 1.74%). Top run 35, fed at the plan's bumps (891 points a rail): 0.93% (VDD) and 1.05% (VSS), sign-off's ir; top run 34, fed over the whole M9 straps: 0.84% (VDD) and 0.92% (VSS), sign-off's check with each tile's current drawn at the M7 landings that its view states (tile power 157.1 mW from its own run, on fakeram views: an estimate) | run 34 whole sign-off run; [runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst) |
 | DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile run 60e1 passes; top run 35e passes, 981 of 4,905 windows, 613,601 markers in 17 rules that stock blocks break too (not judged), none in any other rule, 2 h 19 min at `-j 6` (13 min of it cutting the 240.7 MB GDS into windows); top run 34 passed the same way | runs 60e1 and 35e, whole sign-off runs |
 | LVS (metal and vias traced to every pin) | clean | tile run 60e1 and top run 35e pass (macros and tiles as black boxes) | sign-off |
@@ -147,14 +147,16 @@ Closed so far:
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
 - Layout of the current RTL (commit 7258ddf), runs 62 and 37 ([runs/tile_run62.rst](runs/tile_run62.rst)):
-  both routed with 0 router violations (tile 1 h 12 min, 41.4 GB at 10 threads, from a global
-  route that leaves 16 single-track overflows to the detailed router; top 42 min, 26.2 GB at 6
-  threads). The routed tile reads -139.4 ps setup and -46.9 ps hold at FF before its ECO (the
-  flow's extraction), since no repair ran at global route. The ECO stage (62e) repaired that to
-  -3.3 ps and, with scan inputs now padded on their own, hold to -10.3 ps at FF, but its route
-  stalled at 3,888 violations over the whole tile (-147.6 ps on its extraction), so no ECO
-  result, views, top ECO, sign-off or flat timing exist on this RTL, and the rows below are of
-  runs 60e1 and 35e. The top misses the core reset pin's one-period bound by 53.5 ps at global
+  both routed with 0 router violations. The tile's ECO stage now starts a route that stops on a
+  pin without an access point (DRT-1231) again in a new session, keeps the wires of cells that
+  only change threshold voltage, and pads inputs that the hold repair leaves short. Its passes
+  62e1 and 62e2 routed clean, but 62e2's whole sign-off run reads setup -113.9 ps at SS, hold
+  -4.8 ps at FF at the ingress data inputs and two pins over the slew limit. Run 62 had skipped
+  the repair at global route, which alone sees nets detoured around the macros (a 117 um span
+  routed in 249 um), and the ECO stage cannot buffer a routed net. Tile run 63 repairs at global
+  route again (-37.6 ps there after its setup repair) and is not yet routed, so no tile views,
+  top ECO, top sign-off or flat timing exist on this RTL, and the rows below are of runs 60e1
+  and 35e. The top misses the core reset pin's one-period bound by 53.5 ps at global
   route: the tile's mean register latency (361.2 ps) puts the spine's mean clock arrival at
   720.7 ps, which leaves about 100 ps for 207 um of wire from the pin to the synchronizer; two
   attempts with the synchronizers at the pin cost the rest of the top's placement more (-87.0 ps
