@@ -874,3 +874,18 @@ the clock tree on, timing uses the propagated tree.
      - n/a
      - n/a
      - :doc:`tile_run62`
+   * - 63
+     - tile RTL of commit 7258ddf, run 62's database after the tree, with the repair at global
+       route on again (commit 913bce0); 10 threads
+     - global route with repair (2 h 2 min, 3.7 GB); detailed route started, not in the record
+     - -102.9 at global route before its repair, -37.6 after the setup repair, -39.2 at the end of
+       the stage
+     - -2,786.7 after the setup repair
+     - +0.2 after the hold repair (12 ps margin not reached at one scan input)
+     - 16 single-track gcells after thirty rounds, accepted
+     - not routed in the record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_run63`
