@@ -847,7 +847,8 @@ Rules for the user
    * - Ring
      - Send the next request only after the response to the last one
    * - Bursts
-     - Send the bursts of a symbol period in radio order (AxC 0 to 47)
+     - Send the bursts of a symbol period in radio order (AxC 0 to 47). Every AxC of a tile must
+       carry the same subframe and symbol in one symbol period (common frame timing)
    * - Message order
      - For each AxC symbol, send its section descriptors with the final one last, within the
        deadline below, and at most 69 symbols ahead

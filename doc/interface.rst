@@ -165,7 +165,9 @@ AxC ``a`` goes to tile ``a % 8`` as local AxC ``a / 8``. The carrier of each loc
 the tile's ``CARRIER`` register. The spine accepts any order of bursts. A burst for a tile whose
 three buffers are all busy stalls the port until a buffer is free, so the upstream should send the
 bursts of one symbol period in radio order (AxC 0 to 47). In that order the eight tiles take
-consecutive bursts and the port never waits on a single tile.
+consecutive bursts and the port never waits on a single tile. Every AxC of a tile must carry the
+same subframe and symbol in one symbol period (common frame timing), since the tile drops stale
+descriptors and retires swaps by comparing one AxC's symbol with another's.
 
 The spine discards a burst whose tag has ``in_axc`` of 48 or more, ``in_sym`` over 13 or ``in_sf``
 over 9, accepting all its beats, and increments ``BAD_TAG``. A tile serves local AxC 0 to
@@ -264,8 +266,9 @@ otherwise.
 When the FFT of a job ends, the tile looks at the descriptors it holds:
 
 - Descriptors behind the job are stale, whatever their AxC. They are dropped and counted in
-  ``DESC_STALE``. In radio order a descriptor behind a job of any AxC of the tile can no longer
-  meet its own job, so a burst sent a whole symbol out of that order finds its descriptors gone.
+  ``DESC_STALE``. With common frame timing and bursts in radio order, a descriptor behind a job
+  of any AxC of the tile can no longer meet its own job, so a burst sent a whole symbol out of
+  that order finds its descriptors gone.
 - If the descriptor marked final for the job's symbol has arrived, the job runs. Each PUSCH
   section is despread in descriptor order, and then every section is sent in descriptor order.
 - Otherwise the job is released without output and counted in ``JOB_EMPTY``. Its descriptors are
@@ -273,7 +276,8 @@ When the FFT of a job ends, the tile looks at the descriptors it holds:
 
 A tile holds 32 descriptors. A descriptor keeps its slot until it is dropped or its section has been
 read out of the buffer for egress, so the room is 32 less the descriptors that wait for their job
-and those whose sections are still to be sent. A descriptor that finds the store full is dropped and
+and those whose sections have not been read out. A section is read out while it is sent, before its
+last beat leaves. A descriptor that finds the store full is dropped and
 counted in ``DESC_OVERFLOW``. Sections of one symbol should not overlap. If they do, the PUSCH
 sections are despread in place in descriptor order, so a later section that covers the same PRBs
 reads the despread samples of the earlier one. None of these cases stalls a port.
