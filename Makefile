@@ -106,8 +106,9 @@ unit:
 	tb/unit/ring/run.sh
 	tb/unit/reset/run.sh $(BUILD)/reset
 
-# The ring bench and the tile's own-port bench in CI: the bridge's answers around a core reset and
-# the tile's ports in MBIST mode are seen only there. The tile bench exits normally on a failure,
+# The ring bench, the tile's own-port bench and its deadline bench in CI: the bridge's answers
+# around a core reset, the tile's ports in MBIST mode and the descriptor deadline are seen only
+# there. The tile bench exits normally on a failure,
 # so its verdict is read from the log.
 UNIT_CI_DIR = $(abspath $(BUILD))/unit_ci
 unit-ci:
@@ -120,6 +121,9 @@ unit-ci:
 	    || { echo "unit bench $$bench: no BENCH PASS"; exit 1; }; \
 	  echo "unit $$bench: BENCH PASS"; \
 	done
+	$(MAKE) -C tb/unit/tile deadline BUILD=$(UNIT_CI_DIR)/tile > $(UNIT_CI_DIR)/deadline.log 2>&1 \
+	  || { tail -20 $(UNIT_CI_DIR)/deadline.log; exit 1; }
+	grep "^deadline" $(UNIT_CI_DIR)/deadline.log
 
 # The frozen reset synchronizer, whose pins reset both stages, must fail the reset bench with
 # copies that differ.

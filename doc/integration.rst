@@ -866,10 +866,12 @@ A job's descriptors must reach the tile before its FFT ends, and a swap before t
 inverse transform, which comes later. The FFT ends 6,283 cycles after the engine takes the job at 20
 MHz and two lanes (engine notes, "Cycle budget"), but that start is not seen at the ports. The
 engine takes a job at the earliest just after the last beat of its burst, and later while it is
-busy, so the deadline is counted from that beat. A descriptor or swap accepted on the control port
-(``dsc_`` at the tile) no later than the cycles below after the burst's last beat is in time. The
-figures were measured for descriptors on the design, at the level named. The other lane counts and
-carriers have not been measured.
+busy, so the deadline is counted from that beat. A descriptor or swap whose last word is accepted on
+the control port (``dsc_`` at the tile) no more than the cycles below after the ``clk`` edge that
+takes the burst's last beat is in time. The figures were measured for descriptors on the design at
+the tile's ports, one job with no other traffic (``make -C tb/unit/tile deadline``, which fails if
+a figure changes). At two lanes the top's ports gave the same figures. Three lanes have not been
+measured.
 
 .. list-table:: Deadline after the burst's last beat
    :header-rows: 1
@@ -877,19 +879,18 @@ carriers have not been measured.
    * - LANES
      - Carrier
      - Deadline (``clk`` cycles)
-     - Measured at
    * - 2
      - 20 MHz
      - 6,286
-     - the top's ports
    * - 2
      - 15 MHz
      - 4,749
-     - the top's ports
    * - 1
      - 20 MHz
-     - 12,428
-     - the tile's ports
+     - 12,429
+   * - 1
+     - 15 MHz
+     - 9,356
 
 Open items
 ----------

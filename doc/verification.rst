@@ -256,7 +256,11 @@ Checks inside the design
 
 Three checks read signals inside ``ulsc_top`` or run a unit alone, which the sign-off's bench
 may not, so they run outside it. CI also runs the ring bench (``tb/unit/ring/run.sh``, with its
-core reset sweeps) and the tile's unit bench (``make unit-ci``).
+core reset sweeps), the tile's unit bench and its deadline bench (``make unit-ci``). The deadline
+bench finds, at one and two lanes and either carrier, the last cycle after a burst's last beat at
+which the job's final descriptor is still in time, and fails if a figure differs from the table in
+the integration notes. Run with a wrong expected figure (``DEADLINE_ARGS_2=+expect_20=6285``), it
+fails.
 
 - Egress latency (design review R17). ``tb/ulsc_latency_tb.sv`` wraps the bench and feeds each
   tile's ``dout_valid`` and ``dout_ready`` to ``tb/egress_latency_check.sv``. Every beat,

@@ -1,4 +1,4 @@
-# Unit benches of the tile units: make -C tb/unit/tile [bfp_packer|ingress|drain_address|tile|tile_identity]
+# Unit benches of the tile units: make -C tb/unit/tile [bfp_packer|ingress|drain_address|tile|tile_identity|deadline]
 ROOT   := $(abspath ../../..)
 BUILD  := $(ROOT)/build/tile/unit
 RTL    := $(ROOT)/rtl/tile
@@ -16,7 +16,7 @@ TILE_RTL := $(COMMON)/clock_gate.sv $(COMMON)/sram_256x64.sv $(COMMON)/sram_256x
   $(RTL)/tile_ring_node.sv $(RTL)/tile_mbist.sv $(addprefix $(RTL)/,$(addsuffix .sv,$(OWN)))
 ENGINE_RTL := $(RTL)/engine_pkg.sv $(filter-out $(RTL)/engine_pkg.sv $(TILE_RTL),$(wildcard $(RTL)/*.sv))
 
-all: bfp_packer ingress drain_address tile tile_identity
+all: bfp_packer ingress drain_address tile tile_identity deadline
 
 bfp_packer:
 	mkdir -p $(BUILD)/$@
@@ -53,4 +53,21 @@ tile_identity:
 	  $(BUILD)/$@/src/fft_engine.sv $(BUILD)/$@/src/drain_address.sv $(KIT_MODELS)
 	$(BUILD)/$@/Vtile_tb +payload
 
-.PHONY: all bfp_packer ingress drain_address tile tile_identity
+# Deadline of a job's final descriptor after its burst's last beat, at one and two lanes and either
+# carrier (DEADLINE_ARGS_1 or DEADLINE_ARGS_2 set to +expect_15=N or +expect_20=N replaces an
+# expected figure at that lane count). Both lane counts run before the target fails.
+DEADLINE_ARGS_1 ?=
+DEADLINE_ARGS_2 ?=
+
+deadline:
+	mkdir -p $(BUILD)/$@
+	PYTHONPATH=$(ROOT)/model $(PYTHON) -c 'import twiddle; print("\n".join("%08x" % word for word in twiddle.table_contents()))' \
+	  > $(BUILD)/$@/tables.mem
+	verilator $(VFLAGS) --top-module deadline_tb -GLANES=1 -Mdir $(BUILD)/$@/lanes1 $(MODELS) deadline_tb.sv $(TILE_RTL) $(ENGINE_RTL) $(KIT_MODELS)
+	verilator $(VFLAGS) --top-module deadline_tb -GLANES=2 -Mdir $(BUILD)/$@/lanes2 $(MODELS) deadline_tb.sv $(TILE_RTL) $(ENGINE_RTL) $(KIT_MODELS)
+	status=0; \
+	$(BUILD)/$@/lanes1/Vdeadline_tb +tables=$(BUILD)/$@/tables.mem $(DEADLINE_ARGS_1) || status=1; \
+	$(BUILD)/$@/lanes2/Vdeadline_tb +tables=$(BUILD)/$@/tables.mem $(DEADLINE_ARGS_2) || status=1; \
+	exit $$status
+
+.PHONY: all bfp_packer ingress drain_address tile tile_identity deadline

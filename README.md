@@ -209,7 +209,7 @@ OpenSTA, Verilator, Icarus Verilog, and Python 3 with NumPy and pytest.
 ```sh
 make test                                  # what CI runs (.ci/run)
 make formal                                # proof that the ring node's read word is loaded before it is read
-make unit-ci                               # ring bench with its core reset sweeps, and the tile's unit bench (in CI)
+make unit-ci                               # ring bench with its core reset sweeps, the tile's unit and deadline benches (in CI)
 make -f tb/bench.mk run TEST=workload      # one bench run
 make tile-place                            # tile through detailed placement
 make top-place                             # top through placement
