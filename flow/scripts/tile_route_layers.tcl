@@ -27,16 +27,3 @@ if {[info commands ulsc_global_route] eq ""} {
 # and the parasitics estimate after it stops (EST-0005), so antennas are left to the detailed
 # route stage and the ECO stage.
 set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
-
-# HOLD REPAIR PASSES
-# On run 63's tree the hold repair after the global route spent 1 h 35 min in several hundred
-# passes on one scan input of a twiddle generator without reaching the margin, since the scan
-# flop that drives it also drives the tile's tightest functional paths. Setup is repaired as the
-# flow does, and hold in at most 40 passes. The ECO stage pads each input that is still short.
-if {[info commands ulsc_repair_timing_helper] eq ""} {
-  rename repair_timing_helper ulsc_repair_timing_helper
-  proc repair_timing_helper {args} {
-    ulsc_repair_timing_helper -setup {*}$args
-    ulsc_repair_timing_helper -hold -max_passes 40 {*}$args
-  }
-}
