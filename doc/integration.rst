@@ -895,12 +895,11 @@ measured.
 Open items
 ----------
 
-- Neither level is signed off. The current RTL is laid out as tile run 62 and top run 37
-  (runs/tile_run62.rst). Tile run 62's ECO result misses setup by 113.9 ps at SS in its whole
-  sign-off run, and the tile is being laid out again with the repair at global route (run 63,
-  runs/tile_run63.rst), so no views of the current RTL are handed over yet and the top has not
-  been through its ECO stage or sign-off on it. The figures here are of the RTL before it
-  (runs/tile_run60e.rst).
+- Neither level is signed off. The current RTL is laid out as tile run 64 and top run 38
+  (runs/tile_run64.rst). The tile has no ECO result or views on it yet, and the top has not been
+  through its ECO stage or sign-off on it. Tile run 62e2, the same RTL without the repair at global
+  route, missed setup by 113.9 ps at SS in its whole sign-off run (runs/tile_run62.rst). The
+  figures here are of the RTL before it (runs/tile_run60e.rst).
   Tile run 60e1, closed against the budgets
   of routed top run 35, passes every sign-off check but slack: setup -29.6 ps at SS in mbist
   (``bist_start`` into the MBIST collector) and -14.8 ps in func, hold met everywhere. Top run

@@ -877,15 +877,49 @@ the clock tree on, timing uses the propagated tree.
    * - 63
      - tile RTL of commit 7258ddf, run 62's database after the tree, with the repair at global
        route on again (commit 913bce0); 10 threads
-     - global route with repair (2 h 2 min, 3.7 GB); detailed route started, not in the record
+     - global route with repair (2 h 2 min, 3.7 GB); its detailed route was lost with the machine
      - -102.9 at global route before its repair, -37.6 after the setup repair, -39.2 at the end of
        the stage
      - -2,786.7 after the setup repair
      - +0.2 after the hold repair (12 ps margin not reached at one scan input)
+     - 16 single-track gcells after thirty rounds, accepted
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_run63`
+   * - 64
+     - tile RTL of commit 7258ddf from an empty build on a replaced machine, the flow of run 63
+       with the hold repair at global route held to 40 passes (commit 0faa0ce, taken back in
+       commit b975a37); 8 threads to the tree, 10 from global route on
+     - global route with repair (2 h 30 min 44 s, 3.7 GB); detailed route not in the record
+     - -17.2 after placement repair, -24.5 after the tree's repair, as run 62; -102.9 at global
+       route before its repair, -37.6 after the setup repair, -39.2 at the end of the stage, as
+       run 63
+     - -2,786.7 after the setup repair
+     - -41.1 after the tree's repair; -44.9 after the hold repair at global route (TNS -340.0,
+       stopped at the pass limit, one twiddle scan input)
      - 16 single-track gcells after thirty rounds, accepted
      - not routed in the record
      - n/a
      - n/a
      - n/a
      - n/a
-     - :doc:`tile_run63`
+     - :doc:`tile_run64`
+   * - 38
+     - top of commit 7258ddf on run 64's floorplan and tree views, the flow of run 37; 4 threads,
+       detailed route at 5 beside the tile's global route
+     - routed (1 h 30 min 19 s at 5 threads beside the tile's global route, 26.3 GB); no finish or
+       ECO stage, since the tile has none yet; no sign-off
+     - -13.7 after the tree's repair, -53.5 after the repair at global route (the core reset pin
+       into ``u_reset_sync/u_core/first_stage``), as run 37
+     - -84.1 at global route
+     - +19.2 at global route; 2,727 hold buffers after the tree, 38 at global route
+     - 0
+     - 0 router violations after 7 passes (4,598, 675, 419, 4, 3, 3, 0)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_run64`

@@ -50,8 +50,9 @@ overflow as designed.
 Open
 ----
 
-- The detailed route started at 14:08 at 10 threads; its result, the ECO stage, the tile's views,
-  the top's ECO stage, both sign-offs and flat timing on this run are not in this record.
+- The detailed route started at 14:08 at 10 threads. The machine was replaced before its result
+  was read, and the build folder went with it. Run 64 repeats the run from an empty build
+  (``runs/tile_run64.rst``).
 - Setup at global route is -39.2 ps against run 62's -24.5 ps after the tree; the setup repair
   stopped at 308 endpoints, mostly in the lane multipliers and the butterfly.
 

@@ -25,12 +25,14 @@ within 70 symbols was skipped, a core reset just after a ring response could tur
 zero data, and a tile's control port could take a word right after a reset with `mbist_mode`
 high. Each fault has a test that fails on the old RTL and passes on the new one (bench runs
 `short_sections` and `held_messages`, the ring bench's core reset sweep of reads, the tile unit
-bench's MBIST-mode port check), and CI runs them all. Both levels are laid out on that RTL as
-tile run 62 and top run 37 ([runs/tile_run62.rst](runs/tile_run62.rst)), each routed with 0
-router violations, but the tile's ECO stage failed (its route stalled at 3,888 violations), so
-neither level has views, an ECO result or a sign-off run on this RTL. Every sign-off figure below
-is of the RTL before that commit (runs 60e1 and 35e), which the current layout no longer
-reflects.
+bench's MBIST-mode port check), and CI runs them all. That RTL was laid out again from an empty
+build as tile run 64 and top run 38 ([runs/tile_run64.rst](runs/tile_run64.rst)): the tile
+went through global route, with the repair there that run 62 lacked, and the top routed with 0
+router violations on the tile's tree views. Neither level has an ECO result, views or a sign-off
+run on this RTL yet. Tile run 62e2 (the same RTL without the repair at global route) read setup
+-113.9 ps at SS in its whole sign-off run ([runs/tile_run62.rst](runs/tile_run62.rst)). Every
+other sign-off figure below is of the RTL before that commit (runs 60e1 and 35e), which the
+current layout no longer reflects.
 
 Runs 60e1 and 35e took both levels through their ECO stages against the port budgets that the
 routed top leaves each tile ([runs/tile_run60e.rst](runs/tile_run60e.rst)). Each level then
@@ -93,7 +95,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Tile hold buffers | under 1,500 | run 60: 2,244 (1,696 after the tree, 548 at global route); run 57: 1,809 | runs 60 and 57 |
 | Tile detailed route | about 1 h and under 28 GB | run 62 (current RTL): 1 h 12 min at 10 threads, 41.4 GB, 0 violations after 7 passes from a global route with 16 gcells of overflow (run 61 the same passes in 1 h 23 min beside other runs); run 60: 1 h 25 min at 8 threads, 38.0 GiB, 0 violations after 8 iterations (this machine); run 57: 1 h 36 min at 10 threads, 37.8 GiB | runs 60 and 57 |
 | `make signoff` from an empty build | within about 6.5 h, top DRC included | not yet run whole; the tile took 2 h 47 min of timed steps to its routed database and views (run 60, this machine), the top 23 min to global route beside it | open |
-| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | current RTL: tile 62e2 (whole sign-off run, [runs/tile_run62.rst](runs/tile_run62.rst)) setup -113.9 ps at SS in func and mbist, hold -4.8 ps at FF, two pins over the slew limit; no top run on it yet. RTL before commit 7258ddf: tile run 60e1 (sign-off, after its ECO against top run 35's port budgets): setup -29.6 ps at SS in mbist (128 endpoints, TNS -1,765 ps, `bist_start` into `u_mbist/first_fail`), -14.8 ps in func (3 endpoints), met at TT, FF and in shift; hold met in every mode at every corner (+2.1 ps). Top run 35e (sign-off, after its ECO on run 60e1's views): setup -11.3 ps at SS at one endpoint (pair 3's ingress station into `u_tile6/din_valid`, func and mbist), hold met everywhere (+5.5 ps at FF). Earlier: tile run 60 before its ECO -24.4 ps, top run 35 -96.6 ps, tile run 57e -22.7 ps, top run 34 -53.9 ps | runs 60e1 and 35e whole sign-off runs ([runs/tile_run60e.rst](runs/tile_run60e.rst)) |
+| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | current RTL: tile 62e2 (whole sign-off run, [runs/tile_run62.rst](runs/tile_run62.rst)) setup -113.9 ps at SS in func and mbist, hold -4.8 ps at FF, two pins over the slew limit; tile run 64 (repair at global route) and top run 38 are laid out on it without an ECO stage or sign-off ([runs/tile_run64.rst](runs/tile_run64.rst)). RTL before commit 7258ddf: tile run 60e1 (sign-off, after its ECO against top run 35's port budgets): setup -29.6 ps at SS in mbist (128 endpoints, TNS -1,765 ps, `bist_start` into `u_mbist/first_fail`), -14.8 ps in func (3 endpoints), met at TT, FF and in shift; hold met in every mode at every corner (+2.1 ps). Top run 35e (sign-off, after its ECO on run 60e1's views): setup -11.3 ps at SS at one endpoint (pair 3's ingress station into `u_tile6/din_valid`, func and mbist), hold met everywhere (+5.5 ps at FF). Earlier: tile run 60 before its ECO -24.4 ps, top run 35 -96.6 ps, tile run 57e -22.7 ps, top run 34 -53.9 ps | runs 60e1 and 35e whole sign-off runs ([runs/tile_run60e.rst](runs/tile_run60e.rst)) |
 | Static IR drop | 1.0% tile, 2.0% top | tile: sign-off's ir passes on run 60e1; fed only at the top's M7 landings, as in the top, 0.81% (VDD) / 0.72% (VSS) on routed run 60e1 (`make tile-ir-landings`, run 58's grid, an estimate; run 57's coarser grid read 1.71% / 1.74%). Top run 35, fed at the plan's bumps (891 points a rail): 0.93% (VDD) and 1.05% (VSS), sign-off's ir; top run 34, fed over the whole M9 straps: 0.84% (VDD) and 0.92% (VSS), sign-off's check with each tile's current drawn at the M7 landings that its view states (tile power 157.1 mW from its own run, on fakeram views: an estimate) | run 34 whole sign-off run; [runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst) |
 | DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile run 60e1 passes; top run 35e passes, 981 of 4,905 windows, 613,601 markers in 17 rules that stock blocks break too (not judged), none in any other rule, 2 h 19 min at `-j 6` (13 min of it cutting the 240.7 MB GDS into windows); top run 34 passed the same way | runs 60e1 and 35e, whole sign-off runs |
 | LVS (metal and vias traced to every pin) | clean | tile run 60e1 and top run 35e pass (macros and tiles as black boxes) | sign-off |
@@ -146,21 +148,20 @@ Closed so far:
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- Layout of the current RTL (commit 7258ddf), runs 62 and 37 ([runs/tile_run62.rst](runs/tile_run62.rst)):
-  both routed with 0 router violations. The tile's ECO stage now starts a route that stops on a
-  pin without an access point (DRT-1231) again in a new session, keeps the wires of cells that
-  only change threshold voltage, and pads inputs that the hold repair leaves short. Its passes
-  62e1 and 62e2 routed clean, but 62e2's whole sign-off run reads setup -113.9 ps at SS, hold
-  -4.8 ps at FF at the ingress data inputs and two pins over the slew limit. Run 62 had skipped
-  the repair at global route, which alone sees nets detoured around the macros (a 117 um span
-  routed in 249 um), and the ECO stage cannot buffer a routed net. Tile run 63 repairs at global
-  route again (-37.6 ps there after its setup repair) and is not yet routed, so no tile views,
-  top ECO, top sign-off or flat timing exist on this RTL, and the rows below are of runs 60e1
-  and 35e. The top misses the core reset pin's one-period bound by 53.5 ps at global
-  route: the tile's mean register latency (361.2 ps) puts the spine's mean clock arrival at
-  720.7 ps, which leaves about 100 ps for 207 um of wire from the pin to the synchronizer; two
-  attempts with the synchronizers at the pin cost the rest of the top's placement more (-87.0 ps
-  after the tree's repair) and were taken back.
+- Layout of the current RTL (commit 7258ddf), tile run 64 and top run 38
+  ([runs/tile_run64.rst](runs/tile_run64.rst)), built again from an empty build after the machine
+  was replaced. The tile repairs at global route again (-102.9 ps before, -39.2 ps at the end of
+  the stage), since run 62, which skipped it, kept nets detoured around the macros that the ECO
+  stage cannot buffer (62e2: -113.9 ps at SS in its whole sign-off run). Its detailed route is not in the record. The top
+  is routed with 0 router violations on the tile's tree views. No tile views, top ECO, top
+  sign-off or flat timing exist on this RTL, so the rows below are of runs 60e1 and 35e. The hold
+  repair at global route cannot pad a scan link from the packer into a twiddle generator that
+  crosses 106 ps of clock skew at FF (-44.9 ps left), which the ECO stage's pads must take. The
+  top misses the core reset pin's one-period bound by 53.5 ps at global route: the tile's mean
+  register latency (361.2 ps) puts the spine's mean clock arrival at 720.7 ps, which leaves about
+  100 ps for 207 um of wire from the pin to the synchronizer; two attempts with the synchronizers
+  at the pin cost the rest of the top's placement more (-87.0 ps after the tree's repair) and
+  were taken back.
 - Tile (run 60e1, whole sign-off): setup -29.6 ps at SS in mbist on `bist_start` into the MBIST
   collector, whose cells are all SLVT already, and -14.8 ps in func (`ulsc_tile:slack`). The
   ECO's repair reaches 0.0 ps, but the installed router lays the whole tile again after any ECO
