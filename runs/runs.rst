@@ -893,7 +893,8 @@ the clock tree on, timing uses the propagated tree.
      - tile RTL of commit 7258ddf from an empty build on a replaced machine, the flow of run 63
        with the hold repair at global route held to 40 passes (commit 0faa0ce, taken back in
        commit b975a37); 8 threads to the tree, 10 from global route on
-     - global route with repair (2 h 30 min 44 s, 3.7 GB); detailed route not in the record
+     - global route with repair (2 h 30 min 44 s, 3.7 GB); detailed route in its fourth pass at the
+       record's close
      - -17.2 after placement repair, -24.5 after the tree's repair, as run 62; -102.9 at global
        route before its repair, -37.6 after the setup repair, -39.2 at the end of the stage, as
        run 63
@@ -901,7 +902,7 @@ the clock tree on, timing uses the propagated tree.
      - -41.1 after the tree's repair; -44.9 after the hold repair at global route (TNS -340.0,
        stopped at the pass limit, one twiddle scan input)
      - 16 single-track gcells after thirty rounds, accepted
-     - not routed in the record
+     - 18,190, 3,139 and 1,974 after the first three passes
      - n/a
      - n/a
      - n/a

@@ -79,7 +79,9 @@ yet, since that merges the tile's GDS from its ECO stage.
 Open
 ----
 
-- The tile's detailed route started at 19:15 at 10 threads, after the top's route. Its result, the
-  ECO stage, the tile's views, the top's finish and ECO stages, both sign-offs and flat timing on
-  this run are not in this record.
+- The tile's detailed route started at 19:15 at 10 threads, after the top's route, alone on the
+  machine. Its first three passes read 18,190, 3,139 and 1,974 violations (run 62: 26,649, 3,093
+  and 2,126), 39.5 GB at most so far, and it was in its fourth pass when this record was closed.
+  Its result, the ECO stage, the tile's views, the top's finish and ECO stages, both sign-offs and
+  flat timing on this run are not in this record.
 - The scan link above, and any like it, is left to the ECO stage's pads.

@@ -150,18 +150,18 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
 - Layout of the current RTL (commit 7258ddf), tile run 64 and top run 38
   ([runs/tile_run64.rst](runs/tile_run64.rst)), built again from an empty build after the machine
-  was replaced. The tile repairs at global route again (-102.9 ps before, -39.2 ps at the end of
-  the stage), since run 62, which skipped it, kept nets detoured around the macros that the ECO
-  stage cannot buffer (62e2: -113.9 ps at SS in its whole sign-off run). Its detailed route is not in the record. The top
-  is routed with 0 router violations on the tile's tree views. No tile views, top ECO, top
-  sign-off or flat timing exist on this RTL, so the rows below are of runs 60e1 and 35e. The hold
-  repair at global route cannot pad a scan link from the packer into a twiddle generator that
-  crosses 106 ps of clock skew at FF (-44.9 ps left), which the ECO stage's pads must take. The
-  top misses the core reset pin's one-period bound by 53.5 ps at global route: the tile's mean
-  register latency (361.2 ps) puts the spine's mean clock arrival at 720.7 ps, which leaves about
-  100 ps for 207 um of wire from the pin to the synchronizer; two attempts with the synchronizers
-  at the pin cost the rest of the top's placement more (-87.0 ps after the tree's repair) and
-  were taken back.
+  was replaced. The tile repairs at global route again (-102.9 ps before, -39.2 ps at the end of the
+  stage), since run 62, which skipped it, kept nets detoured around the macros that the ECO stage
+  cannot buffer (62e2: -113.9 ps at SS in its whole sign-off run). Its detailed route was in its
+  fourth pass (1,974 violations after the third) when this was written. The top is routed with 0
+  router violations on the tile's tree views. No tile views, top ECO, top sign-off or flat timing
+  exist on this RTL, so the rows below are of runs 60e1 and 35e. The hold repair at global route
+  cannot pad a scan link from the packer into a twiddle generator that crosses 106 ps of clock skew
+  at FF (-44.9 ps left), which the ECO stage's pads must take. The top misses the core reset pin's
+  one-period bound by 53.5 ps at global route: the tile's mean register latency (361.2 ps) puts the
+  spine's mean clock arrival at 720.7 ps, which leaves about 100 ps for 207 um of wire from the pin
+  to the synchronizer; two attempts with the synchronizers at the pin cost the rest of the top's
+  placement more (-87.0 ps after the tree's repair) and were taken back.
 - Tile (run 60e1, whole sign-off): setup -29.6 ps at SS in mbist on `bist_start` into the MBIST
   collector, whose cells are all SLVT already, and -14.8 ps in func (`ulsc_tile:slack`). The
   ECO's repair reaches 0.0 ps, but the installed router lays the whole tile again after any ECO
