@@ -9,8 +9,7 @@ source $::env(ULSC_SCRIPTS)/plan.tcl
 # (dont_touch), and what lies beyond the last repeater stays within the spine's columns. The
 # repeaters themselves are held only by their placement (FIRM), since the resizer cannot buffer
 # a net whose load is dont_touch (RSZ-3006).
-# The clocks are left to the tree builder, and each reset pin feeds its synchronizers' first stages
-# beside the pin (below).
+# The clocks are left to the tree builder.
 set plan [ulsc_plan]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -64,7 +63,7 @@ set count 0
 foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND CLOCK}} continue
   set name [$term getName]
-  if {$name in {clk ring_clk rst_n ring_rst_n}} continue
+  if {$name in {clk ring_clk}} continue
   set box [[lindex [$term getBPins] 0] getBBox]
   if {[$box xMin] != $die_west} continue
   set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
@@ -119,63 +118,3 @@ foreach term [$block getBTerms] {
   incr count
 }
 puts "West repeaters: $count wires, [expr {3 * $count}] repeaters"
-
-# FIRST STAGES AT THE RESET PINS
-# Each reset pin's bound of one core period (ulsc_top.sdc, ASYNCHRONOUS RESETS) counts from the
-# input delay's reference register at the spine registers' mean clock arrival, which sits at the
-# end tiles' clock pins plus the tile's mean register latency. The wire from the west pin to a
-# first stage in the spine is RC-bound and takes most of what is left, so each first stage is
-# held beside its pin, in the row nearest the pin, and only the pin's short wire stays under
-# that bound. Its second stage and everything it drives are placed as before: the wire between
-# the two stages crosses the opening on a path of a whole period (clk) or 4 ns (ring_clk), and
-# the tree builder clocks the first stage where it stands. A first stage holds no load of the
-# synchronized reset, so the placement of the spine is left as it was.
-set first_stages {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_reset_sync/([^/]+)/first_stage} [$inst getName] -> sync]} {
-    set pin [expr {$sync in {u_core u_core_in_ring} ? "rst_n" : "ring_rst_n"}]
-    dict lappend first_stages $pin $inst
-  }
-}
-set found [llength [concat {*}[dict values $first_stages]]]
-if {$found != 4} {
-  utl::error FLW 932 "Expected four first stages under u_reset_sync, found $found"
-}
-set placed 0
-foreach pin {rst_n ring_rst_n} {
-  set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set distance Inf
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row_box xMin] > [ulsc_dbu 1.0]} continue
-    set d [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
-    if {$d < $distance} {
-      set distance $d
-      set best $row
-    }
-  }
-  if {$best eq "" || $distance > [ulsc_dbu 2.0]} {
-    utl::error FLW 933 "No row at the west edge within 2 um of reset pin $pin"
-  }
-  set row_box [$best getBBox]
-  set site_width [[$best getSite] getWidth]
-  # Clear of the row's first site and of another pin's first stages in the same row
-  set cursor [expr {[$row_box xMin] + $site_width * int(([ulsc_dbu 1.0] - [$row_box xMin] + $site_width - 1) / $site_width)}]
-  if {[dict exists $used first_stage [$row_box yMin]]} {
-    set cursor [dict get $used first_stage [$row_box yMin]]
-  }
-  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $first_stages $pin]] {
-    $inst setOrient [$best getOrient]
-    $inst setLocation $cursor [$row_box yMin]
-    $inst setPlacementStatus FIRM
-    set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
-    incr placed
-  }
-  dict set used first_stage [$row_box yMin] $cursor
-  if {$cursor > [ulsc_dbu 11.0]} {
-    utl::error FLW 934 "First stages of $pin reach [expr {$cursor / 1000.0}] um into the opening"
-  }
-}
-puts "Reset first stages at the pins: $placed cells"
