@@ -10,8 +10,12 @@ OPENROAD ?= openroad
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # The flow's own rules race under a parallel make, so each call runs them one at a time, while the
 # tile and the top may run side by side.
+# The global router assigns layers with each wire's resistance in view (ENABLE_RESISTANCE_AWARE),
+# at both levels and in every incremental route after a repair. Without it the top's held reset
+# wire from the west pin ran 207 um on M2 (46 ohm/um in the flow's estimate) and missed the reset
+# bound by 53.5 ps at global route; with it the wire runs on M6 and that stage meets setup.
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(THREADS) PYTHON_EXE=$(PYTHON_EXE) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" ENABLE_RESISTANCE_AWARE=1
 
 # The flow's run target does not time its session as the flow's own steps do, so each session run
 # through it here is timed in the same format and the line added to its log, for the stage

@@ -471,8 +471,11 @@ if { $timing_eco && !$resume } {
   # The router lays every net again from these guides. On a database that an earlier ECO pass had
   # routed (run 60e1) the incremental global route ended with overflow (GRT-0116) after a
   # placement that moved cells by 3.2 um at most, so overflow is allowed here and left to the
-  # detailed router, whose violations the stage counts below.
-  log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/6_eco_congestion.rpt
+  # detailed router, whose violations the stage counts below. Layers are assigned with each wire's
+  # resistance in view, as in the flow's global route stage.
+  set resistance_aware [expr {[env_var_equals ENABLE_RESISTANCE_AWARE 1] ? "-resistance_aware" : ""}]
+  log_cmd global_route -end_incremental -allow_congestion {*}$resistance_aware \
+    -congestion_report_file $reports_dir/6_eco_congestion.rpt
 
   # The database before the route, with its guides, from which a stopped route starts again.
   log_cmd write_db $eco_checkpoint
