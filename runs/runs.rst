@@ -924,3 +924,64 @@ the clock tree on, timing uses the propagated tree.
      - n/a
      - n/a
      - :doc:`tile_run64`
+   * - 65
+     - tile RTL of commit 7258ddf from an empty build on a replaced machine, the flow of run 63
+       (one repair call at global route) with resistance-aware layer assignment at global route
+       (commit 88d32f7); 8 threads to the tree, 10 from global route on
+     - global route with repair (1 h 36 min 39 s, 3.7 GB); detailed route started
+     - -17.2 after placement repair, -24.5 after the tree's repair, as run 64; -92.7 at global
+       route before its repair, -37.4 after the setup repair (87 endpoints), -39.1 at the end of
+       the stage
+     - -846.8 after the setup repair
+     - -41.1 after the tree's repair; +3.1 after the hold repair at global route (12 ps margin
+       not reached)
+     - 16 single-track gcells after thirty rounds, accepted
+     - not routed yet
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_run65`
+   * - 39
+     - top of commit 7258ddf on run 65's floorplan and tree views, the flow of run 38; 4 threads
+     - global route (taken over by 39b)
+     - -13.7 after the tree's repair, -53.5 after the repair at global route (the core reset pin
+       into ``u_reset_sync/u_core/first_stage``, its held wires on M2), as run 38
+     - -84.1 at global route
+     - +19.2 at global route; 2,727 hold buffers after the tree, 38 at global route
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_run65`
+   * - 39a
+     - as 39, with only the reset synchronizers' first stages held beside the reset pins (commit
+       2e95b7d, taken back in commit 0e8b446)
+     - placement (stopped)
+     - -297.7 at placement (ideal clocks), against +12.1 for run 39; the reset pins' wires 47.3 ps
+     - -188,771.7 at placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_run65`
+   * - 39b
+     - run 39's tree, global route with resistance-aware layer assignment (commit 88d32f7); route
+       at 5 threads beside the tile's global route
+     - routed (42 min 40 s, 25.6 GB); no finish or ECO stage, since the tile has none yet; no
+       sign-off
+     - -4.3 at global route before its repair (9 endpoints), +0.5 after it
+     - 0.0 at global route
+     - +20.0 at global route (92 hold buffers)
+     - 0 (7.61% of the tracks)
+     - 0 router violations after 7 passes (6,899, 831, 565, 24, 8, 8, 0)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_run65`

@@ -111,3 +111,40 @@ Resistance-aware layers took the tile's worst slack before the repair up by 10 p
 third of the endpoints and TNS after it. The worst slack after the repair stays where it was,
 at a butterfly term register, where the tree's repair also ended (``term_real[3][23]``); that
 path was not read at this stage.
+
+Detailed route of the tile
+--------------------------
+
+From the global route with its 16 gcells of single-track overflow, at 10 threads, alone on the
+machine (``make -o tile-grt tile-final``): 1 h 27 min 34 s, 41.4 GB peak, 0 violations after
+seven passes (27,668, 3,424, 2,163, 81, 17, 17, 0), 756,116 um of wire; the finish stage took
+another 7 minutes, and its views of the tree were written again on the way. The picture is
+``doc/images/ulsc_tile_run65.png`` (``make layout-map-tile LAYOUT_TILE_RUN=65`` on the routed
+database, 110,068 cells).
+
+ECO stage of the tile (65e)
+---------------------------
+
+``make -o tile-final tile-eco`` at 8 threads on the routed tile, with the flow's own extraction
+(no sign-off parasitics exist for this database), the func SDC and the committed budgets. Its
+figures, slow corner setup and fast corner hold (``ECO ...`` lines of its log), against run 62's
+ECO stage on the same RTL without the repair at global route and without resistance-aware
+layers::
+
+  ECO before       slow  WNS    -14.02  TNS    -100.05  worst hold      8.84
+  ECO before       fast                                  worst hold     -5.26  hold TNS  -16.49
+  ECO repaired     slow  WNS     -4.39  TNS      -4.62  worst hold     11.18
+  ECO repaired     fast                                  worst hold     -3.65  hold TNS  -28.44
+
+  run 62e1:
+  ECO before       slow  WNS   -139.36  TNS   -3263.49
+  ECO repaired     slow  WNS     -3.25  TNS      -3.25  worst hold      3.47
+
+The routed tile before any ECO is thus within 14 ps of setup at SS (214 endpoints, the worst
+``u_engine/u_butterfly/p2_imag[22]``) where run 62's was 139 ps short. The setup repair resized
+159 cells (97 threshold swaps), swapped pins on 69 and cloned 2, and left -4.4 ps at the same
+butterfly register. The hold repair found 45 endpoints and inserted 15 buffers; the ingress data
+inputs (``u_ingress/beat_data``) stay short at FF, since padding them would cost the setup their
+budgets leave (13 pads on 30 inputs, the rest held back by setup: -3.6 ps at ``beat_data[6]``
+with 28.4 ps of setup). The placement step moved 28 cells and touched 310 nets, and the stage
+then routes the tile again.

@@ -9,12 +9,14 @@ sections to the eCPRI framer in block floating point. Eight identical hardened t
 (`ulsc_tile`, six antenna-carriers each, 16 SRAM macros each) sit beside a spine (`ulsc_top`)
 that distributes ingress, parses control, merges egress and runs the register ring and MBIST.
 
-![Tile run 60e1, final routed database](doc/images/ulsc_tile_run60e1.png)
+![Tile run 65, routed database](doc/images/ulsc_tile_run65.png)
 
-Tile run 60e1's final routed database (204.5 x 253.4 um): the twelve 256x64 data macros, six in a
-west column and six in the middle beside the two 256x128 weight macros and the two 256x32
-tables, and the placement density of the logic in 2.5 um bins. Drawn by `scripts/layout_map.py`
-(`make layout-map-tile`). The top of run 35e, with the eight tiles and the spine's stations and
+Tile run 65's routed database on the current RTL, before its ECO stage (204.5 x 253.4 um,
+110,068 cells): the twelve 256x64 data macros, six in a west column and six in the middle beside
+the two 256x128 weight macros and the two 256x32 tables, and the placement density of the logic
+in 2.5 um bins. Drawn by `scripts/layout_map.py` (`make layout-map-tile`). Tile run 60e1, the
+RTL before commit 7258ddf after its ECO stage, is in
+[doc/images/ulsc_tile_run60e1.png](doc/images/ulsc_tile_run60e1.png). The top of run 35e, with the eight tiles and the spine's stations and
 ports boxed, is drawn the same way in
 [doc/images/ulsc_top_run35e.png](doc/images/ulsc_top_run35e.png).
 
@@ -85,7 +87,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Coverage, lines and branches | 90% at each level | tile 100% and 100%; top 99.96% and 99.59% after the R17 and R18 changes | `make signoff-coverage` |
 | Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -20.2 ps | run 13 |
 | Top setup slack after placement | -44 ps or better in this pass | -64.1 ps (flow's figure, views of the placed tile); run 22 read -459.3 ps at a tile's scan input | run 30 |
-| Top setup slack after the tree and global route (flow estimate) | 0 ps | run 37 (current RTL): -13.7 ps after the tree's repair, -53.5 ps after the repair at global route (the core reset pin's bound), hold +19.2 ps; run 35: -4.9 ps after the tree's repair, -2.3 ps after the repair at global route (`u_tile7/bist_start`), hold met; run 34: -24.3 ps at global route | runs 37, 35 and 34 |
+| Top setup slack after the tree and global route (flow estimate) | 0 ps | run 39b (current RTL, resistance-aware layers at global route): -13.7 ps after the tree's repair, +0.5 ps after the repair at global route, hold +20.0 ps; run 39 on the same tree without them: -53.5 ps (the core reset pin's bound, its held wires on M2), hold +19.2 ps; run 35: -4.9 ps after the tree's repair, -2.3 ps after the repair at global route (`u_tile7/bist_start`), hold met; run 34: -24.3 ps at global route | runs 39b, 39, 35 and 34 ([runs/tile_run65.rst](runs/tile_run65.rst)) |
 | Tile utilization | 52% within 2 points (final database) | 51.4% routed (sign-off: 14,702 um2 of cells and 11,938 um2 of macros over 51,802 um2) | run 50, whole sign-off run |
 | SLVT share of cells | at most 28% | tile 24.5%, spine 24.0% after placement | runs 10 and 12 |
 | Tile cells | about 100,000 (plan, corrected), sign-off limit 200,000 | 101,238 synthesized (run 60; sign-off's size check passes) | tile run 60 |
@@ -93,7 +95,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Tile setup slack after the clock tree (flow estimate) | 0 ps | run 60: +0.6 ps after the tree's repair, -25.1 ps at global route after repair (8 endpoints), hold met; run 57: -20.4 ps, -54.7 ps, routed -22.3 ps, -22.7 ps after one ECO pass | runs 60 and 57 ([runs/tile_run60.rst](runs/tile_run60.rst)) |
 | Tile clock spread at the flops (slow corner) | none set; port registers within 44.4 ps of the mean (sign-off) | run 60: every port register within the window at every corner (sign-off `clocks`, routed); run 57e: 30 of 2,168 outside | run 60 whole sign-off run |
 | Tile hold buffers | under 1,500 | run 60: 2,244 (1,696 after the tree, 548 at global route); run 57: 1,809 | runs 60 and 57 |
-| Tile detailed route | about 1 h and under 28 GB | run 62 (current RTL): 1 h 12 min at 10 threads, 41.4 GB, 0 violations after 7 passes from a global route with 16 gcells of overflow (run 61 the same passes in 1 h 23 min beside other runs); run 60: 1 h 25 min at 8 threads, 38.0 GiB, 0 violations after 8 iterations (this machine); run 57: 1 h 36 min at 10 threads, 37.8 GiB | runs 60 and 57 |
+| Tile detailed route | about 1 h and under 28 GB | run 65 (current RTL, resistance-aware global route): 1 h 27 min 34 s at 10 threads, 41.4 GB, 0 violations after 7 passes (27,668, 3,424, 2,163, 81, 17, 17, 0), 756,116 um; run 62: 1 h 12 min at 10 threads, 41.4 GB, 0 violations after 7 passes from a global route with 16 gcells of overflow (run 61 the same passes in 1 h 23 min beside other runs); run 60: 1 h 25 min at 8 threads, 38.0 GiB, 0 violations after 8 iterations (this machine); run 57: 1 h 36 min at 10 threads, 37.8 GiB | runs 65, 62, 60 and 57 ([runs/tile_run65.rst](runs/tile_run65.rst)) |
 | `make signoff` from an empty build | within about 6.5 h, top DRC included | not yet run whole; the tile took 2 h 47 min of timed steps to its routed database and views (run 60, this machine), the top 23 min to global route beside it | open |
 | Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | current RTL: tile 62e2 (whole sign-off run, [runs/tile_run62.rst](runs/tile_run62.rst)) setup -113.9 ps at SS in func and mbist, hold -4.8 ps at FF, two pins over the slew limit; tile run 64 (repair at global route) and top run 38 are laid out on it without an ECO stage or sign-off ([runs/tile_run64.rst](runs/tile_run64.rst)). RTL before commit 7258ddf: tile run 60e1 (sign-off, after its ECO against top run 35's port budgets): setup -29.6 ps at SS in mbist (128 endpoints, TNS -1,765 ps, `bist_start` into `u_mbist/first_fail`), -14.8 ps in func (3 endpoints), met at TT, FF and in shift; hold met in every mode at every corner (+2.1 ps). Top run 35e (sign-off, after its ECO on run 60e1's views): setup -11.3 ps at SS at one endpoint (pair 3's ingress station into `u_tile6/din_valid`, func and mbist), hold met everywhere (+5.5 ps at FF). Earlier: tile run 60 before its ECO -24.4 ps, top run 35 -96.6 ps, tile run 57e -22.7 ps, top run 34 -53.9 ps | runs 60e1 and 35e whole sign-off runs ([runs/tile_run60e.rst](runs/tile_run60e.rst)) |
 | Static IR drop | 1.0% tile, 2.0% top | tile: sign-off's ir passes on run 60e1; fed only at the top's M7 landings, as in the top, 0.81% (VDD) / 0.72% (VSS) on routed run 60e1 (`make tile-ir-landings`, run 58's grid, an estimate; run 57's coarser grid read 1.71% / 1.74%). Top run 35, fed at the plan's bumps (891 points a rail): 0.93% (VDD) and 1.05% (VSS), sign-off's ir; top run 34, fed over the whole M9 straps: 0.84% (VDD) and 0.92% (VSS), sign-off's check with each tile's current drawn at the M7 landings that its view states (tile power 157.1 mW from its own run, on fakeram views: an estimate) | run 34 whole sign-off run; [runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst) |
