@@ -895,11 +895,14 @@ measured.
 Open items
 ----------
 
-- Neither level is signed off. The current RTL is laid out as tile run 64 and top run 38
-  (runs/tile_run64.rst). The tile has no ECO result or views on it yet, and the top has not been
-  through its ECO stage or sign-off on it. Tile run 62e2, the same RTL without the repair at global
-  route, missed setup by 113.9 ps at SS in its whole sign-off run (runs/tile_run62.rst). The
-  figures here are of the RTL before it (runs/tile_run60e.rst).
+- Neither level is signed off. The current RTL is laid out as tile run 65 and top run 39b
+  (runs/tile_run65.rst): the routed tile reads -14.0 ps of setup at SS and -5.3 ps of hold at FF
+  with the flow's extraction before any ECO, and the top meets setup and hold at global route.
+  The tile's ECO stage 65e had not finished at the record's close.
+  The tile has no views or sign-off run on it yet, and the top has not been through its ECO stage
+  or sign-off on it. Tile run 62e2, the same RTL without the repair at global route, missed setup
+  by 113.9 ps at SS in its whole sign-off run (runs/tile_run62.rst). The figures here are of the
+  RTL before it (runs/tile_run60e.rst).
   Tile run 60e1, closed against the budgets
   of routed top run 35, passes every sign-off check but slack: setup -29.6 ps at SS in mbist
   (``bist_start`` into the MBIST collector) and -14.8 ps in func, hold met everywhere. Top run

@@ -148,3 +148,19 @@ inputs (``u_ingress/beat_data``) stay short at FF, since padding them would cost
 budgets leave (13 pads on 30 inputs, the rest held back by setup: -3.6 ps at ``beat_data[6]``
 with 28.4 ps of setup). The placement step moved 28 cells and touched 310 nets, and the stage
 then routes the tile again.
+
+The stage's detailed route read 1,395 violations after its first pass and 313 after its second,
+then stopped with DRT-1231 (no access point at ``u_engine/u_phase/pair_sum[0][7]``'s scan input,
+net28244), which the stage meets by destroying that net's wires and routing again from its
+checkpoint in a new session (``6_eco_resume1.log``). That session was running when this record
+was closed; its routed figures are not in it.
+
+Open
+----
+
+- The ECO stage's route, the tile's sign-off run and views, the top's finish and ECO stages on
+  those views, the top's sign-off run and flat timing on these runs.
+- The ingress data inputs keep up to 3.7 ps of hold short at FF after the ECO's repair, with the
+  flow's extraction: a pad needs 30 ps of setup at SS, and their budgets leave 20.5 to 29.0 ps.
+- The worst setup left after the ECO's repair is a butterfly product register
+  (``u_engine/u_butterfly/p2_imag[22]``, -4.4 ps); the path was not read.

@@ -21,20 +21,23 @@ ports boxed, is drawn the same way in
 [doc/images/ulsc_top_run35e.png](doc/images/ulsc_top_run35e.png).
 
 **Status: not signed off.** Commit 7258ddf mends five functional faults of the tile and the ring
-bridge: a short section could leave under the next section's header when egress stalled,
-descriptors of an AxC whose bursts stop could fill the store, a swap that no PUSCH job took
-within 70 symbols was skipped, a core reset just after a ring response could turn it into OK with
-zero data, and a tile's control port could take a word right after a reset with `mbist_mode`
-high. Each fault has a test that fails on the old RTL and passes on the new one (bench runs
-`short_sections` and `held_messages`, the ring bench's core reset sweep of reads, the tile unit
-bench's MBIST-mode port check), and CI runs them all. That RTL was laid out again from an empty
-build as tile run 64 and top run 38 ([runs/tile_run64.rst](runs/tile_run64.rst)): the tile
-went through global route, with the repair there that run 62 lacked, and the top routed with 0
-router violations on the tile's tree views. Neither level has an ECO result, views or a sign-off
-run on this RTL yet. Tile run 62e2 (the same RTL without the repair at global route) read setup
--113.9 ps at SS in its whole sign-off run ([runs/tile_run62.rst](runs/tile_run62.rst)). Every
-other sign-off figure below is of the RTL before that commit (runs 60e1 and 35e), which the
-current layout no longer reflects.
+bridge: a short section could leave under the next section's header when egress stalled, descriptors
+of an AxC whose bursts stop could fill the store, a swap that no PUSCH job took within 70 symbols
+was skipped, a core reset just after a ring response could turn it into OK with zero data, and a
+tile's control port could take a word right after a reset with `mbist_mode` high. Each fault has a
+test that fails on the old RTL and passes on the new one (bench runs `short_sections` and
+`held_messages`, the ring bench's core reset sweep of reads, the tile unit bench's MBIST-mode port
+check), and CI runs them all. That RTL was laid out again from an empty build as tile run 65 and top
+run 39b ([runs/tile_run65.rst](runs/tile_run65.rst)), with the global router now assigning layers
+with each wire's resistance in view. The top then meets setup at global route (+0.5 ps, where the
+core reset pin's held wires on M2 had left -53.5 ps) and routed with 0 violations on the tile's tree
+views. The tile routed with 0 violations and reads -14.0 ps at SS before any ECO, with the flow's
+extraction (run 62, the same RTL without the repair at global route: -139.4 ps). Its ECO stage 65e
+repaired that to -4.4 ps (hold -3.7 ps at FF at the ingress data inputs) and was routing the tile
+again when this was written. Neither level has views, a top ECO or a sign-off run on this RTL yet.
+Tile run 62e2 read setup -113.9 ps at SS in its whole sign-off run
+([runs/tile_run62.rst](runs/tile_run62.rst)). Every other sign-off figure below is of the RTL before
+that commit (runs 60e1 and 35e), which the current layout no longer reflects.
 
 Runs 60e1 and 35e took both levels through their ECO stages against the port budgets that the
 routed top leaves each tile ([runs/tile_run60e.rst](runs/tile_run60e.rst)). Each level then
@@ -92,12 +95,12 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | SLVT share of cells | at most 28% | tile 24.5%, spine 24.0% after placement | runs 10 and 12 |
 | Tile cells | about 100,000 (plan, corrected), sign-off limit 200,000 | 101,238 synthesized (run 60; sign-off's size check passes) | tile run 60 |
 | Spine cells | about 16,000 | 16,602 placed (30,569 with the west repeaters, buffers and taps, run 22) | runs 10 and 22 |
-| Tile setup slack after the clock tree (flow estimate) | 0 ps | run 60: +0.6 ps after the tree's repair, -25.1 ps at global route after repair (8 endpoints), hold met; run 57: -20.4 ps, -54.7 ps, routed -22.3 ps, -22.7 ps after one ECO pass | runs 60 and 57 ([runs/tile_run60.rst](runs/tile_run60.rst)) |
+| Tile setup slack after the clock tree (flow estimate) | 0 ps | run 65 (current RTL): -24.5 ps after the tree's repair, -37.4 ps at global route after repair (87 endpoints), -39.1 ps at the end of that stage, hold +3.1 ps; routed -14.0 ps before its ECO stage (flow's extraction); run 60: +0.6 ps after the tree's repair, -25.1 ps at global route after repair (8 endpoints), hold met; run 57: -20.4 ps, -54.7 ps, routed -22.3 ps, -22.7 ps after one ECO pass | runs 65, 60 and 57 ([runs/tile_run65.rst](runs/tile_run65.rst), [runs/tile_run60.rst](runs/tile_run60.rst)) |
 | Tile clock spread at the flops (slow corner) | none set; port registers within 44.4 ps of the mean (sign-off) | run 60: every port register within the window at every corner (sign-off `clocks`, routed); run 57e: 30 of 2,168 outside | run 60 whole sign-off run |
-| Tile hold buffers | under 1,500 | run 60: 2,244 (1,696 after the tree, 548 at global route); run 57: 1,809 | runs 60 and 57 |
+| Tile hold buffers | under 1,500 | run 65 (current RTL): 2,216 (2,187 after the tree, 14 at global route, 15 in its ECO stage); run 60: 2,244 (1,696 after the tree, 548 at global route); run 57: 1,809 | runs 65, 60 and 57 |
 | Tile detailed route | about 1 h and under 28 GB | run 65 (current RTL, resistance-aware global route): 1 h 27 min 34 s at 10 threads, 41.4 GB, 0 violations after 7 passes (27,668, 3,424, 2,163, 81, 17, 17, 0), 756,116 um; run 62: 1 h 12 min at 10 threads, 41.4 GB, 0 violations after 7 passes from a global route with 16 gcells of overflow (run 61 the same passes in 1 h 23 min beside other runs); run 60: 1 h 25 min at 8 threads, 38.0 GiB, 0 violations after 8 iterations (this machine); run 57: 1 h 36 min at 10 threads, 37.8 GiB | runs 65, 62, 60 and 57 ([runs/tile_run65.rst](runs/tile_run65.rst)) |
 | `make signoff` from an empty build | within about 6.5 h, top DRC included | not yet run whole; the tile took 2 h 47 min of timed steps to its routed database and views (run 60, this machine), the top 23 min to global route beside it | open |
-| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | current RTL: tile 62e2 (whole sign-off run, [runs/tile_run62.rst](runs/tile_run62.rst)) setup -113.9 ps at SS in func and mbist, hold -4.8 ps at FF, two pins over the slew limit; tile run 64 (repair at global route) and top run 38 are laid out on it without an ECO stage or sign-off ([runs/tile_run64.rst](runs/tile_run64.rst)). RTL before commit 7258ddf: tile run 60e1 (sign-off, after its ECO against top run 35's port budgets): setup -29.6 ps at SS in mbist (128 endpoints, TNS -1,765 ps, `bist_start` into `u_mbist/first_fail`), -14.8 ps in func (3 endpoints), met at TT, FF and in shift; hold met in every mode at every corner (+2.1 ps). Top run 35e (sign-off, after its ECO on run 60e1's views): setup -11.3 ps at SS at one endpoint (pair 3's ingress station into `u_tile6/din_valid`, func and mbist), hold met everywhere (+5.5 ps at FF). Earlier: tile run 60 before its ECO -24.4 ps, top run 35 -96.6 ps, tile run 57e -22.7 ps, top run 34 -53.9 ps | runs 60e1 and 35e whole sign-off runs ([runs/tile_run60e.rst](runs/tile_run60e.rst)) |
+| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | current RTL: tile 62e2 (whole sign-off run, [runs/tile_run62.rst](runs/tile_run62.rst)) setup -113.9 ps at SS in func and mbist, hold -4.8 ps at FF, two pins over the slew limit; tile run 65 (repair at global route, resistance-aware layers) routed reads -14.0 ps at SS before its ECO stage and -4.4 ps after the ECO's repair, with the flow's extraction, and has no sign-off run yet; top run 39b is routed on its tree views without an ECO stage or sign-off ([runs/tile_run65.rst](runs/tile_run65.rst)). RTL before commit 7258ddf: tile run 60e1 (sign-off, after its ECO against top run 35's port budgets): setup -29.6 ps at SS in mbist (128 endpoints, TNS -1,765 ps, `bist_start` into `u_mbist/first_fail`), -14.8 ps in func (3 endpoints), met at TT, FF and in shift; hold met in every mode at every corner (+2.1 ps). Top run 35e (sign-off, after its ECO on run 60e1's views): setup -11.3 ps at SS at one endpoint (pair 3's ingress station into `u_tile6/din_valid`, func and mbist), hold met everywhere (+5.5 ps at FF). Earlier: tile run 60 before its ECO -24.4 ps, top run 35 -96.6 ps, tile run 57e -22.7 ps, top run 34 -53.9 ps | runs 60e1 and 35e whole sign-off runs ([runs/tile_run60e.rst](runs/tile_run60e.rst)) |
 | Static IR drop | 1.0% tile, 2.0% top | tile: sign-off's ir passes on run 60e1; fed only at the top's M7 landings, as in the top, 0.81% (VDD) / 0.72% (VSS) on routed run 60e1 (`make tile-ir-landings`, run 58's grid, an estimate; run 57's coarser grid read 1.71% / 1.74%). Top run 35, fed at the plan's bumps (891 points a rail): 0.93% (VDD) and 1.05% (VSS), sign-off's ir; top run 34, fed over the whole M9 straps: 0.84% (VDD) and 0.92% (VSS), sign-off's check with each tile's current drawn at the M7 landings that its view states (tile power 157.1 mW from its own run, on fakeram views: an estimate) | run 34 whole sign-off run; [runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst) |
 | DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile run 60e1 passes; top run 35e passes, 981 of 4,905 windows, 613,601 markers in 17 rules that stock blocks break too (not judged), none in any other rule, 2 h 19 min at `-j 6` (13 min of it cutting the 240.7 MB GDS into windows); top run 34 passed the same way | runs 60e1 and 35e, whole sign-off runs |
 | LVS (metal and vias traced to every pin) | clean | tile run 60e1 and top run 35e pass (macros and tiles as black boxes) | sign-off |
@@ -150,20 +153,18 @@ Closed so far:
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- Layout of the current RTL (commit 7258ddf), tile run 64 and top run 38
-  ([runs/tile_run64.rst](runs/tile_run64.rst)), built again from an empty build after the machine
-  was replaced. The tile repairs at global route again (-102.9 ps before, -39.2 ps at the end of the
-  stage), since run 62, which skipped it, kept nets detoured around the macros that the ECO stage
-  cannot buffer (62e2: -113.9 ps at SS in its whole sign-off run). Its detailed route was in its
-  fourth pass (1,974 violations after the third) when this was written. The top is routed with 0
-  router violations on the tile's tree views. No tile views, top ECO, top sign-off or flat timing
-  exist on this RTL, so the rows below are of runs 60e1 and 35e. The hold repair at global route
-  cannot pad a scan link from the packer into a twiddle generator that crosses 106 ps of clock skew
-  at FF (-44.9 ps left), which the ECO stage's pads must take. The top misses the core reset pin's
-  one-period bound by 53.5 ps at global route: the tile's mean register latency (361.2 ps) puts the
-  spine's mean clock arrival at 720.7 ps, which leaves about 100 ps for 207 um of wire from the pin
-  to the synchronizer; two attempts with the synchronizers at the pin cost the rest of the top's
-  placement more (-87.0 ps after the tree's repair) and were taken back.
+- Layout of the current RTL (commit 7258ddf), tile run 65 and top run 39b
+  ([runs/tile_run65.rst](runs/tile_run65.rst)), built again from an empty build after the machine
+  was replaced, with resistance-aware layer assignment at global route. The tile repairs at global
+  route (-92.7 ps before, -37.4 ps after its setup repair, -39.1 ps at the end of the stage) and
+  routed with 0 violations; the routed tile reads -14.0 ps at SS and -5.3 ps of hold at FF with the
+  flow's extraction. Its ECO stage 65e repaired the tile to -4.4 ps and was routing it again when
+  this was written. The ingress data inputs keep a few picoseconds of hold short at FF, since their
+  budgets leave too little setup for a pad. The top meets setup and hold at global route and is
+  routed, with no finish, ECO or sign-off, which wait for the tile's views. No tile views, top ECO,
+  sign-off or flat timing exist on this RTL, so the rows below are of runs 60e1 and 35e. The top's
+  reset pins were also tried with their synchronizers' first stages at the pins (attempt 39a, the
+  third such placement): the rest of the placement lost about 300 ps, and it was taken back.
 - Tile (run 60e1, whole sign-off): setup -29.6 ps at SS in mbist on `bist_start` into the MBIST
   collector, whose cells are all SLVT already, and -14.8 ps in func (`ulsc_tile:slack`). The
   ECO's repair reaches 0.0 ps, but the installed router lays the whole tile again after any ECO
