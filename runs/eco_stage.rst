@@ -32,6 +32,17 @@ Two points differ from the flow's own repair:
   keep the setup margin plus 30 ps at the slow corner. The repair pads an input only where the
   driving cell keeps its setup margin on all its paths, which a scan flop whose output also feeds
   the logic often does not (tile run 62, ``runs/tile_run62.rst``).
+- Before those pads, the cells of each input's worst fast-corner path that are not registers are
+  swapped to a slower threshold flavour of the same footprint (SLVT to LVT to RVT), from the
+  input back, one flavour at a time, and a swap is taken back where a path through the cell or
+  through a driver of its inputs keeps less than the pad setup margin at the slow corner. A swap
+  costs a few picoseconds where a ``BUFx2`` pad costs about 20 ps at SS (``BUFx2_ASAP7_75t_L``
+  23.2 ps at SS and 12.8 ps at FF into one flop input, the flow's Liberty), so it serves inputs
+  whose window is narrower than a pad, as the ingress data inputs of tile run 65, and it keeps
+  the cell's wires. ``ULSC_ECO_HOLD_SWAPS = 0`` leaves it out. It was first run on tile run 66's
+  database after the tree, with placement parasitics and before any hold repair, on the 40 worst
+  hold endpoints: 73 swaps kept, none taken back, 52 s; that says the step runs, not what it gains
+  after a route.
 - The stage writes its database before the detailed route (``6_eco_groute.odb``, with the
   guides). If the router stops on a pin without an access point (DRT-1231), the stage lists the
   named pins' nets, leaves the marker ``6_eco_resume`` and fails; ``eco.mk`` then runs it again,

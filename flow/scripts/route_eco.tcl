@@ -150,6 +150,72 @@ proc route_eco { args } {
     run the stage again with ULSC_ECO_RESUME = 1"
 }
 
+# Worst hold slack at the fast corner into a pin, and worst setup slack at the slow corner of
+# every path through an instance's pins (its outputs and, through its input pins, the nets that
+# drive it, whose loads a swap changes).
+proc ulsc_hold_slack { pin_name } {
+  set slack Inf
+  foreach path [find_timing_paths -to [get_pins $pin_name] -path_delay min -corner fast] {
+    set slack [expr { min($slack, [get_property $path slack]) }]
+  }
+  return $slack
+}
+
+proc ulsc_setup_through { inst_name } {
+  set slack Inf
+  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+    set direction [get_property $pin direction]
+    if { $direction == "output" } {
+      set through [list $pin]
+    } elseif { $direction == "input" } {
+      set through [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if { [llength $through] == 0 } {
+        set through [get_ports -quiet -of_objects [get_nets -of_objects $pin]]
+      }
+    } else {
+      continue
+    }
+    foreach point $through {
+      foreach path [find_timing_paths -through $point -path_delay max -corner slow] {
+        set slack [expr { min($slack, [get_property $path slack]) }]
+      }
+    }
+  }
+  return $slack
+}
+
+# The combinational cells of the worst fast-corner path into a pin, from the endpoint back.
+proc ulsc_hold_path_cells { pin_name } {
+  set cells {}
+  foreach path [find_timing_paths -to [get_pins $pin_name] -path_delay min -corner fast] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [string first "/" [get_full_name $pin]] < 0 || [get_property $pin direction] != "output" } {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set inst_name [get_full_name $inst]
+      if { [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [get_property $inst ref_name]] || $inst_name in $cells } {
+        continue
+      }
+      lappend cells $inst_name
+    }
+  }
+  return [lreverse $cells]
+}
+
+# The next slower threshold flavour of an ASAP7 cell of the same footprint, if it is loaded.
+proc ulsc_slower_flavour { name } {
+  if { ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour] } {
+    return ""
+  }
+  set next [dict get {SL L L R R {}} $flavour]
+  if { $next == "" || [llength [get_lib_cells -quiet */$stem$next]] == 0 } {
+    return ""
+  }
+  return $stem$next
+}
+
 proc route_violations { report } {
   if { ![file isfile $report] } {
     error "router wrote no violation report $report"
@@ -336,6 +402,66 @@ if { $timing_eco && !$resume } {
   log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_passes $repair_passes -verbose
 
+  # HOLD BY THRESHOLD SWAPS
+  # An endpoint that the hold repair leaves short at the fast corner can have a window narrower
+  # than any pad: the ingress data inputs of tile run 65 kept 20.5 to 29.0 ps of setup at SS with
+  # up to 3.7 ps of hold short at FF, and a BUFx2 pad costs about 20 ps at SS for 10 to 12 ps at
+  # FF. A threshold swap to a slower flavour of the same cell costs a few picoseconds and keeps the
+  # cell's outline, pins and wires. The cells of each short endpoint's worst fast-corner path,
+  # registers and latches left out, are therefore swapped one flavour slower at a time (SLVT to LVT
+  # to RVT), from the endpoint back, and a swap is taken back where a path through the cell or
+  # through a driver of its inputs keeps less than the pad setup margin at the slow corner.
+  # ULSC_ECO_HOLD_SWAPS = 0 leaves this out.
+  set pad_setup_margin [expr { [env_var_exists_and_non_empty ULSC_ECO_PAD_SETUP_MARGIN] ?
+    $::env(ULSC_ECO_PAD_SETUP_MARGIN) : $setup_margin }]
+  set hold_swaps_on [expr { [env_var_exists_and_non_empty ULSC_ECO_HOLD_SWAPS] ? $::env(ULSC_ECO_HOLD_SWAPS) : 1 }]
+  set hold_swaps 0
+  set hold_swaps_back 0
+  if { $hold_swaps_on } {
+    set short_endpoints {}
+    foreach endpoint_path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+      -group_path_count 10000 -endpoint_path_count 1] {
+      lappend short_endpoints [get_full_name [get_property $endpoint_path endpoint]]
+    }
+    set tried [dict create]
+    foreach endpoint $short_endpoints {
+      set hold [ulsc_hold_slack $endpoint]
+      set swaps 0
+      while { $hold < $hold_margin } {
+        set candidate ""
+        foreach inst_name [ulsc_hold_path_cells $endpoint] {
+          if { [dict exists $tried $inst_name] } {
+            continue
+          }
+          set inst [get_cells $inst_name]
+          set master [get_property $inst ref_name]
+          set slower [ulsc_slower_flavour $master]
+          if { $slower != "" } {
+            set candidate [list $inst_name $master $slower]
+            break
+          }
+          dict set tried $inst_name 1
+        }
+        if { $candidate == "" } {
+          break
+        }
+        lassign $candidate inst_name master slower
+        replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$slower] 0]
+        if { [ulsc_setup_through $inst_name] < $pad_setup_margin } {
+          replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$master] 0]
+          dict set tried $inst_name 1
+          incr hold_swaps_back
+          continue
+        }
+        incr hold_swaps
+        incr swaps
+        set hold [ulsc_hold_slack $endpoint]
+      }
+      puts [format "ECO hold swaps at %s: %d swaps, hold %.1f ps at FF" $endpoint $swaps $hold]
+    }
+  }
+  puts "ECO hold swaps: $hold_swaps kept, $hold_swaps_back taken back"
+
   # HOLD PADS
   # The hold repair pads an input only where the cell that drives it keeps its setup margin on all
   # its paths, and a scan flop's output usually also feeds the logic. On tile run 62 it left
@@ -349,8 +475,6 @@ if { $timing_eco && !$resume } {
   # margin; a pad is added only while the input's setup exceeds it by 20 ps, about a BUFx2 at SS.
   # The names are taken first, since an inserted buffer invalidates the paths found before it
   # (the stage stopped with signal 11 after the first pad).
-  set pad_setup_margin [expr { [env_var_exists_and_non_empty ULSC_ECO_PAD_SETUP_MARGIN] ?
-    $::env(ULSC_ECO_PAD_SETUP_MARGIN) : $setup_margin }]
   set scan_pads 0
   set scan_inputs {}
   foreach endpoint_path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
