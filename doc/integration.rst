@@ -898,7 +898,13 @@ Open items
 - Neither level is signed off. The current RTL is laid out as tile run 65 and top run 39b
   (runs/tile_run65.rst): the routed tile reads -14.0 ps of setup at SS and -5.3 ps of hold at FF
   with the flow's extraction before any ECO, and the top meets setup and hold at global route.
-  The tile's ECO stage 65e had not finished at the record's close.
+  The tile's ECO stage 65e was lost with the machine before its route ended; tile run 66 and top
+  run 40 repeat runs 65 and 39b from an empty build (runs/tile_run66.rst).
+- The tile's ingress data inputs are timed against a -min budget of 0 ps at the reference
+  register, and the 5% derates over both registers' clock latency leave them a window of about
+  16 ps between setup at SS and hold at FF at global route (runs/tile_run66.rst). The top
+  delivers more than 0 ps at FF; a -min budget measured from the routed top, less a margin,
+  would widen that window.
   The tile has no views or sign-off run on it yet, and the top has not been through its ECO stage
   or sign-off on it. Tile run 62e2, the same RTL without the repair at global route, missed setup
   by 113.9 ps at SS in its whole sign-off run (runs/tile_run62.rst). The figures here are of the

@@ -928,17 +928,33 @@ the clock tree on, timing uses the propagated tree.
      - tile RTL of commit 7258ddf from an empty build on a replaced machine, the flow of run 63
        (one repair call at global route) with resistance-aware layer assignment at global route
        (commit 88d32f7); 8 threads to the tree, 10 from global route on
-     - global route with repair (1 h 36 min 39 s, 3.7 GB); detailed route started
+     - routed and finished (global route with repair 1 h 36 min 39 s, 3.7 GB; detailed route
+       1 h 27 min 34 s, 41.4 GB; finish about 7 minutes); its build was lost with the machine
      - -17.2 after placement repair, -24.5 after the tree's repair, as run 64; -92.7 at global
        route before its repair, -37.4 after the setup repair (87 endpoints), -39.1 at the end of
-       the stage
-     - -846.8 after the setup repair
+       the stage; routed -14.0 at SS before any ECO (flow's extraction)
+     - -846.8 after the setup repair; routed -100.1
      - -41.1 after the tree's repair; +3.1 after the hold repair at global route (12 ps margin
-       not reached)
+       not reached); routed -5.3 at FF
      - 16 single-track gcells after thirty rounds, accepted
-     - not routed yet
+     - 0 router violations after 7 passes (27,668, 3,424, 2,163, 81, 17, 17, 0), 756,116 um
+     - n/a
+     - 110,068 routed
      - n/a
      - n/a
+     - :doc:`tile_run65`
+   * - 65e
+     - ECO stage on routed run 65 at 8 threads, flow's extraction (no sign-off parasitics)
+     - repair done; its route stopped once with DRT-1231 and was resuming when the machine was
+       replaced, so no routed figure exists
+     - -14.0 before, -4.4 after the repair (``u_engine/u_butterfly/p2_imag[22]``)
+     - -100.1 before, -4.6 after the repair
+     - -5.3 at FF before, -3.7 after the repair (ingress data inputs, 13 pads on 30 inputs, 15 hold
+       buffers)
+     - n/a
+     - 1,395 and 313 violations after the route's first two passes
+     - n/a
+     - 32 inserted, 138 resized
      - n/a
      - n/a
      - :doc:`tile_run65`
@@ -985,3 +1001,34 @@ the clock tree on, timing uses the propagated tree.
      - n/a
      - n/a
      - :doc:`tile_run65`
+   * - 66
+     - run 65 again from an empty build on a replaced machine (commit c404198); 8 threads to the
+       tree, 10 from global route on
+     - global route with repair (2 h 26 min 24 s on this machine, 3.8 GB); detailed route running
+       at the record's close
+     - as run 65 to the picosecond: -92.7 at global route before its repair, -37.4 after the
+       setup repair (87 endpoints), -39.1 at the end of the stage
+     - -846.8 after the setup repair
+     - +3.1 after the hold repair at global route (2,187 hold buffers after the tree, 14 at
+       global route)
+     - as run 65
+     - not routed yet
+     - n/a
+     - 110,068
+     - n/a
+     - n/a
+     - :doc:`tile_run66`
+   * - 40
+     - run 39b again from an empty build (commit c404198); 4 threads, route at 5 beside the
+       tile's global route
+     - routed (1 h 10 min on this machine); no finish or ECO stage yet
+     - as run 39b: +0.5 after the repair at global route
+     - 0.0 at global route
+     - +20.0 at global route (92 hold buffers)
+     - 0
+     - 0 router violations after 7 passes (6,899, 831, 565, 24, 8, 8, 0), 613,749 um
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_run66`

@@ -1,0 +1,96 @@
+Tile run 66 and top run 40: run 65 again from an empty build, and the ingress window
+=====================================================================================
+
+The machine had been replaced again, and the build folder with tile run 65 (routed, its ECO stage
+routing) and top run 39b (routed) was gone. Runs 66 and 40 build both levels again from synthesis
+with the committed files of commit c404198 (the RTL of commit 7258ddf, the flow of runs 65 and
+39b with resistance-aware layer assignment at global route), from a clean worktree, with the
+thread counts of runs 65 and 39b::
+
+  make -j2 tile-cts top-grt BUILD=... THREADS=8 TOP_THREADS=4
+  make -o tile-cts -o tile-abstract-tree -o top-grt top-route BUILD=... TOP_THREADS=5   # beside
+  make -o tile-cts tile-grt BUILD=... THREADS=10
+  make -o tile-grt tile-final BUILD=... THREADS=10
+
+Repeat of runs 65 and 39b
+-------------------------
+
+Every figure read so far equals runs 65 and 39b to the picosecond:
+
+- Tile: 2,187 hold buffers after the tree's repair (1,952 endpoints). At global route the setup
+  repair went from -92.698 ps (694 endpoints) to -37.396 ps (87 endpoints, TNS -846.8 ps), with
+  352 buffers, 1,323 cells resized (1,019 of them threshold swaps), 221 pin swaps and 11 clones;
+  the hold repair found 928 endpoints and inserted 14 buffers, leaving +3.104 ps at
+  ``u_ingress/beat_data[30]`` against its 12 ps margin; the stage ended at -39.087 ps.
+- Top: 2,727 hold buffers after the tree; at global route 9 setup endpoints before the repair and
+  92 hold buffers; detailed route with 0 violations after 7 passes (6,899, 831, 565, 24, 8, 8, 0),
+  613,749 um of wire.
+
+The same steps took longer on this machine, with nothing else running beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Runs 65 and 39b
+     - Runs 66 and 40
+   * - Both levels to the tile's tree and the top's global route
+     - 1 h 9 min
+     - 1 h 32 min 38 s
+   * - Top detailed route, 5 threads, beside the tile's global route
+     - 42 min 40 s
+     - 1 h 10 min 0 s
+   * - Tile global route stage, 10 threads
+     - 1 h 36 min 39 s
+     - 2 h 26 min 24 s (global route 1,777 s, the repair call 6,552 s)
+
+The tile's repair call at global route runs on one thread. Its hold part spent about 900 of its
+1,010 iterations on one twiddle scan input
+(``u_engine/g_twiddle[1].u_twiddle/coefficient_imag[13]``, -31.3 ps) before that input and the rest
+were met in the last hundred.
+
+The ingress window
+------------------
+
+The tile's ingress data inputs have been the last hold misses of every routed tile on this RTL
+(run 62e2's sign-off: -4.8 ps at FF at ``din_data[15]``; run 65 routed: -5.3 ps at FF; run 65e
+after its ECO's repair: -3.7 ps). A probe on run 66's global route (``5_1_grt.odb`` read in OpenROAD
+with the tile SDC as the ECO stage reads it, global route parasitics, ``report_checks`` through
+the port at each corner) shows why the window is narrow. For ``din_data[30]``::
+
+  slow corner, setup                          fast corner, hold
+  420.2  reference register's clock (late)    230.1  reference register's clock (early)
+  660.1  input budget                           0.0  input budget (-min)
+   23.4  port and input76 (BUFx2 LVT)          11.2  port and input76
+   40.8  _0938_ (AND3x1 RVT)                   11.5  _0938_
+   29.6  place20329 (BUFx3 SLVT)               12.8  place20329
+   22.1  _0939_ (AO21x1 SLVT), D               14.1  _0939_, D
+  381.8  capture clock (early)                273.8  capture clock (late)
+   27.0  uncertainty, 24.0 setup time           8.0  uncertainty, 5.2 hold time
+  +23.5  setup slack                           -7.3  hold slack
+
+The budget is set at a reference register whose clock arrives at the tile's mean. Its arrival is
+taken late and the port register's early for setup, and the reverse for hold, each with the
+SDC's 5% derate over its whole latency of about 400 ps at SS and 250 ps at FF, and the two share
+no pin that the timer credits (clock reconvergence pessimism 0.0). Without derate the two
+registers are within 2 ps of each other at SS, and the port register is 18.6 ps after the
+reference at FF; the derates take about 40 ps from setup at SS and about 25 ps from hold at FF. With a -min budget of 0 ps, that leaves the port a window of
+about 16 ps at global route (23.5 ps of setup against 7.3 ps of hold), before the route takes a
+few picoseconds more. A pad (``BUFx2``, about 20 ps at SS) does not fit in it; a threshold swap
+on the four cells of the path does, which the ECO stage now tries before its pads
+(``runs/eco_stage.rst``). This probe's SDC chose its own reference register, so its hold figure
+differs from the flow's +3.1 ps, whose SDC was written at the tree.
+
+Raising the -min budget to what the routed top delivers at the tile inputs (the top's station
+register and the channel's buffers, which ``make tile-budgets`` measures at both corners but
+writes only where the maximum is tighter) would open the window at its cause. It changes the
+tile's constraints from synthesis on, so it waits for the next layout of the tile, and its value
+would have to keep a margin against the top's own ECO, as the maxima must (``tile_budgets`` in
+``signoff/pending``).
+
+Open
+----
+
+- The tile's detailed route (run 66) was running when this record was closed; its ECO stage
+  (66e, the first with the hold swaps), the tile's views, the top's finish and ECO stages and
+  both sign-off runs follow in that order.

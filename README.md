@@ -33,8 +33,14 @@ with each wire's resistance in view. The top then meets setup at global route (+
 core reset pin's held wires on M2 had left -53.5 ps) and routed with 0 violations on the tile's tree
 views. The tile routed with 0 violations and reads -14.0 ps at SS before any ECO, with the flow's
 extraction (run 62, the same RTL without the repair at global route: -139.4 ps). Its ECO stage 65e
-repaired that to -4.4 ps (hold -3.7 ps at FF at the ingress data inputs) and was routing the tile
-again when this was written. Neither level has views, a top ECO or a sign-off run on this RTL yet.
+repaired that to -4.4 ps (hold -3.7 ps at FF at the ingress data inputs); its route was lost with
+the machine. Tile run 66 and top run 40 ([runs/tile_run66.rst](runs/tile_run66.rst)) build the same
+commit again from an empty build and repeat runs 65 and 39b to the picosecond through the top's
+route and the tile's global route; the tile's detailed route was running when this was written.
+The ingress data inputs have a window of about 16 ps between setup at SS and hold at FF (the 5%
+derates over two registers' whole clock latency and a -min budget of 0 ps), narrower than a hold
+pad, so the ECO stage now swaps the cells of such a path to slower thresholds before it pads.
+Neither level has views, a top ECO or a sign-off run on this RTL yet.
 Tile run 62e2 read setup -113.9 ps at SS in its whole sign-off run
 ([runs/tile_run62.rst](runs/tile_run62.rst)). Every other sign-off figure below is of the RTL before
 that commit (runs 60e1 and 35e), which the current layout no longer reflects.
@@ -158,9 +164,13 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   was replaced, with resistance-aware layer assignment at global route. The tile repairs at global
   route (-92.7 ps before, -37.4 ps after its setup repair, -39.1 ps at the end of the stage) and
   routed with 0 violations; the routed tile reads -14.0 ps at SS and -5.3 ps of hold at FF with the
-  flow's extraction. Its ECO stage 65e repaired the tile to -4.4 ps and was routing it again when
-  this was written. The ingress data inputs keep a few picoseconds of hold short at FF, since their
-  budgets leave too little setup for a pad. The top meets setup and hold at global route and is
+  flow's extraction. Its ECO stage 65e repaired the tile to -4.4 ps; its route was lost with the
+  machine, and runs 66 and 40 repeat runs 65 and 39b from an empty build
+  ([runs/tile_run66.rst](runs/tile_run66.rst)), the tile's detailed route running when this was
+  written. The ingress data inputs keep a few picoseconds of hold short at FF, since their window
+  (about 16 ps at global route) is narrower than a pad; the ECO stage's threshold swaps are the
+  next attempt, and a -min budget measured from the routed top would open the window at its
+  cause, with the next layout of the tile. The top meets setup and hold at global route and is
   routed, with no finish, ECO or sign-off, which wait for the tile's views. No tile views, top ECO,
   sign-off or flat timing exist on this RTL, so the rows below are of runs 60e1 and 35e. The top's
   reset pins were also tried with their synchronizers' first stages at the pins (attempt 39a, the
@@ -193,7 +203,7 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
 - Build time (the project's own aims, not sign-off's): the tile's detailed route takes 1 h 25 min
   and 38.0 GiB at 8 threads against about an hour and 28 GB, each ECO route of the tile another
   38 minutes, the tile has 2,244 hold buffers against 1,500, and `make signoff` from an empty
-  build has not been run whole. CI took 16 min 12 s on its last landing and 29 min in a trial on this machine beside two
+  build has not been run whole. CI took 25 min 23 s on its landing of commit c404198 and 29 min in a trial on this machine beside two
   flow runs ([runs/ci_path.rst](runs/ci_path.rst)), and both benches now take 133 and 140 s against
   the sign-off's 40 s.
 - Mutant survivors besides those proved (`make formal`) are argued harmless from the RTL
