@@ -81,12 +81,23 @@ on the four cells of the path does, which the ECO stage now tries before its pad
 (``runs/eco_stage.rst``). This probe's SDC chose its own reference register, so its hold figure
 differs from the flow's +3.1 ps, whose SDC was written at the tree.
 
-Raising the -min budget to what the routed top delivers at the tile inputs (the top's station
-register and the channel's buffers, which ``make tile-budgets`` measures at both corners but
-writes only where the maximum is tighter) would open the window at its cause. It changes the
-tile's constraints from synthesis on, so it waits for the next layout of the tile, and its value
-would have to keep a margin against the top's own ECO, as the maxima must (``tile_budgets`` in
-``signoff/pending``).
+What the top delivers at the tile inputs is far from 0 ps. One session of the budget script
+(``scripts/tile_budgets.tcl``, as ``make tile-budgets`` runs it, func at the fast corner only) on
+top run 40's global route with the tile's tree views gives the earliest arrival at each tile
+input over the eight copies, from the same reference: ``rst_n`` 241.3 ps, ``dout_ready`` 252.3 ps,
+``din_data`` 265.0 ps, ``dsc_valid`` 266.2 ps, ``din_valid`` 267.5 ps, and the rest up to 319.7 ps
+(``rng_in_frame``). The station registers' clocks arrive after the tile's mean, and their
+clock-to-output and the channel's buffers come on top. The tile's sign-off configuration sets
+the port budget at 0 to 300 ps (``signoff/ulsc_tile.toml``, which bounds the SDC's -min at 0 ps),
+so the tile pays at every input for an arrival that the top does not make.
+
+A -min budget that keeps a margin under these arrivals (for example 150 ps against the 241.3 ps
+measured) would open the window at its cause and take the hold buffers off the tile inputs. It
+changes the tile's port budget, which the design review covers, and the tile's constraints from
+synthesis on, so it waits for the next layout of the tile; the top's own sign-off and flat timing
+with the tile's views would check the promise at each pin, and the value must keep a margin
+against the top's own ECO and clock trims, as the maxima must (``tile_budgets`` in
+``signoff/pending``). It was not made in this run.
 
 Open
 ----
