@@ -99,6 +99,27 @@ with the tile's views would check the promise at each pin, and the value must ke
 against the top's own ECO and clock trims, as the maxima must (``tile_budgets`` in
 ``signoff/pending``). It was not made in this run.
 
+The worst setup paths
+---------------------
+
+The same probe's 40 worst setup endpoints at SS (``report_checks -format end``) are the
+butterfly's term and product registers (``term_imag[2][21]`` -39.4 ps, ``p2_imag[22]`` -30.8 ps,
+``term_imag[2][22]`` -28.2 ps), the second lane multiplier's partial products (``ir_low[25]``
+-18.9 ps), and, with this SDC read without its mode, the MBIST collector's ``first_fail``
+registers at -2 to -3.5 ps. The two worst paths in full:
+
+- ``half_imag[2][11]`` to ``term_imag[2][21]``: 24 cells after the register, every one SLVT,
+  three of them buffers that the placement and repair added; 861 ps from the launching clock pin
+  to the data pin, in a period of 888.9 ps.
+- ``term_imag[0][6]`` to ``p2_imag[22]``: 24 cells, every one SLVT but the launching register,
+  with a ripple of six majority cells (``MAJx2``, about 30 ps each) into the top bits of the
+  product; 833 ps from the launching clock pin to the data pin.
+
+Nothing on them is left for a threshold swap, and the ECO stage cannot buffer a routed net, so
+these registers close at SS only with fewer logic levels between them: a carry structure that
+does not ripple through the top bits, or a pipeline stage in the butterfly's product. Either
+changes the RTL and was not made here.
+
 Open
 ----
 

@@ -170,7 +170,9 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   written. The ingress data inputs keep a few picoseconds of hold short at FF, since their window
   (about 16 ps at global route) is narrower than a pad; the ECO stage's threshold swaps are the
   next attempt, and a -min budget measured from the routed top would open the window at its
-  cause, with the next layout of the tile. The top meets setup and hold at global route and is
+  cause, with the next layout of the tile. The worst setup paths at global route are the
+  butterfly's term and product registers, 24 cells each, all SLVT, 833 to 861 ps from clock pin
+  to data pin; they close at SS only with fewer logic levels (RTL), which is not made. The top meets setup and hold at global route and is
   routed, with no finish, ECO or sign-off, which wait for the tile's views. No tile views, top ECO,
   sign-off or flat timing exist on this RTL, so the rows below are of runs 60e1 and 35e. The top's
   reset pins were also tried with their synchronizers' first stages at the pins (attempt 39a, the
