@@ -115,10 +115,19 @@ registers at -2 to -3.5 ps. The two worst paths in full:
   with a ripple of six majority cells (``MAJx2``, about 30 ps each) into the top bits of the
   product; 833 ps from the launching clock pin to the data pin.
 
-Nothing on them is left for a threshold swap, and the ECO stage cannot buffer a routed net, so
-these registers close at SS only with fewer logic levels between them: a carry structure that
-does not ripple through the top bits, or a pipeline stage in the butterfly's product. Either
-changes the RTL and was not made here.
+The same structure is in the synthesized netlist: timed alone (``1_synth.odb``, ideal clocks, no
+wires, SS), ``p2_imag[22]`` has the same six majority cells and arrives at 774.9 ps, 67.1 ps
+inside the period, and ``ir_low[25]`` arrives at 735.5 ps. Placement, wires, the clock tree and
+the derates then take about 100 ps. Synthesis was run once more with ABC's target period set to
+650 ps (``ABC_CLOCK_PERIOD_IN_PS``, synthesis alone, in a folder of its own): the tile came out
+identical (the same database checksum, 061af6d108b8, and 24,251.9 um2), since the flow's ABC
+speed script maps for the least delay of each module without a target and its sizing steps do
+not take the period either.
+
+Nothing on these paths is left for a threshold swap, and the ECO stage cannot buffer a routed
+net, so these registers close at SS only with fewer logic levels between them: a carry
+structure that does not ripple through the top bits, or a pipeline stage in the butterfly's
+product. Either changes the RTL or the synthesis script and was not made here.
 
 Open
 ----
