@@ -421,7 +421,11 @@ if { $timing_eco && !$resume } {
     set short_endpoints {}
     foreach endpoint_path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
       -group_path_count 10000 -endpoint_path_count 1] {
-      lappend short_endpoints [get_full_name [get_property $endpoint_path endpoint]]
+      set pin_name [get_full_name [get_property $endpoint_path endpoint]]
+      # Output ports are left to the repair, as for the pads below.
+      if { [string first "/" $pin_name] >= 0 } {
+        lappend short_endpoints $pin_name
+      }
     }
     set tried [dict create]
     foreach endpoint $short_endpoints {
