@@ -39,10 +39,15 @@ Two points differ from the flow's own repair:
   costs a few picoseconds where a ``BUFx2`` pad costs about 20 ps at SS (``BUFx2_ASAP7_75t_L``
   23.2 ps at SS and 12.8 ps at FF into one flop input, the flow's Liberty), so it serves inputs
   whose window is narrower than a pad, as the ingress data inputs of tile run 65, and it keeps
-  the cell's wires. ``ULSC_ECO_HOLD_SWAPS = 0`` leaves it out. It was first run on tile run 66's
-  database after the tree, with placement parasitics and before any hold repair, on the 40 worst
-  hold endpoints: 73 swaps kept, none taken back, 52 s; that says the step runs, not what it gains
-  after a route.
+  the cell's wires. ``ULSC_ECO_HOLD_SWAPS = 0`` leaves it out. It was run on tile run 66's global
+  route database, with the global route's parasitic estimates written as SPEF and read back as
+  the stage reads its parasitics, on the 69 endpoints short of 5 ps at FF: 85 swaps kept and 63
+  taken back by the setup check, 93 s; the worst hold at FF went from -13.0 to -5.8 ps with the
+  worst setup at SS unchanged (-29.3 ps, the butterfly), and 16 of the 42 ingress data inputs
+  stayed short, where their setup left no room for a swap. With the resizer's own estimates
+  instead of SPEF, a swapped cell's nets were estimated again without their wires and the figures
+  came out wrong (a weight macro input read -42.8 ps where the SPEF gives +3.5 ps after the same
+  two swaps); the stage reads SPEF, so it times a swap on the wires it has.
 - The stage writes its database before the detailed route (``6_eco_groute.odb``, with the
   guides). If the router stops on a pin without an access point (DRT-1231), the stage lists the
   named pins' nets, leaves the marker ``6_eco_resume`` and fails; ``eco.mk`` then runs it again,

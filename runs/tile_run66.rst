@@ -79,7 +79,10 @@ about 16 ps at global route (23.5 ps of setup against 7.3 ps of hold), before th
 few picoseconds more. A pad (``BUFx2``, about 20 ps at SS) does not fit in it; a threshold swap
 on the four cells of the path does, which the ECO stage now tries before its pads
 (``runs/eco_stage.rst``). This probe's SDC chose its own reference register, so its hold figure
-differs from the flow's +3.1 ps, whose SDC was written at the tree.
+differs from the flow's +3.1 ps, whose SDC was written at the tree; the ECO stage reads the SDC
+the same way as the probe. The stage's swaps, run alone on this database with its parasitics
+as SPEF (``runs/eco_stage.rst``), took the worst hold at FF from -13.0 to -5.8 ps and left 16 of
+the 42 ingress data inputs short, where setup left no room even for a swap.
 
 What the top delivers at the tile inputs is far from 0 ps. One session of the budget script
 (``scripts/tile_budgets.tcl``, as ``make tile-budgets`` runs it, func at the fast corner only) on

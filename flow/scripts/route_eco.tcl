@@ -184,12 +184,21 @@ proc ulsc_setup_through { inst_name } {
   return $slack
 }
 
-# The combinational cells of the worst fast-corner path into a pin, from the endpoint back.
+# The combinational cells of the worst fast-corner path into a pin, from the endpoint back. The
+# path's points begin with its launching clock's path (for an input, that of the reference
+# register of its input delay), whose buffers feed other registers as well, so only the points
+# after the startpoint are taken.
 proc ulsc_hold_path_cells { pin_name } {
   set cells {}
   foreach path [find_timing_paths -to [get_pins $pin_name] -path_delay min -corner fast] {
+    set start [get_full_name [get_property $path startpoint]]
+    set data 0
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
+      if { !$data } {
+        set data [expr { [get_full_name $pin] == $start }]
+        continue
+      }
       if { [string first "/" [get_full_name $pin]] < 0 || [get_property $pin direction] != "output" } {
         continue
       }
