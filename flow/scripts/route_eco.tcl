@@ -184,10 +184,10 @@ proc ulsc_setup_through { inst_name } {
   return $slack
 }
 
-# The combinational cells of the worst fast-corner path into a pin, from the endpoint back. The
-# path's points begin with its launching clock's path (for an input, that of the reference
-# register of its input delay), whose buffers feed other registers as well, so only the points
-# after the startpoint are taken.
+# The combinational cells of the worst fast-corner path into a pin, from the endpoint back. Only
+# the points after the startpoint are taken, so that no buffer of a launching clock's path, which
+# feeds other registers as well, can be swapped. On tile run 66's global route the points already
+# began at the startpoint, and the guard changed no swap.
 proc ulsc_hold_path_cells { pin_name } {
   set cells {}
   foreach path [find_timing_paths -to [get_pins $pin_name] -path_delay min -corner fast] {
