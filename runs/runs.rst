@@ -1004,15 +1004,16 @@ the clock tree on, timing uses the propagated tree.
    * - 66
      - run 65 again from an empty build on a replaced machine (commit c404198); 8 threads to the
        tree, 10 from global route on
-     - global route with repair (2 h 26 min 24 s on this machine, 3.8 GB); detailed route running
-       at the record's close
+     - routed (global route with repair 2 h 26 min 24 s on this machine, 3.8 GB; detailed route
+       1 h 22 min 36 s at 10 threads, 41.7 GB)
      - as run 65 to the picosecond: -92.7 at global route before its repair, -37.4 after the
        setup repair (87 endpoints), -39.1 at the end of the stage
      - -846.8 after the setup repair
      - +3.1 after the hold repair at global route (2,187 hold buffers after the tree, 14 at
        global route)
      - as run 65
-     - not routed yet
+     - 0 router violations after 7 passes (27,668, 3,424, 2,163, 81, 17, 17, 0), 756,116 um, as
+       run 65
      - n/a
      - 110,068
      - n/a

@@ -26,7 +26,12 @@ Every figure read so far equals runs 65 and 39b to the picosecond:
   92 hold buffers; detailed route with 0 violations after 7 passes (6,899, 831, 565, 24, 8, 8, 0),
   613,749 um of wire.
 
-The same steps took longer on this machine, with nothing else running beside them:
+- Tile detailed route (``make -o tile-grt tile-final`` at 10 threads): 0 violations after the
+  same seven passes as run 65 (27,668, 3,424, 2,163, 81, 17, 17, 0), 756,116 um of wire, in
+  1 h 22 min 36 s and 41.7 GB (run 65: 1 h 27 min 34 s, 41.4 GB).
+
+The steps before the detailed route took longer on this machine, with nothing else running beside
+them:
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +140,6 @@ product. Either changes the RTL or the synthesis script and was not made here.
 Open
 ----
 
-- The tile's detailed route (run 66) was running when this record was closed; its ECO stage
-  (66e, the first with the hold swaps), the tile's views, the top's finish and ECO stages and
-  both sign-off runs follow in that order.
+- The tile's finish and ECO stage (66e, the first with the hold swaps) were running when this
+  record was closed; the tile's views, the tile's sign-off, the top's finish and ECO stages, the
+  top's sign-off and flat timing follow in that order. None of their figures are in this record.
