@@ -1033,3 +1033,18 @@ the clock tree on, timing uses the propagated tree.
      - n/a
      - n/a
      - :doc:`tile_run66`
+   * - 66e
+     - ECO stage on routed run 66 at 8 threads, flow's extraction, with the hold swaps before the
+       pads
+     - repair done; its route running at the record's close
+     - -14.0 before, -4.4 after the repair (``u_engine/u_butterfly/p2_imag[22]``), as 65e
+     - -100.1 before, -4.6 after the repair
+     - -5.3 at FF before, -0.6 after the repair (65e: -3.7); 15 hold buffers, 54 swaps kept and
+       29 taken back, no pad
+     - n/a
+     - not routed yet
+     - n/a
+     - 19 inserted, 156 resized
+     - n/a
+     - n/a
+     - :doc:`tile_run66`

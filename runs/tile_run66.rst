@@ -137,9 +137,30 @@ net, so these registers close at SS only with fewer logic levels between them: a
 structure that does not ripple through the top bits, or a pipeline stage in the butterfly's
 product. Either changes the RTL or the synthesis script and was not made here.
 
+ECO stage of the tile (66e)
+---------------------------
+
+``make -o tile-final tile-eco`` at 8 threads on routed run 66, with the flow's extraction, as
+stage 65e but with the threshold swaps before the hold pads (``ECO ...`` lines of its log)::
+
+  ECO before       slow  WNS    -14.02  TNS    -100.05  worst hold      8.84
+  ECO before       fast                                  worst hold     -5.26  hold TNS  -16.49
+  ECO repaired     slow  WNS     -4.39  TNS      -4.62  worst hold     11.18
+  ECO repaired     fast                                  worst hold     -0.64  hold TNS   -0.64
+
+  stage 65e on the same routed tile, without the swaps:
+  ECO repaired     fast                                  worst hold     -3.65  hold TNS  -28.44
+
+The figures before the repair equal 65e's. The hold repair found 45 endpoints and inserted 15
+buffers, as in 65e. The swaps then worked on 30 endpoints: 54 swaps kept, 29 taken back by
+the setup check. Of the 16 ingress data inputs still short of the 5 ps margin, none got a pad,
+since each kept only 10.1 to 16.2 ps of setup. The worst is ``u_ingress/beat_data[20]`` at
+-0.6 ps hold (15.3 ps setup), against -3.7 ps and 13 pads in 65e. The stage put in 19 cells and
+resized 156, 65e 32 and 138. Setup is repaired as in 65e, to -4.4 ps at the butterfly. The stage
+then routes the tile again; that route was running when this record was closed.
+
 Open
 ----
 
-- The tile's finish and ECO stage (66e, the first with the hold swaps) were running when this
-  record was closed; the tile's views, the tile's sign-off, the top's finish and ECO stages, the
+- The route of the tile's ECO stage (66e) was running when this record was closed; the tile's views, the tile's sign-off, the top's finish and ECO stages, the
   top's sign-off and flat timing follow in that order. None of their figures are in this record.

@@ -37,7 +37,9 @@ repaired that to -4.4 ps (hold -3.7 ps at FF at the ingress data inputs); its ro
 the machine. Tile run 66 and top run 40 ([runs/tile_run66.rst](runs/tile_run66.rst)) build the same
 commit again from an empty build and repeat runs 65 and 39b to the picosecond through the top's
 route and the tile's global route, and the tile routed again with 0 violations after the same
-seven passes (1 h 22 min 36 s); its ECO stage was running when this was written.
+seven passes (1 h 22 min 36 s). Its ECO stage 66e, the first with threshold swaps before the hold
+pads, repaired hold at FF to -0.6 ps (65e: -3.7 ps) and setup at SS to -4.4 ps, and was routing
+the tile again when this was written.
 The ingress data inputs have a window of about 16 ps between setup at SS and hold at FF (the 5%
 derates over two registers' whole clock latency and a -min budget of 0 ps), narrower than a hold
 pad, so the ECO stage now swaps the cells of such a path to slower thresholds before it pads.
@@ -167,8 +169,9 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   routed with 0 violations; the routed tile reads -14.0 ps at SS and -5.3 ps of hold at FF with the
   flow's extraction. Its ECO stage 65e repaired the tile to -4.4 ps; its route was lost with the
   machine, and runs 66 and 40 repeat runs 65 and 39b from an empty build
-  ([runs/tile_run66.rst](runs/tile_run66.rst)), the tile routed with 0 violations and its ECO
-  stage running when this was written. The ingress data inputs keep a few picoseconds of hold short at FF, since their window
+  ([runs/tile_run66.rst](runs/tile_run66.rst)), the tile routed with 0 violations; its ECO stage
+  66e repaired hold at FF to -0.6 ps with threshold swaps (65e: -3.7 ps) and setup to -4.4 ps,
+  and was routing the tile again when this was written. The ingress data inputs keep a few picoseconds of hold short at FF, since their window
   (about 16 ps at global route) is narrower than a pad; the ECO stage's threshold swaps are the
   next attempt, and a -min budget measured from the routed top would open the window at its
   cause, with the next layout of the tile. The worst setup paths at global route are the
