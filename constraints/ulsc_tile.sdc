@@ -44,7 +44,22 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {$shift ? 4000.0 : 300.0}]
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# A live input changes no earlier than the station register's clock-to-output and the channel's
+# buffers after that register's clock, which comes after the tile's mean. From the reference
+# register at FF, top run 35 after its ECO stage delivered at least 33.3 ps (rst_n; din_data
+# 35.1 ps, the rest up to 110.4 ps; integration notes, tile port budgets). The tile counts on
+# 30 ps of it, which widens its input registers' hold window by as much; a top that delivers less
+# repairs the difference against the tile's views. Scan and static test pins, and every port in
+# shift, keep 0 ps.
+set static_inputs [get_ports {scan_in[*] scan_en test_mode mbist_mode}]
+set live_inputs {}
+foreach port $inputs {
+  if {[lsearch -exact $static_inputs $port] < 0} {
+    lappend live_inputs $port
+  }
+}
+set_input_delay {*}$outside -min [expr {$shift ? 0.0 : 30.0}] $live_inputs
+set_input_delay {*}$outside -min 0 $static_inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 

@@ -40,7 +40,9 @@ sdc = ["constraints/ulsc_tile.shift.sdc"]
 
 # PORT BUDGETS
 # A tile port reaches or leaves a pair-station register in the spine across a channel of at most
-# 12 um, so the station's clock-to-output and the wire take at most 300 ps of the period.
+# 12 um, so the station's clock-to-output and the wire take at most 300 ps of the period. The
+# same register and channel take at least 30 ps before a live input changes (the tile SDC's
+# -min); scan and static test pins keep 0 ps.
 [[timing.port]]
 name = ["clk"]
 driver = "BUFx8_ASAP7_75t_R"
@@ -48,7 +50,7 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = ["*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.300]
+input_ns = [0.030, 0.300]
 output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0

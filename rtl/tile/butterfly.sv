@@ -109,6 +109,105 @@ module butterfly
   assign odd_radix = radix[0];
   assign radix_three = (radix == 3'd3);
 
+  // Each sum of shifted terms is an adder of its own (add_three, add_two, add_constant below),
+  // as wide as the bits above its least shift L: an operand v 2^s enters as v 2^(s-L) and the
+  // sum leaves with L zero bits below it. A negative term -(v 2^s) enters as (~v) 2^s and 2^s in
+  // the adder's constant. The second half of each term carries the rounding constant 2^14 of
+  // stage 3 in its adder's constant, or alone where the half is zero. Index: [0] real, [1] imag.
+  localparam product_t ROUNDING = P'(1) << 14;
+  value_t total_part [2];
+  value_t sum_difference_part [2];
+  value_t difference_sum_part [2];
+  value_t difference_1_part [2];
+  value_t difference_2_part [2];
+  product_t three_a [2];       // radix 3, term a: -total 2^14
+  product_t three_e0 [2];      // radix 3, term e: difference sum (2^15 - 2^12 - 2^8)
+  product_t three_e1 [2];      //                  and (2^1 - 2^5 - 2^3)
+  product_t five_a [2];        // radix 5, term a: -total 2^13
+  product_t five_b0 [2];       // radix 5, term b: sum difference (2^14 + 2^11 - 2^7)
+  product_t five_b1 [2];       //                  and (2^4 - 2^1)
+  product_t five_e0 [2];       // radix 5, term e: difference sum (2^15 - 2^11 + 2^9)
+  product_t five_e1 [2];       //                  and (-2^6 - 2^2)
+  product_t five_f0 [2];       // radix 5, term f: d2 (2^9 - 2^13)
+  product_t five_f1 [2];       //                  and (-2^12 - 2^7)
+  product_t five_g0 [2];       // radix 5, term g: d1 (2^15 + 2^14 + 2^10)
+  product_t five_g1 [2];       //                  and (2^8 - 2^3 + 2^0)
+
+  assign total_part = '{total_real, total_imag};
+  assign sum_difference_part = '{sum_difference_real, sum_difference_imag};
+  assign difference_sum_part = '{difference_sum_real, difference_sum_imag};
+  assign difference_1_part = '{difference_1_real, difference_1_imag};
+  assign difference_2_part = '{difference_2_real, difference_2_imag};
+
+  for (genvar part = 0; part < 2; part++) begin : g_half
+    value_t t;
+    value_t sd;
+    value_t ds;
+    value_t d1;
+    value_t d2;
+    logic [P-15:0] sum_three_a;
+    logic [P-9:0] sum_three_e0;
+    logic [P-2:0] sum_three_e1;
+    logic [P-14:0] sum_five_a;
+    logic [P-8:0] sum_five_b0;
+    logic [P-2:0] sum_five_b1;
+    logic [P-10:0] sum_five_e0;
+    logic [P-3:0] sum_five_e1;
+    logic [P-10:0] sum_five_f0;
+    logic [P-8:0] sum_five_f1;
+    logic [P-11:0] sum_five_g0;
+    logic [P-1:0] sum_five_g1;
+
+    assign t = total_part[part];
+    assign sd = sum_difference_part[part];
+    assign ds = difference_sum_part[part];
+    assign d1 = difference_1_part[part];
+    assign d2 = difference_2_part[part];
+
+    add_constant #(.WIDTH(P-14), .CONSTANT(1)) u_three_a (
+      .a((P-14)'(widen(~t, 0))), .sum(sum_three_a));
+    add_three #(.WIDTH(P-8), .CONSTANT((1 << 4) + (1 << 0))) u_three_e0 (
+      .a((P-8)'(widen(ds, 7))), .b((P-8)'(widen(~ds, 4))), .c((P-8)'(widen(~ds, 0))),
+      .sum(sum_three_e0));
+    add_three #(.WIDTH(P-1), .CONSTANT((1 << 4) + (1 << 2) + (1 << 13))) u_three_e1 (
+      .a((P-1)'(widen(ds, 0))), .b((P-1)'(widen(~ds, 4))), .c((P-1)'(widen(~ds, 2))),
+      .sum(sum_three_e1));
+    add_constant #(.WIDTH(P-13), .CONSTANT(1)) u_five_a (
+      .a((P-13)'(widen(~t, 0))), .sum(sum_five_a));
+    add_three #(.WIDTH(P-7), .CONSTANT(1)) u_five_b0 (
+      .a((P-7)'(widen(sd, 7))), .b((P-7)'(widen(sd, 4))), .c((P-7)'(widen(~sd, 0))),
+      .sum(sum_five_b0));
+    add_two #(.WIDTH(P-1), .CONSTANT(1 + (1 << 13))) u_five_b1 (
+      .a((P-1)'(widen(sd, 3))), .b((P-1)'(widen(~sd, 0))), .sum(sum_five_b1));
+    add_three #(.WIDTH(P-9), .CONSTANT(1 << 2)) u_five_e0 (
+      .a((P-9)'(widen(ds, 6))), .b((P-9)'(widen(~ds, 2))), .c((P-9)'(widen(ds, 0))),
+      .sum(sum_five_e0));
+    add_two #(.WIDTH(P-2), .CONSTANT((1 << 4) + (1 << 0) + (1 << 12))) u_five_e1 (
+      .a((P-2)'(widen(~ds, 4))), .b((P-2)'(widen(~ds, 0))), .sum(sum_five_e1));
+    add_two #(.WIDTH(P-9), .CONSTANT(1 << 4)) u_five_f0 (
+      .a((P-9)'(widen(d2, 0))), .b((P-9)'(widen(~d2, 4))), .sum(sum_five_f0));
+    add_two #(.WIDTH(P-7), .CONSTANT((1 << 5) + (1 << 0) + (1 << 7))) u_five_f1 (
+      .a((P-7)'(widen(~d2, 5))), .b((P-7)'(widen(~d2, 0))), .sum(sum_five_f1));
+    add_three #(.WIDTH(P-10), .CONSTANT(0)) u_five_g0 (
+      .a((P-10)'(widen(d1, 5))), .b((P-10)'(widen(d1, 4))), .c((P-10)'(widen(d1, 0))),
+      .sum(sum_five_g0));
+    add_three #(.WIDTH(P), .CONSTANT((1 << 3) + (1 << 14))) u_five_g1 (
+      .a(widen(d1, 8)), .b(widen(~d1, 3)), .c(widen(d1, 0)), .sum(sum_five_g1));
+
+    assign three_a[part] = {sum_three_a, 14'b0};
+    assign three_e0[part] = {sum_three_e0, 8'b0};
+    assign three_e1[part] = {sum_three_e1, 1'b0};
+    assign five_a[part] = {sum_five_a, 13'b0};
+    assign five_b0[part] = {sum_five_b0, 7'b0};
+    assign five_b1[part] = {sum_five_b1, 1'b0};
+    assign five_e0[part] = {sum_five_e0, 9'b0};
+    assign five_e1[part] = {sum_five_e1, 2'b0};
+    assign five_f0[part] = {sum_five_f0, 9'b0};
+    assign five_f1[part] = {sum_five_f1, 7'b0};
+    assign five_g0[part] = {sum_five_g0, 10'b0};
+    assign five_g1[part] = sum_five_g1;
+  end
+
   always_ff @(posedge clk) begin
     output_0_real_2 <= input_0_real + total_real;
     output_0_imag_2 <= input_0_imag + total_imag;
@@ -122,56 +221,56 @@ module butterfly
       half_real[2][0] <= widen(difference_2_real, 15);
       half_imag[2][0] <= widen(difference_2_imag, 15);
     end else if (radix_three) begin
-      half_real[0][0] <= -widen(total_real, 14);
-      half_imag[0][0] <= -widen(total_imag, 14);
+      half_real[0][0] <= three_a[0];
+      half_imag[0][0] <= three_a[1];
       half_real[1][0] <= '0;
       half_imag[1][0] <= '0;
-      half_real[2][0] <= widen(difference_sum_real, 15) - widen(difference_sum_real, 12) - widen(difference_sum_real, 8);
-      half_imag[2][0] <= widen(difference_sum_imag, 15) - widen(difference_sum_imag, 12) - widen(difference_sum_imag, 8);
+      half_real[2][0] <= three_e0[0];
+      half_imag[2][0] <= three_e0[1];
     end else begin
-      half_real[0][0] <= -widen(total_real, 13);
-      half_imag[0][0] <= -widen(total_imag, 13);
-      half_real[1][0] <= widen(sum_difference_real, 14) + widen(sum_difference_real, 11) - widen(sum_difference_real, 7);
-      half_imag[1][0] <= widen(sum_difference_imag, 14) + widen(sum_difference_imag, 11) - widen(sum_difference_imag, 7);
-      half_real[2][0] <= widen(difference_sum_real, 15) - widen(difference_sum_real, 11) + widen(difference_sum_real, 9);
-      half_imag[2][0] <= widen(difference_sum_imag, 15) - widen(difference_sum_imag, 11) + widen(difference_sum_imag, 9);
+      half_real[0][0] <= five_a[0];
+      half_imag[0][0] <= five_a[1];
+      half_real[1][0] <= five_b0[0];
+      half_imag[1][0] <= five_b0[1];
+      half_real[2][0] <= five_e0[0];
+      half_imag[2][0] <= five_e0[1];
     end
     if (!odd_radix) begin
-      half_real[1][1] <= '0;
-      half_imag[1][1] <= '0;
-      half_real[2][1] <= '0;
-      half_imag[2][1] <= '0;
+      half_real[1][1] <= ROUNDING;
+      half_imag[1][1] <= ROUNDING;
+      half_real[2][1] <= ROUNDING;
+      half_imag[2][1] <= ROUNDING;
     end else if (radix_three) begin
-      half_real[1][1] <= '0;
-      half_imag[1][1] <= '0;
-      half_real[2][1] <= widen(difference_sum_real, 1) - widen(difference_sum_real, 5) - widen(difference_sum_real, 3);
-      half_imag[2][1] <= widen(difference_sum_imag, 1) - widen(difference_sum_imag, 5) - widen(difference_sum_imag, 3);
+      half_real[1][1] <= ROUNDING;
+      half_imag[1][1] <= ROUNDING;
+      half_real[2][1] <= three_e1[0];
+      half_imag[2][1] <= three_e1[1];
     end else begin
-      half_real[1][1] <= widen(sum_difference_real, 4) - widen(sum_difference_real, 1);
-      half_imag[1][1] <= widen(sum_difference_imag, 4) - widen(sum_difference_imag, 1);
-      half_real[2][1] <= -widen(difference_sum_real, 6) - widen(difference_sum_real, 2);
-      half_imag[2][1] <= -widen(difference_sum_imag, 6) - widen(difference_sum_imag, 2);
+      half_real[1][1] <= five_b1[0];
+      half_imag[1][1] <= five_b1[1];
+      half_real[2][1] <= five_e1[0];
+      half_imag[2][1] <= five_e1[1];
     end
-    half_real[0][1] <= '0;
-    half_imag[0][1] <= '0;
+    half_real[0][1] <= ROUNDING;
+    half_imag[0][1] <= ROUNDING;
     if (odd_radix && !radix_three) begin
-      half_real[3][0] <= widen(difference_2_real, 9) - widen(difference_2_real, 13);
-      half_imag[3][0] <= widen(difference_2_imag, 9) - widen(difference_2_imag, 13);
-      half_real[3][1] <= -widen(difference_2_real, 12) - widen(difference_2_real, 7);
-      half_imag[3][1] <= -widen(difference_2_imag, 12) - widen(difference_2_imag, 7);
-      half_real[4][0] <= widen(difference_1_real, 15) + widen(difference_1_real, 14) + widen(difference_1_real, 10);
-      half_imag[4][0] <= widen(difference_1_imag, 15) + widen(difference_1_imag, 14) + widen(difference_1_imag, 10);
-      half_real[4][1] <= widen(difference_1_real, 8) - widen(difference_1_real, 3) + widen(difference_1_real, 0);
-      half_imag[4][1] <= widen(difference_1_imag, 8) - widen(difference_1_imag, 3) + widen(difference_1_imag, 0);
+      half_real[3][0] <= five_f0[0];
+      half_imag[3][0] <= five_f0[1];
+      half_real[3][1] <= five_f1[0];
+      half_imag[3][1] <= five_f1[1];
+      half_real[4][0] <= five_g0[0];
+      half_imag[4][0] <= five_g0[1];
+      half_real[4][1] <= five_g1[0];
+      half_imag[4][1] <= five_g1[1];
     end else begin
       half_real[3][0] <= '0;
       half_imag[3][0] <= '0;
-      half_real[3][1] <= '0;
-      half_imag[3][1] <= '0;
+      half_real[3][1] <= ROUNDING;
+      half_imag[3][1] <= ROUNDING;
       half_real[4][0] <= '0;
       half_imag[4][0] <= '0;
-      half_real[4][1] <= '0;
-      half_imag[4][1] <= '0;
+      half_real[4][1] <= ROUNDING;
+      half_imag[4][1] <= ROUNDING;
     end
   end
 
@@ -183,11 +282,15 @@ module butterfly
   value_t term_real [5];
   value_t term_imag [5];
 
-  function automatic value_t rounded(input product_t first, input product_t second);
-    product_t total;
-    total = first + second + P'(16384);
-    return total[W+14:15];
-  endfunction
+  // Each term's two halves meet in one adder of their own; the second half carries the rounding
+  // constant 2^14.
+  logic [W+14:0] rounded_real [5];
+  logic [W+14:0] rounded_imag [5];
+
+  for (genvar term = 0; term < 5; term++) begin : g_term
+    assign rounded_real[term] = half_real[term][0][W+14:0] + half_real[term][1][W+14:0];
+    assign rounded_imag[term] = half_imag[term][0][W+14:0] + half_imag[term][1][W+14:0];
+  end
 
   always_ff @(posedge clk) begin
     output_0_real_3 <= output_0_real_2;
@@ -195,8 +298,8 @@ module butterfly
     base_real_3 <= base_real_2;
     base_imag_3 <= base_imag_2;
     for (int term = 0; term < 5; term++) begin
-      term_real[term] <= rounded(half_real[term][0], half_real[term][1]);
-      term_imag[term] <= rounded(half_imag[term][0], half_imag[term][1]);
+      term_real[term] <= rounded_real[term][W+14:15];
+      term_imag[term] <= rounded_imag[term][W+14:15];
     end
   end
 
@@ -214,18 +317,46 @@ module butterfly
   value_t q2_real;
   value_t q2_imag;
 
+  // Three-operand sums as one carry-save layer and one adder each; a subtraction enters as the
+  // complement and a constant 1.
+  value_t p1_real_sum;
+  value_t p1_imag_sum;
+  value_t p2_real_sum;
+  value_t p2_imag_sum;
+  value_t q1_real_sum;
+  value_t q1_imag_sum;
+  value_t q2_real_sum;
+  value_t q2_imag_sum;
+
+  add_three #(.WIDTH(W), .CONSTANT(0)) u_p1_real (
+    .a(base_real_3), .b(term_real[0]), .c(term_real[1]), .sum(p1_real_sum));
+  add_three #(.WIDTH(W), .CONSTANT(0)) u_p1_imag (
+    .a(base_imag_3), .b(term_imag[0]), .c(term_imag[1]), .sum(p1_imag_sum));
+  add_three #(.WIDTH(W), .CONSTANT(1)) u_p2_real (
+    .a(base_real_3), .b(term_real[0]), .c(~term_real[1]), .sum(p2_real_sum));
+  add_three #(.WIDTH(W), .CONSTANT(1)) u_p2_imag (
+    .a(base_imag_3), .b(term_imag[0]), .c(~term_imag[1]), .sum(p2_imag_sum));
+  add_two #(.WIDTH(W), .CONSTANT(0)) u_q1_real (
+    .a(term_real[2]), .b(term_real[3]), .sum(q1_real_sum));
+  add_two #(.WIDTH(W), .CONSTANT(0)) u_q1_imag (
+    .a(term_imag[2]), .b(term_imag[3]), .sum(q1_imag_sum));
+  add_two #(.WIDTH(W), .CONSTANT(1)) u_q2_real (
+    .a(term_real[4]), .b(~term_real[2]), .sum(q2_real_sum));
+  add_two #(.WIDTH(W), .CONSTANT(1)) u_q2_imag (
+    .a(term_imag[4]), .b(~term_imag[2]), .sum(q2_imag_sum));
+
   always_ff @(posedge clk) begin
     output_0_real_4 <= output_0_real_3;
     output_0_imag_4 <= output_0_imag_3;
     if (odd_radix) begin
-      p1_real <= base_real_3 + term_real[0] + term_real[1];
-      p1_imag <= base_imag_3 + term_imag[0] + term_imag[1];
-      p2_real <= base_real_3 + term_real[0] - term_real[1];
-      p2_imag <= base_imag_3 + term_imag[0] - term_imag[1];
-      q1_real <= term_real[2] + term_real[3];
-      q1_imag <= term_imag[2] + term_imag[3];
-      q2_real <= term_real[4] - term_real[2];
-      q2_imag <= term_imag[4] - term_imag[2];
+      p1_real <= p1_real_sum;
+      p1_imag <= p1_imag_sum;
+      p2_real <= p2_real_sum;
+      p2_imag <= p2_imag_sum;
+      q1_real <= q1_real_sum;
+      q1_imag <= q1_imag_sum;
+      q2_real <= q2_real_sum;
+      q2_imag <= q2_imag_sum;
     end else begin
       p1_real <= term_real[0];
       p1_imag <= term_imag[0];
@@ -293,5 +424,82 @@ module butterfly
       out_imag[slot] <= shifted_imag[slot][SAMPLE_WIDTH:1];
     end
   end
+
+endmodule
+
+// ADDERS
+// Each sum is a module of its own, so that synthesis maps it as one adder of logarithmic depth
+// rather than merging it with the operand selection around it (runs/tile_run67.rst). Sums wrap
+// modulo 2^WIDTH, as the expressions that they replace do.
+
+// a + b + c + CONSTANT: one carry-save layer, a second against the constant where it is not 0 or
+// 1 (a 1 takes the free lowest carry bit), and one adder.
+module add_three #(
+  parameter int WIDTH = 8,
+  parameter logic [WIDTH-1:0] CONSTANT = '0
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  output logic [WIDTH-1:0] sum
+);
+
+  logic [WIDTH-1:0] partial;
+  logic [WIDTH-1:0] carries;
+
+  assign partial = a ^ b ^ c;
+  assign carries = {(a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) |
+                    (b[WIDTH-2:0] & c[WIDTH-2:0]), CONSTANT == WIDTH'(1)};
+
+  if (CONSTANT == '0 || CONSTANT == WIDTH'(1)) begin : g_plain
+    assign sum = partial + carries;
+  end else begin : g_constant
+    logic [WIDTH-1:0] partial_2;
+    logic [WIDTH-1:0] carries_2;
+    assign partial_2 = partial ^ carries ^ CONSTANT;
+    assign carries_2 = {(partial[WIDTH-2:0] & carries[WIDTH-2:0]) |
+                        (partial[WIDTH-2:0] & CONSTANT[WIDTH-2:0]) |
+                        (carries[WIDTH-2:0] & CONSTANT[WIDTH-2:0]), 1'b0};
+    assign sum = partial_2 + carries_2;
+  end
+
+endmodule
+
+// a + b + CONSTANT: a carry-save layer against the constant where it is not 0 or 1, and one
+// adder.
+module add_two #(
+  parameter int WIDTH = 8,
+  parameter logic [WIDTH-1:0] CONSTANT = '0
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  output logic [WIDTH-1:0] sum
+);
+
+  if (CONSTANT == '0) begin : g_plain
+    assign sum = a + b;
+  end else if (CONSTANT == WIDTH'(1)) begin : g_carry_in
+    assign sum = a - ~b;         // a + b + 1 as one subtraction, whose carry in is the 1
+  end else begin : g_constant
+    logic [WIDTH-1:0] partial;
+    logic [WIDTH-1:0] carries;
+    assign partial = a ^ b ^ CONSTANT;
+    assign carries = {(a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & CONSTANT[WIDTH-2:0]) |
+                      (b[WIDTH-2:0] & CONSTANT[WIDTH-2:0]), 1'b0};
+    assign sum = partial + carries;
+  end
+
+endmodule
+
+// a + CONSTANT.
+module add_constant #(
+  parameter int WIDTH = 8,
+  parameter logic [WIDTH-1:0] CONSTANT = '0
+) (
+  input  logic [WIDTH-1:0] a,
+  output logic [WIDTH-1:0] sum
+);
+
+  assign sum = a + CONSTANT;
 
 endmodule
