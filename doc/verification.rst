@@ -553,6 +553,15 @@ twiddle bit above. The tile's draw, all in ``u_tile0``, is that of the earlier r
 RTL. Its list also holds three mutants that the sign-off proved equivalent and one that it set
 aside by rule as a change of a RAM's idle pins or unused reads, each replaced in the draw.
 
+Commit ad6806d rewrote the butterfly's sums as adders of their own, and the draws changed again.
+``make signoff-function-tile`` and ``make signoff-function-top`` (``--only
+lock,design,bench,coverage,mutants -j 3``) on that commit, on 26 December 2026: the tile caught
+29 of 30 and 19 of 20 (survivors 18 and 92), the top 27 of 30 and 17 of 20 (survivors 10, 14
+and 29, and 92, 99 and 100). Every survivor is one of the earlier list under a new number:
+the tile's ring node read word is now 18 (was 17), and at the top the event synchronizer is 29
+(was 26), the control port's skid valid 99 (was 100) and the address generator's AxC 100 (was
+101). The MBIST arming mutant (28) is no longer drawn. The tables give this last run.
+
 .. list-table:: Tile-level mutants, last run
    :header-rows: 1
 
@@ -563,7 +572,7 @@ aside by rule as a change of a RAM's idle pins or unused reads, each replaced in
    * - All modules
      - 29 of 30
      - 26
-     - 17, reset value of the ring node's read word (proved)
+     - 18, reset value of the ring node's read word (proved)
    * - Control logic
      - 19 of 20
      - 14
@@ -577,16 +586,16 @@ aside by rule as a change of a RAM's idle pins or unused reads, each replaced in
      - Bar
      - Survivors
    * - All modules
-     - 26 of 30
+     - 27 of 30
      - 26
      - 10, bit 23 of a butterfly adder input in tile 4; 14, a lane table enable of tile 1
-       stuck at 1; 26, the second stage of the ring bridge's event synchronizer without its
-       ring reset; 28, ``armed[5]`` inverted in the MBIST collector's update (all argued)
+       stuck at 1; 29, the second stage of the ring bridge's event synchronizer without its
+       ring reset (all argued)
    * - Control logic
      - 17 of 20
      - 14
-     - 92, reset value of a weight read valid in tile 2 (argued); 100, the control port's skid
-       valid without its core reset (proved); 101, the address generator's AxC taken outside
+     - 92, reset value of a weight read valid in tile 2 (argued); 99, the control port's skid
+       valid without its core reset (proved); 100, the address generator's AxC taken outside
        its start in tile 0 (argued)
 
 No input can show these survivors at the ports. Two are proved with ``make formal``, which we
@@ -630,14 +639,14 @@ Argued, not proved:
   table output of the cycle after a read reaches a coefficient that a multiplier uses, and our
   table model drives noise in every cycle without a read, so a use of unread data would already
   fail the comparison of every run.
-- Event synchronizer (26). The sign-off names the reset net of the acknowledge synchronizer,
+- Event synchronizer (29). The sign-off names the reset net of the acknowledge synchronizer,
   which the event synchronizer shares, and only the event synchronizer's second stage loses its
   ring reset. The first stage is still cleared, and the second takes its zero at the next
   ``ring_clk`` edge, so a ring reset that lasts two or more ``ring_clk`` cycles inside the
   bridge leaves the same state as the original. The four cycles that the specification asks at
   the pin give at least three inside. Only a reset of one cycle inside the bridge could leave a
   stale event bit, for one cycle.
-- MBIST arming (28). With ``armed[5]`` inverted in ``armed | ~done_q``, the bit is set in every
+- MBIST arming (28 in earlier draws, not drawn on commit ad6806d). With ``armed[5]`` inverted in ``armed | ~done_q``, the bit is set in every
   cycle in which tile 5's done is low, as in the original, and it toggles only while that done
   stays high. The run ends on the first cycle in which every tile is armed and done. All eight
   tiles start from the bits of one ``bist_start`` register, run a March C- of fixed length that
@@ -648,7 +657,7 @@ Argued, not proved:
 - Weight read valid (92). A read valid that comes out of reset high loads one word of the SRAM's
   output into the read data register, which the first real read overwrites before the engine
   takes a weight.
-- Address generator start (101). A generator that takes its AxC number in every cycle but the
+- Address generator start (100). A generator that takes its AxC number in every cycle but the
   start holds the same number from set-up step 1 on, where the number is first used, because
   the job controller sets it with the FFT's command and keeps it through every despread of the
   same buffer.

@@ -89,23 +89,28 @@ the same way as the probe. The stage's swaps, run alone on this database with it
 as SPEF (``runs/eco_stage.rst``), took the worst hold at FF from -13.0 to -5.8 ps and left 16 of
 the 42 ingress data inputs short, where setup left no room even for a swap.
 
-What the top delivers at the tile inputs is far from 0 ps. One session of the budget script
+What the top delivers at the tile inputs is more than 0 ps. One session of the budget script
 (``scripts/tile_budgets.tcl``, as ``make tile-budgets`` runs it, func at the fast corner only) on
 top run 40's global route with the tile's tree views gives the earliest arrival at each tile
-input over the eight copies, from the same reference: ``rst_n`` 241.3 ps, ``dout_ready`` 252.3 ps,
-``din_data`` 265.0 ps, ``dsc_valid`` 266.2 ps, ``din_valid`` 267.5 ps, and the rest up to 319.7 ps
-(``rng_in_frame``). The station registers' clocks arrive after the tile's mean, and their
-clock-to-output and the channel's buffers come on top. The tile's sign-off configuration sets
-the port budget at 0 to 300 ps (``signoff/ulsc_tile.toml``, which bounds the SDC's -min at 0 ps),
-so the tile pays at every input for an arrival that the top does not make.
+input over the eight copies, from the clock's edge at the tile's ``clk`` pin (the script's raw
+figures, before ``scripts/tile_budgets.py`` converts them to the reference register): ``rst_n``
+241.3 ps, ``dout_ready`` 252.3 ps, ``din_data`` 265.0 ps, ``dsc_valid`` 266.2 ps, ``din_valid``
+267.5 ps, and the rest up to 319.7 ps (``rng_in_frame``). From the reference register these are
+some 170 ps less: the conversion takes off the mean register latency, 5% early (171.8 ps at FF
+with run 60's routed views), so ``rst_n`` lies about 70 ps after the register's edge. Top run 35
+after its ECO stage, the last routed top with a budget table (integration notes, tile port
+budgets), delivered at least 33.3 ps from the register at FF (``rst_n``; ``din_data`` 35.1 ps).
+The station registers' clocks arrive after the tile's mean, and their clock-to-output and the
+channel's buffers come on top. The tile's sign-off configuration sets the port budget at 0 to
+300 ps (``signoff/ulsc_tile.toml``, which bounds the SDC's -min at 0 ps), so the tile pays at
+every input for an arrival that the top does not make.
 
-A -min budget that keeps a margin under these arrivals (for example 150 ps against the 241.3 ps
-measured) would open the window at its cause and take the hold buffers off the tile inputs. It
-changes the tile's port budget, which the design review covers, and the tile's constraints from
-synthesis on, so it waits for the next layout of the tile; the top's own sign-off and flat timing
-with the tile's views would check the promise at each pin, and the value must keep a margin
-against the top's own ECO and clock trims, as the maxima must (``tile_budgets`` in
-``signoff/pending``). It was not made in this run.
+A -min budget under these arrivals would widen the window by as much and take hold buffers off
+the tile inputs. It changes the tile's port budget and the tile's constraints from synthesis on,
+so it waits for the next layout of the tile; the top's own sign-off and flat timing with the
+tile's views check the promise at each pin, and the value must keep a margin against the top's
+own ECO and clock trims, as the maxima must (``tile_budgets`` in ``signoff/pending``). It was
+not made in this run.
 
 The worst setup paths
 ---------------------

@@ -95,7 +95,7 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | MBIST of all 128 macros | at most 12,000 cycles | 2,566; per-macro pass/fail and first failing address, on the RTL and on the final netlists of tile run 60e1 and top run 35e (sign-off's gatesim runs, each level's netlist with the other level as RTL) | [runs/mbist_results.rst](runs/mbist_results.rst), [runs/mbist_release_tile.rst](runs/mbist_release_tile.rst), [runs/mbist_release_top.rst](runs/mbist_release_top.rst) |
 | Bench runs on the RTL | all pass | 12 of 12 at both levels on commit 7baec9e (the ten earlier runs also from random and all-ones starts); `short_sections` and `held_messages` fail on the RTL before commit 7258ddf | `signoff run --only bench` |
 | Tile netlist against the RTL (sign-off `rtl`) | every register and macro input | passes on routed tile run 60, 57 of 36,192 compare points on 20,000 random cycles, the rest proved; run 57e passed too | run 60, whole sign-off run |
-| Mutants caught (all modules, control logic) | 26 of 30 and 14 of 20 at each level | tile 29 and 19 (commit 7baec9e); top 26 and 17 (CI trial of commit e800ab6, the cases of commit 7baec9e; CI run of commit 1239e6f the same; on commit df3f27c 26 and 17 as well, 25 of 30 without the mbist case's tone section); the tile's survivor 17 and the top's 100 are proved to change no output (`make formal`), the rest argued in doc/verification.rst | `signoff run --only mutants` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) |
+| Mutants caught (all modules, control logic) | 26 of 30 and 14 of 20 at each level | commit ad6806d (the butterfly's adders): tile 29 and 19, top 27 and 17 (`make signoff-function-tile` and `-top`); before it tile 29 and 19 (commit 7baec9e), top 26 and 17 (CI trial of commit e800ab6; CI run of commit 1239e6f the same; 25 of 30 without the mbist case's tone section); the tile's survivor 18 and the top's 99 are proved to change no output (`make formal`), the rest argued in doc/verification.rst | `signoff run --only mutants` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) |
 | Coverage, lines and branches | 90% at each level | tile 100% and 100%; top 99.96% and 99.59% after the R17 and R18 changes | `make signoff-coverage` |
 | Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -20.2 ps | run 13 |
 | Top setup slack after placement | -44 ps or better in this pass | -64.1 ps (flow's figure, views of the placed tile); run 22 read -459.3 ps at a tile's scan input | run 30 |
@@ -213,7 +213,8 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   flow runs ([runs/ci_path.rst](runs/ci_path.rst)), and both benches now take 133 and 140 s against
   the sign-off's 40 s.
 - Mutant survivors besides those proved (`make formal`) are argued harmless from the RTL
-  (doc/verification.rst), not proved. The top meets its bar of 26 of 30 exactly.
+  (doc/verification.rst), not proved. The top catches 27 of 30 against its bar of 26 on commit
+  ad6806d (26 before it).
 - At three lanes the engine runs at the two-lane rate, so nine AxC a tile would miss the rate.
   A tile's own control port also takes the local AxC from header bits [27:25] only, so at three
   lanes no message can name local AxC 8 (found by reading the RTL; at the top there are at most
