@@ -435,9 +435,17 @@ or a ``-min`` delay exceeds its ``-max``. ``make tile-budgets-bad`` shows it fai
 driver of ``u_tile0``'s ``din_valid`` stands 800 um away (6,241.0 ps from the register) and on a
 missing corner.
 
+The tile's own budget is 300 ps for every port's ``-max``. Its ``-min`` is 30 ps at every live
+input and 0 ps at the outputs and at the scan and static test pins (``scan_in``, ``scan_en``,
+``test_mode``, ``mbist_mode``); in shift every ``-min`` is 0 ps. The top must therefore hold each
+live tile input steady for 30 ps after the tile's reference register's clock edge (counted as
+above). Top run 35 after its ECO stage held them at least 33.3 ps at FF (``rst_n``; ``din_data``
+35.1 ps, the table below). The tile's views give each input's own hold requirement, so the top's
+flow repairs hold against them and its sign-off checks it.
+
 The script writes ``ulsc_tile.budgets.sdc`` with one line for each port or bus (its worst bit)
-whose top delay is tighter than the tile's own budget of 0 to 300 ps, and a table. Where the top
-leaves more than 300 ps of the cycle, or a ``-min`` later than the register's edge, the tile keeps
+whose top delay is tighter than the tile's own budget, and a table. Where the top
+leaves more than 300 ps of the cycle, or a ``-min`` later than the tile's own, the tile keeps
 its own budget. The fragment of top run 35 after its ECO stage is committed as
 ``constraints/ulsc_tile.budgets.sdc`` (a generated file, named as such in its header), and
 ``constraints/ulsc_tile.sdc`` reads it after the 300 ps budgets in every mode but shift, in the
@@ -895,27 +903,22 @@ measured.
 Open items
 ----------
 
-- Neither level is signed off. The current RTL is laid out as tile run 65 and top run 39b
-  (runs/tile_run65.rst): the routed tile reads -14.0 ps of setup at SS and -5.3 ps of hold at FF
-  with the flow's extraction before any ECO, and the top meets setup and hold at global route.
-  The tile's ECO stage 65e was lost with the machine before its route ended; tile run 66 and top
-  run 40 repeat runs 65 and 39b from an empty build (runs/tile_run66.rst).
-- The tile's ingress data inputs are timed against a -min budget of 0 ps at the reference
-  register, and the 5% derates over both registers' clock latency leave them a window of about
-  16 ps between setup at SS and hold at FF at global route (runs/tile_run66.rst). The top
-  delivers more than 0 ps at FF; a -min budget measured from the routed top, less a margin,
-  would widen that window.
-  The tile has no views or sign-off run on it yet, and the top has not been through its ECO stage
-  or sign-off on it. Tile run 62e2, the same RTL without the repair at global route, missed setup
-  by 113.9 ps at SS in its whole sign-off run (runs/tile_run62.rst). The figures here are of the
-  RTL before it (runs/tile_run60e.rst).
-  Tile run 60e1, closed against the budgets
-  of routed top run 35, passes every sign-off check but slack: setup -29.6 ps at SS in mbist
-  (``bist_start`` into the MBIST collector) and -14.8 ps in func, hold met everywhere. Top run
-  35e, on run 60e1's views, misses setup by 11.3 ps at SS at ``u_tile6/din_valid`` and meets hold
-  everywhere; its whole sign-off run passes DRC, LVS, ir and mutants, and its routing check went
+- Neither level is signed off, and no layout of the current RTL (commit ad6806d) has finished.
+  The last finished layouts, tile run 60e1 and top run 35e, carry the RTL of commit 88d2a9c,
+  before the five functional mends of commit 7258ddf, and their netlists and views still have
+  those faults. Tile run 67 is routed on the current RTL and its ECO stage was routing when this
+  was written; top run 41 is at global route (runs/tile_run67.rst). Neither has views, a
+  sign-off run or flat timing. The figures below that name runs 60e1 and 35e are of the older
+  RTL: tile run 60e1, closed against the budgets of routed top run 35, passes every sign-off
+  check but slack (setup -29.6 ps at SS in mbist, ``bist_start`` into the MBIST collector, and
+  -14.8 ps in func; hold met everywhere); top run 35e, on run 60e1's views, misses setup by 11.3
+  ps at SS at ``u_tile6/din_valid`` and meets hold everywhere, and its routing check went
   unjudged (its rule step was killed for memory).
-  Figures above that name earlier runs predate them.
+- The tile's live inputs are timed against a -min budget of 30 ps at the reference register from
+  commit ad6806d on (0 ps before), which widens the ingress data inputs' window of about 16 ps
+  between setup at SS and hold at FF (runs/tile_run66.rst, runs/tile_run67.rst). The top
+  delivered at least 33.3 ps in run 35; no top has been routed and signed off against a tile
+  built with this budget.
 - The core reset's one-period bound passes in sign-off on top runs 35 and 35e at every corner
   (+87.3 ps at SS on run 35).
 - Flat timing of runs 60e1 and 35e: func and mbist miss setup by 15.8 ps at SS inside the tiles

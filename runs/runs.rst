@@ -1036,15 +1036,60 @@ the clock tree on, timing uses the propagated tree.
    * - 66e
      - ECO stage on routed run 66 at 8 threads, flow's extraction, with the hold swaps before the
        pads
-     - repair done; its route running at the record's close
+     - repair done; its route was lost with the machine
      - -14.0 before, -4.4 after the repair (``u_engine/u_butterfly/p2_imag[22]``), as 65e
      - -100.1 before, -4.6 after the repair
      - -5.3 at FF before, -0.6 after the repair (65e: -3.7); 15 hold buffers, 54 swaps kept and
        29 taken back, no pad
      - n/a
-     - not routed yet
+     - not routed (lost)
      - n/a
      - 19 inserted, 156 resized
      - n/a
      - n/a
      - :doc:`tile_run66`
+   * - 67
+     - commit ad6806d (the butterfly's sums as adders of their own, a -min budget of 30 ps at the
+       live inputs) from an empty build; 10 threads to the global route, 11 for the detailed route
+     - routed (global route stage 36 min 36 s; detailed route 1 h 9 min 4 s at 11 threads, 43.3 GB)
+     - -37.4 after the placement repair, -37.5 after the tree's repair, -60.0 at global route
+       before its repair and -47.7 after (4 endpoints, ``u_engine/g_twiddle[1].u_twiddle/real_low_3[23]``);
+       routed -20.2 (flow's final report)
+     - -68.9 after the setup repair at global route; routed -20.2
+     - +12.0 after the hold repair at global route (1,649 hold buffers after the tree, 3 at global
+       route, 10 at placement); routed +1.1 at FF
+     - 0
+     - 0 router violations after 5 passes (27,614, 3,622, 1,964, 64, 0), 765,032 um
+     - 25,199.6 synthesized (cells and macros)
+     - 115,838
+     - 53% (flow's count)
+     - n/a
+     - :doc:`tile_run67`
+   * - 41
+     - top of commit ad6806d from an empty build, on tile run 67's floorplan and tree views; 4
+       threads
+     - global route; its detailed route, beside the tile's, was killed by the out-of-memory
+       killer after 36 min (25.6 GB)
+     - +0.5 after the tree's repair; -4.3 at global route before its repair, +0.5 after
+     - 0.0 at global route
+     - +20.0 at global route (2,728 hold buffers after the tree, 75 at global route)
+     - 0
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_run67`
+   * - 67e
+     - ECO stage on routed run 67 at 14 threads, flow's extraction
+     - repair done, route running at the record's close
+     - -20.2 before, -4.0 after the repair
+     - -33.8 before, -4.0 after the repair
+     - +1.7 at FF before, +5.5 after the repair; no hold buffer, swap or pad needed
+     - n/a
+     - route running
+     - n/a
+     - 10 inserted, 224 resized
+     - n/a
+     - n/a
+     - :doc:`tile_run67`

@@ -9,46 +9,38 @@ sections to the eCPRI framer in block floating point. Eight identical hardened t
 (`ulsc_tile`, six antenna-carriers each, 16 SRAM macros each) sit beside a spine (`ulsc_top`)
 that distributes ingress, parses control, merges egress and runs the register ring and MBIST.
 
-![Tile run 65, routed database](doc/images/ulsc_tile_run65.png)
+![Tile run 67, routed database](doc/images/ulsc_tile_run67.png)
 
-Tile run 65's routed database on the current RTL, before its ECO stage (204.5 x 253.4 um,
-110,068 cells): the twelve 256x64 data macros, six in a west column and six in the middle beside
-the two 256x128 weight macros and the two 256x32 tables, and the placement density of the logic
-in 2.5 um bins. Drawn by `scripts/layout_map.py` (`make layout-map-tile`). Tile run 60e1, the
-RTL before commit 7258ddf after its ECO stage, is in
-[doc/images/ulsc_tile_run60e1.png](doc/images/ulsc_tile_run60e1.png). The top of run 35e, with the eight tiles and the spine's stations and
-ports boxed, is drawn the same way in
+Tile run 67's routed database on the current RTL (commit ad6806d), before its ECO stage (204.5 x
+253.4 um, 115,838 cells): the twelve 256x64 data macros, six in a west column and six in the
+middle beside the two 256x128 weight macros and the two 256x32 tables, and the placement density
+of the logic in 2.5 um bins. Drawn by `scripts/layout_map.py` (`make layout-map-tile`). Tile run
+60e1 after its ECO stage, on the RTL of commit 88d2a9c, is in
+[doc/images/ulsc_tile_run60e1.png](doc/images/ulsc_tile_run60e1.png). The top of run 35e, with the
+eight tiles and the spine's stations and ports boxed, is drawn the same way in
 [doc/images/ulsc_top_run35e.png](doc/images/ulsc_top_run35e.png).
 
-**Status: not signed off.** Commit 7258ddf mends five functional faults of the tile and the ring
-bridge: a short section could leave under the next section's header when egress stalled, descriptors
-of an AxC whose bursts stop could fill the store, a swap that no PUSCH job took within 70 symbols
-was skipped, a core reset just after a ring response could turn it into OK with zero data, and a
-tile's control port could take a word right after a reset with `mbist_mode` high. Each fault has a
-test that fails on the old RTL and passes on the new one (bench runs `short_sections` and
-`held_messages`, the ring bench's core reset sweep of reads, the tile unit bench's MBIST-mode port
-check), and CI runs them all. That RTL was laid out again from an empty build as tile run 65 and top
-run 39b ([runs/tile_run65.rst](runs/tile_run65.rst)), with the global router now assigning layers
-with each wire's resistance in view. The top then meets setup at global route (+0.5 ps, where the
-core reset pin's held wires on M2 had left -53.5 ps) and routed with 0 violations on the tile's tree
-views. The tile routed with 0 violations and reads -14.0 ps at SS before any ECO, with the flow's
-extraction (run 62, the same RTL without the repair at global route: -139.4 ps). Its ECO stage 65e
-repaired that to -4.4 ps (hold -3.7 ps at FF at the ingress data inputs); its route was lost with
-the machine. Tile run 66 and top run 40 ([runs/tile_run66.rst](runs/tile_run66.rst)) build the same
-commit again from an empty build and repeat runs 65 and 39b to the picosecond through the top's
-route and the tile's global route, and the tile routed again with 0 violations after the same
-seven passes (1 h 22 min 36 s). Its ECO stage 66e, the first with threshold swaps before the hold
-pads, repaired hold at FF to -0.6 ps (65e: -3.7 ps) and setup at SS to -4.4 ps, and was routing
-the tile again when this was written.
-The ingress data inputs have a window of about 16 ps between setup at SS and hold at FF (the 5%
-derates over two registers' whole clock latency and a -min budget of 0 ps), narrower than a hold
-pad, so the ECO stage now swaps the cells of such a path to slower thresholds before it pads.
-Neither level has views, a top ECO or a sign-off run on this RTL yet.
-Tile run 62e2 read setup -113.9 ps at SS in its whole sign-off run
-([runs/tile_run62.rst](runs/tile_run62.rst)). Every other sign-off figure below is of the RTL before
-that commit (runs 60e1 and 35e), which the current layout no longer reflects.
+**Status: not signed off, and no layout of the current RTL has finished.** The current RTL is
+commit ad6806d: the RTL of commit 7258ddf, which mends five functional faults of the tile and the
+ring bridge (a short section left under the next section's header when egress stalled,
+descriptors of an AxC whose bursts stop filling the store, a pending weight swap skipped after 70
+symbols, a ring answer turned into OK by a core reset just after the response, and a tile's
+control port taking a word right after a reset in MBIST mode), with the butterfly's sums as
+adders of their own; the tile's constraints take a -min budget of 30 ps at its live inputs. The
+last finished layouts, tile run 60e1 and top run 35e, carry the RTL of commit 88d2a9c, from
+before those mends, so their GDS, netlists and views still have all five faults. Every sign-off
+figure below is theirs unless it names run 67 or 41.
 
-Runs 60e1 and 35e took both levels through their ECO stages against the port budgets that the
+Tile run 67 and top run 41 lay out the current RTL from an empty build
+([runs/tile_run67.rst](runs/tile_run67.rst)). The tile routed with 0 violations and reads -20.2
+ps of setup at SS at one endpoint and +1.7 ps of hold at FF with the flow's extraction; its ECO
+stage repaired that to -4.0 ps and +5.5 ps and was routing the tile again when this was written. The worst path is the second twiddle
+generator's correction product, a 16 by 8 bit signed product in one stage, which no mapping
+tried shortens. The top is at global route (+0.5 ps setup, +20.0 ps hold); its detailed route
+was killed for memory beside the tile's and waits for the tile's ECO stage. Neither level has
+views, an ECO on the other's final views, a sign-off run or flat timing on this RTL.
+
+On the RTL of commit 88d2a9c, runs 60e1 and 35e took both levels through their ECO stages against the port budgets that the
 routed top leaves each tile ([runs/tile_run60e.rst](runs/tile_run60e.rst)). Each level then
 missed only setup at SS, by tens of picoseconds, and hold was met everywhere.
 
@@ -99,17 +91,17 @@ that rests on the fakeram timing views (typical only) is an estimate.
 | Coverage, lines and branches | 90% at each level | tile 100% and 100%; top 99.96% and 99.59% after the R17 and R18 changes | `make signoff-coverage` |
 | Tile setup slack after placement (slow corner, 27 ps uncertainty, 5% derates) | -44 ps or better in this pass | -20.2 ps | run 13 |
 | Top setup slack after placement | -44 ps or better in this pass | -64.1 ps (flow's figure, views of the placed tile); run 22 read -459.3 ps at a tile's scan input | run 30 |
-| Top setup slack after the tree and global route (flow estimate) | 0 ps | run 39b (current RTL, resistance-aware layers at global route): -13.7 ps after the tree's repair, +0.5 ps after the repair at global route, hold +20.0 ps; run 39 on the same tree without them: -53.5 ps (the core reset pin's bound, its held wires on M2), hold +19.2 ps; run 35: -4.9 ps after the tree's repair, -2.3 ps after the repair at global route (`u_tile7/bist_start`), hold met; run 34: -24.3 ps at global route | runs 39b, 39, 35 and 34 ([runs/tile_run65.rst](runs/tile_run65.rst)) |
+| Top setup slack after the tree and global route (flow estimate) | 0 ps | run 41 (current RTL, on tile run 67's tree views): +0.5 ps after the tree's repair, -4.3 ps before and +0.5 ps after the repair at global route, hold +20.0 ps; run 39b (RTL of commit 7258ddf, resistance-aware layers at global route): -13.7 ps after the tree's repair, +0.5 ps after the repair at global route, hold +20.0 ps; run 39 on the same tree without them: -53.5 ps (the core reset pin's bound, its held wires on M2), hold +19.2 ps; run 35: -4.9 ps after the tree's repair, -2.3 ps after the repair at global route (`u_tile7/bist_start`), hold met; run 34: -24.3 ps at global route | run 41 ([runs/tile_run67.rst](runs/tile_run67.rst)); runs 39b, 39, 35 and 34 ([runs/tile_run65.rst](runs/tile_run65.rst)) |
 | Tile utilization | 52% within 2 points (final database) | 51.4% routed (sign-off: 14,702 um2 of cells and 11,938 um2 of macros over 51,802 um2) | run 50, whole sign-off run |
 | SLVT share of cells | at most 28% | tile 24.5%, spine 24.0% after placement | runs 10 and 12 |
 | Tile cells | about 100,000 (plan, corrected), sign-off limit 200,000 | 101,238 synthesized (run 60; sign-off's size check passes) | tile run 60 |
 | Spine cells | about 16,000 | 16,602 placed (30,569 with the west repeaters, buffers and taps, run 22) | runs 10 and 22 |
-| Tile setup slack after the clock tree (flow estimate) | 0 ps | run 65 (current RTL): -24.5 ps after the tree's repair, -37.4 ps at global route after repair (87 endpoints), -39.1 ps at the end of that stage, hold +3.1 ps; routed -14.0 ps before its ECO stage (flow's extraction); run 60: +0.6 ps after the tree's repair, -25.1 ps at global route after repair (8 endpoints), hold met; run 57: -20.4 ps, -54.7 ps, routed -22.3 ps, -22.7 ps after one ECO pass | runs 65, 60 and 57 ([runs/tile_run65.rst](runs/tile_run65.rst), [runs/tile_run60.rst](runs/tile_run60.rst)) |
+| Tile setup slack after the clock tree (flow estimate) | 0 ps | run 67 (current RTL, commit ad6806d): -37.5 ps after the tree's repair, -47.7 ps at global route after repair (4 endpoints, the twiddle generator's correction product), routed -20.2 ps at one endpoint before its ECO stage and -4.0 ps after the ECO's repair (flow's extraction); run 65 (RTL of commit 7258ddf): -24.5 ps after the tree's repair, -37.4 ps at global route after repair (87 endpoints), -39.1 ps at the end of that stage, hold +3.1 ps; routed -14.0 ps before its ECO stage (flow's extraction); run 60: +0.6 ps after the tree's repair, -25.1 ps at global route after repair (8 endpoints), hold met; run 57: -20.4 ps, -54.7 ps, routed -22.3 ps, -22.7 ps after one ECO pass | [runs/tile_run67.rst](runs/tile_run67.rst); runs 65, 60 and 57 ([runs/tile_run65.rst](runs/tile_run65.rst), [runs/tile_run60.rst](runs/tile_run60.rst)) |
 | Tile clock spread at the flops (slow corner) | none set; port registers within 44.4 ps of the mean (sign-off) | run 60: every port register within the window at every corner (sign-off `clocks`, routed); run 57e: 30 of 2,168 outside | run 60 whole sign-off run |
-| Tile hold buffers | under 1,500 | run 65 (current RTL): 2,216 (2,187 after the tree, 14 at global route, 15 in its ECO stage); run 60: 2,244 (1,696 after the tree, 548 at global route); run 57: 1,809 | runs 65, 60 and 57 |
-| Tile detailed route | about 1 h and under 28 GB | run 65 (current RTL, resistance-aware global route): 1 h 27 min 34 s at 10 threads, 41.4 GB, 0 violations after 7 passes (27,668, 3,424, 2,163, 81, 17, 17, 0), 756,116 um; run 62: 1 h 12 min at 10 threads, 41.4 GB, 0 violations after 7 passes from a global route with 16 gcells of overflow (run 61 the same passes in 1 h 23 min beside other runs); run 60: 1 h 25 min at 8 threads, 38.0 GiB, 0 violations after 8 iterations (this machine); run 57: 1 h 36 min at 10 threads, 37.8 GiB | runs 65, 62, 60 and 57 ([runs/tile_run65.rst](runs/tile_run65.rst)) |
+| Tile hold buffers | under 1,500 | run 67 (current RTL, -min budget 30 ps): 1,662 (10 at placement, 1,649 after the tree, 3 at global route), none in its ECO stage's repair; run 65 (RTL of commit 7258ddf): 2,216 (2,187 after the tree, 14 at global route, 15 in its ECO stage); run 60: 2,244 (1,696 after the tree, 548 at global route); run 57: 1,809 | run 67; runs 65, 60 and 57 |
+| Tile detailed route | about 1 h and under 28 GB | run 67 (current RTL): 1 h 9 min 4 s at 11 threads, 43.3 GB, 0 violations after 5 passes (27,614, 3,622, 1,964, 64, 0), 765,032 um; run 65 (RTL of commit 7258ddf, resistance-aware global route): 1 h 27 min 34 s at 10 threads, 41.4 GB, 0 violations after 7 passes (27,668, 3,424, 2,163, 81, 17, 17, 0), 756,116 um; run 62: 1 h 12 min at 10 threads, 41.4 GB, 0 violations after 7 passes from a global route with 16 gcells of overflow (run 61 the same passes in 1 h 23 min beside other runs); run 60: 1 h 25 min at 8 threads, 38.0 GiB, 0 violations after 8 iterations (this machine); run 57: 1 h 36 min at 10 threads, 37.8 GiB | run 67; runs 65, 62, 60 and 57 ([runs/tile_run65.rst](runs/tile_run65.rst)) |
 | `make signoff` from an empty build | within about 6.5 h, top DRC included | not yet run whole; the tile took 2 h 47 min of timed steps to its routed database and views (run 60, this machine), the top 23 min to global route beside it | open |
-| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | current RTL: tile 62e2 (whole sign-off run, [runs/tile_run62.rst](runs/tile_run62.rst)) setup -113.9 ps at SS in func and mbist, hold -4.8 ps at FF, two pins over the slew limit; tile run 65 (repair at global route, resistance-aware layers) routed reads -14.0 ps at SS before its ECO stage and -4.4 ps after the ECO's repair, with the flow's extraction, and has no sign-off run yet; top run 39b is routed on its tree views without an ECO stage or sign-off ([runs/tile_run65.rst](runs/tile_run65.rst)). RTL before commit 7258ddf: tile run 60e1 (sign-off, after its ECO against top run 35's port budgets): setup -29.6 ps at SS in mbist (128 endpoints, TNS -1,765 ps, `bist_start` into `u_mbist/first_fail`), -14.8 ps in func (3 endpoints), met at TT, FF and in shift; hold met in every mode at every corner (+2.1 ps). Top run 35e (sign-off, after its ECO on run 60e1's views): setup -11.3 ps at SS at one endpoint (pair 3's ingress station into `u_tile6/din_valid`, func and mbist), hold met everywhere (+5.5 ps at FF). Earlier: tile run 60 before its ECO -24.4 ps, top run 35 -96.6 ps, tile run 57e -22.7 ps, top run 34 -53.9 ps | runs 60e1 and 35e whole sign-off runs ([runs/tile_run60e.rst](runs/tile_run60e.rst)) |
+| Core clock at SS, 0.63 V, 100 C, every mode, extracted | 888.9 ps | RTL of commit 7258ddf: tile 62e2 (whole sign-off run, [runs/tile_run62.rst](runs/tile_run62.rst)) setup -113.9 ps at SS in func and mbist, hold -4.8 ps at FF, two pins over the slew limit; tile run 65 (repair at global route, resistance-aware layers) routed reads -14.0 ps at SS before its ECO stage and -4.4 ps after the ECO's repair, with the flow's extraction, and has no sign-off run yet; top run 39b is routed on its tree views without an ECO stage or sign-off ([runs/tile_run65.rst](runs/tile_run65.rst)). RTL before commit 7258ddf: tile run 60e1 (sign-off, after its ECO against top run 35's port budgets): setup -29.6 ps at SS in mbist (128 endpoints, TNS -1,765 ps, `bist_start` into `u_mbist/first_fail`), -14.8 ps in func (3 endpoints), met at TT, FF and in shift; hold met in every mode at every corner (+2.1 ps). Top run 35e (sign-off, after its ECO on run 60e1's views): setup -11.3 ps at SS at one endpoint (pair 3's ingress station into `u_tile6/din_valid`, func and mbist), hold met everywhere (+5.5 ps at FF). Earlier: tile run 60 before its ECO -24.4 ps, top run 35 -96.6 ps, tile run 57e -22.7 ps, top run 34 -53.9 ps | runs 60e1 and 35e whole sign-off runs ([runs/tile_run60e.rst](runs/tile_run60e.rst)) |
 | Static IR drop | 1.0% tile, 2.0% top | tile: sign-off's ir passes on run 60e1; fed only at the top's M7 landings, as in the top, 0.81% (VDD) / 0.72% (VSS) on routed run 60e1 (`make tile-ir-landings`, run 58's grid, an estimate; run 57's coarser grid read 1.71% / 1.74%). Top run 35, fed at the plan's bumps (891 points a rail): 0.93% (VDD) and 1.05% (VSS), sign-off's ir; top run 34, fed over the whole M9 straps: 0.84% (VDD) and 0.92% (VSS), sign-off's check with each tile's current drawn at the M7 landings that its view states (tile power 157.1 mW from its own run, on fakeram views: an estimate) | run 34 whole sign-off run; [runs/top_supply_symmetry.rst](runs/top_supply_symmetry.rst) |
 | DRC (the flow's KLayout deck, judged by sign-off) | no marker beyond those that stock blocks have | tile run 60e1 passes; top run 35e passes, 981 of 4,905 windows, 613,601 markers in 17 rules that stock blocks break too (not judged), none in any other rule, 2 h 19 min at `-j 6` (13 min of it cutting the 240.7 MB GDS into windows); top run 34 passed the same way | runs 60e1 and 35e, whole sign-off runs |
 | LVS (metal and vias traced to every pin) | clean | tile run 60e1 and top run 35e pass (macros and tiles as black boxes) | sign-off |
@@ -142,15 +134,17 @@ Closed so far:
   balance, MBIST cycles, clock skew, supply symmetry, tile port budgets, the floorplan (reserved
   M6 tracks on the routed top too) and stage timelines, each failing on its bad input.
 - The tile's size against the corrected estimate of 100,000 cells (plan, Size).
-- Tile run 60e1 (the current RTL, closed against the routed top's port budgets): whole sign-off
+- Tile run 60e1 (the RTL of commit 88d2a9c, before the mends of commit 7258ddf, closed against
+  the routed top's port budgets): whole sign-off
   run with every check passed but slack, DRC, LVS, electrical (slew and capacitance), clocks,
   gatesim, mutants and ir among them; hold met in every mode at every corner; its drop fed only
   at the top's M7 landings within the tile's 1.0% share (0.81% / 0.72%, an estimate).
-- Top run 35e: every sign-off check that ended passes but slack (one endpoint), hold, electrical,
+- Top run 35e (the same RTL as run 60e1): every sign-off check that ended passes but slack (one endpoint), hold, electrical,
   macros, LVS, ir at the bumps, mutants and gatesim among them.
-- Flat timing of both levels in every mode at both corners: hold met everywhere.
+- Flat timing of both levels (runs 60e1 and 35e) in every mode at both corners: hold met
+  everywhere.
 - MBIST (all 128 macros, 2,566 cycles, per-macro results with injected faults) on both levels'
-  final netlists, and scan shift through all 136 chains of the final netlists of both levels,
+  final netlists of runs 60e1 and 35e, and scan shift through all 136 chains of those netlists,
   with mbist_mode held and watched at every tile pin.
 - The top's scan chains: the one chain that passes from `ring_clk` to `clk` does so through a
   lockup latch, and no chain ends on a synchronizer's first stage ([runs/scan_shift.rst](runs/scan_shift.rst)).
@@ -162,25 +156,17 @@ Closed so far:
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- Layout of the current RTL (commit 7258ddf), tile run 65 and top run 39b
-  ([runs/tile_run65.rst](runs/tile_run65.rst)), built again from an empty build after the machine
-  was replaced, with resistance-aware layer assignment at global route. The tile repairs at global
-  route (-92.7 ps before, -37.4 ps after its setup repair, -39.1 ps at the end of the stage) and
-  routed with 0 violations; the routed tile reads -14.0 ps at SS and -5.3 ps of hold at FF with the
-  flow's extraction. Its ECO stage 65e repaired the tile to -4.4 ps; its route was lost with the
-  machine, and runs 66 and 40 repeat runs 65 and 39b from an empty build
-  ([runs/tile_run66.rst](runs/tile_run66.rst)), the tile routed with 0 violations; its ECO stage
-  66e repaired hold at FF to -0.6 ps with threshold swaps (65e: -3.7 ps) and setup to -4.4 ps,
-  and was routing the tile again when this was written. The ingress data inputs keep a few picoseconds of hold short at FF, since their window
-  (about 16 ps at global route) is narrower than a pad; the ECO stage's threshold swaps are the
-  next attempt, and a -min budget measured from the routed top would open the window at its
-  cause, with the next layout of the tile. The worst setup paths at global route are the
-  butterfly's term and product registers, 24 cells each, all SLVT, 833 to 861 ps from clock pin
-  to data pin; they close at SS only with fewer logic levels (RTL), which is not made. The top meets setup and hold at global route and is
-  routed, with no finish, ECO or sign-off, which wait for the tile's views. No tile views, top ECO,
-  sign-off or flat timing exist on this RTL, so the rows below are of runs 60e1 and 35e. The top's
-  reset pins were also tried with their synchronizers' first stages at the pins (attempt 39a, the
-  third such placement): the rest of the placement lost about 300 ps, and it was taken back.
+- Layout of the current RTL (commit ad6806d): tile run 67 is routed (0 violations) and reads
+  -20.2 ps at SS at one endpoint before its ECO stage, -4.0 ps after the ECO's repair, with the
+  flow's extraction, and hold is met at FF; the ECO stage's route was running when this was written. The worst path, the twiddle generator's
+  16 by 8 bit correction product in one stage (804 ps from clock pin to data pin at global
+  route, every cell SLVT), needs a pipeline stage or a narrower product in the RTL, which is not
+  made; the product in a module of its own and Booth mapping did not shorten it. Top run 41 is at
+  global route; its detailed route needs the machine's memory without the tile's route beside it
+  (25.6 GB and 43.3 GB against 47 GB). No views, top ECO, sign-off or flat timing exist on this
+  RTL. Runs 65 and 66 (the RTL of commit 7258ddf, the butterfly before its adders, a -min budget of
+  0 ps) routed too; neither ECO route survived the machine's replacement
+  ([runs/tile_run66.rst](runs/tile_run66.rst)).
 - Tile (run 60e1, whole sign-off): setup -29.6 ps at SS in mbist on `bist_start` into the MBIST
   collector, whose cells are all SLVT already, and -14.8 ps in func (`ulsc_tile:slack`). The
   ECO's repair reaches 0.0 ps, but the installed router lays the whole tile again after any ECO
@@ -206,10 +192,11 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   sign-off figures ([runs/handoff_trial.rst](runs/handoff_trial.rst)). `make handoff` now also
   writes the top's own LEF and Liberty (`flow/scripts/top_abstract.tcl`), not yet run; the
   release run is not made.
-- Build time (the project's own aims, not sign-off's): the tile's detailed route takes 1 h 25 min
-  and 38.0 GiB at 8 threads against about an hour and 28 GB, each ECO route of the tile another
-  38 minutes, the tile has 2,244 hold buffers against 1,500, and `make signoff` from an empty
-  build has not been run whole. CI took 25 min 23 s on its landing of commit c404198 and 29 min in a trial on this machine beside two
+- Build time (the project's own aims, not sign-off's): the tile's detailed route takes 1 h 9 min
+  and 43.3 GB at 11 threads (run 67) against about an hour and 28 GB, each ECO route of the tile
+  lays the whole tile again, the tile has 1,662 hold buffers against 1,500 (run 67), and `make
+  signoff` from an empty build has not been run whole: run 67 took 3 h 20 min from an empty build
+  to its routed tile, and the top's route cannot run beside the tile's for memory. CI took 25 min 23 s on its landing of commit c404198 and 29 min in a trial on this machine beside two
   flow runs ([runs/ci_path.rst](runs/ci_path.rst)), and both benches now take 133 and 140 s against
   the sign-off's 40 s.
 - Mutant survivors besides those proved (`make formal`) are argued harmless from the RTL
