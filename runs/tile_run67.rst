@@ -185,7 +185,8 @@ The stage's design repair found 7 slew violations (with its 5 ps margin) and ins
 in 7 nets. Hold at FF was met before the stage (+1.7 ps), so it placed no pad and swapped no
 threshold; in stages 65e and 66e, with a -min budget of 0 ps, the ingress data inputs had read
 -5.3 ps. The
-stage's route stopped twice with DRT-1231 (a pin without an access point) on an untouched net
-(``net24036``, then ``net24135``) and resumed each time with that net's wires destroyed, as the
-stage does; its second resumption was routing when this record was written, and no routed figure
-of the stage is recorded.
+stage's route stopped three times with DRT-1231 (a pin without an access point), each time on
+another untouched net (``net24036``, ``net24135``, ``net24047``), and resumed each time with that
+net's wires destroyed, as the stage does; every resumption lays the whole tile again, about 30
+minutes at 14 threads. The third resumption was routing when this record was written, and no
+routed figure of the stage is recorded.
