@@ -75,7 +75,7 @@ and ``half_imag`` registers left unmatched, since they now hold the rounding con
 ``equiv_simple -seq 3``, ``equiv_induct`` and ``equiv_status``, on the RTL read flat): all 2,517
 matched signals, every other register and every output bit, proven, in about 37 minutes. The
 same proof on a copy with one constant changed (``u_five_a``'s 1 made 3) left the 48 bits of
-``term_real[0]`` and ``term_imag[0]`` unproven, as it must. The proof was run by hand and is not
+``term_real[0]`` and ``term_imag[0]`` unproven, as it must. The proof is not
 kept as a check. The engine bench (``make unit``'s engine runs) is bit-exact at one and two
 lanes, 60 of 60 steps, as before; at three lanes it fails only its own rate bound, as it did
 before (README, open items).
