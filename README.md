@@ -28,15 +28,16 @@ symbols, a ring answer turned into OK by a core reset just after the response, a
 control port taking a word right after a reset in MBIST mode), with the butterfly's sums as
 adders of their own; the tile's constraints take a -min budget of 30 ps at its live inputs. The
 last finished layouts, tile run 60e1 and top run 35e, carry the RTL of commit 88d2a9c, from
-before those mends, so their GDS, netlists and views still have all five faults. Every sign-off
-figure below is theirs unless it names run 67 or 41.
+before those mends, so their GDS, netlists and views still have all five faults. The sign-off
+figures below are theirs unless they name another run (run 62e2's are of the RTL of commit
+7258ddf).
 
 Tile run 67 and top run 41 lay out the current RTL from an empty build
 ([runs/tile_run67.rst](runs/tile_run67.rst)). The tile routed with 0 violations and reads -20.2
 ps of setup at SS at one endpoint and +1.7 ps of hold at FF with the flow's extraction; its ECO
-stage repaired that to -4.0 ps and +5.5 ps and was routing the tile again when this was written. The worst path is the second twiddle
-generator's correction product, a 16 by 8 bit signed product in one stage, which no mapping
-tried shortens. The top is at global route (+0.5 ps setup, +20.0 ps hold); its detailed route
+stage repaired that to -4.0 ps and +5.5 ps and was routing the tile again when this was
+written. The worst path is the second twiddle generator's correction product, a 16 by 8 bit
+signed product in one stage, which no mapping tried shortens. The top is at global route (+0.5 ps setup, +20.0 ps hold); its detailed route
 was killed for memory beside the tile's and waits for the tile's ECO stage. Neither level has
 views, an ECO on the other's final views, a sign-off run or flat timing on this RTL.
 
